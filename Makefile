@@ -1,0 +1,9 @@
+SHELL := /bin/bash
+BUILD ?= build
+THREADS ?= 4
+
+.PHONY: all test
+
+all: test
+
+include $(sort $(wildcard tools/*.mk))
