@@ -6,4 +6,5 @@ THREADS ?= 4
 
 all: test
 
+include $(sort $(wildcard mk/*.mk))
 include $(sort $(wildcard tools/*.mk))

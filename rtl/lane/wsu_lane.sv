@@ -44,7 +44,7 @@ module wsu_lane
   output logic                        stat_slot_done,
   output logic                        stat_detect,
   output logic                        stat_overrun,
-  output logic [3:0]                  stat_peak_lag,
+  output logic [4:0]                  stat_peak_lag,
 
   // MBIST
   input  logic                        bist_select,
