@@ -1,0 +1,28 @@
+{
+  "top": "wsu_lane",
+  "files": [
+    "rtl/common/wsu_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sync_2ff.sv",
+    "rtl/common/sram_128x64.sv",
+    "rtl/lane/wsu_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "lane_tb",
+    "files": ["tb/lane_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=basic"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model",
+  "macros": ["fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/wsu_lane/config.mk", "sdc": ["constraints/wsu_lane/func.sdc"]},
+  "goal": {"figure": "slot_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Implementation of FPGA based Channel Sounder for Large scale antenna systems using RFNoC on USRP Platform"]}
+}
