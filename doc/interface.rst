@@ -125,3 +125,12 @@ Lane ports
      - in
      - 1, 1, 32, 32
      - scan
+
+Further parts
+-------------
+
+The lane's behaviour at its ports, including slot overlap, restore resends,
+disables and its reset, is given in ``interface/lane.rst``. The top's ports,
+resets and access rules are in ``interface/top.rst``, the AHB-Lite register
+map and the TAP registers in ``interface/registers.rst``, and the outcomes of
+requests that meet in the state library in ``interface/library.rst``.
