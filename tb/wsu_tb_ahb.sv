@@ -1,0 +1,155 @@
+// AHB-Lite master for single word transfers, with a protocol monitor.
+module wsu_tb_ahb
+  import wsu_tb_pkg::*;
+(
+  input  logic        hclk,
+  input  logic        hresetn,
+  output logic        hsel,
+  output logic [15:0] haddr,
+  output logic [1:0]  htrans,
+  output logic        hwrite,
+  output logic [2:0]  hsize,
+  output logic [31:0] hwdata,
+  output logic        hready,
+  input  logic        hreadyout,
+  input  logic [31:0] hrdata,
+  input  logic        hresp
+);
+
+  localparam logic [1:0] IDLE = 2'b00;
+  localparam logic [1:0] NONSEQ = 2'b10;
+
+  int transfers;
+  int errors_seen;
+  int protocol_errors;
+  int reset_cycles;
+  int wait_limit = 2000;
+
+  // The unit is the only slave, so its own ready closes the loop.
+  assign hready = hreadyout;
+
+  initial begin
+    hsel = 1'b0;
+    haddr = '0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    hsize = 3'd2;
+    hwdata = '0;
+    transfers = 0;
+    errors_seen = 0;
+    protocol_errors = 0;
+    reset_cycles = 0;
+  end
+
+  // Inputs are driven after the rising edge and outputs are sampled at the
+  // falling edge before the edge that takes them. This keeps the bench free
+  // of races against the unit's own flops in every simulator.
+  task automatic wait_ready(output logic ready_seen);
+    @(negedge hclk);
+    ready_seen = hreadyout;
+    @(posedge hclk);
+  endtask
+
+  task automatic transfer(input logic write, input logic [15:0] address, input logic [31:0] write_data,
+                          output logic [31:0] read_data, output logic error);
+    logic ready_seen;
+    logic response;
+    logic first_error_cycle;
+    int waits;
+
+    // ADDRESS PHASE
+    @(posedge hclk);
+    hsel <= 1'b1;
+    haddr <= address;
+    htrans <= NONSEQ;
+    hwrite <= write;
+    hsize <= 3'd2;
+    waits = 0;
+    do begin
+      wait_ready(ready_seen);
+      waits++;
+      if (waits > wait_limit) begin
+        bench_error($sformatf("AHB address phase to %h stalled for %0d cycles", address, waits));
+        break;
+      end
+    end while (!ready_seen);
+
+    // DATA PHASE
+    hsel <= 1'b0;
+    htrans <= IDLE;
+    hwrite <= 1'b0;
+    if (write)
+      hwdata <= write_data;
+    waits = 0;
+    first_error_cycle = 1'b0;
+    do begin
+      @(negedge hclk);
+      ready_seen = hreadyout;
+      response = hresp;
+      read_data = hrdata;
+      if (response && ready_seen && !first_error_cycle) begin
+        protocol_errors++;
+        bench_error($sformatf("AHB error response to %h without its first wait cycle", address));
+      end
+      first_error_cycle = response && !ready_seen;
+      @(posedge hclk);
+      waits++;
+      if (waits > wait_limit) begin
+        bench_error($sformatf("AHB data phase to %h stalled for %0d cycles", address, waits));
+        break;
+      end
+    end while (!ready_seen);
+    error = response;
+    transfers++;
+    if (error)
+      errors_seen++;
+  endtask
+
+  task automatic write(input logic [15:0] address, input logic [31:0] data, output logic error);
+    logic [31:0] unused;
+    transfer(1'b1, address, data, unused, error);
+  endtask
+
+  task automatic read(input logic [15:0] address, output logic [31:0] data, output logic error);
+    transfer(1'b0, address, '0, data, error);
+  endtask
+
+  // Writes and reads that must succeed
+  task automatic write_ok(input logic [15:0] address, input logic [31:0] data);
+    logic error;
+    write(address, data, error);
+    if (error)
+      bench_error($sformatf("AHB write of %h to %h got an error response", data, address));
+  endtask
+
+  task automatic read_ok(input logic [15:0] address, output logic [31:0] data);
+    logic error;
+    read(address, data, error);
+    if (error)
+      bench_error($sformatf("AHB read of %h got an error response", address));
+  endtask
+
+  // PROTOCOL MONITOR
+  logic previous_error_wait;
+
+  // The fabric side sees hresetn through its own synchronizer, so ready is
+  // held to reset only from the third cycle on.
+  always @(negedge hclk) begin
+    if (!hresetn) begin
+      previous_error_wait <= 1'b0;
+      reset_cycles <= reset_cycles + 1;
+      if (reset_cycles >= 3 && !hreadyout) begin
+        protocol_errors++;
+        bench_error("hreadyout low during hresetn");
+      end
+    end else begin
+      reset_cycles <= 0;
+      if (previous_error_wait && !hresp) begin
+        protocol_errors++;
+        bench_error("AHB error response dropped after its first cycle");
+      end
+      previous_error_wait <= hresp && !hreadyout;
+    end
+  end
+
+endmodule

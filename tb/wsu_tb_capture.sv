@@ -1,0 +1,70 @@
+// Capture source of one lane: offers a burst window of 64 beats per slot.
+module wsu_tb_capture
+  import wsu_tb_pkg::*;
+(
+  input  logic                    clk,
+  output logic                    cap_valid,
+  input  logic                    cap_ready,
+  output logic [BEAT_BITS-1:0]    cap_data
+);
+
+  int windows_offered;
+  int beats_accepted;
+  int offered_cycles;
+  real worst_rate;         // samples accepted per offered cycle, worst window
+  logic busy;
+
+  initial begin
+    cap_valid = 1'b0;
+    cap_data = '0;
+    windows_offered = 0;
+    beats_accepted = 0;
+    offered_cycles = 0;
+    worst_rate = real'(SAMPLES_PER_BEAT);
+    busy = 1'b0;
+  end
+
+  // A window starts delay cycles after the call. The preamble begins offset
+  // T/2 samples after the first sample of the window, and a dark window
+  // carries no preamble at all.
+  task automatic offer(input int delay, input preamble_t preamble, input int offset, input logic dark);
+    logic [MAX_SEQUENCE-1:0] chips;
+    int length;
+    int window_cycles;
+    int window_beats;
+    logic taken;
+    real rate;
+
+    busy = 1'b1;
+    make_sequence(preamble, chips, length);
+    repeat (delay)
+      @(posedge clk);
+
+    window_cycles = 0;
+    window_beats = 0;
+    while (window_beats < WINDOW_BEATS) begin
+      cap_valid <= 1'b1;
+      cap_data <= dark ? '0 : window_beat(chips, length, preamble.amplitude, offset, window_beats);
+      @(negedge clk);
+      taken = cap_ready;
+      @(posedge clk);
+      window_cycles++;
+      if (taken === 1'b1)
+        window_beats++;
+      if (window_cycles > 40 * WINDOW_BEATS) begin
+        bench_error($sformatf("capture stalled: %0d of %0d beats taken in %0d cycles", window_beats, WINDOW_BEATS, window_cycles));
+        break;
+      end
+    end
+    cap_valid <= 1'b0;
+
+    rate = real'(SAMPLES_PER_BEAT * window_beats) / real'(window_cycles);
+    if (rate < worst_rate)
+      worst_rate = rate;
+    windows_offered++;
+    beats_accepted += window_beats;
+    offered_cycles += window_cycles;
+    busy = 1'b0;
+  endtask
+
+endmodule

@@ -1,0 +1,77 @@
+// IEEE 1149.1 TAP driver: state walks, instruction and data register scans.
+module wsu_tb_tap
+  import wsu_tb_pkg::*;
+(
+  input  logic tck,
+  output logic tms,
+  output logic tdi,
+  input  logic tdo,
+  input  logic tdo_oe
+);
+
+  int enable_errors;
+
+  initial begin
+    tms = 1'b1;
+    tdi = 1'b0;
+    enable_errors = 0;
+  end
+
+  // TMS and TDI change on the falling edge and TDO is taken on the rising
+  // edge, as a board tester does.
+  task automatic step(input logic tms_value, input logic tdi_value, output logic tdo_value);
+    @(negedge tck);
+    tms <= tms_value;
+    tdi <= tdi_value;
+    @(posedge tck);
+    tdo_value = tdo;
+  endtask
+
+  task automatic idle(input int cycles);
+    logic unused;
+    repeat (cycles)
+      step(1'b0, 1'b0, unused);
+  endtask
+
+  // Five TMS ones reach Test-Logic-Reset from any state, then Run-Test/Idle
+  task automatic reset_by_tms();
+    logic unused;
+    repeat (5)
+      step(1'b1, 1'b0, unused);
+    step(1'b0, 1'b0, unused);
+  endtask
+
+  // Shift from Run-Test/Idle through Shift-xR and back to Run-Test/Idle
+  task automatic shift(input logic instruction, input logic [63:0] data_in, input int length,
+                       output logic [63:0] data_out);
+    logic sample;
+
+    step(1'b1, 1'b0, sample);
+    if (instruction)
+      step(1'b1, 1'b0, sample);
+    step(1'b0, 1'b0, sample);
+    step(1'b0, 1'b0, sample);
+
+    data_out = '0;
+    for (int i = 0; i < length; i++) begin
+      step(i == length - 1, data_in[i], sample);
+      data_out[i] = sample;
+      if (tdo_oe !== 1'b1) begin
+        enable_errors++;
+        bench_error($sformatf("tdo_oe not asserted in a shift state (bit %0d)", i));
+      end
+    end
+
+    step(1'b1, 1'b0, sample);
+    step(1'b0, 1'b0, sample);
+  endtask
+
+  task automatic shift_ir(input logic [63:0] value, input int length, output logic [63:0] captured);
+    shift(1'b1, value, length, captured);
+  endtask
+
+  task automatic shift_dr(input logic [63:0] value, input int length, output logic [63:0] captured);
+    shift(1'b0, value, length, captured);
+  endtask
+
+endmodule
