@@ -1,0 +1,40 @@
+# TOP-LEVEL TESTBENCH
+# The bench runs in Poppy for the team and in Verilator as sign-off builds it.
+# The clock gate's behavioural model stands in for the kit cell in both.
+SIM_TOP_DIR ?= /var/cache/kakisa/topbench
+SIM_TOP_FILES := -f tb/wsu.f tb/wsu_tb_icg_model.sv
+SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots
+SIM_TOP_SEED ?= 1
+SIM_TOP_PERIOD_NS ?= 0.714
+
+.PHONY: sim-top sim-top-verilator
+
+sim-top:
+	@mkdir -p $(SIM_TOP_DIR)/poppy
+	@status=0; \
+	for test in $(SIM_TOP_TESTS); do \
+	  poppy sim $(SIM_TOP_FILES) --top wsu_tb --seed $(SIM_TOP_SEED) --threads $(THREADS) \
+	    --build-threads $(THREADS) --cache $(SIM_TOP_DIR)/poppy \
+	    +test=$$test +seed=$(SIM_TOP_SEED) +period_ns=$(SIM_TOP_PERIOD_NS) \
+	    > $(SIM_TOP_DIR)/poppy_$$test.log 2>&1; \
+	  result=$$(tail -n 1 $(SIM_TOP_DIR)/poppy_$$test.log); \
+	  echo "$$test: $$result"; \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
+
+sim-top-verilator:
+	@mkdir -p $(SIM_TOP_DIR)/verilator
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module wsu_tb $(SIM_TOP_FILES) -Mdir $(SIM_TOP_DIR)/verilator > $(SIM_TOP_DIR)/verilator_build.log 2>&1
+	@status=0; \
+	for test in $(SIM_TOP_TESTS); do \
+	  start=$$(date +%s.%N); \
+	  $(SIM_TOP_DIR)/verilator/Vwsu_tb +test=$$test +seed=$(SIM_TOP_SEED) +period_ns=$(SIM_TOP_PERIOD_NS) \
+	    > $(SIM_TOP_DIR)/verilator_$$test.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_TOP_DIR)/verilator_$$test.log | tail -n 1); \
+	  printf '%s: %s (%.1f s)\n' $$test "$${result:-no verdict}" $$(echo "$$end - $$start" | bc); \
+	  [ "$$result" = "BENCH PASS" ] || status=1; \
+	done; \
+	exit $$status
