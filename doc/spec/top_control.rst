@@ -1,0 +1,416 @@
+Top control units
+=================
+
+The top's control logic connects three asynchronous domains. The host
+registers (``wsu_ahb``) run on ``hclk``, the TAP (``wsu_tap``) on ``tck``,
+and everything that touches the library, the lanes or the SRAMs on ``clk``:
+the host command unit (``wsu_host``), the MBIST controller (``wsu_mbist``)
+and the top's own March C- engine (``wsu_bist``). ``wsu_sbus`` carries the
+soft-bit bus across the spine. ``kakisa_wsu`` holds the pin registers, the
+reset synchronizers and the instances.
+
+Ports and registers are given in the interface notes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - Module
+     - Clock
+     - Contents
+   * - ``wsu_ahb``
+     - ``hclk``
+     - AHB-Lite slave, 640-bit staging register, command word, fabric end of
+       the command handshake, configuration registers, status, ``irq``,
+       MBIST start level and status view
+   * - ``wsu_host``
+     - ``clk``
+     - Core end of the command handshake, library and schedule commands,
+       640-bit read-back register, configuration shadow registers, lane
+       status counters
+   * - ``wsu_tap``
+     - ``tck``
+     - IEEE 1149.1 controller, instruction register, IDCODE, BYPASS, MBIST
+       control and status data registers, ``tdo`` on the falling edge
+   * - ``wsu_mbist``
+     - ``clk``
+     - Start detection, start conditions, ``bist_select``, start of every
+       engine, done and fail collection, time-out, prefetch invalidation
+   * - ``wsu_bist``
+     - ``clk``
+     - March C- on the six 256-word top macros, one comparator per macro
+   * - ``wsu_sbus``
+     - ``clk``
+     - Three stages of the 960-bit soft-bit bus
+
+Host commands
+-------------
+
+A command is one toggle handshake from ``hclk`` to ``clk`` and back.
+
+#. A ``CMD`` write inverts the fabric's request flag. The op and index are
+   held in ``CMD``, and ``STAGE*`` and ``CFG_*`` cannot be written until the
+   command completes (``STATUS.busy``).
+#. The core synchronizes the flag (``sync_2ff``). When it differs from the
+   core's acknowledge flag and no MBIST run is active, the core takes the op
+   and index into its own registers.
+#. Library and schedule ops drive ``host_cmd_valid`` to ``wsu_library``
+   until ``host_cmd_done``. ``host_cmd_data`` is the staging register itself,
+   which is stable because writes to it are refused. A read loads
+   ``host_read_data`` into the read-back register at ``host_cmd_done``.
+#. A configuration commit copies every ``CFG_*`` register into the shadow
+   registers in one cycle and pulses ``cfg_commit`` in the next. A status
+   snapshot copies the counters into the read-back register in one cycle.
+#. The core inverts its acknowledge flag. The fabric synchronizes it, clears
+   ``STATUS.busy`` and sets ``STATUS.done``.
+
+The fabric reads ``RDATA*`` straight from the core-domain read-back
+register into its own read data register. This is a qualified crossing: the
+read-back register changes only while a command is in flight, and ``RDATA``
+reads are refused while ``STATUS.busy`` is set.
+
+``STATUS.busy`` is the OR of the handshake being open and a synchronized
+copy of the core's "library op in progress" level. That second term keeps
+the staging register frozen after a fabric reset has dropped a command that
+the library is still executing.
+
+Configuration shadow registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The shadow registers are reset by the core reset to zero, so every lane is
+disabled after a core reset. The configuration is the same for all four
+lanes except the enables. ``cfg_commit`` goes to ``wsu_library`` one cycle
+after the copy, so the library sees the new frame length, next slot and
+enables in the same cycle as the pulse.
+
+Lane status counters
+~~~~~~~~~~~~~~~~~~~~
+
+``wsu_host`` counts rising edges of each lane's ``stat_slot_done`` and
+``stat_overrun``. At a rising edge of ``stat_slot_done`` it also samples
+``stat_detect`` and ``stat_peak_lag``. Counting edges rather than levels
+keeps the counts right whether the lane holds these outputs for one cycle or
+longer. The lane outputs are registered on the top side before use.
+
+MBIST
+-----
+
+Start
+~~~~~
+
+A run is requested only by a rising edge of a start level, never by the
+level itself. There are two levels, one in the TAP (``MBIST_CTRL`` data
+register) and one in the fabric (``MBIST_CTRL`` register). Each is
+synchronized into the core by a ``sync_2ff`` that no reset clears, and
+compared with the value it had one cycle before.
+
+During a core reset, and during the synchronized reset of the level's own
+domain, the previous-value flop keeps loading the synchronized level, and no
+edge is reported. A level that was left high by an earlier run, or that
+rises while the core is in reset, therefore never starts a run after the
+reset. Only a change after the reset does.
+
+A request is accepted only when all of these hold in the same cycle:
+
+- every lane enable in the shadow registers is clear,
+- no lane reports ``stat_busy`` or ``stat_waiting``,
+- no lane holds ``wb_valid``,
+- ``wsu_host`` has no command open or in progress,
+- no run is active.
+
+A lane disable takes effect when the lane's current slot ends, so a lane
+that still replays after its enable was cleared keeps ``stat_busy`` high and
+the request is refused. A refused request sets ``rejected``, and an accepted
+one clears it.
+
+Run
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Action
+   * - ``IDLE``
+     - Wait for an accepted request.
+   * - ``SELECT``
+     - Raise ``bist_select`` to the lanes and the library, clear the fail
+       bits and ``done``, and wait 3 cycles for the select to pass the
+       boundary registers.
+   * - ``RUN``
+     - Pulse ``bist_start`` to the four lanes and start ``wsu_bist`` in the
+       same cycle. Collect each lane's ``bist_done`` and ``bist_fail`` and
+       the top engine's result. A lane's ``bist_done`` is ignored for the
+       first 4 cycles after the pulse, so a done level left from an earlier
+       run is not taken.
+   * - ``FINISH``
+     - Drop ``bist_select``, pulse ``prefetch_invalidate``, set ``done`` and
+       ``pass``.
+
+A unit that has not reported done 4,095 cycles after the start pulse has
+all its fail bits set, and ``timeout`` is set. The run then finishes.
+
+Every engine starts in the same cycle, so the run length is the top
+engine's: March C- takes 10N cycles, 2,560 for the 256-word macros, while
+the lanes' 128-word banks take 1,280. With the select and pipeline cycles a
+run takes about 2,570 core cycles. A run through the TAP adds one
+instruction scan, one control scan and status polls, about 150 TCK periods
+(4,200 core cycles), so a TAP-driven run ends within about 7,000 core
+cycles, well inside the 50,000-cycle limit.
+
+Top engine
+~~~~~~~~~~
+
+``wsu_bist`` runs March C- on the five library macros and the schedule
+macro in parallel, all 256 words, through ``wsu_library``'s ``bist_*``
+ports. The elements are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+     - Cycles
+   * - M0
+     - up
+     - w0
+     - 256
+   * - M1
+     - up
+     - r0, w1
+     - 512
+   * - M2
+     - up
+     - r1, w0
+     - 512
+   * - M3
+     - down
+     - r0, w1
+     - 512
+   * - M4
+     - down
+     - r1, w0
+     - 512
+   * - M5
+     - up
+     - r0
+     - 256
+
+Each read is compared two cycles after its request. In the first cycle each
+16-bit group of a macro's read data is compared with the background and
+reduced to one miss bit, which is registered. In the second cycle the miss
+bits of each macro are ORed into that macro's sticky fail bit. The library
+macros end the run holding zeros, so every state reads back with its valid
+flag clear and restores the cold-start defaults.
+
+Soft-bit bus
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Stage
+     - Clock
+     - Placement
+   * - 1
+     - ``clk``
+     - Within 20 um of the west pins. Takes every cycle.
+   * - 2
+     - gated by stage 1 valid
+     - Between the two, clear of the library.
+   * - 3
+     - gated by stage 2 valid
+     - Within 20 um of the east pins.
+
+The valid bit of every stage is clocked every cycle and has no reset, so an
+idle input flushes the bus within 3 cycles and a core reset never drops a
+beat. The data of stages 2 and 3 is clocked only when the previous stage
+holds a valid beat, through eight ``clock_gate`` instances per stage
+(120 bits each), with ``scan_en`` on their test input.
+
+TAP
+---
+
+``trst_n`` enters a ``reset_sync`` clocked by ``tck``, which clears at once
+and releases on the second rising edge of ``tck``. Its output is the
+asynchronous clear of every TAP control flop, so the TAP reaches
+Test-Logic-Reset with TCK stopped. While ``test_mode`` is high the
+synchronizer input is held low, so these flops stay cleared during scan.
+
+These flops use the asynchronous-reset flop and are left off the scan
+chains, because scan cannot control their clear. The negative-edge output
+flops are left off as well, to avoid a falling-edge flop and its lockup in
+a rising-edge chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 50
+
+   * - Flops
+     - Count
+     - Kind
+   * - ``u_tap/u_reset_sync`` stages
+     - 2
+     - asynchronous clear
+   * - TAP controller state
+     - 4
+     - asynchronous clear, reset state Test-Logic-Reset
+   * - Instruction register update stage
+     - 4
+     - asynchronous clear to IDCODE
+   * - MBIST control update stage (start level)
+     - 1
+     - asynchronous clear
+   * - ``tdo``, ``tdo_oe``
+     - 2
+     - falling edge, no reset
+
+The shift stages of the instruction and data registers are ordinary flops on
+the chains. Test-Logic-Reset also clears the start level.
+
+The status data register captures the core's MBIST flags through
+``sync_2ff`` on ``tck``. The fail bits are captured straight from the core
+flops, ANDed with the synchronized ``done``. They are stable whenever
+``done`` is set, so this is a qualified crossing.
+
+Clock-domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Signal
+     - From, to
+     - Crossing
+   * - Command request flag
+     - ``hclk``, ``clk``
+     - ``sync_2ff``, toggle
+   * - Command acknowledge flag
+     - ``clk``, ``hclk``
+     - ``sync_2ff``, toggle
+   * - Library op in progress
+     - ``clk``, ``hclk``
+     - ``sync_2ff``, level
+   * - ``CMD`` op and index, ``STAGE*``, ``CFG_*``
+     - ``hclk``, ``clk``
+     - qualified by the request flag, stable while busy
+   * - Read-back register
+     - ``clk``, ``hclk``
+     - qualified by the acknowledge flag, stable while not busy
+   * - MBIST start levels
+     - ``hclk``, ``tck`` to ``clk``
+     - ``sync_2ff`` without clear, edge detector
+   * - MBIST running, done, pass, rejected, timeout
+     - ``clk``, ``hclk`` and ``tck``
+     - ``sync_2ff``, level
+   * - MBIST fail bits
+     - ``clk``, ``hclk`` and ``tck``
+     - qualified by the synchronized ``done``
+   * - Core reset
+     - ``clk``, ``hclk`` and ``tck``
+     - ``sync_2ff``
+   * - Fabric reset, TAP reset
+     - ``hclk``, ``tck`` to ``clk``
+     - ``sync_2ff``
+
+Every crossing keeps its maximum-delay constraint with no hold check in
+every mode. In capture only one of ``clk``, ``hclk`` and ``tck`` pulses in a
+capture cycle and the other two are held low, so no crossing launches and
+captures in the same cycle. The test-mode definition and the capture
+constraints keep this rule.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - Reset
+     - Synchronizer
+     - Clears
+   * - core (``rst_n``)
+     - ``sync_2ff`` on ``clk`` and one register, 3 cycles
+     - ``wsu_host``, ``wsu_mbist``, ``wsu_bist``, ``wsu_library``, slot pin
+       register
+   * - core, seen on ``hclk``
+     - ``sync_2ff`` on ``hclk``
+     - fabric end of the handshake, sets ``STATUS.core_reset``
+   * - core, seen on ``tck``
+     - ``sync_2ff`` on ``tck``
+     - status bit only
+   * - fabric (``hresetn``)
+     - ``sync_2ff`` on ``hclk``, 2 cycles
+     - ``wsu_ahb`` control
+   * - fabric, seen on ``clk``
+     - ``sync_2ff`` on ``clk``
+     - core end of the handshake, MBIST start edge
+   * - TAP (``trst_n``)
+     - ``reset_sync`` on ``tck``
+     - TAP control flops, asynchronously
+   * - TAP, seen on ``clk``
+     - ``sync_2ff`` on ``clk``
+     - MBIST start edge
+
+In ``test_mode`` the core and fabric resets come straight from their pins,
+so scan controls them. The minimum length of each reset and what an access
+right after it does are given in the top port note.
+
+When the core resets in the middle of a command, ``wsu_host`` and the
+library are cleared and the fabric, on seeing the synchronized reset, clears
+its request flag and sets ``STATUS.dropped``. When the fabric resets in the
+middle of a command, ``wsu_host`` clears its synchronizer and acknowledge
+flag. A library op already issued finishes, because the library needs
+``host_cmd_valid`` held until ``host_cmd_done``, but its completion is not
+acknowledged. Either way both flags are zero when both sides leave reset, so
+no command runs twice and none runs from cleared registers.
+
+Contract with the library
+-------------------------
+
+The control units use the ports of ``wsu_library`` as its own specification
+lists them. These points are fixed on our side:
+
+- ``bist_rdata_library`` and ``bist_rdata_schedule`` are the macros' read
+  data, valid in the cycle after the ``bist_req`` that read them.
+  ``wsu_bist`` registers its requests, so the data is compared two cycles
+  after the request leaves it.
+- ``host_cmd_op``, ``host_cmd_index`` and ``host_cmd_data`` are stable from
+  ``host_cmd_valid`` rising until ``host_cmd_done``.
+- ``cfg_commit`` is a one-cycle pulse after every configuration commit.
+
+Verification
+------------
+
+The unit benches and the top testbench cover these points:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Rule
+     - Test or assertion
+   * - MBIST starts only on a change of a start level after every reset
+     - TAP start, TCK stopped, core reset, no run follows. Assertion that
+       ``bist_select`` rises only after an accepted start edge.
+   * - MBIST starts only with every lane disabled and idle, and no
+       write-back or host command pending
+     - Start request during a slot and during a command is refused and sets
+       ``rejected``. Assertion on the accept conditions.
+   * - A reset of either side drops the command in flight and no command
+       runs twice
+     - Each reset alone in every cycle of a command. Assertion that
+       ``host_cmd_valid`` rises only for a new request.
+   * - TAP reaches Test-Logic-Reset under ``trst_n`` with TCK stopped
+     - TAP reset with TCK stopped, then an IDCODE scan.
+   * - Bus latency exactly 3 with no reset
+     - Core reset while the bus streams, every beat checked 3 cycles later.
+   * - March C- finds a stuck bit in every macro
+     - Unit bench with a faulty macro model, one run per macro position.
