@@ -1,0 +1,481 @@
+Lane control
+============
+
+The lane's control units are the capture buffer (``lane_buffer``), the
+preamble correlator (``lane_correlator``), the slot sequencer
+(``lane_sequencer``) and the MBIST engine (``lane_bist``). Together with the
+four DSP units of ``spec/lane_datapath.rst`` they make up ``wsu_lane``. The
+buffer holds two preamble windows, the correlator finds where the preamble
+starts, and the sequencer replays the window through the DSP units in up to
+four passes and writes the refined state back to the top. The port behaviour
+is in ``interface/lane.rst``. This note gives the rules inside the lane that
+the lane testbench and the reference model need.
+
+W is the replay width (``REPLAY_WIDTH``, 1 to 3, 2 by default). Cycle numbers
+count rising edges of ``clk``. Sample and symbol indices count from the first
+sample of the captured window.
+
+Capture buffer
+--------------
+
+Banks
+~~~~~
+
+The buffer is ten ``sram_128x64`` banks. A window of 640 symbols (1,280 T/2
+samples, 64 beats) fills one half of every bank. Symbol ``s`` of the window
+in half ``h`` is stored in bank ``s mod 10`` at row ``s div 10 + 64h``. A bank
+word holds the symbol's two T/2 samples, the earlier one in bits 31:0, each in
+the capture-beat sample format of ``interface.rst``. Beat ``b`` of a window
+therefore writes row ``b + 64h`` of all ten banks at once, bank ``k`` taking
+bits ``64k+63:64k`` of the beat.
+
+Capture
+~~~~~~~
+
+* The beat taken at the port is held in the capture input register and a
+  second register, and is written two cycles after it was taken.
+* A capture write uses all ten banks, so it always has priority. A replay read
+  that would fall in the same cycle is held back one cycle, and the replay
+  stream simply has no beat in that cycle (``replay_valid`` low).
+* Each slot captures into one half. A slot that starts while no slot is
+  replaying takes the half other than the one last captured. A slot that
+  starts while another slot is replaying takes the half that the replaying slot
+  does not read.
+* Capture ends after the 64th beat. The window is then complete three cycles
+  after that beat was taken at the port.
+
+Replay
+~~~~~~
+
+A pass reads the symbols from a start symbol ``a`` to the end of the window,
+W consecutive symbols a cycle. Symbols ``a+Wj`` to ``a+Wj+W-1`` form replay
+beat ``j``, and a pass has ``floor((640 - a) / W)`` beats, so the last W-1
+symbols of the window may be left out. Replay addresses therefore never leave
+the half that the slot captured (checked by an assertion).
+
+The W symbols of a beat lie in W different banks. Each bank gets the row of
+the symbol that falls in it, and the beat's symbols are picked from the bank
+outputs by W ten-to-one multiplexers. The SRAM access, the multiplexer and the
+wire to its register must fit in one cycle, so the bank addresses are set from
+a register and the multiplexer output is registered:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Step
+   * - n
+     - bank rows and multiplexer selects computed from the symbol address
+   * - n+1
+     - rows in the address register, bank access
+   * - n+2
+     - multiplexed beat in the replay register, ``replay_valid`` high
+
+``replay_data`` carries symbol ``a+Wj+w`` in bits ``64w+63:64w``, earliest at
+the LSB. ``replay_first`` and ``replay_last`` mark beats 0 and the last beat of
+the pass.
+
+Correlator
+----------
+
+Preamble sequence
+~~~~~~~~~~~~~~~~~
+
+The preamble is an m-sequence ``c[n]`` of length L = 127 (``cfg_seq_long`` =
+0, m = 7 stages) or L = 255 (``cfg_seq_long`` = 1, m = 8 stages), repeated
+over the 640 symbols of the window from the preamble start. It comes from a
+Fibonacci LFSR:
+
+* ``c[n] = cfg_seq_seed[n]`` for n = 0 to m-1,
+* ``c[n+m]`` = XOR of ``c[n+i]`` over every i from 0 to m-1 with
+  ``cfg_seq_taps[i]`` = 1.
+
+Bit 7 of ``cfg_seq_taps`` and ``cfg_seq_seed`` is unused for L = 127. The
+seed must not be zero, and the taps must give an m-sequence. Two examples
+checked for full length are ``8'h41`` (L = 127, ``c[n+7] = c[n+6] ^ c[n]``)
+and ``8'h71`` (L = 255, ``c[n+8] = c[n+6] ^ c[n+5] ^ c[n+4] ^ c[n]``).
+
+Preamble symbol ``n`` is ``X = (1-2c[n])(3+3j)`` and
+``Y = (1-2c[(n + L div 2) mod L])(3-3j)`` at the amplitude that
+``spec/lane_datapath.rst`` fixes for the 16QAM corner points.
+
+Correlation
+~~~~~~~~~~~
+
+Let ``sx[n] = 1 - 2c[n]`` and ``sy[n] = 1 - 2c[(n + L div 2) mod L]``, and let
+``XI[i]``, ``XQ[i]``, ``YI[i]`` and ``YQ[i]`` be the four signed 8-bit
+components of T/2 sample ``i``. For each lag ``l`` of the window in use and
+each period ``p`` from 0 to K-1, the correlator forms, over the L symbols
+``n = pL`` to ``pL+L-1``:
+
+* ``AXI = sum sx[n] XI[l+2n]``, ``AXQ = sum sx[n] XQ[l+2n]``,
+* ``AYI = sum sy[n] YI[l+2n]``, ``AYQ = sum sy[n] YQ[l+2n]``,
+* ``E(l, p) = AXI^2 + AXQ^2 + AYI^2 + AYQ^2``.
+
+Each sum fits 16 bits signed, since 255 x 128 < 2^15. The lag's power is
+averaged over the periods by a shift and reduced to 16 bits:
+
+* ``P(l) = (sum over p of E(l, p)) >> log2(K)``,
+* ``Q(l) = min(P(l) >> 16, 65535)``.
+
+K is ``2^cfg_avg_log2`` with two limits, so that K x L stays at most 625: a
+value of 3 counts as 2 (K = 4), and with L = 255 a value of 2 or 3 counts as 1
+(K = 2). The products used are 127, 254, 508, 255 and 510 symbols.
+
+The peak is the smallest lag whose ``Q`` is the largest of the 16. The window
+is detected when ``Q(peak) >= cfg_threshold``, so a threshold of zero always
+detects. A clean preamble of amplitude ``a`` per component at its own lag gives
+``Q = (4 (L a)^2) >> 16``. For the corner points at (96, 96), that is 9,072 at
+L = 127 and 36,576 at L = 255.
+
+Windows
+~~~~~~~
+
+The two search windows are fixed: lags 0 to 15 and lags 16 to 31. Window 1 is
+replayed from symbol 8 (sample 16) with its 16 lags counted from there, so
+both windows use the same hardware. The terms of lag ``l`` use samples up to
+``l + 2(KL - 1)``, at most 1,049, which both windows' passes cover at every W.
+
+Pass 1 searches the window that holds the restored integer offset (window 1
+when the offset is 16 or more). If it finds no peak at or above the threshold,
+pass 1 is repeated once on the other window. The correlator runs only in
+pass 1 and its repeat.
+
+Sign sequences
+~~~~~~~~~~~~~~
+
+The X signs come from an LFSR started at the seed. The Y signs come from a
+second LFSR started ``L div 2`` steps ahead. That start state is computed when
+the slot becomes active, two steps a cycle, so it takes 32 cycles at L = 127
+and 64 at L = 255. For a slot that did not wait this runs while the window is
+captured and costs nothing.
+
+Sequencer
+---------
+
+Slot life
+~~~~~~~~~
+
+A slot is opened by ``slot_start`` and goes through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Left when
+   * - active, preparing
+     - window captured, restore received, Y start state ready, DSP idle
+   * - passes
+     - last pass rewound, or no detection in either window
+   * - write-back
+     - ``wb_ready`` seen
+   * - waiting (only for a slot opened during another slot's passes)
+     - the other slot ends: the waiting slot becomes active, preparing
+
+The lane takes its configuration (every ``cfg_*`` input except ``cfg_enable``)
+into slot registers when a slot becomes active. A waiting slot therefore runs
+with the configuration present when it leaves waiting.
+
+Restore register
+~~~~~~~~~~~~~~~~
+
+The restore register holds the source tag and the 640-bit state of the slot
+that is open for restore. A slot is open from its ``slot_start`` until its
+state is loaded into the DSP units at the start of pass 1. At most one slot is
+open at a time. Every restore request is acknowledged, and its state and tag
+replace the restore register if a slot is open. A request that arrives while
+no slot is open is acknowledged and discarded. The slot cannot leave the
+preparing state until at least one restore has been latched for it.
+
+Cold start
+~~~~~~~~~~
+
+If the valid bit (624) of the restored state is 0, the slot starts from the
+cold-start values instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Cold value
+   * - tap 2 (XX centre) and tap 17 (YY centre), real part
+     - ``cfg_cold_tap``
+   * - every other tap part
+     - 0
+   * - timing phase
+     - ``cfg_cold_phase``
+   * - timing rate
+     - 0
+   * - carrier phase
+     - 0
+   * - carrier frequency
+     - ``cfg_cold_freq``
+   * - refine count
+     - 0
+
+Passes
+~~~~~~
+
+The timing phase's integer part ``o`` (bits 15:10, the offset in T/2 samples)
+belongs to the sequencer. The fraction (bits 9:0) belongs to the DSP units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Start symbol, ``start_odd``
+     - Loops enabled
+     - Gain entries
+   * - 1
+     - 8 x window, 0
+     - timing
+     - 0 to 3
+   * - 1 repeated
+     - 8 x other window, 0
+     - timing
+     - 0 to 3
+   * - 2
+     - ``o div 2``, ``o mod 2``
+     - timing, equalizer, carrier
+     - 4 to 7
+   * - 3
+     - ``o div 2``, ``o mod 2``
+     - timing, equalizer, carrier
+     - 8 to 11
+
+Each pass goes as follows:
+
+1. Before pass 1 and before its repeat, ``dsp_load`` loads the restored (or
+   cold) state into the DSP units, so a repeat starts clean.
+2. ``pass_begin`` is pulsed with ``start_odd``, the loop enables and the first
+   gains, and the buffer starts the pass.
+3. After the last replay beat the sequencer waits for ``dsp_idle``.
+4. If pass 1 found no peak and the other window is untried, go to step 1 with
+   the other window. If neither window detects, the slot ends here.
+5. ``pass_rewind`` is pulsed, and the sequencer waits for ``dsp_idle`` again.
+   The DSP units rewind each enabled loop by the symbols it processed, so the
+   phases refer to the preamble start. No rewind is issued before pass 1.
+6. The integer offset is updated from the peak lag ``l`` or from
+   ``cur_sample_steps`` (``d``, signed), read after the rewind:
+
+   * after a detecting pass 1: ``o = l`` when ``l - d`` is even, else
+     ``l - 1``, or 1 when ``l`` is 0. This keeps the parity that the timing
+     loop locked to, so symbol centres stay on the interpolator's grid.
+   * after passes 2 and 3: ``o = o + d``.
+
+   In both cases ``o`` is limited to 0 to 63, and a limited value sets the
+   clamp flag.
+
+The sequencer ignores ``dsp_idle`` for four cycles after each replay beat and
+each ``pass_rewind``, so the DSP units have that long to lower it.
+
+Gain schedule
+~~~~~~~~~~~~~
+
+``cfg_gains`` holds twelve 20-bit entries, entry ``e`` at bits
+``20e+19:20e``, each ``{carrier_ki, carrier_kp, eq_mu, timing_ki,
+timing_kp}`` from MSB to LSB. A gain is a right shift, and 4'hF means a gain
+of zero. Pass ``p`` uses entries ``4(p-1)`` to ``4(p-1)+3`` in four steps.
+Replay beat ``j`` of a pass belongs to step ``min(3, (W j) div 160)``, so the
+steps start at pass symbols 0, 160, 320 and 480 (rounded up to a whole beat).
+The gain outputs change in the cycle in which that beat is on ``replay_data``
+and hold until the next change.
+
+Write-back
+~~~~~~~~~~
+
+After pass 3 is rewound the sequencer packs the state in the positions of
+``interface.rst`` and raises ``wb_valid`` with ``wb_source``, the tag latched
+with the restore:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Written value
+   * - taps, timing rate, carrier phase, carrier frequency
+     - ``cur_taps``, ``cur_timing_rate``, ``cur_carrier_phase``,
+       ``cur_carrier_freq``
+   * - timing phase
+     - ``{o, cur_timing_phase[9:0]}``
+   * - valid
+     - 1
+   * - refine count
+     - restored count plus one, held at 127 (1 after a cold start)
+   * - flags (639:632)
+     - ``wb_status``
+
+``wb_status`` is the status byte of the slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Meaning
+   * - 0
+     - preamble detected (1 on every write-back)
+   * - 1
+     - cold start, the restored valid bit was 0
+   * - 2
+     - pass 1 was repeated on the other window
+   * - 3
+     - the peak is in window 1 (lags 16 to 31)
+   * - 4
+     - the integer offset was limited to 0 or 63 after some pass
+   * - 7:5
+     - 0
+
+With no detection in either window the slot ends with no write-back, so the
+library keeps its state. The status outputs show the outcome (see
+``interface/lane.rst``).
+
+Slot overlap
+~~~~~~~~~~~~
+
+A ``slot_start`` that comes while a slot is busy opens a second slot, which
+captures into the other half. What happens to the slots already there:
+
+* A slot in its passes or write-back carries on. The new slot waits.
+* A slot that has not started pass 1 (a waiting slot, or an active slot still
+  preparing) is dropped and ``stat_overrun`` pulses once. So a third strobe
+  drops the waiting slot.
+
+While a slot waits it is the open slot, so every restore resend replaces its
+restore register. When the slot ahead ends (write-back accepted or no
+detection) the waiting slot becomes active, provided the lane is still
+enabled. A waiting slot found with ``cfg_enable`` low at that point is dropped
+without status.
+
+Slot budget
+~~~~~~~~~~~
+
+The slot must finish (last write-back accepted) within 2,100 cycles of
+``slot_start`` in the worst case, window repeat included. The datapath drain
+and rewind, ``D``, comes from ``spec/lane_datapath.rst``, and the budget below
+takes D = 30. The top acknowledges a write-back within 8 cycles in the worst
+case of four lanes and a prefetch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (cycles from ``slot_start``)
+     - W = 1
+     - W = 2
+     - W = 3
+   * - ``slot_start`` registered, ``cap_ready`` up
+     - 2
+     - 2
+     - 2
+   * - preamble start, at most 16 cycles after the strobe, and 64 beats
+     - 78
+     - 78
+     - 78
+   * - window complete in the banks
+     - 3
+     - 3
+     - 3
+   * - load, begin and replay latency, pass 1 (4 cycles)
+     - 4
+     - 4
+     - 4
+   * - pass 1 beats, window 0
+     - 640
+     - 320
+     - 213
+   * - drain, D
+     - 30
+     - 30
+     - 30
+   * - load, begin and latency, pass 1 repeated
+     - 4
+     - 4
+     - 4
+   * - pass 1 beats, window 1
+     - 632
+     - 316
+     - 210
+   * - drain, rewind and offset update (D + 6)
+     - 36
+     - 36
+     - 36
+   * - pass 2: begin and latency, beats at o = 0, drain, rewind
+     - 3 + 640 + 36
+     - 3 + 320 + 36
+     - 3 + 213 + 36
+   * - pass 3: the same
+     - 3 + 640 + 36
+     - 3 + 320 + 36
+     - 3 + 213 + 36
+   * - pack, ``wb_valid`` out, acknowledge, ``wb_ready`` registered
+     - 2 + 8 + 1
+     - 2 + 8 + 1
+     - 2 + 8 + 1
+   * - total, worst case
+     - 2,798
+     - 1,522
+     - 1,095
+
+W = 1 misses the 2,100-cycle bound once the window repeat is counted (and by
+32 cycles even without it), so W is 2 or 3. At W = 2 the margin is 578
+cycles. D is counted four times, so the bound also holds at W = 2 for a
+datapath drain of up to about 170 cycles. A slot
+that waits behind another is not held to this bound, and the 64 capture
+writes of a waiting slot delay the replaying slot by up to 64 cycles.
+
+MBIST
+-----
+
+``lane_bist`` tests the ten banks in parallel with March C-, one access a
+cycle on every bank, N = 128 words:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Order
+     - Operations
+   * - 1
+     - up
+     - write 0
+   * - 2
+     - up
+     - read 0, write 1
+   * - 3
+     - up
+     - read 1, write 0
+   * - 4
+     - down
+     - read 0, write 1
+   * - 5
+     - down
+     - read 1, write 0
+   * - 6
+     - up
+     - read 0
+
+Data 0 is all zeros and data 1 all ones across the 64 bits. The run is 10N =
+1,280 access cycles. Each bank has its own comparator, which checks the read
+data in the cycle after the access. A mismatch sets that bank's
+``bist_fail`` bit, which stays set until the next start.
+
+A run starts on a rising edge of ``bist_start`` (as registered in the lane)
+while ``bist_select`` is high and the lane is idle and disabled. During a lane
+reset the edge detector's previous-value flop is loaded with the current
+``bist_start`` level, so a level held high across a reset does not start a
+run. ``bist_done`` falls when a run starts and rises when its last read has
+been compared, 1,283 cycles after the start edge is registered, and stays high
+until the next start. The banks leave MBIST holding data 0.
+
+Reset
+-----
+
+``rst_n`` is synchronized in the lane by ``sync_2ff`` and registered once, so
+the lane's synchronous reset is asserted from the third edge that samples
+``rst_n`` low and released at the third edge that samples it high. ``rst_n``
+must be low for at least 4 cycles. A reset clears every control register of
+the lane: slot states, restore and write-back handshakes, capture and replay
+counters, the correlator's state and results, the sequencer, the DSP units'
+valid and loop state as their note says, the MBIST engine with ``bist_done``
+and ``bist_fail``, and the status outputs. The banks, the restore register's
+data and the replay data registers are not cleared. A reset aborts a slot
+wherever it is, with no write-back and no status.
