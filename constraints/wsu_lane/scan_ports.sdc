@@ -1,0 +1,8 @@
+# SCAN PORTS
+# In the functional modes the scan ports idle, and they keep the tester's 40% share of the period only so
+# that no path from or to them is left unconstrained.
+set scan_budget [expr {0.4 * $core_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in* scan_en test_mode}]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
