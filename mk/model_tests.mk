@@ -1,0 +1,9 @@
+# REFERENCE MODEL
+PYTHON ?= python3
+MODEL_THREADS ?= 1
+
+.PHONY: model-test
+
+model-test:
+	cd model && PYTHONDONTWRITEBYTECODE=1 OPENBLAS_NUM_THREADS=$(MODEL_THREADS) OMP_NUM_THREADS=$(MODEL_THREADS) \
+		$(PYTHON) -m pytest -q -p no:cacheprovider tests

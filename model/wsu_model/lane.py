@@ -1,0 +1,170 @@
+"""Slot sequencing of one lane: window search, three passes, rewinds and write-back."""
+
+from dataclasses import dataclass, field
+
+from .correlator import LAGS, correlate
+from .datapath import Datapath, Gains
+from .lfsr import m_sequence
+from .state import FRACTION_BITS, LaneState, cold_state
+
+STEP_SYMBOLS = 160
+WINDOW_SYMBOLS = 640
+PASS_ENABLES = {1: (True, False, False), 2: (True, True, True), 3: (True, True, True)}
+OFFSET_LIMIT = 63
+
+# wb_status bits
+STATUS_DETECT = 0x01
+STATUS_COLD = 0x02
+STATUS_REPEAT = 0x04
+STATUS_WINDOW1 = 0x08
+STATUS_CLAMP = 0x10
+
+
+def default_gains():
+    """Gain table, entry 4*(pass-1)+step."""
+    table = []
+    for timing_kp, timing_ki in ((5, 10), (6, 11), (7, 12), (8, 13)):
+        table.append(Gains(timing_kp, timing_ki, 15, 15, 15))
+    for eq_mu, carrier_kp, carrier_ki in ((7, 8, 7), (8, 8, 8), (8, 9, 8), (9, 9, 9)):
+        table.append(Gains(10, 14, eq_mu, carrier_kp, carrier_ki))
+    for eq_mu, carrier_kp, carrier_ki in ((8, 9, 8), (9, 9, 9), (10, 10, 9), (10, 10, 10)):
+        table.append(Gains(9, 13, eq_mu, carrier_kp, carrier_ki))
+    return table
+
+
+def pack_gains(table):
+    word = 0
+    for index, gains in enumerate(table):
+        word |= gains.entry() << (20 * index)
+    return word
+
+
+def unpack_gains(word):
+    return [Gains.from_entry((word >> (20 * index)) & 0xFFFFF) for index in range(12)]
+
+
+@dataclass
+class LaneConfig:
+    seq_taps: int = 0x41
+    seq_seed: int = 0x01
+    seq_long: bool = False
+    avg_log2: int = 2
+    threshold: int = 600
+    gains: list = field(default_factory=default_gains)
+    cold_phase: int = (8 << FRACTION_BITS) | 512
+    cold_freq: int = 0
+    cold_tap: int = 4096
+    width: int = 2
+
+    def chips(self):
+        return m_sequence(self.seq_taps, self.seq_seed, self.seq_long)
+
+
+@dataclass
+class PassRecord:
+    number: int
+    window: int
+    start_symbol: int
+    start_odd: int
+    symbols: int
+    record: dict
+
+
+@dataclass
+class SlotResult:
+    detected: bool
+    peak_lag: int
+    detections: list
+    status: int
+    state: LaneState          # write-back state; at no detection, the state after the last pass
+    passes: list
+
+    @property
+    def replay_beats(self):
+        return [p.symbols for p in self.passes]
+
+
+def pass_beats(start_symbol, width):
+    return (WINDOW_SYMBOLS - start_symbol) // width
+
+
+def gain_step(symbol, width):
+    """Step of the gain schedule for pass symbol n: steps change on whole beats."""
+    beat = symbol // width
+    return min(3, (width * beat) // STEP_SYMBOLS)
+
+
+def offset_after_detection(lag, steps):
+    """Integer offset after a detecting pass 1, keeping the parity the timing loop locked to."""
+    if (lag - steps) % 2 == 0:
+        return lag
+    return 1 if lag == 0 else lag - 1
+
+
+def limit_offset(offset):
+    limited = min(max(offset, 0), OFFSET_LIMIT)
+    return limited, limited != offset
+
+
+def run_slot(samples, restored, config, datapath=None):
+    """Run one slot on the 1280 captured T/2 samples of its window."""
+    status = 0
+    if not restored.valid:
+        restored = cold_state(config.cold_phase, config.cold_freq, config.cold_tap)
+        status |= STATUS_COLD
+    dsp = datapath or Datapath()
+    chips = config.chips()
+    width = config.width
+    passes = []
+
+    def gains_for(number):
+        entries = config.gains[4 * (number - 1):4 * number]
+        return lambda n: entries[gain_step(n, width)]
+
+    def replay(number, window, start_symbol, start_odd):
+        symbols = width * pass_beats(start_symbol, width)
+        enables = PASS_ENABLES[number]
+        record = dsp.run_pass(samples, 2 * start_symbol + start_odd, symbols, enables,
+                              gains_for(number))
+        passes.append(PassRecord(number, window, start_symbol, start_odd, symbols, record))
+        return symbols
+
+    # PASS 1 AND ITS REPEAT
+    first_window = 1 if restored.timing_offset >= LAGS else 0
+    detections = []
+    for window in (first_window, 1 - first_window):
+        dsp.load(restored)
+        replay(1, window, 8 * window, 0)
+        detection = correlate(samples, chips, window, config.avg_log2, config.threshold,
+                              config.seq_long)
+        detections.append(detection)
+        if detection.detected:
+            break
+        status |= STATUS_REPEAT if window == first_window else 0
+
+    if not detection.detected:
+        return SlotResult(False, detection.peak_lag, detections, status,
+                          dsp.read_state(restored), passes)
+    status |= STATUS_DETECT
+    if detection.window == 1:
+        status |= STATUS_WINDOW1
+    symbols = passes[-1].symbols
+    dsp.rewind(symbols, *PASS_ENABLES[1][::2])
+    offset, clamped = limit_offset(offset_after_detection(detection.peak_lag, dsp.sample_steps))
+    status |= STATUS_CLAMP if clamped else 0
+
+    # PASSES 2 AND 3
+    for number in (2, 3):
+        symbols = replay(number, None, offset // 2, offset % 2)
+        timing_on, _, carrier_on = PASS_ENABLES[number]
+        dsp.rewind(symbols, timing_on, carrier_on)
+        offset, clamped = limit_offset(offset + dsp.sample_steps)
+        status |= STATUS_CLAMP if clamped else 0
+
+    # WRITE-BACK
+    state = dsp.read_state(restored)
+    state.timing_offset = offset
+    state.valid = 1
+    state.refine_count = min(restored.refine_count + 1, 127)
+    state.flags = status
+    return SlotResult(True, detection.peak_lag, detections, status, state, passes)
