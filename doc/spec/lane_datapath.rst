@@ -1,0 +1,541 @@
+Lane datapath
+=============
+
+The lane's DSP datapath refines the restored state on the replayed preamble.
+Four units make it up:
+
+* ``lane_interpolator`` takes the replay stream, resamples it with a cubic
+  Farrow interpolator at the timing loop's fractional phase, and controls the
+  pipeline (advance, drain, ``dsp_idle``).
+* ``lane_timing`` runs a Gardner detector on the interpolated T/2 stream, a PI
+  loop filter and the timing phase accumulator.
+* ``lane_equalizer`` is a 2x2 butterfly of four sub-filters with five complex
+  T/2 taps each. It puts out one symbol per polarization at symbol rate and
+  adapts its taps by delayed decision-directed LMS.
+* ``lane_carrier`` derotates the equalized symbols, slices them to 16QAM,
+  drives a decision-directed phase detector, a PI loop filter and the phase
+  accumulator, and returns the equalizer's error.
+
+W is the replay width (``REPLAY_WIDTH``, 1 to 3, 2 by default). Every unit
+handles W symbols, which is 2W T/2 samples per polarization, in each cycle.
+Control ports and their timing towards the sequencer are in
+``spec/lane_control.rst``.
+
+Number formats
+--------------
+
+All values are two's complement unless marked unsigned. Each value below is
+one component (I or Q), and every complex value has both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - Bits
+     - Scale
+   * - input sample ``x``
+     - 8
+     - capture-beat format, 16QAM level 1 = 32 (corner points at 96)
+   * - interpolated sample ``y``
+     - 10
+     - 2 per input LSB, level 1 = 64
+   * - equalized symbol ``z``, derotated symbol ``q``
+     - 11
+     - level 1 = 64
+   * - equalizer error ``e``
+     - 12
+     - level 1 = 64
+   * - tap ``h`` (state word)
+     - 14
+     - 1.0 = 2^12
+   * - tap accumulator ``H``
+     - 22
+     - 1.0 = 2^20, ``h = H >> 8``
+   * - timing position ``P``
+     - 27
+     - T/2 samples x 2^24, limited to -2^24 to 2^25 - 1
+   * - timing rate accumulator ``R``
+     - 24
+     - T/2 samples per symbol x 2^32, rate word = ``R >> 8``
+   * - carrier phase ``T``
+     - 20, unsigned
+     - turns x 2^20, phase word = ``T >> 4``
+   * - carrier frequency accumulator ``F``
+     - 24
+     - turns per symbol x 2^28, frequency word = ``F >> 8``
+   * - sine and cosine
+     - 12
+     - 1.0 = 2^11
+
+The preamble and payload are scaled so that the 16QAM level 1 is 32 input
+LSBs. The 8-bit samples then leave about 30% headroom above the corner points
+for overshoot and noise.
+
+Operators
+~~~~~~~~~
+
+* ``a >> k`` is an arithmetic shift, rounding towards minus infinity.
+* ``rnd(v, k) = (v + 2^(k-1)) >> k`` rounds half up.
+* ``shr(v, g)`` applies a 4-bit gain: ``v`` for g = 0, ``rnd(v, g)`` for g = 1
+  to 14, and 0 for g = 15.
+* ``satN(v)`` limits ``v`` to the N-bit signed range. Every ``sat`` named
+  below is applied, and no other value can overflow its width.
+* Complex products are formed from four real products, ``(a + jb)(c + jd) =
+  (ac - bd) + j(ad + bc)``, and rounded per component.
+
+Steps, beats and passes
+-----------------------
+
+The datapath is one pipeline that moves only in cycles in which ``advance``
+is high. ``advance`` is high when a replay beat of the running pass is in the
+interpolator's input register, and for the 18 drain steps after the pass's
+last beat. When the buffer stalls (``replay_valid`` low) every pipeline
+register of the four units holds. A pass therefore gives the same results for
+every stall pattern, and the equations below are written per beat. A cycle
+with ``advance`` high is called a step.
+
+We number things from the pass start:
+
+* ``x[i]`` is T/2 sample ``i`` of the pass. Replay beat ``r`` holds samples
+  ``2Wr`` to ``2Wr + 2W - 1``, and ``x[i] = 0`` for ``i < 0``.
+* Beat ``b`` of a unit is its ``b``-th output beat in the pass. It covers
+  symbols ``m = Wb`` to ``Wb + W - 1`` and T/2 samples ``2Wb`` to
+  ``2Wb + 2W - 1``. Replay beat ``b``, interpolator beat ``b``, equalizer
+  beat ``b`` and carrier beat ``b`` hold the same symbols.
+* N is the number of replay beats of the pass. The interpolator needs LA
+  beats of look-ahead (LA = 2 for W = 1, else 1) and the equalizer one more,
+  so the timing loop processes B = N - LA beats and the equalizer and carrier
+  loop process M = N - LA - 1 beats. The remaining symbols at the end of the
+  window are not processed.
+
+Control
+~~~~~~~
+
+* ``dsp_load`` loads the state words: ``H = h << 8`` for every tap,
+  ``P = phase[9:0] << 14``, ``R = rate << 8``, ``T = phase << 4`` and
+  ``F = freq << 8``. It must come while ``dsp_idle`` is high.
+* ``pass_begin`` must come while ``dsp_idle`` is high. It latches
+  ``start_odd`` and the three loop enables for the pass, clears every history
+  register (so samples before the pass start read as zero), clears the
+  integer part of ``P`` (``P = P mod 2^24``), clears the symbol counts, and
+  sets the carrier's symbol phases (see Carrier loop).
+* The gains that apply to a beat are those on the gain inputs while its
+  replay beat is on ``replay_data``. Each unit carries them down the pipeline
+  with the beat.
+* A loop whose enable is low holds its state (phase, rate or frequency, taps)
+  for the whole pass. Its outputs still flow.
+* ``pass_rewind`` rewinds each loop that was enabled in the pass just drained.
+  The timing loop counts ``n_t = W B`` symbols and the carrier loop
+  ``n_c = W M``. The rewind takes 11 cycles.
+* ``dsp_idle`` is low from the cycle after ``pass_begin`` until the drain has
+  finished, and from the cycle after ``pass_rewind`` until the rewind has
+  finished. It rises 21 cycles after the last replay beat is on
+  ``replay_data`` (with no stall in the drain) and 12 cycles after
+  ``pass_rewind``, so D = 33 for a drain and its rewind.
+* ``replay_first`` is only checked. A beat outside a pass is ignored.
+
+Interpolator
+------------
+
+Each of the four components (XI, XQ, YI, YQ) is interpolated on its own.
+Interpolator beat ``b`` uses the timing position ``P_b`` as below, with
+``d_b = P_b >> 24`` (-1, 0 or 1) and ``mu_b = (P_b mod 2^24) >> 14``
+(10 bits, unsigned). Output sample ``j`` of the beat's 2W samples is the cubic
+(Keys, a = -1/2) interpolant at ``n + mu_b / 1024`` with
+``n = j + start_odd + d_b``:
+
+* ``a = x[n-1]``, ``b = x[n]``, ``c = x[n+1]``, ``d = x[n+2]``,
+* ``v3 = -a + 3b - 3c + d``, ``v2 = 2a - 5b + 4c - d``, ``v1 = c - a``,
+  ``v0 = 2b``,
+* ``t2 = v2 + ((v3 mu_b) >> 10)``,
+* ``t1 = v1 + ((t2 mu_b) >> 10)``,
+* ``y[j] = sat10(v0 + ((t1 mu_b) >> 10))``.
+
+The coefficients are twice those of the usual Farrow form, so ``y`` has one
+bit more than ``x``. The step ``d_b`` moves the whole beat by one sample when
+the fraction crosses 0 or 1, and the fraction stays continuous. With
+``start_odd`` this reads samples ``j - 2`` to ``j + 4``, which sets LA.
+
+Timing loop
+-----------
+
+Gardner detector
+~~~~~~~~~~~~~~~~
+
+For symbol ``m`` the error is taken on the interpolated samples, with
+``y[j] = 0`` for ``j < 0``, summed over the four components:
+
+``e[m] = sum over XI, XQ, YI, YQ of (y[2m-2] - y[2m]) y[2m-1]``
+
+A late sampling phase gives a negative error. Beat ``b`` gives
+``E_b = 4 (e[Wb] + ... + e[Wb + W - 1])``.
+
+Loop filter and accumulator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the loop enabled, for every beat ``b`` from 0 to B - 1:
+
+* ``R_b = sat24(R_(b-1) + shr(E_b, timing_ki))``,
+* ``p_b = shr(E_b, timing_kp)``,
+* ``P_(b+1) = limP(P_b + W (R_(b-11) >> 8) + p_(b-11))``,
+
+where ``limP`` limits to -2^24 to 2^25 - 1, ``R_(-1)`` and every
+``R_(b-11)`` with ``b < 11`` are the value at the pass start, ``p_b = 0`` for
+``b < 0``, and ``P_0`` is the position after ``pass_begin``. An error first
+moves the phase 12 beats later. After beat B - 1 the last eleven terms
+``p_(B-11)`` to ``p_(B-1)`` are added one at a time, each followed by
+``limP``, with no further rate term. The limit keeps ``d`` within one sample
+each side for the whole pass (0.13 T/2 of drift at 100 ppm).
+
+Rewind and outputs
+~~~~~~~~~~~~~~~~~~
+
+``pass_rewind`` sets ``P = limP(P - n_t (R >> 8))``. After it:
+
+* ``cur_sample_steps`` is ``P >> 24`` sign-extended to 8 bits, the net
+  sample steps that the sequencer adds to the integer offset,
+* ``cur_timing_phase`` is ``(P mod 2^24) >> 14`` in bits 9:0 and zero in
+  bits 15:10,
+* ``cur_timing_rate`` is ``R >> 8``.
+
+Equalizer
+---------
+
+Filter
+~~~~~~
+
+Tap ``k`` of the state word is sub-filter ``k div 5`` (XX, XY, YX, YY) at
+position ``p = k mod 5``. ``XY`` takes the Y input to the X output. Taps
+filter the T/2 samples around each symbol centre ``2m``, position 2 on the
+centre:
+
+``zX[m] = sat11(rnd(sum over p of hXX[p] yX[2m+2-p] + hXY[p] yY[2m+2-p], 12))``
+
+``zY[m] = sat11(rnd(sum over p of hYX[p] yX[2m+2-p] + hYY[p] yY[2m+2-p], 12))``
+
+Each component is rounded and limited on its own. A unit centre tap
+(``h = 4096``) passes ``y`` to ``z`` unchanged in scale.
+
+LMS update
+~~~~~~~~~~
+
+The taps adapt once per beat on the beat's first symbol ``m = Wb``, with the
+error ``eX``, ``eY`` from the carrier loop:
+
+* ``gXX[p] = eX conj(yX[2m+2-p])``, ``gXY[p] = eX conj(yY[2m+2-p])``,
+* ``gYX[p] = eY conj(yX[2m+2-p])``, ``gYY[p] = eY conj(yY[2m+2-p])``,
+* ``H = sat22(H + shr(2 g, eq_mu))`` for each component of every tap.
+
+The delay is fixed: the taps that filter beat ``b`` hold the updates of beats
+0 to ``b - 12`` and no later one. After beat M - 1 the remaining twelve updates
+are applied in order. A gain of ``eq_mu`` = g corresponds to a normalized
+step size of ``2^-(g+7)``.
+
+Carrier loop
+------------
+
+Derotator and slicer
+~~~~~~~~~~~~~~~~~~~~
+
+Symbol ``k`` (0 to W - 1) of carrier beat ``b`` is derotated by the phase
+``theta_(b,k)``, common to both polarizations. With ``u = theta >> 10``,
+``s = S[u]`` and ``c = S[(u + 256) mod 1024]``, for each polarization:
+
+``q = sat11(rnd(zI c + zQ s, 11)) + j sat11(rnd(zQ c - zI s, 11))``
+
+The sine table holds ``S[u] = round(2048 sin(2 pi u / 1024))`` for u = 0 to
+1023, limited to -2047 and 2047. The slicer maps each component of ``q`` to a
+level ``D(v)``: 3 for ``v >= 128``, 1 for ``0 <= v < 128``, -1 for
+``-128 <= v < 0`` and -3 for ``v < -128``.
+
+Phase detector and filter
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``pd_b = sum over k and both polarizations of qQ D(qI) - qI D(qQ)``
+
+This is the imaginary part of ``q conj(D)``, positive when the symbol leads
+its decision. With the loop enabled, for every beat ``b`` from 0 to M - 1:
+
+* ``F_b = sat24(F_(b-1) + shr(64 pd_b, carrier_ki))``,
+* ``c_b = shr(64 pd_b, carrier_kp)``.
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
+
+All phase sums are taken modulo 2^20. With ``f_b = F_b >> 8``, the pass-start
+values ``T`` and ``f``, ``F_b`` of the pass start for ``b < 0`` and
+``c_b = 0`` for ``b < 0``:
+
+* ``theta_(0,k) = T + k f`` with the loop enabled, else ``T``,
+* ``theta_(b+1,0) = theta_(b,0) + W f_(b-6) + c_(b-6)``,
+* ``theta_(b+1,k) = theta_(b+1,0) + k f_(b-6)``.
+
+A detector output first moves the phase 7 beats later, and the derotator's
+input register to the applied phase register is exactly 7 steps. After beat
+M - 1 the last six terms ``c_(M-6)`` to ``c_(M-1)`` are added, and ``T``
+then holds the phase of the next symbol. ``pass_rewind`` sets
+``T = T - n_c f``. ``cur_carrier_phase`` is ``T >> 4`` and
+``cur_carrier_freq`` is ``F >> 8``.
+
+Equalizer error
+~~~~~~~~~~~~~~~
+
+For the beat's first symbol only (``k = 0``), and for each polarization,
+``eps = 64 D(qI) - qI + j (64 D(qQ) - qQ)`` is turned back into the
+equalizer's frame:
+
+``e = sat12(rnd(epsI c - epsQ s, 11)) + j sat12(rnd(epsQ c + epsI s, 11))``
+
+with ``c`` and ``s`` of ``theta_(b,0)``. The error therefore follows the
+carrier loop's correction, so the taps do not learn the carrier phase.
+
+Pipeline
+--------
+
+The table gives the step in which each register holds beat ``b``, counted
+from the step in which replay beat 0 is in the interpolator's input register.
+Multipliers sit alone in their stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Register
+   * - ``b``
+     - interpolator
+     - replay input register (beat ``b``, look-ahead only until ``b + LA``)
+   * - ``b + LA``
+     - interpolator
+     - reads ``P_b``, selects the samples, forms ``v0`` to ``v3``
+   * - ``+1`` to ``+7``
+     - interpolator
+     - coefficients, ``v3 mu``, ``t2``, ``t2 mu``, ``t1``, ``t1 mu``, ``y``
+   * - ``+8``, ``+9``, ``+10``
+     - timing
+     - differences, products, ``E_b``
+   * - ``+11``
+     - timing
+     - ``p_b`` and ``R_b``, added to ``P`` at the end of the step
+   * - ``+8``
+     - equalizer
+     - forms the products of beat ``b`` while ``y`` of beat ``b + 1`` arrives
+   * - ``+9``, ``+10``, ``+11``
+     - equalizer
+     - products, partial sums, ``z``
+   * - ``+12``
+     - carrier
+     - derotator input (applied phase loaded at the end of ``+11``)
+   * - ``+13`` to ``+17``
+     - carrier
+     - products, ``q``, decisions and ``eps``, ``pd`` and error products,
+       ``c_b``, ``F_b`` and ``e``
+   * - ``+18``
+     - carrier
+     - ``T`` and the symbol phases (the phase register of beat ``b + 7``
+       is loaded at the end of this step)
+   * - ``+18``, ``+19``
+     - equalizer
+     - gradient products, tap increments, added to ``H`` at the end of
+       ``+19``
+
+Ports
+-----
+
+Every unit has the parameter ``W`` (``REPLAY_WIDTH``) and the ports ``clk``
+and ``reset`` (active high, synchronous). Beat buses hold sample or symbol 0
+at the LSB. A T/2 sample of ``y`` is 40 bits (XI 9:0, XQ 19:10, YI 29:20, YQ
+39:30), a symbol of ``z`` is 44 bits (XI 10:0, XQ 21:11, YI 32:22, YQ 43:33),
+and ``eq_error`` is 48 bits (XI 11:0, XQ 23:12, YI 35:24, YQ 47:36).
+
+lane_interpolator
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``pass_begin``, ``start_odd``
+     - in
+     - 1, 1
+     - pass start and the T/2 offset's LSB
+   * - ``pass_rewind``
+     - in
+     - 1
+     - rewind pulse, only to lower ``dsp_idle``
+   * - ``replay_valid``, ``replay_first``, ``replay_last``
+     - in
+     - 1, 1, 1
+     - replay stream qualifiers
+   * - ``replay_data``
+     - in
+     - 64W
+     - 2W samples in the capture-beat sample format
+   * - ``gain_timing_kp``, ``gain_timing_ki``, ``gain_eq_mu``,
+       ``gain_carrier_kp``, ``gain_carrier_ki``
+     - in
+     - 4 each
+     - gains of the beat on ``replay_data``
+   * - ``timing_step``, ``timing_fraction``
+     - in
+     - 2, 10
+     - ``d`` and ``mu`` from the timing loop
+   * - ``timing_busy``, ``carrier_busy``
+     - in
+     - 1, 1
+     - rewinds in progress
+   * - ``advance``
+     - out
+     - 1
+     - pipeline step to every unit
+   * - ``phase_take``
+     - out
+     - 1
+     - a beat reads the timing position in this step
+   * - ``interp_valid``, ``interp_data``
+     - out
+     - 1, 80W
+     - interpolated beat ``y``
+   * - ``interp_gains``
+     - out
+     - 20
+     - the beat's gains, ``{carrier_ki, carrier_kp, eq_mu, timing_ki,
+       timing_kp}``
+   * - ``dsp_idle``
+     - out
+     - 1
+     - no pass, drain or rewind running
+
+lane_timing
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``advance``, ``phase_take``
+     - in
+     - 1, 1
+     - from the interpolator
+   * - ``dsp_load``, ``load_timing_phase``, ``load_timing_rate``
+     - in
+     - 1, 16, 16
+     - state load
+   * - ``pass_begin``, ``timing_enable``, ``pass_rewind``
+     - in
+     - 1, 1, 1
+     - pass control
+   * - ``interp_valid``, ``interp_data``, ``interp_gains``
+     - in
+     - 1, 80W, 20
+     - interpolated beat
+   * - ``timing_step``, ``timing_fraction``
+     - out
+     - 2, 10
+     - ``P >> 24`` and ``mu``, to the interpolator
+   * - ``cur_timing_phase``, ``cur_timing_rate``, ``cur_sample_steps``
+     - out
+     - 16, 16, 8
+     - state
+   * - ``rewind_busy``
+     - out
+     - 1
+     - rewind in progress
+
+lane_equalizer
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``advance``
+     - in
+     - 1
+     - from the interpolator
+   * - ``dsp_load``, ``load_taps``
+     - in
+     - 1, 560
+     - state load
+   * - ``pass_begin``, ``equalizer_enable``
+     - in
+     - 1, 1
+     - pass control
+   * - ``interp_valid``, ``interp_data``, ``interp_gains``
+     - in
+     - 1, 80W, 20
+     - interpolated beat
+   * - ``error_valid``, ``eq_error``, ``error_mu``
+     - in
+     - 1, 48, 4
+     - error of the beat's first symbol, with its gain
+   * - ``eq_valid``, ``eq_data``, ``eq_gains``
+     - out
+     - 1, 44W, 12
+     - equalized beat, ``{carrier_ki, carrier_kp, eq_mu}``
+   * - ``cur_taps``
+     - out
+     - 560
+     - taps in the state-word order
+
+lane_carrier
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``advance``
+     - in
+     - 1
+     - from the interpolator
+   * - ``dsp_load``, ``load_carrier_phase``, ``load_carrier_freq``
+     - in
+     - 1, 16, 16
+     - state load
+   * - ``pass_begin``, ``carrier_enable``, ``pass_rewind``
+     - in
+     - 1, 1, 1
+     - pass control
+   * - ``eq_valid``, ``eq_data``, ``eq_gains``
+     - in
+     - 1, 44W, 12
+     - equalized beat
+   * - ``error_valid``, ``eq_error``, ``error_mu``
+     - out
+     - 1, 48, 4
+     - equalizer error
+   * - ``cur_carrier_phase``, ``cur_carrier_freq``
+     - out
+     - 16, 16
+     - state
+   * - ``rewind_busy``
+     - out
+     - 1
+     - rewind in progress
+
+The lane connects ``dsp_idle``, the ``cur_*`` outputs and the control inputs
+to the sequencer, and the units to each other by name. The rest of the
+sequencer's ports are described in ``spec/lane_control.rst``.
+
+Checks in the RTL
+-----------------
+
+Assertions in the units check:
+
+* the carrier loop's 7 steps from the derotator input to the applied phase,
+* the equalizer error arriving exactly with its beat's LMS data,
+* ``replay_first`` on the first beat of a pass and no beat outside a pass,
+* ``pass_begin``, ``pass_rewind`` and ``dsp_load`` only while idle.
