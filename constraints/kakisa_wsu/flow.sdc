@@ -1,4 +1,9 @@
 set constraints_dir [file dirname [file normalize [info script]]]
+# The flow reads a copy of this file from its results folder, where the parts are missing. They are then
+# taken from beside the original, which the flow names in SDC_FILE.
+if {![file exists $constraints_dir/clocks.sdc] && [info exists ::env(SDC_FILE)]} {
+  set constraints_dir [file dirname [file normalize $::env(SDC_FILE)]]
+}
 set core_period 714
 set fabric_period 2857
 set tap_period 20000
