@@ -150,10 +150,11 @@ output valid is unknown until the DSP has held ``sbus_in_valid`` low for
 AHB-Lite
 --------
 
-The unit is a single AHB-Lite slave. Writes complete with no wait state.
-Reads insert one wait state, so ``hrdata`` comes from a register. An error
-response takes two cycles, ``hreadyout`` low with ``hresp`` high and then
-both high, as AHB-Lite requires. Transfers with ``htrans`` IDLE or BUSY get
+The unit is a single AHB-Lite slave. Every transfer inserts one wait state,
+in which the write data is checked and the read data is registered. An
+OKAY transfer therefore takes two cycles in its data phase. An ERROR
+response follows the wait state and takes two more cycles, ``hreadyout``
+low with ``hresp`` high and then both high, as AHB-Lite requires. Transfers with ``htrans`` IDLE or BUSY get
 an OKAY response with no wait state. The register map and the rules for an
 ERROR response are in the register note.
 

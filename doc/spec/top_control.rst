@@ -136,11 +136,13 @@ Run
    * - State
      - Action
    * - ``IDLE``
-     - Wait for an accepted request.
+     - Wait for an accepted request. Clear the fail bits and ``done``.
+   * - ``DRAIN``
+     - Wait 8 cycles, so that a write-back acknowledged just before the
+       request has reached its SRAM.
    * - ``SELECT``
-     - Raise ``bist_select`` to the lanes and the library, clear the fail
-       bits and ``done``, and wait 3 cycles for the select to pass the
-       boundary registers.
+     - Raise ``bist_select`` to the lanes and the library, and wait 3 cycles
+       for the select to pass the boundary registers.
    * - ``RUN``
      - Pulse ``bist_start`` to the four lanes and start ``wsu_bist`` in the
        same cycle. Collect each lane's ``bist_done`` and ``bist_fail`` and
@@ -156,8 +158,8 @@ all its fail bits set, and ``timeout`` is set. The run then finishes.
 
 Every engine starts in the same cycle, so the run length is the top
 engine's: March C- takes 10N cycles, 2,560 for the 256-word macros, while
-the lanes' 128-word banks take 1,280. With the select and pipeline cycles a
-run takes about 2,570 core cycles. A run through the TAP adds one
+the lanes' 128-word banks take 1,280. With the drain, select and pipeline
+cycles a run takes about 2,580 core cycles. A run through the TAP adds one
 instruction scan, one control scan and status polls, about 150 TCK periods
 (4,200 core cycles), so a TAP-driven run ends within about 7,000 core
 cycles, well inside the 50,000-cycle limit.
@@ -358,6 +360,11 @@ Resets
    * - TAP, seen on ``clk``
      - ``sync_2ff`` on ``clk``
      - MBIST start edge
+
+Every synchronizer into a far domain samples the reset pin itself, not the
+near side's synchronized reset. The far side therefore sees an assertion
+within 3 of its own cycles, before the near side has cleared anything that
+it reads, and a 4:1 clock ratio leaves the core well ahead of the fabric.
 
 In ``test_mode`` the core and fabric resets come straight from their pins,
 so scan controls them. The minimum length of each reset and what an access

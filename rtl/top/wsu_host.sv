@@ -1,0 +1,245 @@
+// Core end of the host command handshake, configuration shadows and lane status counters.
+module wsu_host
+  import wsu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   core_reset,
+  input  logic                   fabric_reset,       // fabric reset synchronized to clk
+
+  // COMMAND HANDSHAKE
+  input  logic                   command_request,    // hclk domain toggle
+  input  logic [2:0]             command_op,         // hclk domain, stable while open
+  input  logic [7:0]             command_index,
+  output logic                   command_acknowledge,
+  output logic                   command_busy,
+  output logic [STATE_BITS-1:0]  readback_data,
+  output logic                   host_busy,
+  input  logic                   mbist_active,
+
+  // LIBRARY COMMANDS
+  output logic                   host_cmd_valid,
+  output logic [1:0]             host_cmd_op,
+  output logic [7:0]             host_cmd_index,
+  input  logic                   host_cmd_done,
+  input  logic [STATE_BITS-1:0]  host_read_data,
+
+  // CONFIGURATION, HCLK SIDE
+  input  logic [3:0]             stage_lane_enable,
+  input  logic [7:0]             stage_frame_length,
+  input  logic [7:0]             stage_next_slot,
+  input  logic [7:0]             stage_seq_taps,
+  input  logic [7:0]             stage_seq_seed,
+  input  logic                   stage_seq_long,
+  input  logic [1:0]             stage_avg_log2,
+  input  logic [15:0]            stage_threshold,
+  input  logic [15:0]            stage_cold_phase,
+  input  logic [15:0]            stage_cold_freq,
+  input  logic [13:0]            stage_cold_tap,
+  input  logic [GAIN_BITS-1:0]   stage_gains,
+
+  // CONFIGURATION SHADOWS
+  output logic [3:0]             cfg_lane_enable,
+  output logic [7:0]             cfg_frame_length,
+  output logic [7:0]             cfg_next_slot,
+  output logic [7:0]             cfg_seq_taps,
+  output logic [7:0]             cfg_seq_seed,
+  output logic                   cfg_seq_long,
+  output logic [1:0]             cfg_avg_log2,
+  output logic [15:0]            cfg_threshold,
+  output logic [15:0]            cfg_cold_phase,
+  output logic [15:0]            cfg_cold_freq,
+  output logic [13:0]            cfg_cold_tap,
+  output logic [GAIN_BITS-1:0]   cfg_gains,
+  output logic                   cfg_commit,
+
+  // LANE STATUS
+  input  logic [LANES-1:0]       lane_busy,
+  input  logic [LANES-1:0]       lane_waiting,
+  input  logic [LANES-1:0]       lane_slot_done,
+  input  logic [LANES-1:0]       lane_detect,
+  input  logic [LANES-1:0]       lane_overrun,
+  input  logic [5*LANES-1:0]     lane_peak_lag
+);
+
+  localparam logic [2:0] OP_CONFIG_COMMIT = 3'd4;
+  localparam logic [2:0] OP_SNAPSHOT      = 3'd5;
+
+  logic                  request_seen;
+  logic                  request_open;
+  logic                  library_busy;
+  logic                  dropped;
+  logic                  read_op;
+  logic                  commit_now;
+
+  logic [LANES-1:0]      busy_reg;
+  logic [LANES-1:0]      waiting_reg;
+  logic [LANES-1:0]      slot_done_reg;
+  logic [LANES-1:0]      slot_done_previous;
+  logic [LANES-1:0]      detect_reg;
+  logic [LANES-1:0]      overrun_reg;
+  logic [LANES-1:0]      overrun_previous;
+  logic [5*LANES-1:0]    peak_lag_reg;
+  logic [LANES-1:0]      last_detect;
+  logic [15:0]           slot_count [0:LANES-1];
+  logic [15:0]           detect_count [0:LANES-1];
+  logic [15:0]           overrun_count [0:LANES-1];
+  logic [4:0]            last_peak_lag [0:LANES-1];
+  logic [STATE_BITS-1:0] snapshot;
+
+  // REQUEST SYNCHRONIZER
+  sync_2ff u_request_sync (
+    .clk   (clk),
+    .clear (core_reset | fabric_reset),
+    .d     (command_request),
+    .q     (request_seen)
+  );
+
+  assign request_open = request_seen ^ command_acknowledge;
+  assign host_busy = request_open | library_busy;
+  assign command_busy = library_busy;
+  assign read_op = ~host_cmd_op[0];
+  assign commit_now = !library_busy && request_open && !fabric_reset && !mbist_active && command_op == OP_CONFIG_COMMIT;
+
+  // COMMAND SEQUENCE
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      command_acknowledge <= 1'b0;
+      library_busy <= 1'b0;
+      dropped <= 1'b0;
+      host_cmd_valid <= 1'b0;
+      host_cmd_op <= '0;
+      host_cmd_index <= '0;
+      cfg_commit <= 1'b0;
+    end else begin
+      cfg_commit <= commit_now;
+
+      if (fabric_reset) begin
+        command_acknowledge <= 1'b0;
+      end
+
+      if (library_busy) begin
+        if (fabric_reset) begin
+          dropped <= 1'b1;
+        end
+        if (host_cmd_done) begin
+          library_busy <= 1'b0;
+          host_cmd_valid <= 1'b0;
+          dropped <= 1'b0;
+          if (!dropped && !fabric_reset) begin
+            command_acknowledge <= ~command_acknowledge;
+          end
+        end
+      end else if (request_open && !fabric_reset && !mbist_active) begin
+        if (command_op[2]) begin
+          command_acknowledge <= ~command_acknowledge;
+        end else begin
+          library_busy <= 1'b1;
+          host_cmd_valid <= 1'b1;
+          host_cmd_op <= command_op[1:0];
+          host_cmd_index <= command_index;
+        end
+      end
+    end
+  end
+
+  // READ-BACK REGISTER
+  // Schedule reads return one row, so the bits above it read as zero.
+  always_ff @(posedge clk) begin
+    if (library_busy && host_cmd_done && read_op) begin
+      if (host_cmd_op[1]) begin
+        readback_data <= {{(STATE_BITS-32){1'b0}}, host_read_data[31:0]};
+      end else begin
+        readback_data <= host_read_data;
+      end
+    end else if (!library_busy && request_open && !fabric_reset && !mbist_active && command_op == OP_SNAPSHOT) begin
+      readback_data <= snapshot;
+    end
+  end
+
+  // CONFIGURATION SHADOWS
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      cfg_lane_enable <= '0;
+      cfg_frame_length <= '0;
+      cfg_next_slot <= '0;
+      cfg_seq_taps <= '0;
+      cfg_seq_seed <= '0;
+      cfg_seq_long <= 1'b0;
+      cfg_avg_log2 <= '0;
+      cfg_threshold <= '0;
+      cfg_cold_phase <= '0;
+      cfg_cold_freq <= '0;
+      cfg_cold_tap <= '0;
+      cfg_gains <= '0;
+    end else if (commit_now) begin
+      cfg_lane_enable <= stage_lane_enable;
+      cfg_frame_length <= stage_frame_length;
+      cfg_next_slot <= stage_next_slot;
+      cfg_seq_taps <= stage_seq_taps;
+      cfg_seq_seed <= stage_seq_seed;
+      cfg_seq_long <= stage_seq_long;
+      cfg_avg_log2 <= stage_avg_log2;
+      cfg_threshold <= stage_threshold;
+      cfg_cold_phase <= stage_cold_phase;
+      cfg_cold_freq <= stage_cold_freq;
+      cfg_cold_tap <= stage_cold_tap;
+      cfg_gains <= stage_gains;
+    end
+  end
+
+  // LANE STATUS INPUT REGISTERS
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      busy_reg <= '0;
+      waiting_reg <= '0;
+      slot_done_reg <= '0;
+      slot_done_previous <= '0;
+      overrun_reg <= '0;
+      overrun_previous <= '0;
+    end else begin
+      busy_reg <= lane_busy;
+      waiting_reg <= lane_waiting;
+      slot_done_reg <= lane_slot_done;
+      slot_done_previous <= slot_done_reg;
+      overrun_reg <= lane_overrun;
+      overrun_previous <= overrun_reg;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    detect_reg <= lane_detect;
+    peak_lag_reg <= lane_peak_lag;
+  end
+
+  // LANE COUNTERS
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        slot_count[lane] <= '0;
+        detect_count[lane] <= '0;
+        overrun_count[lane] <= '0;
+        last_peak_lag[lane] <= '0;
+        last_detect[lane] <= 1'b0;
+      end else begin
+        if (slot_done_reg[lane] && !slot_done_previous[lane]) begin
+          slot_count[lane] <= slot_count[lane] + 16'd1;
+          last_detect[lane] <= detect_reg[lane];
+          last_peak_lag[lane] <= peak_lag_reg[5*lane +: 5];
+          if (detect_reg[lane]) begin
+            detect_count[lane] <= detect_count[lane] + 16'd1;
+          end
+        end
+        if (overrun_reg[lane] && !overrun_previous[lane]) begin
+          overrun_count[lane] <= overrun_count[lane] + 16'd1;
+        end
+      end
+    end
+
+    assign snapshot[32*(1+lane) +: 32] = {detect_count[lane], slot_count[lane]};
+    assign snapshot[32*(5+lane) +: 32] = {11'b0, last_peak_lag[lane], overrun_count[lane]};
+  end
+
+  assign snapshot[31:0] = {16'b0, last_detect, cfg_lane_enable, waiting_reg, busy_reg};
+  assign snapshot[STATE_BITS-1:32*9] = '0;
+
+endmodule
