@@ -5,14 +5,13 @@ from dataclasses import dataclass
 import numpy as np
 
 from .fixed import quantize
-from .lfsr import m_sequence
 
 SYMBOL_RATE_HZ = 14e9
 WINDOW_SYMBOLS = 640
 WINDOW_SAMPLES = 2 * WINDOW_SYMBOLS
 SAMPLES_PER_BEAT = 20
 BEATS_PER_WINDOW = WINDOW_SAMPLES // SAMPLES_PER_BEAT
-CORNER_LEVEL = 48          # amplitude of a preamble corner on each axis, in sample LSBs
+CORNER_LEVEL = 96          # preamble corner on each axis, in sample LSBs (16QAM level 1 = 32)
 
 
 def preamble_symbols(chips, count):

@@ -1,24 +1,19 @@
-"""Interpolator, timing loop, 2x2 equalizer and carrier loop of the lane."""
+"""Interpolator, timing loop, 2x2 equalizer and carrier loop, beat by beat."""
 
 from dataclasses import dataclass
 
 import numpy as np
 
-from .fixed import round_shift, saturate, wrap, wrap_unsigned
-from .state import (CENTRE_TAP, FRACTION_BITS, TAP_BITS, TAP_COUNT,
-                    TAPS_PER_FILTER, LaneState)
+from .state import LaneState
 
-# Internal scales
-FRAC_BITS = 24                 # timing fraction accumulator, T/2 sample x 2^24
-RATE_EXTRA_BITS = 4            # rate integrator below the 2^24 state scale
-PHASE_BITS = 24                # carrier phase accumulator, turns x 2^24
-FREQ_EXTRA_BITS = 8            # frequency integrator below the 2^20 state scale
-SAMPLE_FRACTION = 2            # fractional bits on interpolator output
-TAP_ONE_BITS = 12
-LEVEL_ONE = 16 << SAMPLE_FRACTION   # 16QAM inner level at the equalizer output
-SINE_BITS = 12
-SINE_ADDRESS_BITS = 10
 GAIN_OFF = 15
+TIMING_DELAY = 11          # beats from E_b to the phase it moves, less one
+CARRIER_DELAY = 6          # beats from pd_b to the phase it moves, less one
+LMS_DELAY = 12             # beats from an error to the taps it changes
+LEVEL_ONE = 64             # 16QAM level 1 at the interpolator and equalizer outputs
+P_MIN = -(1 << 24)
+P_MAX = (1 << 25) - 1
+PHASE_MASK = (1 << 20) - 1
 
 
 @dataclass
@@ -40,239 +35,289 @@ class Gains:
                 | (self.carrier_kp << 12) | (self.carrier_ki << 16))
 
 
-def gain_shift(value, shift):
-    """Loop gain as a right shift; 15 switches the path off."""
-    if shift >= GAIN_OFF:
+# OPERATORS
+def rnd(value, shift):
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def shr(value, gain):
+    if gain == 0:
+        return value
+    if gain >= GAIN_OFF:
         return 0
-    return value >> shift
+    return rnd(value, gain)
 
 
-def sine_table():
-    angles = 2 * np.pi * np.arange(1 << SINE_ADDRESS_BITS) / (1 << SINE_ADDRESS_BITS)
-    scale = (1 << (SINE_BITS - 1)) - 1
-    return (np.rint(np.cos(angles) * scale).astype(int).tolist(),
-            np.rint(np.sin(angles) * scale).astype(int).tolist())
+def sat(value, bits):
+    high = (1 << (bits - 1)) - 1
+    if value > high:
+        return high
+    if value < -high - 1:
+        return -high - 1
+    return value
 
 
-COSINE, SINE = sine_table()
+def lim_p(value):
+    return min(max(value, P_MIN), P_MAX)
 
 
-def interpolate(x_m1, x_0, x_1, x_2, mu):
-    """Cubic Lagrange interpolation at mu / 2^10 past x_0, with SAMPLE_FRACTION bits out."""
-    c3 = -x_m1 + 3 * x_0 - 3 * x_1 + x_2
-    c2 = 3 * x_m1 - 6 * x_0 + 3 * x_1
-    c1 = -2 * x_m1 - 3 * x_0 + 6 * x_1 - x_2
-    c0 = 6 * x_0
-    value = ((c3 * mu + (c2 << 10)) * mu + (c1 << 20)) * mu + (c0 << 30)
-    # value = 6 * 2^30 * y; take y with SAMPLE_FRACTION bits, rounded
-    scaled = value << SAMPLE_FRACTION
-    divisor = 6 << 30
-    return (scaled + divisor // 2) // divisor
+def wrap_signed(value, bits):
+    half = 1 << (bits - 1)
+    return ((value + half) & ((1 << bits) - 1)) - half
 
 
-def slice_level(value):
-    """Nearest 16QAM level (-3, -1, 1, 3) x LEVEL_ONE on one axis."""
-    if value >= 2 * LEVEL_ONE:
-        return 3 * LEVEL_ONE
+SINE = [max(-2047, min(2047, int(np.floor(2048 * np.sin(2 * np.pi * u / 1024) + 0.5))))
+        for u in range(1024)]
+
+
+def decide(value):
+    if value >= 128:
+        return 3
     if value >= 0:
-        return LEVEL_ONE
-    if value >= -2 * LEVEL_ONE:
-        return -LEVEL_ONE
-    return -3 * LEVEL_ONE
+        return 1
+    if value >= -128:
+        return -1
+    return -3
+
+
+def interpolate(a, b, c, d, mu):
+    v3 = -a + 3 * b - 3 * c + d
+    v2 = 2 * a - 5 * b + 4 * c - d
+    v1 = c - a
+    v0 = 2 * b
+    t2 = v2 + ((v3 * mu) >> 10)
+    t1 = v1 + ((t2 * mu) >> 10)
+    return sat(v0 + ((t1 * mu) >> 10), 10)
+
+
+def look_ahead(width):
+    return 2 if width == 1 else 1
 
 
 class Datapath:
-    """One lane's DSP units, symbol by symbol, with the loop delays of the hardware."""
+    """The four DSP units of one lane at replay width W."""
 
-    def __init__(self, timing_delay=2, equalizer_delay=4, carrier_delay=14):
-        self.timing_delay = timing_delay
-        self.equalizer_delay = equalizer_delay
-        self.carrier_delay = carrier_delay
+    def __init__(self, width=2):
+        self.width = width
         self.load(LaneState())
 
-    # STATE LOAD AND READ-BACK
+    # STATE LOAD
     def load(self, state):
-        self.taps = [complex(int(t.real), int(t.imag)) for t in state.taps]
-        self.fraction = state.timing_fraction << (FRAC_BITS - FRACTION_BITS)
-        self.rate = state.timing_rate << RATE_EXTRA_BITS
-        self.phase = state.carrier_phase << (PHASE_BITS - 16)
-        self.freq = state.carrier_freq << FREQ_EXTRA_BITS
-        self.sample_steps = 0
+        self.taps = [[int(t.real) << 8, int(t.imag) << 8] for t in state.taps]
+        self.position = state.timing_fraction << 14
+        self.rate = state.timing_rate << 8
+        self.phase = (state.carrier_phase << 4) & PHASE_MASK
+        self.freq = state.carrier_freq << 8
+        self.timing_symbols = 0
+        self.carrier_symbols = 0
+        self.last_enables = (False, False, False)
+
+    # STATE OUTPUTS
+    @property
+    def cur_taps(self):
+        return [complex(wrap_signed(re >> 8, 14), wrap_signed(im >> 8, 14)) for re, im in self.taps]
 
     @property
-    def timing_rate(self):
-        return wrap(self.rate >> RATE_EXTRA_BITS, 16)
+    def cur_timing_fraction(self):
+        return (self.position % (1 << 24)) >> 14
 
     @property
-    def carrier_freq(self):
-        return wrap(self.freq >> FREQ_EXTRA_BITS, 16)
+    def cur_sample_steps(self):
+        return self.position >> 24
 
     @property
-    def timing_fraction(self):
-        return (self.fraction >> (FRAC_BITS - FRACTION_BITS)) & ((1 << FRACTION_BITS) - 1)
+    def cur_timing_rate(self):
+        return self.rate >> 8
 
     @property
-    def carrier_phase(self):
-        return wrap_unsigned(self.phase >> (PHASE_BITS - 16), 16)
+    def cur_carrier_phase(self):
+        return self.phase >> 4
+
+    @property
+    def cur_carrier_freq(self):
+        return self.freq >> 8
 
     def read_state(self, base):
         state = LaneState(**{k: getattr(base, k) for k in base.__dataclass_fields__})
-        state.taps = list(self.taps)
-        state.timing_fraction = self.timing_fraction
-        state.timing_rate = self.timing_rate
-        state.carrier_phase = self.carrier_phase
-        state.carrier_freq = self.carrier_freq
+        state.taps = self.cur_taps
+        state.timing_fraction = self.cur_timing_fraction
+        state.timing_rate = self.cur_timing_rate
+        state.carrier_phase = self.cur_carrier_phase
+        state.carrier_freq = self.cur_carrier_freq
         return state
 
-    # FRACTION WITH SAMPLE STEPS
-    def _normalize_fraction(self):
-        one = 1 << FRAC_BITS
-        while self.fraction >= one:
-            self.fraction -= one
-            self.sample_steps += 1
-        while self.fraction < 0:
-            self.fraction += one
-            self.sample_steps -= 1
-
     # ONE PASS
-    def run_pass(self, samples, start, symbols, enables, gains_at, last_sample=None):
-        """Replay symbols from T/2 sample start; returns the per-symbol record."""
+    def run_pass(self, x, start_odd, beats, enables, gains_at):
+        """Replay `beats` beats of the pass samples x (4 rows: XI, XQ, YI, YQ).
+
+        gains_at(b) gives the Gains of replay beat b. Returns a record of the
+        interpolated, equalized and derotated values.
+        """
+        W = self.width
         timing_on, equalizer_on, carrier_on = enables
-        length = samples.shape[1] if last_sample is None else last_sample + 1
-        x_stream = samples[0] + 1j * samples[1]
-        y_stream = samples[2] + 1j * samples[3]
-        self.sample_steps = 0
+        self.last_enables = enables
+        B = beats - look_ahead(W)
+        M = B - 1
+        samples = [list(map(int, row)) for row in x]
+        count = len(samples[0])
 
-        def sample(stream, index):
-            if 0 <= index < length:
-                value = stream[index]
-                return int(value.real), int(value.imag)
-            return 0, 0
+        def sample(component, index):
+            if 0 <= index < count:
+                return samples[component][index]
+            return 0
 
-        def interpolated(index, mu):
-            out = []
-            for stream in (x_stream, y_stream):
-                pts = [sample(stream, index + d) for d in (-1, 0, 1, 2)]
-                re = interpolate(pts[0][0], pts[1][0], pts[2][0], pts[3][0], mu)
-                im = interpolate(pts[0][1], pts[1][1], pts[2][1], pts[3][1], mu)
-                out.append(complex(re, im))
-            return out
+        # PASS BEGIN
+        self.position %= 1 << 24
+        rate_start = self.rate
+        y = [[], [], [], []]
+        record = {"step": [], "mu": [], "timing_error": [], "z": [], "q": [], "pd": [],
+                  "position": []}
 
-        timing_errors = [0] * (self.timing_delay + 1)
-        carrier_errors = [0] * (self.carrier_delay + 1)
-        tap_updates = []
-        previous_on = None
-        record = {"timing_error": [], "phase_error": [], "decisions": [], "outputs": [],
-                  "derotated": [], "position": []}
-        phase_at_start = self.phase
-        freq_track = self.freq if carrier_on else None
-
-        for n in range(symbols):
-            gains = gains_at(n)
-            mu = self.fraction >> (FRAC_BITS - FRACTION_BITS)
-            base = start + 2 * n + self.sample_steps
-            record["position"].append(base + self.fraction / (1 << FRAC_BITS))
-
-            # INTERPOLATION, T/2 TAP LINE
-            line = [interpolated(base + 2 - k, mu) for k in range(TAPS_PER_FILTER)]
-            on_time = line[CENTRE_TAP]
-            mid = line[CENTRE_TAP - 1]
-
-            # GARDNER DETECTOR
-            if previous_on is not None:
-                error = 0
-                prev_on, prev_mid = previous_on
-                for p in range(2):
-                    diff = prev_on[p] - on_time[p]
-                    error += int(diff.real) * int(prev_mid[p].real) + int(diff.imag) * int(prev_mid[p].imag)
-                timing_error = saturate(error >> 10, 12)
-            else:
-                timing_error = 0
-            previous_on = (on_time, mid)
-            record["timing_error"].append(timing_error)
-
-            # EQUALIZER
-            outputs = []
-            for out in range(2):
-                acc = 0j
-                for inp in range(2):
-                    filt = (out * 2 + inp) * TAPS_PER_FILTER
-                    for k in range(TAPS_PER_FILTER):
-                        acc += self.taps[filt + k] * line[k][inp]
-                re = saturate(int(acc.real) >> TAP_ONE_BITS, 14)
-                im = saturate(int(acc.imag) >> TAP_ONE_BITS, 14)
-                outputs.append(complex(re, im))
-            record["outputs"].append(outputs)
-
-            # CARRIER DEROTATION AND SLICER
-            address = (self.phase >> (PHASE_BITS - SINE_ADDRESS_BITS)) & ((1 << SINE_ADDRESS_BITS) - 1)
-            cos_v, sin_v = COSINE[address], SINE[address]
-            rotator = complex(cos_v, -sin_v)
-            phase_error = 0
-            errors = []
-            decisions = []
-            derotated = []
-            for out in range(2):
-                z = outputs[out] * rotator
-                z = complex(int(z.real) >> (SINE_BITS - 1), int(z.imag) >> (SINE_BITS - 1))
-                derotated.append(z)
-                d = complex(slice_level(z.real), slice_level(z.imag))
-                decisions.append(d)
-                # Im(z * conj(d))
-                phase_error += int(z.imag) * int(d.real) - int(z.real) * int(d.imag)
-                # error rotated back to the equalizer output
-                e = (d - z) * complex(cos_v, sin_v)
-                errors.append(complex(int(e.real) >> (SINE_BITS - 1), int(e.imag) >> (SINE_BITS - 1)))
-            phase_error = saturate(phase_error >> 8, 12)
-            record["phase_error"].append(phase_error)
-            record["derotated"].append(derotated)
-            record["decisions"].append(decisions)
-
-            # EQUALIZER UPDATE, DELAYED
-            if equalizer_on:
-                tap_updates.append((errors, line))
-                if len(tap_updates) > self.equalizer_delay:
-                    old_errors, old_line = tap_updates.pop(0)
-                    self._update_taps(old_errors, old_line, gains.eq_mu)
-
-            # CARRIER LOOP, DELAYED
-            carrier_errors.append(phase_error)
-            delayed = carrier_errors.pop(0)
-            if carrier_on:
-                self.freq = wrap(self.freq + gain_shift(delayed << 12, gains.carrier_ki), 16 + FREQ_EXTRA_BITS)
-                step = (self.freq >> (20 + FREQ_EXTRA_BITS - PHASE_BITS)) + gain_shift(delayed << 16, gains.carrier_kp)
-                self.phase = wrap_unsigned(self.phase + step, PHASE_BITS)
-
-            # TIMING LOOP, DELAYED
-            timing_errors.append(timing_error)
-            delayed = timing_errors.pop(0)
+        # INTERPOLATOR AND TIMING LOOP
+        rates = []
+        proportional = []
+        for b in range(B):
+            gains = gains_at(b)
+            step = self.position >> 24
+            mu = (self.position % (1 << 24)) >> 14
+            record["step"].append(step)
+            record["mu"].append(mu)
+            record["position"].append(2 * W * b + start_odd + self.position / (1 << 24))
+            for j in range(2 * W * b, 2 * W * b + 2 * W):
+                n = j + start_odd + step
+                for comp in range(4):
+                    y[comp].append(interpolate(sample(comp, n - 1), sample(comp, n),
+                                               sample(comp, n + 1), sample(comp, n + 2), mu))
+            error = 0
+            for m in range(W * b, W * b + W):
+                for comp in range(4):
+                    early = y[comp][2 * m - 2] if m >= 1 else 0
+                    middle = y[comp][2 * m - 1] if m >= 1 else 0
+                    error += (early - y[comp][2 * m]) * middle
+            error *= 4
+            record["timing_error"].append(error)
             if timing_on:
-                self.rate = wrap(self.rate + gain_shift(delayed << 12, gains.timing_ki), 16 + RATE_EXTRA_BITS)
-                self.fraction += (self.rate >> RATE_EXTRA_BITS) + gain_shift(delayed << 16, gains.timing_kp)
-                self._normalize_fraction()
+                self.rate = sat(self.rate + shr(error, gains.timing_ki), 24)
+                rates.append(self.rate)
+                proportional.append(shr(error, gains.timing_kp))
+                delayed_rate = rates[b - TIMING_DELAY] if b >= TIMING_DELAY else rate_start
+                delayed_p = proportional[b - TIMING_DELAY] if b >= TIMING_DELAY else 0
+                self.position = lim_p(self.position + W * (delayed_rate >> 8) + delayed_p)
+        if timing_on:
+            for p in proportional[max(0, B - TIMING_DELAY):]:
+                self.position = lim_p(self.position + p)
+        self.timing_symbols = W * B
 
+        # EQUALIZER AND CARRIER LOOP
+        freq_start = self.freq
+        f_start = freq_start >> 8
+        theta0 = self.phase
+        freqs = []
+        corrections = []
+        pending = []
+        for b in range(M):
+            gains = gains_at(b)
+            while pending and pending[0][0] <= b:
+                self._apply_update(pending.pop(0)[1])
+            taps = [(re >> 8, im >> 8) for re, im in self.taps]
+            f_now = f_start
+            symbols = []
+            for k in range(W):
+                m = W * b + k
+                z = []
+                for out in range(2):
+                    acc_re = 0
+                    acc_im = 0
+                    for inp in range(2):
+                        base = (2 * out + inp) * 5
+                        for p in range(5):
+                            h_re, h_im = taps[base + p]
+                            s_re = y[2 * inp][2 * m + 2 - p]
+                            s_im = y[2 * inp + 1][2 * m + 2 - p]
+                            acc_re += h_re * s_re - h_im * s_im
+                            acc_im += h_re * s_im + h_im * s_re
+                    z.append((sat(rnd(acc_re, 12), 11), sat(rnd(acc_im, 12), 11)))
+                symbols.append(z)
+            record["z"].append(symbols)
+
+            # DEROTATION, SLICER, PHASE DETECTOR
+            delayed_f = (freqs[b - CARRIER_DELAY - 1] >> 8) if (carrier_on and b - CARRIER_DELAY - 1 >= 0) else f_start
+            pd = 0
+            q_beat = []
+            errors = None
+            for k in range(W):
+                if carrier_on:
+                    theta = (theta0 + k * delayed_f) & PHASE_MASK
+                else:
+                    theta = theta0
+                u = theta >> 10
+                s = SINE[u]
+                c = SINE[(u + 256) % 1024]
+                q_symbol = []
+                eps = []
+                for out in range(2):
+                    z_re, z_im = symbols[k][out]
+                    q_re = sat(rnd(z_re * c + z_im * s, 11), 11)
+                    q_im = sat(rnd(z_im * c - z_re * s, 11), 11)
+                    d_re = decide(q_re)
+                    d_im = decide(q_im)
+                    pd += q_im * d_re - q_re * d_im
+                    q_symbol.append((q_re, q_im))
+                    eps.append((64 * d_re - q_re, 64 * d_im - q_im))
+                q_beat.append(q_symbol)
+                if k == 0:
+                    errors = [(sat(rnd(er * c - ei * s, 11), 12), sat(rnd(ei * c + er * s, 11), 12))
+                              for er, ei in eps]
+                    m = W * b
+                    first_y = [[(y[2 * inp][2 * m + 2 - p], y[2 * inp + 1][2 * m + 2 - p])
+                                for p in range(5)] for inp in range(2)]
+            record["q"].append(q_beat)
+            record["pd"].append(pd)
+
+            # LOOP FILTER AND PHASE ACCUMULATOR
+            if carrier_on:
+                self.freq = sat(self.freq + shr(64 * pd, gains.carrier_ki), 24)
+                freqs.append(self.freq)
+                corrections.append(shr(64 * pd, gains.carrier_kp))
+                idx = b - CARRIER_DELAY
+                f_d = (freqs[idx] >> 8) if idx >= 0 else f_start
+                c_d = corrections[idx] if idx >= 0 else 0
+                theta0 = (theta0 + W * f_d + c_d) & PHASE_MASK
+
+            # LMS GRADIENT
+            if equalizer_on:
+                pending.append((b + LMS_DELAY, self._gradient(errors, first_y, gains.eq_mu)))
+
+        while pending:
+            self._apply_update(pending.pop(0)[1])
+        if carrier_on:
+            for c_d in corrections[max(0, M - CARRIER_DELAY):]:
+                theta0 = (theta0 + c_d) & PHASE_MASK
+            self.phase = theta0
+        self.carrier_symbols = W * M
         return record
 
-    def _update_taps(self, errors, line, mu_shift):
-        if mu_shift >= GAIN_OFF:
-            return
-        high = (1 << (TAP_BITS - 1)) - 1
+    def _gradient(self, errors, inputs, mu):
+        update = []
         for out in range(2):
+            e_re, e_im = errors[out]
             for inp in range(2):
-                filt = (out * 2 + inp) * TAPS_PER_FILTER
-                for k in range(TAPS_PER_FILTER):
-                    grad = errors[out] * line[k][inp].conjugate()
-                    step_re = round_shift(int(grad.real), mu_shift + 4)
-                    step_im = round_shift(int(grad.imag), mu_shift + 4)
-                    tap = self.taps[filt + k]
-                    self.taps[filt + k] = complex(max(-high - 1, min(high, int(tap.real) + step_re)),
-                                                  max(-high - 1, min(high, int(tap.imag) + step_im)))
+                for p in range(5):
+                    y_re, y_im = inputs[inp][p]
+                    g_re = e_re * y_re + e_im * y_im
+                    g_im = e_im * y_re - e_re * y_im
+                    update.append((shr(2 * g_re, mu), shr(2 * g_im, mu)))
+        return update
+
+    def _apply_update(self, update):
+        for k, (d_re, d_im) in enumerate(update):
+            self.taps[k][0] = sat(self.taps[k][0] + d_re, 22)
+            self.taps[k][1] = sat(self.taps[k][1] + d_im, 22)
 
     # REWIND
-    def rewind(self, processed, timing_on, carrier_on):
+    def rewind(self):
+        timing_on, _, carrier_on = self.last_enables
         if timing_on:
-            self.fraction -= processed * (self.rate >> RATE_EXTRA_BITS)
-            self._normalize_fraction()
+            self.position = lim_p(self.position - self.timing_symbols * (self.rate >> 8))
         if carrier_on:
-            step = processed * (self.freq >> (20 + FREQ_EXTRA_BITS - PHASE_BITS))
-            self.phase = wrap_unsigned(self.phase - step, PHASE_BITS)
+            self.phase = (self.phase - self.carrier_symbols * (self.freq >> 8)) & PHASE_MASK

@@ -23,12 +23,12 @@ STATUS_CLAMP = 0x10
 def default_gains():
     """Gain table, entry 4*(pass-1)+step."""
     table = []
-    for timing_kp, timing_ki in ((5, 10), (6, 11), (7, 12), (8, 13)):
-        table.append(Gains(timing_kp, timing_ki, 15, 15, 15))
-    for eq_mu, carrier_kp, carrier_ki in ((7, 8, 7), (8, 8, 8), (8, 9, 8), (9, 9, 9)):
-        table.append(Gains(10, 14, eq_mu, carrier_kp, carrier_ki))
-    for eq_mu, carrier_kp, carrier_ki in ((8, 9, 8), (9, 9, 9), (10, 10, 9), (10, 10, 10)):
-        table.append(Gains(9, 13, eq_mu, carrier_kp, carrier_ki))
+    for timing_kp in (0, 0, 1, 1):
+        table.append(Gains(timing_kp, 15, 15, 15, 15))
+    for eq_mu, carrier_kp, carrier_ki in ((3, 4, 1), (3, 4, 2), (4, 5, 2), (4, 5, 3)):
+        table.append(Gains(1, 15, eq_mu, carrier_kp, carrier_ki))
+    for eq_mu, carrier_kp, carrier_ki, timing_ki in ((4, 5, 2, 8), (4, 5, 3, 9), (5, 6, 3, 10), (5, 6, 4, 10)):
+        table.append(Gains(1, timing_ki, eq_mu, carrier_kp, carrier_ki))
     return table
 
 
@@ -66,7 +66,7 @@ class PassRecord:
     window: int
     start_symbol: int
     start_odd: int
-    symbols: int
+    beats: int
     record: dict
 
 
@@ -81,7 +81,7 @@ class SlotResult:
 
     @property
     def replay_beats(self):
-        return [p.symbols for p in self.passes]
+        return [p.beats for p in self.passes]
 
 
 def pass_beats(start_symbol, width):
@@ -112,22 +112,18 @@ def run_slot(samples, restored, config, datapath=None):
     if not restored.valid:
         restored = cold_state(config.cold_phase, config.cold_freq, config.cold_tap)
         status |= STATUS_COLD
-    dsp = datapath or Datapath()
-    chips = config.chips()
     width = config.width
+    dsp = datapath or Datapath(width)
+    chips = config.chips()
     passes = []
 
-    def gains_for(number):
-        entries = config.gains[4 * (number - 1):4 * number]
-        return lambda n: entries[gain_step(n, width)]
-
     def replay(number, window, start_symbol, start_odd):
-        symbols = width * pass_beats(start_symbol, width)
-        enables = PASS_ENABLES[number]
-        record = dsp.run_pass(samples, 2 * start_symbol + start_odd, symbols, enables,
-                              gains_for(number))
-        passes.append(PassRecord(number, window, start_symbol, start_odd, symbols, record))
-        return symbols
+        beats = pass_beats(start_symbol, width)
+        entries = config.gains[4 * (number - 1):4 * number]
+        x = samples[:, 2 * start_symbol:2 * (start_symbol + width * beats)]
+        record = dsp.run_pass(x, start_odd, beats, PASS_ENABLES[number],
+                              lambda b: entries[gain_step(width * b, width)])
+        passes.append(PassRecord(number, window, start_symbol, start_odd, beats, record))
 
     # PASS 1 AND ITS REPEAT
     first_window = 1 if restored.timing_offset >= LAGS else 0
@@ -140,7 +136,8 @@ def run_slot(samples, restored, config, datapath=None):
         detections.append(detection)
         if detection.detected:
             break
-        status |= STATUS_REPEAT if window == first_window else 0
+        if window == first_window:
+            status |= STATUS_REPEAT
 
     if not detection.detected:
         return SlotResult(False, detection.peak_lag, detections, status,
@@ -148,17 +145,15 @@ def run_slot(samples, restored, config, datapath=None):
     status |= STATUS_DETECT
     if detection.window == 1:
         status |= STATUS_WINDOW1
-    symbols = passes[-1].symbols
-    dsp.rewind(symbols, *PASS_ENABLES[1][::2])
-    offset, clamped = limit_offset(offset_after_detection(detection.peak_lag, dsp.sample_steps))
+    dsp.rewind()
+    offset, clamped = limit_offset(offset_after_detection(detection.peak_lag, dsp.cur_sample_steps))
     status |= STATUS_CLAMP if clamped else 0
 
     # PASSES 2 AND 3
     for number in (2, 3):
-        symbols = replay(number, None, offset // 2, offset % 2)
-        timing_on, _, carrier_on = PASS_ENABLES[number]
-        dsp.rewind(symbols, timing_on, carrier_on)
-        offset, clamped = limit_offset(offset + dsp.sample_steps)
+        replay(number, None, offset // 2, offset % 2)
+        dsp.rewind()
+        offset, clamped = limit_offset(offset + dsp.cur_sample_steps)
         status |= STATUS_CLAMP if clamped else 0
 
     # WRITE-BACK
