@@ -213,14 +213,6 @@ module wsu_tb;
       @(posedge hclk);
   endtask
 
-  task automatic strobe(input logic [7:0] index);
-    @(posedge clk);
-    slot_strobe <= 1'b1;
-    slot_index <= index;
-    @(posedge clk);
-    slot_strobe <= 1'b0;
-  endtask
-
   task automatic check(input logic condition, input string text);
     if (!condition)
       bench_error(text);
@@ -229,7 +221,8 @@ module wsu_tb;
   task automatic finish();
     int total;
     total = errors + ahb.protocol_errors + tap.enable_errors + sbus.mismatches;
-    $display("run %s: %0d core cycles, %0d errors", test_name, core_cycles, errors);
+    $display("run %s: %0d core cycles, %0d bus beats checked, %0d errors", test_name, core_cycles,
+             sbus.beats_checked, total);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -237,14 +230,1072 @@ module wsu_tb;
     $finish;
   endtask
 
-  // WATCHDOG
+  // RESETS
+  // Each reset is asserted and released at a random point of its clock
+  // period, since all three are asynchronous at the pins.
+  task automatic pulse_core_reset(input int cycles);
+    #($urandom_range(99, 1) * clk_period_ns / 100.0);
+    rst_n = 1'b0;
+    core_wait(cycles);
+    #($urandom_range(99, 1) * clk_period_ns / 100.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic pulse_fabric_reset(input int cycles);
+    #($urandom_range(99, 1) * hclk_period_ns / 100.0);
+    hresetn = 1'b0;
+    fabric_wait(cycles);
+    #($urandom_range(99, 1) * hclk_period_ns / 100.0);
+    hresetn = 1'b1;
+  endtask
+
+  // The TAP reset is timed in TCK periods, also while TCK is stopped
+  task automatic pulse_tap_reset(input int cycles);
+    trst_n = 1'b0;
+    #(cycles * tck_period_ns + $urandom_range(99, 1) * tck_period_ns / 100.0);
+    trst_n = 1'b1;
+  endtask
+
+  // No capture beat is taken while the core is in reset. The lanes hold
+  // cap_ready low from the fourth edge that samples rst_n low.
+  int core_reset_edges = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n)
+      core_reset_edges <= core_reset_edges + 1;
+    else
+      core_reset_edges <= 0;
+  end
+
+  always @(negedge clk) begin
+    if (core_reset_edges >= 4) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (cap_ready[lane] !== 1'b0)
+          bench_error($sformatf("lane %0d cap_ready is %b during the core reset", lane, cap_ready[lane]));
+    end
+  end
+
+  // HOST COMMANDS
+  task automatic wait_not_busy(input int limit, output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      ahb.read_ok(REG_STATUS, status);
+      polls++;
+    end while (status[STATUS_BUSY] && polls < limit);
+    if (status[STATUS_BUSY])
+      bench_error($sformatf("STATUS.busy still set after %0d polls", polls));
+  endtask
+
+  task automatic command(input logic [2:0] op, input logic [7:0] index);
+    logic [31:0] status;
+    logic error;
+    wait_not_busy(100000, status);
+    ahb.write(REG_CMD, {16'h0, index, 5'h0, op}, error);
+    check(!error, $sformatf("CMD op %0d index %0d refused", op, index));
+    wait_not_busy(100000, status);
+    check(status[STATUS_DONE], $sformatf("CMD op %0d index %0d ended without STATUS.done (%h)", op, index, status));
+    ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
+  endtask
+
+  task automatic stage_state(input logic [STATE_BITS-1:0] state);
+    for (int k = 0; k < 20; k++)
+      ahb.write_ok(REG_STAGE + 16'(4 * k), state[32*k +: 32]);
+  endtask
+
+  task automatic library_write(input logic [7:0] source, input logic [STATE_BITS-1:0] state);
+    stage_state(state);
+    command(OP_LIBRARY_WRITE, source);
+  endtask
+
+  task automatic read_back(output logic [STATE_BITS-1:0] data);
+    for (int k = 0; k < 20; k++)
+      ahb.read_ok(REG_RDATA + 16'(4 * k), data[32*k +: 32]);
+  endtask
+
+  task automatic library_read(input logic [7:0] source, output logic [STATE_BITS-1:0] state);
+    command(OP_LIBRARY_READ, source);
+    read_back(state);
+  endtask
+
+  task automatic schedule_write(input logic [7:0] slot, input logic [31:0] row);
+    ahb.write_ok(REG_STAGE, row);
+    command(OP_SCHEDULE_WRITE, slot);
+  endtask
+
+  task automatic schedule_read(input logic [7:0] slot, output logic [31:0] row);
+    command(OP_SCHEDULE_READ, slot);
+    ahb.read_ok(REG_RDATA, row);
+  endtask
+
+  // Status snapshot, RDATA0 to RDATA8
+  logic [31:0] lane_status;
+  logic [15:0] slots_finished [LANES];
+  logic [15:0] slots_detected [LANES];
+  logic [15:0] overruns [LANES];
+  logic [4:0]  peak_lag [LANES];
+
+  task automatic snapshot();
+    logic [31:0] word;
+    command(OP_SNAPSHOT, 8'h0);
+    ahb.read_ok(REG_RDATA, lane_status);
+    for (int lane = 0; lane < LANES; lane++) begin
+      ahb.read_ok(REG_RDATA + 16'(4 * (1 + lane)), word);
+      slots_finished[lane] = word[15:0];
+      slots_detected[lane] = word[31:16];
+      ahb.read_ok(REG_RDATA + 16'(4 * (5 + lane)), word);
+      overruns[lane] = word[15:0];
+      peak_lag[lane] = word[20:16];
+    end
+  endtask
+
+  // CONFIGURATION
+  logic [3:0]  lane_enables;
+  logic [7:0]  frame_length;
+  logic [7:0]  next_slot;
+  preamble_t   preamble;
+  logic [1:0]  average_log2;
+  logic [15:0] threshold;
+  logic [15:0] cold_phase;
+  logic [15:0] cold_frequency;
+  logic [13:0] cold_tap;
+  logic [19:0] gains [12];
+
+  // The reference model's gain table: timing alone in pass 1, then the
+  // carrier loop ahead of the equalizer, stepping down within each pass.
+  // Entry bits are {carrier_ki, carrier_kp, eq_mu, timing_ki, timing_kp}.
+  task automatic default_configuration();
+    lane_enables = 4'hF;
+    frame_length = 8'd2;
+    next_slot = 8'd0;
+    preamble.taps = 8'h41;
+    preamble.seed = 8'h5A;
+    preamble.long_sequence = 1'b0;
+    preamble.amplitude = 8'd32;
+    average_log2 = 2'd2;
+    threshold = 16'd4500;
+    cold_phase = 16'h0000;
+    cold_frequency = 16'h0000;
+    cold_tap = 14'd4096;
+    gains = '{20'hFFFF0, 20'hFFFF0, 20'hFFFF1, 20'hFFFF1,
+              20'h143F1, 20'h243F1, 20'h254F1, 20'h354F1,
+              20'h25481, 20'h35491, 20'h365A1, 20'h465A1};
+  endtask
+
+  task automatic write_configuration();
+    ahb.write_ok(REG_CFG_LANE, {28'h0, lane_enables});
+    ahb.write_ok(REG_CFG_FRAME, {16'h0, next_slot, frame_length});
+    ahb.write_ok(REG_CFG_SEQUENCE, {10'h0, average_log2, 3'h0, preamble.long_sequence, preamble.seed,
+                                    preamble.taps});
+    ahb.write_ok(REG_CFG_THRESHOLD, {16'h0, threshold});
+    ahb.write_ok(REG_CFG_COLD_CARRIER, {cold_frequency, cold_phase});
+    ahb.write_ok(REG_CFG_COLD_TAP, {18'h0, cold_tap});
+    for (int entry = 0; entry < 12; entry++)
+      ahb.write_ok(REG_CFG_GAIN + 16'(4 * entry), {12'h0, gains[entry]});
+  endtask
+
+  task automatic commit_configuration();
+    write_configuration();
+    command(OP_COMMIT, 8'h0);
+  endtask
+
+  // STATE WORDS
+  // A learned state with unit centre taps, the given integer offset, no
+  // fraction and the given refine count.
+  function automatic logic [STATE_BITS-1:0] learned_state(input int offset, input int count);
+    logic [STATE_BITS-1:0] state;
+    state = '0;
+    state[2*28 +: 14] = 14'd4096;
+    state[17*28 +: 14] = 14'd4096;
+    state[TIMING_LSB +: 16] = {6'(offset), 10'd0};
+    state[VALID_BIT] = 1'b1;
+    state[COUNT_LSB +: 7] = 7'(count);
+    return state;
+  endfunction
+
+  function automatic logic [STATE_BITS-1:0] random_state();
+    logic [STATE_BITS-1:0] state;
+    for (int k = 0; k < 20; k++)
+      state[32*k +: 32] = $urandom;
+    return state;
+  endfunction
+
+  // Checks on a state written back by a lane for a preamble at the given
+  // offset. The sequencer may move the offset down by one to keep the
+  // timing loop's parity, and lag 0 becomes offset 1.
+  task automatic check_refined(input logic [7:0] source, input int offset, input int count,
+                               input logic repeated, input string where);
+    logic [STATE_BITS-1:0] state;
+    int written_offset;
+    logic [7:0] flags;
+
+    library_read(source, state);
+    written_offset = int'(state[TIMING_LSB + 10 +: 6]);
+    flags = state[FLAGS_LSB +: 8];
+    check(state[VALID_BIT] === 1'b1, $sformatf("%s: source %0d not valid after its slots", where, source));
+    check(int'(state[COUNT_LSB +: 7]) == count,
+          $sformatf("%s: source %0d refine count %0d, expected %0d", where, source, state[COUNT_LSB +: 7], count));
+    check(flags[FLAG_DETECTED] === 1'b1, $sformatf("%s: source %0d flags %h lack the detection", where, source, flags));
+    check(flags[FLAG_WINDOW1] === (offset >= 16),
+          $sformatf("%s: source %0d flags %h, window bit wrong for offset %0d", where, source, flags, offset));
+    check(flags[FLAG_REPEATED] === repeated,
+          $sformatf("%s: source %0d flags %h, repeat bit should be %b", where, source, flags, repeated));
+    check(written_offset >= offset - 2 && written_offset <= offset + 2,
+          $sformatf("%s: source %0d offset %0d written back for a preamble at %0d", where, source,
+                    written_offset, offset));
+  endtask
+
+  // SLOTS
+  task automatic strobe(input logic [7:0] index);
+    @(posedge clk);
+    slot_strobe <= 1'b1;
+    slot_index <= index;
+    @(posedge clk);
+    slot_strobe <= 1'b0;
+    slot_index <= $urandom;
+  endtask
+
+  // The preamble starts 10 to 16 cycles after the strobe
+  task automatic offer_windows(input int offsets [LANES], input logic [3:0] dark, input logic [3:0] lanes);
+    int delay;
+    delay = 10 + $urandom_range(6, 0);
+    if (lanes[0]) fork g_capture[0].source.offer(delay, preamble, offsets[0], dark[0]); join_none
+    if (lanes[1]) fork g_capture[1].source.offer(delay, preamble, offsets[1], dark[1]); join_none
+    if (lanes[2]) fork g_capture[2].source.offer(delay, preamble, offsets[2], dark[2]); join_none
+    if (lanes[3]) fork g_capture[3].source.offer(delay, preamble, offsets[3], dark[3]); join_none
+  endtask
+
+  task automatic slot(input logic [7:0] index, input int offsets [LANES], input logic [3:0] dark,
+                      input logic [3:0] lanes);
+    strobe(index);
+    offer_windows(offsets, dark, lanes);
+  endtask
+
+  task automatic wait_lanes_idle(input int limit);
+    int polls;
+    polls = 0;
+    do begin
+      core_wait(200);
+      snapshot();
+      polls++;
+    end while ((lane_status[3:0] != 0 || lane_status[7:4] != 0) && polls < limit);
+    check(lane_status[7:0] == 0, $sformatf("lanes still busy or waiting: RDATA0 %h", lane_status));
+  endtask
+
+  // START OF EVERY RUN
+  // All resets together at their minimum lengths, then the library entries
+  // the run uses, the schedule and the configuration.
+  task automatic power_up();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    trst_n = 1'b0;
+    fork
+      core_wait(RST_N_CYCLES + 2);
+      fabric_wait(HRESETN_CYCLES + 1);
+      #((TRST_N_CYCLES + 1) * tck_period_ns);
+    join
+    fork
+      begin
+        #($urandom_range(99, 1) * clk_period_ns / 100.0);
+        rst_n = 1'b1;
+      end
+      begin
+        #($urandom_range(99, 1) * hclk_period_ns / 100.0);
+        hresetn = 1'b1;
+      end
+      begin
+        #($urandom_range(99, 1) * tck_period_ns / 100.0);
+        trst_n = 1'b1;
+      end
+    join
+    fabric_wait(8);
+  endtask
+
+  // WORKLOAD
+  // Four lanes at the 2 us minimum slot with the bus streaming. Sources
+  // 0..3 are scheduled in even slots and 4..7 in odd slots, with preambles
+  // in both search windows.
+  localparam int SLOT_CYCLES = 2801;
+
+  task automatic run_workload();
+    int offsets [LANES] = '{3, 11, 17, 19};
+    int slots = 6;
+    real worst_rate;
+    int overrun_total;
+    void'($value$plusargs("slots=%d", slots));
+
+    power_up();
+    default_configuration();
+    for (int source = 0; source < 8; source++)
+      library_write(8'(source), '0);
+    schedule_write(8'd0, 32'h0302_0100);
+    schedule_write(8'd1, 32'h0706_0504);
+    commit_configuration();
+    sbus.load_percent = 100;
+
+    for (int n = 0; n < slots; n++) begin
+      slot(8'(n % 2), offsets, 4'h0, 4'hF);
+      core_wait(SLOT_CYCLES - 2);
+    end
+    sbus.load_percent = 0;
+    wait_lanes_idle(20);
+
+    // FIGURES
+    snapshot();
+    overrun_total = 0;
+    worst_rate = real'(SAMPLES_PER_BEAT);
+    for (int lane = 0; lane < LANES; lane++) begin
+      overrun_total += int'(overruns[lane]);
+      if (g_capture_rate(lane) < worst_rate)
+        worst_rate = g_capture_rate(lane);
+      check(int'(slots_finished[lane]) == slots,
+            $sformatf("lane %0d finished %0d of %0d slots", lane, slots_finished[lane], slots));
+      check(int'(slots_detected[lane]) == slots,
+            $sformatf("lane %0d detected %0d of %0d slots", lane, slots_detected[lane], slots));
+      check(int'(peak_lag[lane]) == offsets[lane],
+            $sformatf("lane %0d peak lag %0d for a preamble at %0d", lane, peak_lag[lane], offsets[lane]));
+    end
+    $display("FIGURE capture_samples_per_cycle %0.2f", worst_rate);
+    $display("FIGURE overrun_slots %0d", overrun_total);
+    $display("FIGURE cycles %0d", core_cycles);
+
+    // Every source was refined slots/2 times, the first from a cold start,
+    // so only a preamble in window 1 needed the repeat then.
+    for (int source = 0; source < 8; source++)
+      check_refined(8'(source), offsets[source % 4], slots / 2, 1'b0, "workload");
+    finish();
+  endtask
+
+  function automatic real g_capture_rate(input int lane);
+    case (lane)
+      0: return g_capture[0].source.worst_rate;
+      1: return g_capture[1].source.worst_rate;
+      2: return g_capture[2].source.worst_rate;
+      default: return g_capture[3].source.worst_rate;
+    endcase
+  endfunction
+
+  // TAP STEPS
+  task automatic tap_idcode(input string where);
+    logic [63:0] captured;
+    tap.shift_ir(64'(IR_IDCODE), IR_LENGTH, captured);
+    check(captured[3:0] == 4'b0001, $sformatf("%s: Capture-IR gave %b", where, captured[3:0]));
+    tap.shift_dr('0, 32, captured);
+    check(captured[31:0] == IDCODE, $sformatf("%s: IDCODE read %h", where, captured[31:0]));
+  endtask
+
+  // A data scan straight from Test-Logic-Reset reads IDCODE. The controller
+  // holds Test-Logic-Reset for two edges after trst_n rises, so four idle
+  // edges reach Run-Test/Idle in every case.
+  task automatic tap_first_scan(input string where);
+    logic [63:0] captured;
+    tap.idle(4);
+    tap.shift_dr('0, 32, captured);
+    check(captured[31:0] == IDCODE, $sformatf("%s: first scan read %h, not IDCODE", where, captured[31:0]));
+  endtask
+
+  task automatic tap_set_level(input logic level, output logic previous);
+    logic [63:0] captured;
+    tap.shift_ir(64'(IR_MBIST_CTRL), IR_LENGTH, captured);
+    tap.shift_dr(64'(level), 1, captured);
+    previous = captured[0];
+  endtask
+
+  task automatic tap_mbist_start();
+    logic previous;
+    tap_set_level(1'b1, previous);
+    if (previous) begin
+      tap_set_level(1'b0, previous);
+      tap_set_level(1'b1, previous);
+    end
+  endtask
+
+  task automatic tap_mbist_status(output logic [51:0] status);
+    logic [63:0] captured;
+    tap.shift_ir(64'(IR_MBIST_STATUS), IR_LENGTH, captured);
+    tap.shift_dr('0, MBIST_STATUS_LENGTH, captured);
+    status = captured[51:0];
+  endtask
+
+  task automatic stop_tck();
+    tck_running = 1'b0;
+    @(negedge tck);
+    #(tck_period_ns);
+  endtask
+
+  task automatic start_tck();
+    tck_running = 1'b1;
+  endtask
+
+  // MBIST OVER AHB
+  task automatic ahb_mbist_request();
+    ahb.write_ok(REG_MBIST_CTRL, 32'h0);
+    ahb.write_ok(REG_MBIST_CTRL, 32'h1);
+  endtask
+
+  task automatic ahb_mbist_wait(input longint limit_cycles, output logic [31:0] status, output longint cycles);
+    longint start;
+    start = core_cycles;
+    do begin
+      fabric_wait(20);
+      ahb.read_ok(REG_MBIST_STATUS, status);
+    end while (!status[MBIST_DONE] && core_cycles - start < limit_cycles);
+    cycles = core_cycles - start;
+    check(status[MBIST_DONE], $sformatf("MBIST not done after %0d core cycles (status %h)", cycles, status));
+  endtask
+
+  task automatic check_mbist_pass(input logic [31:0] status, input string where);
+    logic [31:0] fail0;
+    logic [31:0] fail1;
+    ahb.read_ok(REG_MBIST_FAIL0, fail0);
+    ahb.read_ok(REG_MBIST_FAIL1, fail1);
+    check(status[MBIST_DONE] && status[MBIST_PASS] && !status[MBIST_TIMEOUT] && !status[MBIST_RUNNING],
+          $sformatf("%s: MBIST status %h is not a pass", where, status));
+    check(fail0 == 0 && fail1[13:0] == 0, $sformatf("%s: MBIST fail bits %h %h", where, fail1, fail0));
+  endtask
+
+  // Polls MBIST_STATUS for the given time and fails if a run shows up
+  task automatic expect_no_mbist(input int cycles, input string where);
+    logic [31:0] status;
+    longint start;
+    start = core_cycles;
+    while (core_cycles - start < cycles) begin
+      ahb.read_ok(REG_MBIST_STATUS, status);
+      check(!status[MBIST_RUNNING] && !status[MBIST_DONE],
+            $sformatf("%s: an MBIST run started (status %h)", where, status));
+      fabric_wait(10);
+    end
+  endtask
+
+  // MBIST THROUGH THE TAP
+  // The run must pass within 50,000 core cycles. Afterwards a core reset
+  // with TCK stopped and the TAP level still high must not start a run.
+  task automatic run_mbist_tap();
+    logic [51:0] status;
+    logic [31:0] ahb_status;
+    logic [STATE_BITS-1:0] pattern;
+    logic [STATE_BITS-1:0] state;
+    logic [31:0] row;
+    longint start;
+    logic previous;
+
+    power_up();
+    pattern = random_state();
+    library_write(8'd77, pattern);
+    schedule_write(8'd9, 32'hA5C3_0F96);
+    tap.reset_by_tms();
+    tap_idcode("after power-up");
+
+    start = core_cycles;
+    tap_mbist_start();
+    do
+      tap_mbist_status(status);
+    while (!status[MBIST_DONE] && core_cycles - start < 50000);
+    $display("FIGURE mbist_tap_cycles %0d", core_cycles - start);
+    check(core_cycles - start <= 50000, $sformatf("TAP MBIST took %0d core cycles", core_cycles - start));
+    check(status[MBIST_DONE] && status[MBIST_PASS] && !status[MBIST_TIMEOUT] && status[51:6] == 0,
+          $sformatf("TAP MBIST status %h is not a pass", status));
+    ahb.read_ok(REG_MBIST_STATUS, ahb_status);
+    check_mbist_pass(ahb_status, "TAP run seen over AHB");
+
+    // The macros end March C- holding zeros
+    library_read(8'd77, state);
+    check(state == '0, "library source 77 not zero after MBIST");
+    schedule_read(8'd9, row);
+    check(row == 0, $sformatf("schedule row 9 reads %h after MBIST", row));
+
+    // TAP level left high, TCK stopped, core reset: no run may follow
+    library_write(8'd77, pattern);
+    stop_tck();
+    pulse_core_reset(RST_N_CYCLES);
+    expect_no_mbist(4000, "core reset with TCK stopped");
+    library_read(8'd77, state);
+    check(state == pattern, "library source 77 changed after the core reset with TCK stopped");
+    start_tck();
+    tap_mbist_status(status);
+    check(!status[MBIST_DONE] && !status[MBIST_RUNNING], $sformatf("TAP status %h after the core reset", status));
+
+    // A new change of the level starts a run again
+    tap_set_level(1'b0, previous);
+    check(previous, "TAP start level not kept through the core reset");
+    tap_set_level(1'b1, previous);
+    start = core_cycles;
+    do
+      tap_mbist_status(status);
+    while (!status[MBIST_DONE] && core_cycles - start < 50000);
+    check(status[MBIST_DONE] && status[MBIST_PASS], $sformatf("second TAP MBIST status %h", status));
+    finish();
+  endtask
+
+  // MBIST THROUGH AHB
+  // A start is refused while a lane is enabled, and while a disabled lane
+  // finishes its slot. Commands written during a run wait for its end.
+  task automatic run_mbist_ahb();
+    logic [31:0] status;
+    logic [31:0] command_status;
+    logic [STATE_BITS-1:0] state;
+    int offsets [LANES] = '{6, 6, 6, 6};
+    longint cycles;
+    logic error;
+
+    power_up();
+    default_configuration();
+    lane_enables = 4'b0001;
+    library_write(8'd0, learned_state(6, 3));
+    schedule_write(8'd0, 32'h0302_0100);
+    schedule_write(8'd1, 32'h0302_0100);
+    commit_configuration();
+
+    ahb_mbist_request();
+    fabric_wait(30);
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    check(status[MBIST_REJECTED] && !status[MBIST_RUNNING] && !status[MBIST_DONE],
+          $sformatf("MBIST start with lane 0 enabled: status %h", status));
+
+    // Disable lane 0 while its slot replays, then ask for MBIST
+    slot(8'd0, offsets, 4'h0, 4'b0001);
+    core_wait(300);
+    lane_enables = 4'b0000;
+    commit_configuration();
+    ahb_mbist_request();
+    fabric_wait(30);
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    check(status[MBIST_REJECTED] && !status[MBIST_RUNNING] && !status[MBIST_DONE],
+          $sformatf("MBIST start while a disabled lane replays: status %h", status));
+    wait_lanes_idle(20);
+    check(slots_finished[0] == 1 && slots_detected[0] == 1,
+          $sformatf("disabled lane 0 did not finish its slot (%0d finished, %0d detected)",
+                    slots_finished[0], slots_detected[0]));
+    check(lane_status[11:8] == 4'b0000, $sformatf("lane enables %b after the commit", lane_status[11:8]));
+    check_refined(8'd0, 6, 4, 1'b0, "slot of a disabled lane");
+
+    // Accepted now. A library read written during the run waits for its end.
+    ahb_mbist_request();
+    fabric_wait(40);
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    check(status[MBIST_RUNNING] && !status[MBIST_REJECTED], $sformatf("MBIST start refused when idle: status %h", status));
+    ahb.write(REG_CMD, {16'h0, 8'd0, 5'h0, OP_LIBRARY_READ}, error);
+    check(!error, "library read during MBIST refused");
+    ahb_mbist_wait(50000, status, cycles);
+    $display("FIGURE mbist_ahb_cycles %0d", cycles);
+    check_mbist_pass(status, "AHB run");
+    wait_not_busy(1000, command_status);
+    check(command_status[STATUS_DONE], "library read written during MBIST never completed");
+    ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
+    read_back(state);
+    check(state == '0, "library read held over MBIST did not see the cleared macro");
+
+    // A command and a start meeting: whichever wins, both end cleanly
+    ahb.write_ok(REG_MBIST_CTRL, 32'h0);
+    ahb.write(REG_CMD, {16'h0, 8'd3, 5'h0, OP_SCHEDULE_READ}, error);
+    ahb.write_ok(REG_MBIST_CTRL, 32'h1);
+    wait_not_busy(100000, command_status);
+    check(command_status[STATUS_DONE], "schedule read raced with MBIST did not complete");
+    ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
+    fabric_wait(40);
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    if (!status[MBIST_REJECTED]) begin
+      ahb_mbist_wait(50000, status, cycles);
+      check_mbist_pass(status, "AHB run raced with a command");
+    end
+    finish();
+  endtask
+
+  // CORE RESET ALONE
+  // In the middle of a slot with the bus streaming, then in every core
+  // cycle of a library write in flight.
+  task automatic run_core_reset();
+    int offsets [LANES] = '{4, 9, 14, 18};
+    logic [STATE_BITS-1:0] pattern;
+    logic [STATE_BITS-1:0] state;
+    logic [STATE_BITS-1:0] previous;
+    logic [31:0] status;
+    logic [31:0] word;
+    logic error;
+    int sweep = 28;
+    int errors_in_window;
+    int beats_before [LANES];
+    void'($value$plusargs("sweep=%d", sweep));
+
+    power_up();
+    default_configuration();
+    for (int lane = 0; lane < LANES; lane++)
+      library_write(8'(lane), learned_state(offsets[lane], 2));
+    schedule_write(8'd0, 32'h0302_0100);
+    schedule_write(8'd1, 32'h0302_0100);
+    commit_configuration();
+    sbus.load_percent = 100;
+
+    // Reset in the middle of the slot, before any write-back
+    slot(8'd0, offsets, 4'h0, 4'hF);
+    core_wait($urandom_range(900, 30));
+    fork
+      pulse_core_reset(RST_N_CYCLES);
+      begin
+        core_wait(6);
+        for (int lane = 0; lane < LANES; lane++)
+          g_capture_abort(lane, 1'b1);
+      end
+    join
+    // First cycle after the reset: a strobe is ignored, no beat is taken
+    for (int lane = 0; lane < LANES; lane++) begin
+      g_capture_abort(lane, 1'b0);
+      beats_before[lane] = g_capture_beats(lane);
+    end
+    slot(8'd1, offsets, 4'h0, 4'hF);
+    ahb.write(REG_CMD, {16'h0, 8'd0, 5'h0, OP_SNAPSHOT}, error);
+    errors_in_window = error;
+    core_wait(60);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(g_capture_beats(lane) == beats_before[lane], $sformatf("lane %0d took beats after the core reset", lane));
+      g_capture_abort(lane, 1'b1);
+    end
+    core_wait(4);
+    for (int lane = 0; lane < LANES; lane++)
+      g_capture_abort(lane, 1'b0);
+    if (!errors_in_window) begin
+      wait_not_busy(1000, status);
+      ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
+    end
+    snapshot();
+    check(lane_status[11:8] == 0, $sformatf("lanes enabled after a core reset: %b", lane_status[11:8]));
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(slots_finished[lane] == 0, $sformatf("lane %0d counts %0d slots after the reset", lane, slots_finished[lane]));
+      library_read(8'(lane), state);
+      check(state == learned_state(offsets[lane], 2), $sformatf("source %0d written back by an aborted slot", lane));
+    end
+
+    // The unit works again once the host has committed lane enables
+    commit_configuration();
+    slot(8'd0, offsets, 4'h0, 4'hF);
+    core_wait(SLOT_CYCLES);
+    wait_lanes_idle(20);
+    for (int lane = 0; lane < LANES; lane++)
+      check_refined(8'(lane), offsets[lane], 3, 1'b0, "slot after a core reset");
+
+    // Reset in each core cycle of a library write in flight. Exactly one of
+    // done and dropped reports it, the source holds the old or the new word,
+    // and staging loaded afterwards is never written by a replayed command.
+    pattern = random_state();
+    library_write(8'd40, pattern);
+    for (int k = 0; k < sweep; k++) begin
+      library_read(8'd41, previous);
+      ahb.write_ok(REG_STAGE, 32'(k) ^ 32'hC0DE_0000);
+      ahb.write_ok(REG_CMD, {16'h0, 8'd41, 5'h0, OP_LIBRARY_WRITE});
+      core_wait(k);
+      pulse_core_reset(RST_N_CYCLES);
+      do
+        ahb.read_ok(REG_STATUS, status);
+      while (status[STATUS_CORE_RESET] || status[STATUS_BUSY]);
+      check(status[STATUS_DONE] ^ status[STATUS_DROPPED],
+            $sformatf("reset %0d cycles into a command: STATUS %h", k, status));
+      ahb.write_ok(REG_STATUS, 32'hC);
+      ahb.write_ok(REG_STAGE, 32'hDEAD_BEEF);
+      core_wait(30);
+      library_read(8'd41, state);
+      word = state[31:0];
+      check(word == (32'(k) ^ 32'hC0DE_0000) || word == previous[31:0],
+            $sformatf("reset %0d cycles into a command: source 41 word 0 is %h", k, word));
+      check(!status[STATUS_DONE] || word == (32'(k) ^ 32'hC0DE_0000),
+            $sformatf("reset %0d cycles into a command: done reported but source 41 holds %h", k, word));
+      library_read(8'd40, state);
+      check(state == pattern, $sformatf("reset %0d cycles into a command: source 40 changed", k));
+    end
+    sbus.load_percent = 0;
+    core_wait(10);
+    check(sbus.beats_checked > 10000, $sformatf("only %0d bus beats checked", sbus.beats_checked));
+    finish();
+  endtask
+
+  function automatic int g_capture_beats(input int lane);
+    case (lane)
+      0: return g_capture[0].source.beats_accepted;
+      1: return g_capture[1].source.beats_accepted;
+      2: return g_capture[2].source.beats_accepted;
+      default: return g_capture[3].source.beats_accepted;
+    endcase
+  endfunction
+
+  task automatic g_capture_abort(input int lane, input logic value);
+    case (lane)
+      0: g_capture[0].source.abort = value;
+      1: g_capture[1].source.abort = value;
+      2: g_capture[2].source.abort = value;
+      default: g_capture[3].source.abort = value;
+    endcase
+  endtask
+
+  // FABRIC RESET ALONE
+  // In each hclk cycle of a library write in flight, with a transfer in the
+  // first cycle after the reset ends.
+  task automatic run_fabric_reset();
+    logic [STATE_BITS-1:0] pattern;
+    logic [STATE_BITS-1:0] state;
+    logic [STATE_BITS-1:0] previous;
+    logic [STATE_BITS-1:0] other;
+    logic [31:0] status;
+    logic [31:0] word;
+    logic error;
+    int sweep = 14;
+    void'($value$plusargs("sweep=%d", sweep));
+
+    power_up();
+    default_configuration();
+    commit_configuration();
+    pattern = random_state();
+    other = random_state();
+    library_write(8'd0, other);
+    library_write(8'd40, pattern);
+    ahb.write_ok(REG_IRQ_ENABLE, 32'h3);
+
+    for (int k = 0; k < sweep; k++) begin
+      library_read(8'd41, previous);
+      library_read(8'd40, state);
+      ahb.write_ok(REG_STAGE, 32'(k) ^ 32'hFAB0_0000);
+      ahb.write_ok(REG_CMD, {16'h0, 8'd41, 5'h0, OP_LIBRARY_WRITE});
+      fabric_wait(k);
+      #($urandom_range(99, 1) * hclk_period_ns / 100.0);
+      hresetn = 1'b0;
+      fabric_wait(HRESETN_CYCLES);
+
+      // Released at an edge: the transfer ending at the next edge is
+      // ignored, the one ending at the third edge is taken.
+      hresetn <= 1'b1;
+      ahb.read_at_edge(REG_STAGE, word, error);
+      check(!error && word == 0 && ahb.last_waits == 0,
+            $sformatf("fabric reset %0d: first read gave %h, error %b, %0d waits", k, word, error, ahb.last_waits));
+      ahb.read_at_edge(REG_STAGE, word, error);
+      check(!error && word == (32'(k) ^ 32'hFAB0_0000),
+            $sformatf("fabric reset %0d: read at the third edge gave %h, error %b", k, word, error));
+
+      check(irq === 1'b0, $sformatf("fabric reset %0d: irq still high", k));
+      ahb.read_ok(REG_IRQ_ENABLE, word);
+      check(word == 0, $sformatf("fabric reset %0d: IRQ_ENABLE %h kept", k, word));
+      wait_not_busy(1000, status);
+      check(!status[STATUS_DONE] && !status[STATUS_DROPPED],
+            $sformatf("fabric reset %0d: completion reported after the reset (STATUS %h)", k, status));
+
+      // No phantom read replaced the read-back register, no command ran twice
+      fabric_wait(40);
+      read_back(state);
+      check(state == pattern, $sformatf("fabric reset %0d: read-back register changed without a command", k));
+      ahb.read_ok(REG_STATUS, status);
+      check(status == 0, $sformatf("fabric reset %0d: STATUS %h without a command", k, status));
+      library_read(8'd41, state);
+      check(state[31:0] == (32'(k) ^ 32'hFAB0_0000) || state[31:0] == previous[31:0],
+            $sformatf("fabric reset %0d: source 41 word 0 is %h", k, state[31:0]));
+      library_read(8'd0, state);
+      check(state == other, $sformatf("fabric reset %0d: source 0 changed", k));
+      ahb.write_ok(REG_IRQ_ENABLE, 32'h3);
+    end
+
+    // The interrupt follows done, and done clears by writing one
+    ahb.write_ok(REG_CMD, {16'h0, 8'd40, 5'h0, OP_LIBRARY_READ});
+    wait_not_busy(1000, status);
+    fabric_wait(2);
+    check(irq === 1'b1, "irq low with STATUS.done and IRQ_ENABLE set");
+    ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
+    fabric_wait(2);
+    check(irq === 1'b0, "irq high after STATUS.done was cleared");
+    finish();
+  endtask
+
+  // TAP RESET
+  // With TCK stopped in Shift-DR of the MBIST control register holding a
+  // one, then in the middle of a scan with TCK running, then during an
+  // MBIST run started over AHB, which must go on.
+  task automatic run_tap_reset();
+    logic [STATE_BITS-1:0] pattern;
+    logic [STATE_BITS-1:0] state;
+    logic [63:0] captured;
+    logic [31:0] status;
+    logic sample;
+    logic previous;
+    longint cycles;
+
+    power_up();
+    pattern = random_state();
+    library_write(8'd50, pattern);
+    tap.reset_by_tms();
+    tap_first_scan("after power-up");
+
+    // Shift-DR of MBIST_CTRL with a one shifted in, then TCK stops
+    tap.shift_ir(64'(IR_MBIST_CTRL), IR_LENGTH, captured);
+    tap.step(1'b1, 1'b0, sample);
+    tap.step(1'b0, 1'b0, sample);
+    tap.step(1'b0, 1'b1, sample);
+    tap.step(1'b0, 1'b1, sample);
+    stop_tck();
+    pulse_tap_reset(TRST_N_CYCLES);
+    expect_no_mbist(600, "TAP reset with TCK stopped");
+
+    // The walk a board does afterwards passes no Update-DR
+    start_tck();
+    repeat (5)
+      tap.step(1'b1, 1'b0, sample);
+    tap_first_scan("TAP reset with TCK stopped");
+    expect_no_mbist(2000, "TCK restarted after the TAP reset");
+    library_read(8'd50, state);
+    check(state == pattern, "library changed after the TAP reset");
+
+    // Reset in the middle of a scan, TCK running, minimum length
+    tap.shift_ir(64'(IR_MBIST_STATUS), IR_LENGTH, captured);
+    tap.step(1'b1, 1'b0, sample);
+    tap.step(1'b0, 1'b0, sample);
+    tap.step(1'b0, 1'b0, sample);
+    repeat (20)
+      tap.step(1'b0, 1'b1, sample);
+    fork
+      pulse_tap_reset(TRST_N_CYCLES);
+      repeat (TRST_N_CYCLES)
+        tap.step(1'b0, 1'b1, sample);
+    join
+    tap.step(1'b0, 1'b0, sample);
+    tap_first_scan("TAP reset in the middle of a scan");
+
+    // A TAP start with every lane idle runs. Test-Logic-Reset then clears
+    // the level, and that fall starts nothing.
+    tap_set_level(1'b1, previous);
+    fabric_wait(20);
+    ahb_mbist_wait(50000, status, cycles);
+    check_mbist_pass(status, "TAP run with every lane disabled");
+    tap.reset_by_tms();
+    tap_set_level(1'b0, previous);
+    check(!previous, "Test-Logic-Reset left the TAP start level high");
+
+    // An MBIST run in progress goes on through a TAP reset
+    ahb_mbist_request();
+    fabric_wait(20);
+    pulse_tap_reset(TRST_N_CYCLES);
+    ahb_mbist_wait(50000, status, cycles);
+    check_mbist_pass(status, "run through a TAP reset");
+    tap_first_scan("after the run");
+    finish();
+  endtask
+
+  // EVERY RESET
+  // All three together from a random state, then together in the middle of
+  // traffic on every interface at their minimum lengths. Each interface is
+  // used in the first cycle after its own reset ends.
+  task automatic run_all_resets();
+    int offsets [LANES] = '{1, 8, 16, 19};
+    logic [STATE_BITS-1:0] pattern;
+    logic [STATE_BITS-1:0] state;
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [63:0] captured;
+    logic error;
+    int beats_before [LANES];
+
+    power_up();
+    tap.reset_by_tms();
+    tap_first_scan("after the first reset");
+    default_configuration();
+    for (int lane = 0; lane < LANES; lane++)
+      library_write(8'(lane), learned_state(offsets[lane], 1));
+    pattern = random_state();
+    library_write(8'd60, pattern);
+    schedule_write(8'd0, 32'h0302_0100);
+    schedule_write(8'd1, 32'h0302_0100);
+    commit_configuration();
+    sbus.load_percent = 70;
+
+    // Slot, command and scan in flight when the resets come
+    slot(8'd0, offsets, 4'h0, 4'hF);
+    core_wait($urandom_range(400, 20));
+    stage_state(random_state());
+    ahb.write(REG_CMD, {16'h0, 8'd61, 5'h0, OP_LIBRARY_WRITE}, error);
+    fork
+      begin
+        core_wait($urandom_range(20, 0));
+        pulse_core_reset(RST_N_CYCLES);
+        for (int lane = 0; lane < LANES; lane++)
+          beats_before[lane] = g_capture_beats(lane);
+        slot(8'd1, offsets, 4'h0, 4'hF);
+      end
+      begin
+        #($urandom_range(30, 0) * 1.0);
+        #($urandom_range(99, 1) * hclk_period_ns / 100.0);
+        hresetn = 1'b0;
+        fabric_wait(HRESETN_CYCLES);
+        hresetn <= 1'b1;
+        ahb.read_at_edge(REG_STATUS, word, error);
+        check(!error && word == 0, $sformatf("STATUS read in the fabric reset's last cycles gave %h", word));
+      end
+      begin
+        fork
+          tap.shift_dr('0, 32, captured);
+          begin
+            #($urandom_range(300, 40) * 1.0);
+            pulse_tap_reset(TRST_N_CYCLES);
+          end
+        join
+        tap_first_scan("after every reset together");
+      end
+      begin
+        core_wait(6);
+        for (int lane = 0; lane < LANES; lane++)
+          g_capture_abort(lane, 1'b1);
+        core_wait(20);
+        for (int lane = 0; lane < LANES; lane++)
+          g_capture_abort(lane, 1'b0);
+      end
+    join
+
+    // Every lane is disabled, so the strobe after the core reset took nothing
+    core_wait(40);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(g_capture_beats(lane) == beats_before[lane], $sformatf("lane %0d took beats after the resets", lane));
+      g_capture_abort(lane, 1'b1);
+    end
+    core_wait(4);
+    for (int lane = 0; lane < LANES; lane++)
+      g_capture_abort(lane, 1'b0);
+    do
+      ahb.read_ok(REG_STATUS, status);
+    while (status[STATUS_CORE_RESET] || status[STATUS_BUSY]);
+    ahb.write_ok(REG_STATUS, 32'hC);
+
+    // Back to normal work
+    library_read(8'd60, state);
+    check(state == pattern, "source 60 changed by the resets");
+    for (int lane = 0; lane < LANES; lane++) begin
+      library_read(8'(lane), state);
+      check(state == learned_state(offsets[lane], 1), $sformatf("source %0d written back by an aborted slot", lane));
+    end
+    commit_configuration();
+    slot(8'd0, offsets, 4'h0, 4'hF);
+    core_wait(SLOT_CYCLES);
+    wait_lanes_idle(20);
+    for (int lane = 0; lane < LANES; lane++)
+      check_refined(8'(lane), offsets[lane], 2, 1'b0, "slot after every reset");
+    sbus.load_percent = 0;
+    core_wait(10);
+    finish();
+  endtask
+
+  // SLOTS
+  // First slots after reset and after reprogramming restore the library
+  // state, early strobes wait and restore the state just written back,
+  // a dark burst ends its slot, and a third strobe counts an overrun.
+  task automatic run_slots();
+    int offsets [LANES];
+    logic [3:0] no_lanes = 4'h0;
+
+    power_up();
+    default_configuration();
+    frame_length = 8'd4;
+
+    // Warm sources at their own offsets: 10..13 in slot 0
+    offsets = '{5, 18, 0, 13};
+    for (int lane = 0; lane < LANES; lane++)
+      library_write(8'(10 + lane), learned_state(offsets[lane], 5 + lane));
+    // Cold sources in slot 1, one of them moved across the windows
+    for (int lane = 0; lane < LANES; lane++)
+      library_write(8'(20 + lane), '0);
+    library_write(8'd24, learned_state(18, 7));
+    schedule_write(8'd0, 32'h0D0C_0B0A);
+    schedule_write(8'd1, 32'h1716_1514);
+    schedule_write(8'd2, 32'h1E1D_1C1B);
+    schedule_write(8'd3, 32'h1E1D_1C1B);
+    for (int source = 27; source < 32; source++)
+      library_write(8'(source), learned_state(7, 1));
+    commit_configuration();
+
+    // First slot after reset and enable: the warm state is restored
+    slot(8'd0, offsets, no_lanes, 4'hF);
+    core_wait(SLOT_CYCLES);
+    for (int lane = 0; lane < LANES; lane++)
+      check_refined(8'(10 + lane), offsets[lane], 6 + lane, 1'b0, "first slot after enable");
+
+    // Cold sources at arrival phases 0, 15, 16 and 21: window 1 needs the repeat
+    offsets = '{0, 15, 16, 21};
+    slot(8'd1, offsets, no_lanes, 4'hF);
+    core_wait(SLOT_CYCLES);
+    for (int lane = 0; lane < LANES; lane++)
+      check_refined(8'(20 + lane), offsets[lane], 1, offsets[lane] >= 16, "cold source");
+
+    // Reprogramming: slot 1 now holds source 24 on lane 0, restored at 18
+    // but arriving at 2, so pass 1 repeats on window 0
+    schedule_write(8'd1, 32'h1716_1518);
+    next_slot = 8'd1;
+    commit_configuration();
+    offsets = '{2, 15, 16, 21};
+    slot(8'd1, offsets, no_lanes, 4'hF);
+    core_wait(SLOT_CYCLES);
+    check_refined(8'd24, 2, 8, 1'b1, "first slot after reprogramming");
+    for (int lane = 1; lane < LANES; lane++)
+      check_refined(8'(20 + lane), offsets[lane], 2, 1'b0, "second slot of a cold source");
+
+    // Early strobe: slot 3 starts while slot 2 replays. Source 27 runs on
+    // lane 0 in both, and its waiting slot must start from the state that
+    // slot 2 wrote back.
+    schedule_write(8'd3, 32'h1E1D_1F1B);
+    next_slot = 8'd2;
+    commit_configuration();
+    offsets = '{7, 7, 7, 7};
+    slot(8'd2, offsets, no_lanes, 4'hF);
+    core_wait(400);
+    slot(8'd3, offsets, no_lanes, 4'hF);
+    core_wait(2 * SLOT_CYCLES);
+    wait_lanes_idle(20);
+    check_refined(8'd27, 7, 3, 1'b0, "early strobe, same source on lane 0");
+    check_refined(8'd29, 7, 3, 1'b0, "early strobe, same source on lane 2");
+    check_refined(8'd28, 7, 2, 1'b0, "early strobe, lane 1 slot 2");
+    check_refined(8'd31, 7, 2, 1'b0, "early strobe, lane 1 slot 3");
+    snapshot();
+    for (int lane = 0; lane < LANES; lane++)
+      check(overruns[lane] == 0, $sformatf("lane %0d overran on an early strobe", lane));
+
+    // Dark burst on lane 0, then an early strobe behind it
+    next_slot = 8'd2;
+    commit_configuration();
+    slot(8'd2, offsets, 4'b0001, 4'hF);
+    core_wait(400);
+    slot(8'd3, offsets, no_lanes, 4'hF);
+    core_wait(2 * SLOT_CYCLES);
+    wait_lanes_idle(20);
+    check(slots_finished[0] == 7 && slots_detected[0] == 6,
+          $sformatf("lane 0: %0d slots finished, %0d detected, after the dark burst", slots_finished[0],
+                    slots_detected[0]));
+    check_refined(8'd27, 7, 4, 1'b0, "slot waiting behind a dark burst");
+
+    // Third strobe while a slot waits: one overrun on every lane
+    next_slot = 8'd2;
+    commit_configuration();
+    slot(8'd2, offsets, no_lanes, 4'hF);
+    core_wait(400);
+    slot(8'd3, offsets, no_lanes, 4'hF);
+    core_wait(200);
+    slot(8'd2, offsets, no_lanes, 4'hF);
+    core_wait(2 * SLOT_CYCLES);
+    wait_lanes_idle(20);
+    for (int lane = 0; lane < LANES; lane++)
+      check(overruns[lane] == 1, $sformatf("lane %0d counts %0d overruns after a third strobe", lane, overruns[lane]));
+    finish();
+  endtask
+
+  // TESTS
   initial begin
-    automatic longint limit_cycles = 200000;
-    void'($value$plusargs("limit_cycles=%d", limit_cycles));
-    wait (core_cycles >= limit_cycles);
-    bench_error($sformatf("watchdog: run %s passed %0d core cycles", test_name, limit_cycles));
-    $display("BENCH FAIL");
-    $finish;
+    #1;
+    case (test_name)
+      "workload": run_workload();
+      "core_reset": run_core_reset();
+      "fabric_reset": run_fabric_reset();
+      "tap_reset": run_tap_reset();
+      "all_resets": run_all_resets();
+      "mbist_tap": run_mbist_tap();
+      "mbist_ahb": run_mbist_ahb();
+      "slots": run_slots();
+      "bus": begin
+        bus_through_core_reset(RST_N_CYCLES);
+        finish();
+      end
+      default: begin
+        bench_error($sformatf("unknown test %s", test_name));
+        finish();
+      end
+    endcase
   end
 
   // SOFT-BIT BUS UNDER CORE RESET
@@ -254,10 +1305,7 @@ module wsu_tb;
     sbus.load_percent = 100;
     core_wait(20);
     checked_before = sbus.beats_checked;
-    @(posedge clk);
-    rst_n <= 1'b0;
-    core_wait(reset_cycles);
-    rst_n <= 1'b1;
+    pulse_core_reset(reset_cycles);
     core_wait(20);
     sbus.load_percent = 60;
     core_wait(40);
@@ -266,20 +1314,5 @@ module wsu_tb;
     check(sbus.beats_checked - checked_before >= reset_cycles + 20,
           $sformatf("only %0d bus beats checked across the core reset", sbus.beats_checked - checked_before));
   endtask
-
-  // TESTS
-  initial begin
-    #1;
-    case (test_name)
-      "bus": begin
-        bus_through_core_reset(8);
-        finish();
-      end
-      default: begin
-        bench_error($sformatf("unknown test %s", test_name));
-        finish();
-      end
-    endcase
-  end
 
 endmodule

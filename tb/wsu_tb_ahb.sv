@@ -23,6 +23,7 @@ module wsu_tb_ahb
   int errors_seen;
   int protocol_errors;
   int reset_cycles;
+  int last_waits;          // wait states of the last data phase
   int wait_limit = 2000;
 
   // The unit is the only slave, so its own ready closes the loop.
@@ -50,15 +51,18 @@ module wsu_tb_ahb
     @(posedge hclk);
   endtask
 
+  // With at_edge set the address phase is driven at once, so the caller
+  // must have just seen a rising edge of hclk.
   task automatic transfer(input logic write, input logic [15:0] address, input logic [31:0] write_data,
-                          output logic [31:0] read_data, output logic error);
+                          output logic [31:0] read_data, output logic error, input logic at_edge = 1'b0);
     logic ready_seen;
     logic response;
     logic first_error_cycle;
     int waits;
 
     // ADDRESS PHASE
-    @(posedge hclk);
+    if (!at_edge)
+      @(posedge hclk);
     hsel <= 1'b1;
     haddr <= address;
     htrans <= NONSEQ;
@@ -100,6 +104,7 @@ module wsu_tb_ahb
       end
     end while (!ready_seen);
     error = response;
+    last_waits = waits - 1;
     transfers++;
     if (error)
       errors_seen++;
@@ -112,6 +117,23 @@ module wsu_tb_ahb
 
   task automatic read(input logic [15:0] address, output logic [31:0] data, output logic error);
     transfer(1'b0, address, '0, data, error);
+  endtask
+
+  // Back to idle after a transfer was cut short
+  task automatic release_bus();
+    hsel <= 1'b0;
+    htrans <= IDLE;
+    hwrite <= 1'b0;
+  endtask
+
+  // Transfers whose address phase ends at the next edge
+  task automatic write_at_edge(input logic [15:0] address, input logic [31:0] data, output logic error);
+    logic [31:0] unused;
+    transfer(1'b1, address, data, unused, error, 1'b1);
+  endtask
+
+  task automatic read_at_edge(input logic [15:0] address, output logic [31:0] data, output logic error);
+    transfer(1'b0, address, '0, data, error, 1'b1);
   endtask
 
   // Writes and reads that must succeed

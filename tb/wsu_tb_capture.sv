@@ -13,6 +13,7 @@ module wsu_tb_capture
   int offered_cycles;
   real worst_rate;         // samples accepted per offered cycle, worst window
   logic busy;
+  logic abort;             // set by a test to drop the window, as a reset does
 
   initial begin
     cap_valid = 1'b0;
@@ -22,6 +23,7 @@ module wsu_tb_capture
     offered_cycles = 0;
     worst_rate = real'(SAMPLES_PER_BEAT);
     busy = 1'b0;
+    abort = 1'b0;
   end
 
   // A window starts delay cycles after the call. The preamble begins offset
@@ -42,15 +44,17 @@ module wsu_tb_capture
 
     window_cycles = 0;
     window_beats = 0;
-    while (window_beats < WINDOW_BEATS) begin
+    while (window_beats < WINDOW_BEATS && !abort) begin
       cap_valid <= 1'b1;
       cap_data <= dark ? '0 : window_beat(chips, length, preamble.amplitude, offset, window_beats);
       @(negedge clk);
       taken = cap_ready;
       @(posedge clk);
       window_cycles++;
-      if (taken === 1'b1)
+      if (taken === 1'b1) begin
         window_beats++;
+        beats_accepted++;
+      end
       if (window_cycles > 40 * WINDOW_BEATS) begin
         bench_error($sformatf("capture stalled: %0d of %0d beats taken in %0d cycles", window_beats, WINDOW_BEATS, window_cycles));
         break;
@@ -58,11 +62,12 @@ module wsu_tb_capture
     end
     cap_valid <= 1'b0;
 
-    rate = real'(SAMPLES_PER_BEAT * window_beats) / real'(window_cycles);
-    if (rate < worst_rate)
-      worst_rate = rate;
+    if (!abort) begin
+      rate = real'(SAMPLES_PER_BEAT * window_beats) / real'(window_cycles);
+      if (rate < worst_rate)
+        worst_rate = rate;
+    end
     windows_offered++;
-    beats_accepted += window_beats;
     offered_cycles += window_cycles;
     busy = 1'b0;
   endtask

@@ -10,6 +10,75 @@ package wsu_tb_pkg;
   localparam int MAX_SEQUENCE = 255;
   localparam int STATE_BITS = 640;
 
+  // AHB REGISTERS
+  localparam logic [15:0] REG_STAGE = 16'h0000;
+  localparam logic [15:0] REG_RDATA = 16'h0080;
+  localparam logic [15:0] REG_CMD = 16'h0100;
+  localparam logic [15:0] REG_STATUS = 16'h0104;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h0108;
+  localparam logic [15:0] REG_MBIST_CTRL = 16'h0110;
+  localparam logic [15:0] REG_MBIST_STATUS = 16'h0114;
+  localparam logic [15:0] REG_MBIST_FAIL0 = 16'h0118;
+  localparam logic [15:0] REG_MBIST_FAIL1 = 16'h011C;
+  localparam logic [15:0] REG_CFG_LANE = 16'h0200;
+  localparam logic [15:0] REG_CFG_FRAME = 16'h0204;
+  localparam logic [15:0] REG_CFG_SEQUENCE = 16'h0208;
+  localparam logic [15:0] REG_CFG_THRESHOLD = 16'h020C;
+  localparam logic [15:0] REG_CFG_COLD_CARRIER = 16'h0210;
+  localparam logic [15:0] REG_CFG_COLD_TAP = 16'h0214;
+  localparam logic [15:0] REG_CFG_GAIN = 16'h0240;
+
+  // COMMANDS
+  localparam logic [2:0] OP_LIBRARY_READ = 3'd0;
+  localparam logic [2:0] OP_LIBRARY_WRITE = 3'd1;
+  localparam logic [2:0] OP_SCHEDULE_READ = 3'd2;
+  localparam logic [2:0] OP_SCHEDULE_WRITE = 3'd3;
+  localparam logic [2:0] OP_COMMIT = 3'd4;
+  localparam logic [2:0] OP_SNAPSHOT = 3'd5;
+
+  // STATUS BITS
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_CORE_RESET = 1;
+  localparam int STATUS_DONE = 2;
+  localparam int STATUS_DROPPED = 3;
+
+  localparam int MBIST_DONE = 0;
+  localparam int MBIST_PASS = 1;
+  localparam int MBIST_RUNNING = 2;
+  localparam int MBIST_REJECTED = 3;
+  localparam int MBIST_TIMEOUT = 4;
+  localparam int MBIST_CORE_RESET = 5;
+  localparam int MBIST_MACROS = 46;
+
+  // TAP
+  localparam int IR_LENGTH = 4;
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+  localparam logic [31:0] IDCODE = 32'h14B5_7001;
+  localparam int MBIST_STATUS_LENGTH = 52;
+
+  // MINIMUM RESET LENGTHS
+  localparam int RST_N_CYCLES = 281;       // clk
+  localparam int HRESETN_CYCLES = 10;      // hclk
+  localparam int TRST_N_CYCLES = 9;        // tck
+
+  // STATE WORD
+  localparam int TIMING_LSB = 560;
+  localparam int RATE_LSB = 576;
+  localparam int PHASE_LSB = 592;
+  localparam int FREQUENCY_LSB = 608;
+  localparam int VALID_BIT = 624;
+  localparam int COUNT_LSB = 625;
+  localparam int FLAGS_LSB = 632;
+
+  localparam int FLAG_DETECTED = 0;
+  localparam int FLAG_COLD = 1;
+  localparam int FLAG_REPEATED = 2;
+  localparam int FLAG_WINDOW1 = 3;
+  localparam int FLAG_CLAMPED = 4;
+
   // ERROR COUNT
   int errors = 0;
 
@@ -48,26 +117,42 @@ package wsu_tb_pkg;
     end
   endtask
 
-  // One T/2 sample of the window: the symbol is held for both of its samples
+  // Preamble symbol n as its signed X and Y in-phase levels
+  function automatic void symbol_levels(input logic [MAX_SEQUENCE-1:0] chips, input int length,
+                                        input logic [7:0] amplitude, input int symbol,
+                                        output int x_level, output int y_level);
+    int level;
+    level = 3 * int'(amplitude);
+    x_level = chips[symbol % length] ? -level : level;
+    y_level = chips[(symbol + length / 2) % length] ? -level : level;
+  endfunction
+
+  // One T/2 sample of the window. Even samples sit on the symbol and odd
+  // samples halfway to the next one, as a band-limited channel gives them.
   function automatic logic [31:0] window_sample(input logic [MAX_SEQUENCE-1:0] chips, input int length,
                                                 input logic [7:0] amplitude, input int offset,
                                                 input int index);
-    int symbol;
-    int level;
-    logic x_chip;
-    logic y_chip;
-    logic [7:0] x_level;
-    logic [7:0] y_level;
+    int position;
+    int x_now;
+    int y_now;
+    int x_next;
+    int y_next;
+    int x_level;
+    int y_level;
 
     if (index < offset)
       return '0;
-    symbol = (index - offset) / 2;
-    level = 3 * int'(amplitude);
-    x_chip = chips[symbol % length];
-    y_chip = chips[(symbol + length / 2) % length];
-    x_level = x_chip ? 8'(-level) : 8'(level);
-    y_level = y_chip ? 8'(-level) : 8'(level);
-    return {8'(-int'($signed(y_level))), y_level, x_level, x_level};
+    position = index - offset;
+    symbol_levels(chips, length, amplitude, position / 2, x_now, y_now);
+    if (position % 2 == 0) begin
+      x_level = x_now;
+      y_level = y_now;
+    end else begin
+      symbol_levels(chips, length, amplitude, position / 2 + 1, x_next, y_next);
+      x_level = (x_now + x_next) / 2;
+      y_level = (y_now + y_next) / 2;
+    end
+    return {8'(-y_level), 8'(y_level), 8'(x_level), 8'(x_level)};
   endfunction
 
   function automatic logic [BEAT_BITS-1:0] window_beat(input logic [MAX_SEQUENCE-1:0] chips, input int length,
