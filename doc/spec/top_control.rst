@@ -366,8 +366,9 @@ near side's synchronized reset. The far side therefore sees an assertion
 within 3 of its own cycles, before the near side has cleared anything that
 it reads, and a 4:1 clock ratio leaves the core well ahead of the fabric.
 
-In ``test_mode`` the core and fabric resets come straight from their pins,
-so scan controls them. The minimum length of each reset and what an access
+The core and fabric resets are synchronous, and their synchronizers are
+ordinary scan flops, so scan controls them through the chains. Only the
+TAP's asynchronous clear is forced in ``test_mode``. The minimum length of each reset and what an access
 right after it does are given in the top port note.
 
 When the core resets in the middle of a command, ``wsu_host`` and the

@@ -64,7 +64,6 @@ module kakisa_wsu
 
   // RESETS
   logic core_reset_n_synced;
-  logic core_reset_register;
   logic core_reset;
   logic fabric_reset_n_synced;
   logic fabric_reset;
@@ -166,7 +165,6 @@ module kakisa_wsu
   logic [31:0]  bist_rdata_schedule;
 
   // CORE AND FABRIC RESET SYNCHRONIZERS
-  // Scan takes each reset straight from its pin, so test_mode bypasses them.
   sync_2ff u_core_reset_sync (
     .clk   (clk),
     .clear (1'b0),
@@ -175,10 +173,8 @@ module kakisa_wsu
   );
 
   always_ff @(posedge clk) begin
-    core_reset_register <= ~core_reset_n_synced;
+    core_reset <= ~core_reset_n_synced;
   end
-
-  assign core_reset = test_mode ? ~rst_n : core_reset_register;
 
   sync_2ff u_fabric_reset_sync (
     .clk   (hclk),
@@ -187,7 +183,7 @@ module kakisa_wsu
     .q     (fabric_reset_n_synced)
   );
 
-  assign fabric_reset = test_mode ? ~hresetn : ~fabric_reset_n_synced;
+  assign fabric_reset = ~fabric_reset_n_synced;
 
   // RESETS ACROSS DOMAINS
   // Each far side samples the reset pin itself, so it sees the reset before
@@ -199,7 +195,7 @@ module kakisa_wsu
     .q     (core_reset_n_at_hclk)
   );
 
-  assign core_reset_seen = test_mode ? ~rst_n : ~core_reset_n_at_hclk;
+  assign core_reset_seen = ~core_reset_n_at_hclk;
 
   sync_2ff u_fabric_reset_clk_sync (
     .clk   (clk),
@@ -208,7 +204,7 @@ module kakisa_wsu
     .q     (fabric_reset_n_at_clk)
   );
 
-  assign fabric_reset_core = test_mode ? ~hresetn : ~fabric_reset_n_at_clk;
+  assign fabric_reset_core = ~fabric_reset_n_at_clk;
 
   sync_2ff u_tap_reset_clk_sync (
     .clk   (clk),
@@ -217,7 +213,7 @@ module kakisa_wsu
     .q     (tap_reset_n_at_clk)
   );
 
-  assign tap_reset_core = test_mode | ~tap_reset_n_at_clk;
+  assign tap_reset_core = ~tap_reset_n_at_clk;
 
   // SLOT PIN REGISTERS
   always_ff @(posedge clk) begin

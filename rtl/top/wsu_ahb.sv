@@ -117,7 +117,11 @@ module wsu_ahb
   logic [4:0]  rdata_select;
   logic [3:0]  gain_select;
   logic        access_error;
-  logic        access_commit;
+  logic        write_phase;
+  logic        stage_write;
+  logic        cfg_write;
+  logic        command_write;
+  logic        read_commit;
 
   // HANDSHAKE SYNCHRONIZERS
   assign handshake_clear = fabric_reset | core_reset_seen;
@@ -207,11 +211,18 @@ module wsu_ahb
     end
   end
 
-  assign access_commit = (response_state == ACCESS) && !access_error;
+  // WRITE ENABLES
+  // Only a command write depends on hwdata, so the wide staging and
+  // configuration enables stay off the late write data.
+  assign write_phase = (response_state == ACCESS) && access_size_ok && access_write;
+  assign stage_write = write_phase && is_stage && !busy;
+  assign cfg_write = write_phase && is_cfg && !busy;
+  assign command_write = write_phase && is_cmd && !busy && !core_reset_seen && (hwdata[2:1] != 2'b11);
+  assign read_commit = (response_state == ACCESS) && !access_write && !access_error;
 
   // STAGING REGISTER
   always_ff @(posedge hclk) begin
-    if (access_commit && access_write && is_stage) begin
+    if (stage_write) begin
       stage[stage_select] <= hwdata;
     end
   end
@@ -222,7 +233,7 @@ module wsu_ahb
 
   // CONFIGURATION REGISTERS
   always_ff @(posedge hclk) begin
-    if (access_commit && access_write) begin
+    if (cfg_write) begin
       case (access_word)
         CFG_LANE_WORD: begin
           cfg_lane_enable <= hwdata[3:0];
@@ -254,7 +265,7 @@ module wsu_ahb
   end
 
   always_ff @(posedge hclk) begin
-    if (access_commit && access_write && is_gain) begin
+    if (cfg_write && is_gain) begin
       gain[gain_select] <= hwdata;
     end
   end
@@ -279,7 +290,7 @@ module wsu_ahb
 
       if (core_reset_seen) begin
         request_flag <= 1'b0;
-      end else if (access_commit && access_write && is_cmd) begin
+      end else if (command_write) begin
         request_flag <= ~request_flag;
         command_op <= hwdata[2:0];
         command_index <= hwdata[15:8];
@@ -287,21 +298,21 @@ module wsu_ahb
 
       if (done_event) begin
         status_done <= 1'b1;
-      end else if (access_commit && access_write && is_status && hwdata[2]) begin
+      end else if (write_phase && is_status && hwdata[2]) begin
         status_done <= 1'b0;
       end
 
       if (pending && core_reset_seen) begin
         status_dropped <= 1'b1;
-      end else if (access_commit && access_write && is_status && hwdata[3]) begin
+      end else if (write_phase && is_status && hwdata[3]) begin
         status_dropped <= 1'b0;
       end
 
-      if (access_commit && access_write && is_irq) begin
+      if (write_phase && is_irq) begin
         irq_enable <= hwdata[1:0];
       end
 
-      if (access_commit && access_write && access_word == MBIST_CTRL_WORD) begin
+      if (write_phase && access_word == MBIST_CTRL_WORD) begin
         start_level <= hwdata[0];
       end
     end
@@ -344,11 +355,23 @@ module wsu_ahb
   always_comb begin
     read_data = '0;
     if (is_stage) begin
-      read_data = stage[stage_select];
+      for (int k = 0; k < 20; k++) begin
+        if (stage_select == 5'(k)) begin
+          read_data = stage[k];
+        end
+      end
     end else if (is_rdata) begin
-      read_data = readback_data[32*rdata_select +: 32];
+      for (int k = 0; k < 20; k++) begin
+        if (rdata_select == 5'(k)) begin
+          read_data = readback_data[32*k +: 32];
+        end
+      end
     end else if (is_gain) begin
-      read_data = {12'b0, gain[gain_select][19:0]};
+      for (int g = 0; g < GAIN_ENTRIES; g++) begin
+        if (gain_select == 4'(g)) begin
+          read_data = {12'b0, gain[g][19:0]};
+        end
+      end
     end else begin
       case (access_word)
         CMD_WORD:         read_data = {16'b0, command_index, 5'b0, command_op};
@@ -372,7 +395,7 @@ module wsu_ahb
   always_ff @(posedge hclk) begin
     if (fabric_reset) begin
       hrdata <= '0;
-    end else if (access_commit && !access_write) begin
+    end else if (read_commit) begin
       hrdata <= read_data;
     end
   end

@@ -31,7 +31,7 @@ module wsu_bist (
 
   logic       active;
   logic [2:0] element;
-  logic [7:0] address;
+  logic [7:0] step;   // address counted up, inverted for the down elements
   logic       write_phase;
   logic       descending;
   logic       read_value;
@@ -51,14 +51,14 @@ module wsu_bist (
   // SEQUENCE
   assign descending = (element == DOWN_READ_ZERO) || (element == DOWN_READ_ONE);
   assign read_value = (element == UP_READ_ONE) || (element == DOWN_READ_ONE);
-  assign last_address = descending ? (address == 8'd0) : (address == 8'd255);
+  assign last_address = (step == 8'd255);
   assign step_address = (element == WRITE_ZERO) || (element == FINAL_READ_ZERO) || write_phase;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       active <= 1'b0;
       element <= WRITE_ZERO;
-      address <= '0;
+      step <= '0;
       write_phase <= 1'b0;
       draining <= 1'b0;
       drain_count <= '0;
@@ -66,7 +66,7 @@ module wsu_bist (
     end else if (start) begin
       active <= 1'b1;
       element <= WRITE_ZERO;
-      address <= '0;
+      step <= '0;
       write_phase <= 1'b0;
       draining <= 1'b0;
       done <= 1'b0;
@@ -77,16 +77,14 @@ module wsu_bist (
       if (step_address) begin
         if (last_address) begin
           element <= element + 3'd1;
-          address <= (element == UP_READ_ONE || element == DOWN_READ_ZERO) ? 8'd255 : 8'd0;
+          step <= '0;
           if (element == FINAL_READ_ZERO) begin
             active <= 1'b0;
             draining <= 1'b1;
             drain_count <= '0;
           end
-        end else if (descending) begin
-          address <= address - 8'd1;
         end else begin
-          address <= address + 8'd1;
+          step <= step + 8'd1;
         end
       end
     end else if (draining) begin
@@ -113,7 +111,7 @@ module wsu_bist (
 
   // Writes in the read-then-write elements store the complement of the value read.
   always_ff @(posedge clk) begin
-    bist_addr <= address;
+    bist_addr <= descending ? ~step : step;
     bist_wdata_bit <= (element == WRITE_ZERO) ? 1'b0 : ~read_value;
     expected_issue <= (element == FINAL_READ_ZERO) ? 1'b0 : read_value;
   end

@@ -213,25 +213,40 @@ module wsu_host
 
   // LANE COUNTERS
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic slot_end;
+    logic overrun_start;
+
+    assign slot_end = slot_done_reg[lane] & ~slot_done_previous[lane];
+    assign overrun_start = overrun_reg[lane] & ~overrun_previous[lane];
+
+    wsu_host_counter u_slot_counter (
+      .clk        (clk),
+      .clear      (core_reset),
+      .event_seen (slot_end),
+      .count      (slot_count[lane])
+    );
+
+    wsu_host_counter u_detect_counter (
+      .clk        (clk),
+      .clear      (core_reset),
+      .event_seen (slot_end & detect_reg[lane]),
+      .count      (detect_count[lane])
+    );
+
+    wsu_host_counter u_overrun_counter (
+      .clk        (clk),
+      .clear      (core_reset),
+      .event_seen (overrun_start),
+      .count      (overrun_count[lane])
+    );
+
     always_ff @(posedge clk) begin
       if (core_reset) begin
-        slot_count[lane] <= '0;
-        detect_count[lane] <= '0;
-        overrun_count[lane] <= '0;
         last_peak_lag[lane] <= '0;
         last_detect[lane] <= 1'b0;
-      end else begin
-        if (slot_done_reg[lane] && !slot_done_previous[lane]) begin
-          slot_count[lane] <= slot_count[lane] + 16'd1;
-          last_detect[lane] <= detect_reg[lane];
-          last_peak_lag[lane] <= peak_lag_reg[5*lane +: 5];
-          if (detect_reg[lane]) begin
-            detect_count[lane] <= detect_count[lane] + 16'd1;
-          end
-        end
-        if (overrun_reg[lane] && !overrun_previous[lane]) begin
-          overrun_count[lane] <= overrun_count[lane] + 16'd1;
-        end
+      end else if (slot_end) begin
+        last_detect[lane] <= detect_reg[lane];
+        last_peak_lag[lane] <= peak_lag_reg[5*lane +: 5];
       end
     end
 

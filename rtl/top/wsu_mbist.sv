@@ -66,6 +66,7 @@ module wsu_mbist
   logic             engine_finished;
   logic             all_finished;
   logic             results_open;
+  logic             limit_reached;
 
   // START EDGE DETECTION
   // The synchronizers are never cleared and the previous-value flops load the
@@ -121,7 +122,18 @@ module wsu_mbist
   end
 
   assign all_finished = (&lane_finished) & engine_finished;
-  assign results_open = (state == RUN) && (cycle_count >= DONE_GUARD);
+
+  // RUN WINDOW
+  // Both flags are decoded a cycle early, to keep the counter off the fail-bit enables.
+  always_ff @(posedge clk) begin
+    if (core_reset || state != RUN) begin
+      results_open <= 1'b0;
+      limit_reached <= 1'b0;
+    end else begin
+      results_open <= results_open | (cycle_count == DONE_GUARD - 12'd1);
+      limit_reached <= (cycle_count == RUN_LIMIT - 12'd1);
+    end
+  end
 
   // SEQUENCE
   always_ff @(posedge clk) begin
@@ -198,7 +210,7 @@ module wsu_mbist
           end
           if (all_finished) begin
             state <= FINISH;
-          end else if (cycle_count == RUN_LIMIT) begin
+          end else if (limit_reached) begin
             state <= FINISH;
             timeout <= 1'b1;
             for (int lane = 0; lane < LANES; lane++) begin

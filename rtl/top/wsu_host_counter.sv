@@ -1,0 +1,27 @@
+// Event counter of 16 bits whose upper byte takes the carry one cycle late.
+module wsu_host_counter (
+  input  logic        clk,
+  input  logic        clear,
+  input  logic        event_seen,
+  output logic [15:0] count
+);
+
+  logic carry;
+
+  // Events are more than a cycle apart, so the late carry never loses a count.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      count <= '0;
+      carry <= 1'b0;
+    end else begin
+      carry <= event_seen && (count[7:0] == 8'hFF);
+      if (event_seen) begin
+        count[7:0] <= count[7:0] + 8'd1;
+      end
+      if (carry) begin
+        count[15:8] <= count[15:8] + 8'd1;
+      end
+    end
+  end
+
+endmodule
