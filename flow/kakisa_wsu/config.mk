@@ -1,0 +1,76 @@
+TOP_FLOW := $(abspath $(dir $(DESIGN_CONFIG)))
+PROJECT := $(abspath $(TOP_FLOW)/../..)
+export LANE_FLOW = $(abspath $(TOP_FLOW)/../wsu_lane)
+LANE_VIEWS ?= $(PROJECT)/build/wsu_lane/flow/results
+
+# DESIGN
+export PLATFORM = asap7
+export DESIGN_NAME = kakisa_wsu
+export DESIGN_NICKNAME = kakisa_wsu
+export SYNTH_NETLIST_FILES ?= $(PROJECT)/build/kakisa_wsu/synth/kakisa_wsu.v
+export SDC_FILE ?= $(PROJECT)/constraints/kakisa_wsu/flow.sdc
+export FLOW_CONSTRAINTS = $(SDC_FILE)
+
+# LIBRARIES AND CORNERS
+# The lanes come in as hardened blocks, with one timing view per corner.
+export ASAP7_USE_VT ?= LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+                         $(LANE_VIEWS)/wsu_lane.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/wsu_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/wsu_lane_fast.lib
+
+# FLOORPLAN
+# Die from doc/spec/floorplan.rst: two lanes and the 10 um channel across,
+# two lanes and the 130 um spine up, 0.96 um to every edge. The core is
+# the whole die, so the lanes lie inside it and rows are cut around them.
+export DIE_AREA = 0 0 506.136 338.200
+export CORE_AREA = 0 0 506.136 338.200
+export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_swap.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# MACROS AND KEEP-OUTS
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+
+# POWER GRID
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# SCAN
+# Top chains 0 to 23 are stitched here. The lane chains reach their own top
+# pins through the RTL.
+export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
+export SCAN_CHAIN_COUNT = 24
+export SCAN_MAX_LENGTH = 600
+export SCAN_BAND_UM = 12.96
+export SCAN_DOMAINS = clk hclk tck
+export SCAN_END_LOCKUP = 0
+export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_LOCKUP_CELL_FALLING = DHLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
+export SCAN_SYNC_FIRST_STAGE = *stage1*
+export SCAN_CLOCKS = clk hclk tck
+export SCAN_HOLD_PINS = test_mode=1 rst_n=1 hresetn=1 trst_n=0
+export SCAN_HANDOFF_DIR ?= $(PROJECT)/build/kakisa_wsu/flow
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
+export POST_CTS_TCL = $(LANE_FLOW)/cts_post.tcl
+export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
+export CLOCK_TRUNK_STAGES = 4
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# FINAL REPORT
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_report_pre.tcl

@@ -1,0 +1,80 @@
+source [file join $::env(LANE_FLOW) cts_pre.tcl]
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# CLOCK TRUNK
+# A chain of large buffers carries clk from the west pin along the spine
+# centre line to a root at the die centre. The root drives the four lane
+# clock pins, which face it from the lanes' inner corners, and the top's own
+# tree, so lane insertion is matched by the top's leaves around one point.
+set clock_net [[$block findBTerm clk] getNet]
+set pin_box [[$block findBTerm clk] getBBox]
+set start_x [expr {[$pin_box xMax] / double($dbu)}]
+set die [$block getDieArea]
+set root_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set root_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+set sinks [lmap iterm [$clock_net getITerms] {
+  if {[$iterm getIoType] eq "OUTPUT"} {
+    continue
+  }
+  set iterm
+}]
+
+set trunk_master [$db findMaster $::env(CLOCK_TRUNK_CELL)]
+set stages $::env(CLOCK_TRUNK_STAGES)
+set net $clock_net
+for {set stage 1} {$stage <= $stages} {incr stage} {
+  set buffer [odb::dbInst_create $block $trunk_master "clock_trunk_$stage"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "clock_trunk_$stage"]
+  [$buffer findITerm Y] connect $net
+  set x [expr {$start_x + ($root_x - $start_x) * $stage / double($stages)}]
+  $buffer setLocation [expr {round($x * $dbu)}] [expr {round($root_y * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
+}
+set root_net $net
+
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+set ::detached_clock_pins [lmap entry $::detached_clock_pins {
+  lassign $entry inst_name net_name
+  if {$net_name eq [$clock_net getName]} {
+    set net_name [$root_net getName]
+  }
+  list $inst_name $net_name
+}]
+detailed_placement
+
+# TREE NETS
+# The builder is given the root net and every clock net below a gate, and
+# the fabric and TAP clocks, so that it leaves the trunk as it is.
+proc gated_nets { net } {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL"} {
+        lappend found [$output getName] {*}[gated_nets $output]
+      }
+    }
+  }
+  return $found
+}
+
+set tree_nets [list [$root_net getName] {*}[gated_nets $root_net]]
+foreach port {hclk tck} {
+  set port_net [[$block findBTerm $port] getNet]
+  lappend tree_nets [$port_net getName] {*}[gated_nets $port_net]
+}
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
+puts "clock tree: trunk of $stages stages, [llength $tree_nets] tree nets"
