@@ -48,6 +48,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 set_clock_latency 0 [all_clocks]
 
 # SYNTHESIS
+# SLVT cells are priced up to leave room under the 28% share for the SLVT that timing repair adds later.
+# On the first full lane the default price gave 28.9% and this one 13.9%, for 0.9% more cells.
+set_layout_estimate -figures {leak_price 0.2}
 file mkdir $out_dir/stages
 synthesize -stages $out_dir/stages
 
