@@ -51,6 +51,9 @@ one component (I or Q), and every complex value has both.
    * - tap accumulator ``H``
      - 22
      - 1.0 = 2^20, ``h = H >> 8``
+   * - filter tap ``hf``
+     - 8
+     - 1.0 = 2^6, ``hf = sat8(rnd(H, 14))``
    * - timing position ``P``
      - 27
      - T/2 samples x 2^24, limited to -2^24 to 2^25 - 1
@@ -88,7 +91,7 @@ Steps, beats and passes
 
 The datapath is one pipeline that moves only in cycles in which ``advance``
 is high. ``advance`` is high when a replay beat of the running pass is in the
-interpolator's input register, and for the 18 drain steps after the pass's
+interpolator's input register, and for the 16 drain steps after the pass's
 last beat. When the buffer stalls (``replay_valid`` low) every pipeline
 register of the four units holds. A pass therefore gives the same results for
 every stall pattern, and the equations below are written per beat. A cycle
@@ -126,12 +129,12 @@ Control
   for the whole pass. Its outputs still flow.
 * ``pass_rewind`` rewinds each loop that was enabled in the pass just drained.
   The timing loop counts ``n_t = W B`` symbols and the carrier loop
-  ``n_c = W M``. The rewind takes 11 cycles.
+  ``n_c = W M``. The rewind takes 10 cycles.
 * ``dsp_idle`` is low from the cycle after ``pass_begin`` until the drain has
   finished, and from the cycle after ``pass_rewind`` until the rewind has
-  finished. It rises 21 cycles after the last replay beat is on
-  ``replay_data`` (with no stall in the drain) and 12 cycles after
-  ``pass_rewind``, so D = 33 for a drain and its rewind.
+  finished. It rises 19 cycles after the last replay beat is on
+  ``replay_data`` and 12 cycles after ``pass_rewind`` (2 cycles if no loop
+  was enabled), so D = 31 for a drain and its rewind.
 * ``replay_first`` is only checked. A beat outside a pass is ignored.
 
 Interpolator
@@ -147,12 +150,13 @@ Interpolator beat ``b`` uses the timing position ``P_b`` as below, with
 * ``a = x[n-1]``, ``b = x[n]``, ``c = x[n+1]``, ``d = x[n+2]``,
 * ``v3 = -a + 3b - 3c + d``, ``v2 = 2a - 5b + 4c - d``, ``v1 = c - a``,
   ``v0 = 2b``,
-* ``t2 = v2 + ((v3 mu_b) >> 10)``,
-* ``t1 = v1 + ((t2 mu_b) >> 10)``,
-* ``y[j] = sat10(v0 + ((t1 mu_b) >> 10))``.
+* ``mu2 = (mu_b mu_b) >> 10`` and ``mu3 = (mu2 mu_b) >> 10``, once per beat,
+* ``y[j] = sat10(rnd(1024 v0 + v1 mu_b + v2 mu2 + v3 mu3, 10))``.
 
 The coefficients are twice those of the usual Farrow form, so ``y`` has one
-bit more than ``x``. The step ``d_b`` moves the whole beat by one sample when
+bit more than ``x``. We use the powers of the fraction rather than Horner's
+rule, because the three products then run side by side and the interpolator
+needs 5 stages instead of 7. The step ``d_b`` moves the whole beat by one sample when
 the fraction crosses 0 or 1, and the fraction stays continuous. With
 ``start_odd`` this reads samples ``j - 2`` to ``j + 4``, which sets LA.
 
@@ -177,13 +181,13 @@ With the loop enabled, for every beat ``b`` from 0 to B - 1:
 
 * ``R_b = sat24(R_(b-1) + shr(E_b, timing_ki))``,
 * ``p_b = shr(E_b, timing_kp)``,
-* ``P_(b+1) = limP(P_b + W (R_(b-11) >> 8) + p_(b-11))``,
+* ``P_(b+1) = limP(P_b + W (R_(b-11) >> 8) + p_(b-10))``,
 
-where ``limP`` limits to -2^24 to 2^25 - 1, ``R_(-1)`` and every
-``R_(b-11)`` with ``b < 11`` are the value at the pass start, ``p_b = 0`` for
-``b < 0``, and ``P_0`` is the position after ``pass_begin``. An error first
-moves the phase 12 beats later. After beat B - 1 the last eleven terms
-``p_(B-11)`` to ``p_(B-1)`` are added one at a time, each followed by
+where ``limP`` limits to -2^24 to 2^25 - 1, ``R_b`` for ``b < 0`` is the
+value at the pass start, ``p_b = 0`` for ``b < 0``, and ``P_0`` is the
+position after ``pass_begin``. An error first moves the phase 11 beats later
+and the rate term one beat after that. After beat B - 1 the last ten terms
+``p_(B-10)`` to ``p_(B-1)`` are added one at a time, each followed by
 ``limP``, with no further rate term. The limit keeps ``d`` within one sample
 each side for the whole pass (0.13 T/2 of drift at 100 ppm).
 
@@ -205,31 +209,39 @@ Filter
 ~~~~~~
 
 Tap ``k`` of the state word is sub-filter ``k div 5`` (XX, XY, YX, YY) at
-position ``p = k mod 5``. ``XY`` takes the Y input to the X output. Taps
-filter the T/2 samples around each symbol centre ``2m``, position 2 on the
-centre:
+position ``p = k mod 5``. ``XY`` takes the Y input to the X output. The
+filter uses the 8-bit taps ``hf`` on the T/2 samples around each symbol
+centre ``2m``, position 2 on the centre:
 
-``zX[m] = sat11(rnd(sum over p of hXX[p] yX[2m+2-p] + hXY[p] yY[2m+2-p], 12))``
+``zX[m] = sat11(rnd(sum over p of hfXX[p] yX[2m+2-p] + hfXY[p] yY[2m+2-p], 6))``
 
-``zY[m] = sat11(rnd(sum over p of hYX[p] yX[2m+2-p] + hYY[p] yY[2m+2-p], 12))``
+``zY[m] = sat11(rnd(sum over p of hfYX[p] yX[2m+2-p] + hfYY[p] yY[2m+2-p], 6))``
 
 Each component is rounded and limited on its own. A unit centre tap
-(``h = 4096``) passes ``y`` to ``z`` unchanged in scale.
+(``h = 4096``, ``hf = 64``) passes ``y`` to ``z`` unchanged in scale. We
+filter with 8-bit taps because the 160 multipliers of the filter at W = 2
+set the size of the lane. The taps keep their full precision in ``H``, and
+only the filter's output noise grows (about -45 dB below the signal).
 
 LMS update
 ~~~~~~~~~~
 
 The taps adapt once per beat on the beat's first symbol ``m = Wb``, with the
-error ``eX``, ``eY`` from the carrier loop:
+error ``eX``, ``eY`` from the carrier loop. The regressor is taken by its
+sign (sign-regressor LMS), so the update needs no multiplier:
 
-* ``gXX[p] = eX conj(yX[2m+2-p])``, ``gXY[p] = eX conj(yY[2m+2-p])``,
-* ``gYX[p] = eY conj(yX[2m+2-p])``, ``gYY[p] = eY conj(yY[2m+2-p])``,
-* ``H = sat22(H + shr(2 g, eq_mu))`` for each component of every tap.
+* ``aX = shr(256 eX, eq_mu)`` and ``aY = shr(256 eY, eq_mu)``, per
+  component,
+* ``sgn(v)`` is -1 for ``v < 0`` and +1 otherwise, per component,
+* the step of tap ``(o, i, p)`` (output o, input i) is
+  ``a_o conj(sgn(y_i[2m+2-p]))``, which is
+  ``re = a_re sgn(y_re) + a_im sgn(y_im)`` and
+  ``im = a_im sgn(y_re) - a_re sgn(y_im)``,
+* ``H = sat22(H + step)`` for each component, and ``hf`` follows ``H``.
 
 The delay is fixed: the taps that filter beat ``b`` hold the updates of beats
 0 to ``b - 12`` and no later one. After beat M - 1 the remaining twelve updates
-are applied in order. A gain of ``eq_mu`` = g corresponds to a normalized
-step size of ``2^-(g+7)``.
+are applied in order.
 
 Carrier loop
 ------------
@@ -284,9 +296,11 @@ For the beat's first symbol only (``k = 0``), and for each polarization,
 ``eps = 64 D(qI) - qI + j (64 D(qQ) - qQ)`` is turned back into the
 equalizer's frame:
 
-``e = sat12(rnd(epsI c - epsQ s, 11)) + j sat12(rnd(epsQ c + epsI s, 11))``
+``e = sat12(rnd(epsI c8 - epsQ s8, 7)) + j sat12(rnd(epsQ c8 + epsI s8, 7))``
 
-with ``c`` and ``s`` of ``theta_(b,0)``. The error therefore follows the
+with ``c8`` and ``s8`` the cosine and sine of ``theta_(b,0)`` rounded to 8
+bits, ``rnd(c, 4)`` limited to -127 and 127. The short sine keeps this
+multiplier within one stage. The error therefore follows the
 carrier loop's correction, so the taps do not learn the carrier phase.
 
 Pipeline
@@ -308,36 +322,38 @@ Multipliers sit alone in their stages.
    * - ``b + LA``
      - interpolator
      - reads ``P_b``, selects the samples, forms ``v0`` to ``v3``
-   * - ``+1`` to ``+7``
+   * - ``+1`` to ``+5``
      - interpolator
-     - coefficients, ``v3 mu``, ``t2``, ``t2 mu``, ``t1``, ``t1 mu``, ``y``
-   * - ``+8``, ``+9``, ``+10``
+     - coefficients and ``mu``, ``v1 mu`` and ``mu2``, the halves of
+       ``v2 mu2`` and ``mu3``, the halves of ``v3 mu3``, ``y``
+   * - ``+6`` to ``+9``
      - timing
-     - differences, products, ``E_b``
-   * - ``+11``
+     - differences, products, partial sums, ``E_b``
+   * - ``+10``
      - timing
-     - ``p_b`` and ``R_b``, added to ``P`` at the end of the step
-   * - ``+8``
+     - ``p_b`` and the integral step, added to ``P`` and ``R`` at the end of
+       the step
+   * - ``+6``
      - equalizer
      - forms the products of beat ``b`` while ``y`` of beat ``b + 1`` arrives
-   * - ``+9``, ``+10``, ``+11``
+   * - ``+7``, ``+8``, ``+9``
      - equalizer
      - products, partial sums, ``z``
-   * - ``+12``
+   * - ``+10``
      - carrier
-     - derotator input (applied phase loaded at the end of ``+11``)
-   * - ``+13`` to ``+17``
+     - derotator input (applied phase loaded at the end of ``+9``)
+   * - ``+11`` to ``+15``
      - carrier
      - products, ``q``, decisions and ``eps``, ``pd`` and error products,
        ``c_b``, ``F_b`` and ``e``
-   * - ``+18``
+   * - ``+16``
      - carrier
      - ``T`` and the symbol phases (the phase register of beat ``b + 7``
        is loaded at the end of this step)
-   * - ``+18``, ``+19``
+   * - ``+16``, ``+17``
      - equalizer
-     - gradient products, tap increments, added to ``H`` at the end of
-       ``+19``
+     - scaled errors and signs, tap steps, added to ``H`` at the end of
+       ``+17``
 
 Ports
 -----

@@ -30,4 +30,393 @@ module lane_carrier #(
   output logic [15:0]     cur_carrier_freq
 );
 
+  localparam int STREAMS = 2 * W;  // symbol and polarization pairs per beat
+
+  // GAIN SHIFT
+  function automatic logic signed [23:0] gain_shift(input logic signed [23:0] value, input logic [3:0] gain);
+    logic signed [24:0] biased;
+    biased = value + (25'sd1 <<< (gain - 4'd1));
+    if (gain == 4'd0)
+      gain_shift = value;
+    else if (gain == 4'hF)
+      gain_shift = '0;
+    else
+      gain_shift = 24'(biased >>> gain);
+  endfunction
+
+  // SLICER LEVEL
+  function automatic logic signed [2:0] slice(input logic signed [10:0] value);
+    if (value >= 11'sd128)
+      slice = 3'sd3;
+    else if (value >= 11'sd0)
+      slice = 3'sd1;
+    else if (value >= -11'sd128)
+      slice = -3'sd1;
+    else
+      slice = -3'sd3;
+  endfunction
+
+  function automatic logic signed [23:0] saturate_frequency(input logic signed [23:0] value, input logic signed [23:0] step);
+    logic signed [24:0] sum;
+    sum = 25'(value) + 25'(step);
+    if (sum > 25'sd8388607)
+      saturate_frequency = 24'sd8388607;
+    else if (sum < -25'sd8388608)
+      saturate_frequency = -24'sd8388608;
+    else
+      saturate_frequency = sum[23:0];
+  endfunction
+
+  // LOOP STATE
+  logic               loop_on;
+  logic [9:0]         symbol_count;
+  logic [19:0]        theta [W];
+  logic signed [23:0] frequency;
+  logic signed [15:0] frequency_word;
+  logic [19:0]        frequency_step;
+  logic [19:0]        increment;
+  logic               beat_enters;
+  logic               correction_due;
+  logic signed [23:0] scaled_detector;
+
+  // APPLIED PHASE
+  logic signed [11:0] table_sine [W];
+  logic signed [11:0] table_cosine [W];
+  logic signed [11:0] applied_sine [W];
+  logic signed [11:0] applied_cosine [W];
+
+  // PIPELINE
+  logic               c0_valid;
+  logic signed [10:0] c0_zi [STREAMS];
+  logic signed [10:0] c0_zq [STREAMS];
+  logic [11:0]        c0_gains;
+  logic               c1_valid;
+  logic signed [22:0] c1_ic [STREAMS];
+  logic signed [22:0] c1_qs [STREAMS];
+  logic signed [22:0] c1_qc [STREAMS];
+  logic signed [22:0] c1_is [STREAMS];
+  logic signed [7:0]  c1_sine;
+  logic signed [7:0]  c1_cosine;
+  logic [11:0]        c1_gains;
+  logic               c2_valid;
+  logic signed [10:0] c2_qi [STREAMS];
+  logic signed [10:0] c2_qq [STREAMS];
+  logic signed [7:0]  c2_sine;
+  logic signed [7:0]  c2_cosine;
+  logic [11:0]        c2_gains;
+  logic               c3_valid;
+  logic signed [13:0] c3_lead [STREAMS];
+  logic signed [13:0] c3_lag [STREAMS];
+  logic signed [11:0] c3_eps_i [2];
+  logic signed [11:0] c3_eps_q [2];
+  logic signed [7:0]  c3_sine;
+  logic signed [7:0]  c3_cosine;
+  logic [11:0]        c3_gains;
+  logic               c4_valid;
+  logic signed [17:0] c4_detector;
+  logic signed [19:0] c4_ic [2];
+  logic signed [19:0] c4_qs [2];
+  logic signed [19:0] c4_qc [2];
+  logic signed [19:0] c4_is [2];
+  logic [11:0]        c4_gains;
+  logic               c5_valid;
+  logic [19:0]        c5_correction;
+  logic signed [11:0] c5_error_i [2];
+  logic signed [11:0] c5_error_q [2];
+  logic [3:0]         c5_mu;
+
+  // REWIND
+  logic               rewind_active;
+  logic [3:0]         rewind_bit;
+  logic [9:0]         rewind_count;
+  logic [19:0]        rewind_sum;
+  logic [19:0]        rewind_next;
+
+  assign scaled_detector = 24'(c4_detector) <<< 6;
+  assign frequency_word  = frequency[23:8];
+  assign frequency_step = 20'(frequency_word);
+  assign beat_enters    = advance && eq_valid;
+  assign correction_due = advance && c5_valid && loop_on;
+
+  always_comb begin
+    increment = '0;
+    if (beat_enters && loop_on)
+      increment = increment + 20'(W) * frequency_step;
+    if (correction_due)
+      increment = increment + c5_correction;
+  end
+
+  // SINE TABLES
+  for (genvar k = 0; k < W; k++) begin : g_table
+    lane_carrier_sine u_sine (
+      .phase  (theta[k][19:10]),
+      .sine   (table_sine[k]),
+      .cosine (table_cosine[k])
+    );
+  end
+
+  // PHASE ACCUMULATOR
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      loop_on      <= 1'b0;
+      symbol_count <= '0;
+      frequency    <= '0;
+      for (int k = 0; k < W; k++)
+        theta[k] <= '0;
+    end else if (dsp_load) begin
+      frequency <= {load_carrier_freq, 8'd0};
+      for (int k = 0; k < W; k++)
+        theta[k] <= {load_carrier_phase, 4'd0};
+    end else if (pass_begin) begin
+      loop_on      <= carrier_enable;
+      symbol_count <= '0;
+      for (int k = 0; k < W; k++)
+        theta[k] <= carrier_enable ? theta[0] + 20'(k) * frequency_step : theta[0];
+    end else if (rewind_active && rewind_bit == 4'd0) begin
+      theta[0] <= theta[0] - rewind_next;
+    end else if (advance) begin
+      if (beat_enters)
+        symbol_count <= symbol_count + 10'(W);
+      if (loop_on) begin
+        theta[0] <= theta[0] + increment;
+        for (int k = 1; k < W; k++)
+          theta[k] <= theta[0] + increment + 20'(k) * frequency_step;
+      end
+      if (loop_on && c4_valid)
+        frequency <= saturate_frequency(frequency, gain_shift(scaled_detector, c4_gains[11:8]));
+    end
+  end
+
+  // REWIND BY THE SYMBOLS PROCESSED
+  assign rewind_next = (rewind_sum << 1) + (rewind_count[9] ? frequency_step : 20'd0);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rewind_active <= 1'b0;
+      rewind_bit    <= '0;
+      rewind_count  <= '0;
+      rewind_sum    <= '0;
+    end else if (pass_rewind) begin
+      rewind_active <= loop_on;
+      rewind_bit    <= 4'd9;
+      rewind_count  <= symbol_count;
+      rewind_sum    <= '0;
+    end else if (rewind_active) begin
+      rewind_sum   <= rewind_next;
+      rewind_count <= rewind_count << 1;
+      rewind_bit   <= rewind_bit - 4'd1;
+      if (rewind_bit == 4'd0)
+        rewind_active <= 1'b0;
+    end
+  end
+
+  assign rewind_busy = rewind_active;
+
+  // VALID BITS
+  always_ff @(posedge clk) begin
+    if (reset || pass_begin) begin
+      c0_valid <= 1'b0;
+      c1_valid <= 1'b0;
+      c2_valid <= 1'b0;
+      c3_valid <= 1'b0;
+      c4_valid <= 1'b0;
+      c5_valid <= 1'b0;
+    end else if (advance) begin
+      c0_valid <= eq_valid;
+      c1_valid <= c0_valid;
+      c2_valid <= c1_valid;
+      c3_valid <= c2_valid;
+      c4_valid <= c3_valid;
+      c5_valid <= c4_valid;
+    end
+  end
+
+  // DEROTATOR INPUT AND APPLIED PHASE
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int i = 0; i < STREAMS; i++) begin
+        c0_zi[i] <= eq_data[22*i +: 11];
+        c0_zq[i] <= eq_data[22*i+11 +: 11];
+      end
+      c0_gains <= eq_gains;
+      for (int k = 0; k < W; k++) begin
+        applied_sine[k]   <= table_sine[k];
+        applied_cosine[k] <= table_cosine[k];
+      end
+    end
+  end
+
+  // The error is turned back with an 8-bit sine, 1.0 = 128, to keep its multiplier in one stage.
+  function automatic logic signed [7:0] short_rotation(input logic signed [11:0] value);
+    logic signed [8:0] rounded;
+    rounded = 9'((13'(value) + 13'sd8) >>> 4);
+    if (rounded > 9'sd127)
+      short_rotation = 8'sd127;
+    else if (rounded < -9'sd127)
+      short_rotation = -8'sd127;
+    else
+      short_rotation = rounded[7:0];
+  endfunction
+
+  // DEROTATOR PRODUCTS
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int i = 0; i < STREAMS; i++) begin
+        c1_ic[i] <= c0_zi[i] * applied_cosine[i/2];
+        c1_qs[i] <= c0_zq[i] * applied_sine[i/2];
+        c1_qc[i] <= c0_zq[i] * applied_cosine[i/2];
+        c1_is[i] <= c0_zi[i] * applied_sine[i/2];
+      end
+      c1_sine   <= short_rotation(applied_sine[0]);
+      c1_cosine <= short_rotation(applied_cosine[0]);
+      c1_gains  <= c0_gains;
+    end
+  end
+
+  // DEROTATED SYMBOLS
+  logic signed [23:0] derotated_i [STREAMS];
+  logic signed [23:0] derotated_q [STREAMS];
+  logic signed [12:0] rounded_i [STREAMS];
+  logic signed [12:0] rounded_q [STREAMS];
+
+  always_comb begin
+    for (int i = 0; i < STREAMS; i++) begin
+      derotated_i[i] = 24'(c1_ic[i]) + 24'(c1_qs[i]) + 24'sd1024;
+      derotated_q[i] = 24'(c1_qc[i]) - 24'(c1_is[i]) + 24'sd1024;
+      rounded_i[i]   = 13'(derotated_i[i] >>> 11);
+      rounded_q[i]   = 13'(derotated_q[i] >>> 11);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int i = 0; i < STREAMS; i++) begin
+        c2_qi[i] <= saturate_symbol(rounded_i[i]);
+        c2_qq[i] <= saturate_symbol(rounded_q[i]);
+      end
+      c2_sine   <= c1_sine;
+      c2_cosine <= c1_cosine;
+      c2_gains  <= c1_gains;
+    end
+  end
+
+  function automatic logic signed [10:0] saturate_symbol(input logic signed [12:0] value);
+    if (value > 13'sd1023)
+      saturate_symbol = 11'sd1023;
+    else if (value < -13'sd1024)
+      saturate_symbol = -11'sd1024;
+    else
+      saturate_symbol = value[10:0];
+  endfunction
+
+  // SLICER AND ERROR
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int i = 0; i < STREAMS; i++) begin
+        c3_lead[i] <= 14'(c2_qq[i]) * 14'(slice(c2_qi[i]));
+        c3_lag[i]  <= 14'(c2_qi[i]) * 14'(slice(c2_qq[i]));
+      end
+      for (int p = 0; p < 2; p++) begin
+        c3_eps_i[p] <= 12'(slice(c2_qi[p])) * 12'sd64 - 12'(c2_qi[p]);
+        c3_eps_q[p] <= 12'(slice(c2_qq[p])) * 12'sd64 - 12'(c2_qq[p]);
+      end
+      c3_sine   <= c2_sine;
+      c3_cosine <= c2_cosine;
+      c3_gains  <= c2_gains;
+    end
+  end
+
+  // PHASE DETECTOR AND ERROR ROTATION
+  logic signed [17:0] detector_sum;
+
+  always_comb begin
+    detector_sum = '0;
+    for (int i = 0; i < STREAMS; i++)
+      detector_sum = detector_sum + 18'(c3_lead[i]) - 18'(c3_lag[i]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      c4_detector <= detector_sum;
+      for (int p = 0; p < 2; p++) begin
+        c4_ic[p] <= c3_eps_i[p] * c3_cosine;
+        c4_qs[p] <= c3_eps_q[p] * c3_sine;
+        c4_qc[p] <= c3_eps_q[p] * c3_cosine;
+        c4_is[p] <= c3_eps_i[p] * c3_sine;
+      end
+      c4_gains <= c3_gains;
+    end
+  end
+
+  // LOOP FILTER AND EQUALIZER ERROR
+  logic [19:0]        proportional;
+  logic signed [24:0] rotated_i [2];
+  logic signed [24:0] rotated_q [2];
+
+  assign proportional = 20'(gain_shift(scaled_detector, c4_gains[7:4]));
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      rotated_i[p] = (25'(c4_ic[p]) - 25'(c4_qs[p]) + 25'sd64) >>> 7;
+      rotated_q[p] = (25'(c4_qc[p]) + 25'(c4_is[p]) + 25'sd64) >>> 7;
+    end
+  end
+
+  function automatic logic signed [11:0] saturate_error(input logic signed [24:0] value);
+    if (value > 25'sd2047)
+      saturate_error = 12'sd2047;
+    else if (value < -25'sd2048)
+      saturate_error = -12'sd2048;
+    else
+      saturate_error = value[11:0];
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      c5_correction <= proportional;
+      for (int p = 0; p < 2; p++) begin
+        c5_error_i[p] <= saturate_error(rotated_i[p]);
+        c5_error_q[p] <= saturate_error(rotated_q[p]);
+      end
+      c5_mu <= c4_gains[3:0];
+    end
+  end
+
+  // OUTPUTS
+  assign error_valid       = c5_valid;
+  assign eq_error          = {c5_error_q[1], c5_error_i[1], c5_error_q[0], c5_error_i[0]};
+  assign error_mu          = c5_mu;
+  assign cur_carrier_phase = theta[0][19:4];
+  assign cur_carrier_freq  = frequency_word;
+
+  // LOOP DELAY CHECK
+  logic [2:0] entry_tag;
+  logic [2:0] c0_tag;
+  logic [2:0] c1_tag;
+  logic [2:0] c2_tag;
+  logic [2:0] c3_tag;
+  logic [2:0] c4_tag;
+  logic [2:0] c5_tag;
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_begin) begin
+      entry_tag <= '0;
+    end else if (beat_enters) begin
+      entry_tag <= entry_tag + 3'd1;
+    end
+    if (advance) begin
+      c0_tag <= entry_tag;
+      c1_tag <= c0_tag;
+      c2_tag <= c1_tag;
+      c3_tag <= c2_tag;
+      c4_tag <= c3_tag;
+      c5_tag <= c4_tag;
+    end
+  end
+
+  // The correction of the beat in the last stage reaches the phase of the
+  // beat after the one entering now, which is 7 beats behind it.
+  assert property (@(posedge clk) disable iff (reset) (beat_enters && c5_valid) |-> entry_tag == c5_tag + 3'd6);
+  assert property (@(posedge clk) disable iff (reset) (dsp_load || pass_begin) |-> !rewind_active);
+
 endmodule

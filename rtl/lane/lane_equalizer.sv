@@ -15,7 +15,9 @@ module lane_equalizer #(
   // INTERPOLATED BEAT
   input  logic            interp_valid,
   input  logic [80*W-1:0] interp_data,
-  input  logic [19:0]     interp_gains,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [19:0]     interp_gains,   // timing gains unused here
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // ERROR FROM THE CARRIER LOOP
   input  logic            error_valid,
@@ -30,5 +32,347 @@ module lane_equalizer #(
   // STATE
   output logic [559:0]    cur_taps
 );
+
+  localparam int SAMPLES   = 2 * W;       // T/2 samples per beat and polarization
+  localparam int WINDOW    = SAMPLES + 4; // two samples of history and two of look-ahead
+  localparam int TAPS      = 20;
+  localparam int LMS_DELAY = 9;           // steps from the products to the carrier's error
+
+  // GAIN SHIFT
+  function automatic logic signed [19:0] gain_shift(input logic signed [19:0] value, input logic [3:0] gain);
+    logic signed [20:0] biased;
+    biased = value + (21'sd1 <<< (gain - 4'd1));
+    if (gain == 4'd0)
+      gain_shift = value;
+    else if (gain == 4'hF)
+      gain_shift = '0;
+    else
+      gain_shift = 20'(biased >>> gain);
+  endfunction
+
+  function automatic logic signed [21:0] saturate_tap(input logic signed [21:0] value, input logic signed [20:0] step);
+    logic signed [22:0] sum;
+    sum = 23'(value) + 23'(step);
+    if (sum > 23'sd2097151)
+      saturate_tap = 22'sd2097151;
+    else if (sum < -23'sd2097152)
+      saturate_tap = -22'sd2097152;
+    else
+      saturate_tap = sum[21:0];
+  endfunction
+
+  // Round an accumulator to the filter's 8-bit tap, 1.0 = 64.
+  function automatic logic signed [7:0] filter_tap(input logic signed [21:0] value);
+    logic signed [8:0] rounded;
+    rounded = 9'((23'(value) + 23'sd8192) >>> 14);
+    if (rounded > 9'sd127)
+      filter_tap = 8'sd127;
+    else
+      filter_tap = rounded[7:0];
+  endfunction
+
+  function automatic logic signed [10:0] saturate_symbol(input logic signed [15:0] value);
+    if (value > 16'sd1023)
+      saturate_symbol = 11'sd1023;
+    else if (value < -16'sd1024)
+      saturate_symbol = -11'sd1024;
+    else
+      saturate_symbol = value[10:0];
+  endfunction
+
+  // TAP STATE
+  logic               adapt_on;
+  logic signed [21:0] tap_re [TAPS];
+  logic signed [21:0] tap_im [TAPS];
+  logic signed [7:0]  coef_re [TAPS];
+  logic signed [7:0]  coef_im [TAPS];
+
+  for (genvar t = 0; t < TAPS; t++) begin : g_state
+    assign cur_taps[28*t +: 14]    = tap_re[t][21:8];
+    assign cur_taps[28*t+14 +: 14] = tap_im[t][21:8];
+  end
+
+  // SAMPLE WINDOW
+  logic                 centre_valid;
+  logic [40*SAMPLES-1:0] centre;
+  logic [79:0]          history;
+  logic [11:0]          centre_gains;
+  logic [40*WINDOW-1:0] window;
+  logic                 form;
+
+  assign window = {interp_data[79:0], centre, history};
+  assign form   = advance && interp_valid && centre_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_begin) begin
+      centre_valid <= 1'b0;
+      history      <= '0;
+    end else if (advance) begin
+      centre_valid <= interp_valid;
+      if (centre_valid)
+        history <= centre[40*SAMPLES-1 -: 80];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      centre       <= interp_data;
+      centre_gains <= interp_gains[19:8];
+    end
+  end
+
+  // Window sample i holds T/2 sample 2Wb - 2 + i of the beat being formed.
+  logic signed [9:0] sample_re [2][WINDOW];
+  logic signed [9:0] sample_im [2][WINDOW];
+
+  for (genvar i = 0; i < WINDOW; i++) begin : g_window
+    assign sample_re[0][i] = window[40*i +: 10];
+    assign sample_im[0][i] = window[40*i+10 +: 10];
+    assign sample_re[1][i] = window[40*i+20 +: 10];
+    assign sample_im[1][i] = window[40*i+30 +: 10];
+  end
+
+  // FILTER PRODUCTS
+  // Product index ((k * 4 + sub) * 5 + p): symbol k, sub-filter sub = 2 out + in, position p.
+  logic               e1_valid;
+  logic [11:0]        e1_gains;
+  logic signed [17:0] e1_rr [W*TAPS];
+  logic signed [17:0] e1_qq [W*TAPS];
+  logic signed [17:0] e1_rq [W*TAPS];
+  logic signed [17:0] e1_qr [W*TAPS];
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int k = 0; k < W; k++) begin
+        for (int sub = 0; sub < 4; sub++) begin
+          for (int p = 0; p < 5; p++) begin
+            e1_rr[(k*4+sub)*5+p] <= coef_re[sub*5+p] * sample_re[sub%2][2*k+4-p];
+            e1_qq[(k*4+sub)*5+p] <= coef_im[sub*5+p] * sample_im[sub%2][2*k+4-p];
+            e1_rq[(k*4+sub)*5+p] <= coef_re[sub*5+p] * sample_im[sub%2][2*k+4-p];
+            e1_qr[(k*4+sub)*5+p] <= coef_im[sub*5+p] * sample_re[sub%2][2*k+4-p];
+          end
+        end
+      end
+      e1_gains <= centre_gains;
+    end
+  end
+
+  // PARTIAL SUMS
+  // Index (k * 4 + sub): one partial sum per sub-filter.
+  logic               e2_valid;
+  logic [11:0]        e2_gains;
+  logic signed [21:0] e2_re [W*4];
+  logic signed [21:0] e2_im [W*4];
+  logic signed [21:0] partial_re [W*4];
+  logic signed [21:0] partial_im [W*4];
+
+  always_comb begin
+    for (int j = 0; j < W * 4; j++) begin
+      partial_re[j] = '0;
+      partial_im[j] = '0;
+      for (int p = 0; p < 5; p++) begin
+        partial_re[j] = partial_re[j] + 22'(e1_rr[j*5+p]) - 22'(e1_qq[j*5+p]);
+        partial_im[j] = partial_im[j] + 22'(e1_rq[j*5+p]) + 22'(e1_qr[j*5+p]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int j = 0; j < W * 4; j++) begin
+        e2_re[j] <= partial_re[j];
+        e2_im[j] <= partial_im[j];
+      end
+      e2_gains <= e1_gains;
+    end
+  end
+
+  // EQUALIZED SYMBOLS
+  logic               e3_valid;
+  logic [11:0]        e3_gains;
+  logic signed [10:0] e3_re [W*2];
+  logic signed [10:0] e3_im [W*2];
+  logic signed [22:0] output_re [W*2];
+  logic signed [22:0] output_im [W*2];
+
+  always_comb begin
+    for (int j = 0; j < W * 2; j++) begin
+      output_re[j] = (23'(e2_re[2*j]) + 23'(e2_re[2*j+1]) + 23'sd32) >>> 6;
+      output_im[j] = (23'(e2_im[2*j]) + 23'(e2_im[2*j+1]) + 23'sd32) >>> 6;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int j = 0; j < W * 2; j++) begin
+        e3_re[j] <= saturate_symbol(16'(output_re[j]));
+        e3_im[j] <= saturate_symbol(16'(output_im[j]));
+      end
+      e3_gains <= e2_gains;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_begin) begin
+      e1_valid <= 1'b0;
+      e2_valid <= 1'b0;
+      e3_valid <= 1'b0;
+    end else if (advance) begin
+      e1_valid <= form;
+      e2_valid <= e1_valid;
+      e3_valid <= e2_valid;
+    end
+  end
+
+  for (genvar j = 0; j < W * 2; j++) begin : g_output
+    assign eq_data[22*j +: 11]    = e3_re[j];
+    assign eq_data[22*j+11 +: 11] = e3_im[j];
+  end
+
+  assign eq_valid = e3_valid;
+  assign eq_gains = e3_gains;
+
+  // LMS SIGN DELAY
+  // Signs of the first symbol's five samples, {YQ, YI, XQ, XI} per sample, wait for the error.
+  logic [19:0] signs;
+  logic [19:0] lms_signs [LMS_DELAY];
+  logic        lms_valid [LMS_DELAY];
+
+  for (genvar i = 0; i < 5; i++) begin : g_signs
+    assign signs[4*i]   = sample_re[0][i][9];
+    assign signs[4*i+1] = sample_im[0][i][9];
+    assign signs[4*i+2] = sample_re[1][i][9];
+    assign signs[4*i+3] = sample_im[1][i][9];
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_begin) begin
+      for (int d = 0; d < LMS_DELAY; d++)
+        lms_valid[d] <= 1'b0;
+    end else if (advance) begin
+      lms_valid[0] <= form;
+      for (int d = 1; d < LMS_DELAY; d++)
+        lms_valid[d] <= lms_valid[d-1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      lms_signs[0] <= signs;
+      for (int d = 1; d < LMS_DELAY; d++)
+        lms_signs[d] <= lms_signs[d-1];
+    end
+  end
+
+  // SCALED ERROR
+  logic signed [11:0] error_re [2];
+  logic signed [11:0] error_im [2];
+
+  assign error_re[0] = eq_error[11:0];
+  assign error_im[0] = eq_error[23:12];
+  assign error_re[1] = eq_error[35:24];
+  assign error_im[1] = eq_error[47:36];
+
+  logic               l1_valid;
+  logic signed [19:0] l1_re [2];
+  logic signed [19:0] l1_im [2];
+  logic [19:0]        l1_signs;
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int o = 0; o < 2; o++) begin
+        l1_re[o] <= gain_shift(20'(error_re[o]) <<< 8, error_mu);
+        l1_im[o] <= gain_shift(20'(error_im[o]) <<< 8, error_mu);
+      end
+      l1_signs <= lms_signs[LMS_DELAY-1];
+    end
+  end
+
+  // TAP INCREMENTS
+  // Sign-regressor update, e conj(sgn y), with sgn(0) = +1.
+  logic               l2_valid;
+  logic signed [20:0] l2_re [TAPS];
+  logic signed [20:0] l2_im [TAPS];
+  logic signed [20:0] step_re [TAPS];
+  logic signed [20:0] step_im [TAPS];
+
+  always_comb begin
+    for (int sub = 0; sub < 4; sub++) begin
+      for (int p = 0; p < 5; p++) begin
+        logic negative_re;
+        logic negative_im;
+        logic signed [20:0] a_re;
+        logic signed [20:0] a_im;
+        negative_re = l1_signs[4*(4-p) + 2*(sub%2)];
+        negative_im = l1_signs[4*(4-p) + 2*(sub%2) + 1];
+        a_re = 21'(l1_re[sub/2]);
+        a_im = 21'(l1_im[sub/2]);
+        step_re[sub*5+p] = (negative_re ? -a_re : a_re) + (negative_im ? -a_im : a_im);
+        step_im[sub*5+p] = (negative_re ? -a_im : a_im) - (negative_im ? -a_re : a_re);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      for (int t = 0; t < TAPS; t++) begin
+        l2_re[t] <= step_re[t];
+        l2_im[t] <= step_im[t];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_begin) begin
+      l1_valid <= 1'b0;
+      l2_valid <= 1'b0;
+    end else if (advance) begin
+      l1_valid <= error_valid;
+      l2_valid <= l1_valid;
+    end
+  end
+
+  // TAP UPDATE
+  logic signed [21:0] next_re [TAPS];
+  logic signed [21:0] next_im [TAPS];
+
+  always_comb begin
+    for (int t = 0; t < TAPS; t++) begin
+      next_re[t] = saturate_tap(tap_re[t], l2_re[t]);
+      next_im[t] = saturate_tap(tap_im[t], l2_im[t]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      adapt_on <= 1'b0;
+      for (int t = 0; t < TAPS; t++) begin
+        tap_re[t]  <= '0;
+        tap_im[t]  <= '0;
+        coef_re[t] <= '0;
+        coef_im[t] <= '0;
+      end
+    end else if (dsp_load) begin
+      for (int t = 0; t < TAPS; t++) begin
+        tap_re[t]  <= {load_taps[28*t +: 14], 8'd0};
+        tap_im[t]  <= {load_taps[28*t+14 +: 14], 8'd0};
+        coef_re[t] <= filter_tap({load_taps[28*t +: 14], 8'd0});
+        coef_im[t] <= filter_tap({load_taps[28*t+14 +: 14], 8'd0});
+      end
+    end else if (pass_begin) begin
+      adapt_on <= equalizer_enable;
+    end else if (advance && adapt_on && l2_valid) begin
+      for (int t = 0; t < TAPS; t++) begin
+        tap_re[t]  <= next_re[t];
+        tap_im[t]  <= next_im[t];
+        coef_re[t] <= filter_tap(next_re[t]);
+        coef_im[t] <= filter_tap(next_im[t]);
+      end
+    end
+  end
+
+  // CHECKS
+  // The carrier's error must arrive in the step in which its signs leave the delay line.
+  assert property (@(posedge clk) disable iff (reset) advance |-> error_valid == lms_valid[LMS_DELAY-1]);
 
 endmodule
