@@ -7,9 +7,9 @@ TOP_EARLY_INPUT = $(firstword $(wildcard $(BUILD)/kakisa_wsu/flow/placed.def) $(
 .PHONY: early-lane early-top early
 
 early-lane: $(LANE_EARLY_INPUT)
-	signoff run signoff/wsu_lane.toml --early $(LANE_EARLY_INPUT)
+	signoff run -j $(THREADS) signoff/wsu_lane.toml --early $(LANE_EARLY_INPUT)
 
 early-top: $(TOP_EARLY_INPUT)
-	signoff run signoff/kakisa_wsu.toml --early $(TOP_EARLY_INPUT)
+	signoff run -j $(THREADS) signoff/kakisa_wsu.toml --early $(TOP_EARLY_INPUT)
 
 early: early-lane early-top
