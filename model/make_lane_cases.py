@@ -1,0 +1,91 @@
+#!/usr/bin/env python3
+"""Write the lane testbench's stimulus and expected results to tests/cases/."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from wsu_model.channel import beats
+from wsu_model.lane import LaneConfig, pack_gains, run_slot
+from wsu_model.scenarios import Perturbation, default_channel, warm_state
+from wsu_model.state import FRACTION_BITS, LaneState
+
+HEADER = "// made by model/make_lane_cases.py"
+WORDS_PER_CASE = 6
+
+# TOLERANCE BANDS AROUND THE MODEL'S WRITE-BACK
+TAP_BAND = 205            # 0.05 of a unit tap, each part
+TIMING_BAND = 102         # 0.1 T/2 sample
+RATE_BAND = 1007          # 30 ppm
+PHASE_BAND = 910          # 5 degrees
+FREQ_BAND = 75            # 1 MHz
+
+
+def cases():
+    """(name, channel, restored state or None for a cold start, source, config)."""
+    base = LaneConfig(threshold=1000)
+    long_config = LaneConfig(threshold=2000, seq_taps=0x71, seq_seed=0x5B, seq_long=True, avg_log2=3)
+    warm = Perturbation(timing=0.2, phase=0.02, freq_hz=1e6, taps=0.02)
+    cold_channel = default_channel(arrival=8.6, carrier_phase=0.02, carrier_freq_hz=0, rotation=0.05)
+    cold_config = LaneConfig(threshold=1000, cold_phase=(8 << FRACTION_BITS) | 512)
+    return [
+        ("warm", default_channel(arrival=7.3), warm, 0x21, base),
+        ("cold", cold_channel, None, 0x42, cold_config),
+        ("dark", default_channel(dark=True), warm, 0x63, base),
+        ("retry", default_channel(arrival=18.3, seed=12), Perturbation(timing=-13.0), 0x84, base),
+        ("long", default_channel(arrival=24.6, carrier_freq_hz=-15e6, seed=13), warm, 0xA5, long_config),
+        ("second", default_channel(arrival=11.3, carrier_freq_hz=35e6, seed=14), warm, 0xC6, base),
+    ]
+
+
+def config_word(config, source):
+    return (config.seq_taps | (config.seq_seed << 8) | (int(config.seq_long) << 16)
+            | (config.avg_log2 << 24) | (config.threshold << 32) | (config.cold_phase << 48)
+            | ((config.cold_freq & 0xFFFF) << 64) | (config.cold_tap << 80) | (source << 96))
+
+
+def tolerance_word():
+    band = LaneState(taps=[complex(TAP_BAND, TAP_BAND)] * 20, timing_offset=TIMING_BAND >> FRACTION_BITS,
+                     timing_fraction=TIMING_BAND & 0x3FF, timing_rate=RATE_BAND,
+                     carrier_phase=PHASE_BAND, carrier_freq=FREQ_BAND)
+    return band.pack()
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    args = parser.parse_args()
+
+    beat_lines = [HEADER]
+    case_lines = [HEADER]
+    for index, (name, channel, restore, source, config) in enumerate(cases()):
+        chips = config.chips()
+        captured = channel.capture(chips)
+        if restore is None:
+            restored = LaneState(valid=0)
+        else:
+            clean = default_channel(arrival=channel.arrival, carrier_freq_hz=channel.carrier_freq_hz) \
+                if channel.dark else channel
+            restored = warm_state(clean, restore)
+        result = run_slot(captured, restored, config)
+        expect = int(result.detected) | (result.peak_lag << 8) | (result.status << 16)
+        words = [restored.pack(), config_word(config, source), pack_gains(config.gains), expect,
+                 result.state.pack() if result.detected else 0, tolerance_word()]
+        assert len(words) == WORDS_PER_CASE
+        beat_lines.append(f"// case {index} {name}")
+        beat_lines += [f"{word:0160x}" for word in beats(captured)]
+        case_lines.append(f"// case {index} {name}: detected {int(result.detected)} lag {result.peak_lag}"
+                          f" status {result.status:02x}")
+        case_lines += [f"{word:0160x}" for word in words]
+
+    os.makedirs(args.out, exist_ok=True)
+    with open(os.path.join(args.out, "lane_beats.hex"), "w") as handle:
+        handle.write("\n".join(beat_lines) + "\n")
+    with open(os.path.join(args.out, "lane_cases.hex"), "w") as handle:
+        handle.write("\n".join(case_lines) + "\n")
+
+
+if __name__ == "__main__":
+    main()

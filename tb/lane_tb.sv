@@ -1,0 +1,779 @@
+// Self-checking testbench of one lane partition, checked at its ports.
+`timescale 1ns / 1ps
+
+module lane_tb;
+  import wsu_pkg::*;
+
+  // CASES FROM THE REFERENCE MODEL
+  localparam int CASES = 6;
+  localparam int CASE_WORDS = 6;
+  localparam int BEATS = 64;
+  localparam int WARM = 0;
+  localparam int COLD = 1;
+  localparam int DARK = 2;
+  localparam int RETRY = 3;
+  localparam int LONG = 4;
+  localparam int SECOND = 5;
+
+  localparam int SLOT_BUDGET = 2100;
+  localparam int BIST_CYCLES = 1283;
+  localparam int RESET_CYCLES = 4;
+  localparam int WAIT_LIMIT = 6000;
+  localparam int WATCHDOG_CYCLES = 400000;
+
+  logic [CAPTURE_BITS-1:0] beat_memory [CASES*BEATS];
+  logic [STATE_BITS-1:0]   case_memory [CASES*CASE_WORDS];
+
+  // CLOCK AND RESET
+  real  period_ns = 0.714;
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   cycle = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // LANE PORTS
+  logic                        cap_valid = 1'b0;
+  logic                        cap_ready;
+  logic [CAPTURE_BITS-1:0]     cap_data = '0;
+  logic                        slot_start = 1'b0;
+  logic                        restore_valid = 1'b0;
+  logic [7:0]                  restore_source = '0;
+  logic [STATE_BITS-1:0]       restore_state = '0;
+  logic                        restore_ack;
+  logic                        wb_valid;
+  logic                        wb_ready = 1'b0;
+  logic [7:0]                  wb_source;
+  logic [STATE_BITS-1:0]       wb_state;
+  logic [7:0]                  wb_status;
+  logic                        cfg_enable = 1'b0;
+  logic [7:0]                  cfg_seq_taps = '0;
+  logic [7:0]                  cfg_seq_seed = '0;
+  logic                        cfg_seq_long = 1'b0;
+  logic [1:0]                  cfg_avg_log2 = '0;
+  logic [15:0]                 cfg_threshold = '0;
+  logic [GAIN_BITS-1:0]        cfg_gains = '0;
+  logic [15:0]                 cfg_cold_phase = '0;
+  logic [15:0]                 cfg_cold_freq = '0;
+  logic [13:0]                 cfg_cold_tap = '0;
+  logic                        stat_busy;
+  logic                        stat_waiting;
+  logic                        stat_slot_done;
+  logic                        stat_detect;
+  logic                        stat_overrun;
+  logic [4:0]                  stat_peak_lag;
+  logic                        bist_select = 1'b0;
+  logic                        bist_start = 1'b0;
+  logic                        bist_done;
+  logic [9:0]                  bist_fail;
+  logic                        test_mode = 1'b0;
+  logic                        scan_en = 1'b0;
+  logic [LANE_SCAN_CHAINS-1:0] scan_in = '0;
+  logic [LANE_SCAN_CHAINS-1:0] scan_out;
+
+  wsu_lane dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .cap_valid      (cap_valid),
+    .cap_ready      (cap_ready),
+    .cap_data       (cap_data),
+    .slot_start     (slot_start),
+    .restore_valid  (restore_valid),
+    .restore_source (restore_source),
+    .restore_state  (restore_state),
+    .restore_ack    (restore_ack),
+    .wb_valid       (wb_valid),
+    .wb_ready       (wb_ready),
+    .wb_source      (wb_source),
+    .wb_state       (wb_state),
+    .wb_status      (wb_status),
+    .cfg_enable     (cfg_enable),
+    .cfg_seq_taps   (cfg_seq_taps),
+    .cfg_seq_seed   (cfg_seq_seed),
+    .cfg_seq_long   (cfg_seq_long),
+    .cfg_avg_log2   (cfg_avg_log2),
+    .cfg_threshold  (cfg_threshold),
+    .cfg_gains      (cfg_gains),
+    .cfg_cold_phase (cfg_cold_phase),
+    .cfg_cold_freq  (cfg_cold_freq),
+    .cfg_cold_tap   (cfg_cold_tap),
+    .stat_busy      (stat_busy),
+    .stat_waiting   (stat_waiting),
+    .stat_slot_done (stat_slot_done),
+    .stat_detect    (stat_detect),
+    .stat_overrun   (stat_overrun),
+    .stat_peak_lag  (stat_peak_lag),
+    .bist_select    (bist_select),
+    .bist_start     (bist_start),
+    .bist_done      (bist_done),
+    .bist_fail      (bist_fail),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // REPORTING
+  int    errors = 0;
+  string test_name = "basic";
+  int    seed = 1;
+  int    random_state;
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic void expect_equal(longint got, longint want, string what);
+    if (got != want) begin
+      fail($sformatf("%s is %0d, expected %0d", what, got, want));
+    end
+  endfunction
+
+  function automatic int next_random(int limit);
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >>> 17);
+    random_state = random_state ^ (random_state << 5);
+    return (random_state & 32'h7fffffff) % limit;
+  endfunction
+
+  // CASE FIELDS
+  function automatic logic [STATE_BITS-1:0] case_word(int index, int word);
+    return case_memory[index * CASE_WORDS + word];
+  endfunction
+
+  function automatic logic [7:0] case_source(int index);
+    logic [STATE_BITS-1:0] word = case_word(index, 1);
+    return word[103:96];
+  endfunction
+
+  function automatic logic case_detected(int index);
+    logic [STATE_BITS-1:0] word = case_word(index, 3);
+    return word[0];
+  endfunction
+
+  function automatic logic [4:0] case_lag(int index);
+    logic [STATE_BITS-1:0] word = case_word(index, 3);
+    return word[12:8];
+  endfunction
+
+  function automatic logic [7:0] case_status(int index);
+    logic [STATE_BITS-1:0] word = case_word(index, 3);
+    return word[23:16];
+  endfunction
+
+  task automatic configure(int index);
+    logic [STATE_BITS-1:0] word = case_word(index, 1);
+    logic [STATE_BITS-1:0] gains = case_word(index, 2);
+    cfg_seq_taps = word[7:0];
+    cfg_seq_seed = word[15:8];
+    cfg_seq_long = word[16];
+    cfg_avg_log2 = word[25:24];
+    cfg_threshold = word[47:32];
+    cfg_cold_phase = word[63:48];
+    cfg_cold_freq = word[79:64];
+    cfg_cold_tap = word[93:80];
+    cfg_gains = gains[GAIN_BITS-1:0];
+  endtask
+
+  // STATE COMPARISON
+  // The model's write-back is the centre of a band per field, because a
+  // loop that lands a few LSBs away is still converged.
+  function automatic longint field_signed(logic [STATE_BITS-1:0] word, int lsb, int width);
+    longint value = longint'(word >> lsb) & ((longint'(1) << width) - 1);
+    if (value >= (longint'(1) << (width - 1))) begin
+      value -= longint'(1) << width;
+    end
+    return value;
+  endfunction
+
+  function automatic longint field_unsigned(logic [STATE_BITS-1:0] word, int lsb, int width);
+    return longint'(word >> lsb) & ((longint'(1) << width) - 1);
+  endfunction
+
+  function automatic void check_field(string name, longint got, longint want, longint band,
+                                      ref int exact);
+    longint difference = got - want;
+    if (difference < 0) begin
+      difference = -difference;
+    end
+    if (difference == 0) begin
+      exact++;
+    end
+    if (difference > band) begin
+      fail($sformatf("%s is %0d, model %0d, band %0d", name, got, want, band));
+    end
+  endfunction
+
+  function automatic void check_state(int index, logic [STATE_BITS-1:0] got);
+    logic [STATE_BITS-1:0] want = case_word(index, 4);
+    logic [STATE_BITS-1:0] band = case_word(index, 5);
+    int exact = 0;
+    longint phase_difference;
+    for (int k = 0; k < 40; k++) begin
+      check_field($sformatf("case %0d tap %0d %s", index, k / 2, (k % 2) ? "imag" : "real"),
+                  field_signed(got, 14 * k, 14), field_signed(want, 14 * k, 14),
+                  field_signed(band, 14 * k, 14), exact);
+    end
+    check_field($sformatf("case %0d timing phase", index), field_unsigned(got, ST_TIMING_LSB, 16),
+                field_unsigned(want, ST_TIMING_LSB, 16), field_unsigned(band, ST_TIMING_LSB, 16), exact);
+    check_field($sformatf("case %0d timing rate", index), field_signed(got, ST_RATE_LSB, 16),
+                field_signed(want, ST_RATE_LSB, 16), field_signed(band, ST_RATE_LSB, 16), exact);
+    phase_difference = (field_unsigned(got, ST_PHASE_LSB, 16) - field_unsigned(want, ST_PHASE_LSB, 16)
+                        + 32768) % 65536 - 32768;
+    check_field($sformatf("case %0d carrier phase", index), phase_difference, 0,
+                field_unsigned(band, ST_PHASE_LSB, 16), exact);
+    check_field($sformatf("case %0d carrier frequency", index), field_signed(got, ST_FREQ_LSB, 16),
+                field_signed(want, ST_FREQ_LSB, 16), field_signed(band, ST_FREQ_LSB, 16), exact);
+    expect_equal(got[ST_VALID_BIT], 1, $sformatf("case %0d valid bit", index));
+    expect_equal(got[ST_COUNT_LSB +: 7], want[ST_COUNT_LSB +: 7], $sformatf("case %0d refine count", index));
+    expect_equal(got[ST_FLAGS_LSB +: 8], want[ST_FLAGS_LSB +: 8], $sformatf("case %0d flags", index));
+    $display("NOTE case %0d write-back: %0d of 44 numeric fields equal to the model", index, exact);
+  endfunction
+
+  // PORT MONITORS
+  int restore_acks = 0;
+  int slot_dones = 0;
+  int overruns = 0;
+  int wb_rises = 0;
+  logic last_restore_ack = 1'b0;
+  logic last_slot_done = 1'b0;
+  logic last_overrun = 1'b0;
+  logic last_wb_valid = 1'b0;
+  logic [7:0] held_source;
+  logic [7:0] held_status;
+  logic [STATE_BITS-1:0] held_state;
+
+  always @(negedge clk) begin
+    if (restore_ack && last_restore_ack) fail("restore_ack high for two cycles");
+    if (stat_slot_done && last_slot_done) fail("stat_slot_done high for two cycles");
+    if (stat_overrun && last_overrun) fail("stat_overrun high for two cycles");
+    if (restore_ack) restore_acks++;
+    if (stat_slot_done) slot_dones++;
+    if (stat_overrun) overruns++;
+    if (wb_valid && !last_wb_valid) begin
+      wb_rises++;
+      held_source = wb_source;
+      held_status = wb_status;
+      held_state = wb_state;
+    end
+    if (wb_valid && last_wb_valid &&
+        (wb_source != held_source || wb_status != held_status || wb_state != held_state)) begin
+      fail("write-back data changed while wb_valid was high");
+    end
+    last_restore_ack = restore_ack;
+    last_slot_done = stat_slot_done;
+    last_overrun = stat_overrun;
+    last_wb_valid = wb_valid;
+    if (cycle > WATCHDOG_CYCLES) begin
+      $display("BENCH FAIL watchdog after %0d cycles in test %s", cycle, test_name);
+      $finish;
+    end
+  end
+
+  // DRIVERS
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic apply_reset(int length);
+    rst_n = 1'b0;
+    tick(length);
+    rst_n = 1'b1;
+  endtask
+
+  // Pulses slot_start in the current cycle and checks cap_ready from cycle 2.
+  task automatic open_slot(bit expect_capture = 1);
+    logic was_ready = cap_ready;
+    slot_start = 1'b1;
+    tick();
+    slot_start = 1'b0;
+    if (!was_ready && cap_ready) fail("cap_ready high in cycle 1 after slot_start");
+    tick();
+    if (cap_ready !== expect_capture) begin
+      fail($sformatf("cap_ready is %b in cycle 2 after slot_start", cap_ready));
+    end
+  endtask
+
+  // Restore request held until its acknowledge, which must come in cycle 2.
+  task automatic send_restore(logic [7:0] source, logic [STATE_BITS-1:0] state, int hold_after = 0);
+    restore_valid = 1'b1;
+    restore_source = source;
+    restore_state = state;
+    tick();
+    if (restore_ack) fail("restore_ack in cycle 1 of the request");
+    tick();
+    if (!restore_ack) fail("no restore_ack in cycle 2 of the request");
+    tick(1 + hold_after);
+    restore_valid = 1'b0;
+  endtask
+
+  task automatic restore_case(int index, int delay, logic [7:0] source);
+    tick(delay);
+    send_restore(source, case_word(index, 0));
+  endtask
+
+  // Offers the case's beats from `delay` cycles after the call, one every
+  // `spacing` cycles, and stops after `limit` beats taken.
+  task automatic stream_case(int index, int delay, int spacing = 1, int limit = BEATS);
+    int taken = 0;
+    int gap = 0;
+    tick(delay);
+    while (taken < limit) begin
+      cap_valid = (gap == 0);
+      cap_data = beat_memory[index * BEATS + taken];
+      if (cap_valid && cap_ready) begin
+        taken++;
+      end
+      gap = (gap + 1) % spacing;
+      tick();
+    end
+    cap_valid = 1'b0;
+    if (limit == BEATS && cap_ready) fail("cap_ready still high in the cycle after the 64th beat");
+  endtask
+
+  task automatic wait_for(ref logic signal, input string what, output int at);
+    int waited = 0;
+    while (!signal && waited < WAIT_LIMIT) begin
+      tick();
+      waited++;
+    end
+    if (!signal) fail($sformatf("no %s within %0d cycles", what, WAIT_LIMIT));
+    at = cycle;
+  endtask
+
+  // Takes the write-back of a case after `delay` cycles and checks the
+  // handshake, the tag, the status and the state.
+  task automatic accept_writeback(int index, logic [7:0] source, int delay, output int accepted);
+    int seen;
+    wait_for(wb_valid, $sformatf("write-back of case %0d", index), seen);
+    expect_equal(wb_source, source, $sformatf("case %0d wb_source", index));
+    expect_equal(wb_status, case_status(index), $sformatf("case %0d wb_status", index));
+    check_state(index, wb_state);
+    tick(delay);
+    wb_ready = 1'b1;
+    accepted = cycle;
+    tick();
+    wb_ready = 1'b0;
+    if (!wb_valid) fail("wb_valid fell in cycle 1 after wb_ready");
+    if (stat_slot_done) fail("stat_slot_done in cycle 1 after wb_ready");
+    tick();
+    if (wb_valid) fail("wb_valid still high in cycle 2 after wb_ready");
+    if (!stat_slot_done) fail("no stat_slot_done with the falling wb_valid");
+    expect_equal(stat_detect, 1, "stat_detect after a write-back");
+    expect_equal(stat_peak_lag, case_lag(index), $sformatf("case %0d stat_peak_lag", index));
+  endtask
+
+  task automatic expect_no_detection(int index);
+    int seen;
+    int rises = wb_rises;
+    wait_for(stat_slot_done, $sformatf("end of the dark slot, case %0d", index), seen);
+    expect_equal(stat_detect, 0, "stat_detect after a dark burst");
+    expect_equal(stat_peak_lag, case_lag(index), $sformatf("case %0d stat_peak_lag", index));
+    tick(4);
+    expect_equal(wb_rises - rises, 0, "write-backs after a dark burst");
+  endtask
+
+  // One slot with every step in order, as the top drives it.
+  task automatic run_slot(int index, int beat_delay, int restore_delay, int ack_delay,
+                          output int slot_cycles);
+    int strobe;
+    int accepted;
+    strobe = cycle;
+    fork
+      open_slot();
+      restore_case(index, restore_delay, case_source(index));
+      stream_case(index, beat_delay);
+    join
+    if (case_detected(index)) begin
+      accept_writeback(index, case_source(index), ack_delay, accepted);
+      slot_cycles = accepted - strobe;
+    end else begin
+      expect_no_detection(index);
+      slot_cycles = cycle - strobe;
+    end
+    $display("NOTE case %0d slot of %0d cycles", index, slot_cycles);
+  endtask
+
+  task automatic expect_outputs_reset(string when);
+    if (cap_ready || restore_ack || wb_valid || wb_source != 0 || wb_state != 0 || wb_status != 0 ||
+        stat_busy || stat_waiting || stat_slot_done || stat_detect || stat_overrun ||
+        stat_peak_lag != 0 || bist_done || bist_fail != 0) begin
+      fail($sformatf("outputs not at their reset values %s", when));
+    end
+  endtask
+
+  task automatic enable_lane(int index);
+    configure(index);
+    cfg_enable = 1'b1;
+    tick(2);
+  endtask
+
+  task automatic wait_until_idle();
+    int waited = 0;
+    while ((stat_busy || stat_waiting || wb_valid) && waited < 4 * WAIT_LIMIT) begin
+      tick();
+      waited++;
+    end
+    if (stat_busy || stat_waiting || wb_valid) fail("lane not idle");
+    tick(4);
+  endtask
+
+  // TESTS
+  task automatic test_basic();
+    int cycles;
+    enable_lane(WARM);
+    run_slot(WARM, 3, 1, 1, cycles);
+    configure(COLD);
+    run_slot(COLD, 0, 0, 0, cycles);
+    configure(DARK);
+    run_slot(DARK, 5, 4, 1, cycles);
+    configure(LONG);
+    fork
+      open_slot();
+      restore_case(LONG, 2, case_source(LONG));
+      stream_case(LONG, 1, 3);
+    join
+    accept_writeback(LONG, case_source(LONG), 3, cycles);
+    expect_equal(slot_dones, 4, "slot ends");
+    expect_equal(overruns, 0, "overruns");
+  endtask
+
+  task automatic test_worst_slot();
+    int cycles;
+    enable_lane(RETRY);
+    run_slot(RETRY, 16, 4, 8, cycles);
+    $display("FIGURE slot_cycles %0d", cycles);
+    if (cycles > SLOT_BUDGET) fail($sformatf("slot took %0d cycles, budget %0d", cycles, SLOT_BUDGET));
+  endtask
+
+  task automatic test_overlap();
+    int accepted;
+    int at;
+    // Restore with no slot open, and a request held after its acknowledge
+    enable_lane(WARM);
+    send_restore(8'h5A, case_word(SECOND, 0), 6);
+    expect_equal(restore_acks, 1, "acknowledges of one held request");
+    wb_ready = 1'b1;
+    tick();
+    wb_ready = 1'b0;
+    tick(4);
+    expect_outputs_reset("after a restore and wb_ready with no slot");
+
+    // Early strobe while a slot replays, with a restore resent while waiting
+    fork
+      open_slot();
+      restore_case(WARM, 1, case_source(WARM));
+      stream_case(WARM, 2);
+    join
+    wait_for(stat_busy, "busy slot", at);
+    tick(100);
+    fork
+      open_slot();
+      restore_case(SECOND, 2, 8'h11);
+      stream_case(SECOND, 1);
+    join
+    if (!stat_waiting) fail("second slot not waiting behind the busy one");
+    restore_case(SECOND, 3, case_source(SECOND));
+    accept_writeback(WARM, case_source(WARM), 2, accepted);
+    accept_writeback(SECOND, case_source(SECOND), 1, accepted);
+    wait_until_idle();
+    expect_equal(overruns, 0, "overruns with one waiting slot");
+
+    // A third strobe drops the waiting slot
+    fork
+      open_slot();
+      restore_case(WARM, 0, case_source(WARM));
+      stream_case(WARM, 0);
+    join
+    wait_for(stat_busy, "busy slot", at);
+    tick(20);
+    fork
+      open_slot();
+      restore_case(COLD, 1, case_source(COLD));
+      stream_case(COLD, 0);
+    join
+    fork
+      open_slot();
+      restore_case(SECOND, 4, case_source(SECOND));
+      stream_case(SECOND, 3);
+    join
+    expect_equal(overruns, 1, "overruns after a third strobe");
+    accept_writeback(WARM, case_source(WARM), 0, accepted);
+    accept_writeback(SECOND, case_source(SECOND), 5, accepted);
+    wait_until_idle();
+
+    // A strobe while the slot still captures drops that slot
+    fork
+      open_slot();
+      restore_case(WARM, 0, case_source(WARM));
+      stream_case(WARM, 0, 1, 10);
+    join
+    fork
+      open_slot();
+      restore_case(SECOND, 1, case_source(SECOND));
+      stream_case(SECOND, 0);
+    join
+    expect_equal(overruns, 2, "overruns after a strobe during capture");
+    accept_writeback(SECOND, case_source(SECOND), 1, accepted);
+    wait_until_idle();
+    expect_equal(wb_rises, 5, "write-backs in the overlap test");
+  endtask
+
+  task automatic test_disable();
+    int accepted;
+    int at;
+    int dones;
+    enable_lane(WARM);
+    fork
+      open_slot();
+      restore_case(WARM, 1, case_source(WARM));
+      stream_case(WARM, 0);
+    join
+    wait_for(stat_busy, "busy slot", at);
+    tick(50);
+    fork
+      open_slot();
+      restore_case(SECOND, 1, case_source(SECOND));
+      stream_case(SECOND, 0);
+    join
+    cfg_enable = 1'b0;
+    dones = slot_dones;
+    accept_writeback(WARM, case_source(WARM), 1, accepted);
+    tick(2);
+    wait_until_idle();
+    tick(300);
+    expect_equal(slot_dones - dones, 1, "slot ends after the enable fell");
+    expect_equal(overruns, 0, "overruns when a waiting slot is dropped by the enable");
+    expect_equal(wb_rises, 1, "write-backs after the enable fell");
+
+    open_slot(0);
+    tick(10);
+    if (cap_ready || stat_busy) fail("slot_start taken while the lane is disabled");
+
+    enable_lane(SECOND);
+    run_slot(SECOND, 0, 2, 0, at);
+  endtask
+
+  task automatic test_reset();
+    int at;
+    int accepted;
+    int dones;
+    int rises;
+    enable_lane(WARM);
+
+    // Minimum reset in mid-capture, then a strobe in the first cycle taken
+    fork
+      open_slot();
+      restore_case(WARM, 0, case_source(WARM));
+      stream_case(WARM, 0, 1, 20);
+    join
+    dones = slot_dones;
+    rst_n = 1'b0;
+    tick(RESET_CYCLES);
+    expect_outputs_reset("from edge 4 of a reset");
+    rst_n = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      expect_outputs_reset("while the reset is released");
+      tick();
+    end
+    run_slot(WARM, 0, 0, 0, at);
+
+    // Reset in the passes with a restore request held across it
+    fork
+      open_slot();
+      restore_case(SECOND, 1, case_source(SECOND));
+      stream_case(SECOND, 0);
+    join
+    wait_for(stat_busy, "busy slot", at);
+    tick(200);
+    rises = wb_rises;
+    dones = slot_dones;
+    restore_valid = 1'b1;
+    restore_source = 8'h33;
+    restore_state = case_word(WARM, 0);
+    apply_reset(RESET_CYCLES);
+    at = restore_acks;
+    tick(8);
+    restore_valid = 1'b0;
+    tick(2000);
+    expect_equal(wb_rises - rises, 0, "write-backs after a reset in the passes");
+    expect_equal(slot_dones - dones, 0, "slot ends after a reset in the passes");
+    if (restore_acks - at != 1) fail("held restore request not acknowledged exactly once after the reset");
+    if (stat_busy || stat_waiting) fail("slot left after a reset with a held restore");
+
+    // Reset with a write-back pending, then wb_ready after it
+    fork
+      open_slot();
+      restore_case(WARM, 0, case_source(WARM));
+      stream_case(WARM, 0);
+    join
+    wait_for(wb_valid, "write-back", at);
+    tick(3);
+    dones = slot_dones;
+    apply_reset(RESET_CYCLES);
+    if (wb_valid) fail("wb_valid high after a reset");
+    wb_ready = 1'b1;
+    tick();
+    wb_ready = 1'b0;
+    tick(2);
+    expect_equal(slot_dones - dones, 0, "slot ends after a reset with a write-back pending");
+
+    // A strobe one cycle before the lane takes inputs is ignored
+    rst_n = 1'b0;
+    tick(RESET_CYCLES);
+    rst_n = 1'b1;
+    tick(2);
+    open_slot(0);
+    tick(4);
+    if (cap_ready) fail("slot_start taken before edge 4 after the reset");
+
+    // Resets at random points of a slot
+    for (int trial = 0; trial < 6; trial++) begin
+      int delay = next_random(1700);
+      rises = wb_rises;
+      fork
+        open_slot();
+        restore_case(COLD, next_random(5), case_source(COLD));
+        stream_case(COLD, next_random(8));
+      join
+      tick(delay);
+      if (!wb_valid) begin
+        apply_reset(RESET_CYCLES + next_random(3));
+        tick(3);
+        expect_outputs_reset($sformatf("after a reset %0d cycles into the passes", delay));
+      end else begin
+        accept_writeback(COLD, case_source(COLD), 0, accepted);
+      end
+      wait_until_idle();
+    end
+    run_slot(COLD, 1, 1, 1, at);
+  endtask
+
+  task automatic test_mbist();
+    int started;
+    int at;
+    bist_select = 1'b1;
+    tick(4);
+    open_slot(0);
+    tick(4);
+    if (cap_ready || stat_busy) fail("slot_start taken with bist_select high");
+
+    // First run after reset
+    bist_start = 1'b1;
+    started = cycle;
+    tick(2);
+    if (bist_done) fail("bist_done high in cycle 2 of a run");
+    wait_for(bist_done, "end of the MBIST run", at);
+    expect_equal(at - started, BIST_CYCLES + 2, "cycles from bist_start to bist_done");
+    expect_equal(bist_fail, 0, "bist_fail");
+    bist_start = 1'b0;
+    tick(3);
+
+    // Second run, from a done level
+    bist_start = 1'b1;
+    started = cycle;
+    tick();
+    if (!bist_done) fail("bist_done fell in cycle 1 of a run");
+    tick();
+    if (bist_done) fail("bist_done still high in cycle 2 of a run");
+    wait_for(bist_done, "end of the second MBIST run", at);
+    expect_equal(at - started, BIST_CYCLES + 2, "cycles of the second MBIST run");
+    expect_equal(bist_fail, 0, "bist_fail of the second run");
+    bist_start = 1'b0;
+    tick(3);
+
+    // Edges that must not start a run
+    cfg_enable = 1'b1;
+    tick(2);
+    bist_start = 1'b1;
+    tick(6);
+    if (!bist_done) fail("MBIST started with the lane enabled");
+    bist_start = 1'b0;
+    cfg_enable = 1'b0;
+    bist_select = 1'b0;
+    tick(3);
+    bist_start = 1'b1;
+    tick(6);
+    if (!bist_done) fail("MBIST started without bist_select");
+    bist_start = 1'b0;
+    bist_select = 1'b1;
+    tick(3);
+
+    // A start level held across a reset does not start a run
+    bist_start = 1'b1;
+    tick(3);
+    apply_reset(RESET_CYCLES);
+    tick(BIST_CYCLES + 20);
+    if (bist_done) fail("MBIST ran from a start level held across the reset");
+    bist_start = 1'b0;
+    tick(3);
+    bist_start = 1'b1;
+    started = cycle;
+    wait_for(bist_done, "MBIST run after the reset", at);
+    expect_equal(at - started, BIST_CYCLES + 2, "cycles of the MBIST run after the reset");
+    expect_equal(bist_fail, 0, "bist_fail after the reset");
+    bist_start = 1'b0;
+
+    // The lane works from the banks MBIST left behind
+    bist_select = 1'b0;
+    tick(4);
+    enable_lane(WARM);
+    run_slot(WARM, 0, 1, 0, at);
+  endtask
+
+  task automatic test_workload();
+    int cycles;
+    int worst = 0;
+    int order [4] = '{WARM, SECOND, LONG, RETRY};
+    enable_lane(WARM);
+    for (int round = 0; round < 2; round++) begin
+      foreach (order[k]) begin
+        int strobe = cycle;
+        configure(order[k]);
+        run_slot(order[k], 2, 2, 2, cycles);
+        worst = (cycles > worst) ? cycles : worst;
+        while (cycle - strobe < 2800) tick();
+      end
+    end
+    $display("NOTE workload worst slot %0d cycles", worst);
+  endtask
+
+  // RUN
+  initial begin
+    $readmemh("tests/cases/lane_beats.hex", beat_memory);
+    $readmemh("tests/cases/lane_cases.hex", case_memory);
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = seed * 32'h9e3779b9 + 1;
+
+    apply_reset(8);
+    tick(3);
+    expect_outputs_reset("after the first reset");
+
+    case (test_name)
+      "basic":    test_basic();
+      "worst":    test_worst_slot();
+      "overlap":  test_overlap();
+      "disable":  test_disable();
+      "reset":    test_reset();
+      "mbist":    test_mbist();
+      "workload": test_workload();
+      default:    fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    tick(10);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  end
+
+endmodule
