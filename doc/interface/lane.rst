@@ -3,7 +3,8 @@ Lane interface
 
 ``wsu_lane`` is one lane partition. Every input except ``clk``, ``rst_n``,
 ``test_mode``, ``scan_en`` and ``scan_in`` is captured in a register before
-use, and every output except ``scan_out`` is driven from a register. Cycle 0
+use (``cap_valid`` also feeds the ready register, see below), and every
+output except ``scan_out`` is driven from a register. Cycle 0
 below is the cycle in which an input is high at the port, so the lane sees it
 in cycle 1. The rules inside the lane are in ``spec/lane_control.rst``.
 
@@ -36,7 +37,9 @@ Ports
      - 1
      - high from cycle 2 after an accepted ``slot_start`` until the slot's
        64th beat is taken, low otherwise. A beat is taken in a cycle with both
-       ``cap_valid`` and ``cap_ready`` high
+       ``cap_valid`` and ``cap_ready`` high. ``cap_valid`` reaches the ready
+       register through one gate, so that ``cap_ready`` falls in the cycle
+       right after the 64th beat
    * - ``cap_data``
      - in
      - 640
@@ -225,7 +228,7 @@ Outcomes where requests meet
      - Latched for that slot.
    * - ``restore_valid`` held after its acknowledge
      - Not taken again. The lane takes a new request only after it has seen
-       ``restore_valid`` low for a cycle.
+       ``restore_valid`` low for a cycle, or after a lane reset.
    * - ``cfg_enable`` falls during a slot
      - The slot runs to its end, write-back included. A waiting slot is then
        dropped without status. ``slot_start`` is ignored while
@@ -267,6 +270,8 @@ MBIST
 
 MBIST runs only while ``bist_select`` is high, ``cfg_enable`` is low and the
 lane has no slot. A rising edge of ``bist_start`` then starts March C- on all
-ten banks. ``bist_done`` falls in cycle 2 after the edge is at the port and
-rises 1,283 cycles later. ``bist_fail`` bit ``k`` is set if bank ``k`` read a
-wrong word.
+ten banks. With cycle 0 the cycle in which the rising edge of ``bist_start``
+is at the port, ``bist_done`` falls in cycle 2 and rises in cycle 1,283.
+``bist_fail`` bit ``k`` is set if bank ``k`` read a wrong word. If
+``bist_select`` falls during a run, the run stops and ``bist_done`` stays low
+until the next start.

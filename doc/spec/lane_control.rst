@@ -67,9 +67,11 @@ a register and the multiplexer output is registered:
    * - n
      - bank rows and multiplexer selects computed from the symbol address
    * - n+1
-     - rows in the address register, bank access
+     - rows in the address register, bank access at the end of the cycle
    * - n+2
-     - multiplexed beat in the replay register, ``replay_valid`` high
+     - bank outputs through the multiplexers into the replay register
+   * - n+3
+     - beat on ``replay_data``, ``replay_valid`` high
 
 ``replay_data`` carries symbol ``a+Wj+w`` in bits ``64w+63:64w``, earliest at
 the LSB. ``replay_first`` and ``replay_last`` mark beats 0 and the last beat of
@@ -146,8 +148,8 @@ Sign sequences
 
 The X signs come from an LFSR started at the seed. The Y signs come from a
 second LFSR started ``L div 2`` steps ahead. That start state is computed when
-the slot becomes active, two steps a cycle, so it takes 32 cycles at L = 127
-and 64 at L = 255. For a slot that did not wait this runs while the window is
+the slot becomes active, two steps a cycle, so it takes about 34 cycles at
+L = 127 and 66 at L = 255. For a slot that did not wait this runs while the window is
 captured and costs nothing.
 
 Sequencer
@@ -267,7 +269,8 @@ Each pass goes as follows:
    clamp flag.
 
 The sequencer ignores ``dsp_idle`` for four cycles after each replay beat and
-each ``pass_rewind``, so the DSP units have that long to lower it.
+from the cycle in which ``pass_rewind`` is raised, so the DSP units have that
+long to lower it.
 
 Gain schedule
 ~~~~~~~~~~~~~
@@ -350,77 +353,65 @@ Slot budget
 ~~~~~~~~~~~
 
 The slot must finish (last write-back accepted) within 2,100 cycles of
-``slot_start`` in the worst case, window repeat included. The datapath drain
-and rewind, ``D``, comes from ``spec/lane_datapath.rst``, and the budget below
-takes D = 30. The top acknowledges a write-back within 8 cycles in the worst
-case of four lanes and a prefetch.
+``slot_start`` in the worst case, window repeat included. The worst case has
+the preamble's first beat 16 cycles after the strobe, a miss on the first
+window, the integer offset at 0 for passes 2 and 3, and the top taking 8
+cycles to acknowledge the write-back. The datapath's drain (21 cycles from
+the last beat to ``dsp_idle``) and rewind (12 cycles) are those of
+``spec/lane_datapath.rst``. The sequencer's own steps are:
+
+* last capture beat to the first replay beat of pass 1: 10 cycles (window in
+  the banks after 3, ``dsp_load`` 3 later, ``pass_begin`` next, first beat 3
+  after that),
+* ``dsp_idle`` to the first beat of the repeated pass 1: 6 cycles,
+* ``dsp_idle`` to ``pass_rewind``: 2 cycles, and ``dsp_idle`` after the rewind
+  to the next pass's first beat: 5 cycles,
+* ``dsp_idle`` after the last rewind to ``wb_valid``: 2 cycles.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step (cycles from ``slot_start``)
+   * - Cycle of (worst case)
      - W = 1
      - W = 2
      - W = 3
-   * - ``slot_start`` registered, ``cap_ready`` up
-     - 2
-     - 2
-     - 2
-   * - preamble start, at most 16 cycles after the strobe, and 64 beats
-     - 78
-     - 78
-     - 78
-   * - window complete in the banks
-     - 3
-     - 3
-     - 3
-   * - load, begin and replay latency, pass 1 (4 cycles)
-     - 4
-     - 4
-     - 4
-   * - pass 1 beats, window 0
-     - 640
-     - 320
-     - 213
-   * - drain, D
-     - 30
-     - 30
-     - 30
-   * - load, begin and latency, pass 1 repeated
-     - 4
-     - 4
-     - 4
-   * - pass 1 beats, window 1
-     - 632
-     - 316
-     - 210
-   * - drain, rewind and offset update (D + 6)
-     - 36
-     - 36
-     - 36
-   * - pass 2: begin and latency, beats at o = 0, drain, rewind
-     - 3 + 640 + 36
-     - 3 + 320 + 36
-     - 3 + 213 + 36
-   * - pass 3: the same
-     - 3 + 640 + 36
-     - 3 + 320 + 36
-     - 3 + 213 + 36
-   * - pack, ``wb_valid`` out, acknowledge, ``wb_ready`` registered
-     - 2 + 8 + 1
-     - 2 + 8 + 1
-     - 2 + 8 + 1
-   * - total, worst case
-     - 2,798
-     - 1,522
-     - 1,095
+   * - last capture beat taken
+     - 79
+     - 79
+     - 79
+   * - pass 1, first and last beat (window 0)
+     - 89, 728
+     - 89, 408
+     - 89, 301
+   * - repeated pass 1, last beat (window 1)
+     - 1,386
+     - 750
+     - 537
+   * - pass 2, first beat
+     - 1,426
+     - 790
+     - 577
+   * - pass 3, last beat
+     - 2,744
+     - 1,468
+     - 1,041
+   * - ``wb_valid`` raised
+     - 2,781
+     - 1,505
+     - 1,078
+   * - write-back accepted
+     - 2,789
+     - 1,513
+     - 1,086
+   * - same, without the window repeat
+     - 2,131
+     - 1,171
+     - 850
 
-W = 1 misses the 2,100-cycle bound once the window repeat is counted (and by
-32 cycles even without it), so W is 2 or 3. At W = 2 the margin is 578
-cycles. D is counted four times, so the bound also holds at W = 2 for a
-datapath drain of up to about 170 cycles. A slot
-that waits behind another is not held to this bound, and the 64 capture
-writes of a waiting slot delay the replaying slot by up to 64 cycles.
+W = 1 misses the bound, by 31 cycles even without the repeat, so W is 2 or
+3. At W = 2 the margin is 587 cycles. A slot that waits behind another is not
+held to this bound, and the 64 capture writes of a waiting slot hold the
+replaying slot back by up to 64 cycles.
 
 MBIST
 -----
@@ -463,8 +454,8 @@ while ``bist_select`` is high and the lane is idle and disabled. During a lane
 reset the edge detector's previous-value flop is loaded with the current
 ``bist_start`` level, so a level held high across a reset does not start a
 run. ``bist_done`` falls when a run starts and rises when its last read has
-been compared, 1,283 cycles after the start edge is registered, and stays high
-until the next start. The banks leave MBIST holding data 0.
+been compared, and stays high until the next start (the cycles are in
+``interface/lane.rst``). The banks leave MBIST holding data 0.
 
 Reset
 -----
