@@ -122,6 +122,7 @@ module lane_tb;
   int    errors = 0;
   string test_name = "basic";
   int    seed = 1;
+  bit    verbose = 0;
   int    random_state;
 
   function automatic void fail(string message);
@@ -204,6 +205,8 @@ module lane_tb;
     end
     if (difference == 0) begin
       exact++;
+    end else if (verbose) begin
+      $display("NOTE %s is %0d, model %0d", name, got, want);
     end
     if (difference > band) begin
       fail($sformatf("%s is %0d, model %0d, band %0d", name, got, want, band));
@@ -318,12 +321,14 @@ module lane_tb;
     send_restore(source, case_word(index, 0));
   endtask
 
-  // Offers the case's beats from `delay` cycles after the call, one every
-  // `spacing` cycles, and stops after `limit` beats taken.
+  // Offers the case's beats from `delay` cycles after the strobe, one every
+  // `spacing` cycles, and stops after `limit` beats taken. The first offer is
+  // never before cycle 2, because a beat taken earlier still belongs to the
+  // slot that the strobe replaces.
   task automatic stream_case(int index, int delay, int spacing = 1, int limit = BEATS);
     int taken = 0;
     int gap = 0;
-    tick(delay);
+    tick((delay < 2) ? 2 : delay);
     while (taken < limit) begin
       cap_valid = (gap == 0);
       cap_data = beat_memory[index * BEATS + taken];
@@ -337,13 +342,28 @@ module lane_tb;
     if (limit == BEATS && cap_ready) fail("cap_ready still high in the cycle after the 64th beat");
   endtask
 
-  task automatic wait_for(ref logic signal, input string what, output int at);
+  // Output selectors for the waits below
+  localparam int SEL_WB_VALID = 0;
+  localparam int SEL_SLOT_DONE = 1;
+  localparam int SEL_BUSY = 2;
+  localparam int SEL_BIST_DONE = 3;
+
+  function automatic logic output_level(int select);
+    case (select)
+      SEL_WB_VALID:  return wb_valid;
+      SEL_SLOT_DONE: return stat_slot_done;
+      SEL_BUSY:      return stat_busy;
+      default:       return bist_done;
+    endcase
+  endfunction
+
+  task automatic wait_for(int select, string what, output int at);
     int waited = 0;
-    while (!signal && waited < WAIT_LIMIT) begin
+    while (!output_level(select) && waited < WAIT_LIMIT) begin
       tick();
       waited++;
     end
-    if (!signal) fail($sformatf("no %s within %0d cycles", what, WAIT_LIMIT));
+    if (!output_level(select)) fail($sformatf("no %s within %0d cycles", what, WAIT_LIMIT));
     at = cycle;
   endtask
 
@@ -351,7 +371,7 @@ module lane_tb;
   // handshake, the tag, the status and the state.
   task automatic accept_writeback(int index, logic [7:0] source, int delay, output int accepted);
     int seen;
-    wait_for(wb_valid, $sformatf("write-back of case %0d", index), seen);
+    wait_for(SEL_WB_VALID, $sformatf("write-back of case %0d", index), seen);
     expect_equal(wb_source, source, $sformatf("case %0d wb_source", index));
     expect_equal(wb_status, case_status(index), $sformatf("case %0d wb_status", index));
     check_state(index, wb_state);
@@ -372,7 +392,7 @@ module lane_tb;
   task automatic expect_no_detection(int index);
     int seen;
     int rises = wb_rises;
-    wait_for(stat_slot_done, $sformatf("end of the dark slot, case %0d", index), seen);
+    wait_for(SEL_SLOT_DONE, $sformatf("end of the dark slot, case %0d", index), seen);
     expect_equal(stat_detect, 0, "stat_detect after a dark burst");
     expect_equal(stat_peak_lag, case_lag(index), $sformatf("case %0d stat_peak_lag", index));
     tick(4);
@@ -404,7 +424,9 @@ module lane_tb;
     if (cap_ready || restore_ack || wb_valid || wb_source != 0 || wb_state != 0 || wb_status != 0 ||
         stat_busy || stat_waiting || stat_slot_done || stat_detect || stat_overrun ||
         stat_peak_lag != 0 || bist_done || bist_fail != 0) begin
-      fail($sformatf("outputs not at their reset values %s", when));
+      fail($sformatf("outputs not at their reset values %s: ready %b ack %b wb %b/%0h/%0h busy %b waiting %b done %b detect %b overrun %b lag %0d bist %b/%0h",
+                     when, cap_ready, restore_ack, wb_valid, wb_source, wb_status, stat_busy, stat_waiting,
+                     stat_slot_done, stat_detect, stat_overrun, stat_peak_lag, bist_done, bist_fail));
     end
   endtask
 
@@ -440,6 +462,7 @@ module lane_tb;
       stream_case(LONG, 1, 3);
     join
     accept_writeback(LONG, case_source(LONG), 3, cycles);
+    tick(2);
     expect_equal(slot_dones, 4, "slot ends");
     expect_equal(overruns, 0, "overruns");
   endtask
@@ -465,13 +488,13 @@ module lane_tb;
     tick(4);
     expect_outputs_reset("after a restore and wb_ready with no slot");
 
-    // Early strobe while a slot replays, with a restore resent while waiting
+    $display("NOTE early strobe while a slot replays, cycle %0d", cycle);
     fork
       open_slot();
       restore_case(WARM, 1, case_source(WARM));
       stream_case(WARM, 2);
     join
-    wait_for(stat_busy, "busy slot", at);
+    wait_for(SEL_BUSY, "busy slot", at);
     tick(100);
     fork
       open_slot();
@@ -485,13 +508,13 @@ module lane_tb;
     wait_until_idle();
     expect_equal(overruns, 0, "overruns with one waiting slot");
 
-    // A third strobe drops the waiting slot
+    $display("NOTE third strobe, cycle %0d", cycle);
     fork
       open_slot();
       restore_case(WARM, 0, case_source(WARM));
       stream_case(WARM, 0);
     join
-    wait_for(stat_busy, "busy slot", at);
+    wait_for(SEL_BUSY, "busy slot", at);
     tick(20);
     fork
       open_slot();
@@ -508,7 +531,7 @@ module lane_tb;
     accept_writeback(SECOND, case_source(SECOND), 5, accepted);
     wait_until_idle();
 
-    // A strobe while the slot still captures drops that slot
+    $display("NOTE strobe during capture, cycle %0d", cycle);
     fork
       open_slot();
       restore_case(WARM, 0, case_source(WARM));
@@ -535,7 +558,7 @@ module lane_tb;
       restore_case(WARM, 1, case_source(WARM));
       stream_case(WARM, 0);
     join
-    wait_for(stat_busy, "busy slot", at);
+    wait_for(SEL_BUSY, "busy slot", at);
     tick(50);
     fork
       open_slot();
@@ -590,7 +613,7 @@ module lane_tb;
       restore_case(SECOND, 1, case_source(SECOND));
       stream_case(SECOND, 0);
     join
-    wait_for(stat_busy, "busy slot", at);
+    wait_for(SEL_BUSY, "busy slot", at);
     tick(200);
     rises = wb_rises;
     dones = slot_dones;
@@ -613,7 +636,7 @@ module lane_tb;
       restore_case(WARM, 0, case_source(WARM));
       stream_case(WARM, 0);
     join
-    wait_for(wb_valid, "write-back", at);
+    wait_for(SEL_WB_VALID, "write-back", at);
     tick(3);
     dones = slot_dones;
     apply_reset(RESET_CYCLES);
@@ -669,7 +692,7 @@ module lane_tb;
     started = cycle;
     tick(2);
     if (bist_done) fail("bist_done high in cycle 2 of a run");
-    wait_for(bist_done, "end of the MBIST run", at);
+    wait_for(SEL_BIST_DONE, "end of the MBIST run", at);
     expect_equal(at - started, BIST_CYCLES + 2, "cycles from bist_start to bist_done");
     expect_equal(bist_fail, 0, "bist_fail");
     bist_start = 1'b0;
@@ -682,7 +705,7 @@ module lane_tb;
     if (!bist_done) fail("bist_done fell in cycle 1 of a run");
     tick();
     if (bist_done) fail("bist_done still high in cycle 2 of a run");
-    wait_for(bist_done, "end of the second MBIST run", at);
+    wait_for(SEL_BIST_DONE, "end of the second MBIST run", at);
     expect_equal(at - started, BIST_CYCLES + 2, "cycles of the second MBIST run");
     expect_equal(bist_fail, 0, "bist_fail of the second run");
     bist_start = 1'b0;
@@ -715,7 +738,7 @@ module lane_tb;
     tick(3);
     bist_start = 1'b1;
     started = cycle;
-    wait_for(bist_done, "MBIST run after the reset", at);
+    wait_for(SEL_BIST_DONE, "MBIST run after the reset", at);
     expect_equal(at - started, BIST_CYCLES + 2, "cycles of the MBIST run after the reset");
     expect_equal(bist_fail, 0, "bist_fail after the reset");
     bist_start = 1'b0;
@@ -750,6 +773,7 @@ module lane_tb;
     $readmemh("tests/cases/lane_cases.hex", case_memory);
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
     random_state = seed * 32'h9e3779b9 + 1;
 
     apply_reset(8);
