@@ -110,6 +110,9 @@ We number things from the pass start:
   so the timing loop processes B = N - LA beats and the equalizer and carrier
   loop process M = N - LA - 1 beats. The remaining symbols at the end of the
   window are not processed.
+* A last beat that reaches past the end of the window carries whatever the
+  buffer reads there. Only the look-ahead of interpolator beat B - 1 can use
+  it.
 
 Control
 ~~~~~~~
@@ -156,9 +159,11 @@ Interpolator beat ``b`` uses the timing position ``P_b`` as below, with
 The coefficients are twice those of the usual Farrow form, so ``y`` has one
 bit more than ``x``. We use the powers of the fraction rather than Horner's
 rule, because the three products then run side by side and the interpolator
-needs 5 stages instead of 7. The step ``d_b`` moves the whole beat by one sample when
-the fraction crosses 0 or 1, and the fraction stays continuous. With
-``start_odd`` this reads samples ``j - 2`` to ``j + 4``, which sets LA.
+needs 5 stages instead of 7.
+
+The step ``d_b`` moves the whole beat by one sample when the fraction crosses
+0 or 1, and the fraction stays continuous. With ``start_odd`` this reads
+samples ``j - 2`` to ``j + 4``, which sets LA.
 
 Timing loop
 -----------
@@ -221,7 +226,7 @@ Each component is rounded and limited on its own. A unit centre tap
 (``h = 4096``, ``hf = 64``) passes ``y`` to ``z`` unchanged in scale. We
 filter with 8-bit taps because the 160 multipliers of the filter at W = 2
 set the size of the lane. The taps keep their full precision in ``H``, and
-only the filter's output noise grows (about -45 dB below the signal).
+only the filtered symbols see the rounding.
 
 LMS update
 ~~~~~~~~~~
@@ -299,9 +304,9 @@ equalizer's frame:
 ``e = sat12(rnd(epsI c8 - epsQ s8, 7)) + j sat12(rnd(epsQ c8 + epsI s8, 7))``
 
 with ``c8`` and ``s8`` the cosine and sine of ``theta_(b,0)`` rounded to 8
-bits, ``rnd(c, 4)`` limited to -127 and 127. The short sine keeps this
-multiplier within one stage. The error therefore follows the
-carrier loop's correction, so the taps do not learn the carrier phase.
+bits, ``rnd(c, 4)`` limited to -127 and 127. The error thus follows the
+carrier loop's correction, so the taps do not learn the carrier phase. The
+short sine keeps this multiplier within one stage.
 
 Pipeline
 --------

@@ -99,7 +99,18 @@ module lane_interpolator #(
     end
   end
 
-  assign advance = in_valid || (drain_count != 5'd0);
+  // The step enable is a register of its own, because it fans out to every
+  // pipeline register of the four units.
+  logic stepping;
+
+  always_ff @(posedge clk) begin
+    if (reset || pass_begin)
+      stepping <= 1'b0;
+    else
+      stepping <= (replay_valid && accepting) || (in_valid && in_last) || drain_count > 5'd1;
+  end
+
+  assign advance = stepping;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -318,6 +329,6 @@ module lane_interpolator #(
   // CHECKS
   assert property (@(posedge clk) disable iff (reset) (replay_valid && accepting) |-> replay_first == expect_first);
   assert property (@(posedge clk) disable iff (reset) replay_valid |-> accepting);
-  assert property (@(posedge clk) disable iff (reset) pass_begin |-> idle);
+  assert property (@(posedge clk) disable iff (reset) (pass_begin || pass_rewind) |-> idle);
 
 endmodule
