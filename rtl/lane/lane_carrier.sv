@@ -56,6 +56,7 @@ module lane_carrier #(
       slice = -3'sd3;
   endfunction
 
+  // FREQUENCY LIMIT
   function automatic logic signed [23:0] saturate_frequency(input logic signed [23:0] value, input logic signed [23:0] step);
     logic signed [24:0] sum;
     sum = 25'(value) + 25'(step);
@@ -134,9 +135,9 @@ module lane_carrier #(
 
   assign scaled_detector = 24'(c4_detector) <<< 6;
   assign frequency_word  = frequency[23:8];
-  assign frequency_step = 20'(frequency_word);
-  assign beat_enters    = advance && eq_valid;
-  assign correction_due = advance && c5_valid && loop_on;
+  assign frequency_step  = 20'(frequency_word);
+  assign beat_enters     = advance && eq_valid;
+  assign correction_due  = advance && c5_valid && loop_on;
 
   always_comb begin
     increment = '0;
