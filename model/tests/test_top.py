@@ -1,0 +1,162 @@
+import pytest
+
+from wsu_model.top import FULL, HELD, ISSUED, LANES, Library, SoftBitBus
+
+
+def library_with_schedule(frame_length=8):
+    library = Library(frame_length=frame_length)
+    for slot in range(frame_length):
+        library.schedule[slot] = sum(((4 * slot + lane) % 256) << (8 * lane) for lane in range(LANES))
+    for source in range(256):
+        library.states[source] = (source << 8) | 0xA5
+    return library
+
+
+def restores_at(library, start):
+    return sorted((r.cycle - start, r.lane, r.source, r.data) for r in library.restores if r.cycle >= start)
+
+
+# RESTORE LATENCY
+def test_prefetch_hit_on_every_lane():
+    library = library_with_schedule()
+    library.commit(3)
+    library.run(12)
+    assert all(buffer.state == FULL for buffer in library.buffers)
+    start = library.cycle
+    library.strobe(3)
+    library.run(5)
+    got = restores_at(library, start)
+    assert [r[0] for r in got] == [3, 3, 3, 3]
+    assert [r[2] for r in got] == [12, 13, 14, 15]
+    assert all(data == (source << 8) | 0xA5 for _, _, source, data in got)
+
+
+def test_miss_on_every_lane():
+    library = library_with_schedule()
+    start = library.cycle
+    library.strobe(5)
+    library.run(16)
+    assert [r[0] for r in restores_at(library, start)] == [10, 11, 12, 13]
+    assert library.miss_count == 4
+
+
+@pytest.mark.parametrize("frame_length, slot, predicted", [(8, 3, 4), (8, 7, 0), (0, 255, 0), (0, 254, 255)])
+def test_next_slot_prediction(frame_length, slot, predicted):
+    assert Library(frame_length=frame_length).predicted(slot) == predicted
+
+
+def test_prediction_is_fetched_after_the_restore_is_taken():
+    library = library_with_schedule()
+    library.strobe(2)
+    library.run(16)
+    for lane in range(LANES):
+        library.acknowledge(lane)
+    library.run(12)
+    assert [b.slot for b in library.buffers] == [3] * LANES
+    assert all(b.state == FULL for b in library.buffers)
+
+
+def test_commit_drops_the_old_prediction():
+    library = library_with_schedule()
+    library.commit(3)
+    library.run(12)
+    library.commit(6)
+    library.run(12)
+    start = library.cycle
+    library.strobe(3)
+    library.run(16)
+    assert [r[0] for r in restores_at(library, start)] == [10, 11, 12, 13]
+
+
+# WRITE ORDER
+def test_same_cycle_write_backs_keep_the_higher_lane():
+    library = library_with_schedule()
+    library.write_back(2, 40, 0x222)
+    library.write_back(0, 40, 0x000)
+    library.run(4)
+    assert library.states[40] == 0x222
+
+
+def test_later_write_back_stays():
+    library = library_with_schedule()
+    library.write_back(3, 41, 0x333)
+    library.step()
+    library.write_back(1, 41, 0x111)
+    library.run(4)
+    assert library.states[41] == 0x111
+
+
+def test_host_and_write_back_last_granted_stays():
+    library = library_with_schedule()
+    library.host_write(42, 0xF00)
+    library.write_back(1, 42, 0x111)
+    library.run(4)
+    order = [request.kind + str(request.lane) for _, request in library.grants]
+    assert order == ["write1", "write-1"]
+    assert library.states[42] == 0xF00
+
+
+def test_write_in_the_landing_cycle_wins():
+    library = library_with_schedule()
+    library.commit(1)
+    library.step()
+    granted = [r for c, r in library.grants if r.kind == "read"]
+    assert granted and granted[0].lane == 0
+    library.write_back(2, library.buffers[0].source, 0xBEEF)
+    library.run(8)
+    assert library.buffers[0].state == FULL
+    assert library.buffers[0].data == 0xBEEF
+
+
+def test_read_after_a_write_sees_it():
+    library = library_with_schedule()
+    library.write_back(1, library.source_of(1, 3), 0xCAFE)
+    library.step()
+    library.commit(1)
+    library.run(10)
+    assert library.buffers[3].data == 0xCAFE
+
+
+# RESENDS TO A WAITING SLOT
+def test_held_buffer_gets_the_resend():
+    library = library_with_schedule()
+    library.commit(2)
+    library.run(12)
+    library.strobe(2)
+    library.run(4)
+    library.acknowledge(1, waiting=True)
+    assert library.buffers[1].state == HELD
+    source = library.buffers[1].source
+    start = library.cycle
+    library.write_back(0, source, 0x5EED)
+    library.run(4)
+    resent = [r for r in library.restores if r.cycle >= start and r.lane == 1]
+    assert [r.data for r in resent] == [0x5EED]
+    assert library.resend_count == 1
+    library.acknowledge(1, waiting=False)
+    # freed only now, and at once taken by the prediction of slot 3
+    assert (library.buffers[1].state, library.buffers[1].slot) == ("NEED", 3)
+
+
+def test_issued_buffer_resends_after_its_acknowledge():
+    library = library_with_schedule()
+    library.commit(2)
+    library.run(12)
+    library.strobe(2)
+    library.run(1)
+    assert library.buffers[2].state == ISSUED
+    library.write_back(0, library.buffers[2].source, 0xD00D)
+    library.run(4)
+    start = library.cycle
+    library.acknowledge(2, waiting=True)
+    library.run(2)
+    assert [r.data for r in library.restores if r.cycle > start and r.lane == 2] == [0xD00D]
+
+
+# SOFT-BIT BUS
+def test_bus_latency_and_hold():
+    bus = SoftBitBus()
+    inputs = [(1, 10), (1, 11), (0, 12), (0, 13), (1, 14), (0, 15), (0, 16), (0, 17), (0, 18)]
+    outputs = [bus.step(valid, data) for valid, data in inputs]
+    assert [v for v, _ in outputs[3:]] == [1, 1, 0, 0, 1, 0]
+    assert [d for _, d in outputs[3:]] == [10, 11, 11, 11, 14, 14]

@@ -1,0 +1,228 @@
+"""The top's library port, prefetch buffers, restores, write-back order and soft-bit bus."""
+
+from dataclasses import dataclass
+
+LANES = 4
+SOURCES = 256
+HIT_LATENCY = 3            # pin strobe to restore at the lane port on a prefetch hit
+DEMAND_START = 7           # pin strobe to the first demand read grant
+READ_LANDS = 2             # grant to read data in the buffer
+WRITE_ACCESS = 1           # grant to the write in the macros and in matching buffers
+BUS_LATENCY = 3
+
+# BUFFER STATES
+EMPTY = "EMPTY"
+NEED = "NEED"
+FILLING = "FILLING"
+FULL = "FULL"
+ISSUED = "ISSUED"
+HELD = "HELD"
+
+# REQUESTER PRIORITIES
+DEMAND = 1
+WRITE_BACK = 2
+PREFETCH = 3
+HOST = 4
+
+
+@dataclass
+class Buffer:
+    state: str = EMPTY
+    slot: int = -1
+    source: int = -1
+    data: int = 0
+    demand: bool = False
+    resend: bool = False
+    snooped: int = -1
+
+
+@dataclass
+class Request:
+    priority: int
+    eligible: int
+    order: int
+    kind: str                  # "read" or "write"
+    lane: int = -1             # buffer of a read, lane of a write-back, -1 for the host
+    source: int = 0
+    data: int = 0
+
+
+@dataclass
+class Restore:
+    cycle: int                 # cycle in which the restore is at the lane port
+    lane: int
+    source: int
+    data: int
+
+
+class Library:
+    """One access a cycle: grant, access, then read data lands."""
+
+    def __init__(self, frame_length=256, enables=0xF):
+        self.states = [0] * SOURCES
+        self.schedule = [0] * SOURCES
+        self.frame_length = frame_length
+        self.enables = enables
+        self.buffers = [Buffer() for _ in range(LANES)]
+        self.requests = []
+        self.accesses = {}         # cycle -> granted request
+        self.landings = {}         # cycle -> (lane, source, data)
+        self.restores = []
+        self.grants = []
+        self.cycle = 0
+        self.order = 0
+        self.pending_prefetch = None
+        self.miss_count = 0
+        self.resend_count = 0
+
+    # SCHEDULE
+    def source_of(self, slot, lane):
+        return (self.schedule[slot] >> (8 * lane)) & 0xFF
+
+    def predicted(self, slot):
+        length = self.frame_length or 256
+        return 0 if slot + 1 >= length else slot + 1
+
+    # REQUESTERS
+    def _request(self, priority, kind, lane=-1, source=0, data=0, eligible=None):
+        self.order += 1
+        self.requests.append(Request(priority, self.cycle if eligible is None else eligible,
+                                     self.order, kind, lane, source, data))
+
+    def prefetch(self, slot):
+        """Tag every enabled lane's empty buffer with the slot's source."""
+        for lane, buffer in enumerate(self.buffers):
+            if self.enables >> lane & 1 and buffer.state == EMPTY:
+                buffer.state, buffer.slot, buffer.source = NEED, slot, self.source_of(slot, lane)
+                buffer.demand = False
+                self._request(PREFETCH, "read", lane, buffer.source)
+
+    def write_back(self, lane, source, data):
+        self._request(WRITE_BACK, "write", lane, source, data)
+
+    def host_write(self, source, data):
+        self._request(HOST, "write", -1, source, data)
+
+    def commit(self, next_slot):
+        """cfg_commit: drop unstrobed buffers and prefetch next_slot."""
+        for lane, buffer in enumerate(self.buffers):
+            if buffer.state in (NEED, FILLING, FULL) and not buffer.demand:
+                buffer.state = EMPTY
+        self.requests = [r for r in self.requests if r.priority != PREFETCH]
+        self.prefetch(next_slot)
+
+    def strobe(self, slot):
+        """slot_strobe at the top pin in the current cycle."""
+        missing = []
+        for lane, buffer in enumerate(self.buffers):
+            if not self.enables >> lane & 1:
+                continue
+            if buffer.state == FULL and buffer.slot == slot:
+                self._issue(lane, self.cycle + HIT_LATENCY)
+            elif buffer.state in (NEED, FILLING) and buffer.slot == slot:
+                buffer.demand = True
+            else:
+                missing.append(lane)
+        self.requests = [r for r in self.requests if not (r.priority == PREFETCH and r.lane in missing)]
+        for lane in missing:
+            buffer = self.buffers[lane]
+            buffer.state, buffer.slot, buffer.source = NEED, slot, self.source_of(slot, lane)
+            buffer.demand = True
+            self.miss_count += 1
+            self._request(DEMAND, "read", lane, buffer.source, eligible=self.cycle + DEMAND_START)
+        self.pending_prefetch = self.predicted(slot)
+
+    # RESTORE HANDSHAKE
+    def _issue(self, lane, cycle):
+        buffer = self.buffers[lane]
+        buffer.state = ISSUED
+        buffer.resend = False
+        self.restores.append(Restore(cycle, lane, buffer.source, buffer.data))
+
+    def acknowledge(self, lane, waiting=False):
+        """restore_ack of a lane as seen by the top, with the lane's waiting level."""
+        buffer = self.buffers[lane]
+        if buffer.resend:
+            self.resend_count += 1
+            self._issue(lane, self.cycle + 1)
+            return
+        buffer.state = HELD if waiting else EMPTY
+        if buffer.state == EMPTY and self.pending_prefetch is not None:
+            self.prefetch(self.pending_prefetch)
+
+    def release(self, lane):
+        """The lane's waiting level was seen low."""
+        if self.buffers[lane].state == HELD:
+            self.buffers[lane].state = EMPTY
+            if self.pending_prefetch is not None:
+                self.prefetch(self.pending_prefetch)
+
+    # ONE CYCLE
+    def step(self):
+        access = self.accesses.pop(self.cycle, None)
+        if access is not None and access.kind == "write":
+            self._write(access.source, access.data)
+        elif access is not None:
+            # the macros are read in the access cycle
+            self.landings[self.cycle + 1] = (access.lane, access.source, self.states[access.source])
+
+        landing = self.landings.pop(self.cycle, None)
+        if landing is not None:
+            lane, source, data = landing
+            buffer = self.buffers[lane]
+            if buffer.state == FILLING and buffer.source == source:
+                # a write snooped in this same cycle wins over the read data
+                if buffer.snooped != self.cycle:
+                    buffer.data = data
+                buffer.state = FULL
+                if buffer.demand:
+                    self._issue(lane, self.cycle + 1)
+
+        eligible = [r for r in self.requests if r.eligible <= self.cycle]
+        if eligible:
+            request = min(eligible, key=lambda r: (r.priority, r.eligible,
+                                                  r.lane if r.lane >= 0 else LANES, r.order))
+            self.requests.remove(request)
+            self.grants.append((self.cycle, request))
+            self.accesses[self.cycle + WRITE_ACCESS] = request
+            if request.kind == "read":
+                self.buffers[request.lane].state = FILLING
+        self.cycle += 1
+
+    def _write(self, source, data):
+        self.states[source] = data
+        for lane, buffer in enumerate(self.buffers):
+            if buffer.source != source or buffer.state not in (FILLING, FULL, ISSUED, HELD):
+                continue
+            buffer.data = data
+            buffer.snooped = self.cycle
+            if buffer.state == ISSUED:
+                buffer.resend = True
+            elif buffer.state == HELD:
+                self.resend_count += 1
+                self._issue(lane, self.cycle + 1)
+
+    def run(self, cycles):
+        for _ in range(cycles):
+            self.step()
+
+
+class SoftBitBus:
+    """Three stages with no reset; stages 2 and 3 load only with a valid beat."""
+
+    def __init__(self):
+        self.valid = [None] * BUS_LATENCY
+        self.data = [None] * BUS_LATENCY
+
+    def step(self, valid, data):
+        """One clock edge; returns the outputs before it."""
+        out = (self.valid[2], self.data[2])
+        self.valid[2] = self.valid[1]
+        if self.valid[1]:
+            self.data[2] = self.data[1]
+        self.valid[1] = self.valid[0]
+        if self.valid[0]:
+            self.data[1] = self.data[0]
+        self.valid[0] = valid
+        self.data[0] = data
+        return out
