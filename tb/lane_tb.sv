@@ -328,11 +328,13 @@ module lane_tb;
   task automatic stream_case(int index, int delay, int spacing = 1, int limit = BEATS);
     int taken = 0;
     int gap = 0;
+    int first = 0;
     tick((delay < 2) ? 2 : delay);
     while (taken < limit) begin
       cap_valid = (gap == 0);
       cap_data = beat_memory[index * BEATS + taken];
       if (cap_valid && cap_ready) begin
+        if (taken == 0) first = cycle;
         taken++;
       end
       gap = (gap + 1) % spacing;
@@ -340,6 +342,9 @@ module lane_tb;
     end
     cap_valid = 1'b0;
     if (limit == BEATS && cap_ready) fail("cap_ready still high in the cycle after the 64th beat");
+    if (spacing == 1 && limit == BEATS && cycle - first != BEATS) begin
+      fail($sformatf("64 beats offered every cycle took %0d cycles", cycle - first));
+    end
   endtask
 
   // Output selectors for the waits below
@@ -410,8 +415,13 @@ module lane_tb;
       restore_case(index, restore_delay, case_source(index));
       stream_case(index, beat_delay);
     join
+    tick(8);
+    if (!stat_busy) fail("stat_busy low after the window was captured");
+    if (stat_waiting) fail("a slot on an idle lane reports waiting");
     if (case_detected(index)) begin
       accept_writeback(index, case_source(index), ack_delay, accepted);
+      tick(3);
+      if (stat_busy) fail("stat_busy still high after the write-back");
       slot_cycles = accepted - strobe;
     end else begin
       expect_no_detection(index);
@@ -504,6 +514,8 @@ module lane_tb;
     if (!stat_waiting) fail("second slot not waiting behind the busy one");
     restore_case(SECOND, 3, case_source(SECOND));
     accept_writeback(WARM, case_source(WARM), 2, accepted);
+    tick(2);
+    if (stat_waiting || !stat_busy) fail("waiting slot did not become active when the first slot ended");
     accept_writeback(SECOND, case_source(SECOND), 1, accepted);
     wait_until_idle();
     expect_equal(overruns, 0, "overruns with one waiting slot");
@@ -546,6 +558,7 @@ module lane_tb;
     accept_writeback(SECOND, case_source(SECOND), 1, accepted);
     wait_until_idle();
     expect_equal(wb_rises, 5, "write-backs in the overlap test");
+    expect_equal(slot_dones, 5, "slot ends in the overlap test");
   endtask
 
   task automatic test_disable();
