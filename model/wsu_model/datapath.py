@@ -209,8 +209,7 @@ class Datapath:
         self.timing_symbols = W * B
 
         # EQUALIZER AND CARRIER LOOP
-        freq_start = self.freq
-        f_start = freq_start >> 8
+        f_start = self.freq >> 8
         theta0 = self.phase
         freqs = []
         corrections = []
@@ -220,7 +219,6 @@ class Datapath:
             while pending and pending[0][0] <= b:
                 self._apply_update(pending.pop(0)[1])
             taps = [(re >> 8, im >> 8) for re, im in self.taps]
-            f_now = f_start
             symbols = []
             for k in range(W):
                 m = W * b + k
