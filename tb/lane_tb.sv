@@ -244,6 +244,7 @@ module lane_tb;
   int slot_dones = 0;
   int overruns = 0;
   int wb_rises = 0;
+  bit   armed = 1'b0;                 // outputs are judged only after the first reset
   logic last_restore_ack = 1'b0;
   logic last_slot_done = 1'b0;
   logic last_overrun = 1'b0;
@@ -252,7 +253,7 @@ module lane_tb;
   logic [7:0] held_status;
   logic [STATE_BITS-1:0] held_state;
 
-  always @(negedge clk) begin
+  always @(negedge clk) if (armed) begin
     if (restore_ack && last_restore_ack) fail("restore_ack high for two cycles");
     if (stat_slot_done && last_slot_done) fail("stat_slot_done high for two cycles");
     if (stat_overrun && last_overrun) fail("stat_overrun high for two cycles");
@@ -273,6 +274,9 @@ module lane_tb;
     last_slot_done = stat_slot_done;
     last_overrun = stat_overrun;
     last_wb_valid = wb_valid;
+  end
+
+  always @(negedge clk) begin
     if (cycle > WATCHDOG_CYCLES) begin
       $display("BENCH FAIL watchdog after %0d cycles in test %s", cycle, test_name);
       $finish;
@@ -792,6 +796,7 @@ module lane_tb;
     apply_reset(8);
     tick(3);
     expect_outputs_reset("after the first reset");
+    armed = 1'b1;
 
     case (test_name)
       "basic":    test_basic();
