@@ -23,13 +23,14 @@ PHASE_BAND = 910          # 5 degrees
 FREQ_BAND = 75            # 1 MHz
 
 
-def cases():
+def cases(width=2):
     """(name, channel, restored state or None for a cold start, source, config)."""
-    base = LaneConfig(threshold=1000)
-    long_config = LaneConfig(threshold=2000, seq_taps=0x71, seq_seed=0x5B, seq_long=True, avg_log2=3)
+    base = LaneConfig(threshold=1000, width=width)
+    long_config = LaneConfig(threshold=2000, seq_taps=0x71, seq_seed=0x5B, seq_long=True, avg_log2=3,
+                             width=width)
     warm = Perturbation(timing=0.2, phase=0.02, freq_hz=1e6, taps=0.02)
     cold_channel = default_channel(arrival=8.6, carrier_phase=0.02, carrier_freq_hz=0, rotation=0.05)
-    cold_config = LaneConfig(threshold=1000, cold_phase=(8 << FRACTION_BITS) | 512)
+    cold_config = LaneConfig(threshold=1000, cold_phase=(8 << FRACTION_BITS) | 512, width=width)
     return [
         ("warm", default_channel(arrival=7.3), warm, 0x21, base),
         ("cold", cold_channel, None, 0x42, cold_config),
@@ -56,11 +57,13 @@ def tolerance_word():
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    parser.add_argument("--width", type=int, default=2, choices=(1, 2, 3),
+                        help="replay width of the lane under test (REPLAY_WIDTH)")
     args = parser.parse_args()
 
     beat_lines = [HEADER]
     case_lines = [HEADER]
-    for index, (name, channel, restore, source, config) in enumerate(cases()):
+    for index, (name, channel, restore, source, config) in enumerate(cases(args.width)):
         chips = config.chips()
         captured = channel.capture(chips)
         if restore is None:
