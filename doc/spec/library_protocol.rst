@@ -1,0 +1,326 @@
+State library protocol
+======================
+
+The state library holds one 640-bit state per source in five 256x128 SRAMs
+(macro ``m`` holds bits ``128m+127:128m``) behind a single port. At every slot
+strobe each enabled lane must receive the state of the source that the
+schedule names for it, and the lanes write refined states back while the host
+may read or write any entry. ``wsu_library`` contains the library, the
+schedule SRAM, the arbiter, four prefetch buffers, two write-back merges and
+the registers on the top side of every lane port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``wsu_library``
+     - slot strobe register, status counters, the instances below
+   * - ``wsu_library_array``
+     - the five ``sram_256x128`` wrappers
+   * - ``wsu_library_arbiter``
+     - requester selection, write-back age matrix, access and landing stages
+   * - ``wsu_library_buffer``
+     - one lane's prefetch buffer, its tags and state, its restore and slot
+       start registers (four instances)
+   * - ``wsu_library_host``
+     - host command sequencing and the read-back register
+   * - ``wsu_prefetch``
+     - slot prediction, demand and prefetch jobs, schedule row requests
+   * - ``wsu_schedule``
+     - the ``sram_256x32`` wrapper and its own port sequencing
+   * - ``wsu_wb_merge``
+     - two lanes' write-back input registers, acknowledges and the side's
+       write bus (lanes 0 and 2, lanes 1 and 3)
+
+Library port
+------------
+
+The port makes one access per cycle in three stages. In the grant cycle the
+arbiter picks one requester from registered request state and the requester
+marks itself granted. In the access cycle the port stage drives the macros
+from registers, and a write updates the macros at the end of it. Read data
+lands in the next cycle and is captured by the buffer or the read-back
+register that asked for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Priority
+     - Requester
+     - Access
+   * - 1
+     - demand read (a buffer whose slot has been strobed)
+     - read
+   * - 2
+     - write-back, oldest first, same-cycle arrivals in lane order
+     - write
+   * - 3
+     - prefetch read
+     - read
+   * - 4
+     - host library command
+     - read or write
+
+No requester starves. A lane has at most one write-back outstanding and
+sends at most one per slot, and a strobe or a commit creates at most four
+reads, so a host command waits at most for the accesses of one strobe and
+four write-backs (12 grants) after its request is registered.
+
+While ``bist_select`` is high the arbiter grants nothing, and requests wait.
+
+Every library write is also presented to all four buffers in its access
+cycle. A buffer whose source tag matches takes the write data at the end of
+that cycle. A write therefore wins over read data that lands in the same
+cycle, which is the only cycle in which a read can miss a later write.
+
+Prefetch buffers
+----------------
+
+Each lane has one buffer with a slot tag, a source tag, the state and two
+flags: ``demand`` (its slot has been strobed, so it restores as soon as it is
+full) and ``resend`` (a write to its source landed after its restore was
+loaded).
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Meaning
+     - Leaves when
+   * - ``EMPTY``
+     - free
+     - a job assigns it a slot and source
+   * - ``NEED``
+     - tagged, library read not granted
+     - the arbiter grants its read
+   * - ``FILLING``
+     - read granted, data not landed
+     - data lands with a matching source tag
+   * - ``FULL``
+     - holds the library value of its source
+     - its slot is strobed, or a commit or invalidate drops it
+   * - ``ISSUED``
+     - its restore is held at the lane port
+     - the acknowledge returns
+   * - ``HELD``
+     - restore taken by a lane whose slot waits behind a busy slot
+     - the lane's waiting flag is seen low, or a write to its source resends
+
+Read data lands only in a buffer that is still ``FILLING`` with the same
+source, so a read that was overtaken by a new tag is dropped. With the
+present job latencies a new tag cannot be granted its read before the old
+read lands, so this check is a guard that no test can reach. A buffer is
+refilled only once it is ``EMPTY``, which is after its lane has taken the
+restore. A buffer in ``FULL``, ``NEED`` or ``FILLING`` whose slot has not been
+strobed is dropped by ``cfg_commit`` and by ``prefetch_invalidate``.
+
+Slot strobe and restore
+-----------------------
+
+``slot_strobe`` and ``slot_index`` come registered from the top's pins and
+are registered once more in the library. In the following cycle every enabled
+lane's buffer is tested. A lane hits when its buffer is ``FULL`` with the
+strobed slot as tag. The restore and slot start registers of every lane are
+loaded at the end of that cycle, so on a hit ``slot_start`` and
+``restore_valid`` reach the lane port 3 cycles after the strobe at the top
+pin. The limit is 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer at the strobe
+     - Action
+   * - ``FULL``, tag is the strobed slot
+     - restore now
+   * - ``NEED`` or ``FILLING``, tag is the strobed slot
+     - set ``demand``, restore when full
+   * - ``HELD``
+     - released (the lane drops its waiting slot), then treated as a miss
+   * - anything else
+     - miss: demand job for the strobed slot
+
+The slot start pulse is sent to every enabled lane in the same cycle whether
+the lane hits or misses, so that capture timing does not depend on the
+library. On a miss the restore follows later. A demand job reads the
+schedule row of the strobed slot, tags the missing buffers with ``demand``
+set (waiting for any buffer that is still ``ISSUED``), and their reads go
+first at the port. The first missing lane's restore reaches its port 10
+cycles after the pin strobe and each further lane one cycle later.
+
+After every strobe the prefetch job for the predicted slot
+(``slot_index + 1``, and 0 after ``cfg_frame_length - 1``) reads that row and
+tags every enabled lane's buffer as soon as it is ``EMPTY``. A
+``cfg_commit`` drops the unstrobed buffers and starts a prefetch job for
+``cfg_next_slot``. The demand job runs before a pending prefetch job.
+
+A restore is a request held until a one-cycle acknowledge. After the
+acknowledge, ``restore_valid`` is low for at least one cycle before any
+further restore to that lane.
+
+Resend to a waiting slot
+------------------------
+
+A restore is taken when its acknowledge reaches the top while the lane's
+waiting flag is low. If the flag is high in that cycle the buffer goes to
+``HELD`` and stays until the flag is seen low. While a buffer is ``ISSUED``
+or ``HELD``, a write to its source updates the buffer and sets ``resend``. A
+``HELD`` buffer with ``resend`` loads its restore again at once, and an
+``ISSUED`` one does so in the cycle after the acknowledge. The top reads
+the waiting flag as a level and never as an edge, because the acknowledge and
+the flag cross the same registers and the flag can fall before the
+acknowledge is taken.
+
+The write-back acknowledge to a lane is held back while a restore to that
+lane is outstanding or a resend is pending. A lane that waits with the source
+it is writing back therefore takes the resend of its own write before it sees
+the acknowledge that ends its running slot.
+
+Write-back merge and order
+--------------------------
+
+Each merge registers its two lanes' ``wb_valid``, ``wb_source``,
+``wb_state`` and ``wb_status`` and holds them until the acknowledge. The
+arbiter keeps a 4x4 age matrix. A write-back becomes a request in the cycle
+after its valid is registered, and it is older than every request already
+waiting and than every same-cycle arrival from a higher lane. The arbiter
+grants the request that no waiting request is older than. The side's write
+bus carries the granted lane's state, and the port stage chooses between the
+two sides and the host data.
+
+A write is acknowledged two cycles after its grant at the earliest. After the
+acknowledge, the merge ignores ``wb_valid`` until it has seen it low.
+
+Host commands
+-------------
+
+``host_cmd_valid`` is taken in the cycle after it is seen, unless the
+previous command's done pulse has been given and valid has not yet been seen
+low. Library commands go through the arbiter. Schedule commands go to the
+schedule port, where the prefetch row reads have priority.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``host_cmd_op``
+     - Command
+     - ``host_cmd_done``
+   * - 0
+     - library read of ``host_cmd_index`` into ``host_read_data``
+     - 3 cycles after the grant
+   * - 1
+     - library write of ``host_cmd_data``, with snooping and resends
+     - 2 cycles after the grant
+   * - 2
+     - schedule read into ``host_read_data[31:0]``, upper bits zero
+     - 3 cycles after the grant
+   * - 3
+     - schedule write of ``host_cmd_data[31:0]``
+     - 2 cycles after the grant
+
+``host_read_data`` is valid from the done pulse until the next command's done
+pulse. A schedule write does not start a prefetch by itself. The top pulses
+``cfg_commit`` after it, and that drops and refetches the prediction.
+
+Reset and MBIST
+---------------
+
+``reset`` clears every buffer, job, request, acknowledge and counter, and the
+port stages, in one cycle. The SRAM contents and the data registers are not
+reset. The lanes are reset from the same ``rst_n``, so restores and
+write-backs in flight are dropped on both sides. No acknowledge, restore or
+done pulse is given while ``reset`` is high, and the first strobe after reset
+misses unless a ``cfg_commit`` has prefetched its slot. The minimum reset
+length is that of the core reset, since every state here clears in one cycle.
+
+``stat_idle`` is high when every lane is disabled and not busy, and no
+write-back, host command, job, library access or restore is pending. The
+MBIST controller starts only when it is high. During MBIST the arbiter makes
+no access, and ``prefetch_invalidate`` at its end drops every unstrobed
+buffer.
+
+Status
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Meaning
+   * - ``stat_idle``
+     - as above
+   * - ``stat_miss_count[15:0]``
+     - lanes restored by a demand fetch, wraps
+   * - ``stat_resend_count[15:0]``
+     - restores sent again to a waiting slot, wraps
+   * - ``stat_wb_count[15:0]``
+     - write-backs written to the library, wraps
+   * - ``stat_wb_status[8L+7:8L]``
+     - ``wb_status`` of lane L's last written write-back
+
+Decisions from the protocol models
+----------------------------------
+
+We model-checked the protocol in ``formal/`` before writing the RTL (see
+``formal/README.rst``). The models stopped on the cases below, and each led to
+a rule above or in the interface.
+
+#. A resend reached a lane after its passes had started and its slot had
+   ended. Every lane must acknowledge every restore and drop one that
+   arrives when it holds no slot waiting to start.
+#. The passes started before the top had taken the acknowledge, so an edge of
+   the waiting flag was lost and the buffer stayed ``HELD``. The top now uses
+   the waiting level.
+#. The lane's waiting flag fell when its previous slot ended, before the
+   waiting slot's passes started, and a write in that gap was not resent. A
+   waiting slot must start its passes in the cycle its previous slot ends.
+#. A schedule write to the slot being strobed landed between the strobe and
+   the demand row read. The slot then uses whichever row the read returns.
+   The lane knows its source only from ``restore_source``, so the library
+   stays consistent.
+#. A host write was granted in the cycle a write-back arrived. The two are
+   applied in grant order, and the write-back, which has priority, is applied
+   after a host write granted before it arrived.
+#. With one design rule switched off in turn, the models found: read data
+   landing beside a write kept the old value; a buffer re-tagged while its old
+   read was in flight kept the other source's state; a write-back acknowledged
+   before its resend let the lane's waiting slot start from the state before
+   its own write-back; a prefetch kept across a commit hit on the old
+   schedule; and a later write-back granted first overwrote the newer state.
+
+One limit remains. A write by another lane or by the host that is granted in
+the 3 cycles before a waiting slot starts its passes reaches the library but
+not that slot, because its resend is still crossing the boundary. Only two
+lanes scheduled with one source in overlapping slots can meet it, and that
+slot's own write-back then follows in grant order.
+
+Tests
+-----
+
+Each case below is a directed test of the library bench, and the first eight
+replay the model counterexamples.
+
+#. Late resend: a lane's waiting slot starts and ends while a resend is on its
+   way. The lane acknowledges it and the top returns the buffer to ``EMPTY``.
+#. Acknowledge after the passes start: the waiting flag falls before the
+   acknowledge is seen. The buffer must not stay ``HELD``.
+#. Early strobe with the same source on the same lane: the waiting slot
+   receives a resend with the lane's own write-back before the write-back
+   acknowledge.
+#. Early strobe with the same source on another lane: the waiting slot
+   receives a resend with the other lane's write-back.
+#. Write in the landing cycle: a write-back to a source is granted in the
+   cycle its prefetch read lands. The buffer holds the written state.
+#. Re-tag with a read in flight: ``cfg_commit`` after a prefetch read grant,
+   with the row changed. The restore carries the new source's state.
+#. Two lanes with one source in the same cycle: the higher lane's state stays.
+   In different cycles the later arrival's state stays.
+#. Host write and write-back to one source: the state last granted stays.
+#. Prefetch hit on all four lanes: restore at the lane port 3 cycles after the
+   pin strobe.
+#. Miss on all four lanes: restores at 10, 11, 12 and 13 cycles, and
+   ``stat_miss_count`` counts four.
+#. Host commands: each op, the done pulse and ``host_read_data``.
+#. ``prefetch_invalidate`` and ``bist_select``: the next strobe misses, and no
+   access is made while MBIST owns the macros.
+#. Core reset in mid-traffic, then a strobe in the first cycle after reset.
