@@ -1,0 +1,165 @@
+// Single-port arbiter of the library: selection, write-back age order, access and landing stages.
+module wsu_library_arbiter
+  import wsu_pkg::*;
+(
+  input  logic               clk,
+  input  logic               reset,
+  input  logic               bist_select,
+
+  // BUFFER READS
+  input  logic [LANES-1:0]   read_request,
+  input  logic [LANES-1:0]   read_demand,
+  input  logic [LANES*8-1:0] read_source,
+  output logic [LANES-1:0]   read_grant,
+
+  // WRITE-BACKS
+  input  logic [LANES-1:0]   wb_request,
+  input  logic [LANES-1:0]   wb_arrive,
+  input  logic [LANES*8-1:0] wb_source,
+  output logic [LANES-1:0]   wb_grant,
+
+  // HOST
+  input  logic               host_request,
+  input  logic               host_write,
+  input  logic [7:0]         host_index,
+  output logic               host_grant,
+
+  // ACCESS STAGE
+  output logic               access_valid,
+  output logic               access_write,
+  output logic               access_host,
+  output logic [1:0]         access_lane,
+  output logic [7:0]         access_source,
+
+  // LANDING STAGE
+  output logic               land_valid,
+  output logic               land_host,
+  output logic [1:0]         land_lane,
+  output logic [7:0]         land_source
+);
+
+  logic [LANES-1:0] older [LANES];   // older[i][j]: lane i arrived before lane j
+  logic [LANES-1:0] wb_oldest;
+  logic [LANES-1:0] demand_pick;
+  logic [LANES-1:0] prefetch_pick;
+  logic             any_demand;
+  logic             any_wb;
+  logic             any_prefetch;
+  logic             grant_valid;
+  logic             grant_write;
+  logic             grant_host;
+  logic [1:0]       grant_lane;
+  logic [7:0]       grant_source;
+
+  // WRITE-BACK AGE
+  always_comb begin
+    for (int j = 0; j < LANES; j++) begin
+      wb_oldest[j] = wb_request[j];
+      for (int i = 0; i < LANES; i++) begin
+        if (i != j && wb_request[i] && older[i][j]) begin
+          wb_oldest[j] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int j = 0; j < LANES; j++) begin
+        if (reset || i == j) begin
+          older[i][j] <= 1'b0;
+        end else if (wb_arrive[i] && wb_arrive[j]) begin
+          older[i][j] <= (i < j);
+        end else if (wb_arrive[j]) begin
+          older[i][j] <= wb_request[i];
+        end else if (wb_arrive[i]) begin
+          older[i][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // SELECTION
+  always_comb begin
+    demand_pick = '0;
+    prefetch_pick = '0;
+    any_demand = 1'b0;
+    any_prefetch = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      if (!any_demand && read_request[l] && read_demand[l]) begin
+        demand_pick[l] = 1'b1;
+        any_demand = 1'b1;
+      end
+      if (!any_prefetch && read_request[l]) begin
+        prefetch_pick[l] = 1'b1;
+        any_prefetch = 1'b1;
+      end
+    end
+    any_wb = |wb_oldest;
+  end
+
+  always_comb begin
+    read_grant = '0;
+    wb_grant = '0;
+    host_grant = 1'b0;
+    grant_valid = 1'b0;
+    grant_write = 1'b0;
+    grant_host = 1'b0;
+    grant_lane = 2'd0;
+    grant_source = 8'd0;
+    if (!bist_select) begin
+      if (any_demand) begin
+        read_grant = demand_pick;
+        grant_valid = 1'b1;
+      end else if (any_wb) begin
+        wb_grant = wb_oldest;
+        grant_valid = 1'b1;
+        grant_write = 1'b1;
+      end else if (any_prefetch) begin
+        read_grant = prefetch_pick;
+        grant_valid = 1'b1;
+      end else if (host_request) begin
+        host_grant = 1'b1;
+        grant_valid = 1'b1;
+        grant_write = host_write;
+        grant_host = 1'b1;
+        grant_source = host_index;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (read_grant[l]) begin
+        grant_lane = 2'(l);
+        grant_source = read_source[8*l +: 8];
+      end
+      if (wb_grant[l]) begin
+        grant_lane = 2'(l);
+        grant_source = wb_source[8*l +: 8];
+      end
+    end
+  end
+
+  // ACCESS AND LANDING STAGES
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      access_valid <= 1'b0;
+      access_write <= 1'b0;
+      access_host <= 1'b0;
+      land_valid <= 1'b0;
+      land_host <= 1'b0;
+    end else begin
+      access_valid <= grant_valid;
+      access_write <= grant_write;
+      access_host <= grant_host;
+      land_valid <= access_valid && !access_write;
+      land_host <= access_host;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_lane <= grant_lane;
+    access_source <= grant_source;
+    land_lane <= access_lane;
+    land_source <= access_source;
+  end
+
+endmodule
