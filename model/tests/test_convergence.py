@@ -113,3 +113,16 @@ def test_cold_start_at_any_carrier_phase(carrier_phase):
     channel = default_channel(arrival=9.6, carrier_phase=carrier_phase, carrier_freq_hz=0, rotation=0.05)
     result, evm, phase = refine(channel, LaneState(valid=0))
     assert_converged(result, evm, phase, channel)
+
+
+# REPLAY WIDTHS
+@pytest.mark.parametrize("width", [1, 2, 3])
+@pytest.mark.parametrize("arrival", [7.3, 18.3])
+def test_every_replay_width(width, arrival):
+    config = LaneConfig(threshold=1000, width=width)
+    channel = default_channel(arrival=arrival)
+    chips = config.chips()
+    samples = channel.capture(chips)
+    result = run_slot(samples, warm_state(channel, WARM), config)
+    evm, phase = residual(samples, result.state, chips, width=width)
+    assert_converged(result, evm, phase, channel)

@@ -1,6 +1,6 @@
 """Slot sequencing of one lane: window search, three passes, rewinds and write-back."""
 
-from dataclasses import dataclass, field
+from dataclasses import dataclass
 
 from .correlator import LAGS, correlate
 from .datapath import Datapath, Gains
@@ -20,8 +20,12 @@ STATUS_WINDOW1 = 0x08
 STATUS_CLAMP = 0x10
 
 
-def default_gains():
-    """Gain table, entry 4*(pass-1)+step."""
+def default_gains(width=2):
+    """Gain table, entry 4*(pass-1)+step.
+
+    At W = 3 the phase detector sums three symbols a beat and the loop delay
+    spans 21 symbols, so the carrier gains take one more shift.
+    """
     table = []
     for timing_kp in (0, 0, 1, 1):
         table.append(Gains(timing_kp, 15, 15, 15, 15))
@@ -29,6 +33,10 @@ def default_gains():
         table.append(Gains(1, 15, eq_mu, carrier_kp, carrier_ki))
     for eq_mu, carrier_kp, carrier_ki, timing_ki in ((4, 5, 2, 8), (4, 5, 3, 9), (5, 6, 3, 10), (5, 6, 4, 10)):
         table.append(Gains(1, timing_ki, eq_mu, carrier_kp, carrier_ki))
+    if width == 3:
+        for entry in table[4:]:
+            entry.carrier_kp += 1
+            entry.carrier_ki += 1
     return table
 
 
@@ -50,11 +58,15 @@ class LaneConfig:
     seq_long: bool = False
     avg_log2: int = 2
     threshold: int = 600
-    gains: list = field(default_factory=default_gains)
+    gains: list = None
     cold_phase: int = (8 << FRACTION_BITS) | 512
     cold_freq: int = 0
     cold_tap: int = 4096
     width: int = 2
+
+    def __post_init__(self):
+        if self.gains is None:
+            self.gains = default_gains(self.width)
 
     def chips(self):
         return m_sequence(self.seq_taps, self.seq_seed, self.seq_long)
