@@ -167,8 +167,8 @@ Ports
      - scan chains. ``scan_out`` is tied low in the RTL, and the chains are
        stitched in the layout flow
 
-After reset every output is 0, and ``bist_fail`` is 0. ``wb_state``,
-``wb_source`` and ``wb_status`` are valid only while ``wb_valid`` is high.
+After reset every output is 0. ``wb_state``, ``wb_source`` and
+``wb_status`` are valid only while ``wb_valid`` is high.
 
 Slot operation
 --------------

@@ -496,8 +496,13 @@ module lane_sequencer
   assign status = {3'd0, clamped, peak[4], pass_repeat, cold, 1'b1};
   assign count_written = (refine_count == 7'd127) ? 7'd127 : refine_count + 7'd1;
 
+  // The write-back word is cleared by reset, so no port is unknown after it.
   always_ff @(posedge clk) begin
-    if (state == ST_PACK) begin
+    if (reset) begin
+      wb_source <= '0;
+      wb_status <= '0;
+      wb_state <= '0;
+    end else if (state == ST_PACK) begin
       wb_source <= active_source;
       wb_status <= status;
       wb_state[ST_TAPS_LSB +: 560] <= cur_taps;
