@@ -313,6 +313,9 @@ def check_top(result, die, components, pins, sizes):
     result.check(spine_top - spine_bottom >= TOP_SPINE_UM - 0.01, "spine height",
                  f"{spine_top - spine_bottom:.2f} um, planned {TOP_SPINE_UM}")
 
+    srams = sorted(master for master, _, _, _ in components.values() if master in TOP_SRAM_MASTERS)
+    result.check(srams.count(TOP_SRAM_MASTERS[0]) == 5 and srams.count(TOP_SRAM_MASTERS[1]) == 1, "SRAM count",
+                 f"{srams.count(TOP_SRAM_MASTERS[0])} library macros and {srams.count(TOP_SRAM_MASTERS[1])} schedule SRAMs")
     turned = [f"{name} {orient}" for name, (master, x, y, orient) in components.items()
               if master in TOP_SRAM_MASTERS and orient not in ("N", "FN", "S", "FS")]
     outside = [name for name, (master, x, y, orient) in components.items()
