@@ -70,11 +70,19 @@ $(LANE_OUT)/placed.def: $(LANE_OUT)/floorplan.def
 
 # One corner a session, because with both loaded the fast view takes the
 # slow clock-to-output and hides hold at the top.
-$(LANE_ABSTRACT): $(LANE_OUT)/placed.def
-	for corner in slow fast; do \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(call flow_vars,wsu_lane,$(LANE_NETLIST),$(LANE_SDC)) \
-	    ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
-	done
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+corner_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+$(LANE_ABSTRACT): $(LANE_OUT)/placed.def flow/wsu_lane/views.tcl
+	grep -v '^set_driving_cell' $(LANE_OUT)/results/3_place.sdc > $(LANE_OUT)/results/views.sdc
+	VIEW_LIBS="$(call corner_libs,SS)" VIEW_DB=$(LANE_OUT)/results/3_place.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
+	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_NAME=wsu_lane_slow VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_slow.lib \
+	  VIEW_LEF=$(LANE_ABSTRACT).new $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_slow.log 2>&1
+	VIEW_LIBS="$(call corner_libs,FF)" VIEW_DB=$(LANE_OUT)/results/3_place.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
+	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_NAME=wsu_lane_fast VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_fast.lib \
+	  $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_fast.log 2>&1
+	mv $(LANE_ABSTRACT).new $(LANE_ABSTRACT)
 
 $(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(TOP_SDC) $(LANE_ABSTRACT) $(wildcard flow/kakisa_wsu/*)
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),floorplan,1_synth.* 2_* 3_*)
