@@ -228,7 +228,7 @@ module lane_tb;
     check_field($sformatf("case %0d timing rate", index), field_signed(got, ST_RATE_LSB, 16),
                 field_signed(want, ST_RATE_LSB, 16), field_signed(band, ST_RATE_LSB, 16), exact);
     phase_difference = (field_unsigned(got, ST_PHASE_LSB, 16) - field_unsigned(want, ST_PHASE_LSB, 16)
-                        + 32768) % 65536 - 32768;
+                        + 98304) % 65536 - 32768;
     check_field($sformatf("case %0d carrier phase", index), phase_difference, 0,
                 field_unsigned(band, ST_PHASE_LSB, 16), exact);
     check_field($sformatf("case %0d carrier frequency", index), field_signed(got, ST_FREQ_LSB, 16),
@@ -613,7 +613,6 @@ module lane_tb;
       restore_case(WARM, 0, case_source(WARM));
       stream_case(WARM, 0, 1, 20);
     join
-    dones = slot_dones;
     rst_n = 1'b0;
     tick(RESET_CYCLES);
     expect_outputs_reset("from edge 4 of a reset");
