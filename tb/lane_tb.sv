@@ -509,7 +509,9 @@ module lane_tb;
       stream_case(WARM, 2);
     join
     wait_for(SEL_BUSY, "busy slot", at);
-    tick(100);
+    tick(60);
+    send_restore(8'h77, case_word(SECOND, 0));
+    tick(40);
     fork
       open_slot();
       restore_case(SECOND, 2, 8'h11);
