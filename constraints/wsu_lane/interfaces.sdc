@@ -8,6 +8,8 @@ set outside [at_mean_arrival clk]
 # between its pin and its boundary register.
 # The capture ports run straight to top pins that lie over the lane's own, so they take the top's 285 ps
 # plus 15 ps of wire and the 30 ps mismatch.
+# For hold, outputs stay valid 30 ps past the edge for a top register clocked late, and inputs need no
+# margin because the top's clock-to-output covers an early top register.
 
 # CAPTURE
 set capture_inputs [get_ports {cap_valid cap_data*}]
