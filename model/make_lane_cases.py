@@ -38,6 +38,7 @@ def cases(width=2):
         ("retry", default_channel(arrival=18.3, seed=12), Perturbation(timing=-13.0), 0x84, base),
         ("long", default_channel(arrival=24.6, carrier_freq_hz=-15e6, seed=13), warm, 0xA5, long_config),
         ("second", default_channel(arrival=11.3, carrier_freq_hz=35e6, seed=14), warm, 0xC6, base),
+        ("retry_low", default_channel(arrival=0.3, seed=15), Perturbation(timing=20.0), 0xE7, base),
     ]
 
 

@@ -5,7 +5,7 @@ module lane_tb;
   import wsu_pkg::*;
 
   // CASES FROM THE REFERENCE MODEL
-  localparam int CASES = 6;
+  localparam int CASES = 7;
   localparam int CASE_WORDS = 6;
   localparam int BEATS = 64;
   localparam int WARM = 0;
@@ -14,6 +14,7 @@ module lane_tb;
   localparam int RETRY = 3;
   localparam int LONG = 4;
   localparam int SECOND = 5;
+  localparam int RETRY_LOW = 6;
 
   localparam int SLOT_BUDGET = 2100;
   localparam int BIST_CYCLES = 1283;
@@ -481,12 +482,20 @@ module lane_tb;
     expect_equal(overruns, 0, "overruns");
   endtask
 
+  // Both windows searched, the preamble 16 cycles after the strobe and the
+  // write-back taken 8 cycles after it is offered. The low retry also runs
+  // passes 2 and 3 from symbol 0, so it is the longest slot.
   task automatic test_worst_slot();
     int cycles;
+    int worst = 0;
+    int order [2] = '{RETRY, RETRY_LOW};
     enable_lane(RETRY);
-    run_slot(RETRY, 16, 4, 8, cycles);
-    $display("FIGURE slot_cycles %0d", cycles);
-    if (cycles > SLOT_BUDGET) fail($sformatf("slot took %0d cycles, budget %0d", cycles, SLOT_BUDGET));
+    foreach (order[k]) begin
+      run_slot(order[k], 16, 4, 8, cycles);
+      worst = (cycles > worst) ? cycles : worst;
+    end
+    $display("FIGURE slot_cycles %0d", worst);
+    if (worst > SLOT_BUDGET) fail($sformatf("slot took %0d cycles, budget %0d", worst, SLOT_BUDGET));
   endtask
 
   task automatic test_overlap();
