@@ -477,8 +477,25 @@ module lane_tb;
       stream_case(LONG, 1, 3);
     join
     accept_writeback(LONG, case_source(LONG), 3, cycles);
+
+    // Configuration changed while a slot runs must not reach that slot
+    configure(SECOND);
+    fork
+      open_slot();
+      restore_case(SECOND, 1, case_source(SECOND));
+      stream_case(SECOND, 0);
+      begin
+        tick(12);
+        cfg_threshold = 16'hffff;
+        cfg_seq_seed = 8'h7f;
+        cfg_gains = '0;
+        cfg_cold_tap = '0;
+      end
+    join
+    accept_writeback(SECOND, case_source(SECOND), 0, cycles);
+    configure(SECOND);
     tick(2);
-    expect_equal(slot_dones, 4, "slot ends");
+    expect_equal(slot_dones, 5, "slot ends");
     expect_equal(overruns, 0, "overruns");
   endtask
 
