@@ -1,4 +1,4 @@
-"""Two's-complement helpers for the state word and the captured samples."""
+"""Two's-complement conversions for the state word and the captured samples."""
 
 import numpy as np
 
