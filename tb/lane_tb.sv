@@ -124,6 +124,7 @@ module lane_tb;
   string test_name = "basic";
   int    seed = 1;
   bit    verbose = 0;
+  bit    exact = 0;                   // hold write-backs to the model bit for bit
   int    random_state;
 
   function automatic void fail(string message);
@@ -199,45 +200,45 @@ module lane_tb;
   endfunction
 
   function automatic void check_field(string name, longint got, longint want, longint band,
-                                      ref int exact);
+                                      ref int equal_fields);
     longint difference = got - want;
     if (difference < 0) begin
       difference = -difference;
     end
     if (difference == 0) begin
-      exact++;
+      equal_fields++;
     end else if (verbose) begin
       $display("NOTE %s is %0d, model %0d", name, got, want);
     end
-    if (difference > band) begin
-      fail($sformatf("%s is %0d, model %0d, band %0d", name, got, want, band));
+    if (difference > (exact ? 0 : band)) begin
+      fail($sformatf("%s is %0d, model %0d, band %0d", name, got, want, exact ? 0 : band));
     end
   endfunction
 
   function automatic void check_state(int index, logic [STATE_BITS-1:0] got);
     logic [STATE_BITS-1:0] want = case_word(index, 4);
     logic [STATE_BITS-1:0] band = case_word(index, 5);
-    int exact = 0;
+    int equal_fields = 0;
     longint phase_difference;
     for (int k = 0; k < 40; k++) begin
       check_field($sformatf("case %0d tap %0d %s", index, k / 2, (k % 2) ? "imag" : "real"),
                   field_signed(got, 14 * k, 14), field_signed(want, 14 * k, 14),
-                  field_signed(band, 14 * k, 14), exact);
+                  field_signed(band, 14 * k, 14), equal_fields);
     end
     check_field($sformatf("case %0d timing phase", index), field_unsigned(got, ST_TIMING_LSB, 16),
-                field_unsigned(want, ST_TIMING_LSB, 16), field_unsigned(band, ST_TIMING_LSB, 16), exact);
+                field_unsigned(want, ST_TIMING_LSB, 16), field_unsigned(band, ST_TIMING_LSB, 16), equal_fields);
     check_field($sformatf("case %0d timing rate", index), field_signed(got, ST_RATE_LSB, 16),
-                field_signed(want, ST_RATE_LSB, 16), field_signed(band, ST_RATE_LSB, 16), exact);
+                field_signed(want, ST_RATE_LSB, 16), field_signed(band, ST_RATE_LSB, 16), equal_fields);
     phase_difference = (field_unsigned(got, ST_PHASE_LSB, 16) - field_unsigned(want, ST_PHASE_LSB, 16)
                         + 98304) % 65536 - 32768;
     check_field($sformatf("case %0d carrier phase", index), phase_difference, 0,
-                field_unsigned(band, ST_PHASE_LSB, 16), exact);
+                field_unsigned(band, ST_PHASE_LSB, 16), equal_fields);
     check_field($sformatf("case %0d carrier frequency", index), field_signed(got, ST_FREQ_LSB, 16),
-                field_signed(want, ST_FREQ_LSB, 16), field_signed(band, ST_FREQ_LSB, 16), exact);
+                field_signed(want, ST_FREQ_LSB, 16), field_signed(band, ST_FREQ_LSB, 16), equal_fields);
     expect_equal(got[ST_VALID_BIT], 1, $sformatf("case %0d valid bit", index));
     expect_equal(got[ST_COUNT_LSB +: 7], want[ST_COUNT_LSB +: 7], $sformatf("case %0d refine count", index));
     expect_equal(got[ST_FLAGS_LSB +: 8], want[ST_FLAGS_LSB +: 8], $sformatf("case %0d flags", index));
-    $display("NOTE case %0d write-back: %0d of 44 numeric fields equal to the model", index, exact);
+    $display("NOTE case %0d write-back: %0d of 44 numeric fields equal to the model", index, equal_fields);
   endfunction
 
   // PORT MONITORS
@@ -818,6 +819,7 @@ module lane_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
+    exact = $test$plusargs("exact");
     random_state = seed * 32'h9e3779b9 + 1;
 
     apply_reset(8);
