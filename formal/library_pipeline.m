@@ -27,6 +27,7 @@ type
     fresh: boolean;
     demand: boolean;
     resend: boolean;
+    resending: boolean;       -- read again after a write to a held restore
   end;
 
   access_kind_t: enum { A_NONE, A_READ, A_WB, A_HOST };
@@ -125,6 +126,7 @@ begin
   buffer[l].state := B_EMPTY;
   buffer[l].demand := false;
   buffer[l].resend := false;
+  buffer[l].resending := false;
 end;
 
 procedure clear_job(var job: job_t);
@@ -188,7 +190,10 @@ begin
         lane[l].own_stale := true;
       endif;
     endif;
-    if buffer[l].state != B_EMPTY & buffer[l].state != B_NEED & buffer[l].source = s then
+    -- an issued buffer drives the lane port and keeps its data
+    if buffer[l].state = B_ISSUED & buffer[l].source = s then
+      buffer[l].fresh := false;
+    elsif buffer[l].state != B_EMPTY & buffer[l].state != B_NEED & buffer[l].source = s then
       buffer[l].fresh := true;
     endif;
   endfor;
@@ -202,6 +207,7 @@ begin
   buffer[l].state := B_ISSUED;
   buffer[l].demand := false;
   buffer[l].resend := false;
+  buffer[l].resending := false;
 end;
 
 -- START
@@ -290,6 +296,7 @@ var
   wb_start: array [lane_t] of wb_state_t;
   start_state: array [lane_t] of buffer_state_t;
   start_resend: array [lane_t] of boolean;
+  start_resending: array [lane_t] of boolean;
   ended: array [lane_t] of boolean;       -- previous slot ended in this cycle
   start_now: array [lane_t] of boolean;
 begin
@@ -300,6 +307,7 @@ begin
     wb_start[l] := wb_state[l];
     start_state[l] := buffer[l].state;
     start_resend[l] := buffer[l].resend;
+    start_resending[l] := buffer[l].resending;
   endfor;
 
   -- ports as they stand in this cycle, sampled by the far side at its end
@@ -413,7 +421,7 @@ begin
         arrived[l] := true;
       endif;
     case W_WRITTEN:
-      if wb_start[l] = W_WRITTEN & start_state[l] != B_ISSUED & !start_resend[l] then
+      if wb_start[l] = W_WRITTEN & start_state[l] != B_ISSUED & !start_resend[l] & !start_resending[l] then
         out_wb_ready[l] := true;
         wb_state[l] := W_ACKED;
       endif;
@@ -445,12 +453,15 @@ begin
       endif;
       undefine out_restore[l];
       out_restore[l].valid := false;
-      if !buffer[l].resend then
-        if in_waiting[l] then
-          buffer[l].state := B_HELD;
-        else
-          clear_buffer(l);
-        endif;
+      if buffer[l].resend then
+        buffer[l].state := B_NEED;
+        buffer[l].demand := true;
+        buffer[l].resend := false;
+        buffer[l].resending := true;
+      elsif in_waiting[l] then
+        buffer[l].state := B_HELD;
+      else
+        clear_buffer(l);
       endif;
     elsif buffer[l].state = B_HELD & !in_waiting[l] then
       clear_buffer(l);
@@ -463,7 +474,7 @@ begin
     undefine out_slot_source[l];
     if !out_restore[l].valid & !in_ack[l] then
       if (buffer[l].state = B_FULL & buffer[l].demand)
-         | ((buffer[l].state = B_HELD | buffer[l].state = B_ISSUED) & buffer[l].resend) then
+         | (buffer[l].state = B_HELD & buffer[l].resend) then
         load_restore(l);
       endif;
     endif;
@@ -624,7 +635,7 @@ begin
     if start_now[l] | (ended[l] & lane[l].next & lane[l].has_restore & !lane[l].in_slot_start) then
       -- another requester's write may still be on its way, never the lane's own
       assert !lane[l].own_stale "slot started before the resend of its own write-back";
-      assert lane[l].reg_fresh | buffer[l].resend
+      assert lane[l].reg_fresh | buffer[l].resend | buffer[l].resending
              | (out_restore[l].valid & out_restore[l].fresh)
              "slot started from a stale restore with no resend on its way";
       lane[l].running := true;

@@ -136,9 +136,10 @@ Where requests meet
    * - Prefetch read and a write to its source
      - The buffer ends with the written state, whether the write comes before
        the read, during it, or after it but before the restore is loaded.
-   * - Write after the restore is loaded but before it is taken
-     - The buffer takes the write, and the restore is sent again with the new
-       state after the acknowledge.
+   * - Write after the restore is sent but before it is taken
+     - The restore at the port does not change. After the acknowledge the
+       source is read again and the restore is sent again with the new
+       state.
    * - Two lanes with one source in one slot
      - Both restore the same state. Their write-backs follow the first row.
    * - Early strobe (slot strobed while the lane's previous slot runs)
@@ -148,8 +149,8 @@ Where requests meet
    * - Third strobe before a waiting slot starts
      - The waiting slot is dropped by the lane, and the top releases its
        buffer and serves the new slot, usually by a demand fetch.
-   * - Write by another lane or the host in the 3 cycles before a waiting slot
-       starts
+   * - Write by another lane or the host shortly before a waiting slot starts
+       (3 cycles, or 8 if it lands before the restore is acknowledged)
      - Reaches the library but not that slot, since the resend is still on its
        way. The lane drops the late resend.
    * - Schedule write to a slot while that slot's demand fetch reads its row

@@ -21,8 +21,8 @@ the registers on the top side of every lane port.
    * - ``wsu_library_arbiter``
      - requester selection, write-back age matrix, access and landing stages
    * - ``wsu_library_buffer``
-     - one lane's prefetch buffer, its tags and state, its restore and slot
-       start registers (four instances)
+     - one lane's prefetch buffer, which also drives its restore port, with
+       its tags, state and slot start register (four instances)
    * - ``wsu_library_host``
      - host command sequencing and the read-back register
    * - ``wsu_prefetch``
@@ -71,7 +71,7 @@ While ``bist_select`` is high the arbiter grants nothing, and requests wait.
 
 Every library write is also presented to all four buffers in its access
 cycle. A buffer whose source tag matches takes the write data at the end of
-that cycle. A write therefore wins over read data that lands in the same
+that cycle, unless it is ``ISSUED``. A write therefore wins over read data that lands in the same
 cycle, which is the only cycle in which a read can miss a later write.
 
 Prefetch buffers
@@ -101,7 +101,7 @@ loaded).
      - holds the library value of its source
      - its slot is strobed, or a commit or invalidate drops it
    * - ``ISSUED``
-     - its restore is held at the lane port
+     - drives its restore at the lane port, data frozen
      - the acknowledge returns
    * - ``HELD``
      - restore taken by a lane whose slot waits behind a busy slot
@@ -163,16 +163,19 @@ Resend to a waiting slot
 
 A restore is taken when its acknowledge reaches the top while the lane's
 waiting flag is low. If the flag is high in that cycle the buffer goes to
-``HELD`` and stays until the flag is seen low. While a buffer is ``ISSUED``
-or ``HELD``, a write to its source updates the buffer and sets ``resend``. A
-``HELD`` buffer with ``resend`` loads its restore again at once, and an
-``ISSUED`` one does so in the cycle after the acknowledge. The top reads
+``HELD`` and stays until the flag is seen low. A write to the source of a
+``HELD`` buffer updates it and sends the restore again in the next cycle. An
+``ISSUED`` buffer drives the lane port, so its data cannot change. A write to
+its source sets ``resend``, and after the acknowledge the buffer reads its
+source again as a demand read and sends that restore, 4 cycles later than a
+``HELD`` resend. We chose the read over a second 640-bit register per lane,
+which would cost 2,560 flops and their load multiplexers. The top reads
 the waiting flag as a level and never as an edge, because the acknowledge and
 the flag cross the same registers and the flag can fall before the
 acknowledge is taken.
 
 The write-back acknowledge to a lane is held back while a restore to that
-lane is outstanding or a resend is pending. A lane that waits with the source
+lane is outstanding, a resend is pending or its read is in progress. A lane that waits with the source
 it is writing back therefore takes the resend of its own write before it sees
 the acknowledge that ends its running slot.
 
@@ -288,11 +291,13 @@ a rule above or in the interface.
    its own write-back; a prefetch kept across a commit hit on the old
    schedule; and a later write-back granted first overwrote the newer state.
 
-One limit remains. A write by another lane or by the host that is granted in
-the 3 cycles before a waiting slot starts its passes reaches the library but
-not that slot, because its resend is still crossing the boundary. Only two
-lanes scheduled with one source in overlapping slots can meet it, and that
-slot's own write-back then follows in grant order.
+One limit remains. A write by another lane or by the host that is granted
+shortly before a waiting slot starts its passes reaches the library but not
+that slot, because its resend is still on its way: up to 3 cycles before the
+start when the buffer is ``HELD``, and up to 8 when the write lands before
+the acknowledge and the source is read again. Only two lanes scheduled with
+one source in overlapping slots, or a host write to an active source, can
+meet it, and that slot's own write-back then follows in grant order.
 
 Tests
 -----
@@ -304,9 +309,10 @@ replay the model counterexamples.
    way. The lane acknowledges it and the top returns the buffer to ``EMPTY``.
 #. Acknowledge after the passes start: the waiting flag falls before the
    acknowledge is seen. The buffer must not stay ``HELD``.
-#. Early strobe with the same source on the same lane: the waiting slot
-   receives a resend with the lane's own write-back before the write-back
-   acknowledge.
+#. Early strobe with the same source on the same lane, at every offset of the
+   strobe around the running slot's write-back: the waiting slot receives a
+   resend with the lane's own write-back before the write-back acknowledge,
+   also when the write lands before the restore is acknowledged.
 #. Early strobe with the same source on another lane: the waiting slot
    receives a resend with the other lane's write-back.
 #. Write in the landing cycle: a write-back to a source is granted in the

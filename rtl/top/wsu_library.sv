@@ -343,8 +343,11 @@ module wsu_library
   );
 
   // STATUS
+  // The per-cycle totals are registered before the counters to keep the adders off the strobe path.
   logic [2:0] miss_total;
   logic [2:0] resend_total;
+  logic [2:0] miss_total_q;
+  logic [2:0] resend_total_q;
 
   always_comb begin
     miss_total = '0;
@@ -357,13 +360,17 @@ module wsu_library
 
   always_ff @(posedge clk) begin
     if (reset) begin
+      miss_total_q <= '0;
+      resend_total_q <= '0;
       stat_miss_count <= '0;
       stat_resend_count <= '0;
       stat_wb_count <= '0;
       stat_wb_status <= '0;
     end else begin
-      stat_miss_count <= stat_miss_count + 16'(miss_total);
-      stat_resend_count <= stat_resend_count + 16'(resend_total);
+      miss_total_q <= miss_total;
+      resend_total_q <= resend_total;
+      stat_miss_count <= stat_miss_count + 16'(miss_total_q);
+      stat_resend_count <= stat_resend_count + 16'(resend_total_q);
       if (library_write && !access_host) begin
         stat_wb_count <= stat_wb_count + 16'd1;
       end

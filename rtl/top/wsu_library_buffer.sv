@@ -59,24 +59,25 @@ module wsu_library_buffer
 
   buffer_state_t        state;
   buffer_state_t        state_next;
-  logic [7:0]           slot_tag;
   logic [7:0]           slot_tag_next;
   logic [7:0]           source_tag;
   logic [7:0]           source_tag_next;
+  logic [7:0]           slot_tag;
   logic                 demand;
   logic                 demand_next;
   logic                 resend;
   logic                 resend_next;
+  logic                 resending;
+  logic                 resending_next;
   logic [STATE_BITS-1:0] data;
   logic [STATE_BITS-1:0] data_next;
   logic                 snoop_hit;
-  logic                 strobe_hit;
-  logic                 load_restore;
-  logic                 load_is_resend;
+  logic                 issue;
   logic                 restore_valid_next;
 
+  // The buffer itself drives the lane port, so its data must not change while ISSUED.
   assign snoop_hit = write_valid && (write_source == source_tag)
-                     && (state == FILLING || state == FULL || state == ISSUED || state == HELD);
+                     && (state == FILLING || state == FULL || state == HELD);
 
   // NEXT STATE
   always_comb begin
@@ -85,11 +86,10 @@ module wsu_library_buffer
     source_tag_next = source_tag;
     demand_next = demand;
     resend_next = resend;
+    resending_next = resending;
     data_next = data;
-    strobe_hit = 1'b0;
     miss = 1'b0;
-    load_restore = 1'b0;
-    load_is_resend = 1'b0;
+    issue = 1'b0;
     restore_valid_next = restore_valid;
 
     if (read_grant) begin
@@ -104,33 +104,39 @@ module wsu_library_buffer
     // A write wins over read data landing in the same cycle.
     if (snoop_hit) begin
       data_next = write_data;
-      if (state == ISSUED || state == HELD) begin
+      if (state == HELD) begin
         resend_next = 1'b1;
       end
     end
 
+    // A write to the source of a held restore is read again from the library after the acknowledge.
+    if (state == ISSUED && write_valid && write_source == source_tag) begin
+      resend_next = 1'b1;
+    end
+
     if (restore_ack) begin
       restore_valid_next = 1'b0;
-      if (!resend_next) begin
-        if (waiting) begin
-          state_next = HELD;
-        end else begin
-          state_next = EMPTY;
-        end
+      if (resend_next) begin
+        state_next = NEED;
+        demand_next = 1'b1;
+        resend_next = 1'b0;
+        resending_next = 1'b1;
+      end else if (waiting) begin
+        state_next = HELD;
+      end else begin
+        state_next = EMPTY;
       end
     end else if (state == HELD && !waiting) begin
       state_next = EMPTY;
       resend_next = 1'b0;
     end
 
-    // Resends wait one cycle after an acknowledge, so valid is low in between.
-    if (!restore_valid && !restore_ack) begin
-      if (state_next == FULL && demand_next) begin
-        load_restore = 1'b1;
-      end else if ((state_next == HELD || state_next == ISSUED) && resend_next) begin
-        load_restore = 1'b1;
-        load_is_resend = 1'b1;
-      end
+    if (state_next == FULL && demand_next) begin
+      issue = 1'b1;
+    end
+    if (state_next == HELD && resend_next) begin
+      issue = 1'b1;
+      resending_next = 1'b1;
     end
 
     // SLOT STROBE
@@ -138,11 +144,11 @@ module wsu_library_buffer
       if (state_next == HELD) begin
         state_next = EMPTY;
         resend_next = 1'b0;
-        load_restore = 1'b0;
-        load_is_resend = 1'b0;
+        resending_next = 1'b0;
+        issue = 1'b0;
       end
       if (state_next == FULL && slot_tag_next == strobe_slot) begin
-        strobe_hit = 1'b1;
+        issue = 1'b1;
       end else if ((state_next == NEED || state_next == FILLING) && slot_tag_next == strobe_slot) begin
         demand_next = 1'b1;
       end else begin
@@ -150,7 +156,7 @@ module wsu_library_buffer
       end
     end
 
-    if (load_restore || strobe_hit) begin
+    if (issue) begin
       state_next = ISSUED;
       demand_next = 1'b0;
       resend_next = 1'b0;
@@ -167,6 +173,7 @@ module wsu_library_buffer
       source_tag_next = assign_source;
       demand_next = assign_demand;
       resend_next = 1'b0;
+      resending_next = 1'b0;
     end
   end
 
@@ -176,6 +183,7 @@ module wsu_library_buffer
       state <= EMPTY;
       demand <= 1'b0;
       resend <= 1'b0;
+      resending <= 1'b0;
       restore_valid <= 1'b0;
       slot_start <= 1'b0;
       resent <= 1'b0;
@@ -183,9 +191,10 @@ module wsu_library_buffer
       state <= state_next;
       demand <= demand_next;
       resend <= resend_next;
+      resending <= resending_next && !issue;
       restore_valid <= restore_valid_next;
       slot_start <= enable && strobe;
-      resent <= load_is_resend;
+      resent <= issue && resending_next;
     end
   end
 
@@ -193,19 +202,17 @@ module wsu_library_buffer
     slot_tag <= slot_tag_next;
     source_tag <= source_tag_next;
     data <= data_next;
-    if (load_restore || strobe_hit) begin
-      restore_source <= source_tag_next;
-      restore_state <= data_next;
-    end
   end
 
   // OUTPUTS
+  assign restore_source = source_tag;
+  assign restore_state = data;
   assign free = (state == EMPTY);
   assign issued = (state == ISSUED);
   assign read_request = (state == NEED);
   assign read_demand = demand;
   assign read_source = source_tag;
-  assign restore_pending = (state == ISSUED) || resend;
+  assign restore_pending = (state == ISSUED) || resend || resending;
   assign busy = (state != EMPTY && state != FULL) || restore_valid;
 
 endmodule
