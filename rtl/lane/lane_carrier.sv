@@ -75,7 +75,6 @@ module lane_carrier #(
   logic signed [23:0] frequency;
   logic signed [15:0] frequency_word;
   logic [19:0]        frequency_step;
-  logic [19:0]        increment;
   logic               beat_enters;
   logic               correction_due;
   logic signed [23:0] scaled_detector;
@@ -92,10 +91,14 @@ module lane_carrier #(
   logic signed [10:0] c0_zq [STREAMS];
   logic [11:0]        c0_gains;
   logic               c1_valid;
-  logic signed [22:0] c1_ic [STREAMS];
-  logic signed [22:0] c1_qs [STREAMS];
-  logic signed [22:0] c1_qc [STREAMS];
-  logic signed [22:0] c1_is [STREAMS];
+  logic signed [16:0] c1_ic_high [STREAMS];
+  logic signed [16:0] c1_qs_high [STREAMS];
+  logic signed [16:0] c1_qc_high [STREAMS];
+  logic signed [16:0] c1_is_high [STREAMS];
+  logic signed [17:0] c1_ic_low [STREAMS];
+  logic signed [17:0] c1_qs_low [STREAMS];
+  logic signed [17:0] c1_qc_low [STREAMS];
+  logic signed [17:0] c1_is_low [STREAMS];
   logic signed [7:0]  c1_sine;
   logic signed [7:0]  c1_cosine;
   logic [11:0]        c1_gains;
@@ -108,17 +111,19 @@ module lane_carrier #(
   logic               c3_valid;
   logic signed [13:0] c3_lead [STREAMS];
   logic signed [13:0] c3_lag [STREAMS];
-  logic signed [11:0] c3_eps_i [2];
-  logic signed [11:0] c3_eps_q [2];
+  logic signed [2:0]  c3_level_i [2];
+  logic signed [2:0]  c3_level_q [2];
+  logic signed [18:0] c3_ic [2];
+  logic signed [18:0] c3_qs [2];
+  logic signed [18:0] c3_qc [2];
+  logic signed [18:0] c3_is [2];
   logic signed [7:0]  c3_sine;
   logic signed [7:0]  c3_cosine;
   logic [11:0]        c3_gains;
   logic               c4_valid;
   logic signed [17:0] c4_detector;
-  logic signed [19:0] c4_ic [2];
-  logic signed [19:0] c4_qs [2];
-  logic signed [19:0] c4_qc [2];
-  logic signed [19:0] c4_is [2];
+  logic signed [20:0] c4_rotated_i [2];
+  logic signed [20:0] c4_rotated_q [2];
   logic [11:0]        c4_gains;
   logic               c5_valid;
   logic [19:0]        c5_correction;
@@ -139,13 +144,13 @@ module lane_carrier #(
   assign beat_enters     = advance && eq_valid;
   assign correction_due  = advance && c5_valid && loop_on;
 
-  always_comb begin
-    increment = '0;
-    if (beat_enters && loop_on)
-      increment = increment + 20'(W) * frequency_step;
-    if (correction_due)
-      increment = increment + c5_correction;
-  end
+  // Both terms are gated rather than selected, so that they add in one tree
+  // with the phase and the symbol offsets.
+  logic [19:0] gated_step;
+  logic [19:0] gated_correction;
+
+  assign gated_step       = (beat_enters && loop_on) ? 20'(W) * frequency_step : 20'd0;
+  assign gated_correction = correction_due ? c5_correction : 20'd0;
 
   // SINE TABLES
   for (genvar k = 0; k < W; k++) begin : g_table
@@ -179,9 +184,9 @@ module lane_carrier #(
       if (beat_enters)
         symbol_count <= symbol_count + 10'(W);
       if (loop_on) begin
-        theta[0] <= theta[0] + increment;
+        theta[0] <= theta[0] + gated_step + gated_correction;
         for (int k = 1; k < W; k++)
-          theta[k] <= theta[0] + increment + 20'(k) * frequency_step;
+          theta[k] <= theta[0] + gated_step + gated_correction + 20'(k) * frequency_step;
       end
       if (loop_on && c4_valid)
         frequency <= saturate_frequency(frequency, gain_shift(scaled_detector, c4_gains[11:8]));
@@ -260,13 +265,33 @@ module lane_carrier #(
   endfunction
 
   // DEROTATOR PRODUCTS
+  // The sine and cosine are split at bit 6 to keep each multiplier within one
+  // stage, and the halves are added with the rounding in the next.
+  logic signed [5:0] cosine_high [W];
+  logic signed [5:0] sine_high [W];
+  logic signed [6:0] cosine_low [W];
+  logic signed [6:0] sine_low [W];
+
+  always_comb begin
+    for (int k = 0; k < W; k++) begin
+      cosine_high[k] = applied_cosine[k][11:6];
+      sine_high[k]   = applied_sine[k][11:6];
+      cosine_low[k]  = {1'b0, applied_cosine[k][5:0]};
+      sine_low[k]    = {1'b0, applied_sine[k][5:0]};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int i = 0; i < STREAMS; i++) begin
-        c1_ic[i] <= c0_zi[i] * applied_cosine[i/2];
-        c1_qs[i] <= c0_zq[i] * applied_sine[i/2];
-        c1_qc[i] <= c0_zq[i] * applied_cosine[i/2];
-        c1_is[i] <= c0_zi[i] * applied_sine[i/2];
+        c1_ic_high[i] <= c0_zi[i] * cosine_high[i/2];
+        c1_qs_high[i] <= c0_zq[i] * sine_high[i/2];
+        c1_qc_high[i] <= c0_zq[i] * cosine_high[i/2];
+        c1_is_high[i] <= c0_zi[i] * sine_high[i/2];
+        c1_ic_low[i]  <= c0_zi[i] * cosine_low[i/2];
+        c1_qs_low[i]  <= c0_zq[i] * sine_low[i/2];
+        c1_qc_low[i]  <= c0_zq[i] * cosine_low[i/2];
+        c1_is_low[i]  <= c0_zi[i] * sine_low[i/2];
       end
       c1_sine   <= short_rotation(applied_sine[0]);
       c1_cosine <= short_rotation(applied_cosine[0]);
@@ -282,8 +307,8 @@ module lane_carrier #(
 
   always_comb begin
     for (int i = 0; i < STREAMS; i++) begin
-      derotated_i[i] = 24'(c1_ic[i]) + 24'(c1_qs[i]) + 24'sd1024;
-      derotated_q[i] = 24'(c1_qc[i]) - 24'(c1_is[i]) + 24'sd1024;
+      derotated_i[i] = ((24'(c1_ic_high[i]) + 24'(c1_qs_high[i])) <<< 6) + 24'(c1_ic_low[i]) + 24'(c1_qs_low[i]) + 24'sd1024;
+      derotated_q[i] = ((24'(c1_qc_high[i]) - 24'(c1_is_high[i])) <<< 6) + 24'(c1_qc_low[i]) - 24'(c1_is_low[i]) + 24'sd1024;
       rounded_i[i]   = 13'(derotated_i[i] >>> 11);
       rounded_q[i]   = 13'(derotated_q[i] >>> 11);
     end
@@ -318,8 +343,12 @@ module lane_carrier #(
         c3_lag[i]  <= 14'(c2_qi[i]) * 14'(slice(c2_qq[i]));
       end
       for (int p = 0; p < 2; p++) begin
-        c3_eps_i[p] <= 12'(slice(c2_qi[p])) * 12'sd64 - 12'(c2_qi[p]);
-        c3_eps_q[p] <= 12'(slice(c2_qq[p])) * 12'sd64 - 12'(c2_qq[p]);
+        c3_level_i[p] <= slice(c2_qi[p]);
+        c3_level_q[p] <= slice(c2_qq[p]);
+        c3_ic[p]      <= c2_qi[p] * c2_cosine;
+        c3_qs[p]      <= c2_qq[p] * c2_sine;
+        c3_qc[p]      <= c2_qq[p] * c2_cosine;
+        c3_is[p]      <= c2_qi[p] * c2_sine;
       end
       c3_sine   <= c2_sine;
       c3_cosine <= c2_cosine;
@@ -328,7 +357,22 @@ module lane_carrier #(
   end
 
   // PHASE DETECTOR AND ERROR ROTATION
+  // The error (64 D - q) e^(j theta) is formed as 64 D e^(j theta) - q e^(j theta),
+  // so that the products of q are taken a stage earlier, beside the slicer.
   logic signed [17:0] detector_sum;
+  logic signed [11:0] decision_ic [2];
+  logic signed [11:0] decision_qs [2];
+  logic signed [11:0] decision_qc [2];
+  logic signed [11:0] decision_is [2];
+
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      decision_ic[p] = 12'(c3_level_i[p]) * 12'(c3_cosine);
+      decision_qs[p] = 12'(c3_level_q[p]) * 12'(c3_sine);
+      decision_qc[p] = 12'(c3_level_q[p]) * 12'(c3_cosine);
+      decision_is[p] = 12'(c3_level_i[p]) * 12'(c3_sine);
+    end
+  end
 
   always_comb begin
     detector_sum = '0;
@@ -340,10 +384,8 @@ module lane_carrier #(
     if (advance) begin
       c4_detector <= detector_sum;
       for (int p = 0; p < 2; p++) begin
-        c4_ic[p] <= c3_eps_i[p] * c3_cosine;
-        c4_qs[p] <= c3_eps_q[p] * c3_sine;
-        c4_qc[p] <= c3_eps_q[p] * c3_cosine;
-        c4_is[p] <= c3_eps_i[p] * c3_sine;
+        c4_rotated_i[p] <= 21'(decision_ic[p] - decision_qs[p]) * 21'sd64 - 21'(c3_ic[p]) + 21'(c3_qs[p]);
+        c4_rotated_q[p] <= 21'(decision_qc[p] + decision_is[p]) * 21'sd64 - 21'(c3_qc[p]) - 21'(c3_is[p]);
       end
       c4_gains <= c3_gains;
     end
@@ -351,22 +393,22 @@ module lane_carrier #(
 
   // LOOP FILTER AND EQUALIZER ERROR
   logic [19:0]        proportional;
-  logic signed [24:0] rotated_i [2];
-  logic signed [24:0] rotated_q [2];
+  logic signed [21:0] rotated_i [2];
+  logic signed [21:0] rotated_q [2];
 
   assign proportional = 20'(gain_shift(scaled_detector, c4_gains[7:4]));
 
   always_comb begin
     for (int p = 0; p < 2; p++) begin
-      rotated_i[p] = (25'(c4_ic[p]) - 25'(c4_qs[p]) + 25'sd64) >>> 7;
-      rotated_q[p] = (25'(c4_qc[p]) + 25'(c4_is[p]) + 25'sd64) >>> 7;
+      rotated_i[p] = (22'(c4_rotated_i[p]) + 22'sd64) >>> 7;
+      rotated_q[p] = (22'(c4_rotated_q[p]) + 22'sd64) >>> 7;
     end
   end
 
-  function automatic logic signed [11:0] saturate_error(input logic signed [24:0] value);
-    if (value > 25'sd2047)
+  function automatic logic signed [11:0] saturate_error(input logic signed [21:0] value);
+    if (value > 22'sd2047)
       saturate_error = 12'sd2047;
-    else if (value < -25'sd2048)
+    else if (value < -22'sd2048)
       saturate_error = -12'sd2048;
     else
       saturate_error = value[11:0];

@@ -158,21 +158,29 @@ module lane_equalizer #(
   end
 
   // PARTIAL SUMS
-  // Index (k * 4 + sub): one partial sum per sub-filter.
+  // Index (k * 4 + sub): four sums of five products per sub-filter, one per product kind.
   logic               e2_valid;
   logic [11:0]        e2_gains;
-  logic signed [21:0] e2_re [W*4];
-  logic signed [21:0] e2_im [W*4];
-  logic signed [21:0] partial_re [W*4];
-  logic signed [21:0] partial_im [W*4];
+  logic signed [20:0] e2_rr [W*4];
+  logic signed [20:0] e2_qq [W*4];
+  logic signed [20:0] e2_rq [W*4];
+  logic signed [20:0] e2_qr [W*4];
+  logic signed [20:0] sum_rr [W*4];
+  logic signed [20:0] sum_qq [W*4];
+  logic signed [20:0] sum_rq [W*4];
+  logic signed [20:0] sum_qr [W*4];
 
   always_comb begin
     for (int j = 0; j < W * 4; j++) begin
-      partial_re[j] = '0;
-      partial_im[j] = '0;
+      sum_rr[j] = '0;
+      sum_qq[j] = '0;
+      sum_rq[j] = '0;
+      sum_qr[j] = '0;
       for (int p = 0; p < 5; p++) begin
-        partial_re[j] = partial_re[j] + 22'(e1_rr[j*5+p]) - 22'(e1_qq[j*5+p]);
-        partial_im[j] = partial_im[j] + 22'(e1_rq[j*5+p]) + 22'(e1_qr[j*5+p]);
+        sum_rr[j] = sum_rr[j] + 21'(e1_rr[j*5+p]);
+        sum_qq[j] = sum_qq[j] + 21'(e1_qq[j*5+p]);
+        sum_rq[j] = sum_rq[j] + 21'(e1_rq[j*5+p]);
+        sum_qr[j] = sum_qr[j] + 21'(e1_qr[j*5+p]);
       end
     end
   end
@@ -180,8 +188,10 @@ module lane_equalizer #(
   always_ff @(posedge clk) begin
     if (advance) begin
       for (int j = 0; j < W * 4; j++) begin
-        e2_re[j] <= partial_re[j];
-        e2_im[j] <= partial_im[j];
+        e2_rr[j] <= sum_rr[j];
+        e2_qq[j] <= sum_qq[j];
+        e2_rq[j] <= sum_rq[j];
+        e2_qr[j] <= sum_qr[j];
       end
       e2_gains <= e1_gains;
     end
@@ -197,8 +207,8 @@ module lane_equalizer #(
 
   always_comb begin
     for (int j = 0; j < W * 2; j++) begin
-      output_re[j] = (23'(e2_re[2*j]) + 23'(e2_re[2*j+1]) + 23'sd32) >>> 6;
-      output_im[j] = (23'(e2_im[2*j]) + 23'(e2_im[2*j+1]) + 23'sd32) >>> 6;
+      output_re[j] = (23'(e2_rr[2*j]) - 23'(e2_qq[2*j]) + 23'(e2_rr[2*j+1]) - 23'(e2_qq[2*j+1]) + 23'sd32) >>> 6;
+      output_im[j] = (23'(e2_rq[2*j]) + 23'(e2_qr[2*j]) + 23'(e2_rq[2*j+1]) + 23'(e2_qr[2*j+1]) + 23'sd32) >>> 6;
     end
   end
 
