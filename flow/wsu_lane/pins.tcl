@@ -77,7 +77,7 @@ set pairs {}
 foreach r $restore w $writeback {
   lappend pairs $r $w
 }
-set track [place_row $pairs $tracks $track -2 0.0]
+set track [place_row $pairs $tracks $track -1 0.0]
 
 set track [expr {$track - 8}]
 foreach group {cfg_* stat_* bist_* test_mode scan_en} {

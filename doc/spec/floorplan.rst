@@ -1,0 +1,286 @@
+Floorplan
+=========
+
+The unit is a 646.680 x 431.080 um die with the four lane partitions placed
+2x2 around a horizontal spine. The spine runs the full width and holds the
+state library, the schedule, the prefetch buffers, the write-back merge and the
+soft-bit bus. The north lanes touch the north edge and the south lanes the
+south edge, so capture wires drop straight from the top's pins into each lane.
+The layout scripts are in ``flow/wsu_lane`` and ``flow/kakisa_wsu``, and every
+macro and pin is found there by name or master, not by a fixed list.
+
+Lane outline
+------------
+
+We size the lane from its synthesized cell area, grown by the scan flops and by
+the repair buffers and clock tree that come later, at the partition
+utilization of 63% of routed cells plus SRAMs. The first synthesis of the lane
+(149,835 cells, of which 18,208 are registers) gives these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - synthesized area, SRAMs included (Liberty)
+     - 23,404 um2
+   * - ten ``fakeram7_128x64`` (Liberty area)
+     - 3,440 um2
+   * - synthesized cell area
+     - 19,964 um2
+   * - with scan (x 1.12) and repair and tree (x 1.16)
+     - 25,937 um2
+   * - ten banks (LEF outline, 16.72 x 21.6 um each)
+     - 3,612 um2
+   * - core area at 63%
+     - 46,903 um2
+
+The die fixes the lane's shape. With a lane of ``w`` x ``h``, a channel of
+10.008 um, a spine of 130 um and 0.96 um to every die edge, the die is
+``2w + 11.928`` wide and ``2h + 131.92`` tall, and the 1.5:1 outline asks for
+``w = 1.5h + 92.976``. The smallest lane with a core of at least 46,903 um2 on
+the row grid is 317.376 x 149.580 um, with a core 0.54 um inside its outline
+(46,970 um2). The width is a multiple of 0.048 um, the M5 pitch, so the pins of
+a mirrored lane stay on the top's tracks.
+
+Note that this synthesis is more than twice the planned 68,000 cells per lane.
+When the lane shrinks, the outline is recomputed the same way and the top's die
+follows.
+
+Lane floorplan
+--------------
+
+The ten banks stand in one row under the outer (north) edge, with a band of
+15.12 um above them for the capture registers. Bank ``k`` takes
+``cap_data[64k+63:64k]``, and those pins are spread over the bank's own width,
+so each capture bit runs straight down to its register and into the bank. The
+banks form five mirrored pairs (``MY`` then ``R0``), whose pin edges face a
+shared channel of 8.64 um, and the pairs are spread evenly across the lane.
+
+Rows are cut 4.5 um beside and 1.08 um above and below every bank. Every gap in
+the bank row is narrower than 14 um, so the whole row is free of cells and no
+short row is left without taps. The datapath fills the rest of the lane, and
+the state ports and the clock sit at the south-east corner, which faces the die
+centre in every orientation of the lane.
+
+.. list-table:: Lane pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer, pitch
+     - Order
+   * - ``cap_data``
+     - north, over each bank
+     - M5, spread over the bank
+     - bank 0 at the west end
+   * - ``cap_valid``, ``cap_ready``
+     - north, mid-lane
+     - M5, 4 tracks
+     -
+   * - ``clk``
+     - south, 1 um from the east corner
+     - M5
+     -
+   * - ``rst_n``, handshakes, sources, ``wb_status``
+     - south, west of ``clk``
+     - M5, 2 tracks
+     - as listed
+   * - ``restore_state``, ``wb_state``
+     - south, west of those
+     - M5, every track
+     - bit ``i`` of both side by side
+   * - ``cfg_*``, ``stat_*``, ``bist_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south, west of the state
+     - M5, 2 tracks
+     - as listed
+
+The lane routes signals on M2 to M6. Its grid has M1 and M2 rails, M5 straps
+0.12 um wide and M6 straps 0.288 um wide, each rail at a 4.32 um pitch. The M6
+straps are the lane's supply pins, and the banks' M4 rails connect to the M5
+straps.
+
+Top floorplan
+-------------
+
+.. list-table:: Lane placement
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Lower-left corner (um)
+   * - ``u_lane0``
+     - north-west
+     - R0
+     - 0.960, 280.540
+   * - ``u_lane1``
+     - north-east
+     - MY
+     - 328.344, 280.540
+   * - ``u_lane2``
+     - south-west
+     - MX
+     - 0.960, 0.960
+   * - ``u_lane3``
+     - south-east
+     - R180
+     - 328.344, 0.960
+
+The vertical channel between west and east lanes is 10.008 um, an odd number of
+half M5 pitches, so the mirrored lanes' pins land on the top's M5 tracks. The
+spine is 130 um tall: the library macro is 84 um tall and is not turned, and
+the band left above and below it carries the prefetch buffers, the write-back
+merge and the bus. Across the library only M6 runs east-west, and its 130 um
+cut carries the bus, the library data to the far buffers, one merged
+write-back bus and the west lanes' scan wires.
+
+The five library macros and the schedule SRAM stand in three mirrored pairs on
+the spine centre line, each pair with its pin edges facing an 8.64 um channel.
+Two pairs lie west of a 14.04 um gap at the die centre and the third, with the
+schedule SRAM, east of it. The gap holds the clock root. Rows are cut 2.16 um
+beside and 1.08 um above and below every macro and lane.
+
+.. list-table:: Top pins
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layer
+     - Placement
+   * - ``laneL_cap_*``, L = 0, 1
+     - north
+     - M5
+     - on the track of the lane's own pin
+   * - ``laneL_cap_*``, L = 2, 3
+     - south
+     - M5
+     - on the track of the lane's own pin
+   * - ``clk``, ``rst_n``
+     - west
+     - M4
+     - ``clk`` on the spine centre line, ``rst_n`` 8 tracks below
+   * - ``slot_strobe``, ``slot_index``
+     - west
+     - M4
+     - above ``clk``
+   * - ``sbus_in_valid``, ``sbus_in_data``
+     - west
+     - M4, 2 tracks
+     - half below and half above the centre line
+   * - ``sbus_out_valid``, ``sbus_out_data``
+     - east
+     - M4, 2 tracks
+     - as the input
+   * - AHB, TAP, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - east
+     - M6, 2 tracks
+     - ending on the centre line
+
+The top routes signals on M2 to M7. Its grid has M1 and M2 rails and M5 and M6
+straps in the spine, M7 straps 0.544 um wide at 8.64 um over the whole die,
+which land on every M6 strap of the lanes, and M8 straps 1.6 um wide at
+12.5 um. The M9 straps are 1.6 um wide, 50 um apart for each rail, with VDD and
+VSS 25 um apart. The bumps sit on the M9 straps at a 50 um pitch. The vias
+between M6 and M7 use a cut pitch of 0.34 x 0.08 um and those between M8 and
+M9 0.114 um, because the default arrays break the cut spacing rules. M8 and M9
+get a sheet resistance for the flow's own drop analysis (8.4e-3 and 8.9e-3),
+since the platform gives them none.
+
+Clock tree
+----------
+
+Clock wires are estimated on M5 rather than by the platform's default, and the
+tree is built with a skew bound of 30 ps. Each SRAM clock comes from its
+wrapper's clock gate, whose input is a leaf of the register tree. An SRAM clock
+pin on any other net is taken off before the tree is built and put back after
+it, so that the tree builder never balances it on a separate macro tree.
+
+At the top, a chain of four ``BUFx12f`` buffers carries ``clk`` from the west
+pin along the spine centre line to a root in the gap at the die centre. The
+root drives the four lane clock pins, which face it from the lanes' inner
+corners, and the top's own tree. The tree builder is given the root net, every
+clock net behind a clock gate, and the ``hclk`` and ``tck`` nets, so it leaves
+the trunk as it is.
+
+After the tree the constraints are read again with the tree marked as built,
+because the port budgets count from the built tree, and setup and hold are
+repaired before a final legalization.
+
+Scan
+----
+
+Every flop that has a scan twin is replaced by it after the floorplan
+(``DFFHQN`` by ``SDFH``, ``DFFLQN`` by ``SDFL``, same drive and threshold
+voltage), with its scan enable on ``scan_en``. Flops with an asynchronous reset
+have no scan twin and stay off the chains. These are the TAP flops on
+``trst_n``, and the swap lists each one in its log.
+
+The chains are stitched after global placement. Flops are grouped by clock
+domain and edge, falling-edge flops first within a domain. Each group is walked
+in a serpentine over horizontal bands 12.96 um tall, and the walk is cut into
+chains whose lengths differ by one flop at most.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Domains, in chain order
+     - Lockup latches
+   * - ``wsu_lane``
+     - 32 (``scan_in[31:0]``)
+     - ``clk``
+     - one at the end of every chain
+   * - ``kakisa_wsu``
+     - 24 (``scan_in[23:0]``)
+     - ``clk``, ``hclk``, ``tck``
+     - one wherever a chain changes domain
+
+A lockup latch is a ``DLLx1`` behind a rising-edge flop and a ``DHLx1`` behind
+a falling-edge one, clocked by the flop's own clock. A chain never ends on the
+first stage of a synchronizer: where the walk would end on one (an instance
+name matching ``*stage1*``), it swaps places with the nearest stage before it.
+Every scan flop has only an inverted output, so each stage inverts.
+
+The stitch writes two hand-off files into ``build/<level>/flow/``:
+
+* ``scan_chains.txt`` has one line per chain (``chain``, index, scan input,
+  scan output, flops, lockup latches), followed by its stages from scan input
+  to scan output (``flop`` with name, domain and edge, or ``lockup`` with name
+  and domain).
+* ``test_modes.txt`` has one line per mode and pin (``shift`` or ``capture``,
+  pin, value), the clocks with their period in ns, and the pulse rule. In
+  ``shift`` every clock pulses in every cycle. In ``capture`` exactly one of the
+  clocks pulses in each capture cycle and the others are held low.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the placed DEF and the level's
+``config.mk`` to these targets, and exits 1 when any fails:
+
+* Both levels: signals routed up to M6 in the lane and M7 at the top, no cell
+  inside a macro's keep-out, every chain traced from ``scan_in`` to
+  ``scan_out`` through buffers and lockup latches, at most 600 flops a chain,
+  and the longest and shortest within 2% of the longest.
+* Lane: utilization (cells and banks over the core) at most 63%, ten banks in
+  one row within 20 um of the north edge, alternating ``MY`` and ``R0`` from
+  the west, ``cap_*`` on the north edge, every other pin on the south edge
+  east of the first quarter, ``clk`` within 10 um of the corner, and a lockup
+  latch at every chain end.
+* Top: lane orientations as in the table above, each lane within 2 um of its
+  edge, channels at most 12 um, a spine of 130 um, five library macros and one
+  schedule SRAM in the spine and not turned, and every pin on its edge as in
+  the pin table (capture pins over their own lane, ``clk`` and ``rst_n`` within
+  1 um of the spine centre line).
+
+Running it
+----------
+
+``make floorplan-lane``, ``place-lane``, ``floorplan-top`` and ``place-top``
+write each stage's database and ``floorplan.def`` and ``placed.def`` under
+``build/<level>/flow/``. The top's placement reads the lane's LEF abstract and
+its slow and fast timing views, which ``make abstract-lane`` writes from the
+placed lane. ``scripts/picture.py`` draws a small PNG of a DEF. The tool
+commands behind these targets are described in ``tools/README.rst``.

@@ -1,0 +1,56 @@
+Runs
+====
+
+Timing is at the slow corner (SS) with the flow's constraints (5% derate,
+25 ps setup uncertainty), ideal clocks and placement parasitics. Hold at
+placement is read at SS with ideal clocks and is no hold sign-off. Area is the
+design area that the flow reports after detailed placement, macros included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - :doc:`wsu_lane_first_placement` (1)
+     - ``wsu_lane``
+     - placed
+     - -319.8
+     - -483,639
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - :doc:`wsu_lane_first_placement` (2)
+     - ``wsu_lane``
+     - placed
+     - -443.0
+     - -1,734,015
+     - -3.7
+     - 0.0989
+     - not routed
+     - 28,151
+   * - :doc:`kakisa_wsu_first_placement` (1)
+     - ``kakisa_wsu``
+     - placed
+     - -1,035.0
+     - -2,695,604
+     - not read
+     - not read
+     - not routed
+     - not read
+   * - :doc:`kakisa_wsu_first_placement` (2)
+     - ``kakisa_wsu``
+     - placed
+     - -966.1
+     - -4,487,538
+     - -1.8
+     - 0.0978
+     - not routed
+     - 209,878
