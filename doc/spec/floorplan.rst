@@ -57,11 +57,12 @@ so each capture bit runs straight down to its register and into the bank. The
 banks form five mirrored pairs (``MY`` then ``R0``), whose pin edges face a
 shared channel of 8.64 um, and the pairs are spread evenly across the lane.
 
-Rows are cut 4.5 um beside and 1.08 um above and below every bank. Every gap in
-the bank row is narrower than 14 um, so the whole row is free of cells and no
-short row is left without taps. The datapath fills the rest of the lane, and
-the state ports and the clock sit at the south-east corner, which faces the die
-centre in every orientation of the lane.
+Rows are cut 4.5 um beside and 1.08 um above and below every bank, so the pin
+channels carry no cells and keep their tracks for the banks' pins. The 17.6 um
+between pairs keeps rows 8.6 um wide, which get a tap cell at each end. The
+datapath fills the rest of the lane, and the state ports and the clock sit at
+the south-east corner, which faces the die centre in every orientation of the
+lane.
 
 .. list-table:: Lane pins
    :header-rows: 1
