@@ -45,22 +45,6 @@ module lane_correlator #(
     end
   endfunction
 
-  function automatic logic [15:0] signed_term(
-    input logic [7:0] sample,
-    input logic       negate,
-    input logic       keep
-  );
-    logic [15:0] wide;
-    wide = {{8{sample[7]}}, sample};
-    if (!keep) begin
-      signed_term = '0;
-    end else if (negate) begin
-      signed_term = -wide;
-    end else begin
-      signed_term = wide;
-    end
-  endfunction
-
   // SEQUENCE LENGTHS
   logic [7:0] length;
   logic [9:0] term_total;
@@ -107,25 +91,29 @@ module lane_correlator #(
   end
 
   // STEP CONTROL
-  logic       armed;
-  logic [3:0] beats_seen;
-  logic       step_due;
-  logic [9:0] term_index;      // first term of the step
-  logic [7:0] period_position; // term_index mod L
-  logic [1:0] period_index;
-  logic [7:0] x_state;
-  logic [7:0] y_state;
-  logic [W-1:0] term_keep;
-  logic [W-1:0] term_next;     // the term belongs to the next period
-  logic         period_end;    // a period ends within the step
+  // The period masks of a step are registered one step ahead. Terms past
+  // K x L fall into a period that is never read, so they need no mask.
+  logic         armed;
+  logic [3:0]   beats_seen;
+  logic         step_due;
+  logic [9:0]   term_index;      // first term of the step
+  logic [7:0]   period_position; // term_index mod L
+  logic [1:0]   period_index;
+  logic [7:0]   x_state;
+  logic [7:0]   y_state;
+  logic         period_end;      // a period ends within the step
+  logic [7:0]   position_after;
+  logic [W-1:0] next_after;
+  logic         end_after;
+
+  assign position_after = period_end ? period_position + 8'(W) - length : period_position + 8'(W);
 
   always_comb begin
-    period_end = 1'b0;
+    end_after = 1'b0;
     for (int w = 0; w < W; w++) begin
-      term_keep[w] = (term_index + 10'(w)) < term_total;
-      term_next[w] = (9'(period_position) + 9'(w)) >= 9'(length);
-      if (term_keep[w] && ((9'(period_position) + 9'(w)) == 9'(length) - 9'd1)) begin
-        period_end = 1'b1;
+      next_after[w] = (9'(position_after) + 9'(w)) >= 9'(length);
+      if ((9'(position_after) + 9'(w)) == 9'(length) - 9'd1) begin
+        end_after = 1'b1;
       end
     end
   end
@@ -150,6 +138,7 @@ module lane_correlator #(
       term_index <= '0;
       period_position <= '0;
       period_index <= '0;
+      period_end <= 1'b0;
       x_state <= '0;
       y_state <= '0;
     end else if (start) begin
@@ -159,6 +148,7 @@ module lane_correlator #(
       term_index <= '0;
       period_position <= '0;
       period_index <= '0;
+      period_end <= 1'b0;
       x_state <= seq_long ? seq_seed : {1'b0, seq_seed[6:0]};
       y_state <= y_start;
     end else begin
@@ -168,13 +158,12 @@ module lane_correlator #(
       end
       if (step_due) begin
         term_index <= term_index + 10'(W);
+        period_position <= position_after;
+        period_end <= end_after;
         x_state <= x_advanced;
         y_state <= y_advanced;
         if (period_end) begin
-          period_position <= period_position + 8'(W) - length;
           period_index <= period_index + 2'd1;
-        end else begin
-          period_position <= period_position + 8'(W);
         end
         if (period_end && period_index == last_period) begin
           armed <= 1'b0;
@@ -183,27 +172,80 @@ module lane_correlator #(
     end
   end
 
-  // CORRELATION SUMS
-  logic [15:0] sums [LAGS][4];
-  logic [15:0] sums_closed [LAGS][4];
-  logic [15:0] sums_opened [LAGS][4];
+  // STEP TERMS
+  // A sign flip is an inversion here, and the missing ones are added as
+  // carries, so no term is negated on its own. The W terms of each lag are
+  // summed one stage ahead of the 16-bit sums. Each lag has its own copy of
+  // the signs and masks to keep their fan-out small.
+  logic [W-1:0] lag_x_sign [LAGS];
+  logic [W-1:0] lag_y_sign [LAGS];
+  logic [W-1:0] lag_next [LAGS];
+  logic [9:0]   terms_closed [LAGS][4];
+  logic [9:0]   terms_opened [LAGS][4];
+  logic         terms_valid;
+  logic         terms_end;
+  logic         terms_first;
+  logic         terms_last;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      if (start) begin
+        lag_x_sign[lag] <= seq_seed[W-1:0];
+        lag_y_sign[lag] <= y_start[W-1:0];
+        lag_next[lag] <= '0;
+      end else if (step_due) begin
+        lag_x_sign[lag] <= x_advanced[W-1:0];
+        lag_y_sign[lag] <= y_advanced[W-1:0];
+        lag_next[lag] <= next_after;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     logic [7:0] component;
+    logic [9:0] inverted;
     logic       negate;
     for (int lag = 0; lag < LAGS; lag++) begin
       for (int part = 0; part < 4; part++) begin
-        sums_closed[lag][part] = sums[lag][part];
-        sums_opened[lag][part] = '0;
+        logic [9:0] closed;
+        logic [9:0] opened;
+        closed = '0;
+        opened = '0;
         for (int w = 0; w < W; w++) begin
           component = history[32 * (lag + 2 * w) + 8 * part +: 8];
-          negate = (part < 2) ? x_state[w] : y_state[w];
-          if (term_next[w]) begin
-            sums_opened[lag][part] = sums_opened[lag][part] + signed_term(component, negate, term_keep[w]);
+          negate = (part < 2) ? lag_x_sign[lag][w] : lag_y_sign[lag][w];
+          inverted = {{2{component[7]}}, component} ^ {10{negate}};
+          if (lag_next[lag][w]) begin
+            opened = opened + inverted + 10'(negate);
           end else begin
-            sums_closed[lag][part] = sums_closed[lag][part] + signed_term(component, negate, term_keep[w]);
+            closed = closed + inverted + 10'(negate);
           end
         end
+        terms_closed[lag][part] <= closed;
+        terms_opened[lag][part] <= opened;
+      end
+    end
+    terms_end <= period_end;
+    terms_first <= (period_index == 2'd0);
+    terms_last <= (period_index == last_period);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      terms_valid <= 1'b0;
+    end else begin
+      terms_valid <= step_due;
+    end
+  end
+
+  // CORRELATION SUMS
+  logic [15:0] sums [LAGS][4];
+  logic [15:0] sums_closed [LAGS][4];
+
+  always_comb begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      for (int part = 0; part < 4; part++) begin
+        sums_closed[lag][part] = sums[lag][part] + {{6{terms_closed[lag][part][9]}}, terms_closed[lag][part]};
       end
     end
   end
@@ -213,9 +255,9 @@ module lane_correlator #(
       for (int part = 0; part < 4; part++) begin
         if (start) begin
           sums[lag][part] <= '0;
-        end else if (step_due && period_end) begin
-          sums[lag][part] <= sums_opened[lag][part];
-        end else if (step_due) begin
+        end else if (terms_valid && terms_end) begin
+          sums[lag][part] <= {{6{terms_opened[lag][part][9]}}, terms_opened[lag][part]};
+        end else if (terms_valid) begin
           sums[lag][part] <= sums_closed[lag][part];
         end
       end
@@ -237,9 +279,9 @@ module lane_correlator #(
     .clk          (clk),
     .reset        (reset),
     .start        (start),
-    .load         (step_due & period_end),
-    .load_first   (period_index == 2'd0),
-    .load_last    (period_index == last_period),
+    .load         (terms_valid & terms_end),
+    .load_first   (terms_first),
+    .load_last    (terms_last),
     .period_sums  (period_sums),
     .avg_log2     (avg_log2),
     .threshold    (threshold),
