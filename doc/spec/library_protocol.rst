@@ -64,15 +64,17 @@ register that asked for it.
 
 No requester starves. A lane has at most one write-back outstanding and
 sends at most one per slot, and a strobe or a commit creates at most four
-reads, so a host command waits at most for the accesses of one strobe and
-four write-backs (12 grants) after its request is registered.
+reads, so a host command waits for the accesses of one strobe and four
+write-backs (12 grants, plus one read for each resend) at most after its
+request is registered.
 
 While ``bist_select`` is high the arbiter grants nothing, and requests wait.
 
 Every library write is also presented to all four buffers in its access
 cycle. A buffer whose source tag matches takes the write data at the end of
-that cycle, unless it is ``ISSUED``. A write therefore wins over read data that lands in the same
-cycle, which is the only cycle in which a read can miss a later write.
+that cycle, unless it is ``ISSUED``. A write therefore wins over read data
+that lands in the same cycle, which is the only cycle in which a read can
+miss a later write.
 
 Prefetch buffers
 ----------------
@@ -121,8 +123,8 @@ Slot strobe and restore
 ``slot_strobe`` and ``slot_index`` come registered from the top's pins and
 are registered once more in the library. In the following cycle every enabled
 lane's buffer is tested. A lane hits when its buffer is ``FULL`` with the
-strobed slot as tag. The restore and slot start registers of every lane are
-loaded at the end of that cycle, so on a hit ``slot_start`` and
+strobed slot as tag. The buffer state, restore valid and slot start
+registers of every lane are loaded at the end of that cycle, so on a hit ``slot_start`` and
 ``restore_valid`` reach the lane port 3 cycles after the strobe at the top
 pin. The limit is 4.
 
@@ -167,17 +169,17 @@ waiting flag is low. If the flag is high in that cycle the buffer goes to
 ``HELD`` buffer updates it and sends the restore again in the next cycle. An
 ``ISSUED`` buffer drives the lane port, so its data cannot change. A write to
 its source sets ``resend``, and after the acknowledge the buffer reads its
-source again as a demand read and sends that restore, 4 cycles later than a
-``HELD`` resend. We chose the read over a second 640-bit register per lane,
+source again as a demand read and sends that restore 4 cycles after the
+acknowledge. We chose the read over a second 640-bit register per lane,
 which would cost 2,560 flops and their load multiplexers. The top reads
 the waiting flag as a level and never as an edge, because the acknowledge and
 the flag cross the same registers and the flag can fall before the
 acknowledge is taken.
 
 The write-back acknowledge to a lane is held back while a restore to that
-lane is outstanding, a resend is pending or its read is in progress. A lane that waits with the source
-it is writing back therefore takes the resend of its own write before it sees
-the acknowledge that ends its running slot.
+lane is outstanding, a resend is pending or its read is in progress. A lane
+that waits with the source it is writing back therefore takes the resend of
+its own write before it sees the acknowledge that ends its running slot.
 
 Write-back merge and order
 --------------------------
