@@ -84,7 +84,7 @@ var
   strobes_left: 0..STROBES;
   host_left: 0..HOST_COMMANDS;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 
 function messages_quiet(): boolean;
 begin

@@ -118,7 +118,7 @@ var
   strobes_left: 0..STROBES;
   host_left: 0..HOST_WRITES;
 
--- HELPERS
+-- FUNCTIONS AND PROCEDURES
 
 procedure clear_buffer(l: lane_t);
 begin
