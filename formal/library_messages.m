@@ -1,5 +1,3 @@
--- Message-level model of the state library: restores, prefetch, write-backs and host commits.
-
 const
   LANES: 2;
   SOURCES: 2;

@@ -1,5 +1,3 @@
--- Cycle model of the library pipeline: arbiter, single port, prefetch buffers, write-back merge and restore registers.
-
 const
   LANES: 2;
   SOURCES: 2;
