@@ -54,3 +54,12 @@ design area that the flow reports after detailed placement, macros included.
      - 0.0978
      - not routed
      - 209,878
+   * - :doc:`kakisa_wsu_bus_regions`
+     - ``kakisa_wsu``
+     - placed
+     - -1,078.0
+     - -4,369,351
+     - -0.2
+     - not read
+     - not routed
+     - not read

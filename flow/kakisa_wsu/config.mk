@@ -44,6 +44,7 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # PLACEMENT
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/bus_regions.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
