@@ -13,6 +13,7 @@ LANE_UTILIZATION_MAX = 63.0
 TOP_CHANNEL_MAX_UM = 12.0
 TOP_EDGE_GAP_MAX_UM = 2.0
 TOP_SPINE_UM = 130.0
+BUS_REACH_UM = 20.0
 CHAIN_BALANCE_PCT = 2.0
 LANE_LAYER = "M6"
 TOP_LAYER = "M7"
@@ -322,6 +323,18 @@ def check_top(result, die, components, pins, sizes):
                if master in TOP_SRAM_MASTERS and not (spine_bottom <= y and y + sizes[master][1] <= spine_top)]
     result.check(not turned, "SRAM orientation", f"{len(turned)} SRAMs turned {turned[:3]}")
     result.check(not outside, "SRAMs in spine", f"{len(outside)} SRAMs outside the spine {outside[:3]}")
+
+    far_stages = []
+    for name, (master, x, y, orient) in components.items():
+        if x is None or not name.startswith("u_sbus."):
+            continue
+        width = sizes.get(master, (0.0, 0.0))[0]
+        if "stage1_" in name and x + width > die[0] + BUS_REACH_UM:
+            far_stages.append(f"{name} at x={x:.1f}")
+        elif "stage3_" in name and x < die[2] - BUS_REACH_UM:
+            far_stages.append(f"{name} at x={x:.1f}")
+    result.check(not far_stages, "bus stages at the pins",
+                 f"{len(far_stages)} stage 1 or 3 cells beyond {BUS_REACH_UM} um of their edge {far_stages[:3]}")
 
     centre = (die[1] + die[3]) / 2
     misplaced = []

@@ -142,6 +142,13 @@ Two pairs lie west of a 14.04 um gap at the die centre and the third, with the
 schedule SRAM, east of it. The gap holds the clock root. Rows are cut 2.16 um
 beside and 1.08 um above and below every macro and lane.
 
+The soft-bit bus stages are held by placement regions, each 120 um tall about
+the spine centre line. Stage 1 lies within 20 um of the west pins and stage 3
+within 20 um of the east pins, so the port budgets of 390 ps in and 355 ps out
+are spent on short wires. Stage 2 and its clock gates lie in a 30 um band just
+east of the library, because the library fills the die centre. Its spans are
+then 375 um and 250 um.
+
 .. list-table:: Top pins
    :header-rows: 1
 
@@ -272,9 +279,10 @@ Checks
   latch at every chain end.
 * Top: lane orientations as in the table above, each lane within 2 um of its
   edge, channels at most 12 um, a spine of 130 um, five library macros and one
-  schedule SRAM in the spine and not turned, and every pin on its edge as in
-  the pin table (capture pins over their own lane, ``clk`` and ``rst_n`` within
-  1 um of the spine centre line).
+  schedule SRAM in the spine and not turned, bus stages 1 and 3 within 20 um
+  of their edges, and every pin on its edge as in the pin table (capture pins
+  over their own lane, ``clk`` and ``rst_n`` within 1 um of the spine centre
+  line).
 
 Running it
 ----------
