@@ -60,7 +60,7 @@ abstract-lane: $(LANE_ABSTRACT)
 floorplan-top: $(TOP_OUT)/floorplan.def
 place-top: $(TOP_OUT)/placed.def
 
-$(LANE_OUT)/floorplan.def: $(LANE_NETLIST) $(LANE_SDC) $(wildcard flow/wsu_lane/*)
+$(LANE_OUT)/floorplan.def: $(LANE_NETLIST) $(wildcard $(dir $(LANE_SDC))*.sdc) $(wildcard flow/wsu_lane/*)
 	$(call run_flow,wsu_lane,$(LANE_NETLIST),$(LANE_SDC),floorplan,1_synth.* 2_* 3_* wsu_lane*)
 	$(call write_def,wsu_lane,2_floorplan,floorplan)
 
@@ -69,7 +69,9 @@ $(LANE_OUT)/placed.def: $(LANE_OUT)/floorplan.def
 	$(call write_def,wsu_lane,3_place,placed)
 
 # One corner a session, because with both loaded the fast view takes the
-# slow clock-to-output and hides hold at the top.
+# slow clock-to-output and hides hold at the top. These views come from the
+# placed lane, whose clock pin still carries every register's clock input, so
+# they serve the top's placement but not its clock tree.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 corner_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
@@ -84,7 +86,7 @@ $(LANE_ABSTRACT): $(LANE_OUT)/placed.def flow/wsu_lane/views.tcl
 	  $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_fast.log 2>&1
 	mv $(LANE_ABSTRACT).new $(LANE_ABSTRACT)
 
-$(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(TOP_SDC) $(LANE_ABSTRACT) $(wildcard flow/kakisa_wsu/*)
+$(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) $(LANE_ABSTRACT) $(wildcard flow/kakisa_wsu/*) $(wildcard flow/wsu_lane/*)
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),floorplan,1_synth.* 2_* 3_*)
 	$(call write_def,kakisa_wsu,2_floorplan,floorplan)
 
