@@ -149,8 +149,43 @@ Sign sequences
 The X signs come from an LFSR started at the seed. The Y signs come from a
 second LFSR started ``L div 2`` steps ahead. That start state is computed when
 the slot becomes active, two steps a cycle, so it takes about 34 cycles at
-L = 127 and 66 at L = 255. For a slot that did not wait this runs while the window is
-captured and costs nothing.
+L = 127 and 66 at L = 255. For a slot that did not wait this runs while the
+window is captured and costs nothing.
+
+Carrier offset
+~~~~~~~~~~~~~~
+
+Each period is summed coherently, so a carrier offset that turns the preamble
+by a large part of a turn within a period cancels its own peak. The reference
+model gives these clean peaks (amplitude 96, lag 6, K = 4 at L = 127 and
+K = 2 at L = 255):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - ``Q(peak)``, L = 127
+     - ``Q(peak)``, L = 255
+   * - 0
+     - 9,072
+     - 36,576
+   * - 25 MHz
+     - 7,336
+     - 16,866
+   * - 50 MHz
+     - 4,226
+     - 325
+   * - 100 MHz
+     - 89
+     - 305
+   * - 300 MHz
+     - 80 (at lag 14)
+     - 237 (at lag 12)
+
+Detection is therefore reliable only up to about 50 MHz at L = 127 and
+25 MHz at L = 255. Offsets of 100 MHz and more need shorter coherent sums or
+a derotation by the restored frequency before the correlator, which the
+present design does not have.
 
 Sequencer
 ---------
