@@ -114,11 +114,14 @@ Ports
    * - ``stat_busy``
      - out
      - 1
-     - a slot is active, in its passes or in write-back
+     - a slot is active: high from cycle 2 after an accepted ``slot_start``
+       and low from the cycle in which its ``stat_slot_done`` pulses, unless
+       a waiting slot takes over
    * - ``stat_waiting``
      - out
      - 1
-     - a slot waits behind the busy one
+     - a slot waits behind the busy one, from cycle 2 after its
+       ``slot_start``
    * - ``stat_slot_done``
      - out
      - 1
