@@ -246,6 +246,10 @@ Outcomes where requests meet
        their values.
    * - ``slot_start`` while ``bist_select`` is high
      - Ignored.
+   * - ``bist_select`` raised while a slot is active or waiting
+     - Not allowed. The banks go to the MBIST engine at once, so the slot's
+       window and its replay are lost. The top raises ``bist_select`` only
+       with every lane disabled and idle.
    * - ``rst_n`` alone in the middle of a slot
      - Every slot is dropped with no write-back and no status, capture
        stops, and ``wb_valid`` and ``cap_ready`` fall. A ``wb_ready`` or a
