@@ -1,0 +1,28 @@
+# PROJECT CHECKS
+# The checks that the sign-off command does not make. Each prints its figures and fails on a miss, and one
+# that cannot run fails too.
+CHECKS_PYTHON ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+LANE_CHECKS := $(BUILD)/wsu_lane/checks
+TOP_CHECKS := $(BUILD)/kakisa_wsu/checks
+
+# CELL MODELS
+# The kit ships behavioural models for RVT only. The LVT and SLVT cells share them under their own names.
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CELL_MODEL_FILES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+
+%/checks/cells/models.f: $(CELL_MODEL_FILES)
+	mkdir -p $(@D)
+	rm -f $(@D)/*.v
+	for file in $(CELL_MODEL_FILES); do \
+	  name=$$(basename $$file .v); \
+	  cp $$file $(@D)/$$name.v; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(@D)/$${name}_L.v; \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$file > $(@D)/$${name}_SL.v; \
+	done
+	ls $(abspath $(@D))/*.v > $@.new
+	test -s $@.new
+	mv $@.new $@
+
+.PHONY: checks
+checks: reset-sim
