@@ -9,7 +9,7 @@ TOP_CHECKS := $(BUILD)/kakisa_wsu/checks
 # CELL MODELS
 # The kit ships behavioural models for RVT only. The LVT and SLVT cells share them under their own names.
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_MODEL_FILES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
+CELL_MODEL_FILES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
 
 %/checks/cells/models.f: $(CELL_MODEL_FILES)
 	mkdir -p $(@D)
@@ -25,4 +25,4 @@ CELL_MODEL_FILES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)
 	mv $@.new $@
 
 .PHONY: checks
-checks: reset-sim
+checks: reset-sim shift-sim

@@ -1,0 +1,2 @@
+read_db $::env(SHIFT_DB)
+write_verilog $::env(SHIFT_NETLIST)
