@@ -45,3 +45,46 @@ reset-sim-top-netlist: $(TOP_CELL_MODELS) $(BUILD)/kakisa_wsu/synth/kakisa_wsu.v
 reset-sim-lane: reset-sim-lane-rtl reset-sim-lane-netlist
 reset-sim-top: reset-sim-top-rtl reset-sim-top-netlist
 reset-sim: reset-sim-lane reset-sim-top
+
+# SCAN SHIFT
+# The stitched netlist is written from the level's latest layout database, and the bench is generated from
+# the chain definition that the flow wrote beside it.
+LAYPNR_CHECKS ?= $(shell command -v laypnr)
+LANE_SHIFT_DB = $(lastword $(wildcard $(addprefix $(BUILD)/wsu_lane/flow/results/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+TOP_SHIFT_DB = $(lastword $(wildcard $(addprefix $(BUILD)/kakisa_wsu/flow/results/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+
+# stitched_netlist DB NETLIST
+define stitched_netlist
+test -n "$(1)"
+mkdir -p $(dir $(2))
+SHIFT_DB=$(1) SHIFT_NETLIST=$(2).new $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/shift_sim.tcl > $(2).log 2>&1
+mv $(2).new $(2)
+endef
+
+.PHONY: shift-sim-lane shift-sim-top shift-sim
+
+$(LANE_CHECKS)/stitched.v: $(BUILD)/wsu_lane/flow/placed.def $(wildcard $(BUILD)/wsu_lane/flow/final.def)
+	$(call stitched_netlist,$(LANE_SHIFT_DB),$@)
+
+$(TOP_CHECKS)/stitched.v: $(BUILD)/kakisa_wsu/flow/placed.def $(wildcard $(BUILD)/kakisa_wsu/flow/final.def)
+	$(call stitched_netlist,$(TOP_SHIFT_DB),$@)
+
+shift-sim-lane: $(LANE_CELL_MODELS) $(LANE_CHECKS)/stitched.v
+	$(CHECKS_PYTHON) scripts/shift_sim.py --top wsu_lane --netlist $(LANE_CHECKS)/stitched.v \
+	  --chains $(BUILD)/wsu_lane/flow/scan_chains.txt --modes $(BUILD)/wsu_lane/flow/test_modes.txt \
+	  --bench $(LANE_CHECKS)/shift_sim_tb.sv
+	@$(call run_check,$(LANE_CHECKS)/shift.log,SHIFT SIM PASS,$(CHECK_POPPY) --cache $(LANE_CHECKS)/poppy_shift \
+	  -nospecify -f $(LANE_CELL_MODELS) $(LANE_MACRO_MODELS) $(LANE_CHECKS)/stitched.v $(LANE_CHECKS)/shift_sim_tb.sv \
+	  --top shift_sim_tb)
+
+# The lane chains are shifted from the top's pins through the lane's own stitched netlist.
+shift-sim-top: $(TOP_CELL_MODELS) $(TOP_CHECKS)/stitched.v $(LANE_CHECKS)/stitched.v
+	$(CHECKS_PYTHON) scripts/shift_sim.py --top kakisa_wsu --netlist $(TOP_CHECKS)/stitched.v \
+	  --netlist $(LANE_CHECKS)/stitched.v --chains $(BUILD)/kakisa_wsu/flow/scan_chains.txt \
+	  --modes $(BUILD)/kakisa_wsu/flow/test_modes.txt --lane-chains $(BUILD)/wsu_lane/flow/scan_chains.txt \
+	  --bench $(TOP_CHECKS)/shift_sim_tb.sv
+	@$(call run_check,$(TOP_CHECKS)/shift.log,SHIFT SIM PASS,$(CHECK_POPPY) --cache $(TOP_CHECKS)/poppy_shift \
+	  -nospecify -f $(TOP_CELL_MODELS) $(TOP_MACRO_MODELS) $(LANE_CHECKS)/stitched.v $(TOP_CHECKS)/stitched.v \
+	  $(TOP_CHECKS)/shift_sim_tb.sv --top shift_sim_tb)
+
+shift-sim: shift-sim-lane shift-sim-top
