@@ -45,12 +45,21 @@ module lane_buffer #(
   localparam int BANKS = 10;
 
   // CAPTURE PORT SIDE
-  logic       capture_open_half;
-  logic [5:0] beat_count;
-  logic       beat_taken;
+  // The ready register falls right after the 64th beat, so cap_valid meets
+  // one gate in front of it and of the two registers below. The beat count
+  // itself follows the registered beat.
+  logic         capture_open_half;
+  logic [5:0]   beat_count;        // beats taken before the registered one
+  logic [5:0]   beat_row;          // row of a beat taken in this cycle
+  logic         beat_taken;
+  logic         beat_last;
+  logic         taken_q;
+  logic         taken_last_q;
+  logic [6:0]   taken_row_q;
+  logic [639:0] taken_data_q;
 
-  // The ready register falls right after the 64th beat, so cap_valid is used
-  // here through one gate before it is registered.
+  assign beat_row = beat_count + 6'(taken_q);
+  assign beat_last = (beat_row == 6'd63);
   assign beat_taken = cap_valid & cap_ready;
 
   always_ff @(posedge clk) begin
@@ -58,37 +67,28 @@ module lane_buffer #(
       cap_ready <= 1'b0;
       beat_count <= '0;
       capture_open_half <= 1'b0;
+      taken_q <= 1'b0;
+      taken_last_q <= 1'b0;
     end else if (capture_start) begin
       cap_ready <= 1'b1;
       beat_count <= '0;
       capture_open_half <= capture_half;
-    end else if (beat_taken) begin
-      beat_count <= beat_count + 6'd1;
-      if (beat_count == 6'd63) begin
+      taken_q <= 1'b0;
+      taken_last_q <= 1'b0;
+    end else begin
+      beat_count <= beat_row;
+      taken_q <= beat_taken;
+      taken_last_q <= beat_taken & beat_last;
+      if (beat_taken && beat_last) begin
         cap_ready <= 1'b0;
       end
     end
   end
 
   // CAPTURE INPUT REGISTER
-  logic         taken_q;
-  logic         taken_last_q;
-  logic [6:0]   taken_row_q;
-  logic [639:0] taken_data_q;
-
   always_ff @(posedge clk) begin
     taken_data_q <= cap_data;
-    taken_row_q <= {capture_open_half, beat_count};
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      taken_q <= 1'b0;
-      taken_last_q <= 1'b0;
-    end else begin
-      taken_q <= beat_taken;
-      taken_last_q <= beat_taken & (beat_count == 6'd63) & ~capture_start;
-    end
+    taken_row_q <= {capture_open_half, beat_row};
   end
 
   // REPLAY ADDRESS GENERATOR
