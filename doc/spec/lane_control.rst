@@ -185,7 +185,10 @@ K = 2 at L = 255):
 Detection is therefore reliable only up to about 50 MHz at L = 127 and
 25 MHz at L = 255. Offsets of 100 MHz and more need shorter coherent sums or
 a derotation by the restored frequency before the correlator, which the
-present design does not have.
+present design does not have. With the same preamble and the powers of
+16-symbol coherent sums added over the K periods, the clean peak at 300 MHz
+keeps 65% of its value at zero offset (L = 127), at the cost of twice the
+squarers.
 
 Sequencer
 ---------
