@@ -24,5 +24,27 @@ CELL_MODEL_FILES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_M
 	test -s $@.new
 	mv $@.new $@
 
+# TARGETS BY LEVEL
+.PHONY: check-targets-lane check-targets-top check-targets
+
+check-targets-lane: $(LANE_CHECKS)/timing/wsu_lane.def
+	$(CHECKS_PYTHON) scripts/check_targets.py --level wsu_lane --def $< --constraints constraints/wsu_lane \
+	  | tee $(LANE_CHECKS)/targets.txt; exit $${PIPESTATUS[0]}
+
+check-targets-top: $(TOP_CHECKS)/timing/kakisa_wsu.def $(TOP_CHECKS)/clock_timing.txt
+	$(CHECKS_PYTHON) scripts/check_targets.py --level kakisa_wsu --def $< --constraints constraints/kakisa_wsu \
+	  --timing $(TOP_CHECKS)/clock_timing.txt | tee $(TOP_CHECKS)/targets.txt; exit $${PIPESTATUS[0]}
+
+check-targets: check-targets-lane check-targets-top
+
+# The routed case has known figures worked out by hand: all three cell and wiring targets miss there.
+.PHONY: check-targets-case
+check-targets-case:
+	mkdir -p $(BUILD)/checks
+	! $(CHECKS_PYTHON) scripts/check_targets.py --level check_targets_case --def tests/cases/check_targets_routed.def \
+	  --constraints constraints/wsu_lane > $(BUILD)/checks/check_targets_case.txt
+	grep '^TARGET' $(BUILD)/checks/check_targets_case.txt | grep -v 'database:' \
+	  | diff tests/cases/check_targets_routed.expected -
+
 .PHONY: checks
-checks: reset-sim shift-sim
+checks: reset-sim shift-sim check-targets-case check-targets

@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import re
+import sys
+
+# LIMITS
+SLVT_SHARE_PCT = 28.0
+HOLD_AREA_PCT = 7.0
+SCAN_WIRE_PCT = 4.0
+CORE_SKEW_PS = 120.0
+
+HOLD_NAME = re.compile(r"^hold\d+$")               # buffers inserted by hold repair
+TREE_NAME = re.compile(r"^(clkbuf_|clkload|cts_)")  # cells inserted by the clock tree builder
+PHYSICAL_CLASSES = ("SPACER", "WELLTAP", "ENDCAP")
+
+
+class Report:
+    def __init__(self, level):
+        self.level = level
+        self.misses = []
+
+    def item(self, key, ok, figure, limit):
+        verdict = "PASS" if ok else "MISS"
+        print(f"TARGET {self.level} {key}: {figure}, limit {limit}: {verdict}")
+        if not ok:
+            self.misses.append(f"{self.level}-{key}  {figure}, limit {limit}")
+
+    def note(self, key, text):
+        print(f"TARGET {self.level} {key}: {text}")
+
+
+# LEF
+def read_masters(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "MACRO":
+                    name = words[1]
+                    masters[name] = {"class": "", "area": 0.0}
+                elif name and words[0] == "CLASS":
+                    masters[name]["class"] = " ".join(word for word in words[1:] if word != ";")
+                elif name and words[0] == "SIZE" and len(words) >= 4:
+                    masters[name]["area"] = float(words[1]) * float(words[3])
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
+                    name = None
+    if not masters:
+        raise SystemExit("check_targets: no cell in the LEF files")
+    return masters
+
+
+# DEF
+POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+
+
+def statements(text, section):
+    match = re.search(rf"^{section}\s+\d+\s*;(.*?)^END {section}", text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"check_targets: no {section} section")
+    return [part.strip() for part in match.group(1).split(";") if part.strip().startswith("-")]
+
+
+def wire_length(routing):
+    """Length of the routed segments of one net, in DEF units."""
+    length = 0
+    for part in re.split(r"\bNEW\b|\+\s*ROUTED\b|\+\s*FIXED\b|\+\s*COVER\b", routing):
+        previous = None
+        for x, y in POINT.findall(part):
+            if previous is None:
+                previous = (int(x), int(y))
+                continue
+            point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+            length += abs(point[0] - previous[0]) + abs(point[1] - previous[1])
+            previous = point
+    return length
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS\s+(\d+)", text).group(1))
+    components = {}
+    for entry in statements(text, "COMPONENTS"):
+        words = entry.split()
+        location = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        position = (int(location.group(1)), int(location.group(2))) if location else None
+        components[words[1].replace("\\", "")] = (words[2], position)
+    pins = {}
+    for entry in statements(text, "PINS"):
+        words = entry.split()
+        location = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if location:
+            pins[words[1].replace("\\", "")] = (int(location.group(1)), int(location.group(2)))
+    nets = {}
+    for entry in statements(text, "NETS"):
+        name = entry.split()[1].replace("\\", "")
+        head, _, routing = entry.partition("+ ROUTED")
+        if not routing:
+            head, _, routing = entry.partition("+ FIXED")
+        connections = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+                       if not inst.lstrip("-").isdigit()]
+        nets[name] = {"connections": connections, "length": wire_length("+ ROUTED " + routing) if routing else 0}
+    return units, components, pins, nets
+
+
+# CELLS
+def functional_cells(components, masters):
+    cells = {}
+    for name, (master, _) in components.items():
+        kind = masters[master]["class"]
+        if kind.startswith("CORE") and not any(word in kind for word in PHYSICAL_CLASSES):
+            cells[name] = master
+    return cells
+
+
+def check_slvt(report, cells, stage):
+    slvt = sum(1 for master in cells.values() if master.endswith("_SL"))
+    share = 100.0 * slvt / max(len(cells), 1)
+    report.item("slvt-share", share <= SLVT_SHARE_PCT, f"{share:.1f}% of cells at {stage} ({slvt} of {len(cells)})",
+                f"{SLVT_SHARE_PCT:.0f}%")
+
+
+def check_hold(report, cells, masters, stage, tree_built):
+    area = sum(masters[master]["area"] for master in cells.values())
+    hold = [name for name in cells if HOLD_NAME.match(name)]
+    hold_area = sum(masters[cells[name]]["area"] for name in hold)
+    share = 100.0 * hold_area / max(area, 1e-9)
+    figure = f"{share:.2f}% of cell area at {stage} ({len(hold)} buffers, {hold_area:.2f} of {area:.1f} um2)"
+    if not tree_built:
+        report.item("hold-buffer-area", False, f"{figure}, hold not repaired before the clock tree",
+                    f"under {HOLD_AREA_PCT:.0f}%")
+        return
+    report.item("hold-buffer-area", share < HOLD_AREA_PCT, figure, f"under {HOLD_AREA_PCT:.0f}%")
+
+
+# SCAN WIRING
+def is_scan_pin(inst, pin):
+    return pin == "SI" or inst.startswith("scan_lockup_") or pin.startswith(("scan_in", "scan_out"))
+
+
+def is_driver(inst, pin):
+    if inst == "PIN":
+        return not pin.startswith("scan_out")
+    return pin in ("QN", "Q", "Y") or pin.startswith("scan_out")
+
+
+def scan_nets(nets, components):
+    """Nets that only scan uses, nets that carry a scan connection beside functional loads, and the scan
+    enable tree."""
+    by_input = {}
+    by_output = {}
+    for name, net in nets.items():
+        for inst, pin in net["connections"]:
+            if components.get(inst, ("", None))[0].startswith(("BUF", "HB", "INV")):
+                (by_output if pin == "Y" else by_input).setdefault(inst, name)
+
+    # Scan enable tree, followed forward through buffers and inverters
+    enable = set()
+    frontier = ["scan_en"]
+    while frontier:
+        name = frontier.pop()
+        if name in enable or name not in nets:
+            continue
+        enable.add(name)
+        for inst, pin in nets[name]["connections"]:
+            if pin == "A" and inst in by_output:
+                frontier.append(by_output[inst])
+
+    dedicated = set()
+    shared = set()
+    for name, net in nets.items():
+        if name in enable:
+            continue
+        pins = net["connections"]
+        scan = [1 for inst, pin in pins if is_scan_pin(inst, pin)]
+        if not scan:
+            continue
+        loads = [1 for inst, pin in pins if not is_driver(inst, pin)]
+        scan_loads = [1 for inst, pin in pins if is_scan_pin(inst, pin) and not is_driver(inst, pin)]
+        if len(scan_loads) == len(loads):
+            dedicated.add(name)
+        else:
+            shared.add(name)
+
+    # Repair buffers and inverters in the middle of a scan path carry only scan data.
+    changed = True
+    while changed:
+        changed = False
+        for inst, input_net in by_input.items():
+            output_net = by_output.get(inst)
+            if output_net is None:
+                continue
+            for first, second in ((input_net, output_net), (output_net, input_net)):
+                if first in dedicated and second not in dedicated and second not in shared \
+                        and second not in enable and len(nets[second]["connections"]) == 2:
+                    dedicated.add(second)
+                    changed = True
+    return dedicated, shared, enable
+
+
+def half_perimeter(points):
+    if len(points) < 2:
+        return 0
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return max(xs) - min(xs) + max(ys) - min(ys)
+
+
+def net_points(net, components, pins, keep):
+    points = []
+    for inst, pin in net["connections"]:
+        if not keep(inst, pin):
+            continue
+        if inst == "PIN":
+            position = pins.get(pin)
+        else:
+            position = components.get(inst, ("", None))[1]
+        if position:
+            points.append(position)
+    return points
+
+
+def scan_share(nets, components, pins, dedicated, shared, enable, routed):
+    """Scan wirelength and total signal wirelength, routed or by half-perimeter."""
+    total = 0.0
+    scan = 0.0
+    for name, net in nets.items():
+        every = net_points(net, components, pins, lambda inst, pin: True)
+        length = net["length"] if routed else half_perimeter(every)
+        total += length
+        if name in dedicated or name in enable:
+            scan += length
+        elif name in shared and length:
+            functional = net_points(net, components, pins, lambda inst, pin: not is_scan_pin(inst, pin))
+            full = half_perimeter(every)
+            if full:
+                scan += length * (1.0 - half_perimeter(functional) / full)
+    return scan, total
+
+
+def check_scan_wiring(report, nets, components, pins, units, stage, routed):
+    dedicated, shared, enable = scan_nets(nets, components)
+    scan, total = scan_share(nets, components, pins, dedicated, shared, enable, routed)
+    share = 100.0 * scan / max(total, 1.0)
+    detail = (f"{scan / units:.0f} of {total / units:.0f} um; {len(dedicated)} scan nets, {len(shared)} shared with "
+              f"functional loads, {len(enable)} scan enable nets")
+    if not routed:
+        report.item("scan-wiring", False, f"not routed, {share:.2f}% at {stage} by half-perimeter ({detail})",
+                    f"under {SCAN_WIRE_PCT:.0f}% of routed signal wirelength")
+        return
+    report.item("scan-wiring", share < SCAN_WIRE_PCT, f"{share:.2f}% of routed signal wirelength ({detail})",
+                f"under {SCAN_WIRE_PCT:.0f}%")
+
+
+# CLOCK TIMING
+# The clock timing file holds 'skew PS', 'arrival_min PS', 'arrival_max PS', 'sinks N', 'parasitics WORD' and
+# 'slew_limit NS' / 'slew_max NS' / 'slew_pin NAME' lines from the router's timing run, or 'none REASON'.
+def read_timing(path):
+    figures = {}
+    if not path or not os.path.exists(path):
+        return None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split(maxsplit=1)
+            if len(words) != 2:
+                raise SystemExit(f"check_targets: {path}:{number}: line not understood: {line.strip()}")
+            figures[words[0]] = words[1].strip()
+    return figures
+
+
+def clock_path_limit(constraints):
+    for path in sorted(glob.glob(os.path.join(constraints, "*.sdc"))):
+        with open(path) as handle:
+            for line in handle:
+                if line.lstrip().startswith("#"):
+                    continue
+                if "set_max_transition" in line and "-clock_path" in line:
+                    return os.path.basename(path)
+    return None
+
+
+def check_clocks(report, level, timing, tree_built, constraints):
+    if level == "kakisa_wsu":
+        if not tree_built:
+            report.item("core-skew", False, "no clock tree in the database", f"{CORE_SKEW_PS:.0f} ps")
+        elif timing is None or "skew" not in timing:
+            reason = timing.get("none", "no clock timing was written") if timing else "no clock timing was written"
+            report.item("core-skew", False, f"not measured, {reason}", f"{CORE_SKEW_PS:.0f} ps")
+        else:
+            skew = float(timing["skew"])
+            report.item("core-skew", skew <= CORE_SKEW_PS,
+                        f"{skew:.1f} ps through the hierarchy over {timing.get('sinks', '?')} clk sinks "
+                        f"(arrival {timing.get('arrival_min', '?')} to {timing.get('arrival_max', '?')} ps, "
+                        f"{timing.get('parasitics', 'no parasitics')})", f"{CORE_SKEW_PS:.0f} ps")
+    else:
+        report.note("core-skew", "measured through the hierarchy at kakisa_wsu")
+
+    source = clock_path_limit(constraints)
+    if source is None:
+        report.note("clock-pin-slew", f"no set_max_transition -clock_path in {constraints}, nothing to measure")
+        return
+    if not tree_built or timing is None or "slew_max" not in timing:
+        report.item("clock-pin-slew", False, f"not measured, the limit in {source} needs the final clock tree",
+                    "the SDC's clock-path limit")
+        return
+    worst = float(timing["slew_max"])
+    limit = float(timing["slew_limit"])
+    report.item("clock-pin-slew", worst <= limit, f"{worst * 1000:.1f} ps at {timing.get('slew_pin', '?')}",
+                f"{limit * 1000:.1f} ps from {source}")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--lef", action="append")
+    parser.add_argument("--constraints", required=True)
+    parser.add_argument("--timing")
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    lefs = arguments.lef or sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
+    masters = read_masters(lefs)
+    units, components, pins, nets = read_def(arguments.def_path)
+    # Macros and hardened lanes come from other LEF files and are left out of the cell figures.
+    for name, (master, _) in components.items():
+        if master not in masters and "_ASAP7_75t_" in master:
+            raise SystemExit(f"check_targets: cell {master} of {name} is in no LEF file")
+        masters.setdefault(master, {"class": "BLOCK", "area": 0.0})
+
+    routed = any(net["length"] for net in nets.values())
+    tree_built = any(TREE_NAME.match(name) for name in components)
+    stage = "routing" if routed else ("clock tree" if tree_built else "placement")
+    report = Report(arguments.level)
+    report.note("database", f"{arguments.def_path}, {len(components)} components, {len(nets)} nets, at {stage}")
+
+    cells = functional_cells(components, masters)
+    check_slvt(report, cells, stage)
+    check_hold(report, cells, masters, stage, tree_built)
+    check_scan_wiring(report, nets, components, pins, units, stage, routed)
+    check_clocks(report, arguments.level, read_timing(arguments.timing), tree_built, arguments.constraints)
+    report.note("channel-width", "measured by the floorplan check")
+
+    if report.misses:
+        print("pending rows:")
+        for row in report.misses:
+            print(f"  {row}")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
