@@ -46,12 +46,10 @@ reset-sim-lane: reset-sim-lane-rtl reset-sim-lane-netlist
 reset-sim-top: reset-sim-top-rtl reset-sim-top-netlist
 reset-sim: reset-sim-lane reset-sim-top
 
-# SCAN SHIFT
-# The stitched netlist is written from the level's latest layout database, and the bench is generated from
-# the chain definition that the flow wrote beside it.
+# LATEST LAYOUT DATABASE
 LAYPNR_CHECKS ?= $(shell command -v laypnr)
-LANE_SHIFT_DB = $(lastword $(wildcard $(addprefix $(BUILD)/wsu_lane/flow/results/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
-TOP_SHIFT_DB = $(lastword $(wildcard $(addprefix $(BUILD)/kakisa_wsu/flow/results/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+LANE_LATEST_DB = $(lastword $(wildcard $(addprefix $(BUILD)/wsu_lane/flow/results/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+TOP_LATEST_DB = $(lastword $(wildcard $(addprefix $(BUILD)/kakisa_wsu/flow/results/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
 
 # stitched_netlist DB NETLIST
 define stitched_netlist
@@ -61,13 +59,16 @@ SHIFT_DB=$(1) SHIFT_NETLIST=$(2).new $(LAYPNR_CHECKS) -threads $(THREADS) -exit 
 mv $(2).new $(2)
 endef
 
+# SCAN SHIFT
+# The stitched netlist is written from the level's latest layout database, and the bench is generated from
+# the chain definition that the flow wrote beside it.
 .PHONY: shift-sim-lane shift-sim-top shift-sim
 
 $(LANE_CHECKS)/stitched.v: $(BUILD)/wsu_lane/flow/placed.def $(wildcard $(BUILD)/wsu_lane/flow/final.def)
-	$(call stitched_netlist,$(LANE_SHIFT_DB),$@)
+	$(call stitched_netlist,$(LANE_LATEST_DB),$@)
 
 $(TOP_CHECKS)/stitched.v: $(BUILD)/kakisa_wsu/flow/placed.def $(wildcard $(BUILD)/kakisa_wsu/flow/final.def)
-	$(call stitched_netlist,$(TOP_SHIFT_DB),$@)
+	$(call stitched_netlist,$(TOP_LATEST_DB),$@)
 
 shift-sim-lane: $(LANE_CELL_MODELS) $(LANE_CHECKS)/stitched.v
 	$(CHECKS_PYTHON) scripts/shift_sim.py --top wsu_lane --netlist $(LANE_CHECKS)/stitched.v \
@@ -88,3 +89,50 @@ shift-sim-top: $(TOP_CELL_MODELS) $(TOP_CHECKS)/stitched.v $(LANE_CHECKS)/stitch
 	  $(TOP_CHECKS)/shift_sim_tb.sv --top shift_sim_tb)
 
 shift-sim: shift-sim-lane shift-sim-top
+
+# TARGETS FROM THE LAYOUT
+# Each level's latest database gives a DEF, a netlist without physical cells, and its parasitics: extracted
+# once the level is routed, else estimated from the placement.
+CHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CHECK_SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(CHECK_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(CHECK_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(CHECK_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz $(CHECK_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+CHECK_MACRO_LIBS := $(CHECK_LIB_DIR)/fakeram7_128x64.lib $(CHECK_LIB_DIR)/fakeram_256x128.lib \
+  $(CHECK_LIB_DIR)/fakeram7_256x32.lib
+CHECK_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# latest_views LEVEL DB
+define latest_views
+test -n "$(2)"
+mkdir -p $(BUILD)/$(1)/checks/timing
+TARGETS_LIBS="$(CHECK_SLOW_LIBS) $(CHECK_MACRO_LIBS)" TARGETS_DB=$(2) TARGETS_RC=$(CHECK_RC) \
+  TARGETS_EXTRACTED=$(firstword $(wildcard $(BUILD)/$(1)/flow/final.spef $(BUILD)/$(1)/flow/results/6_final.spef)) \
+  TARGETS_SPEF=$(BUILD)/$(1)/checks/timing/$(1).spef TARGETS_NETLIST=$(BUILD)/$(1)/checks/timing/$(1).v \
+  TARGETS_DEF=$(BUILD)/$(1)/checks/timing/$(1).def.new \
+  $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/check_targets.tcl > $(BUILD)/$(1)/checks/timing/views.log 2>&1
+echo $(2) > $(BUILD)/$(1)/checks/timing/database.txt
+mv $(BUILD)/$(1)/checks/timing/$(1).def.new $(BUILD)/$(1)/checks/timing/$(1).def
+endef
+
+$(LANE_CHECKS)/timing/wsu_lane.def: $(BUILD)/wsu_lane/flow/placed.def $(wildcard $(BUILD)/wsu_lane/flow/final.def)
+	$(call latest_views,wsu_lane,$(LANE_LATEST_DB))
+
+$(TOP_CHECKS)/timing/kakisa_wsu.def: $(BUILD)/kakisa_wsu/flow/placed.def $(wildcard $(BUILD)/kakisa_wsu/flow/final.def)
+	$(call latest_views,kakisa_wsu,$(TOP_LATEST_DB))
+
+# Skew through the hierarchy is timed flat, from the top's and the lanes' latest databases, and only once
+# both have a clock tree.
+tree_built = $(filter 4_cts.odb 5_route.odb 6_final.odb,$(notdir $(1)))
+
+$(TOP_CHECKS)/clock_timing.txt: $(TOP_CHECKS)/timing/kakisa_wsu.def $(LANE_CHECKS)/timing/wsu_lane.def
+	if [ -z "$(call tree_built,$(TOP_LATEST_DB))" ] || [ -z "$(call tree_built,$(LANE_LATEST_DB))" ]; then \
+	  echo "none no clock tree in the top ($(notdir $(TOP_LATEST_DB))) or the lane ($(notdir $(LANE_LATEST_DB)))" > $@; \
+	else \
+	  SKEW_LIBS="$(CHECK_SLOW_LIBS) $(CHECK_MACRO_LIBS)" SKEW_TOP=kakisa_wsu SKEW_SDC=constraints/kakisa_wsu/flow.sdc \
+	    SKEW_NETLISTS="$(LANE_CHECKS)/timing/wsu_lane.v $(TOP_CHECKS)/timing/kakisa_wsu.v" \
+	    SKEW_TOP_SPEF=$(TOP_CHECKS)/timing/kakisa_wsu.spef SKEW_BLOCK=wsu_lane \
+	    SKEW_BLOCK_SPEF=$(LANE_CHECKS)/timing/wsu_lane.spef SKEW_CLOCK=clk SKEW_REPORT=$@.new \
+	    SKEW_PARASITICS=$(if $(wildcard $(BUILD)/kakisa_wsu/flow/final.spef $(BUILD)/kakisa_wsu/flow/results/6_final.spef),extracted,placement-estimate) \
+	    $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/check_skew.tcl > $(TOP_CHECKS)/timing/skew.log 2>&1 \
+	    && mv $@.new $@; \
+	fi
