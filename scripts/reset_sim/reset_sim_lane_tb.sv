@@ -118,8 +118,7 @@ module reset_sim_lane_tb;
     return count;
   endfunction
 
-  function automatic void count_outputs(output int counts [OUTPUTS], output int widths [OUTPUTS]);
-    widths = '{1, 1, 1, 8, STATE_BITS, 8, 1, 1, 1, 1, 1, 5, 1, 10, LANE_SCAN_CHAINS};
+  function automatic void count_outputs(output int counts [OUTPUTS]);
     counts[0] = unknown_bits(cap_ready, 1);
     counts[1] = unknown_bits(restore_ack, 1);
     counts[2] = unknown_bits(wb_valid, 1);
@@ -140,7 +139,6 @@ module reset_sim_lane_tb;
   // SEQUENCE
   // Outputs are sampled just before each rising edge, from the fourth edge that samples rst_n low, and
   // every cycle of the idle run after the release.
-  int checked_bits = 0;
   int worst_bits = 0;
   int worst_cycle = -1;
   int first_bad = -1;
@@ -149,7 +147,6 @@ module reset_sim_lane_tb;
 
   initial begin
     int counts [OUTPUTS];
-    int widths [OUTPUTS];
     int cycle_bits;
     string cycle_names;
 
@@ -162,11 +159,10 @@ module reset_sim_lane_tb;
       end
       if (cycle >= RESET_CYCLES) begin
         @(negedge clk);
-        count_outputs(counts, widths);
+        count_outputs(counts);
         cycle_bits = 0;
         cycle_names = "";
         for (int index = 0; index < OUTPUTS; index++) begin
-          checked_bits += widths[index];
           if (counts[index] > 0) begin
             cycle_bits += counts[index];
             cycle_names = {cycle_names, " ", names[index]};
@@ -188,11 +184,12 @@ module reset_sim_lane_tb;
 
     $display("RESET SIM wsu_lane: %0d cycles checked from edge %0d, rst_n low for %0d cycles", RUN_CYCLES + 1,
              RESET_CYCLES, RESET_CYCLES);
-    $display("RESET SIM wsu_lane: worst %0d unknown control output bits (cycle %0d:%s), cycles %0d to %0d",
-             worst_bits, worst_cycle, worst_names, first_bad, last_bad);
     if (worst_bits > 0) begin
+      $display("RESET SIM wsu_lane: worst %0d unknown control output bits (cycle %0d:%s), cycles %0d to %0d",
+               worst_bits, worst_cycle, worst_names, first_bad, last_bad);
       $error("RESET SIM FAIL wsu_lane: control outputs unknown after reset");
     end else begin
+      $display("RESET SIM wsu_lane: no control output bit unknown");
       $display("RESET SIM PASS wsu_lane");
     end
     $finish;

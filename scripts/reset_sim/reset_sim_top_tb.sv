@@ -10,6 +10,7 @@ module reset_sim_top_tb;
   localparam real CORE_RESET_NS = 200.0;     // 281 clk cycles
   localparam real FABRIC_RESET_NS = 28.6;    // 10 hclk cycles
   localparam real TAP_RESET_NS = 180.0;      // 9 tck cycles
+  localparam real SBUS_FLUSH_NS = 4 * CLK_NS; // sbus_in_valid low for 3 cycles
   localparam real RUN_NS = 800.0;            // idle run checked after the last release
 
   // CLOCKS
@@ -158,8 +159,12 @@ module reset_sim_top_tb;
     return count;
   endfunction
 
-  function automatic void count_outputs(output int counts [OUTPUTS], output int widths [OUTPUTS]);
-    widths = '{1, 1, 1, 1, 1, 1, 32, 1, 1, 1, 1, ALL_SCAN_CHAINS};
+  // Each output is checked from the end of the minimum reset of the domain that drives it.
+  real start_ns [OUTPUTS] = '{CORE_RESET_NS, CORE_RESET_NS, CORE_RESET_NS, CORE_RESET_NS, SBUS_FLUSH_NS,
+                              FABRIC_RESET_NS, FABRIC_RESET_NS, FABRIC_RESET_NS, FABRIC_RESET_NS,
+                              TAP_RESET_NS, TAP_RESET_NS, CORE_RESET_NS};
+
+  function automatic void count_outputs(output int counts [OUTPUTS]);
     counts[0] = unknown_bits(lane0_cap_ready, 1);
     counts[1] = unknown_bits(lane1_cap_ready, 1);
     counts[2] = unknown_bits(lane2_cap_ready, 1);
@@ -175,7 +180,7 @@ module reset_sim_top_tb;
   endfunction
 
   // SEQUENCE
-  // Outputs are sampled at every falling clk edge from the end of the longest minimum reset length.
+  // Outputs are sampled at every falling clk edge.
   int samples = 0;
   int worst_bits = 0;
   real worst_ns = -1.0;
@@ -185,19 +190,18 @@ module reset_sim_top_tb;
 
   initial begin
     int counts [OUTPUTS];
-    int widths [OUTPUTS];
     int sample_bits;
     string sample_names;
 
-    #(CORE_RESET_NS);
+    #(SBUS_FLUSH_NS);
     while ($realtime < CORE_RESET_NS + RUN_NS) begin
       @(negedge clk);
-      count_outputs(counts, widths);
+      count_outputs(counts);
       samples++;
       sample_bits = 0;
       sample_names = "";
       for (int index = 0; index < OUTPUTS; index++) begin
-        if (counts[index] > 0) begin
+        if (counts[index] > 0 && $realtime >= start_ns[index]) begin
           sample_bits += counts[index];
           sample_names = {sample_names, " ", names[index]};
         end
@@ -215,13 +219,14 @@ module reset_sim_top_tb;
       end
     end
 
-    $display("RESET SIM kakisa_wsu: %0d samples from %.1f ns to %.1f ns, resets low %.1f / %.1f / %.1f ns",
-             samples, CORE_RESET_NS, $realtime, CORE_RESET_NS, FABRIC_RESET_NS, TAP_RESET_NS);
-    $display("RESET SIM kakisa_wsu: worst %0d unknown control output bits (%.1f ns:%s), %.1f ns to %.1f ns",
-             worst_bits, worst_ns, worst_names, first_bad_ns, last_bad_ns);
+    $display("RESET SIM kakisa_wsu: %0d samples to %.1f ns, core from %.1f ns, fabric from %.1f ns, TAP from %.1f ns",
+             samples, $realtime, CORE_RESET_NS, FABRIC_RESET_NS, TAP_RESET_NS);
     if (worst_bits > 0) begin
+      $display("RESET SIM kakisa_wsu: worst %0d unknown control output bits (%.1f ns:%s), %.1f ns to %.1f ns",
+               worst_bits, worst_ns, worst_names, first_bad_ns, last_bad_ns);
       $error("RESET SIM FAIL kakisa_wsu: control outputs unknown after reset");
     end else begin
+      $display("RESET SIM kakisa_wsu: no control output bit unknown");
       $display("RESET SIM PASS kakisa_wsu");
     end
     $finish;
