@@ -2,10 +2,57 @@ include = "signoff/kakisa_wsu.limits.toml"
 design = "designs/kakisa_wsu.json"
 patience = 4
 
+[vars]
+lane_views = "build/wsu_lane/flow/results"
+
 [files]
-synth = "build/kakisa_wsu/synth/synth.v"
+synth = "build/kakisa_wsu/synth/kakisa_wsu.v"
 def = "build/kakisa_wsu/flow/final.def"
 gds = "build/kakisa_wsu/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/kakisa_wsu/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kakisa_wsu/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/kakisa_wsu/capture.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/kakisa_wsu/mbist.sdc"]
+
+# PORT BUDGETS
+# The locked limits budget the scan ports only in shift and capture. In func and mbist they idle, and the SDC gives them 40% of the core period so that nothing is unconstrained.
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["func", "mbist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+# CROSSINGS AND SCAN
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn", "trst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each taken through its own reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+# MACROS
+[[macro]]
+name = "wsu_lane"
+lef = "$lane_views/wsu_lane.lef"
+lib = { slow = "$lane_views/wsu_lane_slow.lib", fast = "$lane_views/wsu_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
