@@ -18,31 +18,43 @@ foreach lane $lanes {
 
 # CLOCK ARRIVAL AT REGISTERS
 # Macro clock pins are left out, because the top's SRAM clocks are taken early from the tree on purpose.
-set earliest ""
-set latest ""
-set sinks 0
-foreach pin [all_registers -clock_pins -clock [get_clocks $::env(SKEW_CLOCK)]] {
-  set cell [get_property [get_property $pin instance] ref_name]
-  if {[string match "fakeram*" $cell]} {
-    continue
+proc clock_arrivals {clock} {
+  set earliest ""
+  set latest ""
+  set sinks 0
+  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {[string match "fakeram*" $cell]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$earliest eq "" || $early < $earliest} {
+      set earliest $early
+      set earliest_pin [get_full_name $pin]
+    }
+    if {$latest eq "" || $late > $latest} {
+      set latest $late
+      set latest_pin [get_full_name $pin]
+    }
+    incr sinks
   }
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  if {$earliest eq "" || $early < $earliest} {
-    set earliest $early
-    set earliest_pin [get_full_name $pin]
+  if {$sinks == 0} {
+    return {}
   }
-  if {$latest eq "" || $late > $latest} {
-    set latest $late
-    set latest_pin [get_full_name $pin]
-  }
-  incr sinks
+  return [list $earliest $latest $sinks $earliest_pin $latest_pin]
 }
 
+# The spread with the constraints' derates is kept beside the skew, which is taken without them.
+set derated [clock_arrivals $::env(SKEW_CLOCK)]
+unset_timing_derate
+set nominal [clock_arrivals $::env(SKEW_CLOCK)]
+
 set report [open $::env(SKEW_REPORT) w]
-if {$sinks == 0} {
+if {$nominal eq ""} {
   puts $report "none no register on $::env(SKEW_CLOCK)"
 } else {
+  lassign $nominal earliest latest sinks earliest_pin latest_pin
   puts $report [format "skew %.1f" [expr {$latest - $earliest}]]
   puts $report [format "arrival_min %.1f" $earliest]
   puts $report [format "arrival_max %.1f" $latest]
@@ -51,5 +63,7 @@ if {$sinks == 0} {
   puts $report "sinks $sinks"
   puts $report "lanes [llength $lanes]"
   puts $report "parasitics $::env(SKEW_PARASITICS)"
+  lassign $derated earliest latest
+  puts $report [format "skew_derated %.1f" [expr {$latest - $earliest}]]
 }
 close $report

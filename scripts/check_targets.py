@@ -259,8 +259,9 @@ def check_scan_wiring(report, nets, components, pins, units, stage, routed):
 
 
 # CLOCK TIMING
-# The clock timing file holds 'skew PS', 'arrival_min PS', 'arrival_max PS', 'sinks N', 'parasitics WORD' and
-# 'slew_limit NS' / 'slew_max NS' / 'slew_pin NAME' lines from the router's timing run, or 'none REASON'.
+# The clock timing file holds 'skew PS' (without derates), 'skew_derated PS', 'arrival_min PS', 'arrival_max PS',
+# 'sinks N', 'parasitics WORD' and 'slew_limit NS' / 'slew_max NS' / 'slew_pin NAME' lines from the timing run,
+# or 'none REASON'.
 def read_timing(path):
     figures = {}
     if not path or not os.path.exists(path):
@@ -297,6 +298,7 @@ def check_clocks(report, level, timing, tree_built, constraints):
             report.item("core-skew", skew <= CORE_SKEW_PS,
                         f"{skew:.1f} ps through the hierarchy over {timing.get('sinks', '?')} clk sinks "
                         f"(arrival {timing.get('arrival_min', '?')} to {timing.get('arrival_max', '?')} ps, "
+                        f"{timing.get('skew_derated', '?')} ps with derates, "
                         f"{timing.get('parasitics', 'no parasitics')})", f"{CORE_SKEW_PS:.0f} ps")
     else:
         report.note("core-skew", "measured through the hierarchy at kakisa_wsu")
