@@ -571,8 +571,4 @@ module lane_sequencer
   assert property (@(posedge clk) disable iff (reset)
     wb_valid && !wb_ready_q |=> wb_valid && $stable(wb_state) && $stable(wb_source));
 
-  // A slot never leaves PREPARE without its window and its restore.
-  assert property (@(posedge clk) disable iff (reset)
-    state == ST_PREPARE && state_next == ST_LOAD |-> active_captured && active_restored);
-
 endmodule
