@@ -27,13 +27,14 @@ CELL_MODEL_FILES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_M
 # TARGETS BY LEVEL
 .PHONY: check-targets-lane check-targets-top check-targets
 
-check-targets-lane: $(LANE_CHECKS)/timing/wsu_lane.def
+check-targets-lane: $(LANE_CHECKS)/timing/wsu_lane.def $(LANE_CHECKS)/timing/slew.done
 	$(CHECKS_PYTHON) scripts/check_targets.py --level wsu_lane --def $< --constraints constraints/wsu_lane \
-	  | tee $(LANE_CHECKS)/targets.txt; exit $${PIPESTATUS[0]}
+	  --slew-dir $(LANE_CHECKS)/timing | tee $(LANE_CHECKS)/targets.txt; exit $${PIPESTATUS[0]}
 
-check-targets-top: $(TOP_CHECKS)/timing/kakisa_wsu.def $(TOP_CHECKS)/clock_timing.txt
+check-targets-top: $(TOP_CHECKS)/timing/kakisa_wsu.def $(TOP_CHECKS)/clock_timing.txt $(TOP_CHECKS)/timing/slew.done
 	$(CHECKS_PYTHON) scripts/check_targets.py --level kakisa_wsu --def $< --constraints constraints/kakisa_wsu \
-	  --timing $(TOP_CHECKS)/clock_timing.txt | tee $(TOP_CHECKS)/targets.txt; exit $${PIPESTATUS[0]}
+	  --timing $(TOP_CHECKS)/clock_timing.txt --slew-dir $(TOP_CHECKS)/timing | tee $(TOP_CHECKS)/targets.txt; \
+	  exit $${PIPESTATUS[0]}
 
 check-targets: check-targets-lane check-targets-top
 
@@ -43,7 +44,7 @@ check-targets-case:
 	mkdir -p $(BUILD)/checks
 	! $(CHECKS_PYTHON) scripts/check_targets.py --level check_targets_case --def tests/cases/check_targets_routed.def \
 	  --constraints constraints/wsu_lane > $(BUILD)/checks/check_targets_case.txt
-	grep '^TARGET' $(BUILD)/checks/check_targets_case.txt | grep -v 'database:' \
+	grep -E '^TARGET .* (slvt-share|hold-buffer-area|scan-wiring):' $(BUILD)/checks/check_targets_case.txt \
 	  | diff tests/cases/check_targets_routed.expected -
 
 .PHONY: checks

@@ -260,8 +260,8 @@ def check_scan_wiring(report, nets, components, pins, units, stage, routed):
 
 # CLOCK TIMING
 # The clock timing file holds 'skew PS' (without derates), 'skew_derated PS', 'arrival_min PS', 'arrival_max PS',
-# 'sinks N', 'parasitics WORD' and 'slew_limit NS' / 'slew_max NS' / 'slew_pin NAME' lines from the timing run,
-# or 'none REASON'.
+# 'sinks N' and 'parasitics WORD' lines, and each clock slew file 'pins N', 'slew_max PS' and 'slew_pin NAME',
+# or either holds 'none REASON'.
 def read_timing(path):
     figures = {}
     if not path or not os.path.exists(path):
@@ -276,45 +276,69 @@ def read_timing(path):
 
 
 def clock_path_limit(constraints):
+    """The tightest set_max_transition -clock_path value in a level's constraints, and its file."""
+    limit = None
     for path in sorted(glob.glob(os.path.join(constraints, "*.sdc"))):
         with open(path) as handle:
             for line in handle:
-                if line.lstrip().startswith("#"):
+                words = line.split("#")[0].split()
+                if not words or words[0] != "set_max_transition" or "-clock_path" not in words:
                     continue
-                if "set_max_transition" in line and "-clock_path" in line:
-                    return os.path.basename(path)
-    return None
+                values = [word for word in words[1:] if re.fullmatch(r"\d+(\.\d+)?", word)]
+                if not values:
+                    raise SystemExit(f"check_targets: {path}: no value in: {line.strip()}")
+                if limit is None or float(values[0]) < limit[0]:
+                    limit = (float(values[0]), os.path.basename(path))
+    return limit
 
 
-def check_clocks(report, level, timing, tree_built, constraints):
-    if level == "kakisa_wsu":
-        if not tree_built:
-            report.item("core-skew", False, "no clock tree in the database", f"{CORE_SKEW_PS:.0f} ps")
-        elif timing is None or "skew" not in timing:
-            reason = timing.get("none", "no clock timing was written") if timing else "no clock timing was written"
-            report.item("core-skew", False, f"not measured, {reason}", f"{CORE_SKEW_PS:.0f} ps")
-        else:
-            skew = float(timing["skew"])
-            report.item("core-skew", skew <= CORE_SKEW_PS,
-                        f"{skew:.1f} ps through the hierarchy over {timing.get('sinks', '?')} clk sinks "
-                        f"(arrival {timing.get('arrival_min', '?')} to {timing.get('arrival_max', '?')} ps, "
-                        f"{timing.get('skew_derated', '?')} ps with derates, "
-                        f"{timing.get('parasitics', 'no parasitics')})", f"{CORE_SKEW_PS:.0f} ps")
-    else:
+def read_slews(directory):
+    """Worst clock-network slew of each mode and corner run, or the reason that none ran."""
+    runs = {}
+    for path in sorted(glob.glob(os.path.join(directory or "", "slew_*.txt"))):
+        figures = read_timing(path)
+        if "none" in figures:
+            return figures["none"], {}
+        if "slew_max" not in figures:
+            raise SystemExit(f"check_targets: {path} gives no slew")
+        label = os.path.basename(path)[len("slew_"):-len(".txt")].replace("_", " ")
+        runs[label] = (float(figures["slew_max"]), figures.get("slew_pin", "?"), figures.get("pins", "?"))
+    return (None if runs else "no clock slew was written"), runs
+
+
+def check_skew(report, level, timing, tree_built):
+    if level != "kakisa_wsu":
         report.note("core-skew", "measured through the hierarchy at kakisa_wsu")
+        return
+    if not tree_built:
+        report.item("core-skew", False, "no clock tree in the database", f"{CORE_SKEW_PS:.0f} ps")
+        return
+    if timing is None or "skew" not in timing:
+        reason = timing.get("none", "no clock timing was written") if timing else "no clock timing was written"
+        report.item("core-skew", False, f"not measured, {reason}", f"{CORE_SKEW_PS:.0f} ps")
+        return
+    skew = float(timing["skew"])
+    report.item("core-skew", skew <= CORE_SKEW_PS,
+                f"{skew:.1f} ps through the hierarchy over {timing.get('sinks', '?')} clk sinks "
+                f"(arrival {timing.get('arrival_min', '?')} to {timing.get('arrival_max', '?')} ps, "
+                f"{timing.get('skew_derated', '?')} ps with derates, "
+                f"{timing.get('parasitics', 'no parasitics')})", f"{CORE_SKEW_PS:.0f} ps")
 
-    source = clock_path_limit(constraints)
-    if source is None:
-        report.note("clock-pin-slew", f"no set_max_transition -clock_path in {constraints}, nothing to measure")
+
+def check_slew(report, constraints, slew_directory):
+    limit = clock_path_limit(constraints)
+    reason, runs = read_slews(slew_directory)
+    figure = reason
+    if runs:
+        label, (worst, pin, pins) = max(runs.items(), key=lambda run: run[1][0])
+        figure = f"{worst:.1f} ps at {pin} in {label}, worst of {len(runs)} mode and corner runs over {pins} pins"
+    if limit is None:
+        report.note("clock-pin-slew", f"no set_max_transition -clock_path in {constraints}, {figure}")
         return
-    if not tree_built or timing is None or "slew_max" not in timing:
-        report.item("clock-pin-slew", False, f"not measured, the limit in {source} needs the final clock tree",
-                    "the SDC's clock-path limit")
+    if not runs:
+        report.item("clock-pin-slew", False, f"not measured, {reason}", f"{limit[0]:g} ps from {limit[1]}")
         return
-    worst = float(timing["slew_max"])
-    limit = float(timing["slew_limit"])
-    report.item("clock-pin-slew", worst <= limit, f"{worst * 1000:.1f} ps at {timing.get('slew_pin', '?')}",
-                f"{limit * 1000:.1f} ps from {source}")
+    report.item("clock-pin-slew", worst <= limit[0], figure, f"{limit[0]:g} ps from {limit[1]}")
 
 
 def main():
@@ -324,6 +348,7 @@ def main():
     parser.add_argument("--lef", action="append")
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--timing")
+    parser.add_argument("--slew-dir")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -346,7 +371,8 @@ def main():
     check_slvt(report, cells, stage)
     check_hold(report, cells, masters, stage, tree_built)
     check_scan_wiring(report, nets, components, pins, units, stage, routed)
-    check_clocks(report, arguments.level, read_timing(arguments.timing), tree_built, arguments.constraints)
+    check_skew(report, arguments.level, read_timing(arguments.timing), tree_built)
+    check_slew(report, arguments.constraints, arguments.slew_dir)
     report.note("channel-width", "measured by the floorplan check")
 
     if report.misses:
