@@ -125,6 +125,7 @@ $(TOP_CHECKS)/timing/kakisa_wsu.def: $(BUILD)/kakisa_wsu/flow/placed.def $(wildc
 tree_built = $(filter 4_cts.odb 5_route.odb 6_final.odb,$(notdir $(1)))
 
 $(TOP_CHECKS)/clock_timing.txt: $(TOP_CHECKS)/timing/kakisa_wsu.def $(LANE_CHECKS)/timing/wsu_lane.def
+	test -n "$(TOP_LATEST_DB)" -a -n "$(LANE_LATEST_DB)"
 	if [ -z "$(call tree_built,$(TOP_LATEST_DB))" ] || [ -z "$(call tree_built,$(LANE_LATEST_DB))" ]; then \
 	  echo "none no clock tree in the top ($(notdir $(TOP_LATEST_DB))) or the lane ($(notdir $(LANE_LATEST_DB)))" > $@; \
 	else \
@@ -136,3 +137,37 @@ $(TOP_CHECKS)/clock_timing.txt: $(TOP_CHECKS)/timing/kakisa_wsu.def $(LANE_CHECK
 	    $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/check_skew.tcl > $(TOP_CHECKS)/timing/skew.log 2>&1 \
 	    && mv $@.new $@; \
 	fi
+
+# Clock-network slew in every mode at both corners, once the level has a tree. The fast corner reuses the
+# level's parasitics, which are taken at the slow corner.
+CHECK_FAST_LIBS := $(subst _SS_,_FF_,$(CHECK_SLOW_LIBS))
+CHECK_MODES := func shift capture mbist
+LANE_VIEW_SLOW := $(wildcard $(BUILD)/wsu_lane/flow/results/wsu_lane_slow.lib)
+LANE_VIEW_FAST := $(wildcard $(BUILD)/wsu_lane/flow/results/wsu_lane_fast.lib)
+
+# clock_slew LEVEL DB SLOW_EXTRA FAST_EXTRA
+define clock_slew
+test -n "$(2)"
+rm -f $(BUILD)/$(1)/checks/timing/slew_*
+if [ -z "$(call tree_built,$(2))" ]; then \
+  echo "none no clock tree in $(notdir $(2))" > $(BUILD)/$(1)/checks/timing/slew_none.txt; \
+else \
+  for mode in $(CHECK_MODES); do \
+    for corner in slow fast; do \
+      if [ $$corner = slow ]; then libs="$(CHECK_SLOW_LIBS) $(CHECK_MACRO_LIBS) $(3)"; \
+      else libs="$(CHECK_FAST_LIBS) $(CHECK_MACRO_LIBS) $(4)"; fi; \
+      SLEW_LIBS="$$libs" SLEW_DB=$(2) SLEW_SDC=constraints/$(1)/$$mode.sdc \
+        SLEW_SPEF=$(BUILD)/$(1)/checks/timing/$(1).spef SLEW_REPORT=$(BUILD)/$(1)/checks/timing/slew_$${mode}_$$corner.txt \
+        $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/check_slew.tcl \
+        > $(BUILD)/$(1)/checks/timing/slew_$${mode}_$$corner.log 2>&1 || exit 1; \
+    done; \
+  done; \
+fi
+touch $(BUILD)/$(1)/checks/timing/slew.done
+endef
+
+$(LANE_CHECKS)/timing/slew.done: $(LANE_CHECKS)/timing/wsu_lane.def
+	$(call clock_slew,wsu_lane,$(LANE_LATEST_DB),,)
+
+$(TOP_CHECKS)/timing/slew.done: $(TOP_CHECKS)/timing/kakisa_wsu.def
+	$(call clock_slew,kakisa_wsu,$(TOP_LATEST_DB),$(LANE_VIEW_SLOW),$(LANE_VIEW_FAST))
