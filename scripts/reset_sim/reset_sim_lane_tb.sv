@@ -7,7 +7,6 @@ module reset_sim_lane_tb;
   localparam real CLK_NS = 0.714;
   localparam int  RESET_CYCLES = 4;       // minimum rst_n low time
   localparam int  RUN_CYCLES = 400;       // idle cycles checked after the release
-  localparam int  GAIN_WIDTH = GAIN_BITS;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
@@ -32,7 +31,7 @@ module reset_sim_lane_tb;
   logic                        cfg_seq_long = 1'b0;
   logic [1:0]                  cfg_avg_log2 = '0;
   logic [15:0]                 cfg_threshold = '0;
-  logic [GAIN_WIDTH-1:0]       cfg_gains = '0;
+  logic [GAIN_BITS-1:0]        cfg_gains = '0;
   logic [15:0]                 cfg_cold_phase = '0;
   logic [15:0]                 cfg_cold_freq = '0;
   logic [13:0]                 cfg_cold_tap = '0;
@@ -102,7 +101,7 @@ module reset_sim_lane_tb;
   );
 
   // CHECKED OUTPUTS
-  // The lane has no output that may stay unknown: every one is 0 after reset.
+  // Every lane output is 0 after reset, so none is left out.
   localparam int OUTPUTS = 15;
   string names [OUTPUTS] = '{"cap_ready", "restore_ack", "wb_valid", "wb_source", "wb_state", "wb_status",
                              "stat_busy", "stat_waiting", "stat_slot_done", "stat_detect", "stat_overrun",
@@ -137,8 +136,8 @@ module reset_sim_lane_tb;
   endfunction
 
   // SEQUENCE
-  // Outputs are sampled just before each rising edge, from the fourth edge that samples rst_n low, and
-  // every cycle of the idle run after the release.
+  // Outputs are sampled at each falling edge, from the one after edge 4 (the fourth rising edge that samples
+  // rst_n low) to the end of the idle run after the release.
   int worst_bits = 0;
   int worst_cycle = -1;
   int first_bad = -1;
