@@ -145,7 +145,7 @@ def read_modes(path):
 # Times are (ns, order) pairs, where order 1 means just after the edge at that time. The clock is low in the
 # first half of each cycle and rises at 5 ns.
 def first_edge(start, offset):
-    time, order = start
+    time = start[0]
     cycle = (time - offset) // PERIOD_NS
     edge = offset + cycle * PERIOD_NS
     if (edge, 0) < start:
@@ -154,7 +154,7 @@ def first_edge(start, offset):
 
 
 def first_open(start, low):
-    time, order = start
+    time = start[0]
     phase = time % PERIOD_NS
     if (phase < PERIOD_NS / 2) == low:
         return start
@@ -184,16 +184,10 @@ def expected_arrival(kinds):
     return cycle, inverted
 
 
-def port_bit(name):
-    match = re.fullmatch(r"(\w+)\[(\d+)\]", name)
-    if not match:
-        return name, None
-    return match.group(1), int(match.group(2))
-
-
 # STRUCTURE
 def check_chain(chain, graph, failure):
-    """Walks the stitched chain from scan_out back to scan_in and returns the element kinds in order."""
+    """Walks the stitched chain from scan_out back to scan_in and returns the element kinds in order, and the
+    inverters passed."""
     instances = graph.instances
     kinds = []
     inverters = 0
@@ -206,8 +200,10 @@ def check_chain(chain, graph, failure):
         failure.report(f"chain {chain['index']}: definition lists {len(lockups)} lockups, header says "
                        f"{chain['lockups']}")
 
-    # Walk from the scan output back to the input, one element at a time.
+    # Walk from the scan output back to the input, one element at a time. Repair may put buffers and
+    # inverter pairs between two elements. An odd count there would turn the bit that the definition expects.
     net, cell, inversions = graph.back(chain["out"])
+    odd = [chain["out"]] if inversions % 2 else []
     inverters += inversions
     for kind, name, edge in reversed(elements):
         if cell is None or cell[0] != name:
@@ -226,16 +222,22 @@ def check_chain(chain, graph, failure):
             if not master.startswith(("SDFH", "SDFL")):
                 failure.report(f"chain {chain['index']}: flop {name} is a {master}, not a scan flop")
                 return None, inverters
-            if pins.get("SE") is None:
-                failure.report(f"chain {chain['index']}: flop {name} has no scan enable")
+            enable, enable_cell, enable_inversions = graph.back(pins.get("SE", ""))
+            if enable_cell is not None or enable != "scan_en" or enable_inversions % 2:
+                failure.report(f"chain {chain['index']}: the scan enable of flop {name} does not come from scan_en")
             kinds.append(edge)
             net = pins["SI"]
         net, cell, inversions = graph.back(net)
+        if inversions % 2:
+            odd.append(name)
         inverters += inversions
     if cell is not None or net != chain["in"]:
         failure.report(f"chain {chain['index']}: first flop is not fed from {chain['in']} (reached "
                        f"{cell[0] if cell else net})")
         return None, inverters
+    if odd:
+        failure.report(f"chain {chain['index']}: an odd number of inverters before {len(odd)} elements, "
+                       f"first {odd[0]}")
     kinds.reverse()
     return kinds, inverters
 
@@ -261,20 +263,19 @@ def main():
     # Chains of this level
     rows = []
     lockup_total = 0
+    pairs = 0
     for chain in chains:
         kinds, inverters = check_chain(chain, graph, failure)
         lockup_total += chain["lockups"]
         if kinds is None:
             continue
-        if inverters:
-            failure.report(f"chain {chain['index']}: {inverters} inverters on the path that the definition "
-                           f"does not list")
+        pairs += inverters // 2
         latency, inverted = expected_arrival(kinds)
         rows.append((chain["out"], chain["in"], latency, inverted, chain["length"], f"chain {chain['index']}"))
     lockups = [name for name, (master, _) in instances.items()
                if name.startswith("scan_lockup_") and master.startswith(("DLL", "DHL"))]
     print(f"SHIFT SIM structure: {len(chains)} chains, {sum(chain['length'] for chain in chains)} flops, "
-          f"{lockup_total} lockup latches in the definition, {len(lockups)} in the netlist")
+          f"{lockup_total} lockup latches in the definition, {len(lockups)} in the netlist, {pairs} inverter pairs")
     if len(lockups) != lockup_total:
         failure.report(f"{len(lockups)} lockup latches in the netlist, {lockup_total} in the definition")
 
@@ -288,9 +289,9 @@ def main():
         lane_graph = Graph(lane_instances, lane_assigns)
         lane_kinds = {}
         for chain in lane_chains:
-            kinds, inverters = check_chain(chain, lane_graph, failure)
+            kinds, _ = check_chain(chain, lane_graph, failure)
             if kinds is not None:
-                lane_kinds[chain["index"]] = (kinds, inverters, chain["length"])
+                lane_kinds[chain["index"]] = (kinds, chain["length"])
         lanes = sorted(name for name, (master, _) in instances.items() if master == arguments.lane_module)
         lane_outputs = {}
         for port in scan_out_nets(ports):
@@ -299,7 +300,7 @@ def main():
                 lane_outputs[cell] = (port, inversions)
         for lane in lanes:
             pins = instances[lane][1]
-            for index, (kinds, inverters, length) in lane_kinds.items():
+            for index, (kinds, length) in lane_kinds.items():
                 lane_in = pins.get(f"scan_in[{index}]")
                 if lane_in is None:
                     failure.report(f"{lane}: scan_in[{index}] is not connected")
@@ -309,8 +310,8 @@ def main():
                 if in_cell is not None or not in_net.startswith("scan_in[") or out_port is None:
                     failure.report(f"{lane}: chain {index} does not run from a scan_in pin to a scan_out pin")
                     continue
-                if in_inversions or out_inversions or inverters:
-                    failure.report(f"{lane}: chain {index} has inverters that the definition does not list")
+                if in_inversions % 2 or out_inversions % 2:
+                    failure.report(f"{lane}: chain {index} has an odd number of inverters at the top")
                 latency, inverted = expected_arrival(kinds)
                 rows.append((out_port, in_net, latency, inverted, length, f"{lane} chain {index}"))
         print(f"SHIFT SIM structure: {len(lanes)} lanes of {len(lane_chains)} chains")
