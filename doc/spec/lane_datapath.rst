@@ -313,7 +313,8 @@ Pipeline
 
 The table gives the step in which each register holds beat ``b``, counted
 from the step in which replay beat 0 is in the interpolator's input register.
-Multipliers sit alone in their stages.
+Every wide multiplier has a stage of its own, and the widest products are
+split into halves that the next stage adds.
 
 .. list-table::
    :header-rows: 1
@@ -349,8 +350,8 @@ Multipliers sit alone in their stages.
      - derotator input (applied phase loaded at the end of ``+9``)
    * - ``+11`` to ``+15``
      - carrier
-     - products, ``q``, decisions and ``eps``, ``pd`` and error products,
-       ``c_b``, ``F_b`` and ``e``
+     - derotator products, ``q``, decisions with the products of ``q`` for
+       the error, ``pd`` and the error sums, then ``c_b``, ``F_b`` and ``e``
    * - ``+16``
      - carrier
      - ``T`` and the symbol phases (the phase register of beat ``b + 7``
