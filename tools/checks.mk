@@ -53,7 +53,7 @@ TOP_LATEST_DB = $(lastword $(wildcard $(addprefix $(BUILD)/kakisa_wsu/flow/resul
 
 # stitched_netlist DB NETLIST
 define stitched_netlist
-test -n "$(1)"
+@test -n "$(1)" || { echo "no layout database to write $(2) from"; exit 1; }
 mkdir -p $(dir $(2))
 SHIFT_DB=$(1) SHIFT_NETLIST=$(2).new $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/shift_sim.tcl > $(2).log 2>&1
 mv $(2).new $(2)
@@ -103,7 +103,7 @@ CHECK_RC := $(FLOW_HOME)/platforms/asap7/setRC.tcl
 
 # latest_views LEVEL DB
 define latest_views
-test -n "$(2)"
+@test -n "$(2)" || { echo "no layout database for $(1)"; exit 1; }
 mkdir -p $(BUILD)/$(1)/checks/timing
 TARGETS_LIBS="$(CHECK_SLOW_LIBS) $(CHECK_MACRO_LIBS)" TARGETS_DB=$(2) TARGETS_RC=$(CHECK_RC) \
   TARGETS_EXTRACTED=$(firstword $(wildcard $(BUILD)/$(1)/flow/final.spef $(BUILD)/$(1)/flow/results/6_final.spef)) \
@@ -125,7 +125,7 @@ $(TOP_CHECKS)/timing/kakisa_wsu.def: $(BUILD)/kakisa_wsu/flow/placed.def $(wildc
 tree_built = $(filter 4_cts.odb 5_route.odb 6_final.odb,$(notdir $(1)))
 
 $(TOP_CHECKS)/clock_timing.txt: $(TOP_CHECKS)/timing/kakisa_wsu.def $(LANE_CHECKS)/timing/wsu_lane.def
-	test -n "$(TOP_LATEST_DB)" -a -n "$(LANE_LATEST_DB)"
+	@test -n "$(TOP_LATEST_DB)" -a -n "$(LANE_LATEST_DB)" || { echo "no layout database for a level"; exit 1; }
 	if [ -z "$(call tree_built,$(TOP_LATEST_DB))" ] || [ -z "$(call tree_built,$(LANE_LATEST_DB))" ]; then \
 	  echo "none no clock tree in the top ($(notdir $(TOP_LATEST_DB))) or the lane ($(notdir $(LANE_LATEST_DB)))" > $@; \
 	else \
@@ -147,7 +147,7 @@ LANE_VIEW_FAST := $(wildcard $(BUILD)/wsu_lane/flow/results/wsu_lane_fast.lib)
 
 # clock_slew LEVEL DB SLOW_EXTRA FAST_EXTRA
 define clock_slew
-test -n "$(2)"
+@test -n "$(2)" || { echo "no layout database for $(1)"; exit 1; }
 rm -f $(BUILD)/$(1)/checks/timing/slew_*
 if [ -z "$(call tree_built,$(2))" ]; then \
   echo "none no clock tree in $(notdir $(2))" > $(BUILD)/$(1)/checks/timing/slew_none.txt; \
