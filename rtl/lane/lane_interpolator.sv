@@ -123,44 +123,49 @@ module lane_interpolator #(
 
   // BEAT WINDOW
   // Age 0 is the input register, age LOOKAHEAD the beat being formed, the oldest its history.
-  logic [64*W-1:0] beat_data [AGES];
-  logic            beat_valid [AGES];
-  logic [19:0]     beat_gains [AGES];
-
-  assign beat_data[0]  = in_data;
-  assign beat_valid[0] = in_valid;
-  assign beat_gains[0] = in_gains;
+  logic [64*W-1:0] held_data [1:AGES-1];
+  logic            held_valid [1:AGES-1];
+  logic [19:0]     held_gains [1:LOOKAHEAD];
+  logic            centre_valid;
+  logic [19:0]     centre_gains;
 
   always_ff @(posedge clk) begin
     if (reset || pass_begin) begin
       for (int a = 1; a < AGES; a++) begin
-        beat_data[a]  <= '0;
-        beat_valid[a] <= 1'b0;
+        held_data[a]  <= '0;
+        held_valid[a] <= 1'b0;
       end
     end else if (advance) begin
-      for (int a = 1; a < AGES; a++) begin
-        beat_data[a]  <= beat_data[a-1];
-        beat_valid[a] <= beat_valid[a-1];
+      held_data[1]  <= in_data;
+      held_valid[1] <= in_valid;
+      for (int a = 2; a < AGES; a++) begin
+        held_data[a]  <= held_data[a-1];
+        held_valid[a] <= held_valid[a-1];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      for (int a = 1; a <= LOOKAHEAD; a++)
-        beat_gains[a] <= beat_gains[a-1];
+      held_gains[1] <= in_gains;
+      for (int a = 2; a <= LOOKAHEAD; a++)
+        held_gains[a] <= held_gains[a-1];
     end
   end
+
+  assign centre_valid = held_valid[LOOKAHEAD];
+  assign centre_gains = held_gains[LOOKAHEAD];
 
   logic [64*W*AGES-1:0] window;
   logic                 form;
 
   always_comb begin
-    for (int a = 0; a < AGES; a++)
-      window[64*W*(AGES-1-a) +: 64*W] = beat_data[a];
+    window[64*W*(AGES-1) +: 64*W] = in_data;
+    for (int a = 1; a < AGES; a++)
+      window[64*W*(AGES-1-a) +: 64*W] = held_data[a];
   end
 
-  assign form       = advance && beat_valid[0] && beat_valid[LOOKAHEAD];
+  assign form       = advance && in_valid && centre_valid;
   assign phase_take = form;
 
   // COEFFICIENTS AT EVERY POSITION
@@ -286,7 +291,7 @@ module lane_interpolator #(
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      s_gains[1] <= beat_gains[LOOKAHEAD];
+      s_gains[1] <= centre_gains;
       for (int s = 2; s <= 5; s++)
         s_gains[s] <= s_gains[s-1];
       for (int j = 0; j < SAMPLES; j++) begin
