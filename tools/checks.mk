@@ -27,18 +27,20 @@ reset-sim-lane-rtl: $(LANE_CELL_MODELS)
 	  --top reset_sim_lane_tb)
 
 reset-sim-lane-netlist: $(LANE_CELL_MODELS) $(BUILD)/wsu_lane/synth/wsu_lane.v
-	@$(call run_check,$(LANE_CHECKS)/reset_netlist.log,RESET SIM PASS,$(CHECK_POPPY) --cache $(LANE_CHECKS)/poppy_netlist \
+	@$(call run_check,$(LANE_CHECKS)/reset_netlist.log,RESET SIM PASS,$(CHECK_POPPY) \
+	  --cache $(LANE_CHECKS)/poppy_netlist \
 	  -nospecify -f $(LANE_CELL_MODELS) $(LANE_MACRO_MODELS) rtl/common/wsu_pkg.sv $(LANE_SYNTH)/wsu_lane.v \
 	  scripts/reset_sim/reset_sim_lane_tb.sv --top reset_sim_lane_tb)
 
 reset-sim-top-rtl: $(TOP_CELL_MODELS)
 	@$(call run_check,$(TOP_CHECKS)/reset_rtl.log,RESET SIM PASS,$(CHECK_POPPY) --cache $(TOP_CHECKS)/poppy_rtl \
-	  -f $(TOP_CELL_MODELS) $(TOP_MACRO_MODELS) $(TOP_RTL) $(filter-out $(TOP_RTL),$(LANE_RTL)) scripts/reset_sim/reset_sim_top_tb.sv \
-	  --top reset_sim_top_tb)
+	  -f $(TOP_CELL_MODELS) $(TOP_MACRO_MODELS) $(TOP_RTL) $(filter-out $(TOP_RTL),$(LANE_RTL)) \
+	  scripts/reset_sim/reset_sim_top_tb.sv --top reset_sim_top_tb)
 
 # The lanes run as their own synthesized netlists inside the top's.
 reset-sim-top-netlist: $(TOP_CELL_MODELS) $(BUILD)/kakisa_wsu/synth/kakisa_wsu.v $(BUILD)/wsu_lane/synth/wsu_lane.v
-	@$(call run_check,$(TOP_CHECKS)/reset_netlist.log,RESET SIM PASS,$(CHECK_POPPY) --cache $(TOP_CHECKS)/poppy_netlist \
+	@$(call run_check,$(TOP_CHECKS)/reset_netlist.log,RESET SIM PASS,$(CHECK_POPPY) \
+	  --cache $(TOP_CHECKS)/poppy_netlist \
 	  -nospecify -f $(TOP_CELL_MODELS) $(TOP_MACRO_MODELS) rtl/common/wsu_pkg.sv $(LANE_SYNTH)/wsu_lane.v \
 	  $(TOP_SYNTH)/kakisa_wsu.v scripts/reset_sim/reset_sim_top_tb.sv --top reset_sim_top_tb)
 
@@ -48,8 +50,9 @@ reset-sim: reset-sim-lane reset-sim-top
 
 # LATEST LAYOUT DATABASE
 LAYPNR_CHECKS ?= $(shell command -v laypnr)
-LANE_LATEST_DB = $(lastword $(wildcard $(addprefix $(BUILD)/wsu_lane/flow/results/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
-TOP_LATEST_DB = $(lastword $(wildcard $(addprefix $(BUILD)/kakisa_wsu/flow/results/,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)))
+LAYOUT_STAGES := 3_place.odb 4_cts.odb 5_route.odb 6_final.odb
+LANE_LATEST_DB = $(lastword $(wildcard $(addprefix $(BUILD)/wsu_lane/flow/results/,$(LAYOUT_STAGES))))
+TOP_LATEST_DB = $(lastword $(wildcard $(addprefix $(BUILD)/kakisa_wsu/flow/results/,$(LAYOUT_STAGES))))
 
 # stitched_netlist DB NETLIST
 define stitched_netlist
@@ -120,6 +123,8 @@ $(LANE_CHECKS)/timing/wsu_lane.def: $(BUILD)/wsu_lane/flow/placed.def $(wildcard
 $(TOP_CHECKS)/timing/kakisa_wsu.def: $(BUILD)/kakisa_wsu/flow/placed.def $(wildcard $(BUILD)/kakisa_wsu/flow/final.def)
 	$(call latest_views,kakisa_wsu,$(TOP_LATEST_DB))
 
+TOP_EXTRACTED = $(wildcard $(BUILD)/kakisa_wsu/flow/final.spef $(BUILD)/kakisa_wsu/flow/results/6_final.spef)
+
 # Skew through the hierarchy is timed flat, from the top's and the lanes' latest databases, and only once
 # both have a clock tree.
 tree_built = $(filter 4_cts.odb 5_route.odb 6_final.odb,$(notdir $(1)))
@@ -133,7 +138,7 @@ $(TOP_CHECKS)/clock_timing.txt: $(TOP_CHECKS)/timing/kakisa_wsu.def $(LANE_CHECK
 	    SKEW_NETLISTS="$(LANE_CHECKS)/timing/wsu_lane.v $(TOP_CHECKS)/timing/kakisa_wsu.v" \
 	    SKEW_TOP_SPEF=$(TOP_CHECKS)/timing/kakisa_wsu.spef SKEW_BLOCK=wsu_lane \
 	    SKEW_BLOCK_SPEF=$(LANE_CHECKS)/timing/wsu_lane.spef SKEW_CLOCK=clk SKEW_REPORT=$@.new \
-	    SKEW_PARASITICS=$(if $(wildcard $(BUILD)/kakisa_wsu/flow/final.spef $(BUILD)/kakisa_wsu/flow/results/6_final.spef),extracted,placement-estimate) \
+	    SKEW_PARASITICS=$(if $(TOP_EXTRACTED),extracted,placement-estimate) \
 	    $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/check_skew.tcl > $(TOP_CHECKS)/timing/skew.log 2>&1 \
 	    && mv $@.new $@; \
 	fi
@@ -157,7 +162,8 @@ else \
       if [ $$corner = slow ]; then libs="$(CHECK_SLOW_LIBS) $(CHECK_MACRO_LIBS) $(3)"; \
       else libs="$(CHECK_FAST_LIBS) $(CHECK_MACRO_LIBS) $(4)"; fi; \
       SLEW_LIBS="$$libs" SLEW_DB=$(2) SLEW_SDC=constraints/$(1)/$$mode.sdc \
-        SLEW_SPEF=$(BUILD)/$(1)/checks/timing/$(1).spef SLEW_REPORT=$(BUILD)/$(1)/checks/timing/slew_$${mode}_$$corner.txt \
+        SLEW_SPEF=$(BUILD)/$(1)/checks/timing/$(1).spef \
+        SLEW_REPORT=$(BUILD)/$(1)/checks/timing/slew_$${mode}_$$corner.txt \
         $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/check_slew.tcl \
         > $(BUILD)/$(1)/checks/timing/slew_$${mode}_$$corner.log 2>&1 || exit 1; \
     done; \
