@@ -63,3 +63,39 @@ design area that the flow reports after detailed placement, macros included.
      - not read
      - not routed
      - not read
+   * - :doc:`wsu_lane_place_repair`
+     - ``wsu_lane``
+     - placed
+     - -224.6
+     - -392,169
+     - 1.5
+     - 0.0988
+     - not routed
+     - 29,041
+   * - :doc:`kakisa_wsu_port_buffers`
+     - ``kakisa_wsu``
+     - placed
+     - -901.5
+     - -2,983,751
+     - -2.3
+     - 0.0927
+     - not routed
+     - 206,947
+   * - :doc:`clock_tree_trial` (lane)
+     - ``wsu_lane``
+     - clock tree
+     - -247.9
+     - not read
+     - 16.8
+     - not read
+     - not routed
+     - not read
+   * - :doc:`clock_tree_trial` (top)
+     - ``kakisa_wsu``
+     - clock tree
+     - -950.4
+     - not read
+     - 5.6
+     - not read
+     - not routed
+     - not read

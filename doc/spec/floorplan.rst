@@ -195,21 +195,37 @@ M9 0.114 um, because the default arrays break the cut spacing rules. M8 and M9
 get a sheet resistance for the flow's own drop analysis (8.4e-3 and 8.9e-3),
 since the platform gives them none.
 
+Placement
+---------
+
+Both levels are placed timing-driven at a target density of 0.66 (lane) and
+0.60 (top). After detailed placement, setup is repaired with ideal clocks and
+the cells are legalized again, so the tree starts from a placement that meets
+what it can. The top's ports get no buffers: a capture pin lies 1 um from its
+lane pin with no rows between them, and a port buffer would be placed in the
+spine.
+
 Clock tree
 ----------
 
 Clock wires are estimated on M5 rather than by the platform's default, and the
-tree is built with a skew bound of 30 ps. Each SRAM clock comes from its
-wrapper's clock gate, whose input is a leaf of the register tree. An SRAM clock
-pin on any other net is taken off before the tree is built and put back after
+tree is built with a skew bound of 30 ps. An SRAM clock pin that is not behind
+its wrapper's gate is taken off before the tree is built and put back after
 it, so that the tree builder never balances it on a separate macro tree.
+
+The builder balances a gated branch at the gate, so an SRAM behind its gate is
+clocked one gate and one wire later than the registers. After the tree, each
+such gate's clock input is moved up the tree, one buffer at a time and never
+across an odd number of inverters, until its SRAM is clocked at the registers'
+mean (lane) or 20 ps ahead of it (top, to save hold buffers at the SRAM
+inputs).
 
 At the top, a chain of four ``BUFx12f`` buffers carries ``clk`` from the west
 pin along the spine centre line to a root in the gap at the die centre. The
 root drives the four lane clock pins, which face it from the lanes' inner
-corners, and the top's own tree. The tree builder is given the root net, every
-clock net behind a clock gate, and the ``hclk`` and ``tck`` nets, so it leaves
-the trunk as it is.
+corners, and the top's own tree. The trunk's nets are marked don't-touch, so
+the builder starts its tree at the root, balances the lanes' insertion against
+the top's registers, and still balances the branches behind clock gates.
 
 After the tree the constraints are read again with the tree marked as built,
 because the port budgets count from the built tree, and setup and hold are

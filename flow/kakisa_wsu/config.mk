@@ -44,10 +44,15 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 
 # PLACEMENT
+# Ports get no buffers: a capture pin lies 1 um from its lane pin, with no
+# rows between them, so a port buffer would be placed in the spine and the
+# wire would run there and back.
+export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/bus_regions.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_repair.tcl
 
 # SCAN
 # Top chains 0 to 23 are stitched here. The lane chains reach their own top
@@ -71,6 +76,9 @@ export POST_CTS_TCL = $(LANE_FLOW)/cts_post.tcl
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_TRUNK_STAGES = 4
 export SKIP_CTS_REPAIR_TIMING = 1
+# SRAMs are clocked slightly ahead of the registers to save hold buffers
+# at their inputs.
+export SRAM_CLOCK_LEAD = 20
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

@@ -51,30 +51,11 @@ set ::detached_clock_pins [lmap entry $::detached_clock_pins {
 }]
 detailed_placement
 
-# TREE NETS
-# The builder is given the root net and every clock net below a gate, and
-# the fabric and TAP clocks, so that it leaves the trunk as it is.
-proc gated_nets { net } {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL"} {
-        lappend found [$output getName] {*}[gated_nets $output]
-      }
-    }
+# The trunk's own nets are kept as they are, so the builder starts its tree
+# at the root and still balances the branches behind the clock gates.
+foreach net [$block getNets] {
+  if {[string match clock_trunk_* [$net getName]] && $net ne $root_net} {
+    $net setDoNotTouch 1
   }
-  return $found
 }
-
-set tree_nets [list [$root_net getName] {*}[gated_nets $root_net]]
-foreach port {hclk tck} {
-  set port_net [[$block findBTerm $port] getNet]
-  lappend tree_nets [$port_net getName] {*}[gated_nets $port_net]
-}
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$tree_nets}"
-puts "clock tree: trunk of $stages stages, [llength $tree_nets] tree nets"
+puts "clock tree: trunk of $stages stages to [$root_net getName]"

@@ -41,6 +41,7 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_repair.tcl
 
 # SCAN
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
@@ -60,4 +61,6 @@ export SCAN_HANDOFF_DIR ?= $(PROJECT)/build/wsu_lane/flow
 export PRE_CTS_TCL = $(LANE_FLOW)/cts_pre.tcl
 export POST_CTS_TCL = $(LANE_FLOW)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+# Banks are clocked with the registers, since the replay read is one cycle.
+export SRAM_CLOCK_LEAD = 0
 export HOLD_SLACK_MARGIN = 10

@@ -1,0 +1,9 @@
+# SETUP REPAIR BEFORE THE TREE
+# The placement steps repair only slew and load. Setup is repaired here too,
+# with ideal clocks, so that the tree starts from a placement that meets
+# what it can, and the repair after the tree has less to do.
+estimate_parasitics -placement
+repair_timing_helper -setup
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement

@@ -1,0 +1,75 @@
+Clock tree trial on both levels
+===============================
+
+The clock tree hooks were run once on each placed level in a scratch folder,
+to see that they work at full size and how the trees come out. The lane used
+its 165,284-cell placement. The top used its placement with the bus regions,
+before the port and placement repair changes, with views of that lane taken
+after its own tree. Views of the placed lane are
+no use here: their clock pin carries 9,131 fF, every register's clock input,
+against 2.5 fF once the lane has its tree.
+
+Lane
+----
+
+The tree took 7 s and the repair after it 77 s. The ten banks, behind their
+wrappers' gates, came out 3 to 8 ps after the registers' mean of 290.5 ps, so
+the alignment moved none of them.
+
+::
+
+  [INFO CTS-0901]  Latency 273.0 - 284.7 ps, skew 11.7 ps, largest slew at a register 34.1 ps
+  [WARNING CTS-0928] By the timer the registers of clk lie 56.9 ps apart
+  [INFO RSZ-0032] Inserted 4638 hold buffers.
+
+After the repair the register paths missed by -184.5 ps and the worst
+endpoint was a scan output (-247.9 ps, see :doc:`wsu_lane_first_placement`).
+
+Top
+---
+
+The first version of the trunk gave the tree builder the root net and every
+net behind a clock gate as the nets to build on, which keeps the trunk but
+leaves the gated branches unbalanced. We then marked the trunk's nets
+don't-touch instead and let the builder start at the root. The second run also
+had the SRAM alignment, so the hold buffer counts do not separate the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (SS, placement parasitics)
+     - Nets listed
+     - Trunk don't-touch
+   * - top registers of ``clk`` apart, by the timer (ps)
+     - 264.0
+     - 96.8
+   * - bus stage 2 register clock (ps)
+     - 735.3
+     - 572.7
+   * - bus stage 1 register clock (ps)
+     - not read
+     - 495.3
+   * - lane clock pins (ps)
+     - 242.6
+     - 215
+   * - hold buffers
+     - 4,661
+     - 4,087
+
+With the trunk kept by don't-touch, the top's ``clk`` registers arrive between
+476.9 and 587.4 ps (5% to 95%: 479.4 to 566.4 ps), and the lanes' registers at
+about 215 + 280 ps, so the hierarchy stays within the 120 ps skew target
+before routing. The latest registers are bus stage 2, behind its gate. The
+SRAM alignment moved the six top SRAM gates 3 to 5 buffers up the tree:
+
+::
+
+  clock tree: u_library.u_array.g_macro\\[1\\].u_macro.u_macro/clk clocked at 437.9 ps, was 517.3, registers 463.7, 4 moves
+  clock tree: u_library.u_schedule.u_schedule.u_macro/clk clocked at 428.9 ps, was 573.3, registers 463.7, 5 moves
+
+Unchecked
+---------
+
+Neither tree was routed, and skew was read with placement parasitics only.
+The top's tree was not run at the fast corner, and the slew limit on clock
+pins was not measured.
