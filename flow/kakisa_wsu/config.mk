@@ -79,6 +79,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # SRAMs are clocked slightly ahead of the registers to save hold buffers
 # at their inputs.
 export SRAM_CLOCK_LEAD = 20
+export HOLD_SLACK_MARGIN = 10
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

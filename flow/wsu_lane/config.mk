@@ -21,7 +21,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # Outline from doc/spec/floorplan.rst: 63% of the expected routed cell area
-# plus the ten banks. The core keeps one row clear of the outline.
+# plus the ten banks. The core keeps two rows clear of the outline.
 export DIE_AREA = 0 0 317.376 149.580
 export CORE_AREA = 0.540 0.540 316.836 149.040
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl

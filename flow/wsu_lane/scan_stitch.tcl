@@ -1,5 +1,4 @@
 set block [ord::get_db_block]
-set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 set chain_count $::env(SCAN_CHAIN_COUNT)
