@@ -25,15 +25,23 @@ CELL_MODEL_FILES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_M
 	mv $@.new $@
 
 # TARGETS BY LEVEL
+# Macro and lane abstracts give the pins of the blocks that the scan wiring is traced to.
+LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+LANE_BLOCK_LEFS := $(LEF_DIR)/fakeram7_128x64.lef
+TOP_BLOCK_LEFS := $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeram7_256x32.lef \
+  $(BUILD)/wsu_lane/flow/results/wsu_lane.lef
+
 .PHONY: check-targets-lane check-targets-top check-targets
 
 check-targets-lane: $(LANE_CHECKS)/timing/wsu_lane.def $(LANE_CHECKS)/timing/slew.done
 	$(CHECKS_PYTHON) scripts/check_targets.py --level wsu_lane --def $< --constraints constraints/wsu_lane \
-	  --slew-dir $(LANE_CHECKS)/timing | tee $(LANE_CHECKS)/targets.txt; exit $${PIPESTATUS[0]}
+	  $(addprefix --block-lef ,$(LANE_BLOCK_LEFS)) --slew-dir $(LANE_CHECKS)/timing | tee $(LANE_CHECKS)/targets.txt; \
+	  exit $${PIPESTATUS[0]}
 
 check-targets-top: $(TOP_CHECKS)/timing/kakisa_wsu.def $(TOP_CHECKS)/clock_timing.txt $(TOP_CHECKS)/timing/slew.done
 	$(CHECKS_PYTHON) scripts/check_targets.py --level kakisa_wsu --def $< --constraints constraints/kakisa_wsu \
-	  --timing $(TOP_CHECKS)/clock_timing.txt --slew-dir $(TOP_CHECKS)/timing | tee $(TOP_CHECKS)/targets.txt; \
+	  $(addprefix --block-lef ,$(TOP_BLOCK_LEFS)) --timing $(TOP_CHECKS)/clock_timing.txt \
+	  --slew-dir $(TOP_CHECKS)/timing | tee $(TOP_CHECKS)/targets.txt; \
 	  exit $${PIPESTATUS[0]}
 
 check-targets: check-targets-lane check-targets-top

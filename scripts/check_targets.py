@@ -33,9 +33,11 @@ class Report:
 
 # LEF
 def read_masters(paths):
+    """Class, size and the shapes of each pin, in microns, of every cell."""
     masters = {}
     for path in paths:
         name = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -43,11 +45,18 @@ def read_masters(paths):
                     continue
                 if words[0] == "MACRO":
                     name = words[1]
-                    masters[name] = {"class": "", "area": 0.0}
-                elif name and words[0] == "CLASS":
+                    masters[name] = {"class": "", "area": 0.0, "size": (0.0, 0.0), "pins": {}}
+                elif name and words[0] == "CLASS" and pin is None:
                     masters[name]["class"] = " ".join(word for word in words[1:] if word != ";")
                 elif name and words[0] == "SIZE" and len(words) >= 4:
+                    masters[name]["size"] = (float(words[1]), float(words[3]))
                     masters[name]["area"] = float(words[1]) * float(words[3])
+                elif name and words[0] == "PIN":
+                    pin = words[1]
+                elif name and pin and words[0] == "RECT":
+                    masters[name]["pins"].setdefault(pin, []).append(tuple(float(word) for word in words[1:5]))
+                elif name and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif name and words[0] == "END" and len(words) > 1 and words[1] == name:
                     name = None
     if not masters:
@@ -88,9 +97,10 @@ def read_def(path):
     components = {}
     for entry in statements(text, "COMPONENTS"):
         words = entry.split()
-        location = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        location = re.search(r"\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", entry)
         position = (int(location.group(1)), int(location.group(2))) if location else None
-        components[words[1].replace("\\", "")] = (words[2], position)
+        orientation = location.group(3) if location else "N"
+        components[words[1].replace("\\", "")] = (words[2], position, orientation)
     pins = {}
     for entry in statements(text, "PINS"):
         words = entry.split()
@@ -105,14 +115,15 @@ def read_def(path):
             head, _, routing = entry.partition("+ FIXED")
         connections = [(inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
                        if not inst.lstrip("-").isdigit()]
-        nets[name] = {"connections": connections, "length": wire_length("+ ROUTED " + routing) if routing else 0}
+        nets[name] = {"connections": connections, "routing": routing,
+                      "length": wire_length("+ ROUTED " + routing) if routing else 0}
     return units, components, pins, nets
 
 
 # CELLS
 def functional_cells(components, masters):
     cells = {}
-    for name, (master, _) in components.items():
+    for name, (master, _, _) in components.items():
         kind = masters[master]["class"]
         if kind.startswith("CORE") and not any(word in kind for word in PHYSICAL_CLASSES):
             cells[name] = master
@@ -157,7 +168,7 @@ def scan_nets(nets, components):
     by_output = {}
     for name, net in nets.items():
         for inst, pin in net["connections"]:
-            if components.get(inst, ("", None))[0].startswith(("BUF", "HB", "INV")):
+            if components.get(inst, ("", None, None))[0].startswith(("BUF", "HB", "INV")):
                 (by_output if pin == "Y" else by_input).setdefault(inst, name)
 
     # Scan enable tree, followed forward through buffers and inverters
@@ -220,14 +231,110 @@ def net_points(net, components, pins, keep):
         if inst == "PIN":
             position = pins.get(pin)
         else:
-            position = components.get(inst, ("", None))[1]
+            position = components.get(inst, ("", None, None))[1]
         if position:
             points.append(position)
     return points
 
 
-def scan_share(nets, components, pins, dedicated, shared, enable, routed):
-    """Scan wirelength and total signal wirelength, routed or by half-perimeter."""
+def pin_shapes(inst, pin, components, masters, units):
+    """A cell pin's shapes as (x1, y1, x2, y2) in DEF units, or the cell's origin where the shapes are unknown."""
+    master, position, orientation = components[inst]
+    rectangles = masters.get(master, {}).get("pins", {}).get(pin)
+    if position is None:
+        return []
+    if not rectangles:
+        return [(position[0], position[1], position[0], position[1])]
+    width, height = masters[master]["size"]
+    shapes = []
+    for x1, y1, x2, y2 in rectangles:
+        if orientation in ("S", "FN"):
+            x1, x2 = width - x2, width - x1
+        if orientation in ("S", "FS"):
+            y1, y2 = height - y2, height - y1
+        shapes.append((position[0] + round(x1 * units), position[1] + round(y1 * units),
+                       position[0] + round(x2 * units), position[1] + round(y2 * units)))
+    return shapes
+
+
+def route_graph(routing):
+    """The routed wires of one net as a graph of points, split wherever another point lies on a wire."""
+    segments = []
+    for part in re.split(r"\bNEW\b", routing):
+        previous = None
+        for x, y in POINT.findall(part):
+            if previous is None:
+                previous = (int(x), int(y))
+                continue
+            point = (previous[0] if x == "*" else int(x), previous[1] if y == "*" else int(y))
+            if point != previous:
+                segments.append((previous, point))
+            previous = point
+    by_x = {}
+    by_y = {}
+    for point in {point for segment in segments for point in segment}:
+        by_x.setdefault(point[0], []).append(point)
+        by_y.setdefault(point[1], []).append(point)
+    graph = {}
+    for start, end in segments:
+        if start[0] == end[0]:
+            low, high = sorted((start[1], end[1]))
+            inside = [node for node in by_x[start[0]] if low < node[1] < high]
+        else:
+            low, high = sorted((start[0], end[0]))
+            inside = [node for node in by_y[start[1]] if low < node[0] < high]
+        points = [start] + sorted(inside, key=lambda node: abs(node[0] - start[0]) + abs(node[1] - start[1])) + [end]
+        for first, second in zip(points, points[1:]):
+            length = abs(first[0] - second[0]) + abs(first[1] - second[1])
+            graph.setdefault(first, {})
+            graph.setdefault(second, {})
+            graph[first][second] = graph[first].get(second, 0) + length
+            graph[second][first] = graph[second].get(first, 0) + length
+    return graph
+
+
+def scan_branch_length(net, components, pins, masters, units):
+    """Routed length that only the scan pins of a net use: the wire left over when every branch that ends
+    without a functional pin is cut back."""
+    graph = route_graph(net["routing"])
+    if not graph:
+        return None
+    total = sum(sum(neighbours.values()) for neighbours in graph.values()) / 2
+
+    def nearest(shapes):
+        def distance(node):
+            return min(max(x1 - node[0], 0, node[0] - x2) + max(y1 - node[1], 0, node[1] - y2)
+                       for x1, y1, x2, y2 in shapes)
+        return min(graph, key=distance)
+
+    keep = set()
+    for inst, pin in net["connections"]:
+        if is_scan_pin(inst, pin):
+            continue
+        if inst == "PIN":
+            shapes = [pins[pin] * 2] if pin in pins else []
+        else:
+            shapes = pin_shapes(inst, pin, components, masters, units)
+        if shapes:
+            keep.add(nearest(shapes))
+    leaves = [node for node, neighbours in graph.items() if len(neighbours) == 1 and node not in keep]
+    while leaves:
+        node = leaves.pop()
+        if node not in graph or node in keep or len(graph[node]) != 1:
+            continue
+        (neighbour, _), = graph[node].items()
+        del graph[node]
+        del graph[neighbour][node]
+        if len(graph[neighbour]) == 1:
+            leaves.append(neighbour)
+    remaining = sum(sum(neighbours.values()) for neighbours in graph.values()) / 2
+    return total - remaining
+
+
+def scan_share(nets, components, pins, masters, units, dedicated, shared, enable, routed):
+    """Scan wirelength and total signal wirelength, routed or by half-perimeter. A routed net that carries
+    a scan connection beside functional loads counts the wire of its scan branches, and an unrouted one
+    the growth of its half-perimeter from them."""
     total = 0.0
     scan = 0.0
     for name, net in nets.items():
@@ -237,6 +344,10 @@ def scan_share(nets, components, pins, dedicated, shared, enable, routed):
         if name in dedicated or name in enable:
             scan += length
         elif name in shared and length:
+            branch = scan_branch_length(net, components, pins, masters, units) if routed else None
+            if branch is not None:
+                scan += branch
+                continue
             functional = net_points(net, components, pins, lambda inst, pin: not is_scan_pin(inst, pin))
             full = half_perimeter(every)
             if full:
@@ -244,9 +355,9 @@ def scan_share(nets, components, pins, dedicated, shared, enable, routed):
     return scan, total
 
 
-def check_scan_wiring(report, nets, components, pins, units, stage, routed):
+def check_scan_wiring(report, nets, components, pins, masters, units, stage, routed):
     dedicated, shared, enable = scan_nets(nets, components)
-    scan, total = scan_share(nets, components, pins, dedicated, shared, enable, routed)
+    scan, total = scan_share(nets, components, pins, masters, units, dedicated, shared, enable, routed)
     share = 100.0 * scan / max(total, 1.0)
     detail = (f"{scan / units:.0f} of {total / units:.0f} um; {len(dedicated)} scan nets, {len(shared)} shared with "
               f"functional loads, {len(enable)} scan enable nets")
@@ -346,6 +457,7 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append")
+    parser.add_argument("--block-lef", action="append", default=[])
     parser.add_argument("--constraints", required=True)
     parser.add_argument("--timing")
     parser.add_argument("--slew-dir")
@@ -353,10 +465,10 @@ def main():
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     lefs = arguments.lef or sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_*.lef")))
-    masters = read_masters(lefs)
+    masters = read_masters(lefs + arguments.block_lef)
     units, components, pins, nets = read_def(arguments.def_path)
     # Macros and hardened lanes come from other LEF files and are left out of the cell figures.
-    for name, (master, _) in components.items():
+    for name, (master, _, _) in components.items():
         if master not in masters and "_ASAP7_75t_" in master:
             raise SystemExit(f"check_targets: cell {master} of {name} is in no LEF file")
         masters.setdefault(master, {"class": "BLOCK", "area": 0.0})
@@ -370,7 +482,7 @@ def main():
     cells = functional_cells(components, masters)
     check_slvt(report, cells, stage)
     check_hold(report, cells, masters, stage, tree_built)
-    check_scan_wiring(report, nets, components, pins, units, stage, routed)
+    check_scan_wiring(report, nets, components, pins, masters, units, stage, routed)
     check_skew(report, arguments.level, read_timing(arguments.timing), tree_built)
     check_slew(report, arguments.constraints, arguments.slew_dir)
     report.note("channel-width", "measured by the floorplan check")
