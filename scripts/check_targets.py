@@ -168,7 +168,7 @@ def scan_nets(nets, components):
     by_output = {}
     for name, net in nets.items():
         for inst, pin in net["connections"]:
-            if components.get(inst, ("", None, None))[0].startswith(("BUF", "HB", "INV")):
+            if components.get(inst, ("", None, None))[0].startswith(("BUF", "HB", "INV", "CKINV")):
                 (by_output if pin == "Y" else by_input).setdefault(inst, name)
 
     # Scan enable tree, followed forward through buffers and inverters
