@@ -144,7 +144,7 @@ def check_hold(report, cells, masters, stage, tree_built):
     share = 100.0 * hold_area / max(area, 1e-9)
     figure = f"{share:.2f}% of cell area at {stage} ({len(hold)} buffers, {hold_area:.2f} of {area:.1f} um2)"
     if not tree_built:
-        report.item("hold-buffer-area", False, f"{figure}, hold not repaired before the clock tree",
+        report.item("hold-buffer-area", False, f"{figure}, not final before the clock tree and its hold repair",
                     f"under {HOLD_AREA_PCT:.0f}%")
         return
     report.item("hold-buffer-area", share < HOLD_AREA_PCT, figure, f"under {HOLD_AREA_PCT:.0f}%")
