@@ -97,6 +97,18 @@ class Graph:
             return net, (name, pin), inversions
         return net, None, inversions
 
+    def clock_port(self, net):
+        """The port that clocks a net, through tree buffers, inverters and clock gates."""
+        for _ in range(64):
+            net, cell, _ = self.back(net)
+            if cell is None:
+                return net
+            master, pins = self.instances[cell[0]]
+            if not master.startswith("ICG"):
+                return None
+            net = pins["CLK"]
+        return None
+
 
 def read_chains(path):
     chains = []
@@ -109,9 +121,9 @@ def read_chains(path):
                 chains.append({"index": int(words[1]), "in": words[2], "out": words[3], "length": int(words[4]),
                                "lockups": int(words[5]), "elements": []})
             elif words[0] == "flop" and len(words) == 4 and chains:
-                chains[-1]["elements"].append(("flop", words[1].replace("\\", ""), words[3]))
+                chains[-1]["elements"].append(("flop", words[1].replace("\\", ""), words[3], words[2]))
             elif words[0] == "lockup" and len(words) == 3 and chains:
-                chains[-1]["elements"].append(("lockup", words[1], words[2]))
+                chains[-1]["elements"].append(("lockup", words[1], None, words[2]))
             else:
                 raise SystemExit(f"shift_sim: {path}:{number}: line not understood: {line.strip()}")
     if not chains:
@@ -199,13 +211,22 @@ def check_chain(chain, graph, failure):
     if len(lockups) != chain["lockups"]:
         failure.report(f"chain {chain['index']}: definition lists {len(lockups)} lockups, header says "
                        f"{chain['lockups']}")
+    chain_domains = {name: domain for kind, name, _, domain in elements if kind == "flop"}
+
+    # A chain that changes clock domain passes a lockup latch first.
+    previous = None
+    for kind, name, _, domain in elements:
+        if kind == "flop" and previous is not None and previous[0] == "flop" and previous[2] != domain:
+            failure.report(f"chain {chain['index']}: no lockup latch between {previous[1]} ({previous[2]}) and "
+                           f"{name} ({domain})")
+        previous = (kind, name, domain)
 
     # Walk from the scan output back to the input, one element at a time. Repair may put buffers and
     # inverter pairs between two elements. An odd count there would turn the bit that the definition expects.
     net, cell, inversions = graph.back(chain["out"])
     odd = [chain["out"]] if inversions % 2 else []
     inverters += inversions
-    for kind, name, edge in reversed(elements):
+    for kind, name, edge, _ in reversed(elements):
         if cell is None or cell[0] != name:
             found = cell[0] if cell else f"net {net}"
             failure.report(f"chain {chain['index']}: {kind} {name} expected where the walk from scan_out "
@@ -225,6 +246,10 @@ def check_chain(chain, graph, failure):
             enable, enable_cell, enable_inversions = graph.back(pins.get("SE", ""))
             if enable_cell is not None or enable != "scan_en" or enable_inversions % 2:
                 failure.report(f"chain {chain['index']}: the scan enable of flop {name} does not come from scan_en")
+            domain = graph.clock_port(pins.get("CLK", ""))
+            if domain != chain_domains[name]:
+                failure.report(f"chain {chain['index']}: flop {name} is clocked from {domain}, the definition "
+                               f"says {chain_domains[name]}")
             kinds.append(edge)
             net = pins["SI"]
         net, cell, inversions = graph.back(net)
