@@ -123,7 +123,7 @@ Lane ports
      - MBIST of the ten banks
    * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - in
-     - 1, 1, 32, 32
+     - 1, 1, 40, 40
      - scan
 
 Further parts

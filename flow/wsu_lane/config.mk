@@ -45,7 +45,7 @@ export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_repair.tcl
 
 # SCAN
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
-export SCAN_CHAIN_COUNT = 32
+export SCAN_CHAIN_COUNT = 40
 export SCAN_MAX_LENGTH = 600
 export SCAN_BAND_UM = 12.96
 export SCAN_DOMAINS = clk

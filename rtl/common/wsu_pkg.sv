@@ -12,7 +12,7 @@ package wsu_pkg;
   localparam int GAIN_BITS       = 20 * GAIN_ENTRIES;
 
   // SCAN CHAINS
-  localparam int LANE_SCAN_CHAINS = 32;
+  localparam int LANE_SCAN_CHAINS = 40;
   localparam int TOP_SCAN_CHAINS  = 24;
   localparam int ALL_SCAN_CHAINS  = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
