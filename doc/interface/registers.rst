@@ -162,8 +162,9 @@ A write to ``CMD`` starts one command.
        new values at their next slot start. A cleared enable takes effect
        when the lane's current slot ends.
    * - Status snapshot
-     - The lane status counters are copied to ``RDATA0`` .. ``RDATA8`` in
-       one core cycle (layout below). ``RDATA9`` .. ``RDATA19`` read as zero.
+     - The lane and library status is copied to ``RDATA0`` .. ``RDATA11``
+       in one core cycle (layout below). ``RDATA12`` .. ``RDATA19`` read as
+       zero.
 
 While ``STATUS.busy`` is set, writes to ``STAGE*``, ``CFG_*`` and ``CMD`` and
 reads of ``RDATA*`` get an ERROR response and change nothing. The staging,
@@ -237,10 +238,22 @@ Counters count slot events since the last core reset and wrap at 65,536.
      - Lane L, slots finished with a detection
    * - ``RDATA5`` + L
      - 15:0
-     - Lane L, overruns (waiting slots dropped by a third strobe)
+     - Lane L, overruns (waiting slots dropped by a later strobe)
    * -
      - 20:16
      - Lane L, peak lag of the last finished slot
+   * - ``RDATA9``
+     - 15:0
+     - Restores served by a demand fetch after a misprediction
+   * -
+     - 31:16
+     - Restores sent again to a waiting slot
+   * - ``RDATA10``
+     - 15:0
+     - Write-backs written to the library
+   * - ``RDATA11``
+     - 8L+7:8L
+     - ``wb_status`` of lane L's last write-back written to the library
 
 MBIST status
 ~~~~~~~~~~~~
@@ -264,7 +277,7 @@ MBIST status
    * - 3
      - ``rejected``
      - The last start request was refused, because a lane was enabled or
-       busy, or a write-back or host command was pending.
+       busy, or a write-back, host command or library access was pending.
    * - 4
      - ``timeout``
      - An engine did not finish within 4,095 core cycles. Its fail bits are

@@ -89,7 +89,8 @@ enables in the same cycle as the pulse.
 Lane status counters
 ~~~~~~~~~~~~~~~~~~~~
 
-``wsu_host`` counts rising edges of each lane's ``stat_slot_done`` and
+The library's own counters are taken as they are. ``wsu_host`` counts
+rising edges of each lane's ``stat_slot_done`` and
 ``stat_overrun``. At a rising edge of ``stat_slot_done`` it also samples
 ``stat_detect`` and ``stat_peak_lag``. Counting edges rather than levels
 keeps the counts right whether the lane holds these outputs for one cycle or
@@ -118,6 +119,8 @@ A request is accepted only when all of these hold in the same cycle:
 - every lane enable in the shadow registers is clear,
 - no lane reports ``stat_busy`` or ``stat_waiting``,
 - no lane holds ``wb_valid``,
+- ``wsu_library`` reports ``stat_idle`` (no write-back, command, job,
+  access or restore pending),
 - ``wsu_host`` has no command open or in progress,
 - no run is active.
 
@@ -393,6 +396,9 @@ lists them. These points are fixed on our side:
 - ``host_cmd_op``, ``host_cmd_index`` and ``host_cmd_data`` are stable from
   ``host_cmd_valid`` rising until ``host_cmd_done``.
 - ``cfg_commit`` is a one-cycle pulse after every configuration commit.
+- ``stat_idle`` is a start condition for MBIST, and ``stat_miss_count``,
+  ``stat_resend_count``, ``stat_wb_count`` and ``stat_wb_status`` are copied
+  by the status snapshot.
 
 Verification
 ------------

@@ -142,6 +142,13 @@ module kakisa_wsu
   logic [LANES-1:0]            lane_bist_done;
   logic [10*LANES-1:0]         lane_bist_fail;
 
+  // LIBRARY STATUS
+  logic               library_idle;
+  logic [15:0]        library_miss_count;
+  logic [15:0]        library_resend_count;
+  logic [15:0]        library_wb_count;
+  logic [8*LANES-1:0] library_wb_status;
+
   // MBIST
   logic         tap_start_level;
   logic         ahb_start_level;
@@ -320,7 +327,11 @@ module kakisa_wsu
     .lane_slot_done      (lane_slot_done),
     .lane_detect         (lane_detect),
     .lane_overrun        (lane_overrun),
-    .lane_peak_lag       (lane_peak_lag)
+    .lane_peak_lag       (lane_peak_lag),
+    .library_miss_count   (library_miss_count),
+    .library_resend_count (library_resend_count),
+    .library_wb_count     (library_wb_count),
+    .library_wb_status    (library_wb_status)
   );
 
   // TAP
@@ -355,6 +366,7 @@ module kakisa_wsu
     .lane_waiting        (lane_waiting),
     .lane_wb_valid       (lane_wb_valid),
     .host_busy           (host_busy),
+    .library_idle        (library_idle),
     .bist_select         (bist_select),
     .lane_bist_start     (lane_bist_start),
     .lane_bist_done      (lane_bist_done),
@@ -415,6 +427,11 @@ module kakisa_wsu
     .host_cmd_done       (host_cmd_done),
     .host_read_data      (host_read_data),
     .prefetch_invalidate (prefetch_invalidate),
+    .stat_idle           (library_idle),
+    .stat_miss_count     (library_miss_count),
+    .stat_resend_count   (library_resend_count),
+    .stat_wb_count       (library_wb_count),
+    .stat_wb_status      (library_wb_status),
     .bist_select         (bist_select),
     .bist_req            (bist_req),
     .bist_write          (bist_write),

@@ -145,8 +145,10 @@ module wsu_ahb
   assign pending = request_flag ^ acknowledge_seen;
   assign busy = pending | core_busy_seen;
 
-  // Done shows in the same read as busy falling.
-  assign done_event = pending_previous & ~pending & ~handshake_clear;
+  // An acknowledge that arrives in the same cycle as the core reset still
+  // counts as done, so every command ends as exactly one of done or dropped.
+  // Done also shows in the same read as busy falling.
+  assign done_event = pending_previous & ~pending & ~fabric_reset;
 
   // ADDRESS PHASE
   always_ff @(posedge hclk) begin

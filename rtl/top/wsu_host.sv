@@ -58,7 +58,13 @@ module wsu_host
   input  logic [LANES-1:0]       lane_slot_done,
   input  logic [LANES-1:0]       lane_detect,
   input  logic [LANES-1:0]       lane_overrun,
-  input  logic [5*LANES-1:0]     lane_peak_lag
+  input  logic [5*LANES-1:0]     lane_peak_lag,
+
+  // LIBRARY STATUS
+  input  logic [15:0]            library_miss_count,
+  input  logic [15:0]            library_resend_count,
+  input  logic [15:0]            library_wb_count,
+  input  logic [8*LANES-1:0]     library_wb_status
 );
 
   localparam logic [2:0] OP_CONFIG_COMMIT = 3'd4;
@@ -255,6 +261,9 @@ module wsu_host
   end
 
   assign snapshot[31:0] = {16'b0, last_detect, cfg_lane_enable, waiting_reg, busy_reg};
-  assign snapshot[STATE_BITS-1:32*9] = '0;
+  assign snapshot[32*9 +: 32] = {library_resend_count, library_miss_count};
+  assign snapshot[32*10 +: 32] = {16'b0, library_wb_count};
+  assign snapshot[32*11 +: 32] = library_wb_status;
+  assign snapshot[STATE_BITS-1:32*12] = '0;
 
 endmodule

@@ -17,6 +17,7 @@ module wsu_mbist
   input  logic [LANES-1:0]      lane_waiting,
   input  logic [LANES-1:0]      lane_wb_valid,
   input  logic                  host_busy,
+  input  logic                  library_idle,
 
   // ENGINES
   output logic                  bist_select,
@@ -60,6 +61,7 @@ module wsu_mbist
   logic [LANES-1:0] busy_reg;
   logic [LANES-1:0] waiting_reg;
   logic [LANES-1:0] wb_valid_reg;
+  logic             library_idle_reg;
   logic [LANES-1:0] lane_done_reg;
   logic [10*LANES-1:0] lane_fail_reg;
   logic [LANES-1:0] lane_finished;
@@ -99,14 +101,16 @@ module wsu_mbist
       busy_reg <= '0;
       waiting_reg <= '0;
       wb_valid_reg <= '0;
+      library_idle_reg <= 1'b0;
     end else begin
       busy_reg <= lane_busy;
       waiting_reg <= lane_waiting;
       wb_valid_reg <= lane_wb_valid;
+      library_idle_reg <= library_idle;
     end
   end
 
-  assign start_allowed = (state == IDLE) && !(|lane_enable) && !(|busy_reg) && !(|waiting_reg) && !(|wb_valid_reg) && !host_busy;
+  assign start_allowed = (state == IDLE) && !(|lane_enable) && !(|busy_reg) && !(|waiting_reg) && !(|wb_valid_reg) && library_idle_reg && !host_busy;
 
   // ENGINE RESULTS
   always_ff @(posedge clk) begin
