@@ -93,3 +93,13 @@ $(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) $(LA
 $(TOP_OUT)/placed.def: $(TOP_OUT)/floorplan.def
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),place,3_*)
 	$(call write_def,kakisa_wsu,3_place,placed)
+
+# FLOORPLAN AND SCAN CHECK
+# The check reads only the placed DEF, the level's settings and LEF views.
+.PHONY: check-floorplan-lane check-floorplan-top
+
+check-floorplan-lane: $(LANE_OUT)/placed.def
+	python3 scripts/check_floorplan.py wsu_lane $(LANE_OUT)/placed.def
+
+check-floorplan-top: $(TOP_OUT)/placed.def
+	python3 scripts/check_floorplan.py kakisa_wsu $(TOP_OUT)/placed.def --lef $(LANE_ABSTRACT)
