@@ -202,6 +202,25 @@ module wsu_tb;
     );
   end
 
+  // WATCHDOG
+  longint limit_cycles = 200000;
+  int progress_cycles = 0;       // 0: no progress lines
+
+  initial begin
+    void'($value$plusargs("limit_cycles=%d", limit_cycles));
+    void'($value$plusargs("progress=%d", progress_cycles));
+    forever begin
+      @(posedge clk);
+      if (progress_cycles > 0 && core_cycles % progress_cycles == 0)
+        $display("progress: %0d core cycles at %0t", core_cycles, $time);
+      if (core_cycles >= limit_cycles) begin
+        bench_error($sformatf("watchdog: run %s passed %0d core cycles", test_name, limit_cycles));
+        $display("BENCH FAIL");
+        $finish;
+      end
+    end
+  end
+
   // COMMON STEPS
   task automatic core_wait(input int cycles);
     repeat (cycles)
@@ -290,10 +309,10 @@ module wsu_tb;
   task automatic command(input logic [2:0] op, input logic [7:0] index);
     logic [31:0] status;
     logic error;
-    wait_not_busy(100000, status);
+    wait_not_busy(3000, status);
     ahb.write(REG_CMD, {16'h0, index, 5'h0, op}, error);
     check(!error, $sformatf("CMD op %0d index %0d refused", op, index));
-    wait_not_busy(100000, status);
+    wait_not_busy(3000, status);
     check(status[STATUS_DONE], $sformatf("CMD op %0d index %0d ended without STATUS.done (%h)", op, index, status));
     ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
   endtask
@@ -448,11 +467,13 @@ module wsu_tb;
   // SLOTS
   task automatic strobe(input logic [7:0] index);
     @(posedge clk);
-    slot_strobe <= 1'b1;
-    slot_index <= index;
+    #(DRIVE_DELAY);
+    slot_strobe = 1'b1;
+    slot_index = index;
     @(posedge clk);
-    slot_strobe <= 1'b0;
-    slot_index <= $urandom;
+    #(DRIVE_DELAY);
+    slot_strobe = 1'b0;
+    slot_index = $urandom;
   endtask
 
   // The preamble starts 10 to 16 cycles after the strobe
@@ -789,7 +810,7 @@ module wsu_tb;
     ahb.write_ok(REG_MBIST_CTRL, 32'h0);
     ahb.write(REG_CMD, {16'h0, 8'd3, 5'h0, OP_SCHEDULE_READ}, error);
     ahb.write_ok(REG_MBIST_CTRL, 32'h1);
-    wait_not_busy(100000, command_status);
+    wait_not_busy(3000, command_status);
     check(command_status[STATUS_DONE], "schedule read raced with MBIST did not complete");
     ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
     fabric_wait(40);
@@ -960,7 +981,8 @@ module wsu_tb;
 
       // Released at an edge: the transfer ending at the next edge is
       // ignored, the one ending at the third edge is taken.
-      hresetn <= 1'b1;
+      #(DRIVE_DELAY);
+      hresetn = 1'b1;
       ahb.read_at_edge(REG_STAGE, word, error);
       check(!error && word == 0 && ahb.last_waits == 0,
             $sformatf("fabric reset %0d: first read gave %h, error %b, %0d waits", k, word, error, ahb.last_waits));
@@ -1118,7 +1140,8 @@ module wsu_tb;
         #($urandom_range(99, 1) * hclk_period_ns / 100.0);
         hresetn = 1'b0;
         fabric_wait(HRESETN_CYCLES);
-        hresetn <= 1'b1;
+        #(DRIVE_DELAY);
+        hresetn = 1'b1;
         ahb.read_at_edge(REG_STATUS, word, error);
         check(!error && word == 0, $sformatf("STATUS read in the fabric reset's last cycles gave %h", word));
       end

@@ -42,17 +42,16 @@ module wsu_tb_ahb
     reset_cycles = 0;
   end
 
-  // Inputs are driven after the rising edge and outputs are sampled at the
-  // falling edge before the edge that takes them. This keeps the bench free
-  // of races against the unit's own flops in every simulator.
+  // Inputs are driven just after the rising edge and outputs are sampled at
+  // the falling edge before the edge that takes them.
   task automatic wait_ready(output logic ready_seen);
     @(negedge hclk);
     ready_seen = hreadyout;
     @(posedge hclk);
   endtask
 
-  // With at_edge set the address phase is driven at once, so the caller
-  // must have just seen a rising edge of hclk.
+  // With at_edge set the address phase starts without waiting for an edge,
+  // so the caller must have just seen a rising edge of hclk.
   task automatic transfer(input logic write, input logic [15:0] address, input logic [31:0] write_data,
                           output logic [31:0] read_data, output logic error, input logic at_edge = 1'b0);
     logic ready_seen;
@@ -63,11 +62,12 @@ module wsu_tb_ahb
     // ADDRESS PHASE
     if (!at_edge)
       @(posedge hclk);
-    hsel <= 1'b1;
-    haddr <= address;
-    htrans <= NONSEQ;
-    hwrite <= write;
-    hsize <= 3'd2;
+    #(DRIVE_DELAY);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = NONSEQ;
+    hwrite = write;
+    hsize = 3'd2;
     waits = 0;
     do begin
       wait_ready(ready_seen);
@@ -79,11 +79,12 @@ module wsu_tb_ahb
     end while (!ready_seen);
 
     // DATA PHASE
-    hsel <= 1'b0;
-    htrans <= IDLE;
-    hwrite <= 1'b0;
+    #(DRIVE_DELAY);
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
     if (write)
-      hwdata <= write_data;
+      hwdata = write_data;
     waits = 0;
     first_error_cycle = 1'b0;
     do begin
@@ -121,9 +122,9 @@ module wsu_tb_ahb
 
   // Back to idle after a transfer was cut short
   task automatic release_bus();
-    hsel <= 1'b0;
-    htrans <= IDLE;
-    hwrite <= 1'b0;
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
   endtask
 
   // Transfers whose address phase ends at the next edge

@@ -45,8 +45,9 @@ module wsu_tb_capture
     window_cycles = 0;
     window_beats = 0;
     while (window_beats < WINDOW_BEATS && !abort) begin
-      cap_valid <= 1'b1;
-      cap_data <= dark ? '0 : window_beat(chips, length, preamble.amplitude, offset, window_beats);
+      #(DRIVE_DELAY);
+      cap_valid = 1'b1;
+      cap_data = dark ? '0 : window_beat(chips, length, preamble.amplitude, offset, window_beats);
       @(negedge clk);
       taken = cap_ready;
       @(posedge clk);
@@ -55,12 +56,13 @@ module wsu_tb_capture
         window_beats++;
         beats_accepted++;
       end
-      if (window_cycles > 40 * WINDOW_BEATS) begin
+      if (window_cycles > 4 * WINDOW_BEATS) begin
         bench_error($sformatf("capture stalled: %0d of %0d beats taken in %0d cycles", window_beats, WINDOW_BEATS, window_cycles));
         break;
       end
     end
-    cap_valid <= 1'b0;
+    #(DRIVE_DELAY);
+    cap_valid = 1'b0;
 
     if (!abort) begin
       rate = real'(SAMPLES_PER_BEAT * window_beats) / real'(window_cycles);

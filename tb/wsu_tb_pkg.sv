@@ -79,6 +79,10 @@ package wsu_tb_pkg;
   localparam int FLAG_WINDOW1 = 3;
   localparam int FLAG_CLAMPED = 4;
 
+  // Inputs change this long after the clock edge, so no simulator can let a
+  // flop of the unit take the new value at that same edge.
+  localparam real DRIVE_DELAY = 0.05;
+
   // ERROR COUNT
   int errors = 0;
 

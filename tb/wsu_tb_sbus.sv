@@ -45,14 +45,15 @@ module wsu_tb_sbus
 
   // SOURCE
   always @(posedge clk) begin
+    #(DRIVE_DELAY);
     if (load_percent > 0 && int'($urandom_range(99, 0)) < load_percent) begin
-      in_valid <= 1'b1;
-      in_data <= random_beat();
-      beats_sent <= beats_sent + 1;
+      in_valid = 1'b1;
+      in_data = random_beat();
+      beats_sent++;
     end else begin
-      in_valid <= 1'b0;
+      in_valid = 1'b0;
       if (load_percent > 0)
-        in_data <= random_beat();
+        in_data = random_beat();
     end
   end
 

@@ -21,8 +21,9 @@ module wsu_tb_tap
   // edge, as a board tester does.
   task automatic step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     @(negedge tck);
-    tms <= tms_value;
-    tdi <= tdi_value;
+    #(DRIVE_DELAY);
+    tms = tms_value;
+    tdi = tdi_value;
     @(posedge tck);
     tdo_value = tdo;
   endtask
