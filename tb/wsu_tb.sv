@@ -179,6 +179,7 @@ module wsu_tb;
 
   wsu_tb_tap tap (
     .tck    (tck),
+    .trst_n (trst_n),
     .tms    (tms),
     .tdi    (tdi),
     .tdo    (tdo),
@@ -640,7 +641,8 @@ module wsu_tb;
 
   task automatic stop_tck();
     tck_running = 1'b0;
-    @(negedge tck);
+    if (tck)
+      @(negedge tck);
     #(tck_period_ns);
   endtask
 
@@ -1134,6 +1136,14 @@ module wsu_tb;
         for (int lane = 0; lane < LANES; lane++)
           beats_before[lane] = g_capture_beats(lane);
         slot(8'd1, offsets, 4'h0, 4'hF);
+        core_wait(60);
+        for (int lane = 0; lane < LANES; lane++) begin
+          check(g_capture_beats(lane) == beats_before[lane], $sformatf("lane %0d took beats after the resets", lane));
+          g_capture_abort(lane, 1'b1);
+        end
+        core_wait(4);
+        for (int lane = 0; lane < LANES; lane++)
+          g_capture_abort(lane, 1'b0);
       end
       begin
         #($urandom_range(30, 0) * 1.0);
@@ -1156,24 +1166,15 @@ module wsu_tb;
         tap_first_scan("after every reset together");
       end
       begin
-        core_wait(6);
+        @(negedge rst_n);
         for (int lane = 0; lane < LANES; lane++)
           g_capture_abort(lane, 1'b1);
-        core_wait(20);
+        @(posedge rst_n);
         for (int lane = 0; lane < LANES; lane++)
           g_capture_abort(lane, 1'b0);
       end
     join
 
-    // Every lane is disabled, so the strobe after the core reset took nothing
-    core_wait(40);
-    for (int lane = 0; lane < LANES; lane++) begin
-      check(g_capture_beats(lane) == beats_before[lane], $sformatf("lane %0d took beats after the resets", lane));
-      g_capture_abort(lane, 1'b1);
-    end
-    core_wait(4);
-    for (int lane = 0; lane < LANES; lane++)
-      g_capture_abort(lane, 1'b0);
     do
       ahb.read_ok(REG_STATUS, status);
     while (status[STATUS_CORE_RESET] || status[STATUS_BUSY]);
@@ -1270,18 +1271,22 @@ module wsu_tb;
     for (int lane = 0; lane < LANES; lane++)
       check(overruns[lane] == 0, $sformatf("lane %0d overran on an early strobe", lane));
 
-    // Dark burst on lane 0, then an early strobe behind it
+    // Dark bursts on lanes 0 and 1, each with an early strobe behind it.
+    // Lane 0 waits with the same source, lane 1 with another one.
     next_slot = 8'd2;
     commit_configuration();
-    slot(8'd2, offsets, 4'b0001, 4'hF);
+    slot(8'd2, offsets, 4'b0011, 4'hF);
     core_wait(400);
     slot(8'd3, offsets, no_lanes, 4'hF);
     core_wait(2 * SLOT_CYCLES);
     wait_lanes_idle(20);
-    check(slots_finished[0] == 7 && slots_detected[0] == 6,
-          $sformatf("lane 0: %0d slots finished, %0d detected, after the dark burst", slots_finished[0],
-                    slots_detected[0]));
-    check_refined(8'd27, 7, 4, 1'b0, "slot waiting behind a dark burst");
+    for (int lane = 0; lane < 2; lane++)
+      check(slots_finished[lane] == 7 && slots_detected[lane] == 6,
+            $sformatf("lane %0d: %0d slots finished, %0d detected, after the dark burst", lane,
+                      slots_finished[lane], slots_detected[lane]));
+    check_refined(8'd27, 7, 4, 1'b0, "same source waiting behind a dark burst");
+    check_refined(8'd31, 7, 3, 1'b0, "other source waiting behind a dark burst");
+    check_refined(8'd28, 7, 2, 1'b0, "source of a dark burst");
 
     // Third strobe while a slot waits: one overrun on every lane
     next_slot = 8'd2;

@@ -3,6 +3,7 @@ module wsu_tb_tap
   import wsu_tb_pkg::*;
 (
   input  logic tck,
+  input  logic trst_n,
   output logic tms,
   output logic tdi,
   input  logic tdo,
@@ -10,6 +11,12 @@ module wsu_tb_tap
 );
 
   int enable_errors;
+  int resets_seen = 0;
+
+  // A tester abandons its scan when trst_n falls, as the TAP has left the
+  // shift state under it.
+  always @(negedge trst_n)
+    resets_seen++;
 
   initial begin
     tms = 1'b1;
@@ -46,23 +53,29 @@ module wsu_tb_tap
   task automatic shift(input logic instruction, input logic [63:0] data_in, input int length,
                        output logic [63:0] data_out);
     logic sample;
+    int resets_at_start;
 
+    resets_at_start = resets_seen;
+    data_out = '0;
     step(1'b1, 1'b0, sample);
     if (instruction)
       step(1'b1, 1'b0, sample);
     step(1'b0, 1'b0, sample);
     step(1'b0, 1'b0, sample);
 
-    data_out = '0;
     for (int i = 0; i < length; i++) begin
+      if (resets_seen != resets_at_start)
+        return;
       step(i == length - 1, data_in[i], sample);
       data_out[i] = sample;
-      if (tdo_oe !== 1'b1) begin
+      if (tdo_oe !== 1'b1 && resets_seen == resets_at_start) begin
         enable_errors++;
         bench_error($sformatf("tdo_oe not asserted in a shift state (bit %0d)", i));
       end
     end
 
+    if (resets_seen != resets_at_start)
+      return;
     step(1'b1, 1'b0, sample);
     step(1'b0, 1'b0, sample);
   endtask
