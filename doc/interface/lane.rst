@@ -102,7 +102,7 @@ Ports
    * - ``cfg_threshold``
      - in
      - 16
-     - detection threshold on the 16-bit peak power
+     - detection threshold on the correlator's 16-bit peak segment power
    * - ``cfg_gains``
      - in
      - 240

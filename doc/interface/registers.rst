@@ -92,7 +92,8 @@ accepted. Bits not listed read as zero and are ignored on write.
      - ``CFG_THRESHOLD``
      - RW
      - none
-     - Bits 15:0 detection threshold.
+     - Bits 15:0 detection threshold on the lanes' peak segment power ``Q``
+       (``spec/lane_control.rst``).
    * - 0x0210
      - ``CFG_COLD_CARRIER``
      - RW

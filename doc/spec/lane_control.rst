@@ -104,31 +104,45 @@ Preamble symbol ``n`` is ``X = (1-2c[n])(3+3j)`` and
 Correlation
 ~~~~~~~~~~~
 
-Let ``sx[n] = 1 - 2c[n]`` and ``sy[n] = 1 - 2c[(n + L div 2) mod L]``, and let
-``XI[i]``, ``XQ[i]``, ``YI[i]`` and ``YQ[i]`` be the four signed 8-bit
-components of T/2 sample ``i``. For each lag ``l`` of the window in use and
-each period ``p`` from 0 to K-1, the correlator forms, over the L symbols
-``n = pL`` to ``pL+L-1``:
+Let ``sx[n] = 1 - 2c[n]`` and ``sy[n] = 1 - 2c[(n + L div 2) mod L]``. The
+correlator uses the upper seven bits of each component, ``v = x >> 1``
+(arithmetic shift), of the four signed 8-bit components ``XI``, ``XQ``,
+``YI`` and ``YQ`` of each T/2 sample. For lag ``l`` the term of symbol ``n``
+and component ``XI`` is ``sx[n] vXI[l+2n]``, and likewise with ``sx`` for
+``XQ`` and ``sy`` for ``YI`` and ``YQ``. A negated -64 is taken as 63, so
+every term lies in -64 to 63.
 
-* ``AXI = sum sx[n] XI[l+2n]``, ``AXQ = sum sx[n] XQ[l+2n]``,
-* ``AYI = sum sy[n] YI[l+2n]``, ``AYQ = sum sy[n] YQ[l+2n]``,
-* ``E(l, p) = AXI^2 + AXQ^2 + AYI^2 + AYQ^2``.
+As in the "Correlator" and "Averaging Block" sections of "Implementation of
+FPGA based Channel Sounder for Large scale antenna systems using RFNoC on USRP
+Platform", the correlation only selects signs and the periods are averaged
+by a power-of-two shift. The terms are summed coherently over segments of 16
+symbols, which keeps detection at large carrier offsets. Segment ``s``
+holds symbols ``16s`` to ``16s+15`` of the span ``n = 0`` to ``KL - 1``, so
+the last segment of the span is shorter (``KL mod 16`` is 15, 14 or 12). For
+each lag, segment and component:
 
-Each sum fits 16 bits signed, since 255 x 128 < 2^15. The lag's power is
-averaged over the periods by a shift and reduced to 16 bits:
+* ``S`` is the sum of the segment's terms (at most 1,024 in magnitude),
+* ``M = |S| >> 4``, from 0 to 64.
 
-* ``P(l) = (sum over p of E(l, p)) >> log2(K)``,
-* ``Q(l) = min(P(l) >> 16, 65535)``.
+The lag's power adds ``M^2 >> 3`` of the four components over every segment
+and is averaged over the periods by a shift:
+
+* ``E(l) = sum over segments and components of (M^2 >> 3)``,
+* ``Q(l) = E(l) >> log2(K)``.
 
 K is ``2^cfg_avg_log2`` with two limits, so that K x L stays at most 625: a
 value of 3 counts as 2 (K = 4), and with L = 255 a value of 2 or 3 counts as 1
-(K = 2). The products used are 127, 254, 508, 255 and 510 symbols.
+(K = 2). The products used are 127, 254, 508, 255 and 510 symbols, so there
+are at most 32 segments and ``Q`` is at most 32,768.
 
 The peak is the smallest lag whose ``Q`` is the largest of the 16. The window
 is detected when ``Q(peak) >= cfg_threshold``, so a threshold of zero always
-detects. A clean preamble of amplitude ``a`` per component at its own lag gives
-``Q = (4 (L a)^2) >> 16``. For the corner points at (96, 96), that is 9,072 at
-L = 127 and 36,576 at L = 255.
+detects. A clean preamble of amplitude ``a`` per component at its own lag
+gives ``M = (a >> 1)`` in every full segment, so ``Q`` is close to
+``4 ((a >> 1)^2 >> 3) KL / (16 K)``. For the corner points at (96, 96) the
+model gives 9,090 at L = 127 and 18,296 at L = 255. Random 16QAM symbols at
+the same level give at most about 450 and 860, and a threshold near a tenth
+of the clean peak (1,000 at L = 127, 2,000 at L = 255) separates the two.
 
 Windows
 ~~~~~~~
@@ -152,13 +166,37 @@ the slot becomes active, two steps a cycle, so it takes about 34 cycles at
 L = 127 and 66 at L = 255. For a slot that did not wait this runs while the
 window is captured and costs nothing.
 
+Structure and result timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 64 segment sums (16 lags, four components) are formed in parallel, each
+adding the W terms of a replay beat in one stage (two at W = 3). Lags ``2m`` and
+``2m+1`` form pair ``m``, which works on the symbols ``D(m)`` behind the
+beat's first symbol, taking the even or odd samples of the beat. ``D(m)`` is
+``m`` at W = 1 and 3, and ``m`` rounded up to even at W = 2, so that at W = 2
+every segment ends on the last term of a beat. The pairs finish a segment in
+turn, at most W of them in a cycle, and their magnitudes go to 8W squarers
+that the pairs share over the cycles of a segment.
+
+The correlator uses replay beats 0 to ``J``, where ``J`` is
+``ceil((KL + D(7)) / W) - 1`` and ``D(7)`` is 7 at W = 1 and 3 and 8 at
+W = 2. If beat ``J`` is taken at rising edge ``k``, ``result_valid`` is first
+seen high at edge ``k + 26`` (``k + 27`` at W = 3). The pass has at least 37
+beats after beat ``J`` at every W, so the result is ready before the pass
+ends. No replay beat
+may be taken in the two cycles before ``start`` (checked by an assertion),
+which the sequencer's drain guarantees.
+
 Carrier offset
 ~~~~~~~~~~~~~~
 
-Each period is summed coherently, so a carrier offset that turns the preamble
-by a large part of a turn within a period cancels its own peak. The reference
-model gives these clean peaks (amplitude 96, lag 6, K = 4 at L = 127 and
-K = 2 at L = 255):
+A carrier offset ``f`` turns the preamble by ``f / 14 GBd`` of a turn each
+symbol, which is 0.021 turns at 300 MHz, the largest offset the design must
+handle. A segment of N symbols keeps the share
+``(sin(pi f N) / (N sin(pi f)))^2`` of its power. With 16 symbols that is 67%
+at 300 MHz, and with 32 symbols it is 15%, so 16 is the longest power of two
+that keeps at least half the peak. The reference model gives these clean
+peaks (amplitude 96, lag 6, K = 4 at L = 127 and K = 2 at L = 255):
 
 .. list-table::
    :header-rows: 1
@@ -167,28 +205,29 @@ K = 2 at L = 255):
      - ``Q(peak)``, L = 127
      - ``Q(peak)``, L = 255
    * - 0
-     - 9,072
-     - 36,576
+     - 9,090
+     - 18,296
    * - 25 MHz
-     - 7,336
-     - 16,866
+     - 8,775
+     - 17,657
    * - 50 MHz
-     - 4,226
-     - 325
+     - 8,747
+     - 17,594
    * - 100 MHz
-     - 89
-     - 305
+     - 8,456
+     - 16,998
    * - 300 MHz
-     - 80 (at lag 14)
-     - 237 (at lag 12)
+     - 5,888
+     - 11,857
+   * - -300 MHz
+     - 5,904
+     - 11,870
 
-Detection is therefore reliable only up to about 50 MHz at L = 127 and
-25 MHz at L = 255. Offsets of 100 MHz and more need shorter coherent sums or
-a derotation by the restored frequency before the correlator, which the
-present design does not have. With the same preamble and the powers of
-16-symbol coherent sums added over the K periods, the clean peak at 300 MHz
-keeps 65% of its value at zero offset (L = 127), at the cost of twice the
-squarers.
+The peak stays at its lag at every offset. Summing whole periods coherently
+gave 9,072 at zero offset but only 89 at 100 MHz (L = 127), below any usable
+threshold. The price of the short segments is a smaller margin over data:
+random 16QAM at the corner level reaches about 5% of the clean peak, against
+about 1% for whole periods.
 
 Sequencer
 ---------

@@ -1,4 +1,4 @@
-// Preamble correlator: sign-select correlation of both polarizations at 16 lags.
+// Preamble correlator: sign-select segment sums of both polarizations at 16 lags.
 module lane_correlator #(
   parameter int REPLAY_WIDTH = 2
 ) (
@@ -27,8 +27,23 @@ module lane_correlator #(
 
   localparam int W = REPLAY_WIDTH;
   localparam int LAGS = 16;
-  localparam int DELAY = (7 + W - 1) / W;        // beats of look-ahead for the last lag
-  localparam int HISTORY = 2 * W * (DELAY + 1);  // T/2 samples kept
+  localparam int PAIRS = LAGS / 2;
+  localparam int SEGMENT = 16;
+  localparam bit ALIGNED = (SEGMENT % W) == 0;
+  localparam int PRIOR = ALIGNED ? W - 1 : 0;      // symbols kept from the previous beat
+  localparam bit TERM_STAGE = W > 2;               // three terms and a sum exceed one stage
+
+  // Pair m works on the symbols DELAY(m) behind the first symbol of the beat.
+  // Where a segment is a whole number of beats, the delay is rounded up to a
+  // whole beat, so every segment of every pair ends on the last term of a
+  // step. Otherwise a step can hold the end of one segment and the start of
+  // the next, and the terms after the end are held as the tail.
+  function automatic int delay(input int m);
+    delay = ALIGNED ? W * ((m + W - 1) / W) : m;
+  endfunction
+
+  localparam int BEHIND = delay(PAIRS - 1);
+  localparam int LINE = BEHIND + W;                // symbol positions in view during a step
 
   function automatic logic [7:0] lfsr_step(
     input logic [7:0] state,
@@ -48,11 +63,9 @@ module lane_correlator #(
   // SEQUENCE LENGTHS
   logic [7:0] length;
   logic [9:0] term_total;
-  logic [1:0] last_period;
 
   assign length = seq_long ? 8'd255 : 8'd127;
   assign term_total = 10'(length) << avg_log2;
-  assign last_period = 2'((3'd1 << avg_log2) - 3'd1);
 
   // Y START STATE
   // The Y signs run L div 2 steps ahead of the X signs. The start state is
@@ -80,46 +93,29 @@ module lane_correlator #(
     end
   end
 
-  // SAMPLE HISTORY
-  // Sample 0 of the history is the first sample of the step being summed.
-  logic [32*HISTORY-1:0] history;
-
-  always_ff @(posedge clk) begin
-    if (replay_valid) begin
-      history <= {replay_data, history[32*HISTORY-1:64*W]};
-    end
-  end
-
   // STEP CONTROL
-  // The period masks of a step are registered one step ahead. Terms past
-  // K x L fall into a period that is never read, so they need no mask.
-  logic         armed;
-  logic [3:0]   beats_seen;
-  logic         step_due;
-  logic [9:0]   term_index;      // first term of the step
-  logic [7:0]   period_position; // term_index mod L
-  logic [1:0]   period_index;
-  logic [7:0]   x_state;
-  logic [7:0]   y_state;
-  logic         period_end;      // a period ends within the step
-  logic [7:0]   position_after;
-  logic [W-1:0] next_after;
-  logic         end_after;
+  // The lines hold the signs and segment flags of the positions in view for
+  // the next beat, entry k for position t - BEHIND + k, where t is the
+  // beat's first symbol. The step that brings the last pair to K x L is the
+  // last one.
+  logic            armed;
+  logic            take;
+  logic            step_due;
+  logic [9:0]      position;
+  logic [7:0]      x_state;
+  logic [7:0]      y_state;
+  logic [LINE-1:0] x_line;
+  logic [LINE-1:0] y_line;
+  logic [LINE-1:0] valid_line;
+  logic [LINE-1:0] end_line;
+  logic            last_beat;
+  logic [7:0]      x_advanced;
+  logic [7:0]      y_advanced;
+  logic [9:0]      position_next;
 
-  assign position_after = period_end ? period_position + 8'(W) - length : period_position + 8'(W);
-
-  always_comb begin
-    end_after = 1'b0;
-    for (int w = 0; w < W; w++) begin
-      next_after[w] = (9'(position_after) + 9'(w)) >= 9'(length);
-      if ((9'(position_after) + 9'(w)) == 9'(length) - 9'd1) begin
-        end_after = 1'b1;
-      end
-    end
-  end
-
-  logic [7:0] x_advanced;
-  logic [7:0] y_advanced;
+  assign take = armed & replay_valid;
+  assign position_next = position + 10'(W);
+  assign last_beat = (11'(position) + 11'(W)) >= (11'(term_total) + 11'(BEHIND));
 
   always_comb begin
     x_advanced = x_state;
@@ -131,163 +127,313 @@ module lane_correlator #(
   end
 
   always_ff @(posedge clk) begin
+    logic [9:0] lead;
     if (reset) begin
       armed <= 1'b0;
-      beats_seen <= '0;
       step_due <= 1'b0;
-      term_index <= '0;
-      period_position <= '0;
-      period_index <= '0;
-      period_end <= 1'b0;
+      position <= '0;
       x_state <= '0;
       y_state <= '0;
+      x_line <= '0;
+      y_line <= '0;
+      valid_line <= '0;
+      end_line <= '0;
     end else if (start) begin
       armed <= 1'b1;
-      beats_seen <= '0;
       step_due <= 1'b0;
-      term_index <= '0;
-      period_position <= '0;
-      period_index <= '0;
-      period_end <= 1'b0;
+      position <= '0;
       x_state <= seq_long ? seq_seed : {1'b0, seq_seed[6:0]};
       y_state <= y_start;
+      x_line <= {seq_seed[W-1:0], BEHIND'(0)};
+      y_line <= {y_start[W-1:0], BEHIND'(0)};
+      valid_line <= {{W{1'b1}}, BEHIND'(0)};
+      end_line <= '0;
     end else begin
-      step_due <= armed & replay_valid & (beats_seen == 4'(DELAY)) & (term_index < term_total);
-      if (armed && replay_valid && beats_seen != 4'(DELAY)) begin
-        beats_seen <= beats_seen + 4'd1;
-      end
-      if (step_due) begin
-        term_index <= term_index + 10'(W);
-        period_position <= position_after;
-        period_end <= end_after;
+      step_due <= take;
+      if (take) begin
+        position <= position_next;
         x_state <= x_advanced;
         y_state <= y_advanced;
-        if (period_end) begin
-          period_index <= period_index + 2'd1;
+        x_line <= {x_advanced[W-1:0], x_line[LINE-1:W]};
+        y_line <= {y_advanced[W-1:0], y_line[LINE-1:W]};
+        valid_line <= valid_line >> W;
+        end_line <= end_line >> W;
+        for (int w = 0; w < W; w++) begin
+          lead = position_next + 10'(w);
+          valid_line[BEHIND + w] <= lead < term_total;
+          end_line[BEHIND + w] <= (lead < term_total) && ((lead[3:0] == 4'hF) || (lead == term_total - 10'd1));
         end
-        if (period_end && period_index == last_period) begin
+        if (last_beat) begin
           armed <= 1'b0;
         end
       end
     end
   end
 
-  // STEP TERMS
-  // A sign flip is an inversion here, and the missing ones are added as
-  // carries, so no term is negated on its own. The W terms of each lag are
-  // summed one stage ahead of the 16-bit sums. Each lag has its own copy of
-  // the signs and masks to keep their fan-out small.
-  logic [W-1:0] lag_x_sign [LAGS];
-  logic [W-1:0] lag_y_sign [LAGS];
-  logic [W-1:0] lag_next [LAGS];
-  logic [9:0]   terms_closed [LAGS][4];
-  logic [9:0]   terms_opened [LAGS][4];
-  logic         terms_valid;
-  logic         terms_end;
-  logic         terms_first;
-  logic         terms_last;
+  // BEAT REGISTERS
+  // The sums take the upper seven bits of each component. Each value is kept
+  // with its negation, so a sign-selected term is a plain choice between the
+  // two. The negation of -64 is taken as 63, so a segment sum fits 11 bits.
+  // The prior symbols are the last ones of the previous beat.
+  logic [6:0] beat_plus [2*W][4];
+  logic [6:0] beat_minus [2*W][4];
+  logic [6:0] prior_plus [2*W][4];
+  logic [6:0] prior_minus [2*W][4];
 
   always_ff @(posedge clk) begin
-    for (int lag = 0; lag < LAGS; lag++) begin
-      if (start) begin
-        lag_x_sign[lag] <= seq_seed[W-1:0];
-        lag_y_sign[lag] <= y_start[W-1:0];
-        lag_next[lag] <= '0;
-      end else if (step_due) begin
-        lag_x_sign[lag] <= x_advanced[W-1:0];
-        lag_y_sign[lag] <= y_advanced[W-1:0];
-        lag_next[lag] <= next_after;
+    logic [6:0] value;
+    for (int sample = 0; sample < 2 * W; sample++) begin
+      for (int part = 0; part < 4; part++) begin
+        value = replay_data[32 * sample + 8 * part + 1 +: 7];
+        beat_plus[sample][part] <= value;
+        beat_minus[sample][part] <= (value == 7'h40) ? 7'h3F : -value;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    logic [7:0] component;
-    logic [9:0] inverted;
-    logic       negate;
+    if (step_due) begin
+      for (int sample = 0; sample < 2 * PRIOR; sample++) begin
+        prior_plus[sample] <= beat_plus[2 * (W - PRIOR) + sample];
+        prior_minus[sample] <= beat_minus[2 * (W - PRIOR) + sample];
+      end
+    end
+  end
+
+  // LAG SELECTS
+  // Each lag has its own registered selects to keep their fan-out small.
+  // They are zero in a cycle without a step, so the sums then hold. A head
+  // term goes into the lag's sums, a tail term into the next segment.
+  logic [W-1:0]     head_x_plus [LAGS];
+  logic [W-1:0]     head_x_minus [LAGS];
+  logic [W-1:0]     head_y_plus [LAGS];
+  logic [W-1:0]     head_y_minus [LAGS];
+  logic [W-1:0]     tail_x_plus [LAGS];
+  logic [W-1:0]     tail_x_minus [LAGS];
+  logic [W-1:0]     tail_y_plus [LAGS];
+  logic [W-1:0]     tail_y_minus [LAGS];
+  logic [PAIRS-1:0] pair_closing;
+  logic             step_last;
+
+  always_ff @(posedge clk) begin
+    logic ended;
+    logic valid;
+    logic x_sign;
+    logic y_sign;
+    for (int lag = 0; lag < LAGS; lag++) begin
+      ended = 1'b0;
+      for (int w = 0; w < W; w++) begin
+        valid = take & ~start & valid_line[BEHIND - delay(lag / 2) + w];
+        x_sign = x_line[BEHIND - delay(lag / 2) + w];
+        y_sign = y_line[BEHIND - delay(lag / 2) + w];
+        head_x_plus[lag][w] <= valid & ~ended & ~x_sign;
+        head_x_minus[lag][w] <= valid & ~ended & x_sign;
+        head_y_plus[lag][w] <= valid & ~ended & ~y_sign;
+        head_y_minus[lag][w] <= valid & ~ended & y_sign;
+        if (!ALIGNED && w > 0) begin
+          tail_x_plus[lag][w] <= valid & ended & ~x_sign;
+          tail_x_minus[lag][w] <= valid & ended & x_sign;
+          tail_y_plus[lag][w] <= valid & ended & ~y_sign;
+          tail_y_minus[lag][w] <= valid & ended & y_sign;
+        end
+        ended = ended | (valid & end_line[BEHIND - delay(lag / 2) + w]);
+      end
+      if (lag % 2 == 0) begin
+        pair_closing[lag / 2] <= ended;
+      end
+    end
+    step_last <= take & ~start & last_beat;
+  end
+
+  // STEP TERMS
+  logic [10:0] head_terms [LAGS][4];
+  logic [10:0] tail_terms [LAGS][4];
+
+  always_comb begin
+    int          symbol;
+    logic [6:0]  plus;
+    logic [6:0]  minus;
+    logic        take_plus;
+    logic        take_minus;
     for (int lag = 0; lag < LAGS; lag++) begin
       for (int part = 0; part < 4; part++) begin
-        logic [9:0] closed;
-        logic [9:0] opened;
-        closed = '0;
-        opened = '0;
+        head_terms[lag][part] = '0;
+        tail_terms[lag][part] = '0;
         for (int w = 0; w < W; w++) begin
-          component = history[32 * (lag + 2 * w) + 8 * part +: 8];
-          negate = (part < 2) ? lag_x_sign[lag][w] : lag_y_sign[lag][w];
-          inverted = {{2{component[7]}}, component} ^ {10{negate}};
-          if (lag_next[lag][w]) begin
-            opened = opened + inverted + 10'(negate);
+          symbol = PRIOR + w - (delay(lag / 2) - lag / 2);
+          if (symbol < PRIOR) begin
+            plus = prior_plus[2 * symbol + lag % 2][part];
+            minus = prior_minus[2 * symbol + lag % 2][part];
           end else begin
-            closed = closed + inverted + 10'(negate);
+            plus = beat_plus[2 * (symbol - PRIOR) + lag % 2][part];
+            minus = beat_minus[2 * (symbol - PRIOR) + lag % 2][part];
+          end
+          take_plus = (part < 2) ? head_x_plus[lag][w] : head_y_plus[lag][w];
+          take_minus = (part < 2) ? head_x_minus[lag][w] : head_y_minus[lag][w];
+          head_terms[lag][part] = head_terms[lag][part] + 11'(signed'((plus & {7{take_plus}}) | (minus & {7{take_minus}})));
+          if (!ALIGNED && w > 0) begin
+            take_plus = (part < 2) ? tail_x_plus[lag][w] : tail_y_plus[lag][w];
+            take_minus = (part < 2) ? tail_x_minus[lag][w] : tail_y_minus[lag][w];
+            tail_terms[lag][part] = tail_terms[lag][part] + 11'(signed'((plus & {7{take_plus}}) | (minus & {7{take_minus}})));
           end
         end
-        terms_closed[lag][part] <= closed;
-        terms_opened[lag][part] <= opened;
       end
     end
-    terms_end <= period_end;
-    terms_first <= (period_index == 2'd0);
-    terms_last <= (period_index == last_period);
   end
+
+  // TERM STAGE
+  logic [PAIRS-1:0] add_closing;
+  logic             add_last;
+  logic [10:0]      add_head [LAGS][4];
+  logic [10:0]      add_tail [LAGS][4];
+
+  if (TERM_STAGE) begin : g_term_stage
+    always_ff @(posedge clk) begin
+      add_head <= head_terms;
+      add_tail <= tail_terms;
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset || start) begin
+        add_closing <= '0;
+        add_last <= 1'b0;
+      end else begin
+        add_closing <= pair_closing;
+        add_last <= step_last;
+      end
+    end
+  end else begin : g_no_term_stage
+    assign add_closing = pair_closing;
+    assign add_last = step_last;
+    assign add_head = head_terms;
+    assign add_tail = tail_terms;
+  end
+
+  // SEGMENT SUMS
+  // A finished sum stays one cycle, for the slots to take, while the pair
+  // starts its next segment from the held tail. No beat is taken in the two
+  // cycles before a start (checked below), so a start only has to clear
+  // the base.
+  logic [10:0]      sums [LAGS][4];
+  logic [7:0]       tail_hold [LAGS][4];
+  logic [PAIRS-1:0] finished;
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      terms_valid <= 1'b0;
+      finished <= '0;
     end else begin
-      terms_valid <= step_due;
-    end
-  end
-
-  // CORRELATION SUMS
-  logic [15:0] sums [LAGS][4];
-  logic [15:0] sums_closed [LAGS][4];
-
-  always_comb begin
-    for (int lag = 0; lag < LAGS; lag++) begin
-      for (int part = 0; part < 4; part++) begin
-        sums_closed[lag][part] = sums[lag][part] + {{6{terms_closed[lag][part][9]}}, terms_closed[lag][part]};
-      end
+      finished <= add_closing;
     end
   end
 
   always_ff @(posedge clk) begin
+    logic [10:0] base;
     for (int lag = 0; lag < LAGS; lag++) begin
       for (int part = 0; part < 4; part++) begin
         if (start) begin
-          sums[lag][part] <= '0;
-        end else if (terms_valid && terms_end) begin
-          sums[lag][part] <= {{6{terms_opened[lag][part][9]}}, terms_opened[lag][part]};
-        end else if (terms_valid) begin
-          sums[lag][part] <= sums_closed[lag][part];
+          base = '0;
+        end else if (!finished[lag / 2]) begin
+          base = sums[lag][part];
+        end else if (!ALIGNED) begin
+          base = 11'(signed'(tail_hold[lag][part]));
+        end else begin
+          base = '0;
+        end
+        sums[lag][part] <= base + add_head[lag][part];
+        if (!ALIGNED) begin
+          tail_hold[lag][part] <= add_tail[lag][part][7:0];
         end
       end
     end
   end
 
-  // PERIOD POWER, AVERAGE AND PEAK
-  logic [64*LAGS-1:0] period_sums;
+  // CLOSING SLOTS
+  // Pairs finish in turn, at most W in a cycle and never two with the same
+  // index mod W, so slot u carries the finished pair whose index is u mod W.
+  // The slot keeps the magnitude of each sum less its low four bits.
+  logic [W-1:0]    slot_valid;
+  logic [3*W-1:0]  slot_pair;
+  logic [56*W-1:0] slot_magnitudes;   // slot u, lag parity r, part p at 56u + 28r + 7p
+  logic            last_added;
+  logic            slot_last;
 
-  always_comb begin
-    for (int lag = 0; lag < LAGS; lag++) begin
-      for (int part = 0; part < 4; part++) begin
-        period_sums[64 * lag + 16 * part +: 16] = sums_closed[lag][part];
+  always_ff @(posedge clk) begin
+    logic [10:0] sum_pick;
+    for (int u = 0; u < W; u++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int part = 0; part < 4; part++) begin
+          sum_pick = '0;
+          for (int m = u; m < PAIRS; m += W) begin
+            sum_pick = sum_pick | (sums[2 * m + r][part] & {11{finished[m]}});
+          end
+          if (sum_pick[10]) begin
+            slot_magnitudes[56 * u + 28 * r + 7 * part +: 7] <= {1'b0, ~sum_pick[9:4]} + 7'(sum_pick[3:0] == 4'd0);
+          end else begin
+            slot_magnitudes[56 * u + 28 * r + 7 * part +: 7] <= {1'b0, sum_pick[9:4]};
+          end
+        end
       end
     end
   end
 
-  lane_correlator_power u_power (
-    .clk          (clk),
-    .reset        (reset),
-    .start        (start),
-    .load         (terms_valid & terms_end),
-    .load_first   (terms_first),
-    .load_last    (terms_last),
-    .period_sums  (period_sums),
-    .avg_log2     (avg_log2),
-    .threshold    (threshold),
-    .result_valid (result_valid),
-    .detect       (detect),
-    .peak_lag     (peak_lag)
+  always_ff @(posedge clk) begin
+    logic [2:0] pair_pick;
+    logic       any_pick;
+    for (int u = 0; u < W; u++) begin
+      pair_pick = '0;
+      any_pick = 1'b0;
+      for (int m = u; m < PAIRS; m += W) begin
+        pair_pick = pair_pick | (3'(m) & {3{finished[m]}});
+        any_pick = any_pick | finished[m];
+      end
+      slot_pair[3 * u +: 3] <= pair_pick;
+      if (reset || start) begin
+        slot_valid[u] <= 1'b0;
+      end else begin
+        slot_valid[u] <= any_pick;
+      end
+    end
+    if (reset || start) begin
+      last_added <= 1'b0;
+      slot_last <= 1'b0;
+    end else begin
+      last_added <= add_last;
+      slot_last <= last_added;
+    end
+  end
+
+  // POWER, AVERAGE AND PEAK
+  lane_correlator_power #(
+    .REPLAY_WIDTH (W)
+  ) u_power (
+    .clk             (clk),
+    .reset           (reset),
+    .start           (start),
+    .slot_valid      (slot_valid),
+    .slot_pair       (slot_pair),
+    .slot_magnitudes (slot_magnitudes),
+    .slot_last       (slot_last),
+    .avg_log2        (avg_log2),
+    .threshold       (threshold),
+    .result_valid    (result_valid),
+    .detect          (detect),
+    .peak_lag        (peak_lag)
   );
+
+  // CHECKS
+  assert property (@(posedge clk) disable iff (reset) start |-> !$past(take, 1) && !$past(take, 2));
+
+  for (genvar u = 0; u < W; u++) begin : g_slot_checks
+    logic [PAIRS-1:0] slot_members;
+
+    always_comb begin
+      slot_members = '0;
+      for (int m = u; m < PAIRS; m += W) begin
+        slot_members[m] = 1'b1;
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (reset) $onehot0(finished & slot_members));
+  end
 
 endmodule

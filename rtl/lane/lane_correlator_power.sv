@@ -1,253 +1,187 @@
-// Correlation power of the 16 lags, averaged over the periods, with the peak search.
-module lane_correlator_power (
-  input  logic             clk,
-  input  logic             reset,
-  input  logic             start,
-  input  logic             load,          // one period's sums are complete
-  input  logic             load_first,
-  input  logic             load_last,
-  input  logic [1023:0]    period_sums,   // lag l, part p at 64l + 16p
-  input  logic [1:0]       avg_log2,
-  input  logic [15:0]      threshold,
-  output logic             result_valid,
-  output logic             detect,
-  output logic [3:0]       peak_lag
+// Segment powers of the 16 lags, summed over the periods, with the peak search.
+module lane_correlator_power #(
+  parameter int REPLAY_WIDTH = 2
+) (
+  input  logic                       clk,
+  input  logic                       reset,
+  input  logic                       start,
+  input  logic [REPLAY_WIDTH-1:0]    slot_valid,
+  input  logic [3*REPLAY_WIDTH-1:0]  slot_pair,
+  input  logic [56*REPLAY_WIDTH-1:0] slot_magnitudes,  // slot u, lag parity r, part p at 56u + 28r + 7p
+  input  logic                       slot_last,        // the last step's sums are in the slots
+  input  logic [1:0]                 avg_log2,
+  input  logic [15:0]                threshold,
+  output logic                       result_valid,
+  output logic                       detect,
+  output logic [3:0]                 peak_lag
 );
 
+  localparam int W = REPLAY_WIDTH;
   localparam int LAGS = 16;
-
-  // PERIOD SNAPSHOT
-  // The lags leave the snapshot one a cycle, so four squarers serve all 16.
-  logic [1023:0] snapshot;
-  logic [4:0]    drain_left;
-  logic [3:0]    drain_lag;
-  logic          snapshot_first;
-  logic          snapshot_last;
-
-  always_ff @(posedge clk) begin
-    if (load) begin
-      snapshot <= period_sums;
-    end else if (drain_left != 5'd0) begin
-      snapshot <= {64'd0, snapshot[1023:64]};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset || start) begin
-      drain_left <= '0;
-      drain_lag <= '0;
-      snapshot_first <= 1'b0;
-      snapshot_last <= 1'b0;
-    end else if (load) begin
-      drain_left <= 5'd16;
-      drain_lag <= '0;
-      snapshot_first <= load_first;
-      snapshot_last <= load_last;
-    end else if (drain_left != 5'd0) begin
-      drain_left <= drain_left - 5'd1;
-      drain_lag <= drain_lag + 4'd1;
-    end
-  end
-
-  // MAGNITUDES
-  logic [6:0]  stage_valid;  // magnitude to energy
-  logic        energy_valid;
-  logic        magnitude_first;
-  logic        magnitude_last;
-  logic [3:0]  magnitude_lag;
-  logic [14:0] magnitude [4];
-
-  always_ff @(posedge clk) begin
-    magnitude_first <= snapshot_first;
-    magnitude_last <= snapshot_last;
-    magnitude_lag <= drain_lag;
-    for (int part = 0; part < 4; part++) begin
-      if (snapshot[16 * part + 15]) begin
-        magnitude[part] <= 15'(-snapshot[16 * part +: 16]);
-      end else begin
-        magnitude[part] <= snapshot[16 * part +: 15];
-      end
-    end
-  end
-
-  // PARTIAL PRODUCTS
-  // The magnitude is cut into three 5-bit digits so that each product fits a
-  // stage: m^2 = aa 2^20 + 2ab 2^15 + (bb + 2ac) 2^10 + 2bc 2^5 + cc.
-  logic       product_first;
-  logic       product_last;
-  logic [3:0] product_lag;
-  logic [9:0] product_aa [4];
-  logic [9:0] product_bb [4];
-  logic [9:0] product_cc [4];
-  logic [9:0] product_ab [4];
-  logic [9:0] product_ac [4];
-  logic [9:0] product_bc [4];
-
-  always_ff @(posedge clk) begin
-    product_first <= magnitude_first;
-    product_last <= magnitude_last;
-    product_lag <= magnitude_lag;
-    for (int part = 0; part < 4; part++) begin
-      product_aa[part] <= magnitude[part][14:10] * magnitude[part][14:10];
-      product_bb[part] <= magnitude[part][9:5] * magnitude[part][9:5];
-      product_cc[part] <= magnitude[part][4:0] * magnitude[part][4:0];
-      product_ab[part] <= magnitude[part][14:10] * magnitude[part][9:5];
-      product_ac[part] <= magnitude[part][14:10] * magnitude[part][4:0];
-      product_bc[part] <= magnitude[part][9:5] * magnitude[part][4:0];
-    end
-  end
-
-  // SQUARES
-  // Every stage below adds two numbers at most.
-  logic        partial_first;
-  logic        partial_last;
-  logic [3:0]  partial_lag;
-  logic [29:0] partial_high [4];
-  logic [20:0] partial_middle [4];
-  logic [9:0]  partial_low [4];
-
-  always_ff @(posedge clk) begin
-    partial_first <= product_first;
-    partial_last <= product_last;
-    partial_lag <= product_lag;
-    for (int part = 0; part < 4; part++) begin
-      partial_high[part] <= {product_aa[part], product_bb[part], 10'd0} + {4'd0, product_ab[part], 16'd0};
-      partial_middle[part] <= {product_ac[part], 11'd0} + {5'd0, product_bc[part], 6'd0};
-      partial_low[part] <= product_cc[part];
-    end
-  end
-
-  logic        lower_first;
-  logic        lower_last;
-  logic [3:0]  lower_lag;
-  logic [29:0] lower_high [4];
-  logic [21:0] lower_sum [4];
-
-  always_ff @(posedge clk) begin
-    lower_first <= partial_first;
-    lower_last <= partial_last;
-    lower_lag <= partial_lag;
-    for (int part = 0; part < 4; part++) begin
-      lower_high[part] <= partial_high[part];
-      lower_sum[part] <= 22'(partial_middle[part]) + 22'(partial_low[part]);
-    end
-  end
-
-  logic        square_first;
-  logic        square_last;
-  logic [3:0]  square_lag;
-  logic [29:0] square [4];
-
-  always_ff @(posedge clk) begin
-    square_first <= lower_first;
-    square_last <= lower_last;
-    square_lag <= lower_lag;
-    for (int part = 0; part < 4; part++) begin
-      square[part] <= lower_high[part] + 30'(lower_sum[part]);
-    end
-  end
-
-  // PERIOD POWER
-  logic        pair_first;
-  logic        pair_last;
-  logic [3:0]  pair_lag;
-  logic [30:0] pair_x;
-  logic [30:0] pair_y;
-  logic        energy_first;
-  logic        energy_last;
-  logic [3:0]  energy_lag;
-  logic [31:0] energy;
-
-  always_ff @(posedge clk) begin
-    pair_first <= square_first;
-    pair_last <= square_last;
-    pair_lag <= square_lag;
-    pair_x <= 31'(square[0]) + 31'(square[1]);
-    pair_y <= 31'(square[2]) + 31'(square[3]);
-    energy_first <= pair_first;
-    energy_last <= pair_last;
-    energy_lag <= pair_lag;
-    energy <= 32'(pair_x) + 32'(pair_y);
-  end
-
-  // POWER SUM OVER THE PERIODS
-  // The sums rotate through a 16-deep register, one lag for each energy value.
-  logic [33:0] power_sum [LAGS];
-  logic [33:0] power_next;
-  logic        total_valid;
-  logic [3:0]  total_lag;
-  logic [33:0] total;
-
-  assign power_next = (energy_first ? 34'd0 : power_sum[0]) + 34'(energy);
-
-  always_ff @(posedge clk) begin
-    if (energy_valid) begin
-      for (int lag = 0; lag < LAGS - 1; lag++) begin
-        power_sum[lag] <= power_sum[lag + 1];
-      end
-      power_sum[LAGS - 1] <= power_next;
-    end
-    total <= power_next;
-    total_lag <= energy_lag;
-  end
+  localparam int PAIRS = LAGS / 2;
 
   // STAGE VALIDS
-  assign energy_valid = stage_valid[6];
+  logic [W-1:0] product_valid;
+  logic [W-1:0] half_valid;
+  logic [W-1:0] whole_valid;
+  logic [3:0]   last_delay;    // slot_last through the four stages
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      stage_valid <= '0;
-      total_valid <= 1'b0;
+      product_valid <= '0;
+      half_valid <= '0;
+      whole_valid <= '0;
+      last_delay <= '0;
     end else begin
-      stage_valid <= {stage_valid[5:0], drain_left != 5'd0};
-      total_valid <= energy_valid & energy_last;
+      product_valid <= slot_valid;
+      half_valid <= product_valid;
+      whole_valid <= half_valid;
+      last_delay <= {last_delay[2:0], slot_last};
+    end
+  end
+
+  // PAIR INDICES
+  logic [2:0] product_pair [W];
+  logic [2:0] half_pair [W];
+  logic [2:0] whole_pair [W];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < W; u++) begin
+      product_pair[u] <= slot_pair[3 * u +: 3];
+      half_pair[u] <= product_pair[u];
+      whole_pair[u] <= half_pair[u];
+    end
+  end
+
+  // PARTIAL SQUARES
+  // With m = 16a + b, m^2 / 8 = 32 aa + 4 ab + bb / 8. The outer terms are
+  // joined without an adder, and the middle term is added later.
+  logic [9:0] product_outer [W][8];
+  logic [5:0] product_middle [W][8];
+
+  always_ff @(posedge clk) begin
+    logic [2:0] high;
+    logic [3:0] low;
+    logic [7:0] low_square;
+    for (int u = 0; u < W; u++) begin
+      for (int k = 0; k < 8; k++) begin
+        high = slot_magnitudes[56 * u + 7 * k + 4 +: 3];
+        low = slot_magnitudes[56 * u + 7 * k +: 4];
+        low_square = low * low;
+        product_outer[u][k] <= {5'(high * high), low_square[7:3]};
+        product_middle[u][k] <= 6'(high * low);
+      end
+    end
+  end
+
+  // LAG ENERGIES
+  // Parts 0 and 1 are the X polarization, 2 and 3 the Y.
+  logic [10:0] half_outer [W][2][2];
+  logic [6:0]  half_middle [W][2][2];
+  logic [11:0] whole_outer [W][2];
+  logic [7:0]  whole_middle [W][2];
+  logic [11:0] energy [W][2];
+
+  always_ff @(posedge clk) begin
+    for (int u = 0; u < W; u++) begin
+      for (int r = 0; r < 2; r++) begin
+        for (int polarization = 0; polarization < 2; polarization++) begin
+          half_outer[u][r][polarization] <= 11'(product_outer[u][4 * r + 2 * polarization])
+                                          + 11'(product_outer[u][4 * r + 2 * polarization + 1]);
+          half_middle[u][r][polarization] <= 7'(product_middle[u][4 * r + 2 * polarization])
+                                           + 7'(product_middle[u][4 * r + 2 * polarization + 1]);
+        end
+        whole_outer[u][r] <= 12'(half_outer[u][r][0]) + 12'(half_outer[u][r][1]);
+        whole_middle[u][r] <= 8'(half_middle[u][r][0]) + 8'(half_middle[u][r][1]);
+        energy[u][r] <= whole_outer[u][r] + {2'd0, whole_middle[u][r], 2'd0};
+      end
+    end
+  end
+
+  // POWER SUMS
+  // Pair m always arrives in slot m mod W.
+  logic [PAIRS-1:0] energy_arrived;
+  logic [16:0]      power [LAGS];
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < PAIRS; m++) begin
+      energy_arrived[m] <= whole_valid[m % W] && whole_pair[m % W] == 3'(m) && !start && !reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int lag = 0; lag < LAGS; lag++) begin
+      power[lag] <= (power[lag] & {17{~start}}) + 17'(energy[(lag / 2) % W][lag % 2] & {12{energy_arrived[lag / 2]}});
     end
   end
 
   // AVERAGE AND PEAK
-  logic [33:0] average;
+  // The scan starts once the last step's powers are in. Q fits 16 bits
+  // because K x L is at most 625.
+  logic        scanning;
+  logic [3:0]  scan_lag;
+  logic [16:0] scan_power;
   logic        reduced_valid;
   logic [3:0]  reduced_lag;
   logic [15:0] reduced;
   logic [15:0] peak_power;
   logic        take_peak;
 
-  assign average = total >> avg_log2;
+  always_ff @(posedge clk) begin
+    if (reset || start) begin
+      scanning <= 1'b0;
+      scan_lag <= '0;
+    end else if (last_delay[3]) begin
+      scanning <= 1'b1;
+      scan_lag <= '0;
+    end else if (scanning) begin
+      scanning <= scan_lag != 4'd15;
+      scan_lag <= scan_lag + 4'd1;
+    end
+  end
+
+  assign scan_power = power[scan_lag] >> avg_log2;
 
   always_ff @(posedge clk) begin
-    reduced <= (average[33:32] != 2'd0) ? 16'hFFFF : average[31:16];
-    reduced_lag <= total_lag;
+    reduced <= scan_power[15:0];
+    reduced_lag <= scan_lag;
   end
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
       reduced_valid <= 1'b0;
     end else begin
-      reduced_valid <= total_valid;
+      reduced_valid <= scanning;
     end
   end
 
   assign take_peak = (reduced_lag == 4'd0) || (reduced > peak_power);
 
+  // The threshold is compared in the cycle after the last lag, from the
+  // registered peak.
+  logic compare_due;
+
   always_ff @(posedge clk) begin
     if (reset || start) begin
+      compare_due <= 1'b0;
       result_valid <= 1'b0;
       detect <= 1'b0;
       peak_lag <= '0;
       peak_power <= '0;
-    end else if (reduced_valid) begin
-      if (take_peak) begin
+    end else begin
+      compare_due <= reduced_valid && reduced_lag == 4'd15;
+      if (reduced_valid && take_peak) begin
         peak_lag <= reduced_lag;
         peak_power <= reduced;
       end
-      if (reduced_lag == 4'd15) begin
+      if (compare_due) begin
         result_valid <= 1'b1;
-        detect <= (take_peak ? reduced : peak_power) >= threshold;
+        detect <= peak_power >= threshold;
       end
     end
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) load |-> drain_left == 5'd0);
+  assert property (@(posedge clk) disable iff (reset) scanning |-> !scan_power[16]);
 
 endmodule
