@@ -181,7 +181,7 @@ that the pairs share over the cycles of a segment.
 The correlator uses replay beats 0 to ``J``, where ``J`` is
 ``ceil((KL + D(7)) / W) - 1`` and ``D(7)`` is 7 at W = 1 and 3 and 8 at
 W = 2. If beat ``J`` is taken at rising edge ``k``, ``result_valid`` is first
-seen high at edge ``k + 26`` (``k + 27`` at W = 3). The pass has at least 37
+seen high at edge ``k + 25`` (``k + 26`` at W = 3). The pass has at least 37
 beats after beat ``J`` at every W, so the result is ready before the pass
 ends. No replay beat
 may be taken in the two cycles before ``start`` (checked by an assertion),

@@ -200,18 +200,18 @@ module lane_correlator #(
     end
   end
 
-  // LAG SELECTS
-  // Each lag has its own registered selects to keep their fan-out small.
-  // They are zero in a cycle without a step, so the sums then hold. A head
-  // term goes into the lag's sums, a tail term into the next segment.
-  logic [W-1:0]     head_x_plus [LAGS];
-  logic [W-1:0]     head_x_minus [LAGS];
-  logic [W-1:0]     head_y_plus [LAGS];
-  logic [W-1:0]     head_y_minus [LAGS];
-  logic [W-1:0]     tail_x_plus [LAGS];
-  logic [W-1:0]     tail_x_minus [LAGS];
-  logic [W-1:0]     tail_y_plus [LAGS];
-  logic [W-1:0]     tail_y_minus [LAGS];
+  // PAIR SELECTS
+  // Each pair has its own registered selects. They are zero in a cycle
+  // without a step, so the sums then hold. A head term goes into the pair's
+  // sums, a tail term into the next segment.
+  logic [W-1:0]     head_x_plus [PAIRS];
+  logic [W-1:0]     head_x_minus [PAIRS];
+  logic [W-1:0]     head_y_plus [PAIRS];
+  logic [W-1:0]     head_y_minus [PAIRS];
+  logic [W-1:0]     tail_x_plus [PAIRS];
+  logic [W-1:0]     tail_x_minus [PAIRS];
+  logic [W-1:0]     tail_y_plus [PAIRS];
+  logic [W-1:0]     tail_y_minus [PAIRS];
   logic [PAIRS-1:0] pair_closing;
   logic             step_last;
 
@@ -220,27 +220,25 @@ module lane_correlator #(
     logic valid;
     logic x_sign;
     logic y_sign;
-    for (int lag = 0; lag < LAGS; lag++) begin
+    for (int m = 0; m < PAIRS; m++) begin
       ended = 1'b0;
       for (int w = 0; w < W; w++) begin
-        valid = take & ~start & valid_line[BEHIND - delay(lag / 2) + w];
-        x_sign = x_line[BEHIND - delay(lag / 2) + w];
-        y_sign = y_line[BEHIND - delay(lag / 2) + w];
-        head_x_plus[lag][w] <= valid & ~ended & ~x_sign;
-        head_x_minus[lag][w] <= valid & ~ended & x_sign;
-        head_y_plus[lag][w] <= valid & ~ended & ~y_sign;
-        head_y_minus[lag][w] <= valid & ~ended & y_sign;
+        valid = take & ~start & valid_line[BEHIND - delay(m) + w];
+        x_sign = x_line[BEHIND - delay(m) + w];
+        y_sign = y_line[BEHIND - delay(m) + w];
+        head_x_plus[m][w] <= valid & ~ended & ~x_sign;
+        head_x_minus[m][w] <= valid & ~ended & x_sign;
+        head_y_plus[m][w] <= valid & ~ended & ~y_sign;
+        head_y_minus[m][w] <= valid & ~ended & y_sign;
         if (!ALIGNED && w > 0) begin
-          tail_x_plus[lag][w] <= valid & ended & ~x_sign;
-          tail_x_minus[lag][w] <= valid & ended & x_sign;
-          tail_y_plus[lag][w] <= valid & ended & ~y_sign;
-          tail_y_minus[lag][w] <= valid & ended & y_sign;
+          tail_x_plus[m][w] <= valid & ended & ~x_sign;
+          tail_x_minus[m][w] <= valid & ended & x_sign;
+          tail_y_plus[m][w] <= valid & ended & ~y_sign;
+          tail_y_minus[m][w] <= valid & ended & y_sign;
         end
-        ended = ended | (valid & end_line[BEHIND - delay(lag / 2) + w]);
+        ended = ended | (valid & end_line[BEHIND - delay(m) + w]);
       end
-      if (lag % 2 == 0) begin
-        pair_closing[lag / 2] <= ended;
-      end
+      pair_closing[m] <= ended;
     end
     step_last <= take & ~start & last_beat;
   end
@@ -268,12 +266,12 @@ module lane_correlator #(
             plus = beat_plus[2 * (symbol - PRIOR) + lag % 2][part];
             minus = beat_minus[2 * (symbol - PRIOR) + lag % 2][part];
           end
-          take_plus = (part < 2) ? head_x_plus[lag][w] : head_y_plus[lag][w];
-          take_minus = (part < 2) ? head_x_minus[lag][w] : head_y_minus[lag][w];
+          take_plus = (part < 2) ? head_x_plus[lag / 2][w] : head_y_plus[lag / 2][w];
+          take_minus = (part < 2) ? head_x_minus[lag / 2][w] : head_y_minus[lag / 2][w];
           head_terms[lag][part] = head_terms[lag][part] + 11'(signed'((plus & {7{take_plus}}) | (minus & {7{take_minus}})));
           if (!ALIGNED && w > 0) begin
-            take_plus = (part < 2) ? tail_x_plus[lag][w] : tail_y_plus[lag][w];
-            take_minus = (part < 2) ? tail_x_minus[lag][w] : tail_y_minus[lag][w];
+            take_plus = (part < 2) ? tail_x_plus[lag / 2][w] : tail_y_plus[lag / 2][w];
+            take_minus = (part < 2) ? tail_x_minus[lag / 2][w] : tail_y_minus[lag / 2][w];
             tail_terms[lag][part] = tail_terms[lag][part] + 11'(signed'((plus & {7{take_plus}}) | (minus & {7{take_minus}})));
           end
         end

@@ -21,43 +21,38 @@ module lane_correlator_power #(
   localparam int PAIRS = LAGS / 2;
 
   // STAGE VALIDS
-  logic [W-1:0] product_valid;
+  logic [W-1:0] square_valid;
   logic [W-1:0] half_valid;
-  logic [W-1:0] whole_valid;
-  logic [3:0]   last_delay;    // slot_last through the four stages
+  logic [2:0]   last_delay;    // slot_last through the three stages
 
   always_ff @(posedge clk) begin
     if (reset || start) begin
-      product_valid <= '0;
+      square_valid <= '0;
       half_valid <= '0;
-      whole_valid <= '0;
       last_delay <= '0;
     end else begin
-      product_valid <= slot_valid;
-      half_valid <= product_valid;
-      whole_valid <= half_valid;
-      last_delay <= {last_delay[2:0], slot_last};
+      square_valid <= slot_valid;
+      half_valid <= square_valid;
+      last_delay <= {last_delay[1:0], slot_last};
     end
   end
 
   // PAIR INDICES
-  logic [2:0] product_pair [W];
+  logic [2:0] square_pair [W];
   logic [2:0] half_pair [W];
-  logic [2:0] whole_pair [W];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < W; u++) begin
-      product_pair[u] <= slot_pair[3 * u +: 3];
-      half_pair[u] <= product_pair[u];
-      whole_pair[u] <= half_pair[u];
+      square_pair[u] <= slot_pair[3 * u +: 3];
+      half_pair[u] <= square_pair[u];
     end
   end
 
-  // PARTIAL SQUARES
-  // With m = 16a + b, m^2 / 8 = 32 aa + 4 ab + bb / 8. The outer terms are
-  // joined without an adder, and the middle term is added later.
-  logic [9:0] product_outer [W][8];
-  logic [5:0] product_middle [W][8];
+  // SQUARES
+  // With m = 16a + b, m^2 / 8 = 32 aa + 4 ab + bb / 8, where a has three bits
+  // and b four, so the products are small enough to share a stage with the
+  // one addition.
+  logic [9:0] square [W][8];
 
   always_ff @(posedge clk) begin
     logic [2:0] high;
@@ -68,32 +63,24 @@ module lane_correlator_power #(
         high = slot_magnitudes[56 * u + 7 * k + 4 +: 3];
         low = slot_magnitudes[56 * u + 7 * k +: 4];
         low_square = low * low;
-        product_outer[u][k] <= {5'(high * high), low_square[7:3]};
-        product_middle[u][k] <= 6'(high * low);
+        square[u][k] <= {5'(high * high), low_square[7:3]} + {2'd0, 6'(high * low), 2'd0};
       end
     end
   end
 
   // LAG ENERGIES
   // Parts 0 and 1 are the X polarization, 2 and 3 the Y.
-  logic [10:0] half_outer [W][2][2];
-  logic [6:0]  half_middle [W][2][2];
-  logic [11:0] whole_outer [W][2];
-  logic [7:0]  whole_middle [W][2];
+  logic [10:0] half [W][2][2];
   logic [11:0] energy [W][2];
 
   always_ff @(posedge clk) begin
     for (int u = 0; u < W; u++) begin
       for (int r = 0; r < 2; r++) begin
         for (int polarization = 0; polarization < 2; polarization++) begin
-          half_outer[u][r][polarization] <= 11'(product_outer[u][4 * r + 2 * polarization])
-                                          + 11'(product_outer[u][4 * r + 2 * polarization + 1]);
-          half_middle[u][r][polarization] <= 7'(product_middle[u][4 * r + 2 * polarization])
-                                           + 7'(product_middle[u][4 * r + 2 * polarization + 1]);
+          half[u][r][polarization] <= 11'(square[u][4 * r + 2 * polarization])
+                                    + 11'(square[u][4 * r + 2 * polarization + 1]);
         end
-        whole_outer[u][r] <= 12'(half_outer[u][r][0]) + 12'(half_outer[u][r][1]);
-        whole_middle[u][r] <= 8'(half_middle[u][r][0]) + 8'(half_middle[u][r][1]);
-        energy[u][r] <= whole_outer[u][r] + {2'd0, whole_middle[u][r], 2'd0};
+        energy[u][r] <= 12'(half[u][r][0]) + 12'(half[u][r][1]);
       end
     end
   end
@@ -105,7 +92,7 @@ module lane_correlator_power #(
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < PAIRS; m++) begin
-      energy_arrived[m] <= whole_valid[m % W] && whole_pair[m % W] == 3'(m) && !start && !reset;
+      energy_arrived[m] <= half_valid[m % W] && half_pair[m % W] == 3'(m) && !start && !reset;
     end
   end
 
@@ -131,7 +118,7 @@ module lane_correlator_power #(
     if (reset || start) begin
       scanning <= 1'b0;
       scan_lag <= '0;
-    end else if (last_delay[3]) begin
+    end else if (last_delay[2]) begin
       scanning <= 1'b1;
       scan_lag <= '0;
     end else if (scanning) begin
