@@ -15,7 +15,7 @@ Lane outline
 We size the lane from its synthesized cell area, grown by the scan flops and by
 the repair buffers and clock tree that come later, at the partition
 utilization of 63% of routed cells plus SRAMs. The first synthesis of the lane
-(149,835 cells, of which 18,208 are registers) gives these figures:
+(149,835 cells and 20,121 flops) gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -44,8 +44,9 @@ the row grid is 317.376 x 149.580 um, with a core 0.54 um inside its outline
 a mirrored lane stay on the top's tracks.
 
 Note that this synthesis is more than twice the planned 68,000 cells per lane.
-When the lane shrinks, the outline is recomputed the same way and the top's die
-follows.
+Later netlists of 165,000 to 167,000 cells filled 59% to 62% of this core at
+placement, before the tree. When the lane shrinks, the outline is recomputed
+the same way and the top's die follows.
 
 Lane floorplan
 --------------
