@@ -403,28 +403,37 @@ lists them. These points are fixed on our side:
 Verification
 ------------
 
-The unit benches and the top testbench cover these points:
+The RTL carries three assertions:
+
+- ``a_mbist_exclusive`` (``kakisa_wsu``): while ``bist_select`` is high,
+  every lane enable is clear, no host command is valid and no lane holds
+  ``wb_valid``.
+- ``a_command_outside_mbist`` (``kakisa_wsu``): ``host_cmd_valid`` never
+  rises during an MBIST run.
+- ``a_error_two_cycles`` (``wsu_ahb``): the first cycle of an ERROR response
+  is always followed by the second.
+
+The top testbench covers these rules:
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Rule
-     - Test or assertion
+     - Run
    * - MBIST starts only on a change of a start level after every reset
-     - TAP start, TCK stopped, core reset, no run follows. Assertion that
-       ``bist_select`` rises only after an accepted start edge.
+     - TAP start, TCK stopped, core reset, no run follows
    * - MBIST starts only with every lane disabled and idle, and no
-       write-back or host command pending
+       write-back, library access or host command pending
      - Start request during a slot and during a command is refused and sets
-       ``rejected``. Assertion on the accept conditions.
-   * - A reset of either side drops the command in flight and no command
-       runs twice
-     - Each reset alone in every cycle of a command. Assertion that
-       ``host_cmd_valid`` rises only for a new request.
+       ``rejected``
+   * - A reset of either side drops the command in flight, no command runs
+       twice, and each command ends as exactly one of done or dropped
+     - Each reset alone in every cycle of a command
    * - TAP reaches Test-Logic-Reset under ``trst_n`` with TCK stopped
-     - TAP reset with TCK stopped, then an IDCODE scan.
+     - TAP reset with TCK stopped, then an IDCODE scan
    * - Bus latency exactly 3 with no reset
-     - Core reset while the bus streams, every beat checked 3 cycles later.
+     - Core reset while the bus streams, every beat checked 3 cycles later
    * - March C- finds a stuck bit in every macro
-     - Unit bench with a faulty macro model, one run per macro position.
+     - MBIST through the TAP and through AHB, with and without a forced
+       read-data fault

@@ -620,6 +620,14 @@ module kakisa_wsu
     .scan_out       (scan_out[TOP_CHAINS + LANE_SCAN_CHAINS*3 +: LANE_SCAN_CHAINS])
   );
 
+  // ASSERTIONS
+  // MBIST owns the SRAMs only while no lane or host command can reach them.
+  a_mbist_exclusive: assert property (@(posedge clk) disable iff (core_reset)
+    bist_select |-> (cfg_lane_enable == '0) && !host_cmd_valid && (lane_wb_valid == '0));
+
+  a_command_outside_mbist: assert property (@(posedge clk) disable iff (core_reset)
+    $rose(host_cmd_valid) |-> !mbist_running);
+
   // SCAN
   // The top's own chains are stitched after placement.
   assign scan_out[TOP_CHAINS-1:0] = '0;

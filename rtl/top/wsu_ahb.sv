@@ -182,6 +182,9 @@ module wsu_ahb
   assign hreadyout = (response_state != ACCESS) && (response_state != ERROR_FIRST);
   assign hresp = (response_state == ERROR_FIRST) || (response_state == ERROR_SECOND);
 
+  a_error_two_cycles: assert property (@(posedge hclk) disable iff (fabric_reset)
+    (hresp && !hreadyout) |=> (hresp && hreadyout));
+
   // DECODE
   assign is_stage = (access_word < STAGE_BASE + 14'd20);
   assign is_rdata = (access_word >= RDATA_BASE) && (access_word < RDATA_BASE + 14'd20);
