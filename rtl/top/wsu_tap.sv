@@ -169,13 +169,19 @@ module wsu_tap (
 
   // TDO ON THE FALLING EDGE
   always_ff @(negedge tck) begin
-    tdo_data <= (state == SHIFT_IR) ? ir_shift[0] : dr_shift[0];
+    if (state == SHIFT_IR) begin
+      tdo_data <= ir_shift[0];
+    end else if (state == SHIFT_DR) begin
+      tdo_data <= dr_shift[0];
+    end else begin
+      tdo_data <= 1'b0;
+    end
     tdo_enable <= (state == SHIFT_IR) || (state == SHIFT_DR);
   end
 
-  // The falling-edge flops have no reset, so the enable is also qualified by
-  // the TAP reset to keep it low while TCK has never run.
-  assign tdo = tdo_data;
+  // The falling-edge flops have no reset, so both outputs are also qualified
+  // by the TAP reset to keep them low while TCK has never run.
+  assign tdo = tdo_data & tap_reset_n;
   assign tdo_oe = tdo_enable & tap_reset_n;
 
 endmodule
