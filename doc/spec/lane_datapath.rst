@@ -10,16 +10,32 @@ Four units make it up:
 * ``lane_timing`` runs a Gardner detector on the interpolated T/2 stream, a PI
   loop filter and the timing phase accumulator.
 * ``lane_equalizer`` is a 2x2 butterfly of four sub-filters with five complex
-  T/2 taps each. It puts out one symbol per polarization at symbol rate and
-  adapts its taps by delayed decision-directed LMS.
-* ``lane_carrier`` derotates the equalized symbols, slices them to 16QAM,
-  drives a decision-directed phase detector, a PI loop filter and the phase
-  accumulator, and returns the equalizer's error.
+  T/2 taps each. It filters the first symbol of every beat and adapts its
+  taps by delayed decision-directed LMS.
+* ``lane_carrier`` derotates the equalized symbol, slices it to the 16QAM
+  corner points, drives a decision-directed phase detector, a PI loop filter
+  and the phase accumulator, and returns the equalizer's error.
 
-W is the replay width (``REPLAY_WIDTH``, 1 to 3, 2 by default). Every unit
-handles W symbols, which is 2W T/2 samples per polarization, in each cycle.
-Control ports and their timing towards the sequencer are in
-``spec/lane_control.rst``.
+W is the replay width (``REPLAY_WIDTH``, 1 to 3, 2 by default). The
+interpolator and the timing loop handle W symbols, which is 2W T/2 samples
+per polarization, in each cycle. Control ports and their timing towards the
+sequencer are in ``spec/lane_control.rst``.
+
+One symbol per beat
+~~~~~~~~~~~~~~~~~~~
+
+At W > 1 the equalizer and the carrier loop see only the first symbol of
+each beat (symbol ``Wb``), while the carrier phase still advances by W
+symbols a beat. This is a change from the architecture, where every unit
+processed W symbols. We made it for size: filtering W symbols took 160
+multipliers at W = 2, and the four units synthesized to about 128,000 cells,
+while the lane must fit 136,050 in all. With one symbol per beat the filter
+has 80 multipliers at every W.
+
+The loops adapt on half the symbols at W = 2, which the model's convergence
+tests show to be enough. The equalizer already adapted once per beat. The
+phase detector's gain per beat no longer depends on W, so one gain table
+serves every width (see Default gain table).
 
 Number formats
 --------------
@@ -90,7 +106,9 @@ Steps, beats and passes
 -----------------------
 
 The datapath is one pipeline that moves only in cycles in which ``advance``
-is high. ``advance`` is high when a replay beat of the running pass is in the
+is high. Its pipeline registers are clocked through clock gates enabled by
+``advance``, with ``scan_en`` on their test input, rather than through an
+enable on each register. ``advance`` is high when a replay beat of the running pass is in the
 interpolator's input register, and for the 16 drain steps after the pass's
 last beat. When the buffer stalls (``replay_valid`` low) every pipeline
 register of the four units holds. A pass therefore gives the same results for
@@ -215,8 +233,8 @@ Filter
 
 Tap ``k`` of the state word is sub-filter ``k div 5`` (XX, XY, YX, YY) at
 position ``p = k mod 5``. ``XY`` takes the Y input to the X output. The
-filter uses the 8-bit taps ``hf`` on the T/2 samples around each symbol
-centre ``2m``, position 2 on the centre:
+filter uses the 8-bit taps ``hf`` on the T/2 samples around the centre
+``2m`` of the beat's first symbol ``m = Wb``, position 2 on the centre:
 
 ``zX[m] = sat11(rnd(sum over p of hfXX[p] yX[2m+2-p] + hfXY[p] yY[2m+2-p], 6))``
 
@@ -224,8 +242,8 @@ centre ``2m``, position 2 on the centre:
 
 Each component is rounded and limited on its own. A unit centre tap
 (``h = 4096``, ``hf = 64``) passes ``y`` to ``z`` unchanged in scale. We
-filter with 8-bit taps because the 160 multipliers of the filter at W = 2
-set the size of the lane. The taps keep their full precision in ``H``, and
+filter with 8-bit taps because the 80 multipliers of the filter set the size
+of the lane. The taps keep their full precision in ``H``, and
 only the filtered symbols see the rounding.
 
 LMS update
@@ -254,21 +272,26 @@ Carrier loop
 Derotator and slicer
 ~~~~~~~~~~~~~~~~~~~~
 
-Symbol ``k`` (0 to W - 1) of carrier beat ``b`` is derotated by the phase
-``theta_(b,k)``, common to both polarizations. With ``u = theta >> 10``,
+The symbol of carrier beat ``b`` is derotated by the phase ``theta_b``,
+common to both polarizations. With ``u = theta >> 10``,
 ``s = S[u]`` and ``c = S[(u + 256) mod 1024]``, for each polarization:
 
 ``q = sat11(rnd(zI c + zQ s, 11)) + j sat11(rnd(zQ c - zI s, 11))``
 
 The sine table holds ``S[u] = round(2048 sin(2 pi u / 1024))`` for u = 0 to
 1023, limited to -2047 and 2047. The slicer maps each component of ``q`` to a
-level ``D(v)``: 3 for ``v >= 128``, 1 for ``0 <= v < 128``, -1 for
-``-128 <= v < 0`` and -3 for ``v < -128``.
+level ``D(v)``: 3 for ``v >= 0`` and -3 for ``v < 0``.
+
+The preamble holds only the 16QAM corner points, and a full 16QAM slicer has
+a false lock on them 26.6 degrees off, where a corner sits on the decision
+of (3, 1). In the model, cold starts at 0.06 to 0.19 turns and warm starts
+0.04 turns and 2 MHz off ended there with an EVM of 0.24 to 0.48. The corner
+slicer has no such point, and the same starts converge.
 
 Phase detector and filter
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``pd_b = sum over k and both polarizations of qQ D(qI) - qI D(qQ)``
+``pd_b = sum over both polarizations of qQ D(qI) - qI D(qQ)``
 
 This is the imaginary part of ``q conj(D)``, positive when the symbol leads
 its decision. With the loop enabled, for every beat ``b`` from 0 to M - 1:
@@ -280,12 +303,12 @@ Phase accumulator
 ~~~~~~~~~~~~~~~~~
 
 All phase sums are taken modulo 2^20. With ``f_b = F_b >> 8``, the pass-start
-values ``T`` and ``f``, ``F_b`` of the pass start for ``b < 0`` and
-``c_b = 0`` for ``b < 0``:
+value ``T``, ``F_b`` of the pass start for ``b < 0`` and ``c_b = 0`` for
+``b < 0``:
 
-* ``theta_(0,k) = T + k f`` with the loop enabled, else ``T``,
-* ``theta_(b+1,0) = theta_(b,0) + W f_(b-6) + c_(b-6)``,
-* ``theta_(b+1,k) = theta_(b+1,0) + k f_(b-6)``.
+* ``theta_0 = T``,
+* ``theta_(b+1) = theta_b + W f_(b-6) + c_(b-6)`` with the loop enabled,
+  else ``theta_b``.
 
 A detector output first moves the phase 7 beats later, and the derotator's
 input register to the applied phase register is exactly 7 steps. After beat
@@ -297,16 +320,85 @@ then holds the phase of the next symbol. ``pass_rewind`` sets
 Equalizer error
 ~~~~~~~~~~~~~~~
 
-For the beat's first symbol only (``k = 0``), and for each polarization,
-``eps = 64 D(qI) - qI + j (64 D(qQ) - qQ)`` is turned back into the
-equalizer's frame:
+For each polarization, ``eps = 64 D(qI) - qI + j (64 D(qQ) - qQ)`` is turned
+back into the equalizer's frame:
 
 ``e = sat12(rnd(epsI c8 - epsQ s8, 7)) + j sat12(rnd(epsQ c8 + epsI s8, 7))``
 
-with ``c8`` and ``s8`` the cosine and sine of ``theta_(b,0)`` rounded to 8
+with ``c8`` and ``s8`` the cosine and sine of ``theta_b`` rounded to 8
 bits, ``rnd(c, 4)`` limited to -127 and 127. The error thus follows the
 carrier loop's correction, so the taps do not learn the carrier phase. The
 short sine keeps this multiplier within one stage.
+
+Default gain table
+------------------
+
+The host loads the gain schedule through ``cfg_gains`` (format in
+``spec/lane_control.rst``). The table below is the default, used by the
+model and the lane testbench. It was chosen with the model at W = 2 and
+passes its convergence tests at W = 1, 2 and 3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - timing_kp
+     - timing_ki
+     - eq_mu
+     - carrier_kp
+     - carrier_ki
+     - Entry word
+   * - 0, 1 (pass 1)
+     - 0
+     - 15
+     - 15
+     - 15
+     - 15
+     - ``FFFF0``
+   * - 2, 3 (pass 1)
+     - 1
+     - 15
+     - 15
+     - 15
+     - 15
+     - ``FFFF1``
+   * - 4, 5 (pass 2)
+     - 1
+     - 15
+     - 4
+     - 4
+     - 1, 2
+     - ``144F1``, ``244F1``
+   * - 6, 7 (pass 2)
+     - 1
+     - 15
+     - 5
+     - 5
+     - 2, 3
+     - ``255F1``, ``355F1``
+   * - 8, 9 (pass 3)
+     - 1
+     - 8, 9
+     - 5
+     - 5
+     - 2, 3
+     - ``25581``, ``35591``
+   * - 10, 11 (pass 3)
+     - 1
+     - 10
+     - 6
+     - 6
+     - 3, 4
+     - ``366A1``, ``466A1``
+
+The whole word is ``466A1366A13559125581355F1255F1244F1144F1FFFF1FFFF1FFFF0FFFF0``.
+
+The timing rate integrator stays off in passes 1 and 2. The rate is not
+learned within a slot: after each rewind the next pass starts off by the pass
+length times the rate error, and the integrator's answer to that offset
+cancels what it learns from the drift. A rate restored 20 ppm off was written
+back 20.4 to 20.6 ppm off in the model, so the model's tests only require
+that the rate gets no worse than 10 ppm beyond its restored error.
 
 Pipeline
 --------
@@ -354,8 +446,8 @@ split into halves that the next stage adds.
        the error, ``pd`` and the error sums, then ``c_b``, ``F_b`` and ``e``
    * - ``+16``
      - carrier
-     - ``T`` and the symbol phases (the phase register of beat ``b + 7``
-       is loaded at the end of this step)
+     - ``T`` (the phase register of beat ``b + 7`` is loaded at the end of
+       this step)
    * - ``+16``, ``+17``
      - equalizer
      - scaled errors and signs, tap steps, added to ``H`` at the end of
@@ -364,9 +456,11 @@ split into halves that the next stage adds.
 Ports
 -----
 
-Every unit has the parameter ``W`` (``REPLAY_WIDTH``) and the ports ``clk``
-and ``reset`` (active high, synchronous). Beat buses hold sample or symbol 0
-at the LSB. A T/2 sample of ``y`` is 40 bits (XI 9:0, XQ 19:10, YI 29:20, YQ
+Every unit has the parameter ``W`` (``REPLAY_WIDTH``) and the ports ``clk``,
+``reset`` (active high, synchronous) and ``scan_en``, which holds the unit's
+clock gates open in scan test. Beat buses hold sample or symbol 0 at the LSB.
+The equalized beat ``eq_data`` keeps a field for each of the W symbols, and
+only symbol 0 carries data (the rest are zero). A T/2 sample of ``y`` is 40 bits (XI 9:0, XQ 19:10, YI 29:20, YQ
 39:30), a symbol of ``z`` is 44 bits (XI 10:0, XQ 21:11, YI 32:22, YQ 43:33),
 and ``eq_error`` is 48 bits (XI 11:0, XQ 23:12, YI 35:24, YQ 47:36).
 

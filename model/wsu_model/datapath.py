@@ -7,7 +7,8 @@ import numpy as np
 from .state import LaneState
 
 GAIN_OFF = 15
-TIMING_DELAY = 11          # beats from E_b to the phase it moves, less one
+TIMING_DELAY = 10          # beats from E_b to the phase it moves, less one
+RATE_DELAY = 11            # beats from R_b to the rate term it sets, less one
 CARRIER_DELAY = 6          # beats from pd_b to the phase it moves, less one
 LMS_DELAY = 12             # beats from an error to the taps it changes
 LEVEL_ONE = 64             # 16QAM level 1 at the interpolator and equalizer outputs
@@ -71,23 +72,28 @@ SINE = [max(-2047, min(2047, int(np.floor(2048 * np.sin(2 * np.pi * u / 1024) + 
 
 
 def decide(value):
-    if value >= 128:
-        return 3
-    if value >= 0:
-        return 1
-    if value >= -128:
-        return -1
-    return -3
+    """Corner decision: the preamble holds only the 16QAM corner points."""
+    return 3 if value >= 0 else -3
 
 
-def interpolate(a, b, c, d, mu):
+def interpolate(a, b, c, d, mu, mu2, mu3):
     v3 = -a + 3 * b - 3 * c + d
     v2 = 2 * a - 5 * b + 4 * c - d
     v1 = c - a
     v0 = 2 * b
-    t2 = v2 + ((v3 * mu) >> 10)
-    t1 = v1 + ((t2 * mu) >> 10)
-    return sat(v0 + ((t1 * mu) >> 10), 10)
+    return sat(rnd(1024 * v0 + v1 * mu + v2 * mu2 + v3 * mu3, 10), 10)
+
+
+def filter_tap(accumulator):
+    return sat(rnd(accumulator, 14), 8)
+
+
+def short_trig(value):
+    return max(-127, min(127, rnd(value, 4)))
+
+
+def sign(value):
+    return -1 if value < 0 else 1
 
 
 def look_ahead(width):
@@ -170,8 +176,8 @@ class Datapath:
         self.position %= 1 << 24
         rate_start = self.rate
         y = [[], [], [], []]
-        record = {"step": [], "mu": [], "timing_error": [], "z": [], "q": [], "pd": [],
-                  "position": []}
+        record = {"step": [], "mu": [], "timing_error": [], "y": [], "z": [], "q": [], "pd": [],
+                  "error": [], "position": []}
 
         # INTERPOLATOR AND TIMING LOOP
         rates = []
@@ -180,6 +186,8 @@ class Datapath:
             gains = gains_at(b)
             step = self.position >> 24
             mu = (self.position % (1 << 24)) >> 14
+            mu2 = (mu * mu) >> 10
+            mu3 = (mu2 * mu) >> 10
             record["step"].append(step)
             record["mu"].append(mu)
             record["position"].append(2 * W * b + start_odd + self.position / (1 << 24))
@@ -187,7 +195,9 @@ class Datapath:
                 n = j + start_odd + step
                 for comp in range(4):
                     y[comp].append(interpolate(sample(comp, n - 1), sample(comp, n),
-                                               sample(comp, n + 1), sample(comp, n + 2), mu))
+                                               sample(comp, n + 1), sample(comp, n + 2),
+                                               mu, mu2, mu3))
+            record["y"].append([[y[comp][j] for comp in range(4)] for j in range(2 * W * b, 2 * W * b + 2 * W)])
             error = 0
             for m in range(W * b, W * b + W):
                 for comp in range(4):
@@ -200,7 +210,7 @@ class Datapath:
                 self.rate = sat(self.rate + shr(error, gains.timing_ki), 24)
                 rates.append(self.rate)
                 proportional.append(shr(error, gains.timing_kp))
-                delayed_rate = rates[b - TIMING_DELAY] if b >= TIMING_DELAY else rate_start
+                delayed_rate = rates[b - RATE_DELAY] if b >= RATE_DELAY else rate_start
                 delayed_p = proportional[b - TIMING_DELAY] if b >= TIMING_DELAY else 0
                 self.position = lim_p(self.position + W * (delayed_rate >> 8) + delayed_p)
         if timing_on:
@@ -208,7 +218,15 @@ class Datapath:
                 self.position = lim_p(self.position + p)
         self.timing_symbols = W * B
 
+        def window(m, inp, p):
+            index = 2 * m + 2 - p
+            if index < 0:
+                return 0, 0
+            return y[2 * inp][index], y[2 * inp + 1][index]
+
         # EQUALIZER AND CARRIER LOOP
+        # The loops use the first symbol of every beat. The model still filters and derotates
+        # the others, so that a frozen replay can measure every symbol.
         f_start = self.freq >> 8
         theta0 = self.phase
         freqs = []
@@ -218,7 +236,7 @@ class Datapath:
             gains = gains_at(b)
             while pending and pending[0][0] <= b:
                 self._apply_update(pending.pop(0)[1])
-            taps = [(re >> 8, im >> 8) for re, im in self.taps]
+            taps = [(filter_tap(re), filter_tap(im)) for re, im in self.taps]
             symbols = []
             for k in range(W):
                 m = W * b + k
@@ -230,11 +248,10 @@ class Datapath:
                         base = (2 * out + inp) * 5
                         for p in range(5):
                             h_re, h_im = taps[base + p]
-                            s_re = y[2 * inp][2 * m + 2 - p]
-                            s_im = y[2 * inp + 1][2 * m + 2 - p]
+                            s_re, s_im = window(m, inp, p)
                             acc_re += h_re * s_re - h_im * s_im
                             acc_im += h_re * s_im + h_im * s_re
-                    z.append((sat(rnd(acc_re, 12), 11), sat(rnd(acc_im, 12), 11)))
+                    z.append((sat(rnd(acc_re, 6), 11), sat(rnd(acc_im, 6), 11)))
                 symbols.append(z)
             record["z"].append(symbols)
 
@@ -259,18 +276,20 @@ class Datapath:
                     q_im = sat(rnd(z_im * c - z_re * s, 11), 11)
                     d_re = decide(q_re)
                     d_im = decide(q_im)
-                    pd += q_im * d_re - q_re * d_im
+                    if k == 0:
+                        pd += q_im * d_re - q_re * d_im
                     q_symbol.append((q_re, q_im))
-                    eps.append((64 * d_re - q_re, 64 * d_im - q_im))
+                    eps.append((LEVEL_ONE * d_re - q_re, LEVEL_ONE * d_im - q_im))
                 q_beat.append(q_symbol)
                 if k == 0:
-                    errors = [(sat(rnd(er * c - ei * s, 11), 12), sat(rnd(ei * c + er * s, 11), 12))
+                    c8 = short_trig(c)
+                    s8 = short_trig(s)
+                    errors = [(sat(rnd(er * c8 - ei * s8, 7), 12), sat(rnd(ei * c8 + er * s8, 7), 12))
                               for er, ei in eps]
-                    m = W * b
-                    first_y = [[(y[2 * inp][2 * m + 2 - p], y[2 * inp + 1][2 * m + 2 - p])
-                                for p in range(5)] for inp in range(2)]
+                    first_y = [[window(W * b, inp, p) for p in range(5)] for inp in range(2)]
             record["q"].append(q_beat)
             record["pd"].append(pd)
+            record["error"].append(errors)
 
             # LOOP FILTER AND PHASE ACCUMULATOR
             if carrier_on:
@@ -282,9 +301,9 @@ class Datapath:
                 c_d = corrections[idx] if idx >= 0 else 0
                 theta0 = (theta0 + W * f_d + c_d) & PHASE_MASK
 
-            # LMS GRADIENT
+            # LMS STEP
             if equalizer_on:
-                pending.append((b + LMS_DELAY, self._gradient(errors, first_y, gains.eq_mu)))
+                pending.append((b + LMS_DELAY, self._step(errors, first_y, gains.eq_mu)))
 
         while pending:
             self._apply_update(pending.pop(0)[1])
@@ -295,16 +314,17 @@ class Datapath:
         self.carrier_symbols = W * M
         return record
 
-    def _gradient(self, errors, inputs, mu):
+    def _step(self, errors, inputs, mu):
+        """Sign-regressor step, e conj(sgn y), for every tap."""
         update = []
         for out in range(2):
-            e_re, e_im = errors[out]
+            a_re = shr(256 * errors[out][0], mu)
+            a_im = shr(256 * errors[out][1], mu)
             for inp in range(2):
                 for p in range(5):
-                    y_re, y_im = inputs[inp][p]
-                    g_re = e_re * y_re + e_im * y_im
-                    g_im = e_im * y_re - e_re * y_im
-                    update.append((shr(2 * g_re, mu), shr(2 * g_im, mu)))
+                    s_re = sign(inputs[inp][p][0])
+                    s_im = sign(inputs[inp][p][1])
+                    update.append((a_re * s_re + a_im * s_im, a_im * s_re - a_re * s_im))
         return update
 
     def _apply_update(self, update):

@@ -20,23 +20,19 @@ STATUS_WINDOW1 = 0x08
 STATUS_CLAMP = 0x10
 
 
-def default_gains(width=2):
-    """Gain table, entry 4*(pass-1)+step.
+def default_gains():
+    """Gain table, entry 4*(pass-1)+step, for every replay width.
 
-    At W = 3 the phase detector sums three symbols a beat and the loop delay
-    spans 21 symbols, so the carrier gains take one more shift.
+    The carrier and equalizer adapt on one symbol a beat, so their gains do
+    not depend on W.
     """
     table = []
     for timing_kp in (0, 0, 1, 1):
         table.append(Gains(timing_kp, 15, 15, 15, 15))
-    for eq_mu, carrier_kp, carrier_ki in ((3, 4, 1), (3, 4, 2), (4, 5, 2), (4, 5, 3)):
+    for eq_mu, carrier_kp, carrier_ki in ((4, 4, 1), (4, 4, 2), (5, 5, 2), (5, 5, 3)):
         table.append(Gains(1, 15, eq_mu, carrier_kp, carrier_ki))
-    for eq_mu, carrier_kp, carrier_ki, timing_ki in ((4, 5, 2, 8), (4, 5, 3, 9), (5, 6, 3, 10), (5, 6, 4, 10)):
+    for eq_mu, carrier_kp, carrier_ki, timing_ki in ((5, 5, 2, 8), (5, 5, 3, 9), (6, 6, 3, 10), (6, 6, 4, 10)):
         table.append(Gains(1, timing_ki, eq_mu, carrier_kp, carrier_ki))
-    if width == 3:
-        for entry in table[4:]:
-            entry.carrier_kp += 1
-            entry.carrier_ki += 1
     return table
 
 
@@ -66,7 +62,7 @@ class LaneConfig:
 
     def __post_init__(self):
         if self.gains is None:
-            self.gains = default_gains(self.width)
+            self.gains = default_gains()
 
     def chips(self):
         return m_sequence(self.seq_taps, self.seq_seed, self.seq_long)

@@ -1,10 +1,11 @@
-// Decision-directed carrier loop: derotator, 16QAM slicer, PI filter and phase accumulator.
+// Decision-directed carrier loop: derotator, corner slicer, PI filter and phase accumulator.
 module lane_carrier #(
   parameter int W = 2
 ) (
   input  logic            clk,
   input  logic            reset,
   input  logic            advance,
+  input  logic            scan_en,
 
   // STATE LOAD AND PASS CONTROL
   input  logic            dsp_load,
@@ -17,7 +18,9 @@ module lane_carrier #(
 
   // EQUALIZED BEAT
   input  logic            eq_valid,
-  input  logic [44*W-1:0] eq_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [44*W-1:0] eq_data,        // only the first symbol of a beat is equalized
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [11:0]     eq_gains,
 
   // EQUALIZER ERROR
@@ -30,7 +33,17 @@ module lane_carrier #(
   output logic [15:0]     cur_carrier_freq
 );
 
-  localparam int STREAMS = 2 * W;  // symbol and polarization pairs per beat
+  localparam int STREAMS = 2;      // the first symbol's two polarizations
+
+  // STEP CLOCK
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
 
   // GAIN SHIFT
   function automatic logic signed [23:0] gain_shift(input logic signed [23:0] value, input logic [3:0] gain);
@@ -45,15 +58,10 @@ module lane_carrier #(
   endfunction
 
   // SLICER LEVEL
-  function automatic logic signed [2:0] slice(input logic signed [10:0] value);
-    if (value >= 11'sd128)
-      slice = 3'sd3;
-    else if (value >= 11'sd0)
-      slice = 3'sd1;
-    else if (value >= -11'sd128)
-      slice = -3'sd1;
-    else
-      slice = -3'sd3;
+  // The preamble holds only the 16QAM corner points. A full 16QAM slicer has a
+  // false lock 26.6 degrees off on them, so every component is decided to +-3.
+  function automatic logic signed [2:0] slice(input logic negative);
+    slice = negative ? -3'sd3 : 3'sd3;
   endfunction
 
   // FREQUENCY LIMIT
@@ -71,7 +79,7 @@ module lane_carrier #(
   // LOOP STATE
   logic               loop_on;
   logic [9:0]         symbol_count;
-  logic [19:0]        theta [W];
+  logic [19:0]        theta;
   logic signed [23:0] frequency;
   logic signed [15:0] frequency_word;
   logic [19:0]        frequency_step;
@@ -80,10 +88,10 @@ module lane_carrier #(
   logic signed [23:0] scaled_detector;
 
   // APPLIED PHASE
-  logic signed [11:0] table_sine [W];
-  logic signed [11:0] table_cosine [W];
-  logic signed [11:0] applied_sine [W];
-  logic signed [11:0] applied_cosine [W];
+  logic signed [11:0] table_sine;
+  logic signed [11:0] table_cosine;
+  logic signed [11:0] applied_sine;
+  logic signed [11:0] applied_cosine;
 
   // PIPELINE
   logic               c0_valid;
@@ -152,14 +160,12 @@ module lane_carrier #(
   assign gated_step       = (beat_enters && loop_on) ? 20'(W) * frequency_step : 20'd0;
   assign gated_correction = correction_due ? c5_correction : 20'd0;
 
-  // SINE TABLES
-  for (genvar k = 0; k < W; k++) begin : g_table
-    lane_carrier_sine u_sine (
-      .phase  (theta[k][19:10]),
-      .sine   (table_sine[k]),
-      .cosine (table_cosine[k])
-    );
-  end
+  // SINE TABLE
+  lane_carrier_sine u_sine (
+    .phase  (theta[19:10]),
+    .sine   (table_sine),
+    .cosine (table_cosine)
+  );
 
   // PHASE ACCUMULATOR
   always_ff @(posedge clk) begin
@@ -167,27 +173,20 @@ module lane_carrier #(
       loop_on      <= 1'b0;
       symbol_count <= '0;
       frequency    <= '0;
-      for (int k = 0; k < W; k++)
-        theta[k] <= '0;
+      theta        <= '0;
     end else if (dsp_load) begin
       frequency <= {load_carrier_freq, 8'd0};
-      for (int k = 0; k < W; k++)
-        theta[k] <= {load_carrier_phase, 4'd0};
+      theta     <= {load_carrier_phase, 4'd0};
     end else if (pass_begin) begin
       loop_on      <= carrier_enable;
       symbol_count <= '0;
-      for (int k = 0; k < W; k++)
-        theta[k] <= carrier_enable ? theta[0] + 20'(k) * frequency_step : theta[0];
     end else if (rewind_active && rewind_bit == 4'd0) begin
-      theta[0] <= theta[0] - rewind_next;
+      theta <= theta - rewind_next;
     end else if (advance) begin
       if (beat_enters)
         symbol_count <= symbol_count + 10'(W);
-      if (loop_on) begin
-        theta[0] <= theta[0] + gated_step + gated_correction;
-        for (int k = 1; k < W; k++)
-          theta[k] <= theta[0] + gated_step + gated_correction + 20'(k) * frequency_step;
-      end
+      if (loop_on)
+        theta <= theta + gated_step + gated_correction;
       if (loop_on && c4_valid)
         frequency <= saturate_frequency(frequency, gain_shift(scaled_detector, c4_gains[11:8]));
     end
@@ -238,18 +237,14 @@ module lane_carrier #(
   end
 
   // DEROTATOR INPUT AND APPLIED PHASE
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int i = 0; i < STREAMS; i++) begin
-        c0_zi[i] <= eq_data[22*i +: 11];
-        c0_zq[i] <= eq_data[22*i+11 +: 11];
-      end
-      c0_gains <= eq_gains;
-      for (int k = 0; k < W; k++) begin
-        applied_sine[k]   <= table_sine[k];
-        applied_cosine[k] <= table_cosine[k];
-      end
+  always_ff @(posedge step_clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      c0_zi[i] <= eq_data[22*i +: 11];
+      c0_zq[i] <= eq_data[22*i+11 +: 11];
     end
+    c0_gains       <= eq_gains;
+    applied_sine   <= table_sine;
+    applied_cosine <= table_cosine;
   end
 
   // The error is turned back with an 8-bit sine, 1.0 = 128, to keep its multiplier in one stage.
@@ -267,36 +262,30 @@ module lane_carrier #(
   // DEROTATOR PRODUCTS
   // The sine and cosine are split at bit 6 to keep each multiplier within one
   // stage, and the halves are added with the rounding in the next.
-  logic signed [5:0] cosine_high [W];
-  logic signed [5:0] sine_high [W];
-  logic signed [6:0] cosine_low [W];
-  logic signed [6:0] sine_low [W];
+  logic signed [5:0] cosine_high;
+  logic signed [5:0] sine_high;
+  logic signed [6:0] cosine_low;
+  logic signed [6:0] sine_low;
 
-  always_comb begin
-    for (int k = 0; k < W; k++) begin
-      cosine_high[k] = applied_cosine[k][11:6];
-      sine_high[k]   = applied_sine[k][11:6];
-      cosine_low[k]  = {1'b0, applied_cosine[k][5:0]};
-      sine_low[k]    = {1'b0, applied_sine[k][5:0]};
-    end
-  end
+  assign cosine_high = applied_cosine[11:6];
+  assign sine_high   = applied_sine[11:6];
+  assign cosine_low  = {1'b0, applied_cosine[5:0]};
+  assign sine_low    = {1'b0, applied_sine[5:0]};
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int i = 0; i < STREAMS; i++) begin
-        c1_ic_high[i] <= c0_zi[i] * cosine_high[i/2];
-        c1_qs_high[i] <= c0_zq[i] * sine_high[i/2];
-        c1_qc_high[i] <= c0_zq[i] * cosine_high[i/2];
-        c1_is_high[i] <= c0_zi[i] * sine_high[i/2];
-        c1_ic_low[i]  <= c0_zi[i] * cosine_low[i/2];
-        c1_qs_low[i]  <= c0_zq[i] * sine_low[i/2];
-        c1_qc_low[i]  <= c0_zq[i] * cosine_low[i/2];
-        c1_is_low[i]  <= c0_zi[i] * sine_low[i/2];
-      end
-      c1_sine   <= short_rotation(applied_sine[0]);
-      c1_cosine <= short_rotation(applied_cosine[0]);
-      c1_gains  <= c0_gains;
+  always_ff @(posedge step_clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      c1_ic_high[i] <= c0_zi[i] * cosine_high;
+      c1_qs_high[i] <= c0_zq[i] * sine_high;
+      c1_qc_high[i] <= c0_zq[i] * cosine_high;
+      c1_is_high[i] <= c0_zi[i] * sine_high;
+      c1_ic_low[i]  <= c0_zi[i] * cosine_low;
+      c1_qs_low[i]  <= c0_zq[i] * sine_low;
+      c1_qc_low[i]  <= c0_zq[i] * cosine_low;
+      c1_is_low[i]  <= c0_zi[i] * sine_low;
     end
+    c1_sine   <= short_rotation(applied_sine);
+    c1_cosine <= short_rotation(applied_cosine);
+    c1_gains  <= c0_gains;
   end
 
   // DEROTATED SYMBOLS
@@ -314,16 +303,14 @@ module lane_carrier #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int i = 0; i < STREAMS; i++) begin
-        c2_qi[i] <= saturate_symbol(rounded_i[i]);
-        c2_qq[i] <= saturate_symbol(rounded_q[i]);
-      end
-      c2_sine   <= c1_sine;
-      c2_cosine <= c1_cosine;
-      c2_gains  <= c1_gains;
+  always_ff @(posedge step_clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      c2_qi[i] <= saturate_symbol(rounded_i[i]);
+      c2_qq[i] <= saturate_symbol(rounded_q[i]);
     end
+    c2_sine   <= c1_sine;
+    c2_cosine <= c1_cosine;
+    c2_gains  <= c1_gains;
   end
 
   function automatic logic signed [10:0] saturate_symbol(input logic signed [12:0] value);
@@ -336,24 +323,22 @@ module lane_carrier #(
   endfunction
 
   // SLICER AND ERROR
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int i = 0; i < STREAMS; i++) begin
-        c3_lead[i] <= 14'(c2_qq[i]) * 14'(slice(c2_qi[i]));
-        c3_lag[i]  <= 14'(c2_qi[i]) * 14'(slice(c2_qq[i]));
-      end
-      for (int p = 0; p < 2; p++) begin
-        c3_level_i[p] <= slice(c2_qi[p]);
-        c3_level_q[p] <= slice(c2_qq[p]);
-        c3_ic[p]      <= c2_qi[p] * c2_cosine;
-        c3_qs[p]      <= c2_qq[p] * c2_sine;
-        c3_qc[p]      <= c2_qq[p] * c2_cosine;
-        c3_is[p]      <= c2_qi[p] * c2_sine;
-      end
-      c3_sine   <= c2_sine;
-      c3_cosine <= c2_cosine;
-      c3_gains  <= c2_gains;
+  always_ff @(posedge step_clk) begin
+    for (int i = 0; i < STREAMS; i++) begin
+      c3_lead[i] <= 14'(c2_qq[i]) * 14'(slice(c2_qi[i][10]));
+      c3_lag[i]  <= 14'(c2_qi[i]) * 14'(slice(c2_qq[i][10]));
     end
+    for (int p = 0; p < 2; p++) begin
+      c3_level_i[p] <= slice(c2_qi[p][10]);
+      c3_level_q[p] <= slice(c2_qq[p][10]);
+      c3_ic[p]      <= c2_qi[p] * c2_cosine;
+      c3_qs[p]      <= c2_qq[p] * c2_sine;
+      c3_qc[p]      <= c2_qq[p] * c2_cosine;
+      c3_is[p]      <= c2_qi[p] * c2_sine;
+    end
+    c3_sine   <= c2_sine;
+    c3_cosine <= c2_cosine;
+    c3_gains  <= c2_gains;
   end
 
   // PHASE DETECTOR AND ERROR ROTATION
@@ -380,15 +365,13 @@ module lane_carrier #(
       detector_sum = detector_sum + 18'(c3_lead[i]) - 18'(c3_lag[i]);
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c4_detector <= detector_sum;
-      for (int p = 0; p < 2; p++) begin
-        c4_rotated_i[p] <= 21'(decision_ic[p] - decision_qs[p]) * 21'sd64 - 21'(c3_ic[p]) + 21'(c3_qs[p]);
-        c4_rotated_q[p] <= 21'(decision_qc[p] + decision_is[p]) * 21'sd64 - 21'(c3_qc[p]) - 21'(c3_is[p]);
-      end
-      c4_gains <= c3_gains;
+  always_ff @(posedge step_clk) begin
+    c4_detector <= detector_sum;
+    for (int p = 0; p < 2; p++) begin
+      c4_rotated_i[p] <= 21'(decision_ic[p] - decision_qs[p]) * 21'sd64 - 21'(c3_ic[p]) + 21'(c3_qs[p]);
+      c4_rotated_q[p] <= 21'(decision_qc[p] + decision_is[p]) * 21'sd64 - 21'(c3_qc[p]) - 21'(c3_is[p]);
     end
+    c4_gains <= c3_gains;
   end
 
   // LOOP FILTER AND EQUALIZER ERROR
@@ -414,22 +397,20 @@ module lane_carrier #(
       saturate_error = value[11:0];
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      c5_correction <= proportional;
-      for (int p = 0; p < 2; p++) begin
-        c5_error_i[p] <= saturate_error(rotated_i[p]);
-        c5_error_q[p] <= saturate_error(rotated_q[p]);
-      end
-      c5_mu <= c4_gains[3:0];
+  always_ff @(posedge step_clk) begin
+    c5_correction <= proportional;
+    for (int p = 0; p < 2; p++) begin
+      c5_error_i[p] <= saturate_error(rotated_i[p]);
+      c5_error_q[p] <= saturate_error(rotated_q[p]);
     end
+    c5_mu <= c4_gains[3:0];
   end
 
   // OUTPUTS
   assign error_valid       = c5_valid;
   assign eq_error          = {c5_error_q[1], c5_error_i[1], c5_error_q[0], c5_error_i[0]};
   assign error_mu          = c5_mu;
-  assign cur_carrier_phase = theta[0][19:4];
+  assign cur_carrier_phase = theta[19:4];
   assign cur_carrier_freq  = frequency_word;
 
   // LOOP DELAY CHECK

@@ -5,6 +5,7 @@ module lane_equalizer #(
   input  logic            clk,
   input  logic            reset,
   input  logic            advance,
+  input  logic            scan_en,
 
   // STATE LOAD AND PASS CONTROL
   input  logic            dsp_load,
@@ -14,7 +15,9 @@ module lane_equalizer #(
 
   // INTERPOLATED BEAT
   input  logic            interp_valid,
-  input  logic [80*W-1:0] interp_data,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [80*W-1:0] interp_data,    // the filter reads five samples around the first symbol
+  /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [19:0]     interp_gains,   // timing gains unused here
   /* verilator lint_on UNUSEDSIGNAL */
@@ -37,6 +40,26 @@ module lane_equalizer #(
   localparam int WINDOW    = SAMPLES + 4; // two samples of history and two of look-ahead
   localparam int TAPS      = 20;
   localparam int LMS_DELAY = 9;           // steps from the products to the carrier's error
+
+  // STEP CLOCKS
+  // Pipeline registers move only on a step, and the taps only when written.
+  logic step_clk;
+  logic tap_clk;
+  logic tap_write;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_tap_gate (
+    .clk         (clk),
+    .enable      (tap_write),
+    .test_enable (scan_en),
+    .gated_clk   (tap_clk)
+  );
 
   // GAIN SHIFT
   function automatic logic signed [19:0] gain_shift(input logic signed [19:0] value, input logic [3:0] gain);
@@ -114,11 +137,9 @@ module lane_equalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      centre       <= interp_data;
-      centre_gains <= interp_gains[19:8];
-    end
+  always_ff @(posedge step_clk) begin
+    centre       <= interp_data;
+    centre_gains <= interp_gains[19:8];
   end
 
   // Window sample i holds T/2 sample 2Wb - 2 + i of the beat being formed.
@@ -133,93 +154,86 @@ module lane_equalizer #(
   end
 
   // FILTER PRODUCTS
-  // Product index ((k * 4 + sub) * 5 + p): symbol k, sub-filter sub = 2 out + in, position p.
+  // Only the first symbol of the beat is filtered. Product index (sub * 5 + p):
+  // sub-filter sub = 2 out + in, position p.
   logic               e1_valid;
   logic [11:0]        e1_gains;
-  logic signed [17:0] e1_rr [W*TAPS];
-  logic signed [17:0] e1_qq [W*TAPS];
-  logic signed [17:0] e1_rq [W*TAPS];
-  logic signed [17:0] e1_qr [W*TAPS];
+  logic signed [17:0] e1_rr [TAPS];
+  logic signed [17:0] e1_qq [TAPS];
+  logic signed [17:0] e1_rq [TAPS];
+  logic signed [17:0] e1_qr [TAPS];
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int k = 0; k < W; k++) begin
-        for (int sub = 0; sub < 4; sub++) begin
-          for (int p = 0; p < 5; p++) begin
-            e1_rr[(k*4+sub)*5+p] <= coef_re[sub*5+p] * sample_re[sub%2][2*k+4-p];
-            e1_qq[(k*4+sub)*5+p] <= coef_im[sub*5+p] * sample_im[sub%2][2*k+4-p];
-            e1_rq[(k*4+sub)*5+p] <= coef_re[sub*5+p] * sample_im[sub%2][2*k+4-p];
-            e1_qr[(k*4+sub)*5+p] <= coef_im[sub*5+p] * sample_re[sub%2][2*k+4-p];
-          end
-        end
+  always_ff @(posedge step_clk) begin
+    for (int sub = 0; sub < 4; sub++) begin
+      for (int p = 0; p < 5; p++) begin
+        e1_rr[sub*5+p] <= coef_re[sub*5+p] * sample_re[sub%2][4-p];
+        e1_qq[sub*5+p] <= coef_im[sub*5+p] * sample_im[sub%2][4-p];
+        e1_rq[sub*5+p] <= coef_re[sub*5+p] * sample_im[sub%2][4-p];
+        e1_qr[sub*5+p] <= coef_im[sub*5+p] * sample_re[sub%2][4-p];
       end
-      e1_gains <= centre_gains;
     end
+    e1_gains <= centre_gains;
   end
 
   // PARTIAL SUMS
-  // Index (k * 4 + sub): four sums of five products per sub-filter, one per product kind.
+  // Four sums of five products per sub-filter, one per product kind.
   logic               e2_valid;
   logic [11:0]        e2_gains;
-  logic signed [20:0] e2_rr [W*4];
-  logic signed [20:0] e2_qq [W*4];
-  logic signed [20:0] e2_rq [W*4];
-  logic signed [20:0] e2_qr [W*4];
-  logic signed [20:0] sum_rr [W*4];
-  logic signed [20:0] sum_qq [W*4];
-  logic signed [20:0] sum_rq [W*4];
-  logic signed [20:0] sum_qr [W*4];
+  logic signed [20:0] e2_rr [4];
+  logic signed [20:0] e2_qq [4];
+  logic signed [20:0] e2_rq [4];
+  logic signed [20:0] e2_qr [4];
+  logic signed [20:0] sum_rr [4];
+  logic signed [20:0] sum_qq [4];
+  logic signed [20:0] sum_rq [4];
+  logic signed [20:0] sum_qr [4];
 
   always_comb begin
-    for (int j = 0; j < W * 4; j++) begin
-      sum_rr[j] = '0;
-      sum_qq[j] = '0;
-      sum_rq[j] = '0;
-      sum_qr[j] = '0;
+    for (int sub = 0; sub < 4; sub++) begin
+      sum_rr[sub] = '0;
+      sum_qq[sub] = '0;
+      sum_rq[sub] = '0;
+      sum_qr[sub] = '0;
       for (int p = 0; p < 5; p++) begin
-        sum_rr[j] = sum_rr[j] + 21'(e1_rr[j*5+p]);
-        sum_qq[j] = sum_qq[j] + 21'(e1_qq[j*5+p]);
-        sum_rq[j] = sum_rq[j] + 21'(e1_rq[j*5+p]);
-        sum_qr[j] = sum_qr[j] + 21'(e1_qr[j*5+p]);
+        sum_rr[sub] = sum_rr[sub] + 21'(e1_rr[sub*5+p]);
+        sum_qq[sub] = sum_qq[sub] + 21'(e1_qq[sub*5+p]);
+        sum_rq[sub] = sum_rq[sub] + 21'(e1_rq[sub*5+p]);
+        sum_qr[sub] = sum_qr[sub] + 21'(e1_qr[sub*5+p]);
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int j = 0; j < W * 4; j++) begin
-        e2_rr[j] <= sum_rr[j];
-        e2_qq[j] <= sum_qq[j];
-        e2_rq[j] <= sum_rq[j];
-        e2_qr[j] <= sum_qr[j];
-      end
-      e2_gains <= e1_gains;
+  always_ff @(posedge step_clk) begin
+    for (int sub = 0; sub < 4; sub++) begin
+      e2_rr[sub] <= sum_rr[sub];
+      e2_qq[sub] <= sum_qq[sub];
+      e2_rq[sub] <= sum_rq[sub];
+      e2_qr[sub] <= sum_qr[sub];
     end
+    e2_gains <= e1_gains;
   end
 
-  // EQUALIZED SYMBOLS
+  // EQUALIZED SYMBOL
   logic               e3_valid;
   logic [11:0]        e3_gains;
-  logic signed [10:0] e3_re [W*2];
-  logic signed [10:0] e3_im [W*2];
-  logic signed [22:0] output_re [W*2];
-  logic signed [22:0] output_im [W*2];
+  logic signed [10:0] e3_re [2];
+  logic signed [10:0] e3_im [2];
+  logic signed [22:0] output_re [2];
+  logic signed [22:0] output_im [2];
 
   always_comb begin
-    for (int j = 0; j < W * 2; j++) begin
-      output_re[j] = (23'(e2_rr[2*j]) - 23'(e2_qq[2*j]) + 23'(e2_rr[2*j+1]) - 23'(e2_qq[2*j+1]) + 23'sd32) >>> 6;
-      output_im[j] = (23'(e2_rq[2*j]) + 23'(e2_qr[2*j]) + 23'(e2_rq[2*j+1]) + 23'(e2_qr[2*j+1]) + 23'sd32) >>> 6;
+    for (int o = 0; o < 2; o++) begin
+      output_re[o] = (23'(e2_rr[2*o]) - 23'(e2_qq[2*o]) + 23'(e2_rr[2*o+1]) - 23'(e2_qq[2*o+1]) + 23'sd32) >>> 6;
+      output_im[o] = (23'(e2_rq[2*o]) + 23'(e2_qr[2*o]) + 23'(e2_rq[2*o+1]) + 23'(e2_qr[2*o+1]) + 23'sd32) >>> 6;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int j = 0; j < W * 2; j++) begin
-        e3_re[j] <= saturate_symbol(16'(output_re[j]));
-        e3_im[j] <= saturate_symbol(16'(output_im[j]));
-      end
-      e3_gains <= e2_gains;
+  always_ff @(posedge step_clk) begin
+    for (int o = 0; o < 2; o++) begin
+      e3_re[o] <= saturate_symbol(16'(output_re[o]));
+      e3_im[o] <= saturate_symbol(16'(output_im[o]));
     end
+    e3_gains <= e2_gains;
   end
 
   always_ff @(posedge clk) begin
@@ -234,11 +248,8 @@ module lane_equalizer #(
     end
   end
 
-  for (genvar j = 0; j < W * 2; j++) begin : g_output
-    assign eq_data[22*j +: 11]    = e3_re[j];
-    assign eq_data[22*j+11 +: 11] = e3_im[j];
-  end
-
+  // The bus keeps a slot per symbol of the beat, and only the first carries data.
+  assign eq_data  = (44*W)'({e3_im[1], e3_re[1], e3_im[0], e3_re[0]});
   assign eq_valid = e3_valid;
   assign eq_gains = e3_gains;
 
@@ -266,12 +277,10 @@ module lane_equalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      lms_signs[0] <= signs;
-      for (int d = 1; d < LMS_DELAY; d++)
-        lms_signs[d] <= lms_signs[d-1];
-    end
+  always_ff @(posedge step_clk) begin
+    lms_signs[0] <= signs;
+    for (int d = 1; d < LMS_DELAY; d++)
+      lms_signs[d] <= lms_signs[d-1];
   end
 
   // SCALED ERROR
@@ -288,14 +297,12 @@ module lane_equalizer #(
   logic signed [19:0] l1_im [2];
   logic [19:0]        l1_signs;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int o = 0; o < 2; o++) begin
-        l1_re[o] <= gain_shift(20'(error_re[o]) <<< 8, error_mu);
-        l1_im[o] <= gain_shift(20'(error_im[o]) <<< 8, error_mu);
-      end
-      l1_signs <= lms_signs[LMS_DELAY-1];
+  always_ff @(posedge step_clk) begin
+    for (int o = 0; o < 2; o++) begin
+      l1_re[o] <= gain_shift(20'(error_re[o]) <<< 8, error_mu);
+      l1_im[o] <= gain_shift(20'(error_im[o]) <<< 8, error_mu);
     end
+    l1_signs <= lms_signs[LMS_DELAY-1];
   end
 
   // TAP INCREMENTS
@@ -323,12 +330,10 @@ module lane_equalizer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int t = 0; t < TAPS; t++) begin
-        l2_re[t] <= step_re[t];
-        l2_im[t] <= step_im[t];
-      end
+  always_ff @(posedge step_clk) begin
+    for (int t = 0; t < TAPS; t++) begin
+      l2_re[t] <= step_re[t];
+      l2_im[t] <= step_im[t];
     end
   end
 
@@ -353,26 +358,28 @@ module lane_equalizer #(
     end
   end
 
+  assign tap_write = reset || dsp_load || (advance && adapt_on && l2_valid && !pass_begin);
+
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset)
       adapt_on <= 1'b0;
-      for (int t = 0; t < TAPS; t++) begin
+    else if (pass_begin && !dsp_load)
+      adapt_on <= equalizer_enable;
+  end
+
+  always_ff @(posedge tap_clk) begin
+    for (int t = 0; t < TAPS; t++) begin
+      if (reset) begin
         tap_re[t]  <= '0;
         tap_im[t]  <= '0;
         coef_re[t] <= '0;
         coef_im[t] <= '0;
-      end
-    end else if (dsp_load) begin
-      for (int t = 0; t < TAPS; t++) begin
+      end else if (dsp_load) begin
         tap_re[t]  <= {load_taps[28*t +: 14], 8'd0};
         tap_im[t]  <= {load_taps[28*t+14 +: 14], 8'd0};
         coef_re[t] <= filter_tap({load_taps[28*t +: 14], 8'd0});
         coef_im[t] <= filter_tap({load_taps[28*t+14 +: 14], 8'd0});
-      end
-    end else if (pass_begin) begin
-      adapt_on <= equalizer_enable;
-    end else if (advance && adapt_on && l2_valid) begin
-      for (int t = 0; t < TAPS; t++) begin
+      end else begin
         tap_re[t]  <= next_re[t];
         tap_im[t]  <= next_im[t];
         coef_re[t] <= filter_tap(next_re[t]);

@@ -4,6 +4,7 @@ module lane_interpolator #(
 ) (
   input  logic            clk,
   input  logic            reset,
+  input  logic            scan_en,
 
   // PASS CONTROL
   input  logic            pass_begin,
@@ -112,6 +113,25 @@ module lane_interpolator #(
 
   assign advance = stepping;
 
+  // STEP CLOCKS
+  // The beat window also clears at a pass start.
+  logic step_clk;
+  logic window_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (stepping),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (stepping || reset || pass_begin),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (reset)
       idle <= 1'b1;
@@ -129,13 +149,13 @@ module lane_interpolator #(
   logic            centre_valid;
   logic [19:0]     centre_gains;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (reset || pass_begin) begin
       for (int a = 1; a < AGES; a++) begin
         held_data[a]  <= '0;
         held_valid[a] <= 1'b0;
       end
-    end else if (advance) begin
+    end else begin
       held_data[1]  <= in_data;
       held_valid[1] <= in_valid;
       for (int a = 2; a < AGES; a++) begin
@@ -145,12 +165,10 @@ module lane_interpolator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      held_gains[1] <= in_gains;
-      for (int a = 2; a <= LOOKAHEAD; a++)
-        held_gains[a] <= held_gains[a-1];
-    end
+  always_ff @(posedge step_clk) begin
+    held_gains[1] <= in_gains;
+    for (int a = 2; a <= LOOKAHEAD; a++)
+      held_gains[a] <= held_gains[a-1];
   end
 
   assign centre_valid = held_valid[LOOKAHEAD];
@@ -223,10 +241,10 @@ module lane_interpolator #(
   // each multiplier fits one stage, and the halves are added in the next.
   logic               s_valid [1:5];
   logic [19:0]        s_gains [1:5];
-  logic signed [10:0] s1_mu [SAMPLES];
-  logic signed [10:0] s2_mu [SAMPLES];
-  logic signed [10:0] s2_square [SAMPLES];
-  logic signed [10:0] s3_cube [SAMPLES];
+  logic signed [10:0] s1_mu;
+  logic signed [10:0] s2_mu;
+  logic signed [10:0] s2_square;
+  logic signed [10:0] s3_cube;
   logic signed [10:0] s1_coef3 [POINTS];
   logic signed [11:0] s1_coef2 [POINTS];
   logic signed [8:0]  s1_coef1 [POINTS];
@@ -246,23 +264,22 @@ module lane_interpolator #(
   logic signed [8:0]  s4_coef0 [POINTS];
   logic signed [9:0]  s5_sample [POINTS];
 
-  logic signed [21:0] square_product [SAMPLES];
-  logic signed [21:0] cube_product [SAMPLES];
-  logic signed [5:0]  square_low [SAMPLES];
-  logic signed [5:0]  square_high [SAMPLES];
-  logic signed [5:0]  cube_low [SAMPLES];
-  logic signed [5:0]  cube_high [SAMPLES];
+  logic signed [21:0] square_product;
+  logic signed [21:0] cube_product;
+  logic signed [5:0]  square_low;
+  logic signed [5:0]  square_high;
+  logic signed [5:0]  cube_low;
+  logic signed [5:0]  cube_high;
   logic signed [24:0] sum [POINTS];
 
+  assign square_product = s1_mu * s1_mu;
+  assign cube_product   = s2_square * s2_mu;
+  assign square_low     = {1'b0, s2_square[4:0]};
+  assign square_high    = {1'b0, s2_square[9:5]};
+  assign cube_low       = {1'b0, s3_cube[4:0]};
+  assign cube_high      = {1'b0, s3_cube[9:5]};
+
   always_comb begin
-    for (int j = 0; j < SAMPLES; j++) begin
-      square_product[j] = s1_mu[j] * s1_mu[j];
-      cube_product[j]   = s2_square[j] * s2_mu[j];
-      square_low[j]     = {1'b0, s2_square[j][4:0]};
-      square_high[j]    = {1'b0, s2_square[j][9:5]};
-      cube_low[j]       = {1'b0, s3_cube[j][4:0]};
-      cube_high[j]      = {1'b0, s3_cube[j][9:5]};
-    end
     for (int n = 0; n < POINTS; n++)
       sum[n] = (25'(s4_coef0[n]) <<< 10) + 25'(s4_terms[n]) + (25'(s4_high3[n]) <<< 5) + 25'(s4_low3[n]) + 25'sd512;
   end
@@ -289,37 +306,33 @@ module lane_interpolator #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s_gains[1] <= centre_gains;
-      for (int s = 2; s <= 5; s++)
-        s_gains[s] <= s_gains[s-1];
-      for (int j = 0; j < SAMPLES; j++) begin
-        s1_mu[j]     <= {1'b0, timing_fraction};
-        s2_mu[j]     <= s1_mu[j];
-        s2_square[j] <= {1'b0, square_product[j][19:10]};
-        s3_cube[j]   <= {1'b0, cube_product[j][19:10]};
-      end
-      for (int n = 0; n < POINTS; n++) begin
-        s1_coef3[n]  <= coef3[n];
-        s1_coef2[n]  <= coef2[n];
-        s1_coef1[n]  <= coef1[n];
-        s1_coef0[n]  <= coef0[n];
-        s2_term1[n]  <= s1_coef1[n] * s1_mu[n/4];
-        s2_coef3[n]  <= s1_coef3[n];
-        s2_coef2[n]  <= s1_coef2[n];
-        s2_coef0[n]  <= s1_coef0[n];
-        s3_term1[n]  <= s2_term1[n];
-        s3_low2[n]   <= s2_coef2[n] * square_low[n/4];
-        s3_high2[n]  <= s2_coef2[n] * square_high[n/4];
-        s3_coef3[n]  <= s2_coef3[n];
-        s3_coef0[n]  <= s2_coef0[n];
-        s4_terms[n]  <= 24'(s3_term1[n]) + (24'(s3_high2[n]) <<< 5) + 24'(s3_low2[n]);
-        s4_low3[n]   <= s3_coef3[n] * cube_low[n/4];
-        s4_high3[n]  <= s3_coef3[n] * cube_high[n/4];
-        s4_coef0[n]  <= s3_coef0[n];
-        s5_sample[n] <= saturate_sample(sum[n]);
-      end
+  always_ff @(posedge step_clk) begin
+    s_gains[1] <= centre_gains;
+    for (int s = 2; s <= 5; s++)
+      s_gains[s] <= s_gains[s-1];
+    s1_mu     <= {1'b0, timing_fraction};
+    s2_mu     <= s1_mu;
+    s2_square <= {1'b0, square_product[19:10]};
+    s3_cube   <= {1'b0, cube_product[19:10]};
+    for (int n = 0; n < POINTS; n++) begin
+      s1_coef3[n]  <= coef3[n];
+      s1_coef2[n]  <= coef2[n];
+      s1_coef1[n]  <= coef1[n];
+      s1_coef0[n]  <= coef0[n];
+      s2_term1[n]  <= s1_coef1[n] * s1_mu;
+      s2_coef3[n]  <= s1_coef3[n];
+      s2_coef2[n]  <= s1_coef2[n];
+      s2_coef0[n]  <= s1_coef0[n];
+      s3_term1[n]  <= s2_term1[n];
+      s3_low2[n]   <= s2_coef2[n] * square_low;
+      s3_high2[n]  <= s2_coef2[n] * square_high;
+      s3_coef3[n]  <= s2_coef3[n];
+      s3_coef0[n]  <= s2_coef0[n];
+      s4_terms[n]  <= 24'(s3_term1[n]) + (24'(s3_high2[n]) <<< 5) + 24'(s3_low2[n]);
+      s4_low3[n]   <= s3_coef3[n] * cube_low;
+      s4_high3[n]  <= s3_coef3[n] * cube_high;
+      s4_coef0[n]  <= s3_coef0[n];
+      s5_sample[n] <= saturate_sample(sum[n]);
     end
   end
 

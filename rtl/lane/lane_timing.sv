@@ -5,6 +5,7 @@ module lane_timing #(
   input  logic            clk,
   input  logic            reset,
   input  logic            advance,
+  input  logic            scan_en,
 
   // STATE LOAD AND PASS CONTROL
   input  logic            dsp_load,
@@ -80,6 +81,16 @@ module lane_timing #(
 
   assign rate_word = rate[23:8];
 
+  // STEP CLOCK
+  logic step_clk;
+
+  clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
   // DETECTOR WINDOW
   // Window sample i is interpolated sample 2Wb - 2 + i, per component.
   logic [79:0]              history;
@@ -107,16 +118,14 @@ module lane_timing #(
   logic signed [10:0] g1_difference [TERMS];
   logic signed [9:0]  g1_middle [TERMS];
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int k = 0; k < W; k++) begin
-        for (int c = 0; c < 4; c++) begin
-          g1_difference[4*k+c] <= 11'(component[2*k][c]) - 11'(component[2*k+2][c]);
-          g1_middle[4*k+c]     <= component[2*k+1][c];
-        end
+  always_ff @(posedge step_clk) begin
+    for (int k = 0; k < W; k++) begin
+      for (int c = 0; c < 4; c++) begin
+        g1_difference[4*k+c] <= 11'(component[2*k][c]) - 11'(component[2*k+2][c]);
+        g1_middle[4*k+c]     <= component[2*k+1][c];
       end
-      g1_gains <= interp_gains[7:0];
     end
+    g1_gains <= interp_gains[7:0];
   end
 
   // PRODUCTS
@@ -126,14 +135,12 @@ module lane_timing #(
   logic signed [15:0] g2_high [TERMS];
   logic signed [16:0] g2_low [TERMS];
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      for (int t = 0; t < TERMS; t++) begin
-        g2_high[t] <= g1_difference[t] * 5'(g1_middle[t] >>> 5);
-        g2_low[t]  <= g1_difference[t] * signed'({1'b0, g1_middle[t][4:0]});
-      end
-      g2_gains <= g1_gains;
+  always_ff @(posedge step_clk) begin
+    for (int t = 0; t < TERMS; t++) begin
+      g2_high[t] <= g1_difference[t] * 5'(g1_middle[t] >>> 5);
+      g2_low[t]  <= g1_difference[t] * signed'({1'b0, g1_middle[t][4:0]});
     end
+    g2_gains <= g1_gains;
   end
 
   // PARTIAL SUMS
@@ -153,12 +160,10 @@ module lane_timing #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      g3_high  <= high_sum;
-      g3_low   <= low_sum;
-      g3_gains <= g2_gains;
-    end
+  always_ff @(posedge step_clk) begin
+    g3_high  <= high_sum;
+    g3_low   <= low_sum;
+    g3_gains <= g2_gains;
   end
 
   // BEAT ERROR
@@ -166,11 +171,9 @@ module lane_timing #(
   logic [7:0]         g4_gains;
   logic signed [25:0] g4_error;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      g4_error <= ((26'(g3_high) <<< 5) + 26'(g3_low)) <<< 2;
-      g4_gains <= g3_gains;
-    end
+  always_ff @(posedge step_clk) begin
+    g4_error <= ((26'(g3_high) <<< 5) + 26'(g3_low)) <<< 2;
+    g4_gains <= g3_gains;
   end
 
   // LOOP FILTER
@@ -178,11 +181,9 @@ module lane_timing #(
   logic signed [25:0] g5_proportional;
   logic signed [25:0] g5_integral;
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      g5_proportional <= gain_shift(g4_error, g4_gains[3:0]);
-      g5_integral     <= gain_shift(g4_error, g4_gains[7:4]);
-    end
+  always_ff @(posedge step_clk) begin
+    g5_proportional <= gain_shift(g4_error, g4_gains[3:0]);
+    g5_integral     <= gain_shift(g4_error, g4_gains[7:4]);
   end
 
   always_ff @(posedge clk) begin

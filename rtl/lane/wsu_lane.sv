@@ -309,6 +309,7 @@ module wsu_lane
   ) u_interpolator (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .pass_begin      (pass_begin),
     .start_odd       (start_odd),
     .pass_rewind     (pass_rewind),
@@ -339,6 +340,7 @@ module wsu_lane
   ) u_timing (
     .clk               (clk),
     .reset             (reset),
+    .scan_en           (scan_en),
     .advance           (advance),
     .dsp_load          (dsp_load),
     .load_timing_phase (load_timing_phase),
@@ -371,6 +373,7 @@ module wsu_lane
   ) u_equalizer (
     .clk              (clk),
     .reset            (reset),
+    .scan_en          (scan_en),
     .advance          (advance),
     .dsp_load         (dsp_load),
     .load_taps        (load_taps),
@@ -394,6 +397,7 @@ module wsu_lane
   ) u_carrier (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .advance            (advance),
     .dsp_load           (dsp_load),
     .load_carrier_phase (load_carrier_phase),
