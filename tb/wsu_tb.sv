@@ -238,8 +238,13 @@ module wsu_tb;
       bench_error(text);
   endtask
 
+  // Writes take no wait state and reads exactly one, counted over the run
   task automatic finish();
     int total;
+    if (ahb.write_wait_misses > 0)
+      bench_error($sformatf("%0d AHB writes took a wait state", ahb.write_wait_misses));
+    if (ahb.read_wait_misses > 0)
+      bench_error($sformatf("%0d AHB reads did not take exactly one wait state", ahb.read_wait_misses));
     total = errors + ahb.protocol_errors + tap.enable_errors + sbus.mismatches;
     $display("run %s: %0d core cycles, %0d bus beats checked, %0d errors", test_name, core_cycles,
              sbus.beats_checked, total);
@@ -690,6 +695,22 @@ module wsu_tb;
     end
   endtask
 
+  // Counts the runs that start within the given time
+  task automatic count_mbist_runs(input int cycles, output int runs, output logic [31:0] status);
+    logic was_running;
+    longint start;
+    runs = 0;
+    was_running = 1'b0;
+    start = core_cycles;
+    while (core_cycles - start < cycles) begin
+      ahb.read_ok(REG_MBIST_STATUS, status);
+      if (status[MBIST_RUNNING] && !was_running)
+        runs++;
+      was_running = status[MBIST_RUNNING];
+      fabric_wait(10);
+    end
+  endtask
+
   // MBIST THROUGH THE TAP
   // The run must pass within 50,000 core cycles. Afterwards a core reset
   // with TCK stopped and the TAP level still high must not start a run.
@@ -1029,6 +1050,7 @@ module wsu_tb;
   // one, then in the middle of a scan with TCK running, then during an
   // MBIST run started over AHB, which must go on.
   task automatic run_tap_reset();
+    int runs;
     logic [STATE_BITS-1:0] pattern;
     logic [STATE_BITS-1:0] state;
     logic [63:0] captured;
@@ -1086,6 +1108,31 @@ module wsu_tb;
     tap.reset_by_tms();
     tap_set_level(1'b0, previous);
     check(!previous, "Test-Logic-Reset left the TAP start level high");
+
+    // TAP reset in each TCK cycle around the Update-DR that raises the start
+    // level: the run starts once or not at all, and the level is low after.
+    for (int k = 0; k < 7; k++) begin
+      tap_idcode($sformatf("before TAP reset %0d", k));
+      tap.shift_ir(64'(IR_MBIST_CTRL), IR_LENGTH, captured);
+      fork
+        tap.shift_dr(64'h1, 1, captured);
+        begin
+          @(posedge tck);
+          repeat (k)
+            @(posedge tck);
+          #(tck_period_ns / 4.0);
+          pulse_tap_reset(TRST_N_CYCLES);
+        end
+      join
+      count_mbist_runs(3500, runs, status);
+      $display("TAP reset %0d TCK cycles into a start: %0d run", k, runs);
+      check(runs <= 1, $sformatf("TAP reset %0d TCK cycles into a start: %0d runs", k, runs));
+      check(runs == 0 || (status[MBIST_DONE] && status[MBIST_PASS]),
+            $sformatf("TAP reset %0d TCK cycles into a start: run ended with status %h", k, status));
+      tap_first_scan($sformatf("after TAP reset %0d", k));
+      tap_set_level(1'b0, previous);
+      check(!previous, $sformatf("TAP reset %0d TCK cycles into a start left the level high", k));
+    end
 
     // An MBIST run in progress goes on through a TAP reset
     ahb_mbist_request();

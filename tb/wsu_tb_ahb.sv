@@ -24,6 +24,8 @@ module wsu_tb_ahb
   int protocol_errors;
   int reset_cycles;
   int last_waits;          // wait states of the last data phase
+  int write_wait_misses;   // writes with a wait state
+  int read_wait_misses;    // reads without exactly one wait state
   int wait_limit = 2000;
 
   // The unit is the only slave, so its own ready closes the loop.
@@ -40,6 +42,8 @@ module wsu_tb_ahb
     errors_seen = 0;
     protocol_errors = 0;
     reset_cycles = 0;
+    write_wait_misses = 0;
+    read_wait_misses = 0;
   end
 
   // Inputs are driven just after the rising edge and outputs are sampled at
@@ -143,6 +147,8 @@ module wsu_tb_ahb
     write(address, data, error);
     if (error)
       bench_error($sformatf("AHB write of %h to %h got an error response", data, address));
+    else if (last_waits != 0)
+      write_wait_misses++;
   endtask
 
   task automatic read_ok(input logic [15:0] address, output logic [31:0] data);
@@ -150,6 +156,8 @@ module wsu_tb_ahb
     read(address, data, error);
     if (error)
       bench_error($sformatf("AHB read of %h got an error response", address));
+    else if (last_waits != 1)
+      read_wait_misses++;
   endtask
 
   // PROTOCOL MONITOR
