@@ -140,7 +140,7 @@ is detected when ``Q(peak) >= cfg_threshold``, so a threshold of zero always
 detects. A clean preamble of amplitude ``a`` per component at its own lag
 gives ``M = (a >> 1)`` in every full segment, so ``Q`` is close to
 ``4 ((a >> 1)^2 >> 3) KL / (16 K)``. For the corner points at (96, 96) the
-model gives 9,090 at L = 127 and 18,296 at L = 255. Random 16QAM symbols at
+model gives 9,090 at L = 127 (K = 4) and 18,296 at L = 255 (K = 2). Random 16QAM symbols at
 the same level give at most about 450 and 860, and a threshold near a tenth
 of the clean peak (1,000 at L = 127, 2,000 at L = 255) separates the two.
 
