@@ -238,11 +238,11 @@ module wsu_tb;
       bench_error(text);
   endtask
 
-  // Writes take no wait state and reads exactly one, counted over the run
+  // Every OKAY transfer takes exactly one wait state, counted over the run
   task automatic finish();
     int total;
     if (ahb.write_wait_misses > 0)
-      bench_error($sformatf("%0d AHB writes took a wait state", ahb.write_wait_misses));
+      bench_error($sformatf("%0d AHB writes did not take exactly one wait state", ahb.write_wait_misses));
     if (ahb.read_wait_misses > 0)
       bench_error($sformatf("%0d AHB reads did not take exactly one wait state", ahb.read_wait_misses));
     total = errors + ahb.protocol_errors + tap.enable_errors + sbus.mismatches;
@@ -353,8 +353,11 @@ module wsu_tb;
     ahb.read_ok(REG_RDATA, row);
   endtask
 
-  // Status snapshot, RDATA0 to RDATA8
+  // Status snapshot, RDATA0 to RDATA11
   logic [31:0] lane_status;
+  logic [15:0] demand_fetches;
+  logic [15:0] resends;
+  logic [15:0] write_backs;
   logic [15:0] slots_finished [LANES];
   logic [15:0] slots_detected [LANES];
   logic [15:0] overruns [LANES];
@@ -372,6 +375,11 @@ module wsu_tb;
       overruns[lane] = word[15:0];
       peak_lag[lane] = word[20:16];
     end
+    ahb.read_ok(REG_RDATA + 16'd36, word);
+    demand_fetches = word[15:0];
+    resends = word[31:16];
+    ahb.read_ok(REG_RDATA + 16'd40, word);
+    write_backs = word[15:0];
   endtask
 
   // CONFIGURATION
@@ -582,6 +590,10 @@ module wsu_tb;
       check(int'(peak_lag[lane]) == offsets[lane],
             $sformatf("lane %0d peak lag %0d for a preamble at %0d", lane, peak_lag[lane], offsets[lane]));
     end
+    // The restore latency is only seen inside the unit. Every restore must
+    // have come from a prefetch buffer, which is the path that meets it.
+    check(demand_fetches == 0, $sformatf("%0d restores were fetched on demand", demand_fetches));
+    check(int'(write_backs) == LANES * slots, $sformatf("%0d write-backs for %0d slots", write_backs, LANES * slots));
     $display("FIGURE capture_samples_per_cycle %0.2f", worst_rate);
     $display("FIGURE overrun_slots %0d", overrun_total);
     $display("FIGURE cycles %0d", core_cycles);
@@ -1295,6 +1307,9 @@ module wsu_tb;
     slot(8'd1, offsets, no_lanes, 4'hF);
     core_wait(SLOT_CYCLES);
     check_refined(8'd24, 2, 8, 1'b1, "first slot after reprogramming");
+    snapshot();
+    check(demand_fetches == 0,
+          $sformatf("%0d restores fetched on demand after reset, enable or reprogramming", demand_fetches));
     for (int lane = 1; lane < LANES; lane++)
       check_refined(8'(20 + lane), offsets[lane], 2, 1'b0, "second slot of a cold source");
 
@@ -1317,6 +1332,8 @@ module wsu_tb;
     snapshot();
     for (int lane = 0; lane < LANES; lane++)
       check(overruns[lane] == 0, $sformatf("lane %0d overran on an early strobe", lane));
+    check(resends > 0, "no restore was sent again to a waiting slot after its source was written");
+    check(demand_fetches == 0, $sformatf("%0d restores fetched on demand with every slot predicted", demand_fetches));
 
     // Dark bursts on lanes 0 and 1, each with an early strobe behind it.
     // Lane 0 waits with the same source, lane 1 with another one.

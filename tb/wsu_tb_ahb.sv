@@ -24,8 +24,8 @@ module wsu_tb_ahb
   int protocol_errors;
   int reset_cycles;
   int last_waits;          // wait states of the last data phase
-  int write_wait_misses;   // writes with a wait state
-  int read_wait_misses;    // reads without exactly one wait state
+  int write_wait_misses;   // OKAY writes without exactly one wait state
+  int read_wait_misses;    // OKAY reads without exactly one wait state
   int wait_limit = 2000;
 
   // The unit is the only slave, so its own ready closes the loop.
@@ -147,7 +147,7 @@ module wsu_tb_ahb
     write(address, data, error);
     if (error)
       bench_error($sformatf("AHB write of %h to %h got an error response", data, address));
-    else if (last_waits != 0)
+    else if (last_waits != 1)
       write_wait_misses++;
   endtask
 
