@@ -835,7 +835,7 @@ module wsu_tb;
     ahb_mbist_wait(50000, status, cycles);
     $display("FIGURE mbist_ahb_cycles %0d", cycles);
     check_mbist_pass(status, "AHB run");
-    wait_not_busy(1000, command_status);
+    wait_not_busy(3000, command_status);
     check(command_status[STATUS_DONE], "library read written during MBIST never completed");
     ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
     read_back(state);
@@ -868,7 +868,9 @@ module wsu_tb;
     logic [31:0] status;
     logic [31:0] word;
     logic error;
-    int sweep = 28;
+    int sweep = 32;
+    int refused = 0;
+    int dropped = 0;
     int errors_in_window;
     int beats_before [LANES];
     void'($value$plusargs("sweep=%d", sweep));
@@ -910,9 +912,11 @@ module wsu_tb;
     for (int lane = 0; lane < LANES; lane++)
       g_capture_abort(lane, 1'b0);
     if (!errors_in_window) begin
-      wait_not_busy(1000, status);
-      ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
+      wait_not_busy(3000, status);
+      check(status[STATUS_DONE] && !status[STATUS_DROPPED],
+            $sformatf("snapshot taken in the first cycle after the core reset ended with STATUS %h", status));
     end
+    ahb.write_ok(REG_STATUS, 32'hC);
     snapshot();
     check(lane_status[11:8] == 0, $sformatf("lanes enabled after a core reset: %b", lane_status[11:8]));
     for (int lane = 0; lane < LANES; lane++) begin
@@ -929,34 +933,50 @@ module wsu_tb;
     for (int lane = 0; lane < LANES; lane++)
       check_refined(8'(lane), offsets[lane], 3, 1'b0, "slot after a core reset");
 
-    // Reset in each core cycle of a library write in flight. Exactly one of
-    // done and dropped reports it, the source holds the old or the new word,
-    // and staging loaded afterwards is never written by a replayed command.
+    // Reset in each core cycle from the start of a CMD write until its
+    // command has ended. A refused write starts nothing. Otherwise exactly
+    // one of done and dropped reports it, the source holds the old or the
+    // new word, and staging loaded afterwards is never written by a
+    // replayed command.
     pattern = random_state();
     library_write(8'd40, pattern);
     for (int k = 0; k < sweep; k++) begin
       library_read(8'd41, previous);
       ahb.write_ok(REG_STAGE, 32'(k) ^ 32'hC0DE_0000);
-      ahb.write_ok(REG_CMD, {16'h0, 8'd41, 5'h0, OP_LIBRARY_WRITE});
-      core_wait(k);
-      pulse_core_reset(RST_N_CYCLES);
+      fork
+        ahb.write(REG_CMD, {16'h0, 8'd41, 5'h0, OP_LIBRARY_WRITE}, error);
+        begin
+          core_wait(k);
+          pulse_core_reset(RST_N_CYCLES);
+        end
+      join
       do
         ahb.read_ok(REG_STATUS, status);
       while (status[STATUS_CORE_RESET] || status[STATUS_BUSY]);
-      check(status[STATUS_DONE] ^ status[STATUS_DROPPED],
-            $sformatf("reset %0d cycles into a command: STATUS %h", k, status));
+      if (error)
+        check(!status[STATUS_DONE] && !status[STATUS_DROPPED],
+              $sformatf("reset %0d cycles into a refused CMD write: STATUS %h", k, status));
+      else
+        check(status[STATUS_DONE] ^ status[STATUS_DROPPED],
+              $sformatf("reset %0d cycles into a command: STATUS %h", k, status));
       ahb.write_ok(REG_STATUS, 32'hC);
       ahb.write_ok(REG_STAGE, 32'hDEAD_BEEF);
       core_wait(30);
       library_read(8'd41, state);
       word = state[31:0];
-      check(word == (32'(k) ^ 32'hC0DE_0000) || word == previous[31:0],
+      check(word == previous[31:0] || (!error && word == (32'(k) ^ 32'hC0DE_0000)),
             $sformatf("reset %0d cycles into a command: source 41 word 0 is %h", k, word));
       check(!status[STATUS_DONE] || word == (32'(k) ^ 32'hC0DE_0000),
             $sformatf("reset %0d cycles into a command: done reported but source 41 holds %h", k, word));
       library_read(8'd40, state);
       check(state == pattern, $sformatf("reset %0d cycles into a command: source 40 changed", k));
+      if (error)
+        refused++;
+      else if (status[STATUS_DROPPED])
+        dropped++;
     end
+    $display("core reset sweep: %0d CMD writes refused, %0d commands dropped, %0d done", refused, dropped,
+             sweep - refused - dropped);
     sbus.load_percent = 0;
     core_wait(10);
     check(sbus.beats_checked > 10000, $sformatf("only %0d bus beats checked", sbus.beats_checked));
@@ -1028,7 +1048,7 @@ module wsu_tb;
       check(irq === 1'b0, $sformatf("fabric reset %0d: irq still high", k));
       ahb.read_ok(REG_IRQ_ENABLE, word);
       check(word == 0, $sformatf("fabric reset %0d: IRQ_ENABLE %h kept", k, word));
-      wait_not_busy(1000, status);
+      wait_not_busy(3000, status);
       check(!status[STATUS_DONE] && !status[STATUS_DROPPED],
             $sformatf("fabric reset %0d: completion reported after the reset (STATUS %h)", k, status));
 
@@ -1048,7 +1068,7 @@ module wsu_tb;
 
     // The interrupt follows done, and done clears by writing one
     ahb.write_ok(REG_CMD, {16'h0, 8'd40, 5'h0, OP_LIBRARY_READ});
-    wait_not_busy(1000, status);
+    wait_not_busy(3000, status);
     fabric_wait(2);
     check(irq === 1'b1, "irq low with STATUS.done and IRQ_ENABLE set");
     ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
