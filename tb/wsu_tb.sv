@@ -1002,8 +1002,8 @@ module wsu_tb;
   endtask
 
   // FABRIC RESET ALONE
-  // In each hclk cycle of a library write in flight, with a transfer in the
-  // first cycle after the reset ends.
+  // In each hclk cycle from the start of a CMD write until its command has
+  // ended, with a transfer in the first cycle after the reset ends.
   task automatic run_fabric_reset();
     logic [STATE_BITS-1:0] pattern;
     logic [STATE_BITS-1:0] state;
@@ -1012,7 +1012,7 @@ module wsu_tb;
     logic [31:0] status;
     logic [31:0] word;
     logic error;
-    int sweep = 14;
+    int sweep = 16;
     void'($value$plusargs("sweep=%d", sweep));
 
     power_up();
@@ -1028,10 +1028,14 @@ module wsu_tb;
       library_read(8'd41, previous);
       library_read(8'd40, state);
       ahb.write_ok(REG_STAGE, 32'(k) ^ 32'hFAB0_0000);
-      ahb.write_ok(REG_CMD, {16'h0, 8'd41, 5'h0, OP_LIBRARY_WRITE});
-      fabric_wait(k);
-      #($urandom_range(99, 1) * hclk_period_ns / 100.0);
-      hresetn = 1'b0;
+      fork
+        ahb.write(REG_CMD, {16'h0, 8'd41, 5'h0, OP_LIBRARY_WRITE}, error);
+        begin
+          fabric_wait(k);
+          #($urandom_range(99, 1) * hclk_period_ns / 100.0);
+          hresetn = 1'b0;
+        end
+      join
       fabric_wait(HRESETN_CYCLES);
 
       // Released at an edge: the transfer ending at the next edge is
