@@ -1,7 +1,7 @@
 # TOP-LEVEL TESTBENCH
 # The bench runs in Poppy for the team and in Verilator as sign-off builds it.
 # The clock gate's behavioural model stands in for the kit cell in both, and
-# the run of every reset together starts Verilator from random flop values.
+# the run of every reset together starts from random flop values.
 SIM_TOP_DIR ?= /var/cache/kakisa/topbench
 SIM_TOP_FILES := -f tb/wsu.f tb/wsu_tb_icg_model.sv
 SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots
@@ -14,7 +14,8 @@ sim-top:
 	@mkdir -p $(SIM_TOP_DIR)/poppy
 	@status=0; \
 	for test in $(SIM_TOP_TESTS); do \
-	  poppy sim $(SIM_TOP_FILES) --top wsu_tb --seed $(SIM_TOP_SEED) --threads $(THREADS) \
+	  extra=""; [ $$test = all_resets ] && extra="--two-state=random:$(SIM_TOP_SEED) --two-state-module kakisa_wsu"; \
+	  poppy sim $(SIM_TOP_FILES) --top wsu_tb --seed $(SIM_TOP_SEED) $$extra --threads $(THREADS) \
 	    --build-threads $(THREADS) --cache $(SIM_TOP_DIR)/poppy \
 	    +test=$$test +seed=$(SIM_TOP_SEED) +period_ns=$(SIM_TOP_PERIOD_NS) \
 	    > $(SIM_TOP_DIR)/poppy_$$test.log 2>&1; \
