@@ -894,7 +894,23 @@ module wsu_tb;
         for (int lane = 0; lane < LANES; lane++)
           g_capture_abort(lane, 1'b1);
       end
+
+      // While the core is in reset the host side refuses commands and
+      // read-back, and both status registers show the reset
+      begin
+        core_wait(40);
+        ahb.read_ok(REG_STATUS, status);
+        check(status[STATUS_CORE_RESET] && !status[STATUS_DROPPED],
+              $sformatf("STATUS %h during a core reset with no command in flight", status));
+        ahb.read_ok(REG_MBIST_STATUS, word);
+        check(word[MBIST_CORE_RESET], $sformatf("MBIST_STATUS %h during the core reset", word));
+        ahb.write(REG_CMD, {16'h0, 8'd0, 5'h0, OP_SNAPSHOT}, error);
+        check(error, "CMD write taken during the core reset");
+        ahb.read(REG_RDATA, word, error);
+        check(error, "RDATA0 read taken during the core reset");
+      end
     join
+
     // First cycle after the reset: a strobe is ignored, no beat is taken
     for (int lane = 0; lane < LANES; lane++) begin
       g_capture_abort(lane, 1'b0);
