@@ -455,7 +455,9 @@ module wsu_tb;
 
   // Checks on a state written back by a lane for a preamble at the given
   // offset. The sequencer may move the offset down by one to keep the
-  // timing loop's parity, and lag 0 becomes offset 1.
+  // timing loop's parity, and lag 0 becomes offset 1. The runs restore a
+  // cold source only for its first refinement, so a count of 1 goes with
+  // the cold flag.
   task automatic check_refined(input logic [7:0] source, input int offset, input int count,
                                input logic repeated, input string where);
     logic [STATE_BITS-1:0] state;
@@ -469,6 +471,8 @@ module wsu_tb;
     check(int'(state[COUNT_LSB +: 7]) == count,
           $sformatf("%s: source %0d refine count %0d, expected %0d", where, source, state[COUNT_LSB +: 7], count));
     check(flags[FLAG_DETECTED] === 1'b1, $sformatf("%s: source %0d flags %h lack the detection", where, source, flags));
+    check(flags[FLAG_COLD] === (count == 1),
+          $sformatf("%s: source %0d flags %h, cold bit wrong for refine count %0d", where, source, flags, count));
     check(flags[FLAG_WINDOW1] === (offset >= 16),
           $sformatf("%s: source %0d flags %h, window bit wrong for offset %0d", where, source, flags, offset));
     check(flags[FLAG_REPEATED] === repeated,
@@ -1116,6 +1120,11 @@ module wsu_tb;
     library_write(8'd50, pattern);
     tap.reset_by_tms();
     tap_first_scan("after power-up");
+
+    // BYPASS captures 0 and delays TDI by one bit
+    tap.shift_ir(64'(IR_BYPASS), IR_LENGTH, captured);
+    tap.shift_dr(64'h1D, 6, captured);
+    check(captured[5:0] == 6'h3A, $sformatf("BYPASS scan gave %b", captured[5:0]));
 
     // Shift-DR of MBIST_CTRL with a one shifted in, then TCK stops
     tap.shift_ir(64'(IR_MBIST_CTRL), IR_LENGTH, captured);

@@ -19,8 +19,6 @@ module wsu_tb_ahb
   localparam logic [1:0] IDLE = 2'b00;
   localparam logic [1:0] NONSEQ = 2'b10;
 
-  int transfers;
-  int errors_seen;
   int protocol_errors;
   int reset_cycles;
   int last_waits;          // wait states of the last data phase
@@ -38,8 +36,6 @@ module wsu_tb_ahb
     hwrite = 1'b0;
     hsize = 3'd2;
     hwdata = '0;
-    transfers = 0;
-    errors_seen = 0;
     protocol_errors = 0;
     reset_cycles = 0;
     write_wait_misses = 0;
@@ -110,9 +106,6 @@ module wsu_tb_ahb
     end while (!ready_seen);
     error = response;
     last_waits = waits - 1;
-    transfers++;
-    if (error)
-      errors_seen++;
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] data, output logic error);
@@ -122,13 +115,6 @@ module wsu_tb_ahb
 
   task automatic read(input logic [15:0] address, output logic [31:0] data, output logic error);
     transfer(1'b0, address, '0, data, error);
-  endtask
-
-  // Back to idle after a transfer was cut short
-  task automatic release_bus();
-    hsel = 1'b0;
-    htrans = IDLE;
-    hwrite = 1'b0;
   endtask
 
   // Transfers whose address phase ends at the next edge

@@ -8,21 +8,15 @@ module wsu_tb_capture
   output logic [BEAT_BITS-1:0]    cap_data
 );
 
-  int windows_offered;
   int beats_accepted;
-  int offered_cycles;
   real worst_rate;         // samples accepted per offered cycle, worst window
-  logic busy;
   logic abort;             // set by a test to drop the window, as a reset does
 
   initial begin
     cap_valid = 1'b0;
     cap_data = '0;
-    windows_offered = 0;
     beats_accepted = 0;
-    offered_cycles = 0;
     worst_rate = real'(SAMPLES_PER_BEAT);
-    busy = 1'b0;
     abort = 1'b0;
   end
 
@@ -37,7 +31,6 @@ module wsu_tb_capture
     logic taken;
     real rate;
 
-    busy = 1'b1;
     make_sequence(preamble, chips, length);
     repeat (delay)
       @(posedge clk);
@@ -69,9 +62,6 @@ module wsu_tb_capture
       if (rate < worst_rate)
         worst_rate = rate;
     end
-    windows_offered++;
-    offered_cycles += window_cycles;
-    busy = 1'b0;
   endtask
 
 endmodule

@@ -5,8 +5,6 @@ package wsu_tb_pkg;
   localparam int BEAT_BITS = 640;
   localparam int SAMPLES_PER_BEAT = 20;
   localparam int WINDOW_BEATS = 64;
-  localparam int WINDOW_SAMPLES = WINDOW_BEATS * SAMPLES_PER_BEAT;
-  localparam int WINDOW_SYMBOLS = WINDOW_SAMPLES / 2;
   localparam int MAX_SEQUENCE = 255;
   localparam int STATE_BITS = 640;
 
@@ -48,7 +46,6 @@ package wsu_tb_pkg;
   localparam int MBIST_REJECTED = 3;
   localparam int MBIST_TIMEOUT = 4;
   localparam int MBIST_CORE_RESET = 5;
-  localparam int MBIST_MACROS = 46;
 
   // TAP
   localparam int IR_LENGTH = 4;
@@ -66,9 +63,6 @@ package wsu_tb_pkg;
 
   // STATE WORD
   localparam int TIMING_LSB = 560;
-  localparam int RATE_LSB = 576;
-  localparam int PHASE_LSB = 592;
-  localparam int FREQUENCY_LSB = 608;
   localparam int VALID_BIT = 624;
   localparam int COUNT_LSB = 625;
   localparam int FLAGS_LSB = 632;
@@ -77,7 +71,6 @@ package wsu_tb_pkg;
   localparam int FLAG_COLD = 1;
   localparam int FLAG_REPEATED = 2;
   localparam int FLAG_WINDOW1 = 3;
-  localparam int FLAG_CLAMPED = 4;
 
   // Inputs change this long after the clock edge, so no simulator can let a
   // flop of the unit take the new value at that same edge.

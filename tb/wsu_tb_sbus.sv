@@ -15,7 +15,6 @@ module wsu_tb_sbus
   localparam int WORDS = (BITS + 31) / 32;
 
   int load_percent;        // share of cycles with a beat, 0 stops the source
-  int beats_sent;
   int beats_checked;
   int mismatches;
 
@@ -29,7 +28,6 @@ module wsu_tb_sbus
     in_valid = 1'b0;
     in_data = '0;
     load_percent = 0;
-    beats_sent = 0;
     beats_checked = 0;
     mismatches = 0;
     last_data_known = 1'b0;
@@ -49,7 +47,6 @@ module wsu_tb_sbus
     if (load_percent > 0 && int'($urandom_range(99, 0)) < load_percent) begin
       in_valid = 1'b1;
       in_data = random_beat();
-      beats_sent++;
     end else begin
       in_valid = 1'b0;
       if (load_percent > 0)
