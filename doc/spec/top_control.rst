@@ -325,6 +325,51 @@ Clock-domain crossings
      - ``hclk``, ``tck`` to ``clk``
      - ``sync_2ff``
 
+The crossing check needs these entries, by instance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 34
+
+   * - Scheme
+     - From
+     - Synchronizer or qualifier
+   * - reset
+     - ``rst_n``, ``hresetn``, ``trst_n``
+     - ``u_core_reset_sync``, ``u_fabric_reset_sync``,
+       ``u_core_reset_hclk_sync``, ``u_fabric_reset_clk_sync``,
+       ``u_tap_reset_clk_sync``, ``u_tap.u_reset_sync``
+   * - synchroniser
+     - ``u_ahb.request_flag``
+     - ``u_host.u_request_sync``, cleared by ``core_reset`` and
+       ``fabric_reset_core``
+   * - synchroniser
+     - ``u_host.command_acknowledge``
+     - ``u_ahb.u_acknowledge_sync``, cleared by ``fabric_reset`` and
+       ``core_reset_seen``
+   * - synchroniser
+     - ``u_host.library_busy``
+     - ``u_ahb.u_core_busy_sync``
+   * - synchroniser
+     - ``u_mbist.done``, ``u_mbist.running``, ``u_mbist.rejected``
+     - ``u_ahb.u_mbist_sync``, ``u_tap.u_status_sync``
+   * - synchroniser
+     - ``core_reset``
+     - ``u_tap.u_status_sync``
+   * - synchroniser
+     - ``u_tap.start_level``, ``u_ahb.start_level``
+     - ``u_mbist.u_tap_start_sync``, ``u_mbist.u_ahb_start_sync``
+   * - qualified
+     - ``u_ahb.command_op``, ``u_ahb.command_index``, ``u_ahb.stage``,
+       ``u_ahb.cfg_*``, ``u_ahb.gain``
+     - ``u_host.u_request_sync``
+   * - qualified
+     - ``u_host.readback_data``
+     - ``u_ahb.u_acknowledge_sync``, ``u_ahb.u_core_busy_sync``
+   * - qualified
+     - ``u_mbist.fail``, ``u_mbist.pass``, ``u_mbist.timeout``
+     - ``u_ahb.u_mbist_sync``, ``u_tap.u_status_sync``
+
 Every crossing keeps its maximum-delay constraint with no hold check in
 every mode. In capture only one of ``clk``, ``hclk`` and ``tck`` pulses in a
 capture cycle and the other two are held low, so no crossing launches and
