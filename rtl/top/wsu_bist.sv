@@ -23,11 +23,12 @@ module wsu_bist (
   localparam int SCHEDULE_GROUPS = 32 / GROUP_BITS;
 
   // MARCH ELEMENTS
-  localparam logic [2:0] WRITE_ZERO      = 3'd0;   // up, w0, then 1 is up, r0 w1
-  localparam logic [2:0] UP_READ_ONE     = 3'd2;   // up, r1 w0
-  localparam logic [2:0] DOWN_READ_ZERO  = 3'd3;   // down, r0 w1
-  localparam logic [2:0] DOWN_READ_ONE   = 3'd4;   // down, r1 w0
-  localparam logic [2:0] FINAL_READ_ZERO = 3'd5;   // up, r0
+  // 0 up w0, 1 up r0 w1, 2 up r1 w0, 3 down r0 w1, 4 down r1 w0, 5 up r0
+  localparam logic [2:0] WRITE_ZERO      = 3'd0;
+  localparam logic [2:0] UP_READ_ONE     = 3'd2;
+  localparam logic [2:0] DOWN_READ_ZERO  = 3'd3;
+  localparam logic [2:0] DOWN_READ_ONE   = 3'd4;
+  localparam logic [2:0] FINAL_READ_ZERO = 3'd5;
 
   logic       active;
   logic [2:0] element;
