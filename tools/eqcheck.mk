@@ -2,7 +2,7 @@
 # The last netlist of the layout flow is proved against the RTL, or the synthesized netlist before the
 # layout has one. The checker refuses inputs behind a symbolic link or in its working folder, so it runs in
 # the real build folder with its inputs one level below.
-EQ_WALL_SECONDS ?= 3600
+EQ_WALL_SECONDS ?= 1800
 EQ_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQ_CELL_LIBS := $(foreach vt,LVT RVT SLVT,$(EQ_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
   $(EQ_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz $(EQ_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
@@ -24,6 +24,11 @@ sed -e 's|@TOP@|$(1)|' -e "s|@LIBS@|$(call quoted_list,$(2))|" -e "s|@CLOCKS@|$(
   -e 's|@CONTROL_RULE@|$(4)|' -e 's|@WALL@|$(EQ_WALL_SECONDS)|' tools/eqcheck.job
 endef
 
+# Where the reference holds an x (a read past the end of an array, say), synthesis may give it any value,
+# so the job then lets the netlist match either.
+EQ_GOLDEN_X = if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/reference.findings; then \
+  sed -i 's/^golden_x: free$$/golden_x: dont_care/' $(EQ_DIR)/job.yaml; fi
+
 .PHONY: eqcheck-lane eqcheck-top
 
 # The scan outputs carry the chains in the netlist and nothing in the RTL, so both sides lose them and the
@@ -37,6 +42,7 @@ eqcheck-lane: $(LANE_EQ_NETLIST)
 	tools/strip_outputs.py $(LANE_EQ_NETLIST) $(EQ_DIR)/in/netlist.v wsu_lane scan_out
 	cp -r $(LANE_SYNTH)/stages $(EQ_DIR)/in/stages
 	$(call eq_job,wsu_lane,$(LANE_EQ_LIBS),clk,on) > $(EQ_DIR)/job.yaml
+	$(EQ_GOLDEN_X)
 	echo $(LANE_EQ_NETLIST) > $(EQ_DIR)/netlist_source.txt
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 5 eqcheck.out; exit $$status
 
@@ -51,5 +57,6 @@ eqcheck-top: $(TOP_EQ_NETLIST)
 	tools/strip_outputs.py $(TOP_EQ_NETLIST) $(EQ_DIR)/in/netlist.v kakisa_wsu scan_out
 	cp -r $(TOP_SYNTH)/stages $(EQ_DIR)/in/stages
 	$(call eq_job,kakisa_wsu,$(TOP_EQ_LIBS),clk hclk tck,off) > $(EQ_DIR)/job.yaml
+	$(EQ_GOLDEN_X)
 	echo $(TOP_EQ_NETLIST) > $(EQ_DIR)/netlist_source.txt
 	cd $(EQ_DIR) && eqcheck --config job.yaml > eqcheck.out 2>&1; status=$$?; tail -n 5 eqcheck.out; exit $$status
