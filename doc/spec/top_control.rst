@@ -89,12 +89,15 @@ enables in the same cycle as the pulse.
 Lane status counters
 ~~~~~~~~~~~~~~~~~~~~
 
-The library's own counters are taken as they are. ``wsu_host`` counts
-rising edges of each lane's ``stat_slot_done`` and
+``wsu_host`` counts rising edges of each lane's ``stat_slot_done`` and
 ``stat_overrun``. At a rising edge of ``stat_slot_done`` it also samples
 ``stat_detect`` and ``stat_peak_lag``. Counting edges rather than levels
 keeps the counts right whether the lane holds these outputs for one cycle or
-longer. The lane outputs are registered on the top side before use.
+longer. The lane outputs are registered on the top side before use. The
+library's counters of misses, resends and write-backs are copied as they
+are. Every counter is 16 bits wide and counts its upper byte one cycle after
+the carry, which loses nothing because slot events are more than a cycle
+apart.
 
 MBIST
 -----
@@ -150,7 +153,7 @@ Run
      - Pulse ``bist_start`` to the four lanes and start ``wsu_bist`` in the
        same cycle. Collect each lane's ``bist_done`` and ``bist_fail`` and
        the top engine's result. A lane's ``bist_done`` is ignored for the
-       first 4 cycles after the pulse, so a done level left from an earlier
+       first 8 cycles after the pulse, so a done level left from an earlier
        run is not taken.
    * - ``FINISH``
      - Drop ``bist_select``, pulse ``prefetch_invalidate``, set ``done`` and
