@@ -151,12 +151,12 @@ AHB-Lite
 --------
 
 The unit is a single AHB-Lite slave. Every transfer inserts one wait state,
-in which the write data is checked and the read data is registered. An
-OKAY transfer therefore takes two cycles in its data phase. An ERROR
-response follows the wait state and takes two more cycles, ``hreadyout``
-low with ``hresp`` high and then both high, as AHB-Lite requires. Transfers with ``htrans`` IDLE or BUSY get
-an OKAY response with no wait state. The register map and the rules for an
-ERROR response are in the register note.
+in which the write data is checked and the read data is registered, so an
+OKAY transfer takes two cycles in its data phase. An ERROR response follows
+the wait state and takes two more cycles, ``hreadyout`` low with ``hresp``
+high and then both high, as AHB-Lite requires. Transfers with ``htrans``
+IDLE or BUSY get an OKAY response with no wait state. The register map and
+the rules for an ERROR response are in the register note.
 
 Two requests can meet on the host command path:
 
