@@ -263,19 +263,19 @@ a rising-edge chain.
    * - Flops
      - Count
      - Kind
-   * - ``u_tap/u_reset_sync`` stages
+   * - ``u_tap.u_reset_sync.stage1``, ``u_tap.u_reset_sync.reset_n_out``
      - 2
      - asynchronous clear
-   * - TAP controller state
+   * - ``u_tap.state`` (controller)
      - 4
      - asynchronous clear, reset state Test-Logic-Reset
-   * - Instruction register update stage
+   * - ``u_tap.instruction`` (instruction register update stage)
      - 4
      - asynchronous clear to IDCODE
-   * - MBIST control update stage (start level)
+   * - ``u_tap.start_level`` (MBIST control update stage)
      - 1
      - asynchronous clear
-   * - ``tdo``, ``tdo_oe``
+   * - ``u_tap.tdo_data``, ``u_tap.tdo_enable``
      - 2
      - falling edge, no reset
 
