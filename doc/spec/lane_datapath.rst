@@ -175,9 +175,18 @@ Interpolator beat ``b`` uses the timing position ``P_b`` as below, with
 * ``y[j] = sat10(rnd(1024 v0 + v1 mu_b + v2 mu2 + v3 mu3, 10))``.
 
 The coefficients are twice those of the usual Farrow form, so ``y`` has one
-bit more than ``x``. We use the powers of the fraction rather than Horner's
-rule, because the three products then run side by side and the interpolator
-needs 5 stages instead of 7.
+bit more than ``x``. The sum is exact before its single rounding, so it can be
+regrouped by sample. The RTL forms four weights once per beat,
+
+* ``wa = 2 mu2 - mu - mu3`` (-153 to 0),
+* ``wb = 2048 - 5 mu2 + 3 mu3`` (1 to 2048),
+* ``wc = mu + 4 mu2 - 3 mu3`` (0 to 2048),
+* ``wd = mu3 - mu2`` (-152 to 0),
+
+and takes ``y[j] = sat10(rnd(a wa + b wb + c wc + d wd, 10))``, which equals
+the form above in every bit. The weights are shared by all 8W outputs of a
+beat, so the pipeline carries the raw 8-bit samples rather than four
+coefficients per output, which saved about 1,700 registers at W = 2.
 
 The step ``d_b`` moves the whole beat by one sample when the fraction crosses
 0 or 1, and the fraction stays continuous. With ``start_odd`` this reads
@@ -422,8 +431,8 @@ split into halves that the next stage adds.
      - reads ``P_b``, selects the samples, forms ``v0`` to ``v3``
    * - ``+1`` to ``+5``
      - interpolator
-     - coefficients and ``mu``, ``v1 mu`` and ``mu2``, the halves of
-       ``v2 mu2`` and ``mu3``, the halves of ``v3 mu3``, ``y``
+     - selected samples with ``mu`` and ``mu2``, ``mu3``, the four weights,
+       the four weighted samples, ``y``
    * - ``+6`` to ``+9``
      - timing
      - differences, products, partial sums, ``E_b``

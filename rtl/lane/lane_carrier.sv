@@ -46,15 +46,17 @@ module lane_carrier #(
   );
 
   // GAIN SHIFT
+  // Shifting by one less than the gain and then halving with an increment rounds
+  // exactly as adding half an LSB first, and keeps the adder off the shifter's input.
   function automatic logic signed [23:0] gain_shift(input logic signed [23:0] value, input logic [3:0] gain);
-    logic signed [24:0] biased;
-    biased = value + (25'sd1 <<< (gain - 4'd1));
+    logic signed [24:0] part;
+    part = 25'(value) >>> (gain - 4'd1);
     if (gain == 4'd0)
       gain_shift = value;
     else if (gain == 4'hF)
       gain_shift = '0;
     else
-      gain_shift = 24'(biased >>> gain);
+      gain_shift = 24'((part + 25'sd1) >>> 1);
   endfunction
 
   // SLICER LEVEL
@@ -113,8 +115,8 @@ module lane_carrier #(
   logic               c2_valid;
   logic signed [10:0] c2_qi [STREAMS];
   logic signed [10:0] c2_qq [STREAMS];
-  logic signed [7:0]  c2_sine;
-  logic signed [7:0]  c2_cosine;
+  logic signed [7:0]  c2_sine [2];     // a copy per polarization
+  logic signed [7:0]  c2_cosine [2];
   logic [11:0]        c2_gains;
   logic               c3_valid;
   logic signed [13:0] c3_lead [STREAMS];
@@ -308,8 +310,10 @@ module lane_carrier #(
       c2_qi[i] <= saturate_symbol(rounded_i[i]);
       c2_qq[i] <= saturate_symbol(rounded_q[i]);
     end
-    c2_sine   <= c1_sine;
-    c2_cosine <= c1_cosine;
+    for (int p = 0; p < 2; p++) begin
+      c2_sine[p]   <= c1_sine;
+      c2_cosine[p] <= c1_cosine;
+    end
     c2_gains  <= c1_gains;
   end
 
@@ -331,13 +335,13 @@ module lane_carrier #(
     for (int p = 0; p < 2; p++) begin
       c3_level_i[p] <= slice(c2_qi[p][10]);
       c3_level_q[p] <= slice(c2_qq[p][10]);
-      c3_ic[p]      <= c2_qi[p] * c2_cosine;
-      c3_qs[p]      <= c2_qq[p] * c2_sine;
-      c3_qc[p]      <= c2_qq[p] * c2_cosine;
-      c3_is[p]      <= c2_qi[p] * c2_sine;
+      c3_ic[p]      <= c2_qi[p] * c2_cosine[p];
+      c3_qs[p]      <= c2_qq[p] * c2_sine[p];
+      c3_qc[p]      <= c2_qq[p] * c2_cosine[p];
+      c3_is[p]      <= c2_qi[p] * c2_sine[p];
     end
-    c3_sine   <= c2_sine;
-    c3_cosine <= c2_cosine;
+    c3_sine   <= c2_sine[0];
+    c3_cosine <= c2_cosine[0];
     c3_gains  <= c2_gains;
   end
 

@@ -25,7 +25,7 @@ module lane_equalizer #(
   // ERROR FROM THE CARRIER LOOP
   input  logic            error_valid,
   input  logic [47:0]     eq_error,
-  input  logic [3:0]      error_mu,
+  input  logic [3:0]      error_mu,       // only checked, the step size comes down the sign delay
 
   // EQUALIZED BEAT
   output logic            eq_valid,
@@ -62,15 +62,17 @@ module lane_equalizer #(
   );
 
   // GAIN SHIFT
+  // Shifting by one less than the gain and then halving with an increment rounds
+  // exactly as adding half an LSB first, and keeps the adder off the shifter's input.
   function automatic logic signed [19:0] gain_shift(input logic signed [19:0] value, input logic [3:0] gain);
-    logic signed [20:0] biased;
-    biased = value + (21'sd1 <<< (gain - 4'd1));
+    logic signed [20:0] part;
+    part = 21'(value) >>> (gain - 4'd1);
     if (gain == 4'd0)
       gain_shift = value;
     else if (gain == 4'hF)
       gain_shift = '0;
     else
-      gain_shift = 20'(biased >>> gain);
+      gain_shift = 20'((part + 21'sd1) >>> 1);
   endfunction
 
   function automatic logic signed [21:0] saturate_tap(input logic signed [21:0] value, input logic signed [20:0] step);
@@ -255,9 +257,13 @@ module lane_equalizer #(
 
   // LMS SIGN DELAY
   // Signs of the first symbol's five samples, {YQ, YI, XQ, XI} per sample, wait for the error.
+  // The beat's step size waits beside them, and its last stage has a copy per error
+  // component, so that the carrier's register does not fan out to four shifters.
   logic [19:0] signs;
   logic [19:0] lms_signs [LMS_DELAY];
   logic        lms_valid [LMS_DELAY];
+  logic [3:0]  lms_mu [LMS_DELAY-1];
+  logic [3:0]  error_gain [4];
 
   for (genvar i = 0; i < 5; i++) begin : g_signs
     assign signs[4*i]   = sample_re[0][i][9];
@@ -279,8 +285,13 @@ module lane_equalizer #(
 
   always_ff @(posedge step_clk) begin
     lms_signs[0] <= signs;
+    lms_mu[0]    <= centre_gains[3:0];
     for (int d = 1; d < LMS_DELAY; d++)
       lms_signs[d] <= lms_signs[d-1];
+    for (int d = 1; d < LMS_DELAY - 1; d++)
+      lms_mu[d] <= lms_mu[d-1];
+    for (int c = 0; c < 4; c++)
+      error_gain[c] <= lms_mu[LMS_DELAY-2];
   end
 
   // SCALED ERROR
@@ -299,33 +310,55 @@ module lane_equalizer #(
 
   always_ff @(posedge step_clk) begin
     for (int o = 0; o < 2; o++) begin
-      l1_re[o] <= gain_shift(20'(error_re[o]) <<< 8, error_mu);
-      l1_im[o] <= gain_shift(20'(error_im[o]) <<< 8, error_mu);
+      l1_re[o] <= gain_shift(20'(error_re[o]) <<< 8, error_gain[2*o]);
+      l1_im[o] <= gain_shift(20'(error_im[o]) <<< 8, error_gain[2*o+1]);
     end
     l1_signs <= lms_signs[LMS_DELAY-1];
   end
 
   // TAP INCREMENTS
-  // Sign-regressor update, e conj(sgn y), with sgn(0) = +1.
+  // Sign-regressor update, e conj(sgn y), with sgn(0) = +1. Every tap step is one of
+  // a_re + a_im, a_re - a_im and their negatives, so four sums per output are selected.
   logic               l2_valid;
   logic signed [20:0] l2_re [TAPS];
   logic signed [20:0] l2_im [TAPS];
   logic signed [20:0] step_re [TAPS];
   logic signed [20:0] step_im [TAPS];
+  logic signed [20:0] both [2];
+  logic signed [20:0] differ [2];
+  logic signed [20:0] both_negated [2];
+  logic signed [20:0] differ_negated [2];
+
+  always_comb begin
+    for (int o = 0; o < 2; o++) begin
+      both[o]           = 21'(l1_re[o]) + 21'(l1_im[o]);
+      differ[o]         = 21'(l1_re[o]) - 21'(l1_im[o]);
+      both_negated[o]   = -21'(l1_re[o]) - 21'(l1_im[o]);
+      differ_negated[o] = 21'(l1_im[o]) - 21'(l1_re[o]);
+    end
+  end
 
   always_comb begin
     for (int sub = 0; sub < 4; sub++) begin
       for (int p = 0; p < 5; p++) begin
-        logic negative_re;
-        logic negative_im;
-        logic signed [20:0] a_re;
-        logic signed [20:0] a_im;
-        negative_re = l1_signs[4*(4-p) + 2*(sub%2)];
-        negative_im = l1_signs[4*(4-p) + 2*(sub%2) + 1];
-        a_re = 21'(l1_re[sub/2]);
-        a_im = 21'(l1_im[sub/2]);
-        step_re[sub*5+p] = (negative_re ? -a_re : a_re) + (negative_im ? -a_im : a_im);
-        step_im[sub*5+p] = (negative_re ? -a_im : a_im) - (negative_im ? -a_re : a_re);
+        case ({l1_signs[4*(4-p) + 2*(sub%2)], l1_signs[4*(4-p) + 2*(sub%2) + 1]})
+          2'b00: begin
+            step_re[sub*5+p] = both[sub/2];
+            step_im[sub*5+p] = differ_negated[sub/2];
+          end
+          2'b01: begin
+            step_re[sub*5+p] = differ[sub/2];
+            step_im[sub*5+p] = both[sub/2];
+          end
+          2'b10: begin
+            step_re[sub*5+p] = differ_negated[sub/2];
+            step_im[sub*5+p] = both_negated[sub/2];
+          end
+          default: begin
+            step_re[sub*5+p] = both_negated[sub/2];
+            step_im[sub*5+p] = differ[sub/2];
+          end
+        endcase
       end
     end
   end
@@ -391,5 +424,6 @@ module lane_equalizer #(
   // CHECKS
   // The carrier's error must arrive in the step in which its signs leave the delay line.
   assert property (@(posedge clk) disable iff (reset) advance |-> error_valid == lms_valid[LMS_DELAY-1]);
+  assert property (@(posedge clk) disable iff (reset) (advance && error_valid) |-> error_mu == error_gain[0]);
 
 endmodule

@@ -186,110 +186,84 @@ module lane_interpolator #(
   assign form       = advance && in_valid && centre_valid;
   assign phase_take = form;
 
-  // COEFFICIENTS AT EVERY POSITION
-  // Window sample g is pass sample 2W(b - 1) + g. Position q stands for pass sample
-  // 2Wb + q - 1, so sample j of the beat at offset o uses position j + o + 1.
-  localparam int POSITIONS = SAMPLES + 3;
-
-  logic signed [10:0] position3 [POSITIONS][4];
-  logic signed [11:0] position2 [POSITIONS][4];
-  logic signed [8:0]  position1 [POSITIONS][4];
-  logic signed [8:0]  position0 [POSITIONS][4];
-
-  always_comb begin
-    for (int q = 0; q < POSITIONS; q++) begin
-      for (int c = 0; c < 4; c++) begin
-        logic signed [7:0] earlier;
-        logic signed [7:0] current;
-        logic signed [7:0] following;
-        logic signed [7:0] farther;
-        earlier   = window[32*(SAMPLES+q-2) + 8*c +: 8];
-        current   = window[32*(SAMPLES+q-1) + 8*c +: 8];
-        following = window[32*(SAMPLES+q) + 8*c +: 8];
-        farther   = window[32*(SAMPLES+q+1) + 8*c +: 8];
-        position3[q][c] = -11'(earlier) + 11'sd3 * 11'(current) - 11'sd3 * 11'(following) + 11'(farther);
-        position2[q][c] = 12'sd2 * 12'(earlier) - 12'sd5 * 12'(current) + 12'sd4 * 12'(following) - 12'(farther);
-        position1[q][c] = 9'(following) - 9'(earlier);
-        position0[q][c] = 9'sd2 * 9'(current);
-      end
-    end
-  end
-
   // SAMPLE SELECTION
   // The step and the odd start only steer a multiplexer, since they arrive late.
-  logic [1:0]         select;
-  logic signed [10:0] coef3 [POINTS];
-  logic signed [11:0] coef2 [POINTS];
-  logic signed [8:0]  coef1 [POINTS];
-  logic signed [8:0]  coef0 [POINTS];
+  // Window sample g is pass sample 2W(b - 1) + g, and output sample j of the beat
+  // reads run samples j to j + 3 as x[n-1] to x[n+2].
+  localparam int RUN = SAMPLES + 3;
+
+  logic [1:0]        select;
+  logic signed [7:0] run [RUN][4];
 
   assign select = timing_step + {1'b0, odd} + 2'd1;
 
   always_comb begin
-    for (int j = 0; j < SAMPLES; j++) begin
-      for (int c = 0; c < 4; c++) begin
-        coef3[4*j+c] = position3[j+int'(select)][c];
-        coef2[4*j+c] = position2[j+int'(select)][c];
-        coef1[4*j+c] = position1[j+int'(select)][c];
-        coef0[4*j+c] = position0[j+int'(select)][c];
-      end
+    for (int k = 0; k < RUN; k++) begin
+      for (int c = 0; c < 4; c++)
+        run[k][c] = window[32*(SAMPLES-2+k+int'(select)) + 8*c +: 8];
     end
   end
 
+  // KERNEL WEIGHTS
+  // The cubic is summed as four weights on x[n-1] to x[n+2], formed once per beat
+  // from the powers of the fraction. The weighted sum equals
+  // 1024 v0 + v1 mu + v2 mu2 + v3 mu3 exactly, and needs no coefficient registers.
+  logic [19:0]        square_product;
+  logic [19:0]        cube_product;
+  logic [9:0]         s1_mu;
+  logic [9:0]         s1_square;
+  logic [9:0]         s2_mu;
+  logic [9:0]         s2_square;
+  logic [9:0]         s2_cube;
+  logic signed [13:0] weight_a;
+  logic signed [13:0] weight_b;
+  logic signed [13:0] weight_c;
+  logic signed [13:0] weight_d;
+  logic signed [8:0]  s3_weight_a [SAMPLES];  // a copy per output sample, to share the load
+  logic signed [12:0] s3_weight_b [SAMPLES];
+  logic signed [12:0] s3_weight_c [SAMPLES];
+  logic signed [8:0]  s3_weight_d [SAMPLES];
+
+  assign square_product = timing_fraction * timing_fraction;
+  assign cube_product   = s1_square * s1_mu;
+
+  always_comb begin
+    logic signed [13:0] mu;
+    logic signed [13:0] square;
+    logic signed [13:0] cube;
+    mu       = $signed({4'd0, s2_mu});
+    square   = $signed({4'd0, s2_square});
+    cube     = $signed({4'd0, s2_cube});
+    weight_a = 14'sd2 * square - mu - cube;
+    weight_b = 14'sd2048 - 14'sd5 * square + 14'sd3 * cube;
+    weight_c = mu + 14'sd4 * square - 14'sd3 * cube;
+    weight_d = cube - square;
+  end
+
   // FARROW STAGES
-  // The square and cube multiplications are split at bit 5 of the power, so that
-  // each multiplier fits one stage, and the halves are added in the next.
   logic               s_valid [1:5];
   logic [19:0]        s_gains [1:5];
-  logic signed [10:0] s1_mu;
-  logic signed [10:0] s2_mu;
-  logic signed [10:0] s2_square;
-  logic signed [10:0] s3_cube;
-  logic signed [10:0] s1_coef3 [POINTS];
-  logic signed [11:0] s1_coef2 [POINTS];
-  logic signed [8:0]  s1_coef1 [POINTS];
-  logic signed [8:0]  s1_coef0 [POINTS];
-  logic signed [19:0] s2_term1 [POINTS];
-  logic signed [10:0] s2_coef3 [POINTS];
-  logic signed [11:0] s2_coef2 [POINTS];
-  logic signed [8:0]  s2_coef0 [POINTS];
-  logic signed [19:0] s3_term1 [POINTS];
-  logic signed [16:0] s3_low2 [POINTS];
-  logic signed [16:0] s3_high2 [POINTS];
-  logic signed [10:0] s3_coef3 [POINTS];
-  logic signed [8:0]  s3_coef0 [POINTS];
-  logic signed [23:0] s4_terms [POINTS];
-  logic signed [15:0] s4_low3 [POINTS];
-  logic signed [15:0] s4_high3 [POINTS];
-  logic signed [8:0]  s4_coef0 [POINTS];
+  logic signed [7:0]  s1_run [RUN][4];
+  logic signed [7:0]  s2_run [RUN][4];
+  logic signed [7:0]  s3_run [RUN][4];
+  logic signed [16:0] s4_early [POINTS];   // x[n-1] and x[n+2] terms
+  logic signed [16:0] s4_late [POINTS];
+  logic signed [20:0] s4_centre [POINTS];  // x[n] and x[n+1] terms
+  logic signed [20:0] s4_next [POINTS];
   logic signed [9:0]  s5_sample [POINTS];
-
-  logic signed [21:0] square_product;
-  logic signed [21:0] cube_product;
-  logic signed [5:0]  square_low;
-  logic signed [5:0]  square_high;
-  logic signed [5:0]  cube_low;
-  logic signed [5:0]  cube_high;
-  logic signed [24:0] sum [POINTS];
-
-  assign square_product = s1_mu * s1_mu;
-  assign cube_product   = s2_square * s2_mu;
-  assign square_low     = {1'b0, s2_square[4:0]};
-  assign square_high    = {1'b0, s2_square[9:5]};
-  assign cube_low       = {1'b0, s3_cube[4:0]};
-  assign cube_high      = {1'b0, s3_cube[9:5]};
+  logic signed [22:0] sum [POINTS];
 
   always_comb begin
     for (int n = 0; n < POINTS; n++)
-      sum[n] = (25'(s4_coef0[n]) <<< 10) + 25'(s4_terms[n]) + (25'(s4_high3[n]) <<< 5) + 25'(s4_low3[n]) + 25'sd512;
+      sum[n] = 23'(s4_early[n]) + 23'(s4_centre[n]) + 23'(s4_next[n]) + 23'(s4_late[n]) + 23'sd512;
   end
 
-  function automatic logic signed [9:0] saturate_sample(input logic signed [24:0] value);
-    logic signed [14:0] rounded;
-    rounded = 15'(value >>> 10);
-    if (rounded > 15'sd511)
+  function automatic logic signed [9:0] saturate_sample(input logic signed [22:0] value);
+    logic signed [12:0] rounded;
+    rounded = 13'(value >>> 10);
+    if (rounded > 13'sd511)
       saturate_sample = 10'sd511;
-    else if (rounded < -15'sd512)
+    else if (rounded < -13'sd512)
       saturate_sample = -10'sd512;
     else
       saturate_sample = rounded[9:0];
@@ -310,30 +284,34 @@ module lane_interpolator #(
     s_gains[1] <= centre_gains;
     for (int s = 2; s <= 5; s++)
       s_gains[s] <= s_gains[s-1];
-    s1_mu     <= {1'b0, timing_fraction};
+
+    s1_mu     <= timing_fraction;
+    s1_square <= square_product[19:10];
     s2_mu     <= s1_mu;
-    s2_square <= {1'b0, square_product[19:10]};
-    s3_cube   <= {1'b0, cube_product[19:10]};
-    for (int n = 0; n < POINTS; n++) begin
-      s1_coef3[n]  <= coef3[n];
-      s1_coef2[n]  <= coef2[n];
-      s1_coef1[n]  <= coef1[n];
-      s1_coef0[n]  <= coef0[n];
-      s2_term1[n]  <= s1_coef1[n] * s1_mu;
-      s2_coef3[n]  <= s1_coef3[n];
-      s2_coef2[n]  <= s1_coef2[n];
-      s2_coef0[n]  <= s1_coef0[n];
-      s3_term1[n]  <= s2_term1[n];
-      s3_low2[n]   <= s2_coef2[n] * square_low;
-      s3_high2[n]  <= s2_coef2[n] * square_high;
-      s3_coef3[n]  <= s2_coef3[n];
-      s3_coef0[n]  <= s2_coef0[n];
-      s4_terms[n]  <= 24'(s3_term1[n]) + (24'(s3_high2[n]) <<< 5) + 24'(s3_low2[n]);
-      s4_low3[n]   <= s3_coef3[n] * cube_low;
-      s4_high3[n]  <= s3_coef3[n] * cube_high;
-      s4_coef0[n]  <= s3_coef0[n];
-      s5_sample[n] <= saturate_sample(sum[n]);
+    s2_square <= s1_square;
+    s2_cube   <= cube_product[19:10];
+    for (int j = 0; j < SAMPLES; j++) begin
+      s3_weight_a[j] <= 9'(weight_a);
+      s3_weight_b[j] <= 13'(weight_b);
+      s3_weight_c[j] <= 13'(weight_c);
+      s3_weight_d[j] <= 9'(weight_d);
     end
+
+    s1_run <= run;
+    s2_run <= s1_run;
+    s3_run <= s2_run;
+
+    for (int j = 0; j < SAMPLES; j++) begin
+      for (int c = 0; c < 4; c++) begin
+        s4_early[4*j+c]  <= s3_run[j][c] * s3_weight_a[j];
+        s4_centre[4*j+c] <= s3_run[j+1][c] * s3_weight_b[j];
+        s4_next[4*j+c]   <= s3_run[j+2][c] * s3_weight_c[j];
+        s4_late[4*j+c]   <= s3_run[j+3][c] * s3_weight_d[j];
+      end
+    end
+
+    for (int n = 0; n < POINTS; n++)
+      s5_sample[n] <= saturate_sample(sum[n]);
   end
 
   // OUTPUTS

@@ -40,15 +40,17 @@ module lane_timing #(
   localparam int TERMS   = 4 * W;   // one product per symbol and component
 
   // GAIN SHIFT
+  // Shifting by one less than the gain and then halving with an increment rounds
+  // exactly as adding half an LSB first, and keeps the adder off the shifter's input.
   function automatic logic signed [25:0] gain_shift(input logic signed [25:0] value, input logic [3:0] gain);
-    logic signed [26:0] biased;
-    biased = value + (27'sd1 <<< (gain - 4'd1));
+    logic signed [26:0] part;
+    part = 27'(value) >>> (gain - 4'd1);
     if (gain == 4'd0)
       gain_shift = value;
     else if (gain == 4'hF)
       gain_shift = '0;
     else
-      gain_shift = 26'(biased >>> gain);
+      gain_shift = 26'((part + 27'sd1) >>> 1);
   endfunction
 
   // The position may step at most one sample either way within a pass.
