@@ -99,3 +99,21 @@ design area that the flow reports after detailed placement, macros included.
      - not read
      - not routed
      - not read
+   * - :doc:`outline_resize` (lane)
+     - ``wsu_lane``
+     - placed
+     - -145.9
+     - -36,291
+     - 0.1
+     - 0.0997
+     - not routed
+     - 18,557
+   * - :doc:`outline_resize` (top)
+     - ``kakisa_wsu``
+     - placed
+     - -652.2
+     - -1,389,531
+     - -6.1
+     - 0.0946
+     - not routed
+     - 151,084

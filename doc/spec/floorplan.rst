@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The unit is a 646.680 x 431.080 um die with the four lane partitions placed
+The unit is a 562.392 x 374.920 um die with the four lane partitions placed
 2x2 around a horizontal spine. The spine runs the full width and holds the
 state library, the schedule, the prefetch buffers, the write-back merge and the
 soft-bit bus. The north lanes touch the north edge and the south lanes the
@@ -14,8 +14,8 @@ Lane outline
 
 We size the lane from its synthesized cell area, grown by the scan flops and by
 the repair buffers and clock tree that come later, at the partition
-utilization of 63% of routed cells plus SRAMs. The first synthesis of the lane
-(149,835 cells and 20,121 flops) gives these figures:
+utilization of 63% of routed cells plus SRAMs. The lane synthesis of 95,313
+cells and 14,835 flops gives these figures:
 
 .. list-table::
    :header-rows: 1
@@ -23,30 +23,31 @@ utilization of 63% of routed cells plus SRAMs. The first synthesis of the lane
    * - Quantity
      - Value
    * - synthesized area, SRAMs included (Liberty)
-     - 23,404 um2
+     - 16,664 um2
    * - ten ``fakeram7_128x64`` (Liberty area)
      - 3,440 um2
    * - synthesized cell area
-     - 19,964 um2
+     - 13,224 um2
    * - with scan (x 1.12) and repair and tree (x 1.16)
-     - 25,937 um2
+     - 17,181 um2
    * - ten banks (LEF outline, 16.72 x 21.6 um each)
      - 3,612 um2
    * - core area at 63%
-     - 46,903 um2
+     - 33,003 um2
 
 The die fixes the lane's shape. With a lane of ``w`` x ``h``, a channel of
 10.008 um, a spine of 130 um and 0.96 um to every die edge, the die is
 ``2w + 11.928`` wide and ``2h + 131.92`` tall, and the 1.5:1 outline asks for
-``w = 1.5h + 92.976``. The smallest lane with a core of at least 46,903 um2 on
-the row grid is 317.376 x 149.580 um, with a core 0.54 um inside its outline
-(46,970 um2). The width is a multiple of 0.048 um, the M5 pitch, so the pins of
+``w = 1.5h + 92.976``. The smallest lane with a core of at least 33,003 um2 on
+the row grid is 275.232 x 121.500 um, with a core 0.54 um inside its outline
+(33,013 um2). The width is a multiple of 0.048 um, the M5 pitch, so the pins of
 a mirrored lane stay on the top's tracks.
 
-Note that this synthesis is more than twice the planned 68,000 cells per lane.
-Later netlists of 165,000 to 167,000 cells filled 59% to 62% of this core at
-placement, before the tree. When the lane shrinks, the outline is recomputed
-the same way and the top's die follows.
+The first outline, 317.376 x 149.580 um, came from the first lane synthesis
+(149,835 cells, 23,404 um2), taken while the datapath was still being written.
+The lane has since been cut to 95,313 cells, which left that outline 42% full
+at placement. The outline must be derived again whenever the synthesized area
+moves by more than a few percent, and the top's die follows from it.
 
 Lane floorplan
 --------------
@@ -58,9 +59,9 @@ so each capture bit runs straight down to its register and into the bank. The
 banks form five mirrored pairs (``MY`` then ``R0``), whose pin edges face a
 shared channel of 8.64 um, and the pairs are spread evenly across the lane.
 
-Rows are cut 4.5 um beside and 1.08 um above and below every bank, so the pin
-channels carry no cells and keep their tracks for the banks' pins. The 17.6 um
-between pairs keeps rows 8.6 um wide, which get a tap cell at each end. The
+Rows are cut 5.4 um beside and 1.08 um above and below every bank. The pin
+channels and the 10.6 um between pairs are narrower than twice that, so the
+whole bank row carries no cells and no short row is left without taps. The
 datapath fills the rest of the lane, and the state ports and the clock sit at
 the south-east corner, which faces the die centre in every orientation of the
 lane.
@@ -115,11 +116,11 @@ Top floorplan
    * - ``u_lane0``
      - north-west
      - R0
-     - 0.960, 280.540
+     - 0.960, 252.460
    * - ``u_lane1``
      - north-east
      - MY
-     - 328.344, 280.540
+     - 286.200, 252.460
    * - ``u_lane2``
      - south-west
      - MX
@@ -127,7 +128,7 @@ Top floorplan
    * - ``u_lane3``
      - south-east
      - R180
-     - 328.344, 0.960
+     - 286.200, 0.960
 
 The vertical channel between west and east lanes is 10.008 um, an odd number of
 half M5 pitches, so the mirrored lanes' pins land on the top's M5 tracks. The
@@ -148,7 +149,7 @@ the spine centre line. Stage 1 lies within 20 um of the west pins and stage 3
 within 20 um of the east pins, so the port budgets of 390 ps in and 355 ps out
 are spent on short wires. Stage 2 and its clock gates lie in a 30 um band just
 east of the library, because the library fills the die centre. Its spans are
-then 375 um and 250 um.
+then about 325 um and 205 um.
 
 .. list-table:: Top pins
    :header-rows: 1

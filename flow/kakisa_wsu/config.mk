@@ -28,8 +28,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/ws
 # Die from doc/spec/floorplan.rst: two lanes and the 10 um channel across,
 # two lanes and the 130 um spine up, 0.96 um to every edge. The core is
 # the whole die, so the lanes lie inside it and rows are cut around them.
-export DIE_AREA = 0 0 646.680 431.080
-export CORE_AREA = 0 0 646.680 431.080
+export DIE_AREA = 0 0 562.392 374.920
+export CORE_AREA = 0 0 562.392 374.920
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2

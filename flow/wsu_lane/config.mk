@@ -22,8 +22,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # FLOORPLAN
 # Outline from doc/spec/floorplan.rst: 63% of the expected routed cell area
 # plus the ten banks. The core keeps two rows clear of the outline.
-export DIE_AREA = 0 0 317.376 149.580
-export CORE_AREA = 0.540 0.540 316.836 149.040
+export DIE_AREA = 0 0 275.232 121.500
+export CORE_AREA = 0.540 0.540 274.692 120.960
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
@@ -31,7 +31,7 @@ export MAX_ROUTING_LAYER = M6
 
 # MACROS AND KEEP-OUTS
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
-export MACRO_ROWS_HALO_X = 4.5
+export MACRO_ROWS_HALO_X = 5.4
 export MACRO_ROWS_HALO_Y = 1.08
 
 # POWER GRID
