@@ -1416,6 +1416,46 @@ module wsu_tb;
     finish();
   endtask
 
+  // SEARCH WINDOWS
+  // Cold sources at every arrival phase from 0 to 23, four lanes a slot:
+  // window 0 is searched first and phases from 16 on need the repeat. The
+  // second round restores each source in its own window.
+  task automatic run_windows();
+    int offsets [LANES];
+    logic [31:0] row;
+
+    power_up();
+    default_configuration();
+    frame_length = 8'd6;
+    for (int source = 0; source < 24; source++)
+      library_write(8'(100 + source), '0);
+    for (int index = 0; index < 6; index++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        row[8*lane +: 8] = 8'(100 + 4 * index + lane);
+      schedule_write(8'(index), row);
+    end
+    commit_configuration();
+
+    for (int round = 1; round <= 2; round++) begin
+      for (int index = 0; index < 6; index++) begin
+        for (int lane = 0; lane < LANES; lane++)
+          offsets[lane] = 4 * index + lane;
+        slot(8'(index), offsets, 4'h0, 4'hF);
+        core_wait(SLOT_CYCLES - 2);
+        snapshot();
+        for (int lane = 0; lane < LANES; lane++)
+          check(int'(peak_lag[lane]) == offsets[lane],
+                $sformatf("round %0d: peak lag %0d for a preamble at %0d", round, peak_lag[lane], offsets[lane]));
+      end
+      for (int source = 0; source < 24; source++)
+        check_refined(8'(100 + source), source, round, round == 1 && source >= 16,
+                      $sformatf("round %0d", round));
+    end
+    snapshot();
+    check(demand_fetches == 0, $sformatf("%0d restores fetched on demand", demand_fetches));
+    finish();
+  endtask
+
   // TESTS
   initial begin
     #1;
@@ -1428,6 +1468,7 @@ module wsu_tb;
       "mbist_tap": run_mbist_tap();
       "mbist_ahb": run_mbist_ahb();
       "slots": run_slots();
+      "windows": run_windows();
       "bus": begin
         bus_through_core_reset(RST_N_CYCLES);
         finish();
