@@ -4,7 +4,7 @@
 # the run of every reset together starts from random flop values.
 SIM_TOP_DIR ?= /var/cache/kakisa/topbench
 SIM_TOP_FILES := -f tb/wsu.f tb/wsu_tb_icg_model.sv
-SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots
+SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots windows
 SIM_TOP_SEED ?= 1
 SIM_TOP_PERIOD_NS ?= 0.714
 
