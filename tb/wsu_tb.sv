@@ -405,6 +405,7 @@ module wsu_tb;
     preamble.seed = 8'h5A;
     preamble.long_sequence = 1'b0;
     preamble.amplitude = 8'd32;
+    preamble.noise = 4'd6;
     average_log2 = 2'd2;
     threshold = 16'd4500;
     cold_phase = 16'h0000;

@@ -21,8 +21,7 @@ module wsu_tb_capture
   end
 
   // A window starts delay cycles after the call. The preamble begins offset
-  // T/2 samples after the first sample of the window, and a dark window
-  // carries no preamble at all.
+  // T/2 samples after the first sample of the window.
   task automatic offer(input int delay, input preamble_t preamble, input int offset, input logic dark);
     logic [MAX_SEQUENCE-1:0] chips;
     int length;
@@ -40,7 +39,7 @@ module wsu_tb_capture
     while (window_beats < WINDOW_BEATS && !abort) begin
       #(DRIVE_DELAY);
       cap_valid = 1'b1;
-      cap_data = dark ? '0 : window_beat(chips, length, preamble.amplitude, offset, window_beats);
+      cap_data = window_beat(chips, length, preamble, offset, window_beats, dark);
       @(negedge clk);
       taken = cap_ready;
       @(posedge clk);

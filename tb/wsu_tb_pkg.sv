@@ -90,6 +90,7 @@ package wsu_tb_pkg;
     logic [7:0] seed;
     logic       long_sequence;   // 1: L = 255, 0: L = 127
     logic [7:0] amplitude;       // per unit of the 16QAM corner level
+    logic [3:0] noise;           // peak of the uniform noise on each component
   } preamble_t;
 
   // Fibonacci LFSR: the chip is the low stage, and the feedback is the
@@ -152,12 +153,28 @@ package wsu_tb_pkg;
     return {8'(-y_level), 8'(y_level), 8'(x_level), 8'(x_level)};
   endfunction
 
+  function automatic logic [7:0] add_noise(input logic [7:0] value, input logic [3:0] noise);
+    int sum;
+    sum = int'($signed(value)) + int'($urandom_range(2 * int'(noise), 0)) - int'(noise);
+    if (sum > 127)
+      sum = 127;
+    if (sum < -128)
+      sum = -128;
+    return 8'(sum);
+  endfunction
+
+  // A dark window carries the noise alone
   function automatic logic [BEAT_BITS-1:0] window_beat(input logic [MAX_SEQUENCE-1:0] chips, input int length,
-                                                       input logic [7:0] amplitude, input int offset,
-                                                       input int beat);
+                                                       input preamble_t preamble, input int offset,
+                                                       input int beat, input logic dark);
     logic [BEAT_BITS-1:0] data;
-    for (int j = 0; j < SAMPLES_PER_BEAT; j++)
-      data[32*j +: 32] = window_sample(chips, length, amplitude, offset, beat * SAMPLES_PER_BEAT + j);
+    logic [31:0] sample;
+    for (int j = 0; j < SAMPLES_PER_BEAT; j++) begin
+      sample = dark ? '0 : window_sample(chips, length, preamble.amplitude, offset, beat * SAMPLES_PER_BEAT + j);
+      for (int component = 0; component < 4; component++)
+        sample[8*component +: 8] = add_noise(sample[8*component +: 8], preamble.noise);
+      data[32*j +: 32] = sample;
+    end
     return data;
   endfunction
 
