@@ -406,6 +406,7 @@ module wsu_tb;
     preamble.long_sequence = 1'b0;
     preamble.amplitude = 8'd32;
     preamble.noise = 4'd6;
+    void'($value$plusargs("noise=%d", preamble.noise));
     average_log2 = 2'd2;
     threshold = 16'd4500;
     cold_phase = 16'h0000;
@@ -944,6 +945,18 @@ module wsu_tb;
       check(slots_finished[lane] == 0, $sformatf("lane %0d counts %0d slots after the reset", lane, slots_finished[lane]));
       library_read(8'(lane), state);
       check(state == learned_state(offsets[lane], 2), $sformatf("source %0d written back by an aborted slot", lane));
+    end
+
+    // Resets with no command in flight, each at its own phase of hclk,
+    // leave STATUS.dropped clear
+    for (int n = 0; n < 12; n++) begin
+      fabric_wait($urandom_range(3, 0));
+      pulse_core_reset(RST_N_CYCLES);
+      do
+        ahb.read_ok(REG_STATUS, status);
+      while (status[STATUS_CORE_RESET]);
+      check(status == 0, $sformatf("STATUS %h after core reset %0d with no command in flight", status, n));
+      ahb.write_ok(REG_STATUS, 32'hC);
     end
 
     // The unit works again once the host has committed lane enables
