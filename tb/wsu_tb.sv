@@ -459,9 +459,17 @@ module wsu_tb;
   // offset. The sequencer may move the offset down by one to keep the
   // timing loop's parity, and lag 0 becomes offset 1. The runs restore a
   // cold source only for its first refinement, so a count of 1 goes with
-  // the cold flag.
+  // the cold flag. A negative repeat expectation accepts either value.
+  localparam int EITHER = -1;
+
+  // A preamble at 15 or 16 may be written back across the window boundary,
+  // by the parity rule or a sample step, so its next slot may repeat
+  function automatic int warm_repeat(input int offset);
+    return (offset == 15 || offset == 16) ? EITHER : 0;
+  endfunction
+
   task automatic check_refined(input logic [7:0] source, input int offset, input int count,
-                               input logic repeated, input string where);
+                               input int repeated, input string where);
     logic [STATE_BITS-1:0] state;
     int written_offset;
     logic [7:0] flags;
@@ -477,8 +485,8 @@ module wsu_tb;
           $sformatf("%s: source %0d flags %h, cold bit wrong for refine count %0d", where, source, flags, count));
     check(flags[FLAG_WINDOW1] === (offset >= 16),
           $sformatf("%s: source %0d flags %h, window bit wrong for offset %0d", where, source, flags, offset));
-    check(flags[FLAG_REPEATED] === repeated,
-          $sformatf("%s: source %0d flags %h, repeat bit should be %b", where, source, flags, repeated));
+    check(repeated < 0 || flags[FLAG_REPEATED] === 1'(repeated),
+          $sformatf("%s: source %0d flags %h, repeat bit should be %0d", where, source, flags, repeated));
     check(written_offset >= offset - 2 && written_offset <= offset + 2,
           $sformatf("%s: source %0d offset %0d written back for a preamble at %0d", where, source,
                     written_offset, offset));
@@ -607,7 +615,7 @@ module wsu_tb;
     // Every source was refined slots/2 times, the first from a cold start,
     // so only a preamble in window 1 needed the repeat then.
     for (int source = 0; source < 8; source++)
-      check_refined(8'(source), offsets[source % 4], slots / 2, 1'b0, "workload");
+      check_refined(8'(source), offsets[source % 4], slots / 2, 0, "workload");
     finish();
   endtask
 
@@ -829,7 +837,7 @@ module wsu_tb;
           $sformatf("disabled lane 0 did not finish its slot (%0d finished, %0d detected)",
                     slots_finished[0], slots_detected[0]));
     check(lane_status[11:8] == 4'b0000, $sformatf("lane enables %b after the commit", lane_status[11:8]));
-    check_refined(8'd0, 6, 4, 1'b0, "slot of a disabled lane");
+    check_refined(8'd0, 6, 4, 0, "slot of a disabled lane");
 
     // Accepted now. A library read written during the run waits for its end.
     ahb_mbist_request();
@@ -965,7 +973,7 @@ module wsu_tb;
     core_wait(SLOT_CYCLES);
     wait_lanes_idle(20);
     for (int lane = 0; lane < LANES; lane++)
-      check_refined(8'(lane), offsets[lane], 3, 1'b0, "slot after a core reset");
+      check_refined(8'(lane), offsets[lane], 3, 0, "slot after a core reset");
 
     // Reset in each core cycle from the start of a CMD write until its
     // command has ended. A refused write starts nothing. Otherwise exactly
@@ -1314,7 +1322,7 @@ module wsu_tb;
     core_wait(SLOT_CYCLES);
     wait_lanes_idle(20);
     for (int lane = 0; lane < LANES; lane++)
-      check_refined(8'(lane), offsets[lane], 2, 1'b0, "slot after every reset");
+      check_refined(8'(lane), offsets[lane], 2, 0, "slot after every reset");
     sbus.load_percent = 0;
     core_wait(10);
     finish();
@@ -1352,14 +1360,14 @@ module wsu_tb;
     slot(8'd0, offsets, no_lanes, 4'hF);
     core_wait(SLOT_CYCLES);
     for (int lane = 0; lane < LANES; lane++)
-      check_refined(8'(10 + lane), offsets[lane], 6 + lane, 1'b0, "first slot after enable");
+      check_refined(8'(10 + lane), offsets[lane], 6 + lane, 0, "first slot after enable");
 
     // Cold sources at arrival phases 0, 15, 16 and 21: window 1 needs the repeat
     offsets = '{0, 15, 16, 21};
     slot(8'd1, offsets, no_lanes, 4'hF);
     core_wait(SLOT_CYCLES);
     for (int lane = 0; lane < LANES; lane++)
-      check_refined(8'(20 + lane), offsets[lane], 1, offsets[lane] >= 16, "cold source");
+      check_refined(8'(20 + lane), offsets[lane], 1, int'(offsets[lane] >= 16), "cold source");
 
     // Reprogramming: slot 1 now holds source 24 on lane 0, restored at 18
     // but arriving at 2, so pass 1 repeats on window 0
@@ -1369,12 +1377,12 @@ module wsu_tb;
     offsets = '{2, 15, 16, 21};
     slot(8'd1, offsets, no_lanes, 4'hF);
     core_wait(SLOT_CYCLES);
-    check_refined(8'd24, 2, 8, 1'b1, "first slot after reprogramming");
+    check_refined(8'd24, 2, 8, 1, "first slot after reprogramming");
     snapshot();
     check(demand_fetches == 0,
           $sformatf("%0d restores fetched on demand after reset, enable or reprogramming", demand_fetches));
     for (int lane = 1; lane < LANES; lane++)
-      check_refined(8'(20 + lane), offsets[lane], 2, 1'b0, "second slot of a cold source");
+      check_refined(8'(20 + lane), offsets[lane], 2, warm_repeat(offsets[lane]), "second slot of a cold source");
 
     // Early strobe: slot 3 starts while slot 2 replays. Source 27 runs on
     // lane 0 in both, and its waiting slot must start from the state that
@@ -1388,10 +1396,10 @@ module wsu_tb;
     slot(8'd3, offsets, no_lanes, 4'hF);
     core_wait(2 * SLOT_CYCLES);
     wait_lanes_idle(20);
-    check_refined(8'd27, 7, 3, 1'b0, "early strobe, same source on lane 0");
-    check_refined(8'd29, 7, 3, 1'b0, "early strobe, same source on lane 2");
-    check_refined(8'd28, 7, 2, 1'b0, "early strobe, lane 1 slot 2");
-    check_refined(8'd31, 7, 2, 1'b0, "early strobe, lane 1 slot 3");
+    check_refined(8'd27, 7, 3, 0, "early strobe, same source on lane 0");
+    check_refined(8'd29, 7, 3, 0, "early strobe, same source on lane 2");
+    check_refined(8'd28, 7, 2, 0, "early strobe, lane 1 slot 2");
+    check_refined(8'd31, 7, 2, 0, "early strobe, lane 1 slot 3");
     snapshot();
     for (int lane = 0; lane < LANES; lane++)
       check(overruns[lane] == 0, $sformatf("lane %0d overran on an early strobe", lane));
@@ -1411,9 +1419,9 @@ module wsu_tb;
       check(slots_finished[lane] == 7 && slots_detected[lane] == 6,
             $sformatf("lane %0d: %0d slots finished, %0d detected, after the dark burst", lane,
                       slots_finished[lane], slots_detected[lane]));
-    check_refined(8'd27, 7, 4, 1'b0, "same source waiting behind a dark burst");
-    check_refined(8'd31, 7, 3, 1'b0, "other source waiting behind a dark burst");
-    check_refined(8'd28, 7, 2, 1'b0, "source of a dark burst");
+    check_refined(8'd27, 7, 4, 0, "same source waiting behind a dark burst");
+    check_refined(8'd31, 7, 3, 0, "other source waiting behind a dark burst");
+    check_refined(8'd28, 7, 2, 0, "source of a dark burst");
 
     // Third strobe while a slot waits: one overrun on every lane
     next_slot = 8'd2;
@@ -1462,7 +1470,7 @@ module wsu_tb;
                 $sformatf("round %0d: peak lag %0d for a preamble at %0d", round, peak_lag[lane], offsets[lane]));
       end
       for (int source = 0; source < 24; source++)
-        check_refined(8'(100 + source), source, round, round == 1 && source >= 16,
+        check_refined(8'(100 + source), source, round, (round == 1) ? int'(source >= 16) : warm_repeat(source),
                       $sformatf("round %0d", round));
     end
     snapshot();
