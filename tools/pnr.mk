@@ -84,6 +84,9 @@ $(LANE_ABSTRACT): $(LANE_OUT)/placed.def flow/wsu_lane/views.tcl
 	VIEW_LIBS="$(call corner_libs,FF)" VIEW_DB=$(LANE_OUT)/results/3_place.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
 	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_NAME=wsu_lane_fast VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_fast.lib \
 	  $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_fast.log 2>&1
+	VIEW_LIBS="$(call corner_libs,TT)" VIEW_DB=$(LANE_OUT)/results/3_place.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
+	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_NAME=wsu_lane_typ VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_typ.lib \
+	  $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_typ.log 2>&1
 	mv $(LANE_ABSTRACT).new $(LANE_ABSTRACT)
 
 $(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) $(LANE_ABSTRACT) $(wildcard flow/kakisa_wsu/*) $(wildcard flow/wsu_lane/*)
