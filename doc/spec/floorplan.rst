@@ -308,6 +308,10 @@ Running it
 ``make floorplan-lane``, ``place-lane``, ``floorplan-top`` and ``place-top``
 write each stage's database and ``floorplan.def`` and ``placed.def`` under
 ``build/<level>/flow/``. The top's placement reads the lane's LEF abstract and
-its slow and fast timing views, which ``make abstract-lane`` writes from the
-placed lane. ``scripts/picture.py`` draws a small PNG of a DEF. The tool
+its slow, typical and fast timing views, which ``make abstract-lane`` writes
+from the placed lane, one corner a session. These views carry the lane's
+unbuffered clock net, so the top's clock tree needs views written after the
+lane's own tree. ``make check-floorplan-lane`` and ``check-floorplan-top`` run
+the check on the placed DEFs, and ``scripts/picture.py`` draws a small PNG of a
+DEF. The tool
 commands behind these targets are described in ``tools/README.rst``.
