@@ -424,7 +424,11 @@ right after it does are given in the top port note.
 
 When the core resets in the middle of a command, ``wsu_host`` and the
 library are cleared and the fabric, on seeing the synchronized reset, clears
-its request flag and sets ``STATUS.dropped``. When the fabric resets in the
+its request flag and sets ``STATUS.dropped``. The core's acknowledge flag is
+the one exception: it clears 16 cycles into the reset (11.4 ns), later than
+the fabric can see the reset (3 ``hclk`` cycles, 8.6 ns). A flag that
+cleared at once could reach the fabric before the reset does and look like
+an acknowledge, or make an idle handshake look open. When the fabric resets in the
 middle of a command, ``wsu_host`` clears its synchronizer and acknowledge
 flag. A library op already issued finishes, because the library needs
 ``host_cmd_valid`` held until ``host_cmd_done``, but its completion is not

@@ -76,6 +76,7 @@ module wsu_host
   logic                  dropped;
   logic                  read_op;
   logic                  commit_now;
+  logic [3:0]            reset_age;
 
   logic [LANES-1:0]      busy_reg;
   logic [LANES-1:0]      waiting_reg;
@@ -106,10 +107,24 @@ module wsu_host
   assign read_op = ~host_cmd_op[0];
   assign commit_now = !library_busy && request_open && !fabric_reset && !mbist_active && command_op == OP_CONFIG_COMMIT;
 
+  // ACKNOWLEDGE CLEAR DELAY
+  // The acknowledge flag clears 16 cycles into a core reset. By then the
+  // fabric has seen the reset and holds its synchronizer clear, so it never
+  // takes the cleared flag for an acknowledge.
+  always_ff @(posedge clk) begin
+    if (!core_reset) begin
+      reset_age <= '0;
+    end else if (reset_age != 4'hF) begin
+      reset_age <= reset_age + 4'd1;
+    end
+  end
+
   // COMMAND SEQUENCE
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      command_acknowledge <= 1'b0;
+      if (reset_age == 4'hF) begin
+        command_acknowledge <= 1'b0;
+      end
       library_busy <= 1'b0;
       dropped <= 1'b0;
       host_cmd_valid <= 1'b0;
