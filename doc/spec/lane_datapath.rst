@@ -329,15 +329,17 @@ then holds the phase of the next symbol. ``pass_rewind`` sets
 Equalizer error
 ~~~~~~~~~~~~~~~
 
-For each polarization, ``eps = 64 D(qI) - qI + j (64 D(qQ) - qQ)`` is turned
-back into the equalizer's frame:
+The error is the decision turned back into the equalizer's frame, less the
+equalized symbol. For each polarization, with ``s`` and ``c`` the table
+values used to derotate it:
 
-``e = sat12(rnd(epsI c8 - epsQ s8, 7)) + j sat12(rnd(epsQ c8 + epsI s8, 7))``
+``e = sat12(rnd(D(qI) c - D(qQ) s, 5) - zI) + j sat12(rnd(D(qQ) c + D(qI) s, 5) - zQ)``
 
-with ``c8`` and ``s8`` the cosine and sine of ``theta_b`` rounded to 8
-bits, ``rnd(c, 4)`` limited to -127 and 127. The error thus follows the
-carrier loop's correction, so the taps do not learn the carrier phase. The
-short sine keeps this multiplier within one stage.
+This is ``(64 D - q) e^(j theta)`` with ``q e^(j theta)`` taken as ``z``.
+The error thus follows the carrier loop's correction, so the taps do not
+learn the carrier phase. Because D is plus or minus 3, the turned decision is
+one of ``3 (c - s)``, ``3 (c + s)`` and their negatives, which are formed
+while the symbol is derotated, so the error needs no multiplier.
 
 Default gain table
 ------------------
@@ -451,8 +453,9 @@ split into halves that the next stage adds.
      - derotator input (applied phase loaded at the end of ``+9``)
    * - ``+11`` to ``+15``
      - carrier
-     - derotator products, ``q``, decisions with the products of ``q`` for
-       the error, ``pd`` and the error sums, then ``c_b``, ``F_b`` and ``e``
+     - derotator products, ``q`` with the sums of the sine and cosine,
+       decision products with the turned decisions, ``pd`` and the error
+       before its limit, then ``c_b``, ``F_b`` and ``e``
    * - ``+16``
      - carrier
      - ``T`` (the phase register of beat ``b + 7`` is loaded at the end of

@@ -88,10 +88,6 @@ def filter_tap(accumulator):
     return sat(rnd(accumulator, 14), 8)
 
 
-def short_trig(value):
-    return max(-127, min(127, rnd(value, 4)))
-
-
 def sign(value):
     return -1 if value < 0 else 1
 
@@ -269,7 +265,7 @@ class Datapath:
                 s = SINE[u]
                 c = SINE[(u + 256) % 1024]
                 q_symbol = []
-                eps = []
+                decisions = []
                 for out in range(2):
                     z_re, z_im = symbols[k][out]
                     q_re = sat(rnd(z_re * c + z_im * s, 11), 11)
@@ -279,13 +275,12 @@ class Datapath:
                     if k == 0:
                         pd += q_im * d_re - q_re * d_im
                     q_symbol.append((q_re, q_im))
-                    eps.append((LEVEL_ONE * d_re - q_re, LEVEL_ONE * d_im - q_im))
+                    decisions.append((d_re, d_im))
                 q_beat.append(q_symbol)
                 if k == 0:
-                    c8 = short_trig(c)
-                    s8 = short_trig(s)
-                    errors = [(sat(rnd(er * c8 - ei * s8, 7), 12), sat(rnd(ei * c8 + er * s8, 7), 12))
-                              for er, ei in eps]
+                    errors = [(sat(rnd(d_re * c - d_im * s, 5) - z_re, 12),
+                               sat(rnd(d_im * c + d_re * s, 5) - z_im, 12))
+                              for (z_re, z_im), (d_re, d_im) in zip(symbols[0], decisions)]
                     first_y = [[window(W * b, inp, p) for p in range(5)] for inp in range(2)]
             record["q"].append(q_beat)
             record["pd"].append(pd)

@@ -109,31 +109,33 @@ module lane_carrier #(
   logic signed [17:0] c1_qs_low [STREAMS];
   logic signed [17:0] c1_qc_low [STREAMS];
   logic signed [17:0] c1_is_low [STREAMS];
-  logic signed [7:0]  c1_sine;
-  logic signed [7:0]  c1_cosine;
+  logic signed [10:0] c1_zi [STREAMS];
+  logic signed [10:0] c1_zq [STREAMS];
+  logic signed [11:0] c1_sine;
+  logic signed [11:0] c1_cosine;
   logic [11:0]        c1_gains;
   logic               c2_valid;
   logic signed [10:0] c2_qi [STREAMS];
   logic signed [10:0] c2_qq [STREAMS];
-  logic signed [7:0]  c2_sine [2];     // a copy per polarization
-  logic signed [7:0]  c2_cosine [2];
+  logic signed [10:0] c2_zi [STREAMS];
+  logic signed [10:0] c2_zq [STREAMS];
+  logic signed [14:0] c2_difference;    // 3 (cos - sin)
+  logic signed [14:0] c2_sum;           // 3 (cos + sin)
+  logic signed [14:0] c2_difference_negated;
+  logic signed [14:0] c2_sum_negated;
   logic [11:0]        c2_gains;
   logic               c3_valid;
   logic signed [13:0] c3_lead [STREAMS];
   logic signed [13:0] c3_lag [STREAMS];
-  logic signed [2:0]  c3_level_i [2];
-  logic signed [2:0]  c3_level_q [2];
-  logic signed [18:0] c3_ic [2];
-  logic signed [18:0] c3_qs [2];
-  logic signed [18:0] c3_qc [2];
-  logic signed [18:0] c3_is [2];
-  logic signed [7:0]  c3_sine;
-  logic signed [7:0]  c3_cosine;
+  logic signed [10:0] c3_zi [STREAMS];
+  logic signed [10:0] c3_zq [STREAMS];
+  logic signed [14:0] c3_turned_i [2];   // 64 D e^(j theta), 1.0 = 2048
+  logic signed [14:0] c3_turned_q [2];
   logic [11:0]        c3_gains;
   logic               c4_valid;
   logic signed [17:0] c4_detector;
-  logic signed [20:0] c4_rotated_i [2];
-  logic signed [20:0] c4_rotated_q [2];
+  logic signed [12:0] c4_error_i [2];
+  logic signed [12:0] c4_error_q [2];
   logic [11:0]        c4_gains;
   logic               c5_valid;
   logic [19:0]        c5_correction;
@@ -249,18 +251,6 @@ module lane_carrier #(
     applied_cosine <= table_cosine;
   end
 
-  // The error is turned back with an 8-bit sine, 1.0 = 128, to keep its multiplier in one stage.
-  function automatic logic signed [7:0] short_rotation(input logic signed [11:0] value);
-    logic signed [8:0] rounded;
-    rounded = 9'((13'(value) + 13'sd8) >>> 4);
-    if (rounded > 9'sd127)
-      short_rotation = 8'sd127;
-    else if (rounded < -9'sd127)
-      short_rotation = -8'sd127;
-    else
-      short_rotation = rounded[7:0];
-  endfunction
-
   // DEROTATOR PRODUCTS
   // The sine and cosine are split at bit 6 to keep each multiplier within one
   // stage, and the halves are added with the rounding in the next.
@@ -285,8 +275,10 @@ module lane_carrier #(
       c1_qc_low[i]  <= c0_zq[i] * cosine_low;
       c1_is_low[i]  <= c0_zi[i] * sine_low;
     end
-    c1_sine   <= short_rotation(applied_sine);
-    c1_cosine <= short_rotation(applied_cosine);
+    c1_zi     <= c0_zi;
+    c1_zq     <= c0_zq;
+    c1_sine   <= applied_sine;
+    c1_cosine <= applied_cosine;
     c1_gains  <= c0_gains;
   end
 
@@ -310,10 +302,12 @@ module lane_carrier #(
       c2_qi[i] <= saturate_symbol(rounded_i[i]);
       c2_qq[i] <= saturate_symbol(rounded_q[i]);
     end
-    for (int p = 0; p < 2; p++) begin
-      c2_sine[p]   <= c1_sine;
-      c2_cosine[p] <= c1_cosine;
-    end
+    c2_zi                 <= c1_zi;
+    c2_zq                 <= c1_zq;
+    c2_difference         <= 15'sd3 * (15'(c1_cosine) - 15'(c1_sine));
+    c2_sum                <= 15'sd3 * (15'(c1_cosine) + 15'(c1_sine));
+    c2_difference_negated <= 15'sd3 * (15'(c1_sine) - 15'(c1_cosine));
+    c2_sum_negated        <= -15'sd3 * (15'(c1_cosine) + 15'(c1_sine));
     c2_gains  <= c1_gains;
   end
 
@@ -327,41 +321,40 @@ module lane_carrier #(
   endfunction
 
   // SLICER AND ERROR
+  // The error (64 D - q) e^(j theta) is taken as 64 D e^(j theta) - z. With D = +-3,
+  // 64 D e^(j theta) is one of four sums of the sine and cosine, selected by the signs of q.
   always_ff @(posedge step_clk) begin
     for (int i = 0; i < STREAMS; i++) begin
       c3_lead[i] <= 14'(c2_qq[i]) * 14'(slice(c2_qi[i][10]));
       c3_lag[i]  <= 14'(c2_qi[i]) * 14'(slice(c2_qq[i][10]));
     end
     for (int p = 0; p < 2; p++) begin
-      c3_level_i[p] <= slice(c2_qi[p][10]);
-      c3_level_q[p] <= slice(c2_qq[p][10]);
-      c3_ic[p]      <= c2_qi[p] * c2_cosine[p];
-      c3_qs[p]      <= c2_qq[p] * c2_sine[p];
-      c3_qc[p]      <= c2_qq[p] * c2_cosine[p];
-      c3_is[p]      <= c2_qi[p] * c2_sine[p];
+      case ({c2_qi[p][10], c2_qq[p][10]})
+        2'b00: begin
+          c3_turned_i[p] <= c2_difference;
+          c3_turned_q[p] <= c2_sum;
+        end
+        2'b01: begin
+          c3_turned_i[p] <= c2_sum;
+          c3_turned_q[p] <= c2_difference_negated;
+        end
+        2'b10: begin
+          c3_turned_i[p] <= c2_sum_negated;
+          c3_turned_q[p] <= c2_difference;
+        end
+        default: begin
+          c3_turned_i[p] <= c2_difference_negated;
+          c3_turned_q[p] <= c2_sum_negated;
+        end
+      endcase
     end
-    c3_sine   <= c2_sine[0];
-    c3_cosine <= c2_cosine[0];
-    c3_gains  <= c2_gains;
+    c3_zi    <= c2_zi;
+    c3_zq    <= c2_zq;
+    c3_gains <= c2_gains;
   end
 
-  // PHASE DETECTOR AND ERROR ROTATION
-  // The error (64 D - q) e^(j theta) is formed as 64 D e^(j theta) - q e^(j theta),
-  // so that the products of q are taken a stage earlier, beside the slicer.
+  // PHASE DETECTOR AND ERROR
   logic signed [17:0] detector_sum;
-  logic signed [11:0] decision_ic [2];
-  logic signed [11:0] decision_qs [2];
-  logic signed [11:0] decision_qc [2];
-  logic signed [11:0] decision_is [2];
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      decision_ic[p] = 12'(c3_level_i[p]) * 12'(c3_cosine);
-      decision_qs[p] = 12'(c3_level_q[p]) * 12'(c3_sine);
-      decision_qc[p] = 12'(c3_level_q[p]) * 12'(c3_cosine);
-      decision_is[p] = 12'(c3_level_i[p]) * 12'(c3_sine);
-    end
-  end
 
   always_comb begin
     detector_sum = '0;
@@ -372,30 +365,21 @@ module lane_carrier #(
   always_ff @(posedge step_clk) begin
     c4_detector <= detector_sum;
     for (int p = 0; p < 2; p++) begin
-      c4_rotated_i[p] <= 21'(decision_ic[p] - decision_qs[p]) * 21'sd64 - 21'(c3_ic[p]) + 21'(c3_qs[p]);
-      c4_rotated_q[p] <= 21'(decision_qc[p] + decision_is[p]) * 21'sd64 - 21'(c3_qc[p]) - 21'(c3_is[p]);
+      c4_error_i[p] <= 13'((16'(c3_turned_i[p]) + 16'sd16) >>> 5) - 13'(c3_zi[p]);
+      c4_error_q[p] <= 13'((16'(c3_turned_q[p]) + 16'sd16) >>> 5) - 13'(c3_zq[p]);
     end
     c4_gains <= c3_gains;
   end
 
   // LOOP FILTER AND EQUALIZER ERROR
-  logic [19:0]        proportional;
-  logic signed [21:0] rotated_i [2];
-  logic signed [21:0] rotated_q [2];
+  logic [19:0] proportional;
 
   assign proportional = 20'(gain_shift(scaled_detector, c4_gains[7:4]));
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      rotated_i[p] = (22'(c4_rotated_i[p]) + 22'sd64) >>> 7;
-      rotated_q[p] = (22'(c4_rotated_q[p]) + 22'sd64) >>> 7;
-    end
-  end
-
-  function automatic logic signed [11:0] saturate_error(input logic signed [21:0] value);
-    if (value > 22'sd2047)
+  function automatic logic signed [11:0] saturate_error(input logic signed [12:0] value);
+    if (value > 13'sd2047)
       saturate_error = 12'sd2047;
-    else if (value < -22'sd2048)
+    else if (value < -13'sd2048)
       saturate_error = -12'sd2048;
     else
       saturate_error = value[11:0];
@@ -404,8 +388,8 @@ module lane_carrier #(
   always_ff @(posedge step_clk) begin
     c5_correction <= proportional;
     for (int p = 0; p < 2; p++) begin
-      c5_error_i[p] <= saturate_error(rotated_i[p]);
-      c5_error_q[p] <= saturate_error(rotated_q[p]);
+      c5_error_i[p] <= saturate_error(c4_error_i[p]);
+      c5_error_q[p] <= saturate_error(c4_error_q[p]);
     end
     c5_mu <= c4_gains[3:0];
   end

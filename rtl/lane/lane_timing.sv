@@ -146,19 +146,22 @@ module lane_timing #(
   end
 
   // PARTIAL SUMS
+  // One sum of the four components per symbol, so that the beat's sum is split over two stages.
   logic               g3_valid;
   logic [7:0]         g3_gains;
-  logic signed [20:0] g3_high;
-  logic signed [20:0] g3_low;
-  logic signed [20:0] high_sum;
-  logic signed [20:0] low_sum;
+  logic signed [18:0] g3_high [W];
+  logic signed [18:0] g3_low [W];
+  logic signed [18:0] high_sum [W];
+  logic signed [18:0] low_sum [W];
 
   always_comb begin
-    high_sum = '0;
-    low_sum  = '0;
-    for (int t = 0; t < TERMS; t++) begin
-      high_sum = high_sum + 21'(g2_high[t]);
-      low_sum  = low_sum + 21'(g2_low[t]);
+    for (int k = 0; k < W; k++) begin
+      high_sum[k] = '0;
+      low_sum[k]  = '0;
+      for (int c = 0; c < 4; c++) begin
+        high_sum[k] = high_sum[k] + 19'(g2_high[4*k+c]);
+        low_sum[k]  = low_sum[k] + 19'(g2_low[4*k+c]);
+      end
     end
   end
 
@@ -172,9 +175,16 @@ module lane_timing #(
   logic               g4_valid;
   logic [7:0]         g4_gains;
   logic signed [25:0] g4_error;
+  logic signed [25:0] beat_sum;
+
+  always_comb begin
+    beat_sum = '0;
+    for (int k = 0; k < W; k++)
+      beat_sum = beat_sum + (26'(g3_high[k]) <<< 5) + 26'(g3_low[k]);
+  end
 
   always_ff @(posedge step_clk) begin
-    g4_error <= ((26'(g3_high) <<< 5) + 26'(g3_low)) <<< 2;
+    g4_error <= beat_sum <<< 2;
     g4_gains <= g3_gains;
   end
 
