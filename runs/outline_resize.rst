@@ -58,3 +58,18 @@ Neither level meets the -36 ps placement target. The new outline has 8.7
 points of room under 63% at placement. In the clock tree trial the tree and
 its repair added 0.2 points (60.3% to 60.5%), so the outline should hold
 through the tree. Routing and its repair were not run.
+
+Early sign-off
+--------------
+
+The early run on the lane's placed DEF ended ``SIGNOFF PARTIAL`` with lock,
+placement (taps of all 102,825 cells), exceptions, constrained and sdc passed.
+The top's first run stopped because its configuration asks for a typical view
+of the lane::
+
+  error run: a macro's lib has no entry for TT, typical or typical
+
+With the typical view that ``make abstract-lane`` now writes, named as
+``typical`` in a scratch copy of the top's configuration, the top's early run
+also ended ``SIGNOFF PARTIAL`` with the same five groups passed (taps of all
+71,913 cells).
