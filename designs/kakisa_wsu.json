@@ -97,6 +97,7 @@
   "spec": "doc/specification.rst",
   "model": "model",
   "macros": [
+    "wsu_lane",
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeram7_128x64"
