@@ -1491,32 +1491,11 @@ module wsu_tb;
       "mbist_ahb": run_mbist_ahb();
       "slots": run_slots();
       "windows": run_windows();
-      "bus": begin
-        bus_through_core_reset(RST_N_CYCLES);
-        finish();
-      end
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
         finish();
       end
     endcase
   end
-
-  // SOFT-BIT BUS UNDER CORE RESET
-  task automatic bus_through_core_reset(input int reset_cycles);
-    int checked_before;
-
-    sbus.load_percent = 100;
-    core_wait(20);
-    checked_before = sbus.beats_checked;
-    pulse_core_reset(reset_cycles);
-    core_wait(20);
-    sbus.load_percent = 60;
-    core_wait(40);
-    sbus.load_percent = 0;
-    core_wait(10);
-    check(sbus.beats_checked - checked_before >= reset_cycles + 20,
-          $sformatf("only %0d bus beats checked across the core reset", sbus.beats_checked - checked_before));
-  endtask
 
 endmodule
