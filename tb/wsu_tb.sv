@@ -982,6 +982,7 @@ module wsu_tb;
     // replayed command.
     pattern = random_state();
     library_write(8'd40, pattern);
+    ahb.write_ok(REG_IRQ_ENABLE, 32'h2);
     for (int k = 0; k < sweep; k++) begin
       library_read(8'd41, previous);
       ahb.write_ok(REG_STAGE, 32'(k) ^ 32'hC0DE_0000);
@@ -1001,7 +1002,10 @@ module wsu_tb;
       else
         check(status[STATUS_DONE] ^ status[STATUS_DROPPED],
               $sformatf("reset %0d cycles into a command: STATUS %h", k, status));
+      check(irq === status[STATUS_DROPPED], $sformatf("reset %0d cycles into a command: irq %b with STATUS %h", k, irq, status));
       ahb.write_ok(REG_STATUS, 32'hC);
+      fabric_wait(2);
+      check(irq === 1'b0, $sformatf("reset %0d cycles into a command: irq high after STATUS was cleared", k));
       ahb.write_ok(REG_STAGE, 32'hDEAD_BEEF);
       core_wait(30);
       library_read(8'd41, state);
@@ -1433,8 +1437,12 @@ module wsu_tb;
     slot(8'd2, offsets, no_lanes, 4'hF);
     core_wait(2 * SLOT_CYCLES);
     wait_lanes_idle(20);
-    for (int lane = 0; lane < LANES; lane++)
+    for (int lane = 0; lane < LANES; lane++) begin
       check(overruns[lane] == 1, $sformatf("lane %0d counts %0d overruns after a third strobe", lane, overruns[lane]));
+      check(g_capture_rate(lane) == real'(SAMPLES_PER_BEAT),
+            $sformatf("lane %0d stalled a window offered at an early strobe: %0.2f samples a cycle", lane,
+                      g_capture_rate(lane)));
+    end
     finish();
   endtask
 
