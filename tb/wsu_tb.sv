@@ -708,15 +708,16 @@ module wsu_tb;
     check(fail0 == 0 && fail1[13:0] == 0, $sformatf("%s: MBIST fail bits %h %h", where, fail1, fail0));
   endtask
 
-  // Polls MBIST_STATUS for the given time and fails if a run shows up
+  // Polls MBIST_STATUS for the given time and fails if a start request
+  // shows up, whether it ran or was refused
   task automatic expect_no_mbist(input int cycles, input string where);
     logic [31:0] status;
     longint start;
     start = core_cycles;
     while (core_cycles - start < cycles) begin
       ahb.read_ok(REG_MBIST_STATUS, status);
-      check(!status[MBIST_RUNNING] && !status[MBIST_DONE],
-            $sformatf("%s: an MBIST run started (status %h)", where, status));
+      check(!status[MBIST_RUNNING] && !status[MBIST_DONE] && !status[MBIST_REJECTED],
+            $sformatf("%s: an MBIST start was requested (status %h)", where, status));
       fabric_wait(10);
     end
   endtask
