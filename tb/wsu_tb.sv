@@ -1163,10 +1163,11 @@ module wsu_tb;
     pulse_tap_reset(TRST_N_CYCLES);
     expect_no_mbist(600, "TAP reset with TCK stopped");
 
-    // The walk a board does afterwards passes no Update-DR
+    // The walk a board does afterwards passes no Update-DR. TDI stays high,
+    // so a controller left in Shift-DR would shift in a one and update it.
     start_tck();
     repeat (5)
-      tap.step(1'b1, 1'b0, sample);
+      tap.step(1'b1, 1'b1, sample);
     tap_first_scan("TAP reset with TCK stopped");
     expect_no_mbist(2000, "TCK restarted after the TAP reset");
     library_read(8'd50, state);
