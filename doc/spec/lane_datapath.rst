@@ -32,6 +32,45 @@ multipliers at W = 2, and the four units synthesized to about 128,000 cells,
 while the lane must fit 136,050 in all. With one symbol per beat the filter
 has 80 multipliers at every W.
 
+Each unit synthesized alone at W = 2 with the lane's synthesis settings
+gives the sizes below. The first columns are the RTL before this change, and
+the last ones add the interpolator's kernel weights, the multiplier-free
+equalizer error and the clock gates described further on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells before
+     - Registers before
+     - Cells after
+     - Registers after
+   * - ``lane_interpolator``
+     - 34,984
+     - 4,521
+     - 21,595
+     - 2,847
+   * - ``lane_timing``
+     - 6,098
+     - 769
+     - 5,444
+     - 893
+   * - ``lane_equalizer``
+     - 65,976
+     - 6,255
+     - 34,044
+     - 4,723
+   * - ``lane_carrier``
+     - 15,509
+     - 1,423
+     - 7,178
+     - 1,013
+   * - total
+     - 122,567
+     - 12,968
+     - 68,261
+     - 9,476
+
 The loops adapt on half the symbols at W = 2, which the model's convergence
 tests show to be enough. The equalizer already adapted once per beat. The
 phase detector's gain per beat no longer depends on W, so one gain table
@@ -605,7 +644,8 @@ lane_equalizer
    * - ``error_valid``, ``eq_error``, ``error_mu``
      - in
      - 1, 48, 4
-     - error of the beat's first symbol, with its gain
+     - error of the beat's first symbol, and its step size, which is only
+       checked against the equalizer's own copy
    * - ``eq_valid``, ``eq_data``, ``eq_gains``
      - out
      - 1, 44W, 12
@@ -664,6 +704,7 @@ Checks in the RTL
 Assertions in the units check:
 
 * the carrier loop's 7 steps from the derotator input to the applied phase,
-* the equalizer error arriving exactly with its beat's LMS data,
+* the equalizer error arriving exactly with its beat's LMS data, and its
+  step size equal to the one that waited beside the signs,
 * ``replay_first`` on the first beat of a pass and no beat outside a pass,
 * ``pass_begin``, ``pass_rewind`` and ``dsp_load`` only while idle.

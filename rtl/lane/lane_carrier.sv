@@ -92,8 +92,8 @@ module lane_carrier #(
   // APPLIED PHASE
   logic signed [11:0] table_sine;
   logic signed [11:0] table_cosine;
-  logic signed [11:0] applied_sine;
-  logic signed [11:0] applied_cosine;
+  logic signed [11:0] applied_sine [2];     // a copy per polarization
+  logic signed [11:0] applied_cosine [2];
 
   // PIPELINE
   logic               c0_valid;
@@ -247,38 +247,44 @@ module lane_carrier #(
       c0_zq[i] <= eq_data[22*i+11 +: 11];
     end
     c0_gains       <= eq_gains;
-    applied_sine   <= table_sine;
-    applied_cosine <= table_cosine;
+    for (int p = 0; p < 2; p++) begin
+      applied_sine[p]   <= table_sine;
+      applied_cosine[p] <= table_cosine;
+    end
   end
 
   // DEROTATOR PRODUCTS
   // The sine and cosine are split at bit 6 to keep each multiplier within one
   // stage, and the halves are added with the rounding in the next.
-  logic signed [5:0] cosine_high;
-  logic signed [5:0] sine_high;
-  logic signed [6:0] cosine_low;
-  logic signed [6:0] sine_low;
+  logic signed [5:0] cosine_high [2];
+  logic signed [5:0] sine_high [2];
+  logic signed [6:0] cosine_low [2];
+  logic signed [6:0] sine_low [2];
 
-  assign cosine_high = applied_cosine[11:6];
-  assign sine_high   = applied_sine[11:6];
-  assign cosine_low  = {1'b0, applied_cosine[5:0]};
-  assign sine_low    = {1'b0, applied_sine[5:0]};
+  always_comb begin
+    for (int p = 0; p < 2; p++) begin
+      cosine_high[p] = applied_cosine[p][11:6];
+      sine_high[p]   = applied_sine[p][11:6];
+      cosine_low[p]  = {1'b0, applied_cosine[p][5:0]};
+      sine_low[p]    = {1'b0, applied_sine[p][5:0]};
+    end
+  end
 
   always_ff @(posedge step_clk) begin
     for (int i = 0; i < STREAMS; i++) begin
-      c1_ic_high[i] <= c0_zi[i] * cosine_high;
-      c1_qs_high[i] <= c0_zq[i] * sine_high;
-      c1_qc_high[i] <= c0_zq[i] * cosine_high;
-      c1_is_high[i] <= c0_zi[i] * sine_high;
-      c1_ic_low[i]  <= c0_zi[i] * cosine_low;
-      c1_qs_low[i]  <= c0_zq[i] * sine_low;
-      c1_qc_low[i]  <= c0_zq[i] * cosine_low;
-      c1_is_low[i]  <= c0_zi[i] * sine_low;
+      c1_ic_high[i] <= c0_zi[i] * cosine_high[i];
+      c1_qs_high[i] <= c0_zq[i] * sine_high[i];
+      c1_qc_high[i] <= c0_zq[i] * cosine_high[i];
+      c1_is_high[i] <= c0_zi[i] * sine_high[i];
+      c1_ic_low[i]  <= c0_zi[i] * cosine_low[i];
+      c1_qs_low[i]  <= c0_zq[i] * sine_low[i];
+      c1_qc_low[i]  <= c0_zq[i] * cosine_low[i];
+      c1_is_low[i]  <= c0_zi[i] * sine_low[i];
     end
     c1_zi     <= c0_zi;
     c1_zq     <= c0_zq;
-    c1_sine   <= applied_sine;
-    c1_cosine <= applied_cosine;
+    c1_sine   <= applied_sine[0];
+    c1_cosine <= applied_cosine[0];
     c1_gains  <= c0_gains;
   end
 

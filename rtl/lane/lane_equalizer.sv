@@ -118,41 +118,48 @@ module lane_equalizer #(
   end
 
   // SAMPLE WINDOW
-  logic                 centre_valid;
-  logic [40*SAMPLES-1:0] centre;
-  logic [79:0]          history;
-  logic [11:0]          centre_gains;
-  logic [40*WINDOW-1:0] window;
-  logic                 form;
+  // Each output has its own copy of the window, to halve the load on every sample bit.
+  logic                  centre_valid;
+  logic [40*SAMPLES-1:0] centre [2];
+  logic [79:0]           history [2];
+  logic [11:0]           centre_gains;
+  logic [40*WINDOW-1:0]  window [2];
+  logic                  form;
 
-  assign window = {interp_data[79:0], centre, history};
-  assign form   = advance && interp_valid && centre_valid;
+  assign form = advance && interp_valid && centre_valid;
 
   always_ff @(posedge clk) begin
     if (reset || pass_begin) begin
       centre_valid <= 1'b0;
-      history      <= '0;
+      for (int o = 0; o < 2; o++)
+        history[o] <= '0;
     end else if (advance) begin
       centre_valid <= interp_valid;
-      if (centre_valid)
-        history <= centre[40*SAMPLES-1 -: 80];
+      if (centre_valid) begin
+        for (int o = 0; o < 2; o++)
+          history[o] <= centre[o][40*SAMPLES-1 -: 80];
+      end
     end
   end
 
   always_ff @(posedge step_clk) begin
-    centre       <= interp_data;
+    for (int o = 0; o < 2; o++)
+      centre[o] <= interp_data;
     centre_gains <= interp_gains[19:8];
   end
 
   // Window sample i holds T/2 sample 2Wb - 2 + i of the beat being formed.
-  logic signed [9:0] sample_re [2][WINDOW];
-  logic signed [9:0] sample_im [2][WINDOW];
+  logic signed [9:0] sample_re [2][2][WINDOW];   // output copy, input polarization, sample
+  logic signed [9:0] sample_im [2][2][WINDOW];
 
-  for (genvar i = 0; i < WINDOW; i++) begin : g_window
-    assign sample_re[0][i] = window[40*i +: 10];
-    assign sample_im[0][i] = window[40*i+10 +: 10];
-    assign sample_re[1][i] = window[40*i+20 +: 10];
-    assign sample_im[1][i] = window[40*i+30 +: 10];
+  for (genvar o = 0; o < 2; o++) begin : g_copy
+    assign window[o] = {interp_data[79:0], centre[o], history[o]};
+    for (genvar i = 0; i < WINDOW; i++) begin : g_window
+      assign sample_re[o][0][i] = window[o][40*i +: 10];
+      assign sample_im[o][0][i] = window[o][40*i+10 +: 10];
+      assign sample_re[o][1][i] = window[o][40*i+20 +: 10];
+      assign sample_im[o][1][i] = window[o][40*i+30 +: 10];
+    end
   end
 
   // FILTER PRODUCTS
@@ -168,10 +175,10 @@ module lane_equalizer #(
   always_ff @(posedge step_clk) begin
     for (int sub = 0; sub < 4; sub++) begin
       for (int p = 0; p < 5; p++) begin
-        e1_rr[sub*5+p] <= coef_re[sub*5+p] * sample_re[sub%2][4-p];
-        e1_qq[sub*5+p] <= coef_im[sub*5+p] * sample_im[sub%2][4-p];
-        e1_rq[sub*5+p] <= coef_re[sub*5+p] * sample_im[sub%2][4-p];
-        e1_qr[sub*5+p] <= coef_im[sub*5+p] * sample_re[sub%2][4-p];
+        e1_rr[sub*5+p] <= coef_re[sub*5+p] * sample_re[sub/2][sub%2][4-p];
+        e1_qq[sub*5+p] <= coef_im[sub*5+p] * sample_im[sub/2][sub%2][4-p];
+        e1_rq[sub*5+p] <= coef_re[sub*5+p] * sample_im[sub/2][sub%2][4-p];
+        e1_qr[sub*5+p] <= coef_im[sub*5+p] * sample_re[sub/2][sub%2][4-p];
       end
     end
     e1_gains <= centre_gains;
@@ -266,10 +273,10 @@ module lane_equalizer #(
   logic [3:0]  error_gain [4];
 
   for (genvar i = 0; i < 5; i++) begin : g_signs
-    assign signs[4*i]   = sample_re[0][i][9];
-    assign signs[4*i+1] = sample_im[0][i][9];
-    assign signs[4*i+2] = sample_re[1][i][9];
-    assign signs[4*i+3] = sample_im[1][i][9];
+    assign signs[4*i]   = sample_re[0][0][i][9];
+    assign signs[4*i+1] = sample_im[0][0][i][9];
+    assign signs[4*i+2] = sample_re[1][1][i][9];
+    assign signs[4*i+3] = sample_im[1][1][i][9];
   end
 
   always_ff @(posedge clk) begin

@@ -245,7 +245,7 @@ module lane_interpolator #(
   logic [19:0]        s_gains [1:5];
   logic signed [7:0]  s1_run [RUN][4];
   logic signed [7:0]  s2_run [RUN][4];
-  logic signed [7:0]  s3_run [RUN][4];
+  logic signed [7:0]  s3_run [2][RUN][4];  // one copy for x[n-1] and x[n], one for x[n+1] and x[n+2]
   logic signed [16:0] s4_early [POINTS];   // x[n-1] and x[n+2] terms
   logic signed [16:0] s4_late [POINTS];
   logic signed [20:0] s4_centre [POINTS];  // x[n] and x[n+1] terms
@@ -299,14 +299,15 @@ module lane_interpolator #(
 
     s1_run <= run;
     s2_run <= s1_run;
-    s3_run <= s2_run;
+    s3_run[0] <= s2_run;
+    s3_run[1] <= s2_run;
 
     for (int j = 0; j < SAMPLES; j++) begin
       for (int c = 0; c < 4; c++) begin
-        s4_early[4*j+c]  <= s3_run[j][c] * s3_weight_a[j];
-        s4_centre[4*j+c] <= s3_run[j+1][c] * s3_weight_b[j];
-        s4_next[4*j+c]   <= s3_run[j+2][c] * s3_weight_c[j];
-        s4_late[4*j+c]   <= s3_run[j+3][c] * s3_weight_d[j];
+        s4_early[4*j+c]  <= s3_run[0][j][c] * s3_weight_a[j];
+        s4_centre[4*j+c] <= s3_run[0][j+1][c] * s3_weight_b[j];
+        s4_next[4*j+c]   <= s3_run[1][j+2][c] * s3_weight_c[j];
+        s4_late[4*j+c]   <= s3_run[1][j+3][c] * s3_weight_d[j];
       end
     end
 

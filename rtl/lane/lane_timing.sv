@@ -117,13 +117,14 @@ module lane_timing #(
   // DIFFERENCES
   logic               g1_valid;
   logic [7:0]         g1_gains;
-  logic signed [10:0] g1_difference [TERMS];
+  logic signed [10:0] g1_difference [2][TERMS];  // a copy for each half of the product
   logic signed [9:0]  g1_middle [TERMS];
 
   always_ff @(posedge step_clk) begin
     for (int k = 0; k < W; k++) begin
       for (int c = 0; c < 4; c++) begin
-        g1_difference[4*k+c] <= 11'(component[2*k][c]) - 11'(component[2*k+2][c]);
+        g1_difference[0][4*k+c] <= 11'(component[2*k][c]) - 11'(component[2*k+2][c]);
+        g1_difference[1][4*k+c] <= 11'(component[2*k][c]) - 11'(component[2*k+2][c]);
         g1_middle[4*k+c]     <= component[2*k+1][c];
       end
     end
@@ -139,8 +140,8 @@ module lane_timing #(
 
   always_ff @(posedge step_clk) begin
     for (int t = 0; t < TERMS; t++) begin
-      g2_high[t] <= g1_difference[t] * 5'(g1_middle[t] >>> 5);
-      g2_low[t]  <= g1_difference[t] * signed'({1'b0, g1_middle[t][4:0]});
+      g2_high[t] <= g1_difference[0][t] * 5'(g1_middle[t] >>> 5);
+      g2_low[t]  <= g1_difference[1][t] * signed'({1'b0, g1_middle[t][4:0]});
     end
     g2_gains <= g1_gains;
   end
