@@ -116,6 +116,9 @@ if {[llength $arrivals] > 0} {
 read_sdc $::env(FLOW_CONSTRAINTS)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[info exists ::env(REPAIR_SETTINGS_TCL)]} {
+  source $::env(REPAIR_SETTINGS_TCL)
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
