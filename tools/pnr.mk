@@ -24,6 +24,7 @@ OBJECTS_DIR=$(abspath $(BUILD)/$(1)/flow/objects) \
 SYNTH_NETLIST_FILES=$(abspath $(2)) SDC_FILE=$(abspath $(3)) \
 SCAN_HANDOFF_DIR=$(abspath $(BUILD)/$(1)/flow) \
 LANE_VIEWS=$(abspath $(BUILD)/wsu_lane/flow/results) \
+REPAIR_SETTINGS_TCL=$(CURDIR)/tools/pnr_repair.tcl \
 CTS_ARGS="$(PNR_CTS_ARGS)"
 endef
 
@@ -60,7 +61,7 @@ abstract-lane: $(LANE_ABSTRACT)
 floorplan-top: $(TOP_OUT)/floorplan.def
 place-top: $(TOP_OUT)/placed.def
 
-$(LANE_OUT)/floorplan.def: $(LANE_NETLIST) $(wildcard $(dir $(LANE_SDC))*.sdc) $(wildcard flow/wsu_lane/*)
+$(LANE_OUT)/floorplan.def: $(LANE_NETLIST) $(wildcard $(dir $(LANE_SDC))*.sdc) $(wildcard flow/wsu_lane/*) tools/pnr_repair.tcl
 	$(call run_flow,wsu_lane,$(LANE_NETLIST),$(LANE_SDC),floorplan,1_synth.* 2_* 3_* wsu_lane*)
 	$(call write_def,wsu_lane,2_floorplan,floorplan)
 
