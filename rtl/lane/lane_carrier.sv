@@ -129,7 +129,7 @@ module lane_carrier #(
   logic signed [13:0] c3_lag [STREAMS];
   logic signed [10:0] c3_zi [STREAMS];
   logic signed [10:0] c3_zq [STREAMS];
-  logic signed [14:0] c3_turned_i [2];   // 64 D e^(j theta), 1.0 = 2048
+  logic signed [14:0] c3_turned_i [2];   // D e^(j theta), 1.0 = 2048
   logic signed [14:0] c3_turned_q [2];
   logic [11:0]        c3_gains;
   logic               c4_valid;
@@ -156,8 +156,7 @@ module lane_carrier #(
   assign beat_enters     = advance && eq_valid;
   assign correction_due  = advance && c5_valid && loop_on;
 
-  // Both terms are gated rather than selected, so that they add in one tree
-  // with the phase and the symbol offsets.
+  // Both terms are gated rather than selected, so that they add to the phase in one tree.
   logic [19:0] gated_step;
   logic [19:0] gated_correction;
 

@@ -100,8 +100,8 @@ module lane_interpolator #(
     end
   end
 
-  // The step enable is a register of its own, because it fans out to every
-  // pipeline register of the four units.
+  // The step enable is a register of its own, because it drives the clock gates
+  // and valid bits of all four units.
   logic stepping;
 
   always_ff @(posedge clk) begin
