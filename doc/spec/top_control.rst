@@ -252,9 +252,10 @@ Test-Logic-Reset with TCK stopped. While ``test_mode`` is high the
 synchronizer input is held low, so these flops stay cleared during scan.
 
 These flops use the asynchronous-reset flop and are left off the scan
-chains, because scan cannot control their clear. The negative-edge output
-flops are left off as well, to avoid a falling-edge flop and its lockup in
-a rising-edge chain.
+chains, because scan cannot control their clear and the kit has no scan
+twin for them. The two falling-edge output flops (``u_tap.tdo_data``,
+``u_tap.tdo_enable``) have no reset and become ordinary falling-edge scan
+flops on a chain.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +276,6 @@ a rising-edge chain.
    * - ``u_tap.start_level`` (MBIST control update stage)
      - 1
      - asynchronous clear
-   * - ``u_tap.tdo_data``, ``u_tap.tdo_enable``
-     - 2
-     - falling edge, no reset
 
 The shift stages of the instruction and data registers are ordinary flops on
 the chains. Test-Logic-Reset also clears the start level.
