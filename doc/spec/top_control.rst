@@ -56,7 +56,9 @@ A command is one toggle handshake from ``hclk`` to ``clk`` and back.
    command completes (``STATUS.busy``).
 #. The core synchronizes the flag (``sync_2ff``). When it differs from the
    core's acknowledge flag and no MBIST run is active, the core takes the op
-   and index into its own registers.
+   and index into its own registers and acts on them in the next cycle. The
+   op is decoded only from that copy, so the crossing ends in a few flops and
+   not in the load enables of 640 read-back and 341 shadow flops.
 #. Library and schedule ops drive ``host_cmd_valid`` to ``wsu_library``
    until ``host_cmd_done``. ``host_cmd_data`` is the staging register itself,
    which is stable because writes to it are refused. A read loads

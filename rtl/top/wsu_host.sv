@@ -76,7 +76,11 @@ module wsu_host
   logic                  dropped;
   logic                  read_op;
   logic                  commit_now;
+  logic                  snapshot_now;
   logic [3:0]            reset_age;
+  logic                  taken;
+  logic [2:0]            taken_op;
+  logic [7:0]            taken_index;
 
   logic [LANES-1:0]      busy_reg;
   logic [LANES-1:0]      waiting_reg;
@@ -102,10 +106,14 @@ module wsu_host
   );
 
   assign request_open = request_seen ^ command_acknowledge;
-  assign host_busy = request_open | library_busy;
-  assign command_busy = library_busy;
+  assign host_busy = request_open | taken | library_busy;
+  assign command_busy = taken | library_busy;
   assign read_op = ~host_cmd_op[0];
-  assign commit_now = !library_busy && request_open && !fabric_reset && !mbist_active && command_op == OP_CONFIG_COMMIT;
+
+  // The op is decoded from its core-domain copy, so the wide load enables of
+  // the shadow and read-back registers stay off the crossing.
+  assign commit_now = taken && (taken_op == OP_CONFIG_COMMIT);
+  assign snapshot_now = taken && (taken_op == OP_SNAPSHOT);
 
   // ACKNOWLEDGE CLEAR DELAY
   // The acknowledge flag clears 16 cycles into a core reset. By then the
@@ -126,6 +134,7 @@ module wsu_host
         command_acknowledge <= 1'b0;
       end
       library_busy <= 1'b0;
+      taken <= 1'b0;
       dropped <= 1'b0;
       host_cmd_valid <= 1'b0;
       host_cmd_op <= '0;
@@ -133,6 +142,7 @@ module wsu_host
       cfg_commit <= 1'b0;
     end else begin
       cfg_commit <= commit_now;
+      taken <= 1'b0;
 
       if (fabric_reset) begin
         command_acknowledge <= 1'b0;
@@ -150,16 +160,31 @@ module wsu_host
             command_acknowledge <= ~command_acknowledge;
           end
         end
-      end else if (request_open && !fabric_reset && !mbist_active) begin
-        if (command_op[2]) begin
-          command_acknowledge <= ~command_acknowledge;
+      end else if (taken) begin
+        if (taken_op[2]) begin
+          if (!fabric_reset) begin
+            command_acknowledge <= ~command_acknowledge;
+          end
         end else begin
           library_busy <= 1'b1;
           host_cmd_valid <= 1'b1;
-          host_cmd_op <= command_op[1:0];
-          host_cmd_index <= command_index;
+          host_cmd_op <= taken_op[1:0];
+          host_cmd_index <= taken_index;
+          if (fabric_reset) begin
+            dropped <= 1'b1;
+          end
         end
+      end else if (request_open && !fabric_reset && !mbist_active) begin
+        taken <= 1'b1;
       end
+    end
+  end
+
+  // COMMAND WORD COPY
+  always_ff @(posedge clk) begin
+    if (!taken && !library_busy && request_open) begin
+      taken_op <= command_op;
+      taken_index <= command_index;
     end
   end
 
@@ -172,7 +197,7 @@ module wsu_host
       end else begin
         readback_data <= host_read_data;
       end
-    end else if (!library_busy && request_open && !fabric_reset && !mbist_active && command_op == OP_SNAPSHOT) begin
+    end else if (snapshot_now) begin
       readback_data <= snapshot;
     end
   end
