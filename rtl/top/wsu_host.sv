@@ -77,7 +77,7 @@ module wsu_host
   logic                  read_op;
   logic                  commit_now;
   logic                  snapshot_now;
-  logic [3:0]            reset_age;
+  logic [15:0]           reset_history;
   logic                  taken;
   logic [2:0]            taken_op;
   logic [7:0]            taken_index;
@@ -118,19 +118,16 @@ module wsu_host
   // ACKNOWLEDGE CLEAR DELAY
   // The acknowledge flag clears 16 cycles into a core reset. By then the
   // fabric has seen the reset and holds its synchronizer clear, so it never
-  // takes the cleared flag for an acknowledge.
+  // takes the cleared flag for an acknowledge. A shift register rather than a
+  // counter times this, because it needs no reset of its own to be known.
   always_ff @(posedge clk) begin
-    if (!core_reset) begin
-      reset_age <= '0;
-    end else if (reset_age != 4'hF) begin
-      reset_age <= reset_age + 4'd1;
-    end
+    reset_history <= {reset_history[14:0], core_reset};
   end
 
   // COMMAND SEQUENCE
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      if (reset_age == 4'hF) begin
+      if (reset_history[15]) begin
         command_acknowledge <= 1'b0;
       end
       library_busy <= 1'b0;
