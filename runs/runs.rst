@@ -117,3 +117,21 @@ design area that the flow reports after detailed placement, macros included.
      - 0.0946
      - not routed
      - 151,084
+   * - :doc:`wsu_lane_repair_effort` (lane)
+     - ``wsu_lane``
+     - placed
+     - -114.9
+     - -2,351
+     - 10.4
+     - 0.0992
+     - not routed
+     - 18,469
+   * - :doc:`wsu_lane_repair_effort` (top)
+     - ``kakisa_wsu``
+     - placed
+     - -568.8
+     - -814,578
+     - -6.3
+     - 0.0940
+     - not routed
+     - 151,103
