@@ -33,9 +33,9 @@ read. Both runs below repaired the same placement of the same netlist.
    * - utilization
      - 53.9%
      - 53.9%
-   * - repair and legalization (s)
-     - about 60
-     - about 100
+   * - detailed placement step with its repair (s)
+     - not timed
+     - 96
 
 The next lane netlist (94,181 cells, 15,327 scan flops) placed with these
 settings met every register path (+2.3 ps) and held hold at SS (+10.4 ps).
