@@ -203,7 +203,8 @@ Placement
 Both levels are placed timing-driven at a target density of 0.66 (lane) and
 0.60 (top). After detailed placement, setup is repaired with ideal clocks and
 the cells are legalized again, so the tree starts from a placement that meets
-what it can. The top's ports get no buffers: a capture pin lies 1 um from its
+what it can. The repair runs at the router's high effort and closes every
+endpoint within reach, and ``tools/pnr_repair.tcl`` holds those settings. The top's ports get no buffers: a capture pin lies 1 um from its
 lane pin with no rows between them, and a port buffer would be placed in the
 spine.
 
