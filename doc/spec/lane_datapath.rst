@@ -145,12 +145,12 @@ Steps, beats and passes
 -----------------------
 
 The datapath is one pipeline that moves only in cycles in which ``advance``
-is high. Its pipeline registers are clocked through clock gates enabled by
-``advance``, with ``scan_en`` on their test input, rather than through an
-enable on each register. ``advance`` is high when a replay beat of the running pass is in the
-interpolator's input register, and for the 16 drain steps after the pass's
-last beat. When the buffer stalls (``replay_valid`` low) every pipeline
-register of the four units holds. A pass therefore gives the same results for
+is high. ``advance`` is high when a replay beat of the running pass is in
+the interpolator's input register, and for the 16 drain steps after the
+pass's last beat. When the buffer stalls (``replay_valid`` low) every
+pipeline register of the four units holds. The pipeline registers are
+clocked through clock gates enabled by ``advance``, with ``scan_en`` on
+their test input, rather than through an enable on each register. A pass therefore gives the same results for
 every stall pattern, and the equations below are written per beat. A cycle
 with ``advance`` high is called a step.
 
@@ -180,8 +180,7 @@ Control
 * ``pass_begin`` must come while ``dsp_idle`` is high. It latches
   ``start_odd`` and the three loop enables for the pass, clears every history
   register (so samples before the pass start read as zero), clears the
-  integer part of ``P`` (``P = P mod 2^24``), clears the symbol counts, and
-  sets the carrier's symbol phases (see Carrier loop).
+  integer part of ``P`` (``P = P mod 2^24``) and clears the symbol counts.
 * The gains that apply to a beat are those on the gain inputs while its
   replay beat is on ``replay_data``. Each unit carries them down the pipeline
   with the beat.
@@ -362,7 +361,7 @@ A detector output first moves the phase 7 beats later, and the derotator's
 input register to the applied phase register is exactly 7 steps. After beat
 M - 1 the last six terms ``c_(M-6)`` to ``c_(M-1)`` are added, and ``T``
 then holds the phase of the next symbol. ``pass_rewind`` sets
-``T = T - n_c f``. ``cur_carrier_phase`` is ``T >> 4`` and
+``T = T - n_c (F >> 8)``. ``cur_carrier_phase`` is ``T >> 4`` and
 ``cur_carrier_freq`` is ``F >> 8``.
 
 Equalizer error
@@ -448,7 +447,13 @@ learned within a slot: after each rewind the next pass starts off by the pass
 length times the rate error, and the integrator's answer to that offset
 cancels what it learns from the drift. A rate restored 20 ppm off was written
 back 20.4 to 20.6 ppm off in the model, so the model's tests only require
-that the rate gets no worse than 10 ppm beyond its restored error.
+that the rate gets no worse than 10 ppm beyond its restored error. The gain
+table cannot mend this. Over 18 model cases (drift of 30 and 100 ppm, rate
+restored 20% of the drift off either way) the mean rate error was 15.3 ppm
+restored and 15.5 ppm written back with this table, and 15.2 ppm with the
+pass 3 integrator off in its first step. Stronger pass 3 integrator gains (4
+to 5, 2 to 4 and 0 to 2) gave 16.1, 18.4 and 14.7 ppm, with single cases
+thrown up to 33 ppm off.
 
 Pipeline
 --------
