@@ -183,9 +183,11 @@ The correlator uses replay beats 0 to ``J``, where ``J`` is
 W = 2. If beat ``J`` is taken at rising edge ``k``, ``result_valid`` is first
 seen high at edge ``k + 25`` (``k + 26`` at W = 3). The pass has at least 37
 beats after beat ``J`` at every W, so the result is ready before the pass
-ends. No replay beat
-may be taken in the two cycles before ``start`` (checked by an assertion),
-which the sequencer's drain guarantees.
+ends. The correlator acts on ``start`` one cycle after it, so it must not
+be armed from the previous pass when ``start`` comes, and no replay beat may
+arrive in the cycle of ``start`` or the next (both checked by assertions).
+The sequencer meets both, since every pass outlasts beat ``J`` and the first
+beat of a pass comes three cycles after ``start``.
 
 Carrier offset
 ~~~~~~~~~~~~~~

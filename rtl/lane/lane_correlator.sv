@@ -93,6 +93,23 @@ module lane_correlator #(
     end
   end
 
+  // PASS START
+  // The sequencer's start is registered here, in two copies that split its
+  // wide fan-out, one for the sums and one for the power stage. Everything
+  // in this unit follows one cycle after the port.
+  logic pass_start;
+  logic power_start;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pass_start <= 1'b0;
+      power_start <= 1'b0;
+    end else begin
+      pass_start <= start;
+      power_start <= start;
+    end
+  end
+
   // STEP CONTROL
   // The lines hold the signs and segment flags of the positions in view for
   // the next beat, entry k for position t - BEHIND + k, where t is the
@@ -138,7 +155,7 @@ module lane_correlator #(
       y_line <= '0;
       valid_line <= '0;
       end_line <= '0;
-    end else if (start) begin
+    end else if (pass_start) begin
       armed <= 1'b1;
       step_due <= 1'b0;
       position <= '0;
@@ -223,7 +240,7 @@ module lane_correlator #(
     for (int m = 0; m < PAIRS; m++) begin
       ended = 1'b0;
       for (int w = 0; w < W; w++) begin
-        valid = take & ~start & valid_line[BEHIND - delay(m) + w];
+        valid = take & ~pass_start & valid_line[BEHIND - delay(m) + w];
         x_sign = x_line[BEHIND - delay(m) + w];
         y_sign = y_line[BEHIND - delay(m) + w];
         head_x_plus[m][w] <= valid & ~ended & ~x_sign;
@@ -240,7 +257,7 @@ module lane_correlator #(
       end
       pair_closing[m] <= ended;
     end
-    step_last <= take & ~start & last_beat;
+    step_last <= take & ~pass_start & last_beat;
   end
 
   // STEP TERMS
@@ -292,7 +309,7 @@ module lane_correlator #(
     end
 
     always_ff @(posedge clk) begin
-      if (reset || start) begin
+      if (reset || pass_start) begin
         add_closing <= '0;
         add_last <= 1'b0;
       end else begin
@@ -309,18 +326,23 @@ module lane_correlator #(
 
   // SEGMENT SUMS
   // A finished sum stays one cycle, for the slots to take, while the pair
-  // starts its next segment from the held tail. No beat is taken in the two
-  // cycles before a start (checked below), so a start only has to clear
-  // the base.
+  // starts its next segment from the held tail. A pass start restarts every
+  // pair from zero a cycle later. The correlator is never armed at a start
+  // (checked below), so no terms arrive until then.
   logic [10:0]      sums [LAGS][4];
   logic [7:0]       tail_hold [LAGS][4];
-  logic [PAIRS-1:0] finished;
+  logic [LAGS-1:0]  finished;      // a copy for each lag of the pair's flags, for fan-out
+  logic [LAGS-1:0]  restart;
 
   always_ff @(posedge clk) begin
-    if (reset || start) begin
-      finished <= '0;
-    end else begin
-      finished <= add_closing;
+    for (int lag = 0; lag < LAGS; lag++) begin
+      if (reset || pass_start) begin
+        finished[lag] <= 1'b0;
+        restart[lag] <= 1'b1;
+      end else begin
+        finished[lag] <= add_closing[lag / 2];
+        restart[lag] <= add_closing[lag / 2];
+      end
     end
   end
 
@@ -328,11 +350,9 @@ module lane_correlator #(
     logic [10:0] base;
     for (int lag = 0; lag < LAGS; lag++) begin
       for (int part = 0; part < 4; part++) begin
-        if (start) begin
-          base = '0;
-        end else if (!finished[lag / 2]) begin
+        if (!restart[lag]) begin
           base = sums[lag][part];
-        end else if (!ALIGNED) begin
+        end else if (!ALIGNED && finished[lag]) begin
           base = 11'(signed'(tail_hold[lag][part]));
         end else begin
           base = '0;
@@ -362,7 +382,7 @@ module lane_correlator #(
         for (int part = 0; part < 4; part++) begin
           sum_pick = '0;
           for (int m = u; m < PAIRS; m += W) begin
-            sum_pick = sum_pick | (sums[2 * m + r][part] & {11{finished[m]}});
+            sum_pick = sum_pick | (sums[2 * m + r][part] & {11{finished[2 * m + r]}});
           end
           if (sum_pick[10]) begin
             slot_magnitudes[56 * u + 28 * r + 7 * part +: 7] <= {1'b0, ~sum_pick[9:4]} + 7'(sum_pick[3:0] == 4'd0);
@@ -381,17 +401,17 @@ module lane_correlator #(
       pair_pick = '0;
       any_pick = 1'b0;
       for (int m = u; m < PAIRS; m += W) begin
-        pair_pick = pair_pick | (3'(m) & {3{finished[m]}});
-        any_pick = any_pick | finished[m];
+        pair_pick = pair_pick | (3'(m) & {3{finished[2 * m]}});
+        any_pick = any_pick | finished[2 * m];
       end
       slot_pair[3 * u +: 3] <= pair_pick;
-      if (reset || start) begin
+      if (reset || pass_start) begin
         slot_valid[u] <= 1'b0;
       end else begin
         slot_valid[u] <= any_pick;
       end
     end
-    if (reset || start) begin
+    if (reset || pass_start) begin
       last_added <= 1'b0;
       slot_last <= 1'b0;
     end else begin
@@ -406,7 +426,7 @@ module lane_correlator #(
   ) u_power (
     .clk             (clk),
     .reset           (reset),
-    .start           (start),
+    .start           (power_start),
     .slot_valid      (slot_valid),
     .slot_pair       (slot_pair),
     .slot_magnitudes (slot_magnitudes),
@@ -419,7 +439,8 @@ module lane_correlator #(
   );
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) start |-> !$past(take, 1) && !$past(take, 2));
+  assert property (@(posedge clk) disable iff (reset) start |-> !armed && !replay_valid);
+  assert property (@(posedge clk) disable iff (reset) start |=> !replay_valid);
 
   for (genvar u = 0; u < W; u++) begin : g_slot_checks
     logic [PAIRS-1:0] slot_members;
@@ -431,7 +452,7 @@ module lane_correlator #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset) $onehot0(finished & slot_members));
+    assert property (@(posedge clk) disable iff (reset) $onehot0(add_closing & slot_members));
   end
 
 endmodule

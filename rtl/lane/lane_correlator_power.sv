@@ -86,19 +86,22 @@ module lane_correlator_power #(
   end
 
   // POWER SUMS
-  // Pair m always arrives in slot m mod W.
+  // Pair m always arrives in slot m mod W. Each lag clears from its own copy
+  // of the start, a cycle later, when nothing can arrive yet.
   logic [PAIRS-1:0] energy_arrived;
+  logic [LAGS-1:0]  power_clear;
   logic [16:0]      power [LAGS];
 
   always_ff @(posedge clk) begin
     for (int m = 0; m < PAIRS; m++) begin
       energy_arrived[m] <= half_valid[m % W] && half_pair[m % W] == 3'(m) && !start && !reset;
     end
+    power_clear <= {LAGS{start}};
   end
 
   always_ff @(posedge clk) begin
     for (int lag = 0; lag < LAGS; lag++) begin
-      power[lag] <= (power[lag] & {17{~start}}) + 17'(energy[(lag / 2) % W][lag % 2] & {12{energy_arrived[lag / 2]}});
+      power[lag] <= (power[lag] & {17{~power_clear[lag]}}) + 17'(energy[(lag / 2) % W][lag % 2] & {12{energy_arrived[lag / 2]}});
     end
   end
 
