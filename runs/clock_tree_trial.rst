@@ -73,3 +73,22 @@ Unchecked
 Neither tree was routed, and skew was read with placement parasitics only.
 The top's tree was not run at the fast corner, and the slew limit on clock
 pins was not measured.
+
+Lane on the new outline
+-----------------------
+
+The lane's hooks were run again on the 94,181-cell placement of
+:doc:`wsu_lane_repair_effort`, with the repair settings of
+``tools/pnr_repair.tcl``. The step took 7 min 23 s, most of it in the repair.
+
+::
+
+  [INFO CTS-0901]  Latency 258.5 - 275.4 ps, skew 17.0 ps, largest slew at a register 40.5 ps
+  [WARNING CTS-0928] By the timer the registers of clk lie 56.9 ps apart
+  [INFO RSZ-0032] Inserted 4927 hold buffers.
+
+After the repair every register path met (worst +1.0 ps, with propagated
+clocks and placement parasitics), hold at SS was +17.9 ps, and only the scan
+outputs missed (-141.9 ps). Utilization rose from 54.3% to 56.4%. The banks
+came out between 4 ps before and 4 ps after the registers' mean of 277.0 ps,
+so none was moved.

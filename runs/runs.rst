@@ -135,3 +135,12 @@ design area that the flow reports after detailed placement, macros included.
      - 0.0940
      - not routed
      - 151,103
+   * - :doc:`clock_tree_trial` (lane, new outline)
+     - ``wsu_lane``
+     - clock tree
+     - -141.9
+     - not read
+     - 17.9
+     - not read
+     - not routed
+     - not read
