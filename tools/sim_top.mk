@@ -2,7 +2,7 @@
 # The bench runs in Poppy for the team and in Verilator as sign-off builds it.
 # The clock gate's behavioural model stands in for the kit cell in both, and
 # the run of every reset together starts from random flop values.
-SIM_TOP_DIR ?= /var/cache/kakisa/topbench
+SIM_TOP_DIR ?= $(BUILD)/sim_top
 SIM_TOP_FILES := -f tb/wsu.f tb/wsu_tb_icg_model.sv
 SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots windows
 SIM_TOP_SEED ?= 1
@@ -32,12 +32,12 @@ sim-top-verilator:
 	@status=0; \
 	for test in $(SIM_TOP_TESTS); do \
 	  extra=""; [ $$test = all_resets ] && extra="+verilator+rand+reset+2"; \
-	  start=$$(date +%s.%N); \
+	  start=$$(date +%s%N); \
 	  $(SIM_TOP_DIR)/verilator/Vwsu_tb +test=$$test +seed=$(SIM_TOP_SEED) $$extra +period_ns=$(SIM_TOP_PERIOD_NS) \
 	    > $(SIM_TOP_DIR)/verilator_$$test.log 2>&1; \
-	  end=$$(date +%s.%N); \
+	  end=$$(date +%s%N); \
 	  result=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_TOP_DIR)/verilator_$$test.log | tail -n 1); \
-	  printf '%s: %s (%.1f s)\n' $$test "$${result:-no verdict}" $$(echo "$$end - $$start" | bc); \
+	  echo "$$test: $${result:-no verdict} ($$(( (end - start) / 1000000 )) ms)"; \
 	  [ "$$result" = "BENCH PASS" ] || status=1; \
 	done; \
 	exit $$status
