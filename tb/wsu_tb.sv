@@ -1059,6 +1059,8 @@ module wsu_tb;
     logic [31:0] status;
     logic [31:0] word;
     logic error;
+    logic [1:0][31:0] pair_data;
+    logic [1:0] pair_error;
     int sweep = 16;
     void'($value$plusargs("sweep=%d", sweep));
 
@@ -1116,6 +1118,18 @@ module wsu_tb;
       check(state == other, $sformatf("fabric reset %0d: source 0 changed", k));
       ahb.write_ok(REG_IRQ_ENABLE, 32'h3);
     end
+
+    // Pipelined transfers: two writes, a write and a read of the same
+    // register, and two reads, each address phase in the previous data phase
+    ahb.transfer_pair(2'b11, {REG_CFG_COLD_TAP, REG_CFG_THRESHOLD}, {32'h0000_1234, 32'h0000_0A5A}, pair_data,
+                      pair_error);
+    check(pair_error == 2'b00, $sformatf("pipelined writes got errors %b", pair_error));
+    ahb.transfer_pair(2'b01, {REG_CFG_THRESHOLD, REG_CFG_THRESHOLD}, {32'h0, 32'h0000_5A5A}, pair_data, pair_error);
+    check(pair_error == 2'b00 && pair_data[1] == 32'h0000_5A5A,
+          $sformatf("read behind a pipelined write gave %h, errors %b", pair_data[1], pair_error));
+    ahb.transfer_pair(2'b00, {REG_CFG_COLD_TAP, REG_CFG_THRESHOLD}, '0, pair_data, pair_error);
+    check(pair_error == 2'b00 && pair_data[0] == 32'h0000_5A5A && pair_data[1] == 32'h0000_1234,
+          $sformatf("pipelined reads gave %h %h, errors %b", pair_data[0], pair_data[1], pair_error));
 
     // The interrupt follows done, and done clears by writing one
     ahb.write_ok(REG_CMD, {16'h0, 8'd40, 5'h0, OP_LIBRARY_READ});

@@ -108,6 +108,48 @@ module wsu_tb_ahb
     last_waits = waits - 1;
   endtask
 
+  // Two transfers back to back: the second address phase overlaps the first
+  // data phase, as a pipelined master issues them
+  task automatic transfer_pair(input logic [1:0] write, input logic [1:0][15:0] address,
+                               input logic [1:0][31:0] write_data, output logic [1:0][31:0] read_data,
+                               output logic [1:0] error);
+    logic ready_seen;
+    int waits;
+
+    @(posedge hclk);
+    for (int phase = 0; phase <= 2; phase++) begin
+      #(DRIVE_DELAY);
+      if (phase < 2) begin
+        hsel = 1'b1;
+        haddr = address[phase];
+        htrans = NONSEQ;
+        hwrite = write[phase];
+        hsize = 3'd2;
+      end else begin
+        hsel = 1'b0;
+        htrans = IDLE;
+        hwrite = 1'b0;
+      end
+      if (phase > 0 && write[phase-1])
+        hwdata = write_data[phase-1];
+      waits = 0;
+      do begin
+        @(negedge hclk);
+        ready_seen = hreadyout;
+        if (phase > 0) begin
+          read_data[phase-1] = hrdata;
+          error[phase-1] = hresp;
+        end
+        @(posedge hclk);
+        waits++;
+        if (waits > wait_limit) begin
+          bench_error($sformatf("AHB pipelined transfer stalled in phase %0d", phase));
+          break;
+        end
+      end while (!ready_seen);
+    end
+  endtask
+
   task automatic write(input logic [15:0] address, input logic [31:0] data, output logic error);
     logic [31:0] unused;
     transfer(1'b1, address, data, unused, error);
