@@ -56,7 +56,6 @@ synthesize -stages $out_dir/stages
 
 # RESULTS
 write_netlist $out_dir/$top.v
-write_reference -findings $out_dir/reference.findings $out_dir/reference.v
 report_results > $out_dir/results.txt
 report_cell_usage > $out_dir/cell_counts.txt
 report_checks -path_count 20 -format end > $out_dir/paths_end.txt
