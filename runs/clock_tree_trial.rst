@@ -92,3 +92,23 @@ clocks and placement parasitics), hold at SS was +17.9 ps, and only the scan
 outputs missed (-141.9 ps). Utilization rose from 54.3% to 56.4%. The banks
 came out between 4 ps before and 4 ps after the registers' mean of 277.0 ps,
 so none was moved.
+
+Top on the new outline
+----------------------
+
+The top's hooks were run on its placement of :doc:`wsu_lane_repair_effort`,
+with views of the lane above taken after its tree. The step took 5 min 56 s.
+
+::
+
+  [WARNING CTS-0928] By the timer the registers of clk lie 93.0 ps apart
+  clock tree: u_library.u_schedule.u_schedule.u_macro/clk clocked at 404.9 ps, was 487.4, registers 451.6, 3 moves
+  [INFO RSZ-0032] Inserted 7421 hold buffers.
+
+After the repair the top's ``clk`` registers arrive between 457.8 and 498.3 ps,
+bus stage 2 included, and the lane clock pins at 184 to 217 ps, ahead of the
+lanes' own 258 to 275 ps of insertion, so the lane registers land at about 450
+to 490 ps. The worst register path was the prefetch buffers' data load
+(-221.4 ps), the worst endpoint a scan port (-581.0 ps), and hold at SS
++13.0 ps. The hold buffers (7,421) are about 650 um2 at the size of a
+``BUFx2``, which was not measured against the cell area.

@@ -144,3 +144,12 @@ design area that the flow reports after detailed placement, macros included.
      - not read
      - not routed
      - not read
+   * - :doc:`clock_tree_trial` (top, new outline)
+     - ``kakisa_wsu``
+     - clock tree
+     - -581.0
+     - not read
+     - 13.0
+     - not read
+     - not routed
+     - not read
