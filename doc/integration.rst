@@ -69,5 +69,8 @@ Clocks, resets and test
 * In shift and capture all three clock pins are driven from the tester's scan
   clock at 100 MHz, with ``test_mode`` at 1. During capture only one of the
   three is pulsed in each capture cycle.
+* ``scan_out`` carries meaningful data only while ``scan_en`` is high in the
+  scan modes. Its setup check is dropped in the functional modes, so the chip
+  must not read it there.
 * MBIST runs through the TAP (IEEE 1149.1) or through AHB. The register map is
   in the interface note.
