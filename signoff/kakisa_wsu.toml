@@ -52,7 +52,7 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 [[macro]]
 name = "wsu_lane"
 lef = "$lane_views/wsu_lane.lef"
-lib = { slow = "$lane_views/wsu_lane_slow.lib", fast = "$lane_views/wsu_lane_fast.lib" }
+lib = { slow = "$lane_views/wsu_lane_slow.lib", typical = "$lane_views/wsu_lane_typ.lib", fast = "$lane_views/wsu_lane_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"
