@@ -12,15 +12,12 @@ against 2.5 fF once the lane has its tree.
 Lane
 ----
 
-The tree took 7 s and the repair after it 77 s. The ten banks, behind their
-wrappers' gates, came out 3 to 8 ps after the registers' mean of 290.5 ps, so
-the alignment moved none of them.
-
-::
-
-  [INFO CTS-0901]  Latency 273.0 - 284.7 ps, skew 11.7 ps, largest slew at a register 34.1 ps
-  [WARNING CTS-0928] By the timer the registers of clk lie 56.9 ps apart
-  [INFO RSZ-0032] Inserted 4638 hold buffers.
+The tree took 7 s and the repair after it 77 s. The tree's insertion was 273.0
+to 284.7 ps with 11.7 ps of skew, the timer put the registers 56.9 ps apart
+with derates, and the repair inserted 4,638 hold buffers. The ten banks,
+behind their wrappers' gates, came out 3 to 8 ps after the registers' mean of
+290.5 ps, so the alignment moved none of them. The tool's lines are in
+``tools/pnr_runs.rst``.
 
 After the repair the register paths missed by -184.5 ps and the worst
 endpoint was a scan output (-247.9 ps, see :doc:`wsu_lane_first_placement`).
@@ -80,12 +77,8 @@ Lane on the new outline
 The lane's hooks were run again on the 94,181-cell placement of
 :doc:`wsu_lane_repair_effort`, with the repair settings of
 ``tools/pnr_repair.tcl``. The step took 7 min 23 s, most of it in the repair.
-
-::
-
-  [INFO CTS-0901]  Latency 258.5 - 275.4 ps, skew 17.0 ps, largest slew at a register 40.5 ps
-  [WARNING CTS-0928] By the timer the registers of clk lie 56.9 ps apart
-  [INFO RSZ-0032] Inserted 4927 hold buffers.
+The tree's insertion was 258.5 to 275.4 ps with 17.0 ps of skew (56.9 ps
+apart by the timer), and the repair inserted 4,927 hold buffers.
 
 After the repair every register path met (worst +1.0 ps, with propagated
 clocks and placement parasitics), hold at SS was +17.9 ps, and only the scan
@@ -98,12 +91,11 @@ Top on the new outline
 
 The top's hooks were run on its placement of :doc:`wsu_lane_repair_effort`,
 with views of the lane above taken after its tree. The step took 5 min 56 s.
+The timer put the top's registers 93.0 ps apart after the tree, and the repair
+inserted 7,421 hold buffers. The SRAM alignment moved the six gates 2 or 3
+buffers up the tree, for example::
 
-::
-
-  [WARNING CTS-0928] By the timer the registers of clk lie 93.0 ps apart
   clock tree: u_library.u_schedule.u_schedule.u_macro/clk clocked at 404.9 ps, was 487.4, registers 451.6, 3 moves
-  [INFO RSZ-0032] Inserted 7421 hold buffers.
 
 After the repair the top's ``clk`` registers arrive between 457.8 and 498.3 ps,
 bus stage 2 included, and the lane clock pins at 184 to 217 ps, ahead of the

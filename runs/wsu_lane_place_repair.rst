@@ -32,10 +32,8 @@ scan flops) on the same outline.
 
 The repair swapped threshold voltages and sizes and removed buffers, so the
 area fell while the worst path gained 150 ps. TNS grew by 6%, because the
-repair works from the worst end and gave up once the rest looked out of reach::
-
-  [INFO RSZ-9960] The target was taken to be out of reach: at the pace of the
-  first steps over 10 % of the period would stay missed.
+repair works from the worst end and gave up once the rest looked out of reach
+(the tool's message is in ``tools/pnr_runs.rst``).
 
 The worst register path is still in the equalizer (``e1_rr``, -214 ps) and in
 the interpolator (``s5_sample``, -199 ps), whose logic depth synthesis already
