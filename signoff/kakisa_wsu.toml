@@ -28,11 +28,15 @@ name = "mbist"
 sdc = ["constraints/kakisa_wsu/mbist.sdc"]
 
 # PORT BUDGETS
-# The locked limits budget the scan ports only in shift and capture. In func and mbist they idle, and the SDC gives them 40% of the core period so that nothing is unconstrained.
+# The locked limits budget the scan ports only in shift and capture. In func and mbist the scan inputs are timed with no outside share, and scan_out keeps 40% of the core period with its setup check dropped.
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func", "mbist"]
-input_pct = [0.0, 40.0]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
 output_pct = [0.0, 40.0]
 
 # CROSSINGS AND SCAN

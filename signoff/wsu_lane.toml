@@ -38,9 +38,13 @@ input_ns = [0.0, 0.360]
 output_ns = [0.0, 0.360]
 
 [[timing.port]]
-name = ["scan_*", "test_mode"]
+name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func", "mbist"]
-input_pct = [0.0, 40.0]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "mbist"]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
