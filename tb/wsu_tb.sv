@@ -1062,10 +1062,16 @@ module wsu_tb;
     logic [1:0][31:0] pair_data;
     logic [1:0] pair_error;
     int sweep = 16;
+    int slots = 0;
+    int offsets [LANES] = '{2, 9, 12, 17};
     void'($value$plusargs("sweep=%d", sweep));
 
     power_up();
     default_configuration();
+    frame_length = 8'd1;
+    for (int lane = 0; lane < LANES; lane++)
+      library_write(8'(1 + lane), learned_state(offsets[lane], 1));
+    schedule_write(8'd0, 32'h0403_0201);
     commit_configuration();
     pattern = random_state();
     other = random_state();
@@ -1073,7 +1079,13 @@ module wsu_tb;
     library_write(8'd40, pattern);
     ahb.write_ok(REG_IRQ_ENABLE, 32'h3);
 
+    // The lanes replay a slot in every third step of the sweep, so the core
+    // side works on through the fabric resets
     for (int k = 0; k < sweep; k++) begin
+      if (k % 3 == 0) begin
+        slot(8'd0, offsets, 4'h0, 4'hF);
+        slots++;
+      end
       library_read(8'd41, previous);
       library_read(8'd40, state);
       ahb.write_ok(REG_STAGE, 32'(k) ^ 32'hFAB0_0000);
@@ -1117,6 +1129,14 @@ module wsu_tb;
       library_read(8'd0, state);
       check(state == other, $sformatf("fabric reset %0d: source 0 changed", k));
       ahb.write_ok(REG_IRQ_ENABLE, 32'h3);
+    end
+
+    wait_lanes_idle(20);
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(int'(slots_finished[lane]) == slots && int'(slots_detected[lane]) == slots,
+            $sformatf("lane %0d finished %0d and detected %0d of %0d slots across the fabric resets", lane,
+                      slots_finished[lane], slots_detected[lane], slots));
+      check_refined(8'(1 + lane), offsets[lane], 1 + slots, 0, "slots across the fabric resets");
     end
 
     // Pipelined transfers: two writes, a write and a read of the same
