@@ -28,11 +28,11 @@ name = "mbist"
 sdc = ["constraints/kakisa_wsu/mbist.sdc"]
 
 # PORT BUDGETS
-# The locked limits budget the scan ports only in shift and capture. In func and mbist the scan inputs are timed with no outside share, and scan_out keeps 40% of the core period with its setup check dropped.
+# The locked limits budget the scan ports only in shift and capture. In func and mbist the scan inputs keep a nominal 50 ps outside share, and scan_out keeps 40% of the core period with its setup check dropped.
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
 
 [[timing.port]]
 name = ["scan_out*"]

@@ -40,7 +40,7 @@ output_ns = [0.0, 0.360]
 [[timing.port]]
 name = ["scan_in*", "scan_en", "test_mode"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
+input_ns = [0.0, 0.050]
 
 [[timing.port]]
 name = ["scan_out*"]

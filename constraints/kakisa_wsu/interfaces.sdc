@@ -32,10 +32,10 @@ set_output_delay {*}$tap -min 0 [get_ports {tdo tdo_oe}]
 
 # SCAN PORTS
 # The scan inputs change only with the 10 ns shift clock, where the shift constraints give the tester its 40%.
-# Here they are timed from the core clock edge with no outside share, so that the flow still buffers scan_en
+# Here they keep a nominal 50 ps outside share of the core period, so that the flow still buffers scan_en
 # to every scan flop within one core period.
 set scan_budget [expr {0.4 * $core_period}]
-set_input_delay {*}$core -max 0 [get_ports {scan_in* scan_en test_mode}]
+set_input_delay {*}$core -max 50 [get_ports {scan_in* scan_en test_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in* scan_en test_mode}]
 set_output_delay {*}$core -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
