@@ -256,7 +256,7 @@ chains whose lengths differ by one flop at most.
      - Domains, in chain order
      - Lockup latches
    * - ``wsu_lane``
-     - 32 (``scan_in[31:0]``)
+     - 40 (``scan_in[39:0]``)
      - ``clk``
      - one at the end of every chain
    * - ``kakisa_wsu``
