@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. They worked concrete cases
 through it by hand and reported only faults they could show. A second reading
-of the plan against the requirements added the R-series cases. Each row gives
+of the plan against the requirements added the R-series cases, and a review of
+the architecture changes (A-series) added the X-series cases. Each row gives
 the failing case, its severity, the fix now in the design, and the test or run
 that covers it. The status column says whether that test or run exists and
 passes at the commit named in the README.
@@ -182,6 +183,102 @@ passes at the commit named in the README.
        interpolator takes the neighbouring sample and keeps the fraction
        continuous, with one spare sample each side.
      - Model tests at fractions 0.05 and 0.95 with plus and minus 100 ppm
+     - open
+   * - A-1
+     - Architecture change. At W = 2 the lane synthesized to 161,894 cells,
+       over the size limit of 136,050, because the equalizer and carrier
+       filtered every symbol of a beat. At W = 1 it fits but misses the
+       2,100-cycle slot once the second search window is counted.
+     - high
+     - At W > 1 the equalizer and carrier loop filter, derotate and adapt on
+       the first symbol of each beat only, and the preamble is sliced to the
+       16QAM corners. The timing loop and interpolator still see every sample.
+     - Model convergence tests at W = 1, 2, 3, lane bench write-back checks,
+       ``runs/lane_size_reduction.rst``
+     - fixed, reviewed (X-series)
+   * - A-2
+     - Architecture change. Summing each sequence period coherently loses the
+       correlation peak at 100 MHz and above (9,072 falls to 89 at L = 127),
+       so those sources are never detected.
+     - high
+     - The correlator sums 16-symbol segments coherently and adds their
+       powers, keeping about 65% of the peak at 300 MHz.
+     - Model detection tests at 0, 50, 100 and 300 MHz of both signs
+     - fixed, reviewed (X-series)
+   * - X-1
+     - A waiting slot loads its state about 67 cycles after the previous slot
+       ends (L = 255), but ``stat_waiting`` falls at once, so the top stops
+       resending and a write to the same source in that gap is lost.
+     - medium
+     - ``stat_waiting`` stays high until the slot's state is loaded.
+     - Lane bench overlap run, model test
+     - open
+   * - X-2
+     - With a slot waiting, the pass-1 repeat reloads from the restore
+       register that the waiting slot's restore has replaced, and the running
+       slot writes back another source's state marked valid.
+     - medium
+     - The slot's own state, tag and flags are copied at its first load, and
+       the repeat and the write-back use that copy.
+     - Lane bench overlap run with a repeat, model test
+     - open
+   * - X-3
+     - Limiting the integer offset at 0 after pass 2 moves pass 3 by one T/2
+       sample, half a symbol, so the taps train between symbols.
+     - medium
+     - The offset is limited in whole symbols, keeping its parity.
+     - Model test at arrival phase 0
+     - open
+   * - X-4
+     - Rotated 16QAM corners (magnitude 136) clip in the 8-bit capture format
+       for 46% of carrier phases, so the stated 30% headroom is negative.
+     - low
+     - Scale level 1 to 26 LSB and recompute the peaks and thresholds.
+     - Model detection tests
+     - open
+   * - X-5
+     - An MBIST status read right after a start returns the previous run's
+       done and result.
+     - low
+     - Clear the result bits later than done, and state a minimum wait before
+       the first status read.
+     - Top bench MBIST through AHB
+     - open
+   * - X-6
+     - A configuration commit in a running frame prefetches the slot in the
+       next-slot register, not the one after the last strobe, so the next
+       strobe misses on every lane (10 to 13 cycles).
+     - low
+     - After the first strobe, a commit prefetches the slot after the last
+       strobed index.
+     - Top bench slots run with a commit in mid-frame
+     - open
+   * - X-7
+     - A core reset during MBIST leaves library rows all ones with valid set,
+       which later restore as learned states.
+     - low
+     - The interface note requires the host to rewrite the library and the
+       schedule after a reset that interrupts MBIST.
+     - Documentation
+     - open
+   * - X-8
+     - The notes gave 32 and 40 lane scan chains, and 152 top scan pins.
+     - low
+     - The lane has 40 chains and the top 184 scan pins.
+     - Floorplan and scan check
+     - open
+   * - X-9
+     - The register that the map calls the cold-start carrier phase drives
+       the lanes' cold-start timing phase.
+     - low
+     - Rename the field in the register map.
+     - Documentation
+     - open
+   * - X-10
+     - Overruns from strobes in consecutive cycles merge into one count.
+     - low
+     - Count cycles in which ``stat_overrun`` is high.
+     - Top bench overlap run
      - open
 
 Weaker points
