@@ -91,7 +91,8 @@
       "+test=all_resets",
       "+test=mbist_tap",
       "+test=mbist_ahb",
-      "+test=slots"
+      "+test=slots",
+      "+test=windows"
     ]
   },
   "spec": "doc/specification.rst",
