@@ -41,13 +41,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=basic",
-      "+test=worst",
-      "+test=overlap",
-      "+test=disable",
-      "+test=reset",
-      "+test=mbist",
-      "+test=workload"
+      "+test=basic +exact",
+      "+test=worst +exact",
+      "+test=overlap +exact",
+      "+test=disable +exact",
+      "+test=reset +exact",
+      "+test=mbist +exact",
+      "+test=workload +exact"
     ]
   },
   "spec": "doc/specification.rst",
