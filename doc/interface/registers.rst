@@ -33,8 +33,9 @@ accepted. Bits not listed read as zero and are ignored on write.
      - ``RDATA0`` .. ``RDATA19``
      - RO
      - none
-     - Read-back word k, bits ``32k+31:32k`` of the core-domain read-back
-       register, filled by a read or status command.
+     - Read-back word k, bits ``32k+31:32k`` of the read-back register,
+       filled by a read or status command and copied to the fabric before
+       ``STATUS.busy`` falls.
    * - 0x0100
      - ``CMD``
      - RW

@@ -21,8 +21,8 @@ the registers on the top side of every lane port.
    * - ``wsu_library_arbiter``
      - requester selection, write-back age matrix, access and landing stages
    * - ``wsu_library_buffer``
-     - one lane's prefetch buffer, which also drives its restore port, with
-       its tags, state and slot start register (four instances)
+     - one lane's prefetch buffer with its tags and state, and the lane's
+       restore port registers (four instances)
    * - ``wsu_library_host``
      - host command sequencing and the read-back register
    * - ``wsu_prefetch``
@@ -123,10 +123,17 @@ Slot strobe and restore
 ``slot_strobe`` and ``slot_index`` come registered from the top's pins and
 are registered once more in the library. In the following cycle every enabled
 lane's buffer is tested. A lane hits when its buffer is ``FULL`` with the
-strobed slot as tag. The buffer state, restore valid and slot start
-registers of every lane are loaded at the end of that cycle, so on a hit ``slot_start`` and
-``restore_valid`` reach the lane port 3 cycles after the strobe at the top
-pin. The limit is 4.
+strobed slot as tag. The buffer state is loaded at the end of that cycle.
+The lane port has its own registers (slot start, restore valid, source and
+state), which copy the buffer in every cycle and are placed at the lane's
+pins, so on a hit ``slot_start`` and ``restore_valid`` reach the lane port 4
+cycles after the strobe at the top pin. The limit is 4.
+
+The port registers keep the buffer's 640 data flops and their load enables
+in the spine, next to the macros and the write-back merges. The buffer's
+data does not change while it is ``ISSUED``, so the port holds the restore
+unchanged for as long as its valid is high, which lasts one cycle past the
+acknowledge.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +154,7 @@ the lane hits or misses, so that capture timing does not depend on the
 library. On a miss the restore follows later. A demand job reads the
 schedule row of the strobed slot, tags the missing buffers with ``demand``
 set (waiting for any buffer that is still ``ISSUED``), and their reads go
-first at the port. The first missing lane's restore reaches its port 10
+first at the port. The first missing lane's restore reaches its port 11
 cycles after the pin strobe and each further lane one cycle later.
 
 After every strobe the prefetch job for the predicted slot
@@ -167,11 +174,11 @@ A restore is taken when its acknowledge reaches the top while the lane's
 waiting flag is low. If the flag is high in that cycle the buffer goes to
 ``HELD`` and stays until the flag is seen low. A write to the source of a
 ``HELD`` buffer updates it and sends the restore again in the next cycle. An
-``ISSUED`` buffer drives the lane port, so its data cannot change. A write to
+``ISSUED`` buffer feeds the lane port, so its data cannot change. A write to
 its source sets ``resend``, and after the acknowledge the buffer reads its
-source again as a demand read and sends that restore 4 cycles after the
-acknowledge. We chose the read over a second 640-bit register per lane,
-which would cost 2,560 flops and their load multiplexers. The top reads
+source again as a demand read and sends that restore 5 cycles after the
+acknowledge. We chose the read over port registers that hold the restore on
+their own, which would need 640-bit load enables at the lane pins again. The top reads
 the waiting flag as a level and never as an edge, because the acknowledge and
 the flag cross the same registers and the flag can fall before the
 acknowledge is taken.
@@ -185,7 +192,9 @@ Write-back merge and order
 --------------------------
 
 Each merge registers its two lanes' ``wb_valid``, ``wb_source``,
-``wb_state`` and ``wb_status`` and holds them until the acknowledge. The
+``wb_state`` and ``wb_status`` in every cycle, with no load enable. The lane
+holds them from its valid until the acknowledge, and the merge uses them
+only in that time. The
 arbiter keeps a 4x4 age matrix. A write-back becomes a request in the cycle
 after its valid is registered, and it is older than every request already
 waiting and than every same-cycle arrival from a higher lane. The arbiter
@@ -263,6 +272,11 @@ Status
    * - ``stat_wb_status[8L+7:8L]``
      - ``wb_status`` of lane L's last written write-back
 
+The counters lag their events by two or three cycles. Each counter's upper byte takes
+the carry of its lower byte one cycle after the lower byte wraps, which keeps
+the 16-bit carry chain off the strobe path. A snapshot taken in that one
+cycle reads the count 256 low.
+
 Decisions from the protocol models
 ----------------------------------
 
@@ -295,8 +309,8 @@ a rule above or in the interface.
 
 One limit remains. A write by another lane or by the host that is granted
 shortly before a waiting slot starts its passes reaches the library but not
-that slot, because its resend is still on its way: up to 3 cycles before the
-start when the buffer is ``HELD``, and up to 8 when the write lands before
+that slot, because its resend is still on its way: up to 4 cycles before the
+start when the buffer is ``HELD``, and up to 9 when the write lands before
 the acknowledge and the source is read again. Only two lanes scheduled with
 one source in overlapping slots, or a host write to an active source, can
 meet it, and that slot's own write-back then follows in grant order.
@@ -324,9 +338,9 @@ replay the model counterexamples.
 #. Two lanes with one source in the same cycle: the higher lane's state stays.
    In different cycles the later arrival's state stays.
 #. Host write and write-back to one source: the state last granted stays.
-#. Prefetch hit on all four lanes: restore at the lane port 3 cycles after the
+#. Prefetch hit on all four lanes: restore at the lane port 4 cycles after the
    pin strobe.
-#. Miss on all four lanes: restores at 10, 11, 12 and 13 cycles, and
+#. Miss on all four lanes: restores at 11, 12, 13 and 14 cycles, and
    ``stat_miss_count`` counts four.
 #. Host commands: each op, the done pulse and ``host_read_data``.
 #. ``prefetch_invalidate`` and ``bist_select``: the next strobe misses, and no

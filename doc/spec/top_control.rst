@@ -55,29 +55,37 @@ A command is one toggle handshake from ``hclk`` to ``clk`` and back.
    held in ``CMD``, and ``STAGE*`` and ``CFG_*`` cannot be written until the
    command completes (``STATUS.busy``).
 #. The core synchronizes the flag (``sync_2ff``). When it differs from the
-   core's acknowledge flag and no MBIST run is active, the core takes the op
-   and index into its own registers and acts on them in the next cycle. The
-   op is decoded only from that copy, so the crossing ends in a few flops and
-   not in the load enables of 640 read-back and 341 shadow flops.
+   core's acknowledge flag and no MBIST run is active, the core takes the op,
+   the index and the 640 staging bits into its own registers and acts on them
+   in the next cycle. The op is decoded only from that copy, so the crossing
+   ends in these registers and not in the load enables of 640 read-back and
+   341 shadow flops, or in the library macros and the four prefetch buffers
+   across the spine.
 #. Library and schedule ops drive ``host_cmd_valid`` to ``wsu_library``
-   until ``host_cmd_done``. ``host_cmd_data`` is the staging register itself,
-   which is stable because writes to it are refused. A read loads
-   ``host_read_data`` into the read-back register at ``host_cmd_done``.
+   until ``host_cmd_done``. ``host_cmd_data`` is the core's copy of the
+   staging register, which holds until the next command is taken. A read
+   loads ``host_read_data`` into the read-back register at
+   ``host_cmd_done``.
 #. A configuration commit copies every ``CFG_*`` register into the shadow
    registers in one cycle and pulses ``cfg_commit`` in the next. A status
    snapshot copies the counters into the read-back register in one cycle.
 #. The core inverts its acknowledge flag. The fabric synchronizes it, clears
    ``STATUS.busy`` and sets ``STATUS.done``.
 
-The fabric reads ``RDATA*`` straight from the core-domain read-back
-register into its own read data register. This is a qualified crossing: the
-read-back register changes only while a command is in flight, and ``RDATA``
-reads are refused while ``STATUS.busy`` is set.
+The fabric keeps its own 640-bit copy of the core's read-back register and
+serves ``RDATA*`` from it. The copy is loaded in every ``hclk`` cycle in
+which the synchronized flags show no command open, no library op is in
+progress and the fabric is not in reset. This is a qualified crossing: the
+read-back register changes only while a command is in flight, so it is
+stable whenever the copy loads.
 
 ``STATUS.busy`` is the OR of the handshake being open and a synchronized
 copy of the core's "library op in progress" level. That second term keeps
 the staging register frozen after a fabric reset has dropped a command that
-the library is still executing.
+the library is still executing. Both terms are taken from the synchronizers
+through one more ``hclk`` register. The copy has therefore been loaded by
+the cycle in which ``STATUS.busy`` falls and ``STATUS.done`` is set, and an
+``RDATA`` read accepted in that cycle returns the new data.
 
 Configuration shadow registers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -308,10 +316,12 @@ Clock-domain crossings
      - ``sync_2ff``, level
    * - ``CMD`` op and index, ``STAGE*``, ``CFG_*``
      - ``hclk``, ``clk``
-     - qualified by the request flag, stable while busy
+     - qualified by the request flag, stable while busy, ends in the
+       core's copies
    * - Read-back register
      - ``clk``, ``hclk``
-     - qualified by the acknowledge flag, stable while not busy
+     - qualified by the acknowledge flag, stable while not busy, ends in
+       the fabric's copy
    * - MBIST start levels
      - ``hclk``, ``tck`` to ``clk``
      - ``sync_2ff`` without clear, edge detector
@@ -363,11 +373,11 @@ The crossing check needs these entries, by instance:
      - ``u_tap.start_level``, ``u_ahb.start_level``
      - ``u_mbist.u_tap_start_sync``, ``u_mbist.u_ahb_start_sync``
    * - qualified
-     - ``u_ahb.command_op``, ``u_ahb.command_index``, ``u_ahb.stage``,
-       ``u_ahb.cfg_*``, ``u_ahb.gain``
+     - ``u_ahb.command_op``, ``u_ahb.command_index``, ``u_ahb.stage``
+       (into ``u_host.host_cmd_data``), ``u_ahb.cfg_*``, ``u_ahb.gain``
      - ``u_host.u_request_sync``
    * - qualified
-     - ``u_host.readback_data``
+     - ``u_host.readback_data`` (into ``u_ahb.readback_copy``)
      - ``u_ahb.u_acknowledge_sync``, ``u_ahb.u_core_busy_sync``
    * - qualified
      - ``u_mbist.fail``, ``u_mbist.pass``, ``u_mbist.timeout``

@@ -83,6 +83,7 @@ module kakisa_wsu
   logic [2:0]            command_op;
   logic [7:0]            command_index;
   logic [STATE_BITS-1:0] stage_data;
+  logic [STATE_BITS-1:0] host_cmd_data;
   logic                  command_acknowledge;
   logic                  command_busy;
   logic [STATE_BITS-1:0] readback_data;
@@ -287,6 +288,7 @@ module kakisa_wsu
     .command_request     (command_request),
     .command_op          (command_op),
     .command_index       (command_index),
+    .command_data        (stage_data),
     .command_acknowledge (command_acknowledge),
     .command_busy        (command_busy),
     .readback_data       (readback_data),
@@ -295,6 +297,7 @@ module kakisa_wsu
     .host_cmd_valid      (host_cmd_valid),
     .host_cmd_op         (host_cmd_op),
     .host_cmd_index      (host_cmd_index),
+    .host_cmd_data       (host_cmd_data),
     .host_cmd_done       (host_cmd_done),
     .host_read_data      (host_read_data),
     .stage_lane_enable   (stage_lane_enable),
@@ -423,7 +426,7 @@ module kakisa_wsu
     .host_cmd_valid      (host_cmd_valid),
     .host_cmd_op         (host_cmd_op),
     .host_cmd_index      (host_cmd_index),
-    .host_cmd_data       (stage_data),
+    .host_cmd_data       (host_cmd_data),
     .host_cmd_done       (host_cmd_done),
     .host_read_data      (host_read_data),
     .prefetch_invalidate (prefetch_invalidate),

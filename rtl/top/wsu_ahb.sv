@@ -87,7 +87,11 @@ module wsu_ahb
   logic [31:0] gain [0:GAIN_ENTRIES-1];
   logic        request_flag;
   logic        acknowledge_seen;
+  logic        acknowledge_delayed;
   logic        core_busy_seen;
+  logic        core_busy_delayed;
+  logic        readback_load;
+  logic [STATE_BITS-1:0] readback_copy;
   logic        pending;
   logic        pending_previous;
   logic        busy;
@@ -142,8 +146,33 @@ module wsu_ahb
     .q     (core_busy_seen)
   );
 
-  assign pending = request_flag ^ acknowledge_seen;
-  assign busy = pending | core_busy_seen;
+  // READ-BACK COPY
+  // The core's read-back register is copied whenever no command is open on
+  // the synchronized flags, so the crossing ends in one register and the
+  // word select runs on hclk. The flags that the host sees are delayed by one
+  // cycle, so the copy is complete before busy falls.
+  assign readback_load = !(request_flag ^ acknowledge_seen) && !core_busy_seen && !fabric_reset;
+
+  always_ff @(posedge hclk) begin
+    if (readback_load) begin
+      readback_copy <= readback_data;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (handshake_clear) begin
+      acknowledge_delayed <= 1'b0;
+    end else begin
+      acknowledge_delayed <= acknowledge_seen;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    core_busy_delayed <= core_busy_seen;
+  end
+
+  assign pending = request_flag ^ acknowledge_delayed;
+  assign busy = pending | core_busy_delayed;
 
   // An acknowledge that arrives in the same cycle as the core reset still
   // counts as done, so every command ends as exactly one of done or dropped.
@@ -368,7 +397,7 @@ module wsu_ahb
     end else if (is_rdata) begin
       for (int k = 0; k < 20; k++) begin
         if (rdata_select == 5'(k)) begin
-          read_data = readback_data[32*k +: 32];
+          read_data = readback_copy[32*k +: 32];
         end
       end
     end else if (is_gain) begin

@@ -10,6 +10,7 @@ module wsu_host
   input  logic                   command_request,    // hclk domain toggle
   input  logic [2:0]             command_op,         // hclk domain, stable while open
   input  logic [7:0]             command_index,
+  input  logic [STATE_BITS-1:0]  command_data,       // hclk domain staging register
   output logic                   command_acknowledge,
   output logic                   command_busy,
   output logic [STATE_BITS-1:0]  readback_data,
@@ -20,6 +21,7 @@ module wsu_host
   output logic                   host_cmd_valid,
   output logic [1:0]             host_cmd_op,
   output logic [7:0]             host_cmd_index,
+  output logic [STATE_BITS-1:0]  host_cmd_data,
   input  logic                   host_cmd_done,
   input  logic [STATE_BITS-1:0]  host_read_data,
 
@@ -178,10 +180,13 @@ module wsu_host
   end
 
   // COMMAND WORD COPY
+  // The staging data is copied with the op, so the crossing ends here and not
+  // in the library macros and the four prefetch buffers across the spine.
   always_ff @(posedge clk) begin
     if (!taken && !library_busy && request_open) begin
       taken_op <= command_op;
       taken_index <= command_index;
+      host_cmd_data <= command_data;
     end
   end
 

@@ -122,7 +122,11 @@ module wsu_library
   logic [LANES-1:0]           wb_grant;
   logic [LANES-1:0]           wb_written;
   logic [LANES*8-1:0]         wb_status;
-  logic [STATE_BITS-1:0]      side_state [2];
+  localparam int WRITE_GROUPS = 10;
+  localparam int GROUP_BITS = STATE_BITS / WRITE_GROUPS;
+
+  logic [2*STATE_BITS-1:0]    held_state [2];
+  logic [WRITE_GROUPS-1:0][LANES:0] access_pick;
   logic                       host_library_request;
   logic                       host_library_write;
   logic [7:0]                 host_library_index;
@@ -137,7 +141,6 @@ module wsu_library
   logic                       access_valid;
   logic                       access_write;
   logic                       access_host;
-  logic [1:0]                 access_lane;
   logic [7:0]                 access_source;
   logic                       land_valid;
   logic                       land_host;
@@ -253,15 +256,16 @@ module wsu_library
       .source         ({wb_source[8*(side+2) +: 8], wb_source[8*side +: 8]}),
       .grant          ({wb_grant[side+2], wb_grant[side]}),
       .hold           ({restore_pending[side+2], restore_pending[side]}),
-      .select         (access_lane[1]),
-      .side_state     (side_state[side]),
+      .held_state     (held_state[side]),
       .written        ({wb_written[side+2], wb_written[side]}),
       .status         ({wb_status[8*(side+2) +: 8], wb_status[8*side +: 8]})
     );
   end
 
   // LIBRARY PORT
-  wsu_library_arbiter u_arbiter (
+  wsu_library_arbiter #(
+    .WRITE_GROUPS (WRITE_GROUPS)
+  ) u_arbiter (
     .clk           (clk),
     .reset         (reset),
     .bist_select   (bist_select),
@@ -280,22 +284,23 @@ module wsu_library
     .access_valid  (access_valid),
     .access_write  (access_write),
     .access_host   (access_host),
-    .access_lane   (access_lane),
     .access_source (access_source),
+    .access_pick   (access_pick),
     .land_valid    (land_valid),
     .land_host     (land_host),
     .land_lane     (land_lane),
     .land_source   (land_source)
   );
 
-  always_comb begin
-    if (access_host) begin
-      write_data = host_cmd_data;
-    end else if (access_lane[0]) begin
-      write_data = side_state[1];
-    end else begin
-      write_data = side_state[0];
-    end
+  // WRITE DATA
+  // Side 0 holds lanes 0 and 2, side 1 lanes 1 and 3. The data is zero in a read cycle, when no write is made.
+  for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_write
+    assign write_data[GROUP_BITS*g +: GROUP_BITS] =
+        ({GROUP_BITS{access_pick[g][0]}} & held_state[0][GROUP_BITS*g +: GROUP_BITS])
+      | ({GROUP_BITS{access_pick[g][1]}} & held_state[1][GROUP_BITS*g +: GROUP_BITS])
+      | ({GROUP_BITS{access_pick[g][2]}} & held_state[0][STATE_BITS + GROUP_BITS*g +: GROUP_BITS])
+      | ({GROUP_BITS{access_pick[g][3]}} & held_state[1][STATE_BITS + GROUP_BITS*g +: GROUP_BITS])
+      | ({GROUP_BITS{access_pick[g][LANES]}} & host_cmd_data[GROUP_BITS*g +: GROUP_BITS]);
   end
 
   assign library_write = access_valid && access_write;
@@ -343,37 +348,61 @@ module wsu_library
   );
 
   // STATUS
-  // The per-cycle totals are registered before the counters to keep the adders off the strobe path.
+  // The lanes' miss flags and the per-cycle totals are registered before the counters to keep
+  // the adders off the strobe path, and each counter's upper byte takes its carry a cycle late. Low bytes
+  // wrap at most once in 64 cycles.
+  logic [LANES-1:0] miss_q;
   logic [2:0] miss_total;
   logic [2:0] resend_total;
   logic [2:0] miss_total_q;
   logic [2:0] resend_total_q;
+  logic [8:0] miss_low_sum;
+  logic [8:0] resend_low_sum;
+  logic [8:0] wb_low_sum;
+  logic       miss_carry;
+  logic       resend_carry;
+  logic       wb_carry;
+  logic       wb_event;
 
   always_comb begin
     miss_total = '0;
     resend_total = '0;
     for (int l = 0; l < LANES; l++) begin
-      miss_total = miss_total + 3'(miss[l]);
+      miss_total = miss_total + 3'(miss_q[l]);
       resend_total = resend_total + 3'(resent[l]);
     end
   end
 
+  assign wb_event = library_write && !access_host;
+  assign miss_low_sum = {1'b0, stat_miss_count[7:0]} + 9'(miss_total_q);
+  assign resend_low_sum = {1'b0, stat_resend_count[7:0]} + 9'(resend_total_q);
+  assign wb_low_sum = {1'b0, stat_wb_count[7:0]} + 9'(wb_event);
+
   always_ff @(posedge clk) begin
     if (reset) begin
+      miss_q <= '0;
       miss_total_q <= '0;
       resend_total_q <= '0;
+      miss_carry <= 1'b0;
+      resend_carry <= 1'b0;
+      wb_carry <= 1'b0;
       stat_miss_count <= '0;
       stat_resend_count <= '0;
       stat_wb_count <= '0;
       stat_wb_status <= '0;
     end else begin
+      miss_q <= miss;
       miss_total_q <= miss_total;
       resend_total_q <= resend_total;
-      stat_miss_count <= stat_miss_count + 16'(miss_total_q);
-      stat_resend_count <= stat_resend_count + 16'(resend_total_q);
-      if (library_write && !access_host) begin
-        stat_wb_count <= stat_wb_count + 16'd1;
-      end
+      stat_miss_count[7:0] <= miss_low_sum[7:0];
+      stat_resend_count[7:0] <= resend_low_sum[7:0];
+      stat_wb_count[7:0] <= wb_low_sum[7:0];
+      miss_carry <= miss_low_sum[8];
+      resend_carry <= resend_low_sum[8];
+      wb_carry <= wb_low_sum[8];
+      stat_miss_count[15:8] <= stat_miss_count[15:8] + 8'(miss_carry);
+      stat_resend_count[15:8] <= stat_resend_count[15:8] + 8'(resend_carry);
+      stat_wb_count[15:8] <= stat_wb_count[15:8] + 8'(wb_carry);
       for (int l = 0; l < LANES; l++) begin
         if (wb_written[l]) begin
           stat_wb_status[8*l +: 8] <= wb_status[8*l +: 8];

@@ -1,7 +1,9 @@
 // Single-port arbiter of the library: selection, write-back age order, access and landing stages.
 module wsu_library_arbiter
   import wsu_pkg::*;
-(
+#(
+  parameter int WRITE_GROUPS = 10
+) (
   input  logic               clk,
   input  logic               reset,
   input  logic               bist_select,
@@ -28,8 +30,8 @@ module wsu_library_arbiter
   output logic               access_valid,
   output logic               access_write,
   output logic               access_host,
-  output logic [1:0]         access_lane,
   output logic [7:0]         access_source,
+  output logic [WRITE_GROUPS-1:0][LANES:0] access_pick,   // per data group: host, lanes 3..0
 
   // LANDING STAGE
   output logic               land_valid,
@@ -38,6 +40,7 @@ module wsu_library_arbiter
   output logic [7:0]         land_source
 );
 
+  logic [1:0]       access_lane;
   logic [LANES-1:0] older [LANES];   // older[i][j]: lane i arrived before lane j
   logic [LANES-1:0] wb_oldest;
   logic [LANES-1:0] demand_pick;
@@ -127,14 +130,11 @@ module wsu_library_arbiter
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      if (read_grant[l]) begin
-        grant_lane = 2'(l);
-        grant_source = read_source[8*l +: 8];
+      if (read_grant[l] || wb_grant[l]) begin
+        grant_lane = grant_lane | 2'(l);
       end
-      if (wb_grant[l]) begin
-        grant_lane = 2'(l);
-        grant_source = wb_source[8*l +: 8];
-      end
+      grant_source = grant_source | ({8{read_grant[l]}} & read_source[8*l +: 8])
+                                  | ({8{wb_grant[l]}} & wb_source[8*l +: 8]);
     end
   end
 
@@ -152,6 +152,13 @@ module wsu_library_arbiter
       access_host <= grant_host;
       land_valid <= access_valid && !access_write;
       land_host <= access_host;
+    end
+  end
+
+  // Each group of the write data has its own copy of the one-hot pick, so no select drives all 640 bits.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < WRITE_GROUPS; g++) begin
+      access_pick[g] <= {grant_host, wb_grant};
     end
   end
 

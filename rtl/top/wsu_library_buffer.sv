@@ -73,107 +73,175 @@ module wsu_library_buffer
   logic [STATE_BITS-1:0] data_next;
   logic                 snoop_hit;
   logic                 issue;
+  logic                 restore_request;
   logic                 restore_valid_next;
+  logic                 start_seen;
 
   // The buffer itself drives the lane port, so its data must not change while ISSUED.
   assign snoop_hit = write_valid && (write_source == source_tag)
                      && (state == FILLING || state == FULL || state == HELD);
 
   // NEXT STATE
-  always_comb begin
-    state_next = state;
-    slot_tag_next = slot_tag;
-    source_tag_next = source_tag;
-    demand_next = demand;
-    resend_next = resend;
-    resending_next = resending;
-    data_next = data;
-    miss = 1'b0;
-    issue = 1'b0;
-    restore_valid_next = restore_valid;
+  // Only an ISSUED buffer can be acknowledged, and only a buffer in NEED can
+  // be granted, so both late inputs are kept off the long chain below. The
+  // chain is computed without them, and the ISSUED branch and the grant are
+  // applied at its end.
+  buffer_state_t        chain_state;
+  logic                 chain_miss;
+  logic                 chain_issue;
+  logic                 chain_valid;
+  logic [7:0]           chain_slot_tag;
+  logic [7:0]           chain_source_tag;
+  logic                 chain_demand;
+  logic                 chain_resend;
+  logic                 chain_resending;
+  buffer_state_t        issued_state;
+  logic                 issued_miss;
+  logic                 issued_demand;
+  logic                 issued_resend;
+  logic                 issued_resending;
+  logic                 issued_valid;
+  logic                 landing;
+  logic                 resend_seen;
 
-    if (read_grant) begin
-      state_next = FILLING;
+  assign landing = (state == FILLING) && land_valid && (land_source == source_tag);
+
+  // Buffers other than ISSUED
+  always_comb begin
+    chain_state = state;
+    chain_slot_tag = slot_tag;
+    chain_source_tag = source_tag;
+    chain_demand = demand;
+    chain_resend = resend;
+    chain_resending = resending;
+    chain_miss = 1'b0;
+    chain_issue = 1'b0;
+    chain_valid = restore_request;
+
+    if (landing) begin
+      chain_state = FULL;
     end
 
-    if (state == FILLING && land_valid && land_source == source_tag) begin
-      state_next = FULL;
-      data_next = land_data;
+    if (snoop_hit && state == HELD) begin
+      chain_resend = 1'b1;
+    end
+
+    if (state == HELD && !waiting) begin
+      chain_state = EMPTY;
+      chain_resend = 1'b0;
+    end
+
+    if (chain_state == FULL && chain_demand) begin
+      chain_issue = 1'b1;
+    end
+    if (chain_state == HELD && chain_resend) begin
+      chain_issue = 1'b1;
+      chain_resending = 1'b1;
+    end
+
+    if (enable && strobe) begin
+      if (chain_state == HELD) begin
+        chain_state = EMPTY;
+        chain_resend = 1'b0;
+        chain_resending = 1'b0;
+        chain_issue = 1'b0;
+      end
+      if (chain_state == FULL && chain_slot_tag == strobe_slot) begin
+        chain_issue = 1'b1;
+      end else if ((chain_state == NEED || chain_state == FILLING) && chain_slot_tag == strobe_slot) begin
+        chain_demand = 1'b1;
+      end else begin
+        chain_miss = 1'b1;
+      end
+    end
+
+    if (chain_issue) begin
+      chain_state = ISSUED;
+      chain_demand = 1'b0;
+      chain_resend = 1'b0;
+      chain_valid = 1'b1;
+    end
+
+    if (drop && !chain_demand && (chain_state == NEED || chain_state == FILLING || chain_state == FULL)) begin
+      chain_state = EMPTY;
+    end
+    if (assign_valid && chain_state != ISSUED) begin
+      chain_state = NEED;
+      chain_slot_tag = assign_slot;
+      chain_source_tag = assign_source;
+      chain_demand = assign_demand;
+      chain_resend = 1'b0;
+      chain_resending = 1'b0;
+    end
+  end
+
+  // ISSUED buffer
+  // A write to the source of a held restore is read again from the library after the acknowledge.
+  assign resend_seen = resend || (write_valid && write_source == source_tag);
+
+  always_comb begin
+    issued_state = ISSUED;
+    issued_demand = demand;
+    issued_resend = resend_seen;
+    issued_resending = resending;
+    issued_valid = restore_request;
+    issued_miss = 1'b0;
+
+    if (restore_ack) begin
+      issued_valid = 1'b0;
+      issued_resend = 1'b0;
+      if (resend_seen) begin
+        issued_state = NEED;
+        issued_demand = 1'b1;
+        issued_resending = 1'b1;
+      end else if (waiting) begin
+        issued_state = HELD;
+      end else begin
+        issued_state = EMPTY;
+      end
+    end
+
+    if (enable && strobe) begin
+      if (issued_state == HELD) begin
+        issued_state = EMPTY;
+        issued_resending = 1'b0;
+      end
+      if (!(issued_state == NEED && slot_tag == strobe_slot)) begin
+        issued_miss = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    slot_tag_next = chain_slot_tag;
+    source_tag_next = chain_source_tag;
+    data_next = data;
+    if (state == ISSUED) begin
+      state_next = issued_state;
+      demand_next = issued_demand;
+      resend_next = issued_resend;
+      resending_next = issued_resending;
+      restore_valid_next = issued_valid;
+      miss = issued_miss;
+      issue = 1'b0;
+    end else begin
+      state_next = chain_state;
+      demand_next = chain_demand;
+      resend_next = chain_resend;
+      resending_next = chain_resending;
+      restore_valid_next = chain_valid;
+      miss = chain_miss;
+      issue = chain_issue;
+      if (read_grant && chain_state == NEED && !assign_valid) begin
+        state_next = FILLING;
+      end
     end
 
     // A write wins over read data landing in the same cycle.
     if (snoop_hit) begin
       data_next = write_data;
-      if (state == HELD) begin
-        resend_next = 1'b1;
-      end
-    end
-
-    // A write to the source of a held restore is read again from the library after the acknowledge.
-    if (state == ISSUED && write_valid && write_source == source_tag) begin
-      resend_next = 1'b1;
-    end
-
-    if (restore_ack) begin
-      restore_valid_next = 1'b0;
-      if (resend_next) begin
-        state_next = NEED;
-        demand_next = 1'b1;
-        resend_next = 1'b0;
-        resending_next = 1'b1;
-      end else if (waiting) begin
-        state_next = HELD;
-      end else begin
-        state_next = EMPTY;
-      end
-    end else if (state == HELD && !waiting) begin
-      state_next = EMPTY;
-      resend_next = 1'b0;
-    end
-
-    if (state_next == FULL && demand_next) begin
-      issue = 1'b1;
-    end
-    if (state_next == HELD && resend_next) begin
-      issue = 1'b1;
-      resending_next = 1'b1;
-    end
-
-    // SLOT STROBE
-    if (enable && strobe) begin
-      if (state_next == HELD) begin
-        state_next = EMPTY;
-        resend_next = 1'b0;
-        resending_next = 1'b0;
-        issue = 1'b0;
-      end
-      if (state_next == FULL && slot_tag_next == strobe_slot) begin
-        issue = 1'b1;
-      end else if ((state_next == NEED || state_next == FILLING) && slot_tag_next == strobe_slot) begin
-        demand_next = 1'b1;
-      end else begin
-        miss = 1'b1;
-      end
-    end
-
-    if (issue) begin
-      state_next = ISSUED;
-      demand_next = 1'b0;
-      resend_next = 1'b0;
-      restore_valid_next = 1'b1;
-    end
-
-    // JOBS
-    if (drop && !demand_next && (state_next == NEED || state_next == FILLING || state_next == FULL)) begin
-      state_next = EMPTY;
-    end
-    if (assign_valid && state_next != ISSUED) begin
-      state_next = NEED;
-      slot_tag_next = assign_slot;
-      source_tag_next = assign_source;
-      demand_next = assign_demand;
-      resend_next = 1'b0;
-      resending_next = 1'b0;
+    end else if (landing) begin
+      data_next = land_data;
     end
   end
 
@@ -184,16 +252,16 @@ module wsu_library_buffer
       demand <= 1'b0;
       resend <= 1'b0;
       resending <= 1'b0;
-      restore_valid <= 1'b0;
-      slot_start <= 1'b0;
+      restore_request <= 1'b0;
+      start_seen <= 1'b0;
       resent <= 1'b0;
     end else begin
       state <= state_next;
       demand <= demand_next;
       resend <= resend_next;
       resending <= resending_next && !issue;
-      restore_valid <= restore_valid_next;
-      slot_start <= enable && strobe;
+      restore_request <= restore_valid_next;
+      start_seen <= enable && strobe;
       resent <= issue && resending_next;
     end
   end
@@ -204,15 +272,32 @@ module wsu_library_buffer
     data <= data_next;
   end
 
+  // LANE PORT REGISTERS
+  // The port registers copy the buffer in every cycle and are placed at the lane's pins, so the buffer
+  // itself and the load enables of its 640 data flops stay in the spine. The data is frozen while the
+  // buffer is ISSUED, so the port holds it for as long as its valid is high.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      slot_start <= 1'b0;
+      restore_valid <= 1'b0;
+    end else begin
+      slot_start <= start_seen;
+      restore_valid <= restore_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    restore_source <= source_tag;
+    restore_state <= data;
+  end
+
   // OUTPUTS
-  assign restore_source = source_tag;
-  assign restore_state = data;
   assign free = (state == EMPTY);
   assign issued = (state == ISSUED);
   assign read_request = (state == NEED);
   assign read_demand = demand;
   assign read_source = source_tag;
   assign restore_pending = (state == ISSUED) || resend || resending;
-  assign busy = (state != EMPTY && state != FULL) || restore_valid;
+  assign busy = (state != EMPTY && state != FULL) || restore_request || restore_valid;
 
 endmodule

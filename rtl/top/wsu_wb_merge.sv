@@ -18,8 +18,7 @@ module wsu_wb_merge
   output logic [15:0]             source,
   input  logic [1:0]              grant,
   input  logic [1:0]              hold,        // restore to that lane outstanding
-  input  logic                    select,      // lane of the side's write bus
-  output logic [STATE_BITS-1:0]   side_state,
+  output logic [2*STATE_BITS-1:0] held_state,
 
   // STATUS
   output logic [1:0]              written,
@@ -49,14 +48,13 @@ module wsu_wb_merge
     end
   end
 
-  // The data registers load only while valid, so they hold through the grant and the write.
+  // The data registers load in every cycle, so the lane's valid drives no load enable. The lane holds
+  // its data from valid until the acknowledge, and the write and its status are used before that.
   for (genvar l = 0; l < 2; l++) begin : g_lane
     always_ff @(posedge clk) begin
-      if (lane_wb_valid[l]) begin
-        source_q[l] <= lane_wb_source[8*l +: 8];
-        state_q[l] <= lane_wb_state[STATE_BITS*l +: STATE_BITS];
-        status_q[l] <= lane_wb_status[8*l +: 8];
-      end
+      source_q[l] <= lane_wb_source[8*l +: 8];
+      state_q[l] <= lane_wb_state[STATE_BITS*l +: STATE_BITS];
+      status_q[l] <= lane_wb_status[8*l +: 8];
     end
 
     // HANDSHAKE
@@ -105,7 +103,7 @@ module wsu_wb_merge
     assign status[8*l +: 8] = status_q[l];
   end
 
-  // SIDE WRITE BUS
-  assign side_state = select ? state_q[1] : state_q[0];
+  // WRITE DATA
+  assign held_state = {state_q[1], state_q[0]};
 
 endmodule
