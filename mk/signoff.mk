@@ -1,19 +1,26 @@
 # SIGN-OFF BY LEVEL
-LEVELS := wsu_lane kakisa_wsu
+# Each partial run has its own folder, since a run empties its folder first.
 FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: function-lane function-top signoff-lane signoff-top signoff
+.PHONY: function-lane function-top mutants-lane mutants-top signoff-lane signoff-top signoff
 
 function-lane:
-	signoff run signoff/wsu_lane.toml --only $(FUNCTION_CHECKS)
+	signoff run signoff/wsu_lane.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/wsu_lane.function
 
 function-top:
-	signoff run signoff/kakisa_wsu.toml --only $(FUNCTION_CHECKS)
+	signoff run signoff/kakisa_wsu.toml --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/kakisa_wsu.function
+
+mutants-lane:
+	signoff run signoff/wsu_lane.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/wsu_lane.mutants
+
+mutants-top:
+	signoff run signoff/kakisa_wsu.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/kakisa_wsu.mutants
 
 signoff-lane:
-	signoff run signoff/wsu_lane.toml
+	signoff run signoff/wsu_lane.toml -j $(THREADS)
 
 signoff-top:
-	signoff run signoff/kakisa_wsu.toml
+	signoff run signoff/kakisa_wsu.toml -j $(THREADS)
 
 signoff: signoff-lane signoff-top
