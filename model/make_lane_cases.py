@@ -8,7 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from wsu_model.channel import beats
-from wsu_model.lane import LaneConfig, pack_gains, run_slot
+from wsu_model.datapath import Gains
+from wsu_model.lane import LaneConfig, default_gains, pack_gains, run_slot
 from wsu_model.scenarios import Perturbation, default_channel, warm_state
 from wsu_model.state import FRACTION_BITS, LaneState
 
@@ -31,6 +32,11 @@ def cases(width=2):
     warm = Perturbation(timing=0.2, phase=0.02, freq_hz=1e6, taps=0.02)
     cold_channel = default_channel(arrival=8.6, carrier_phase=0.02, carrier_freq_hz=0, rotation=0.05)
     cold_config = LaneConfig(threshold=1000, cold_phase=(8 << FRACTION_BITS) | 512, width=width)
+    # Pass 1 with its timing gains off keeps the restored position, and pass 2
+    # pulls it below sample 0, so the offset is limited before pass 3.
+    edge_gains = default_gains()
+    edge_gains[:4] = [Gains()] * 4
+    edge_config = LaneConfig(threshold=1000, gains=edge_gains, width=width)
     return [
         ("warm", default_channel(arrival=7.3), warm, 0x21, base),
         ("cold", cold_channel, None, 0x42, cold_config),
@@ -39,6 +45,7 @@ def cases(width=2):
         ("long", default_channel(arrival=24.6, carrier_freq_hz=-15e6, seed=13), warm, 0xA5, long_config),
         ("second", default_channel(arrival=11.3, carrier_freq_hz=35e6, seed=14), warm, 0xC6, base),
         ("retry_low", default_channel(arrival=0.3, seed=15), Perturbation(timing=20.0), 0xE7, base),
+        ("edge", default_channel(arrival=-0.1), warm, 0x35, edge_config),
     ]
 
 

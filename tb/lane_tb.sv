@@ -5,7 +5,7 @@ module lane_tb;
   import wsu_pkg::*;
 
   // CASES FROM THE REFERENCE MODEL
-  localparam int CASES = 7;
+  localparam int CASES = 8;
   localparam int CASE_WORDS = 6;
   localparam int BEATS = 64;
   localparam int WARM = 0;
@@ -15,11 +15,13 @@ module lane_tb;
   localparam int LONG = 4;
   localparam int SECOND = 5;
   localparam int RETRY_LOW = 6;
+  localparam int EDGE = 7;
 
   localparam int SLOT_BUDGET = 2100;
   localparam int BIST_CYCLES = 1283;
   localparam int RESET_CYCLES = 4;
   localparam int WAIT_LIMIT = 6000;
+  localparam int RESEND_DELAY = 10;
   localparam int WATCHDOG_CYCLES = 400000;
 
   logic [CAPTURE_BITS-1:0] beat_memory [CASES*BEATS];
@@ -327,6 +329,30 @@ module lane_tb;
     send_restore(source, case_word(index, 0));
   endtask
 
+  // Restore whose acknowledge must come with stat_waiting at `waiting_level`
+  task automatic resend_while_waiting(logic [7:0] source, logic [STATE_BITS-1:0] state, logic waiting_level);
+    restore_valid = 1'b1;
+    restore_source = source;
+    restore_state = state;
+    tick(2);
+    if (!restore_ack) fail("no restore_ack in cycle 2 of the request");
+    if (stat_waiting !== waiting_level) begin
+      fail($sformatf("stat_waiting is %b with the restore acknowledge, expected %b", stat_waiting, waiting_level));
+    end
+    tick();
+    restore_valid = 1'b0;
+  endtask
+
+  task automatic wait_for_not_waiting(output int at);
+    int waited = 0;
+    while (stat_waiting && waited < WAIT_LIMIT) begin
+      tick();
+      waited++;
+    end
+    if (stat_waiting) fail($sformatf("stat_waiting still high after %0d cycles", WAIT_LIMIT));
+    at = cycle;
+  endtask
+
   // Offers the case's beats from `delay` cycles after the strobe, one every
   // `spacing` cycles, and stops after `limit` beats taken. The first offer is
   // never before cycle 2, because a beat taken earlier still belongs to the
@@ -496,7 +522,12 @@ module lane_tb;
     accept_writeback(SECOND, case_source(SECOND), 0, cycles);
     configure(SECOND);
     tick(2);
-    expect_equal(slot_dones, 5, "slot ends");
+
+    // Pass 2 ends just before sample 0, so the offset is limited in whole
+    // symbols and pass 3 starts on sample 1
+    configure(EDGE);
+    run_slot(EDGE, 2, 1, 1, cycles);
+    expect_equal(slot_dones, 6, "slot ends");
     expect_equal(overruns, 0, "overruns");
   endtask
 
@@ -545,13 +576,46 @@ module lane_tb;
       stream_case(SECOND, 1);
     join
     if (!stat_waiting) fail("second slot not waiting behind the busy one");
-    restore_case(SECOND, 3, case_source(SECOND));
+
+    // The waiting slot holds a stale state when the slot ahead ends. The
+    // right one is resent after that, as the top does for a write to the
+    // source of a slot that still reports waiting.
+    restore_case(COLD, 3, case_source(SECOND));
     accept_writeback(WARM, case_source(WARM), 2, accepted);
-    tick(2);
-    if (stat_waiting || !stat_busy) fail("waiting slot did not become active when the first slot ended");
+    if (!stat_waiting || !stat_busy) fail("stat_waiting low as the slot ahead ended");
+    tick(RESEND_DELAY);
+    if (stat_waiting) begin
+      resend_while_waiting(case_source(SECOND), case_word(SECOND, 0), 1);
+    end else begin
+      fail($sformatf("stat_waiting low %0d cycles after the slot ahead ended", RESEND_DELAY + 2));
+    end
+    wait_for_not_waiting(at);
+    $display("NOTE stat_waiting fell %0d cycles after the slot ahead ended", at - accepted);
+    resend_while_waiting(8'h99, case_word(COLD, 0), 0);
     accept_writeback(SECOND, case_source(SECOND), 1, accepted);
     wait_until_idle();
     expect_equal(overruns, 0, "overruns with one waiting slot");
+
+    $display("NOTE early strobe during a pass 1 that is repeated, cycle %0d", cycle);
+    configure(RETRY);
+    fork
+      open_slot();
+      restore_case(RETRY, 1, case_source(RETRY));
+      stream_case(RETRY, 0);
+    join
+    wait_for(SEL_BUSY, "busy slot", at);
+    tick(150);
+    configure(COLD);
+    fork
+      open_slot();
+      restore_case(COLD, 0, case_source(COLD));
+      stream_case(COLD, 0);
+    join
+    if (!stat_waiting) fail("slot not waiting behind the repeated pass 1");
+    accept_writeback(RETRY, case_source(RETRY), 0, accepted);
+    accept_writeback(COLD, case_source(COLD), 0, accepted);
+    wait_until_idle();
+    configure(WARM);
 
     $display("NOTE third strobe, cycle %0d", cycle);
     fork
@@ -590,8 +654,8 @@ module lane_tb;
     expect_equal(overruns, 2, "overruns after a strobe during capture");
     accept_writeback(SECOND, case_source(SECOND), 1, accepted);
     wait_until_idle();
-    expect_equal(wb_rises, 5, "write-backs in the overlap test");
-    expect_equal(slot_dones, 5, "slot ends in the overlap test");
+    expect_equal(wb_rises, 7, "write-backs in the overlap test");
+    expect_equal(slot_dones, 7, "slot ends in the overlap test");
   endtask
 
   task automatic test_disable();

@@ -121,7 +121,8 @@ Ports
      - out
      - 1
      - a slot waits behind the busy one, from cycle 2 after its
-       ``slot_start``
+       ``slot_start``. It stays high after the slot ahead ends, until the
+       waiting slot has loaded its restored state for pass 1
    * - ``stat_slot_done``
      - out
      - 1
@@ -210,7 +211,9 @@ Outcomes where requests meet
      - A second slot opens and captures into the other half (``cap_ready``
        as for a normal slot). It waits (``stat_waiting`` high) and becomes
        active when the first slot ends. The running slot's replay pauses for
-       each capture write, so it finishes up to 64 cycles later.
+       each capture write, so it finishes up to 64 cycles later. Its pass 1
+       repeat and its write-back keep its own restored state, tag and count,
+       whatever the second slot's restore carries.
    * - ``slot_start`` while a slot is still preparing (capturing, or without
        its restore)
      - That slot is dropped with one ``stat_overrun`` pulse, and the new slot
@@ -220,9 +223,10 @@ Outcomes where requests meet
      - The waiting slot is dropped with one ``stat_overrun`` pulse, and the
        new slot captures into the same half and waits in its place.
    * - ``restore_valid`` again while a slot waits
-     - Acknowledged. The state and tag replace the waiting slot's restore
-       register. Every resend until the slot becomes active and loads its
-       state counts, and the last one is used.
+     - Acknowledged. A restore whose ``restore_ack`` comes in a cycle with
+       ``stat_waiting`` high replaces the waiting slot's restore register,
+       also after the slot ahead has ended, and the last one is used. A
+       restore acknowledged after ``stat_waiting`` has fallen is discarded.
    * - ``restore_valid`` while no slot is open (before any ``slot_start``,
        after pass 1 has started, or after a reset)
      - Acknowledged and discarded. The top must not send a slot's restore

@@ -268,6 +268,13 @@ replace the restore register if a slot is open. A request that arrives while
 no slot is open is acknowledged and discarded. The slot cannot leave the
 preparing state until at least one restore has been latched for it.
 
+The register is read once per slot, at the first ``dsp_load``. The sequencer
+then keeps the loaded state (taps, timing phase and rate, carrier phase and
+frequency), the source tag, the valid bit and the refine count as the slot's
+own copy. The repeat of pass 1 and the write-back take these from the copy and
+never from the register, because a slot that opens behind this one during
+pass 1 refills the register with its own restore.
+
 Cold start
 ~~~~~~~~~~
 
@@ -326,8 +333,9 @@ belongs to the sequencer. The fraction (bits 9:0) belongs to the DSP units.
 
 Each pass goes as follows:
 
-1. Before pass 1 and before its repeat, ``dsp_load`` loads the restored (or
-   cold) state into the DSP units, so a repeat starts clean.
+1. Before pass 1, ``dsp_load`` loads the restored (or cold) state into the DSP
+   units. Before the repeat it loads the slot's own copy of that state again,
+   so the repeat starts clean.
 2. ``pass_begin`` is pulsed with ``start_odd``, the loop enables and the first
    gains, and the buffer starts the pass.
 3. After the last replay beat the sequencer waits for ``dsp_idle``.
@@ -344,8 +352,13 @@ Each pass goes as follows:
      loop locked to, so symbol centres stay on the interpolator's grid.
    * after passes 2 and 3: ``o = o + d``.
 
-   In both cases ``o`` is limited to 0 to 63, and a limited value sets the
-   clamp flag.
+   In both cases ``o`` is limited to 0 to 63 in whole symbols, so that it
+   keeps the parity of the unlimited value: below 0 it becomes 0 or 1, and
+   above 63 it becomes 62 or 63. A limited value sets the clamp flag. A limit
+   to the nearest bound would start the next pass half a symbol away, between
+   symbols, where the timing detector has its unstable point. After a limit
+   at the low end the written state refers to preamble symbol 1 instead of
+   symbol 0.
 
 The sequencer ignores ``dsp_idle`` for four cycles after each replay beat and
 from the cycle in which ``pass_rewind`` is raised, so the DSP units have that
@@ -367,8 +380,8 @@ Write-back
 ~~~~~~~~~~
 
 After pass 3 is rewound the sequencer packs the state in the positions of
-``interface.rst`` and raises ``wb_valid`` with ``wb_source``, the tag latched
-with the restore:
+``interface.rst`` and raises ``wb_valid`` with ``wb_source``, the tag of the
+slot's own copy:
 
 .. list-table::
    :header-rows: 1
@@ -403,7 +416,7 @@ with the restore:
    * - 3
      - the peak is in window 1 (lags 16 to 31)
    * - 4
-     - the integer offset was limited to 0 or 63 after some pass
+     - the integer offset was limited after some pass
    * - 7:5
      - 0
 
@@ -427,6 +440,13 @@ restore register. When the slot ahead ends (write-back accepted or no
 detection) the waiting slot becomes active, provided the lane is still
 enabled. A waiting slot found with ``cfg_enable`` low at that point is dropped
 without status.
+
+A slot that waited keeps ``stat_waiting`` high after it becomes active, until
+its state is loaded at the start of pass 1. Its restore register stays open
+for that time, which includes the Y start state (about 34 cycles at L = 127
+and 66 at L = 255). The top resends a write to the slot's source only while it
+sees the flag, so a flag that fell when the slot ahead ended would let the
+slot load an older state and later write it back over the newer one.
 
 Slot budget
 ~~~~~~~~~~~

@@ -1,10 +1,11 @@
+import numpy as np
 import pytest
 
 from wsu_model.datapath import Datapath, Gains
-from wsu_model.lane import (STATUS_COLD, STATUS_DETECT, STATUS_REPEAT, STATUS_WINDOW1, LaneConfig,
-                            pass_beats, run_slot)
+from wsu_model.lane import (STATUS_CLAMP, STATUS_COLD, STATUS_DETECT, STATUS_REPEAT, STATUS_WINDOW1, LaneConfig,
+                            default_gains, limit_offset, pass_beats, run_slot)
 from wsu_model.metrics import residual
-from wsu_model.scenarios import Perturbation, default_channel, timing_error, warm_state
+from wsu_model.scenarios import Perturbation, default_channel, tap_error, timing_error, warm_state
 from wsu_model.state import LaneState
 
 CONFIG = LaneConfig(threshold=1000)
@@ -106,3 +107,34 @@ def test_rewound_phase_refers_to_the_preamble_start():
     # without the rewind the stored phase is 632 symbols late, 1.35 turns at 30 MHz
     evm, phase = residual(samples, unrewound, chips)
     assert evm > 0.5
+
+
+# OFFSET LIMIT
+@pytest.mark.parametrize("offset, limited, clamped", [
+    (-1, 1, True), (-2, 0, True), (-3, 1, True), (0, 0, False), (1, 1, False),
+    (63, 63, False), (64, 62, True), (65, 63, True), (66, 62, True),
+])
+def test_offset_limit_keeps_the_parity(offset, limited, clamped):
+    assert limit_offset(offset) == (limited, clamped)
+
+
+def test_limit_after_pass_two_keeps_pass_three_on_symbol_centres():
+    # With pass 1's timing gains off, pass 1 keeps the restored position
+    # (+0.1) and pass 2 pulls it to the true start, -0.1 sample.
+    gains = default_gains()
+    gains[:4] = [Gains()] * 4
+    config = LaneConfig(threshold=1000, gains=gains)
+    channel = default_channel(arrival=-0.1)
+    chips = config.chips()
+    samples = channel.capture(chips)
+    result = run_slot(samples, warm_state(channel, Perturbation(timing=0.2, phase=0.02, freq_hz=1e6, taps=0.02)),
+                      config)
+    assert result.status == STATUS_DETECT | STATUS_CLAMP
+    assert [(p.start_symbol, p.start_odd) for p in result.passes] == [(0, 0), (0, 0), (0, 1)]
+    # The state now refers to preamble symbol 1, so it is judged on the
+    # window moved one symbol later.
+    later = np.zeros_like(samples)
+    later[:, 2:] = samples[:, :-2]
+    assert abs(timing_error(result.state, channel) - 2) <= 0.1
+    assert residual(later, result.state, chips)[0] <= 0.12
+    assert tap_error(result.state, channel) <= 0.05

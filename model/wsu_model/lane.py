@@ -110,7 +110,18 @@ def offset_after_detection(lag, steps):
 
 
 def limit_offset(offset):
-    limited = min(max(offset, 0), OFFSET_LIMIT)
+    """Limit the integer offset to 0..63 in whole symbols, so its parity is kept.
+
+    A limit to the nearest bound would move the next pass by half a symbol
+    and start it between symbols, where the timing detector has its unstable
+    point.
+    """
+    if offset < 0:
+        limited = offset % 2
+    elif offset > OFFSET_LIMIT:
+        limited = OFFSET_LIMIT - 1 + offset % 2
+    else:
+        limited = offset
     return limited, limited != offset
 
 

@@ -121,6 +121,7 @@ module lane_sequencer
   logic waiting_half;
   logic waiting_captured;
   logic waiting_restored;
+  logic promoted;       // a slot that waited has not yet loaded its state
   logic last_half;
 
   // DATAPATH HANDSHAKE
@@ -292,6 +293,7 @@ module lane_sequencer
       waiting_half <= 1'b0;
       waiting_captured <= 1'b0;
       waiting_restored <= 1'b0;
+      promoted <= 1'b0;
       last_half <= 1'b1;
     end else begin
       if (capture_start) begin
@@ -309,6 +311,12 @@ module lane_sequencer
       end else if (state == ST_PREPARE && !waiting) begin
         active_captured <= active_captured | capture_done;
         active_restored <= active_restored | restore_latch;
+      end
+
+      if (active_opens || state == ST_LOAD) begin
+        promoted <= 1'b0;
+      end else if (promote) begin
+        promoted <= 1'b1;
       end
 
       if (waiting_opens) begin
@@ -367,6 +375,9 @@ module lane_sequencer
   assign restored_valid = restore_word[ST_VALID_BIT];
   assign restored_offset = restored_valid ? restore_word[ST_TIMING_LSB + 10 +: 6] : cold_phase[15:10];
 
+  // The load registers, tag and count are the slot's own copy. The repeat of
+  // pass 1 loads them again and never reads the restore register, which a
+  // waiting slot's restore may have replaced by then.
   always_ff @(posedge clk) begin
     if (state == ST_LOAD && !pass_repeat) begin
       if (restored_valid) begin
@@ -474,13 +485,15 @@ module lane_sequencer
         timing_enable <= 1'b0;
         equalizer_enable <= 1'b0;
         carrier_enable <= 1'b0;
+        // A limit keeps the offset's parity, so the next pass still starts
+        // on a symbol centre.
         if (pass_number == 2'd1) begin
           offset <= offset_found;
         end else if (offset_moved[9]) begin
-          offset <= 6'd0;
+          offset <= {5'd0, offset_moved[0]};
           clamped <= 1'b1;
         end else if (offset_moved > 10'd63) begin
-          offset <= 6'd63;
+          offset <= {5'b11111, offset_moved[0]};
           clamped <= 1'b1;
         end else begin
           offset <= offset_moved[5:0];
@@ -537,7 +550,11 @@ module lane_sequencer
       stat_peak_lag <= '0;
     end else begin
       stat_busy <= (state_next != ST_IDLE);
-      stat_waiting <= waiting_opens | (waiting & ~slot_end);
+      // A slot that waited reports waiting until its state is loaded, so the
+      // top keeps resending writes to its source until the restore register
+      // closes.
+      stat_waiting <= waiting_opens | (waiting & ~slot_end) | promote
+                    | (promoted & ~active_opens & (state != ST_LOAD));
       stat_slot_done <= slot_end;
       stat_overrun <= drop;
       if (slot_end) begin
