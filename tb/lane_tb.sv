@@ -615,6 +615,26 @@ module lane_tb;
     accept_writeback(RETRY, case_source(RETRY), 0, accepted);
     accept_writeback(COLD, case_source(COLD), 0, accepted);
     wait_until_idle();
+
+    $display("NOTE early strobe behind a dark burst, cycle %0d", cycle);
+    configure(DARK);
+    fork
+      open_slot();
+      restore_case(DARK, 1, case_source(DARK));
+      stream_case(DARK, 0);
+    join
+    wait_for(SEL_BUSY, "busy slot", at);
+    tick(100);
+    configure(SECOND);
+    fork
+      open_slot();
+      restore_case(SECOND, 0, case_source(SECOND));
+      stream_case(SECOND, 0);
+    join
+    if (!stat_waiting) fail("slot not waiting behind the dark burst");
+    expect_no_detection(DARK);
+    accept_writeback(SECOND, case_source(SECOND), 0, accepted);
+    wait_until_idle();
     configure(WARM);
 
     $display("NOTE third strobe, cycle %0d", cycle);
@@ -654,8 +674,8 @@ module lane_tb;
     expect_equal(overruns, 2, "overruns after a strobe during capture");
     accept_writeback(SECOND, case_source(SECOND), 1, accepted);
     wait_until_idle();
-    expect_equal(wb_rises, 7, "write-backs in the overlap test");
-    expect_equal(slot_dones, 7, "slot ends in the overlap test");
+    expect_equal(wb_rises, 8, "write-backs in the overlap test");
+    expect_equal(slot_dones, 9, "slot ends in the overlap test");
   endtask
 
   task automatic test_disable();

@@ -448,12 +448,6 @@ module lane_sequencer
       pass_begin <= (state == ST_BEGIN);
       pass_rewind <= (state == ST_REWIND);
 
-      if (state_next == ST_PREPARE && state != ST_PREPARE) begin
-        pass_number <= 2'd1;
-        pass_repeat <= 1'b0;
-        clamped <= 1'b0;
-      end
-
       if (state == ST_LOAD && !pass_repeat) begin
         cold <= !restored_valid;
         refine_count <= restored_valid ? restore_word[ST_COUNT_LSB +: 7] : 7'd0;
@@ -498,6 +492,14 @@ module lane_sequencer
         end else begin
           offset <= offset_moved[5:0];
         end
+      end
+
+      // A slot that opens or takes over in the cycle a dark slot ends must not
+      // inherit its repeat flag, so the slot start comes last.
+      if (state_next == ST_PREPARE && state != ST_PREPARE) begin
+        pass_number <= 2'd1;
+        pass_repeat <= 1'b0;
+        clamped <= 1'b0;
       end
     end
   end
