@@ -76,6 +76,13 @@ that cycle, unless it is ``ISSUED``. A write therefore wins over read data
 that lands in the same cycle, which is the only cycle in which a read can
 miss a later write.
 
+The buffers compare their source tag with the write's source in the grant
+cycle and their own read's source in the access cycle, and register the
+result once for each 64 bits of data. The write data is picked from the
+requesters in the same groups, with one registered copy of the one-hot grant
+for each group. No compare or select then drives all 640 load enables or
+multiplexers.
+
 Prefetch buffers
 ----------------
 
@@ -127,7 +134,8 @@ strobed slot as tag. The buffer state is loaded at the end of that cycle.
 The lane port has its own registers (slot start, restore valid, source and
 state), which copy the buffer in every cycle and are placed at the lane's
 pins, so on a hit ``slot_start`` and ``restore_valid`` reach the lane port 4
-cycles after the strobe at the top pin. The limit is 4.
+cycles after the strobe at the top pin. The limit is 4, and the assertion
+``a_hit_latency`` in ``wsu_library_buffer`` checks it on every hit.
 
 The port registers keep the buffer's 640 data flops and their load enables
 in the spine, next to the macros and the write-back merges. The buffer's

@@ -55,12 +55,14 @@ A command is one toggle handshake from ``hclk`` to ``clk`` and back.
    held in ``CMD``, and ``STAGE*`` and ``CFG_*`` cannot be written until the
    command completes (``STATUS.busy``).
 #. The core synchronizes the flag (``sync_2ff``). When it differs from the
-   core's acknowledge flag and no MBIST run is active, the core takes the op,
-   the index and the 640 staging bits into its own registers and acts on them
-   in the next cycle. The op is decoded only from that copy, so the crossing
-   ends in these registers and not in the load enables of 640 read-back and
-   341 shadow flops, or in the library macros and the four prefetch buffers
-   across the spine.
+   core's acknowledge flag and no MBIST run is active, the core takes the op
+   and index into its own registers and acts on them in the next cycle. The
+   640 staging bits are copied in that next cycle, through one registered load
+   enable for each 64 bits, and are in place when ``host_cmd_valid`` rises.
+   The op is decoded only from its copy, so the crossing ends in these
+   registers and not in the load enables of 640 read-back and 341 shadow
+   flops, or in the library macros and the four prefetch buffers across the
+   spine.
 #. Library and schedule ops drive ``host_cmd_valid`` to ``wsu_library``
    until ``host_cmd_done``. ``host_cmd_data`` is the core's copy of the
    staging register, which holds until the next command is taken. A read

@@ -71,6 +71,7 @@ module wsu_host
 
   localparam logic [2:0] OP_CONFIG_COMMIT = 3'd4;
   localparam logic [2:0] OP_SNAPSHOT      = 3'd5;
+  localparam int DATA_GROUPS = STATE_BITS / 64;
 
   logic                  request_seen;
   logic                  request_open;
@@ -83,6 +84,7 @@ module wsu_host
   logic                  taken;
   logic [2:0]            taken_op;
   logic [7:0]            taken_index;
+  logic [DATA_GROUPS-1:0] data_load;
 
   logic [LANES-1:0]      busy_reg;
   logic [LANES-1:0]      waiting_reg;
@@ -180,13 +182,26 @@ module wsu_host
   end
 
   // COMMAND WORD COPY
-  // The staging data is copied with the op, so the crossing ends here and not
-  // in the library macros and the four prefetch buffers across the spine.
+  // The staging data is copied too, so the crossing ends here and not in the
+  // library macros and the four prefetch buffers across the spine. The data
+  // copy loads a cycle after the op from registered enables, one for each
+  // 64 bits, and is complete two cycles before the library's first access.
   always_ff @(posedge clk) begin
     if (!taken && !library_busy && request_open) begin
       taken_op <= command_op;
       taken_index <= command_index;
-      host_cmd_data <= command_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_load <= {DATA_GROUPS{!taken && !library_busy && request_open}};
+  end
+
+  for (genvar g = 0; g < DATA_GROUPS; g++) begin : g_data
+    always_ff @(posedge clk) begin
+      if (data_load[g]) begin
+        host_cmd_data[64*g +: 64] <= command_data[64*g +: 64];
+      end
     end
   end
 

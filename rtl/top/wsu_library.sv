@@ -144,15 +144,19 @@ module wsu_library
   logic [7:0]                 access_source;
   logic                       land_valid;
   logic                       land_host;
-  logic [1:0]                 land_lane;
-  logic [7:0]                 land_source;
+  logic [LANES-1:0]           access_read;
+  logic [LANES:0]             write_grant;
   logic [STATE_BITS-1:0]      write_data;
   logic [STATE_BITS-1:0]      read_data;
   logic                       library_write;
 
   // PREFETCH BUFFERS
+  assign write_grant = {host_library_grant && host_library_write, wb_grant};
+
   for (genvar l = 0; l < LANES; l++) begin : g_buffer
-    wsu_library_buffer u_buffer (
+    wsu_library_buffer #(
+      .WRITE_GROUPS (WRITE_GROUPS)
+    ) u_buffer (
       .clk             (clk),
       .reset           (reset),
       .enable          (cfg_lane_enable[l]),
@@ -170,11 +174,12 @@ module wsu_library
       .read_demand     (read_demand[l]),
       .read_source     (read_source[8*l +: 8]),
       .read_grant      (read_grant[l]),
-      .land_valid      (land_valid && !land_host && land_lane == 2'(l)),
-      .land_source     (land_source),
+      .access_read     (access_read[l]),
+      .access_source   (access_source),
       .land_data       (read_data),
-      .write_valid     (library_write),
-      .write_source    (access_source),
+      .write_grant     (write_grant),
+      .write_back_source (wb_source),
+      .host_source     (host_library_index),
       .write_data      (write_data),
       .restore_ack     (restore_ack_q[l]),
       .waiting         (waiting_q[l]),
@@ -286,10 +291,9 @@ module wsu_library
     .access_host   (access_host),
     .access_source (access_source),
     .access_pick   (access_pick),
+    .access_read   (access_read),
     .land_valid    (land_valid),
-    .land_host     (land_host),
-    .land_lane     (land_lane),
-    .land_source   (land_source)
+    .land_host     (land_host)
   );
 
   // WRITE DATA

@@ -34,13 +34,11 @@ module wsu_library_arbiter
   output logic [WRITE_GROUPS-1:0][LANES:0] access_pick,   // per data group: host, lanes 3..0
 
   // LANDING STAGE
+  output logic [LANES-1:0]   access_read,    // buffer read in its access cycle, by lane
   output logic               land_valid,
-  output logic               land_host,
-  output logic [1:0]         land_lane,
-  output logic [7:0]         land_source
+  output logic               land_host
 );
 
-  logic [1:0]       access_lane;
   logic [LANES-1:0] older [LANES];   // older[i][j]: lane i arrived before lane j
   logic [LANES-1:0] wb_oldest;
   logic [LANES-1:0] demand_pick;
@@ -51,7 +49,6 @@ module wsu_library_arbiter
   logic             grant_valid;
   logic             grant_write;
   logic             grant_host;
-  logic [1:0]       grant_lane;
   logic [7:0]       grant_source;
 
   // WRITE-BACK AGE
@@ -108,7 +105,6 @@ module wsu_library_arbiter
     grant_valid = 1'b0;
     grant_write = 1'b0;
     grant_host = 1'b0;
-    grant_lane = 2'd0;
     grant_source = 8'd0;
     if (!bist_select) begin
       if (any_demand) begin
@@ -130,9 +126,6 @@ module wsu_library_arbiter
       end
     end
     for (int l = 0; l < LANES; l++) begin
-      if (read_grant[l] || wb_grant[l]) begin
-        grant_lane = grant_lane | 2'(l);
-      end
       grant_source = grant_source | ({8{read_grant[l]}} & read_source[8*l +: 8])
                                   | ({8{wb_grant[l]}} & wb_source[8*l +: 8]);
     end
@@ -144,12 +137,14 @@ module wsu_library_arbiter
       access_valid <= 1'b0;
       access_write <= 1'b0;
       access_host <= 1'b0;
+      access_read <= '0;
       land_valid <= 1'b0;
       land_host <= 1'b0;
     end else begin
       access_valid <= grant_valid;
       access_write <= grant_write;
       access_host <= grant_host;
+      access_read <= read_grant;
       land_valid <= access_valid && !access_write;
       land_host <= access_host;
     end
@@ -163,10 +158,7 @@ module wsu_library_arbiter
   end
 
   always_ff @(posedge clk) begin
-    access_lane <= grant_lane;
     access_source <= grant_source;
-    land_lane <= access_lane;
-    land_source <= access_source;
   end
 
 endmodule

@@ -1,7 +1,9 @@
 // One lane's prefetch buffer with its tags, write snooping and restore port registers.
 module wsu_library_buffer
   import wsu_pkg::*;
-(
+#(
+  parameter int WRITE_GROUPS = 10
+) (
   input  logic                  clk,
   input  logic                  reset,
   input  logic                  enable,
@@ -25,13 +27,14 @@ module wsu_library_buffer
   output logic                  read_demand,
   output logic [7:0]            read_source,
   input  logic                  read_grant,
-  input  logic                  land_valid,
-  input  logic [7:0]            land_source,
+  input  logic                  access_read,     // this buffer's read in its access cycle
+  input  logic [7:0]            access_source,
   input  logic [STATE_BITS-1:0] land_data,
 
   // WRITE SNOOP
-  input  logic                  write_valid,
-  input  logic [7:0]            write_source,
+  input  logic [LANES:0]        write_grant,     // write granted: host, lanes 3..0
+  input  logic [LANES*8-1:0]    write_back_source,
+  input  logic [7:0]            host_source,
   input  logic [STATE_BITS-1:0] write_data,
 
   // LANE PORT
@@ -72,14 +75,39 @@ module wsu_library_buffer
   logic [STATE_BITS-1:0] data;
   logic [STATE_BITS-1:0] data_next;
   logic                 snoop_hit;
+  logic                 snoop_state;
+  logic [LANES:0]       write_match;
+  logic [WRITE_GROUPS-1:0] write_hit_q;   // per data group: a write to this source is in its access cycle
+  logic [WRITE_GROUPS-1:0] land_hit_q;    // per data group: this buffer's read data lands
   logic                 issue;
   logic                 restore_request;
   logic                 restore_valid_next;
   logic                 start_seen;
 
-  // The buffer itself drives the lane port, so its data must not change while ISSUED.
-  assign snoop_hit = write_valid && (write_source == source_tag)
-                     && (state == FILLING || state == FULL || state == HELD);
+  // WRITE AND LANDING MATCHES
+  // Both are found a cycle early and registered in one copy per data group, so that no compare drives
+  // all 640 load enables. A source tag that changes in between leaves the buffer in NEED, which neither
+  // a snoop nor a landing accepts, so the early compare gives the same result.
+  for (genvar l = 0; l < LANES; l++) begin : g_match
+    assign write_match[l] = write_grant[l] && (write_back_source[8*l +: 8] == source_tag);
+  end
+  assign write_match[LANES] = write_grant[LANES] && (host_source == source_tag);
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < WRITE_GROUPS; g++) begin
+      if (reset) begin
+        write_hit_q[g] <= 1'b0;
+        land_hit_q[g] <= 1'b0;
+      end else begin
+        write_hit_q[g] <= |write_match;
+        land_hit_q[g] <= access_read && (access_source == source_tag);
+      end
+    end
+  end
+
+  // The buffer feeds the lane port, so its data must not change while ISSUED.
+  assign snoop_state = (state == FILLING || state == FULL || state == HELD);
+  assign snoop_hit = write_hit_q[0] && snoop_state;
 
   // NEXT STATE
   // Only an ISSUED buffer can be acknowledged, and only a buffer in NEED can
@@ -88,6 +116,7 @@ module wsu_library_buffer
   // applied at its end.
   buffer_state_t        chain_state;
   logic                 chain_miss;
+  logic                 strobe_hit;
   logic                 chain_issue;
   logic                 chain_valid;
   logic [7:0]           chain_slot_tag;
@@ -104,7 +133,7 @@ module wsu_library_buffer
   logic                 landing;
   logic                 resend_seen;
 
-  assign landing = (state == FILLING) && land_valid && (land_source == source_tag);
+  assign landing = (state == FILLING) && land_hit_q[0];
 
   // Buffers other than ISSUED
   always_comb begin
@@ -115,6 +144,7 @@ module wsu_library_buffer
     chain_resend = resend;
     chain_resending = resending;
     chain_miss = 1'b0;
+    strobe_hit = 1'b0;
     chain_issue = 1'b0;
     chain_valid = restore_request;
 
@@ -148,6 +178,7 @@ module wsu_library_buffer
       end
       if (chain_state == FULL && chain_slot_tag == strobe_slot) begin
         chain_issue = 1'b1;
+        strobe_hit = 1'b1;
       end else if ((chain_state == NEED || chain_state == FILLING) && chain_slot_tag == strobe_slot) begin
         chain_demand = 1'b1;
       end else begin
@@ -177,7 +208,7 @@ module wsu_library_buffer
 
   // ISSUED buffer
   // A write to the source of a held restore is read again from the library after the acknowledge.
-  assign resend_seen = resend || (write_valid && write_source == source_tag);
+  assign resend_seen = resend || write_hit_q[0];
 
   always_comb begin
     issued_state = ISSUED;
@@ -215,7 +246,6 @@ module wsu_library_buffer
   always_comb begin
     slot_tag_next = chain_slot_tag;
     source_tag_next = chain_source_tag;
-    data_next = data;
     if (state == ISSUED) begin
       state_next = issued_state;
       demand_next = issued_demand;
@@ -237,11 +267,21 @@ module wsu_library_buffer
       end
     end
 
-    // A write wins over read data landing in the same cycle.
-    if (snoop_hit) begin
-      data_next = write_data;
-    end else if (landing) begin
-      data_next = land_data;
+  end
+
+  // DATA
+  // A write wins over read data landing in the same cycle.
+  for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_data
+    localparam int GROUP_BITS = STATE_BITS / WRITE_GROUPS;
+
+    always_comb begin
+      if (write_hit_q[g] && snoop_state) begin
+        data_next[GROUP_BITS*g +: GROUP_BITS] = write_data[GROUP_BITS*g +: GROUP_BITS];
+      end else if (land_hit_q[g] && state == FILLING) begin
+        data_next[GROUP_BITS*g +: GROUP_BITS] = land_data[GROUP_BITS*g +: GROUP_BITS];
+      end else begin
+        data_next[GROUP_BITS*g +: GROUP_BITS] = data[GROUP_BITS*g +: GROUP_BITS];
+      end
     end
   end
 
@@ -290,6 +330,12 @@ module wsu_library_buffer
     restore_source <= source_tag;
     restore_state <= data;
   end
+
+  // ASSERTIONS
+  // A prefetch hit reaches the lane port two cycles after the library's strobe register, which is
+  // 4 cycles after the strobe at the top's pin.
+  a_hit_latency: assert property (@(posedge clk) disable iff (reset)
+    $past(state != ISSUED && strobe_hit, 2) |-> (slot_start && restore_valid));
 
   // OUTPUTS
   assign free = (state == EMPTY);
