@@ -1,8 +1,13 @@
-# LAYOUT THROUGH PLACEMENT
+# LAYOUT
 
 LAYPNR ?= $(shell command -v laypnr)
 FLOW_HOME ?= /opt/orfs/flow
 PNR_THREADS ?= 4
+# Each run is pinned to its own cores, so parallel runs on the machine do not
+# share them.
+PNR_CORES ?= 0-3
+PNR_RUN = taskset -c $(PNR_CORES)
+comma := ,
 
 # Laypnr's own tree options: the skew bound keeps the builder from spending
 # skew on timing.
@@ -37,7 +42,7 @@ mkdir -p $(BUILD)/$(1)/flow/results $(BUILD)/$(1)/flow/logs
 cp $(2) $(BUILD)/$(1)/flow/results/1_2_yosys.v
 cp $(3) $(BUILD)/$(1)/flow/results/1_2_yosys.sdc
 cd $(BUILD)/$(1)/flow/results && rm -f $(5)
-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(call flow_vars,$(1),$(2),$(3)) \
+$(PNR_RUN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(call flow_vars,$(1),$(2),$(3)) \
   -o $(abspath $(BUILD)/$(1)/flow/results/1_2_yosys.v) \
   -o $(abspath $(BUILD)/$(1)/flow/results/1_2_yosys.sdc) $(4)
 endef
@@ -46,7 +51,7 @@ endef
 define write_def
 echo 'read_db $(abspath $(BUILD)/$(1)/flow/results/$(2).odb)' > $(BUILD)/$(1)/flow/write_$(3).tcl
 echo 'write_def $(abspath $(BUILD)/$(1)/flow/$(3).def)' >> $(BUILD)/$(1)/flow/write_$(3).tcl
-$(LAYPNR) -threads $(PNR_THREADS) -exit $(BUILD)/$(1)/flow/write_$(3).tcl > $(BUILD)/$(1)/flow/logs/write_$(3).log
+$(PNR_RUN) $(LAYPNR) -threads $(PNR_THREADS) -exit $(BUILD)/$(1)/flow/write_$(3).tcl > $(BUILD)/$(1)/flow/logs/write_$(3).log
 endef
 
 LANE_OUT = $(BUILD)/wsu_lane/flow
@@ -69,25 +74,77 @@ $(LANE_OUT)/placed.def: $(LANE_OUT)/floorplan.def
 	$(call run_flow,wsu_lane,$(LANE_NETLIST),$(LANE_SDC),place,3_* wsu_lane*)
 	$(call write_def,wsu_lane,3_place,placed)
 
+# CLOCK TREE, GLOBAL AND DETAILED ROUTE OF THE LANE
+.PHONY: cts-lane grt-lane route-lane
+
+cts-lane: $(LANE_OUT)/cts.def $(LANE_OUT)/reports/cts_stage.txt
+grt-lane: $(LANE_OUT)/grt.def $(LANE_OUT)/reports/congestion_map.png
+route-lane: $(LANE_OUT)/routed.def $(LANE_OUT)/reports/route_stage.txt
+
+$(LANE_OUT)/cts.def: $(LANE_OUT)/placed.def
+	$(call run_flow,wsu_lane,$(LANE_NETLIST),$(LANE_SDC),cts,4_* 5_* 6_*)
+	$(call write_def,wsu_lane,4_cts,cts)
+
+$(LANE_OUT)/grt.def: $(LANE_OUT)/cts.def
+	$(call run_flow,wsu_lane,$(LANE_NETLIST),$(LANE_SDC),grt,5_* 6_*)
+	$(call write_def,wsu_lane,5_1_grt,grt)
+
+$(LANE_OUT)/routed.def: $(LANE_OUT)/grt.def
+	$(call run_flow,wsu_lane,$(LANE_NETLIST),$(LANE_SDC),route,5_2_* 5_3_* 5_route* 6_*)
+	$(call write_def,wsu_lane,5_route,routed)
+
+# stage_report LEVEL SLOW_EXTRA FAST_EXTRA STAGE [EXTRACT]
+# Both corners with propagated clocks, read after the stage's own repairs, on
+# placement parasitics or, with EXTRACT, on the routed wires.
+define stage_report
+REPORT_SLOW_LIBS="$(call corner_libs,SS) $(2)" REPORT_FAST_LIBS="$(call corner_libs,FF) $(3)" \
+  REPORT_DB=$(BUILD)/$(1)/flow/results/$(4).odb REPORT_SDC=$(BUILD)/$(1)/flow/results/$(4).sdc \
+  $(if $(5),REPORT_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules REPORT_SPEF=$(BUILD)/$(1)/flow/results/$(4).spef) \
+  REPORT_RC=$(PLATFORM_DIR)/setRC.tcl $(PNR_RUN) $(LAYPNR) -threads $(PNR_THREADS) -exit flow/stage_report.tcl > $@.new 2>&1
+mv $@.new $@
+grep '^stage report' $@
+endef
+
+# congestion_map LEVEL LAYERS MACRO_LEFS [WINDOWS]
+# Use per gcell from the route guides, drawn as a PNG, with the figures in a
+# text file beside it.
+define congestion_map
+python3 flow/congestion_map.py $(BUILD)/$(1)/flow/grt.def $(BUILD)/$(1)/flow/results/route.guide $@ \
+  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach lef,$(3),--macro-lef $(lef)) \
+  --layers $(2) $(4) > $(@:.png=.txt)
+cat $(@:.png=.txt)
+endef
+
+$(LANE_OUT)/reports/congestion_map.png: $(LANE_OUT)/grt.def flow/congestion_map.py
+	$(call congestion_map,wsu_lane,M2$(comma)M3$(comma)M4$(comma)M5$(comma)M6,$(PLATFORM_DIR)/lef/fakeram7_128x64.lef,--pixel-um 0.5)
+
+$(LANE_OUT)/reports/cts_stage.txt: $(LANE_OUT)/cts.def flow/stage_report.tcl
+	$(call stage_report,wsu_lane,,,4_cts)
+
+$(LANE_OUT)/reports/route_stage.txt: $(LANE_OUT)/routed.def flow/stage_report.tcl
+	$(call stage_report,wsu_lane,,,5_route,extract)
+
+# LANE VIEWS
 # One corner a session, because with both loaded the fast view takes the
-# slow clock-to-output and hides hold at the top. These views come from the
-# placed lane, whose clock pin still carries every register's clock input, so
-# they serve the top's placement but not its clock tree.
+# slow clock-to-output and hides hold at the top. The views are written from
+# the lane after its tree, where the clock pin carries the root buffer alone
+# and every arc holds the tree's insertion.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 corner_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-$(LANE_ABSTRACT): $(LANE_OUT)/placed.def flow/wsu_lane/views.tcl
-	grep -v '^set_driving_cell' $(LANE_OUT)/results/3_place.sdc > $(LANE_OUT)/results/views.sdc
-	VIEW_LIBS="$(call corner_libs,SS)" VIEW_DB=$(LANE_OUT)/results/3_place.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
-	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_NAME=wsu_lane_slow VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_slow.lib \
-	  VIEW_LEF=$(LANE_ABSTRACT).new $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_slow.log 2>&1
-	VIEW_LIBS="$(call corner_libs,FF)" VIEW_DB=$(LANE_OUT)/results/3_place.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
-	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_NAME=wsu_lane_fast VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_fast.lib \
-	  $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_fast.log 2>&1
-	VIEW_LIBS="$(call corner_libs,TT)" VIEW_DB=$(LANE_OUT)/results/3_place.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
-	  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_NAME=wsu_lane_typ VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_typ.lib \
-	  $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_typ.log 2>&1
+# lane_view CORNER NAME
+define lane_view
+VIEW_LIBS="$(call corner_libs,$(1))" VIEW_DB=$(LANE_OUT)/results/4_cts.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
+  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_PROPAGATED=1 VIEW_NAME=wsu_lane_$(2) VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_$(2).lib \
+  $(if $(3),VIEW_LEF=$(3)) $(PNR_RUN) $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_$(2).log 2>&1
+endef
+
+$(LANE_ABSTRACT): $(LANE_OUT)/cts.def flow/wsu_lane/views.tcl
+	grep -v '^set_driving_cell' $(LANE_OUT)/results/4_cts.sdc > $(LANE_OUT)/results/views.sdc
+	$(call lane_view,SS,slow,$(LANE_ABSTRACT).new)
+	$(call lane_view,FF,fast)
+	$(call lane_view,TT,typ)
 	mv $(LANE_ABSTRACT).new $(LANE_ABSTRACT)
 
 $(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) $(LANE_ABSTRACT) $(wildcard flow/kakisa_wsu/*) $(wildcard flow/wsu_lane/*)
@@ -97,6 +154,25 @@ $(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) $(LA
 $(TOP_OUT)/placed.def: $(TOP_OUT)/floorplan.def
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),place,3_*)
 	$(call write_def,kakisa_wsu,3_place,placed)
+
+# CLOCK TREE, GLOBAL AND DETAILED ROUTE OF THE TOP
+.PHONY: cts-top grt-top route-top
+
+cts-top: $(TOP_OUT)/cts.def
+grt-top: $(TOP_OUT)/grt.def
+route-top: $(TOP_OUT)/routed.def
+
+$(TOP_OUT)/cts.def: $(TOP_OUT)/placed.def
+	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),cts,4_* 5_* 6_*)
+	$(call write_def,kakisa_wsu,4_cts,cts)
+
+$(TOP_OUT)/grt.def: $(TOP_OUT)/cts.def
+	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),grt,5_* 6_*)
+	$(call write_def,kakisa_wsu,5_1_grt,grt)
+
+$(TOP_OUT)/routed.def: $(TOP_OUT)/grt.def
+	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),route,5_2_* 5_3_* 5_route* 6_*)
+	$(call write_def,kakisa_wsu,5_route,routed)
 
 # FLOORPLAN AND SCAN CHECK
 # The check reads only the placed DEF, the level's settings and LEF views.
