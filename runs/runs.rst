@@ -5,6 +5,10 @@ Timing is at the slow corner (SS) with the flow's constraints (5% derate,
 25 ps setup uncertainty), ideal clocks and placement parasitics. Hold at
 placement is read at SS with ideal clocks and is no hold sign-off. Area is the
 design area that the flow reports after detailed placement, macros included.
+From the clock tree on, rows are read with propagated clocks at both corners
+by ``flow/stage_report.tcl``, hold is the worse of the two corners, overflow
+counts gcell edges over the real track count, and area is the design area
+after the stage.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +157,30 @@ design area that the flow reports after detailed placement, macros included.
      - not read
      - not routed
      - not read
+   * - :doc:`wsu_lane_route` (tree)
+     - ``wsu_lane``
+     - clock tree
+     - +12.2
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 19,269
+   * - :doc:`wsu_lane_route` (global route)
+     - ``wsu_lane``
+     - global route
+     - +11.2
+     - 0
+     - +10.05
+     - 0
+     - not routed
+     - 19,407
+   * - :doc:`wsu_lane_route` (detailed route)
+     - ``wsu_lane``
+     - detailed route
+     - +16.9
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 19,407

@@ -303,16 +303,52 @@ Checks
   over their own lane, ``clk`` and ``rst_n`` within 1 um of the spine centre
   line).
 
+Routing
+-------
+
+Global routing keeps the platform's 25% track reduction on every layer. The
+repair after it works with global-route parasitics at both corners and the
+same hold margin of 10 ps as after the tree. Detailed routing starts only from
+a global route with no gcell edge over its real track count. Both levels keep
+M1 for cell pins, and clock nets route from M4 up.
+
+The lane's timing views are written after its tree, one corner a session, from
+the constraints without ``set_driving_cell``. Their clock pin carries the
+lane's root buffer alone, and every arc holds the lane's own insertion, so
+the top's tree can balance the lanes against its own registers.
+
 Running it
 ----------
 
-``make floorplan-lane``, ``place-lane``, ``floorplan-top`` and ``place-top``
-write each stage's database and ``floorplan.def`` and ``placed.def`` under
-``build/<level>/flow/``. The top's placement reads the lane's LEF abstract and
-its slow, typical and fast timing views, which ``make abstract-lane`` writes
-from the placed lane, one corner a session. These views carry the lane's
-unbuffered clock net, so the top's clock tree needs views written after the
-lane's own tree. ``make check-floorplan-lane`` and ``check-floorplan-top`` run
-the check on the placed DEFs, and ``scripts/picture.py`` draws a small PNG of a
-DEF. The tool
-commands behind these targets are described in ``tools/README.rst``.
+Each target writes its stage's database under ``build/<level>/flow/results``
+and a DEF beside it, and restarts from the stage that changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Writes
+   * - ``floorplan-lane``, ``floorplan-top``
+     - ``floorplan.def``
+   * - ``place-lane``, ``place-top``
+     - ``placed.def``
+   * - ``cts-lane``, ``cts-top``
+     - ``cts.def`` and ``reports/cts_stage.txt``
+   * - ``abstract-lane``
+     - the lane's LEF abstract and slow, typical and fast views, after its tree
+   * - ``grt-lane``, ``grt-top``
+     - ``grt.def`` and ``reports/congestion_map.png``
+   * - ``route-lane``, ``route-top``
+     - ``routed.def`` and ``reports/route_stage.txt``
+
+The top's floorplan reads the lane's abstract, so every top target runs the
+lane through its tree first. ``flow/stage_report.tcl`` reads a saved database
+at both corners with propagated clocks and prints the setup and hold slack,
+the violators and the spread of register clock arrivals. After detailed
+routing it extracts the wires first. ``flow/congestion_map.py`` draws the use
+of each gcell from the global route's guides, counting a net once per gcell
+and layer that one of its wires crosses, and prints the share of gcells over
+90% and over 100%. ``make check-floorplan-lane`` and ``check-floorplan-top``
+run the floorplan check on the placed DEFs, and ``scripts/picture.py`` draws a
+small PNG of a DEF. The tool commands behind these targets are described in
+``tools/README.rst``.

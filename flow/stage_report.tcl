@@ -1,0 +1,62 @@
+# LIBRARIES AND DESIGN
+define_corners slow fast
+foreach library $::env(REPORT_SLOW_LIBS) {
+  read_liberty -corner slow $library
+}
+foreach library $::env(REPORT_FAST_LIBS) {
+  read_liberty -corner fast $library
+}
+read_db $::env(REPORT_DB)
+
+# The port budgets count from the built tree, as in the tree step.
+set ::clock_tree_built 1
+read_sdc $::env(REPORT_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# A routed stage is extracted and the file is read for each corner, since one
+# read leaves the fast corner with the slow corner's values.
+source $::env(REPORT_RC)
+if {[info exists ::env(REPORT_RCX_RULES)]} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(REPORT_RCX_RULES)
+  write_spef $::env(REPORT_SPEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(REPORT_SPEF)
+  }
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# SLACK BY CORNER
+foreach corner {slow fast} {
+  set setup [worst_slack -corner $corner -max]
+  set hold [worst_slack -corner $corner -min]
+  puts [format "stage report: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
+}
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -corner slow -format end -group_path_count 10
+report_checks -path_delay min -corner fast -format end -group_path_count 10
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# CLOCK ARRIVALS
+# Registers alone, because the banks' clock pins are aligned on purpose. The
+# latest arrival over both corners is read.
+set arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+    continue
+  }
+  lappend arrivals [get_property $pin arrival_max_rise]
+}
+set arrivals [lsort -real $arrivals]
+set count [llength $arrivals]
+if {$count > 0} {
+  puts [format "stage report: register clock arrival %.1f to %.1f ps (5%% %.1f, 95%% %.1f), %d pins" \
+    [lindex $arrivals 0] [lindex $arrivals end] \
+    [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]] $count]
+}
+report_design_area
