@@ -76,12 +76,13 @@ that cycle, unless it is ``ISSUED``. A write therefore wins over read data
 that lands in the same cycle, which is the only cycle in which a read can
 miss a later write.
 
-The buffers compare their source tag with the write's source in the grant
-cycle and their own read's source in the access cycle, and register the
-result once for each 64 bits of data. The write data is picked from the
-requesters in the same groups, with one registered copy of the one-hot grant
-for each group. No compare or select then drives all 640 load enables or
-multiplexers.
+The arbiter registers its one-hot write grant (four lanes and the host) once
+for each 64 bits of data, and each group of the write data is picked with
+its own copy. Each buffer compares its source tag with every requester's
+write source in the grant cycle and with its own read's source in the access
+cycle, and registers the results. A write hits a group of the buffer through
+that group's copy of the grant. No compare or select then drives all 640
+load enables or multiplexers.
 
 Prefetch buffers
 ----------------
@@ -314,6 +315,11 @@ a rule above or in the interface.
    before its resend let the lane's waiting slot start from the state before
    its own write-back; a prefetch kept across a commit hit on the old
    schedule; and a later write-back granted first overwrote the newer state.
+
+The pipeline model has no lane port registers, which were added later for
+timing. They delay a restore, its valid and its slot start by one cycle
+alike. The messages model, which puts no bound on the time a message takes,
+covers that delay.
 
 One limit remains. A write by another lane or by the host that is granted
 shortly before a waiting slot starts its passes reaches the library but not

@@ -145,14 +145,11 @@ module wsu_library
   logic                       land_valid;
   logic                       land_host;
   logic [LANES-1:0]           access_read;
-  logic [LANES:0]             write_grant;
   logic [STATE_BITS-1:0]      write_data;
   logic [STATE_BITS-1:0]      read_data;
   logic                       library_write;
 
   // PREFETCH BUFFERS
-  assign write_grant = {host_library_grant && host_library_write, wb_grant};
-
   for (genvar l = 0; l < LANES; l++) begin : g_buffer
     wsu_library_buffer #(
       .WRITE_GROUPS (WRITE_GROUPS)
@@ -177,7 +174,7 @@ module wsu_library
       .access_read     (access_read[l]),
       .access_source   (access_source),
       .land_data       (read_data),
-      .write_grant     (write_grant),
+      .write_pick      (access_pick),
       .write_back_source (wb_source),
       .host_source     (host_library_index),
       .write_data      (write_data),

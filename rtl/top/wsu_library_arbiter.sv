@@ -31,7 +31,7 @@ module wsu_library_arbiter
   output logic               access_write,
   output logic               access_host,
   output logic [7:0]         access_source,
-  output logic [WRITE_GROUPS-1:0][LANES:0] access_pick,   // per data group: host, lanes 3..0
+  output logic [WRITE_GROUPS-1:0][LANES:0] access_pick,   // per data group, writes only: host, lanes 3..0
 
   // LANDING STAGE
   output logic [LANES-1:0]   access_read,    // buffer read in its access cycle, by lane
@@ -153,7 +153,7 @@ module wsu_library_arbiter
   // Each group of the write data has its own copy of the one-hot pick, so no select drives all 640 bits.
   always_ff @(posedge clk) begin
     for (int g = 0; g < WRITE_GROUPS; g++) begin
-      access_pick[g] <= {grant_host, wb_grant};
+      access_pick[g] <= {grant_host && host_write, wb_grant};
     end
   end
 

@@ -32,7 +32,7 @@ module wsu_library_buffer
   input  logic [STATE_BITS-1:0] land_data,
 
   // WRITE SNOOP
-  input  logic [LANES:0]        write_grant,     // write granted: host, lanes 3..0
+  input  logic [WRITE_GROUPS-1:0][LANES:0] write_pick,   // write in its access cycle: host, lanes 3..0
   input  logic [LANES*8-1:0]    write_back_source,
   input  logic [7:0]            host_source,
   input  logic [STATE_BITS-1:0] write_data,
@@ -76,8 +76,9 @@ module wsu_library_buffer
   logic [STATE_BITS-1:0] data_next;
   logic                 snoop_hit;
   logic                 snoop_state;
-  logic [LANES:0]       write_match;
-  logic [WRITE_GROUPS-1:0] write_hit_q;   // per data group: a write to this source is in its access cycle
+  logic [LANES:0]       source_match;
+  logic [LANES:0]       source_match_q;  // each requester's write source equals the tag
+  logic [WRITE_GROUPS-1:0] write_hit;     // per data group: a write to this source is in its access cycle
   logic [WRITE_GROUPS-1:0] land_hit_q;    // per data group: this buffer's read data lands
   logic                 issue;
   logic                 restore_request;
@@ -85,29 +86,33 @@ module wsu_library_buffer
   logic                 start_seen;
 
   // WRITE AND LANDING MATCHES
-  // Both are found a cycle early and registered in one copy per data group, so that no compare drives
-  // all 640 load enables. A source tag that changes in between leaves the buffer in NEED, which neither
-  // a snoop nor a landing accepts, so the early compare gives the same result.
+  // The tag is compared a cycle early with every requester's write source and with this buffer's read
+  // in its access cycle, and the results are registered, so that no compare drives all 640 load
+  // enables. A write then hits through the registered one-hot pick of its data group. A source tag that
+  // changes in between leaves the buffer in NEED, which neither a snoop nor a landing accepts, so the
+  // early compare gives the same result.
   for (genvar l = 0; l < LANES; l++) begin : g_match
-    assign write_match[l] = write_grant[l] && (write_back_source[8*l +: 8] == source_tag);
+    assign source_match[l] = (write_back_source[8*l +: 8] == source_tag);
   end
-  assign write_match[LANES] = write_grant[LANES] && (host_source == source_tag);
+  assign source_match[LANES] = (host_source == source_tag);
 
   always_ff @(posedge clk) begin
-    for (int g = 0; g < WRITE_GROUPS; g++) begin
-      if (reset) begin
-        write_hit_q[g] <= 1'b0;
-        land_hit_q[g] <= 1'b0;
-      end else begin
-        write_hit_q[g] <= |write_match;
-        land_hit_q[g] <= access_read && (access_source == source_tag);
-      end
+    if (reset) begin
+      source_match_q <= '0;
+      land_hit_q <= '0;
+    end else begin
+      source_match_q <= source_match;
+      land_hit_q <= {WRITE_GROUPS{access_read && (access_source == source_tag)}};
     end
+  end
+
+  for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_hit
+    assign write_hit[g] = |(write_pick[g] & source_match_q);
   end
 
   // The buffer feeds the lane port, so its data must not change while ISSUED.
   assign snoop_state = (state == FILLING || state == FULL || state == HELD);
-  assign snoop_hit = write_hit_q[0] && snoop_state;
+  assign snoop_hit = write_hit[0] && snoop_state;
 
   // NEXT STATE
   // Only an ISSUED buffer can be acknowledged, and only a buffer in NEED can
@@ -208,7 +213,7 @@ module wsu_library_buffer
 
   // ISSUED buffer
   // A write to the source of a held restore is read again from the library after the acknowledge.
-  assign resend_seen = resend || write_hit_q[0];
+  assign resend_seen = resend || write_hit[0];
 
   always_comb begin
     issued_state = ISSUED;
@@ -275,7 +280,7 @@ module wsu_library_buffer
     localparam int GROUP_BITS = STATE_BITS / WRITE_GROUPS;
 
     always_comb begin
-      if (write_hit_q[g] && snoop_state) begin
+      if (write_hit[g] && snoop_state) begin
         data_next[GROUP_BITS*g +: GROUP_BITS] = write_data[GROUP_BITS*g +: GROUP_BITS];
       end else if (land_hit_q[g] && state == FILLING) begin
         data_next[GROUP_BITS*g +: GROUP_BITS] = land_data[GROUP_BITS*g +: GROUP_BITS];
