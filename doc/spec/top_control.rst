@@ -111,6 +111,11 @@ are. Every counter is 16 bits wide and counts its upper byte one cycle after
 the carry, which loses nothing because slot events are more than a cycle
 apart.
 
+The lane counters take the core reset through a register of their own, so
+they clear one cycle after the reset starts and count again one cycle after
+it ends. No lane can report a slot in that cycle, because every lane is
+disabled after a core reset.
+
 MBIST
 -----
 

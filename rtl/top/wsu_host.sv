@@ -85,6 +85,7 @@ module wsu_host
   logic [2:0]            taken_op;
   logic [7:0]            taken_index;
   logic [DATA_GROUPS-1:0] data_load;
+  logic                  counter_clear;
 
   logic [LANES-1:0]      busy_reg;
   logic [LANES-1:0]      waiting_reg;
@@ -275,6 +276,12 @@ module wsu_host
   end
 
   // LANE COUNTERS
+  // The counters take the core reset through a register of their own, which keeps its fan-out off the
+  // reset flop. They leave reset a cycle later than the rest, before any lane can report a slot.
+  always_ff @(posedge clk) begin
+    counter_clear <= core_reset;
+  end
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic slot_end;
     logic overrun_start;
@@ -284,21 +291,21 @@ module wsu_host
 
     wsu_host_counter u_slot_counter (
       .clk        (clk),
-      .clear      (core_reset),
+      .clear      (counter_clear),
       .event_seen (slot_end),
       .count      (slot_count[lane])
     );
 
     wsu_host_counter u_detect_counter (
       .clk        (clk),
-      .clear      (core_reset),
+      .clear      (counter_clear),
       .event_seen (slot_end & detect_reg[lane]),
       .count      (detect_count[lane])
     );
 
     wsu_host_counter u_overrun_counter (
       .clk        (clk),
-      .clear      (core_reset),
+      .clear      (counter_clear),
       .event_seen (overrun_start),
       .count      (overrun_count[lane])
     );
