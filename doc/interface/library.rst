@@ -110,12 +110,10 @@ Restore latency
 ---------------
 
 With the prefetch hit, ``lane_slot_start`` and ``lane_restore_valid`` are high
-at the lane port 4 cycles after ``slot_strobe`` at the top's pin, for all four
+at the lane port 3 cycles after ``slot_strobe`` at the top's pin, for all four
 lanes at once. On a miss the slot start keeps that timing, and the first
-missing lane's restore comes 11 cycles after the pin strobe, each further one
-a cycle later. ``lane_restore_valid`` stays high for one cycle after the
-acknowledge has reached the top, so a lane takes a new restore only after it
-has seen valid low.
+missing lane's restore comes 10 cycles after the pin strobe, each further one
+a cycle later.
 
 Where requests meet
 -------------------
@@ -152,7 +150,7 @@ Where requests meet
      - The waiting slot is dropped by the lane, and the top releases its
        buffer and serves the new slot, usually by a demand fetch.
    * - Write by another lane or the host shortly before a waiting slot starts
-       (4 cycles, or 9 if it lands before the restore is acknowledged)
+       (3 cycles, or 8 if it lands before the restore is acknowledged)
      - Reaches the library but not that slot, since the resend is still on its
        way. The lane drops the late resend.
    * - Schedule write to a slot while that slot's demand fetch reads its row

@@ -21,8 +21,8 @@ the registers on the top side of every lane port.
    * - ``wsu_library_arbiter``
      - requester selection, write-back age matrix, access and landing stages
    * - ``wsu_library_buffer``
-     - one lane's prefetch buffer with its tags and state, and the lane's
-       restore port registers (four instances)
+     - one lane's prefetch buffer, which also drives its restore port, with
+       its tags, state and slot start register (four instances)
    * - ``wsu_library_host``
      - host command sequencing and the read-back register
    * - ``wsu_prefetch``
@@ -81,8 +81,9 @@ for each 64 bits of data, and each group of the write data is picked with
 its own copy. Each buffer compares its source tag with every requester's
 write source in the grant cycle and with its own read's source in the access
 cycle, and registers the results. A write hits a group of the buffer through
-that group's copy of the grant. No compare or select then drives all 640
-load enables or multiplexers.
+that group's copy of the grant, and each group keeps its own registered
+copy of the state decode. No compare, select or state decode then drives all
+640 load enables or multiplexers.
 
 Prefetch buffers
 ----------------
@@ -131,18 +132,11 @@ Slot strobe and restore
 ``slot_strobe`` and ``slot_index`` come registered from the top's pins and
 are registered once more in the library. In the following cycle every enabled
 lane's buffer is tested. A lane hits when its buffer is ``FULL`` with the
-strobed slot as tag. The buffer state is loaded at the end of that cycle.
-The lane port has its own registers (slot start, restore valid, source and
-state), which copy the buffer in every cycle and are placed at the lane's
-pins, so on a hit ``slot_start`` and ``restore_valid`` reach the lane port 4
-cycles after the strobe at the top pin. The limit is 4, and the assertion
-``a_hit_latency`` in ``wsu_library_buffer`` checks it on every hit.
-
-The port registers keep the buffer's 640 data flops and their load enables
-in the spine, next to the macros and the write-back merges. The buffer's
-data does not change while it is ``ISSUED``, so the port holds the restore
-unchanged for as long as its valid is high, which lasts one cycle past the
-acknowledge.
+strobed slot as tag. The buffer state, restore valid and slot start
+registers of every lane are loaded at the end of that cycle, so on a hit
+``slot_start`` and ``restore_valid`` reach the lane port 3 cycles after the
+strobe at the top pin. The limit is 4, and the assertion ``a_hit_latency``
+in ``wsu_library_buffer`` checks the 3 cycles on every hit.
 
 .. list-table::
    :header-rows: 1
@@ -163,7 +157,7 @@ the lane hits or misses, so that capture timing does not depend on the
 library. On a miss the restore follows later. A demand job reads the
 schedule row of the strobed slot, tags the missing buffers with ``demand``
 set (waiting for any buffer that is still ``ISSUED``), and their reads go
-first at the port. The first missing lane's restore reaches its port 11
+first at the port. The first missing lane's restore reaches its port 10
 cycles after the pin strobe and each further lane one cycle later.
 
 After every strobe the prefetch job for the predicted slot
@@ -183,11 +177,11 @@ A restore is taken when its acknowledge reaches the top while the lane's
 waiting flag is low. If the flag is high in that cycle the buffer goes to
 ``HELD`` and stays until the flag is seen low. A write to the source of a
 ``HELD`` buffer updates it and sends the restore again in the next cycle. An
-``ISSUED`` buffer feeds the lane port, so its data cannot change. A write to
+``ISSUED`` buffer drives the lane port, so its data cannot change. A write to
 its source sets ``resend``, and after the acknowledge the buffer reads its
-source again as a demand read and sends that restore 5 cycles after the
-acknowledge. We chose the read over port registers that hold the restore on
-their own, which would need 640-bit load enables at the lane pins again. The top reads
+source again as a demand read and sends that restore 4 cycles after the
+acknowledge. We chose the read over a second 640-bit register per lane,
+which would cost 2,560 flops and their load multiplexers. The top reads
 the waiting flag as a level and never as an edge, because the acknowledge and
 the flag cross the same registers and the flag can fall before the
 acknowledge is taken.
@@ -316,15 +310,10 @@ a rule above or in the interface.
    its own write-back; a prefetch kept across a commit hit on the old
    schedule; and a later write-back granted first overwrote the newer state.
 
-The pipeline model has no lane port registers, which were added later for
-timing. They delay a restore, its valid and its slot start by one cycle
-alike. The messages model, which puts no bound on the time a message takes,
-covers that delay.
-
 One limit remains. A write by another lane or by the host that is granted
 shortly before a waiting slot starts its passes reaches the library but not
-that slot, because its resend is still on its way: up to 4 cycles before the
-start when the buffer is ``HELD``, and up to 9 when the write lands before
+that slot, because its resend is still on its way: up to 3 cycles before the
+start when the buffer is ``HELD``, and up to 8 when the write lands before
 the acknowledge and the source is read again. Only two lanes scheduled with
 one source in overlapping slots, or a host write to an active source, can
 meet it, and that slot's own write-back then follows in grant order.
@@ -352,9 +341,9 @@ replay the model counterexamples.
 #. Two lanes with one source in the same cycle: the higher lane's state stays.
    In different cycles the later arrival's state stays.
 #. Host write and write-back to one source: the state last granted stays.
-#. Prefetch hit on all four lanes: restore at the lane port 4 cycles after the
+#. Prefetch hit on all four lanes: restore at the lane port 3 cycles after the
    pin strobe.
-#. Miss on all four lanes: restores at 11, 12, 13 and 14 cycles, and
+#. Miss on all four lanes: restores at 10, 11, 12 and 13 cycles, and
    ``stat_miss_count`` counts four.
 #. Host commands: each op, the done pulse and ``host_read_data``.
 #. ``prefetch_invalidate`` and ``bist_select``: the next strobe misses, and no

@@ -80,10 +80,11 @@ module wsu_library_buffer
   logic [LANES:0]       source_match_q;  // each requester's write source equals the tag
   logic [WRITE_GROUPS-1:0] write_hit;     // per data group: a write to this source is in its access cycle
   logic [WRITE_GROUPS-1:0] land_hit_q;    // per data group: this buffer's read data lands
+  logic [WRITE_GROUPS-1:0] write_state_q; // per data group: FILLING, FULL or HELD
+  logic [WRITE_GROUPS-1:0] land_state_q;  // per data group: FILLING
   logic                 issue;
   logic                 restore_request;
   logic                 restore_valid_next;
-  logic                 start_seen;
 
   // WRITE AND LANDING MATCHES
   // The tag is compared a cycle early with every requester's write source and with this buffer's read
@@ -275,14 +276,15 @@ module wsu_library_buffer
   end
 
   // DATA
-  // A write wins over read data landing in the same cycle.
+  // A write wins over read data landing in the same cycle. Each group takes the state it needs from its
+  // own registered copy, so that the state decode does not drive all 640 multiplexers.
   for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_data
     localparam int GROUP_BITS = STATE_BITS / WRITE_GROUPS;
 
     always_comb begin
-      if (write_hit[g] && snoop_state) begin
+      if (write_hit[g] && write_state_q[g]) begin
         data_next[GROUP_BITS*g +: GROUP_BITS] = write_data[GROUP_BITS*g +: GROUP_BITS];
-      end else if (land_hit_q[g] && state == FILLING) begin
+      end else if (land_hit_q[g] && land_state_q[g]) begin
         data_next[GROUP_BITS*g +: GROUP_BITS] = land_data[GROUP_BITS*g +: GROUP_BITS];
       end else begin
         data_next[GROUP_BITS*g +: GROUP_BITS] = data[GROUP_BITS*g +: GROUP_BITS];
@@ -294,19 +296,23 @@ module wsu_library_buffer
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= EMPTY;
+      write_state_q <= '0;
+      land_state_q <= '0;
       demand <= 1'b0;
       resend <= 1'b0;
       resending <= 1'b0;
       restore_request <= 1'b0;
-      start_seen <= 1'b0;
+      slot_start <= 1'b0;
       resent <= 1'b0;
     end else begin
       state <= state_next;
+      write_state_q <= {WRITE_GROUPS{state_next == FILLING || state_next == FULL || state_next == HELD}};
+      land_state_q <= {WRITE_GROUPS{state_next == FILLING}};
       demand <= demand_next;
       resend <= resend_next;
       resending <= resending_next && !issue;
       restore_request <= restore_valid_next;
-      start_seen <= enable && strobe;
+      slot_start <= enable && strobe;
       resent <= issue && resending_next;
     end
   end
@@ -317,38 +323,23 @@ module wsu_library_buffer
     data <= data_next;
   end
 
-  // LANE PORT REGISTERS
-  // The port registers copy the buffer in every cycle and are placed at the lane's pins, so the buffer
-  // itself and the load enables of its 640 data flops stay in the spine. The data is frozen while the
-  // buffer is ISSUED, so the port holds it for as long as its valid is high.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      slot_start <= 1'b0;
-      restore_valid <= 1'b0;
-    end else begin
-      slot_start <= start_seen;
-      restore_valid <= restore_request;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    restore_source <= source_tag;
-    restore_state <= data;
-  end
-
   // ASSERTIONS
-  // A prefetch hit reaches the lane port two cycles after the library's strobe register, which is
-  // 4 cycles after the strobe at the top's pin.
+  // A prefetch hit reaches the lane port one cycle after the library's strobe register, which is
+  // 3 cycles after the strobe at the top's pin.
   a_hit_latency: assert property (@(posedge clk) disable iff (reset)
-    $past(state != ISSUED && strobe_hit, 2) |-> (slot_start && restore_valid));
+    $past(state != ISSUED && strobe_hit) |-> (slot_start && restore_valid));
 
   // OUTPUTS
+  // The buffer drives the lane port itself. Its data does not change while it is ISSUED.
+  assign restore_valid = restore_request;
+  assign restore_source = source_tag;
+  assign restore_state = data;
   assign free = (state == EMPTY);
   assign issued = (state == ISSUED);
   assign read_request = (state == NEED);
   assign read_demand = demand;
   assign read_source = source_tag;
   assign restore_pending = (state == ISSUED) || resend || resending;
-  assign busy = (state != EMPTY && state != FULL) || restore_request || restore_valid;
+  assign busy = (state != EMPTY && state != FULL) || restore_request;
 
 endmodule
