@@ -13,3 +13,9 @@ source $constraints_dir/boundary.sdc
 source $constraints_dir/interfaces.sdc
 source $constraints_dir/scan_ports.sdc
 source $constraints_dir/reset.sdc
+
+# SCAN INPUTS IN THE FLOW
+# The scan inputs change only with the 10 ns shift clock, where the shift constraints leave 60% of that period
+# inside the unit. The flow times every path at the core clock, so it gets the same bound here and buffers the
+# die-wide scan enable for shift, not for 714 ps.
+set_max_delay 6000 -from [get_ports {scan_in* scan_en test_mode}]
