@@ -158,9 +158,18 @@ $(TOP_OUT)/placed.def: $(TOP_OUT)/floorplan.def
 # CLOCK TREE, GLOBAL AND DETAILED ROUTE OF THE TOP
 .PHONY: cts-top grt-top route-top
 
-cts-top: $(TOP_OUT)/cts.def
-grt-top: $(TOP_OUT)/grt.def
-route-top: $(TOP_OUT)/routed.def
+cts-top: $(TOP_OUT)/cts.def $(TOP_OUT)/reports/cts_stage.txt
+grt-top: $(TOP_OUT)/grt.def $(TOP_OUT)/reports/congestion_map.png
+route-top: $(TOP_OUT)/routed.def $(TOP_OUT)/reports/route_stage.txt
+
+TOP_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(LANE_ABSTRACT)
+TOP_SLOW_VIEWS = $(TOP_MACRO_LIBS) $(LANE_OUT)/results/wsu_lane_slow.lib
+TOP_FAST_VIEWS = $(TOP_MACRO_LIBS) $(LANE_OUT)/results/wsu_lane_fast.lib
+
+# The spine lies between the lanes' inner edges, 122.46 um and 252.46 um up.
+TOP_WINDOWS = --window spine:0,122.46,562.392,252.46 --window lanes_south:0,0,562.392,122.46 \
+  --window lanes_north:0,252.46,562.392,374.92 --pixel-um 1.14
 
 $(TOP_OUT)/cts.def: $(TOP_OUT)/placed.def
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),cts,4_* 5_* 6_*)
@@ -173,6 +182,15 @@ $(TOP_OUT)/grt.def: $(TOP_OUT)/cts.def
 $(TOP_OUT)/routed.def: $(TOP_OUT)/grt.def
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),route,5_2_* 5_3_* 5_route* 6_*)
 	$(call write_def,kakisa_wsu,5_route,routed)
+
+$(TOP_OUT)/reports/cts_stage.txt: $(TOP_OUT)/cts.def flow/stage_report.tcl
+	$(call stage_report,kakisa_wsu,$(TOP_SLOW_VIEWS),$(TOP_FAST_VIEWS),4_cts)
+
+$(TOP_OUT)/reports/congestion_map.png: $(TOP_OUT)/grt.def flow/congestion_map.py
+	$(call congestion_map,kakisa_wsu,M2$(comma)M3$(comma)M4$(comma)M5$(comma)M6$(comma)M7,$(TOP_MACRO_LEFS),$(TOP_WINDOWS))
+
+$(TOP_OUT)/reports/route_stage.txt: $(TOP_OUT)/routed.def flow/stage_report.tcl
+	$(call stage_report,kakisa_wsu,$(TOP_SLOW_VIEWS),$(TOP_FAST_VIEWS),5_route,extract)
 
 # FLOORPLAN AND SCAN CHECK
 # The check reads only the placed DEF, the level's settings and LEF views.
