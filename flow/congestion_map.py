@@ -181,8 +181,14 @@ def main():
     image[use > 1.0] = 255
     image[total_capacity == 0] = 40
     image = image[::-1]
-    repeat = max(1, int(round(gcell / arguments.pixel_um)))
-    image = numpy.repeat(numpy.repeat(image, repeat, axis=0), repeat, axis=1)
+    if arguments.pixel_um >= gcell:
+        step = int(round(arguments.pixel_um / gcell))
+        height = rows // step * step
+        width = columns // step * step
+        image = image[:height, :width].reshape(height // step, step, width // step, step, 3).mean(axis=(1, 3))
+    else:
+        repeat = int(round(gcell / arguments.pixel_um))
+        image = numpy.repeat(numpy.repeat(image, repeat, axis=0), repeat, axis=1)
     write_png(arguments.png, image.astype(numpy.uint8))
 
     print(f"gcell {gcell:.3f} um, {columns} x {rows}, layers {' '.join(layers)}")

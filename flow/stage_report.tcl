@@ -43,11 +43,11 @@ report_checks -path_delay min -corner fast -format end -group_path_count 10
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CLOCK ARRIVALS
-# Registers alone, because the banks' clock pins are aligned on purpose. The
-# latest arrival over both corners is read.
+# Registers of clk alone, because the SRAM clock pins are aligned on purpose.
+# The latest arrival over both corners is read.
 set arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if {[string match fakeram* [get_property [get_property $pin instance] ref_name]]} {
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  if {[string match fakeram* [get_property [get_property $pin instance] ref_name]] || [get_property [get_property $pin instance] ref_name] eq "wsu_lane"} {
     continue
   }
   lappend arrivals [get_property $pin arrival_max_rise]
@@ -59,4 +59,14 @@ if {$count > 0} {
     [lindex $arrivals 0] [lindex $arrivals end] \
     [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]] $count]
 }
+
+# Hardened blocks' clock pins, whose registers come later by the block's own
+# insertion.
+foreach pin [get_pins -quiet */clk -filter "direction == input"] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {$cell eq "wsu_lane"} {
+    puts [format "stage report: block clock pin %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+}
+
 report_design_area

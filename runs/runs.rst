@@ -184,3 +184,30 @@ after the stage.
      - 0
      - 0
      - 19,407
+   * - :doc:`kakisa_wsu_clock_tree_route` (no fanout limit)
+     - ``kakisa_wsu``
+     - clock tree
+     - -593.7
+     - -1,066,076
+     - +1.1
+     - not routed
+     - not routed
+     - not read
+   * - :doc:`kakisa_wsu_clock_tree_route` (tree)
+     - ``kakisa_wsu``
+     - clock tree
+     - -467.2
+     - -653,814
+     - 0.0
+     - not routed
+     - not routed
+     - 153,100
+   * - :doc:`kakisa_wsu_clock_tree_route` (global route)
+     - ``kakisa_wsu``
+     - global route
+     - not read
+     - not read
+     - not read
+     - 721,515 tracks
+     - not routed
+     - 153,100

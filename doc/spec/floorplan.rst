@@ -303,10 +303,18 @@ Checks
   over their own lane, ``clk`` and ``rst_n`` within 1 um of the spine centre
   line).
 
+At the top, the placement's buffering step works with a fanout limit of 32,
+because ``scan_en`` reaches every scan flop and lane from one east pin and
+would otherwise be buffered as one chain across the die. The constraints carry
+no fanout limit, so the limit holds for that step alone.
+
 Routing
 -------
 
-Global routing keeps the platform's 25% track reduction on every layer. The
+Global routing keeps the platform's 25% track reduction on every layer. At
+the top it is allowed to end with overflow, so that its congestion map is
+always written, and the repair on its parasitics is skipped until the spine
+fits. The
 repair after it works with global-route parasitics at both corners and the
 same hold margin of 10 ps as after the tree. Detailed routing starts only from
 a global route with no gcell edge over its real track count. Both levels keep

@@ -49,6 +49,7 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 # wire would run there and back.
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/bus_regions.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -80,6 +81,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # at their inputs.
 export SRAM_CLOCK_LEAD = 20
 export HOLD_SLACK_MARGIN = 10
+
+# GLOBAL ROUTE
+# The spine cannot yet carry the top's wires. The route is allowed to end with
+# overflow so that its guides and congestion map are written, and the repair
+# on its parasitics is skipped until it fits.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.
