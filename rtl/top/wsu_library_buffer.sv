@@ -293,9 +293,14 @@ module wsu_library_buffer
   end
 
   // REGISTERS
+  // The state flags seen by the arbiter and the jobs are registered copies of the decode, so the
+  // grant starts from a flop.
   always_ff @(posedge clk) begin
     if (reset) begin
       state <= EMPTY;
+      free <= 1'b1;
+      issued <= 1'b0;
+      read_request <= 1'b0;
       write_state_q <= '0;
       land_state_q <= '0;
       demand <= 1'b0;
@@ -306,6 +311,9 @@ module wsu_library_buffer
       resent <= 1'b0;
     end else begin
       state <= state_next;
+      free <= (state_next == EMPTY);
+      issued <= (state_next == ISSUED);
+      read_request <= (state_next == NEED);
       write_state_q <= {WRITE_GROUPS{state_next == FILLING || state_next == FULL || state_next == HELD}};
       land_state_q <= {WRITE_GROUPS{state_next == FILLING}};
       demand <= demand_next;
@@ -334,9 +342,6 @@ module wsu_library_buffer
   assign restore_valid = restore_request;
   assign restore_source = source_tag;
   assign restore_state = data;
-  assign free = (state == EMPTY);
-  assign issued = (state == ISSUED);
-  assign read_request = (state == NEED);
   assign read_demand = demand;
   assign read_source = source_tag;
   assign restore_pending = (state == ISSUED) || resend || resending;
