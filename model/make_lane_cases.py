@@ -2,6 +2,7 @@
 """Write the lane testbench's stimulus and expected results to tests/cases/."""
 
 import argparse
+import dataclasses
 import os
 import sys
 
@@ -23,6 +24,8 @@ RATE_BAND = 1007          # 30 ppm
 PHASE_BAND = 910          # 5 degrees
 FREQ_BAND = 75            # 1 MHz
 
+TAP_LIMIT = (1 << 13) - 1  # largest 14-bit tap in the state word
+
 
 def cases(width=2):
     """(name, channel, restored state or None for a cold start, source, config)."""
@@ -37,6 +40,12 @@ def cases(width=2):
     edge_gains = default_gains()
     edge_gains[:4] = [Gains()] * 4
     edge_config = LaneConfig(threshold=1000, gains=edge_gains, width=width)
+    # The threshold exactly at the window's peak detects, and one above misses
+    # both windows, so any change of the peak power shows in the outcome.
+    peak_channel = default_channel(arrival=9.4, seed=17)
+    peak = window_peak(peak_channel, warm, base)
+    at_peak = dataclasses.replace(base, threshold=peak)
+    above_peak = dataclasses.replace(base, threshold=peak + 1)
     return [
         ("warm", default_channel(arrival=7.3), warm, 0x21, base),
         ("cold", cold_channel, None, 0x42, cold_config),
@@ -46,7 +55,32 @@ def cases(width=2):
         ("second", default_channel(arrival=11.3, carrier_freq_hz=35e6, seed=14), warm, 0xC6, base),
         ("retry_low", default_channel(arrival=0.3, seed=15), Perturbation(timing=20.0), 0xE7, base),
         ("edge", default_channel(arrival=-0.1), warm, 0x35, edge_config),
+        ("railed", default_channel(arrival=5.7, seed=16), railed_state, 0x5C, base),
+        ("at_peak", peak_channel, warm, 0x6D, at_peak),
+        ("above_peak", peak_channel, warm, 0x7E, above_peak),
     ]
+
+
+def restored_state(channel, restore):
+    if restore is None:
+        return LaneState(valid=0)
+    if callable(restore):
+        return restore(channel)
+    clean = default_channel(arrival=channel.arrival, carrier_freq_hz=channel.carrier_freq_hz) \
+        if channel.dark else channel
+    return warm_state(clean, restore)
+
+
+def window_peak(channel, restore, config):
+    result = run_slot(channel.capture(config.chips()), restored_state(channel, restore), config)
+    return result.detections[0].peak_power
+
+
+def railed_state(channel):
+    """A warm state with every tap at the ends of its range, so the updates saturate."""
+    state = warm_state(channel, Perturbation(timing=0.1))
+    state.taps = [complex(TAP_LIMIT, -TAP_LIMIT - 1)] * 20
+    return state
 
 
 def config_word(config, source):
@@ -74,12 +108,7 @@ def main():
     for index, (name, channel, restore, source, config) in enumerate(cases(args.width)):
         chips = config.chips()
         captured = channel.capture(chips)
-        if restore is None:
-            restored = LaneState(valid=0)
-        else:
-            clean = default_channel(arrival=channel.arrival, carrier_freq_hz=channel.carrier_freq_hz) \
-                if channel.dark else channel
-            restored = warm_state(clean, restore)
+        restored = restored_state(channel, restore)
         result = run_slot(captured, restored, config)
         expect = int(result.detected) | (result.peak_lag << 8) | (result.status << 16)
         words = [restored.pack(), config_word(config, source), pack_gains(config.gains), expect,

@@ -5,7 +5,7 @@ module lane_tb;
   import wsu_pkg::*;
 
   // CASES FROM THE REFERENCE MODEL
-  localparam int CASES = 8;
+  localparam int CASES = 11;
   localparam int CASE_WORDS = 6;
   localparam int BEATS = 64;
   localparam int WARM = 0;
@@ -16,6 +16,9 @@ module lane_tb;
   localparam int SECOND = 5;
   localparam int RETRY_LOW = 6;
   localparam int EDGE = 7;
+  localparam int RAILED = 8;          // every restored tap at the end of its range
+  localparam int AT_PEAK = 9;         // threshold equal to the window's peak power
+  localparam int ABOVE_PEAK = 10;     // threshold one above it
 
   localparam int SLOT_BUDGET = 2100;
   localparam int BIST_CYCLES = 1283;
@@ -436,6 +439,15 @@ module lane_tb;
     expect_equal(wb_rises - rises, 0, "write-backs after a dark burst");
   endtask
 
+  task automatic expect_no_write_back(string what);
+    int seen;
+    int rises = wb_rises;
+    wait_for(SEL_SLOT_DONE, $sformatf("end of %s", what), seen);
+    expect_equal(stat_detect, 0, $sformatf("stat_detect of %s", what));
+    tick(4);
+    expect_equal(wb_rises - rises, 0, $sformatf("write-backs of %s", what));
+  endtask
+
   // One slot with every step in order, as the top drives it.
   task automatic run_slot(int index, int beat_delay, int restore_delay, int ack_delay,
                           output int slot_cycles);
@@ -527,7 +539,17 @@ module lane_tb;
     // symbols and pass 3 starts on sample 1
     configure(EDGE);
     run_slot(EDGE, 2, 1, 1, cycles);
-    expect_equal(slot_dones, 6, "slot ends");
+
+    // Tap updates past both ends of the accumulator range saturate
+    configure(RAILED);
+    run_slot(RAILED, 0, 1, 0, cycles);
+
+    // A peak equal to the threshold is detected, and one below it is not
+    configure(AT_PEAK);
+    run_slot(AT_PEAK, 0, 1, 0, cycles);
+    configure(ABOVE_PEAK);
+    run_slot(ABOVE_PEAK, 0, 1, 0, cycles);
+    expect_equal(slot_dones, 9, "slot ends");
     expect_equal(overruns, 0, "overruns");
   endtask
 
@@ -876,6 +898,20 @@ module lane_tb;
     bist_select = 1'b0;
     tick(4);
     enable_lane(WARM);
+    run_slot(WARM, 0, 1, 0, at);
+
+    // Scan test holds the banks idle, so a slot captured then holds no
+    // preamble and must end without a detection
+    test_mode = 1'b1;
+    tick(2);
+    fork
+      open_slot();
+      restore_case(WARM, 0, case_source(WARM));
+      stream_case(WARM, 0);
+    join
+    expect_no_write_back("a slot in scan test");
+    test_mode = 1'b0;
+    tick(2);
     run_slot(WARM, 0, 1, 0, at);
   endtask
 
