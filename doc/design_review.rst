@@ -264,7 +264,7 @@ passes at the commit named in the README.
    * - X-8
      - The notes gave 32 and 40 lane scan chains, and 152 top scan pins.
      - low
-     - The lane has 40 chains and the top 184 scan pins.
+     - The lane has 40 chains and the top 28, so the top has 188 scan pins.
      - Floorplan and scan check
      - open
    * - X-9

@@ -260,7 +260,7 @@ chains whose lengths differ by one flop at most.
      - ``clk``
      - one at the end of every chain
    * - ``kakisa_wsu``
-     - 24 (``scan_in[23:0]``)
+     - 28 (``scan_in[27:0]``)
      - ``clk``, ``hclk``, ``tck``
      - one wherever a chain changes domain
 

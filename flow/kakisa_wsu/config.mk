@@ -59,7 +59,7 @@ export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_repair.tcl
 # Top chains 0 to 23 are stitched here. The lane chains reach their own top
 # pins through the RTL.
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
-export SCAN_CHAIN_COUNT = 24
+export SCAN_CHAIN_COUNT = 28
 export SCAN_MAX_LENGTH = 600
 export SCAN_BAND_UM = 12.96
 export SCAN_DOMAINS = clk hclk tck

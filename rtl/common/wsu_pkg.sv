@@ -13,7 +13,7 @@ package wsu_pkg;
 
   // SCAN CHAINS
   localparam int LANE_SCAN_CHAINS = 40;
-  localparam int TOP_SCAN_CHAINS  = 24;
+  localparam int TOP_SCAN_CHAINS  = 28;
   localparam int ALL_SCAN_CHAINS  = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
 
   // STATE WORD FIELDS
