@@ -101,9 +101,10 @@ partition implements.
 * A lane acknowledges every restore. It loads the restore register only while
   it holds a slot whose passes have not started, and drops any other restore.
 * ``stat_waiting`` is high from the slot start of a slot that must wait behind
-  a busy slot until that slot's passes start. It is set no later than the
-  restore acknowledge of that slot, and a waiting slot starts its passes in
-  the cycle its previous slot ends.
+  a busy slot until that slot has loaded its state. It is set no later than
+  the restore acknowledge of that slot, and it stays high after the previous
+  slot ends until the waiting slot has loaded its restored state at the start
+  of pass 1. Every restore acknowledged while it is high is used by that slot.
 * A write-back carries the source that the lane's restore carried.
 
 Restore latency

@@ -123,9 +123,9 @@ Ports
      - High in scan shift
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 152, 152
+     - 188, 188
      - test clock
-     - Chains 0..23 are the top's own, chains 24+32L .. 55+32L belong to
+     - Chains 0..27 are the top's own, chains 28+40L .. 67+40L belong to
        lane L
 
 Core interfaces

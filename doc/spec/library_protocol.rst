@@ -295,7 +295,7 @@ a rule above or in the interface.
    the waiting level.
 #. The lane's waiting flag fell when its previous slot ended, before the
    waiting slot's passes started, and a write in that gap was not resent. A
-   waiting slot must start its passes in the cycle its previous slot ends.
+   waiting slot must keep its waiting flag high until it has loaded its state.
 #. A schedule write to the slot being strobed landed between the strobe and
    the demand row read. The slot then uses whichever row the read returns.
    The lane knows its source only from ``restore_source``, so the library
@@ -311,7 +311,7 @@ a rule above or in the interface.
    schedule; and a later write-back granted first overwrote the newer state.
 
 One limit remains. A write by another lane or by the host that is granted
-shortly before a waiting slot starts its passes reaches the library but not
+shortly before a waiting slot loads its state reaches the library but not
 that slot, because its resend is still on its way: up to 3 cycles before the
 start when the buffer is ``HELD``, and up to 8 when the write lands before
 the acknowledge and the source is read again. Only two lanes scheduled with
