@@ -42,7 +42,7 @@ mkdir -p $(BUILD)/$(1)/flow/results $(BUILD)/$(1)/flow/logs
 cp $(2) $(BUILD)/$(1)/flow/results/1_2_yosys.v
 cp $(3) $(BUILD)/$(1)/flow/results/1_2_yosys.sdc
 cd $(BUILD)/$(1)/flow/results && rm -f $(5)
-$(PNR_RUN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile $(call flow_vars,$(1),$(2),$(3)) \
+$(PNR_RUN) $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(call flow_vars,$(1),$(2),$(3)) \
   -o $(abspath $(BUILD)/$(1)/flow/results/1_2_yosys.v) \
   -o $(abspath $(BUILD)/$(1)/flow/results/1_2_yosys.sdc) $(4)
 endef
