@@ -211,3 +211,21 @@ after the stage.
      - 721,515 tracks
      - not routed
      - 153,100
+   * - :doc:`wsu_lane_route` (second netlist, tree)
+     - ``wsu_lane``
+     - clock tree
+     - +4.3
+     - 0
+     - +10.0
+     - not routed
+     - not routed
+     - 19,263
+   * - :doc:`wsu_lane_route` (second netlist, detailed route)
+     - ``wsu_lane``
+     - detailed route
+     - +10.1
+     - 0
+     - +7.7
+     - 0
+     - 6
+     - 19,377

@@ -123,3 +123,61 @@ Open points
   routing. It still meets, but the 10 ps margin did not survive extraction.
 * Timing was read with the platform's extraction rules, not by sign-off, and
   no sign-off check was run on this layout.
+
+Lane after the port and counter changes
+---------------------------------------
+
+The lane was synthesized and routed again with ``make route-lane`` after the
+lane ports were driven from the buffers again and the status counters got a
+reset register of their own. The flow and its settings were unchanged. The
+whole target, synthesis included, took about 10 minutes while the top's
+synthesis ran beside it.
+
+The tree's insertion came out at 382.5 to 402.8 ps with 20.2 ps of skew. The
+tree repair met 430 setup endpoints and inserted 8,616 hold buffers, the
+global-route repair 1,439 more. Every stage met setup and hold, but the
+detailed route ended with six violations, all on M5 at the lane's south edge
+between neighbouring state pins (``wb_state[466]`` and ``wb_state[478]``,
+``restore_state[436]`` and ``wb_state[430]``), of end-of-line spacing and
+keep-out. These pins stand on every M5 track, so a wire that leaves one pin
+can end too close to the next. The first netlist routed these pins clean.
+
+.. list-table:: Lane by stage, second netlist (propagated clocks)
+   :header-rows: 1
+
+   * - Figure
+     - Tree
+     - Global route
+     - Detailed route
+   * - setup WNS, SS (ps)
+     - +4.3
+     - +9.0
+     - +10.1
+   * - TNS (ps)
+     - 0
+     - 0
+     - 0
+   * - hold WNS, worst corner (ps)
+     - +10.0
+     - +10.1
+     - +7.7
+   * - instances, no fill
+     - 114,063
+     - 115,443
+     - 115,443
+   * - design area (um2)
+     - 19,263
+     - 19,377
+     - 19,377
+   * - router violations
+     - not routed
+     - not routed
+     - 6
+
+Global route left 26 gcell edges over the reduced capacity and none over the
+real track count, with the tightest spot at 105%. The routed wire is
+661,028 um.
+
+The six violations must be cleared before sign-off. We expect that placing
+``restore_state`` and ``wb_state`` on every other M5 track clears them, which
+needs about 60 um more of the south edge and was not tried.
