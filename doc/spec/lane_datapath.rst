@@ -146,7 +146,7 @@ Steps, beats and passes
 
 The datapath is one pipeline that moves only in cycles in which ``advance``
 is high. ``advance`` is high when a replay beat of the running pass is in
-the interpolator's input register, and for the 16 drain steps after the
+the interpolator's input register, and for the 17 drain steps after the
 pass's last beat. When the buffer stalls (``replay_valid`` low) every
 pipeline register of the four units holds. The pipeline registers are
 clocked through clock gates enabled by ``advance``, with ``scan_en`` on
@@ -191,9 +191,9 @@ Control
   ``n_c = W M``. The rewind takes 10 cycles.
 * ``dsp_idle`` is low from the cycle after ``pass_begin`` until the drain has
   finished, and from the cycle after ``pass_rewind`` until the rewind has
-  finished. It rises 19 cycles after the last replay beat is on
+  finished. It rises 20 cycles after the last replay beat is on
   ``replay_data`` and 12 cycles after ``pass_rewind`` (2 cycles if no loop
-  was enabled), so D = 31 for a drain and its rewind.
+  was enabled), so D = 32 for a drain and its rewind.
 * ``replay_first`` is only checked. A beat outside a pass is ignored.
 
 Interpolator
@@ -293,6 +293,22 @@ filter with 8-bit taps because the 80 multipliers of the filter set the size
 of the lane. The taps keep their full precision in ``H``, and
 only the filtered symbols see the rounding.
 
+The RTL splits every product by the sample's bits. With ``yh = y >> 5``
+(signed, -16 to 15) and ``yl = y mod 32`` (unsigned, 0 to 31), each product
+is ``32 hf yh + hf yl``. The filter takes four steps:
+
+* the 8x5 upper and lower halves of every product,
+* per sub-filter, product kind and half, the sums over positions 0 to 2 and
+  over positions 3 and 4,
+* per sub-filter and product kind, the partial sum with the upper halves
+  weighted by 32,
+* ``z`` from the partial sums as above.
+
+The sum is exact before its single rounding, so ``z`` is the same in every
+bit. A whole 8x10 product in one step missed the clock by 125 ps after
+placement, and the fourth step adds one beat to the LMS delay. Each half
+product reads its own copy of the 8-bit taps to limit the load on a tap bit.
+
 LMS update
 ~~~~~~~~~~
 
@@ -310,8 +326,8 @@ sign (sign-regressor LMS), so the update needs no multiplier:
 * ``H = sat22(H + step)`` for each component, and ``hf`` follows ``H``.
 
 The delay is fixed: the taps that filter beat ``b`` hold the updates of beats
-0 to ``b - 12`` and no later one. After beat M - 1 the remaining twelve updates
-are applied in order.
+0 to ``b - 13`` and no later one. After beat M - 1 the remaining thirteen
+updates are applied in order.
 
 Carrier loop
 ------------
@@ -489,25 +505,25 @@ split into halves that the next stage adds.
    * - ``+6``
      - equalizer
      - forms the products of beat ``b`` while ``y`` of beat ``b + 1`` arrives
-   * - ``+7``, ``+8``, ``+9``
+   * - ``+7`` to ``+10``
      - equalizer
-     - products, partial sums, ``z``
-   * - ``+10``
+     - half products, group sums, partial sums, ``z``
+   * - ``+11``
      - carrier
-     - derotator input (applied phase loaded at the end of ``+9``)
-   * - ``+11`` to ``+15``
+     - derotator input (applied phase loaded at the end of ``+10``)
+   * - ``+12`` to ``+16``
      - carrier
      - derotator products, ``q`` with the sums of the sine and cosine,
        decision products with the turned decisions, ``pd`` and the error
        before its limit, then ``c_b``, ``F_b`` and ``e``
-   * - ``+16``
+   * - ``+17``
      - carrier
      - ``T`` (the phase register of beat ``b + 7`` is loaded at the end of
        this step)
-   * - ``+16``, ``+17``
+   * - ``+17``, ``+18``
      - equalizer
      - scaled errors and signs, tap steps, added to ``H`` at the end of
-       ``+17``
+       ``+18``
 
 Ports
 -----

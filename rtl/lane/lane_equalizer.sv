@@ -39,7 +39,7 @@ module lane_equalizer #(
   localparam int SAMPLES   = 2 * W;       // T/2 samples per beat and polarization
   localparam int WINDOW    = SAMPLES + 4; // two samples of history and two of look-ahead
   localparam int TAPS      = 20;
-  localparam int LMS_DELAY = 9;           // steps from the products to the carrier's error
+  localparam int LMS_DELAY = 10;          // steps from the products to the carrier's error
 
   // STEP CLOCKS
   // Pipeline registers move only on a step, and the taps only when written.
@@ -109,8 +109,8 @@ module lane_equalizer #(
   logic               adapt_on;
   logic signed [21:0] tap_re [TAPS];
   logic signed [21:0] tap_im [TAPS];
-  logic signed [7:0]  coef_re [TAPS];
-  logic signed [7:0]  coef_im [TAPS];
+  logic signed [7:0]  coef_re [4][TAPS];   // a copy per half product
+  logic signed [7:0]  coef_im [4][TAPS];
 
   for (genvar t = 0; t < TAPS; t++) begin : g_state
     assign cur_taps[28*t +: 14]    = tap_re[t][21:8];
@@ -165,84 +165,130 @@ module lane_equalizer #(
   // FILTER PRODUCTS
   // Only the first symbol of the beat is filtered. Product index (sub * 5 + p):
   // sub-filter sub = 2 out + in, position p.
+  // Each 8x10 product is taken as two 8x5 halves, the sample's signed upper five
+  // bits and its unsigned lower five, because the whole product missed the clock.
+  // Every half has its own copy of the filter taps, which cuts the load on each
+  // tap bit to the select gates of one half product.
   logic               e1_valid;
   logic [11:0]        e1_gains;
-  logic signed [17:0] e1_rr [TAPS];
-  logic signed [17:0] e1_qq [TAPS];
-  logic signed [17:0] e1_rq [TAPS];
-  logic signed [17:0] e1_qr [TAPS];
+  logic signed [12:0] e1_rr_high [TAPS];
+  logic signed [12:0] e1_qq_high [TAPS];
+  logic signed [12:0] e1_rq_high [TAPS];
+  logic signed [12:0] e1_qr_high [TAPS];
+  logic signed [12:0] e1_rr_low [TAPS];
+  logic signed [12:0] e1_qq_low [TAPS];
+  logic signed [12:0] e1_rq_low [TAPS];
+  logic signed [12:0] e1_qr_low [TAPS];
+
+  function automatic logic signed [12:0] high_product(input logic signed [7:0] coef, input logic signed [4:0] upper);
+    high_product = 13'(coef) * 13'(upper);
+  endfunction
+
+  function automatic logic signed [12:0] low_product(input logic signed [7:0] coef, input logic [4:0] lower);
+    low_product = 13'(coef) * 13'($signed({1'b0, lower}));
+  endfunction
 
   always_ff @(posedge step_clk) begin
     for (int sub = 0; sub < 4; sub++) begin
       for (int p = 0; p < 5; p++) begin
-        e1_rr[sub*5+p] <= coef_re[sub*5+p] * sample_re[sub/2][sub%2][4-p];
-        e1_qq[sub*5+p] <= coef_im[sub*5+p] * sample_im[sub/2][sub%2][4-p];
-        e1_rq[sub*5+p] <= coef_re[sub*5+p] * sample_im[sub/2][sub%2][4-p];
-        e1_qr[sub*5+p] <= coef_im[sub*5+p] * sample_re[sub/2][sub%2][4-p];
+        e1_rr_high[sub*5+p] <= high_product(coef_re[0][sub*5+p], sample_re[sub/2][sub%2][4-p][9:5]);
+        e1_qq_high[sub*5+p] <= high_product(coef_im[0][sub*5+p], sample_im[sub/2][sub%2][4-p][9:5]);
+        e1_rq_high[sub*5+p] <= high_product(coef_re[2][sub*5+p], sample_im[sub/2][sub%2][4-p][9:5]);
+        e1_qr_high[sub*5+p] <= high_product(coef_im[2][sub*5+p], sample_re[sub/2][sub%2][4-p][9:5]);
+        e1_rr_low[sub*5+p]  <= low_product(coef_re[1][sub*5+p], sample_re[sub/2][sub%2][4-p][4:0]);
+        e1_qq_low[sub*5+p]  <= low_product(coef_im[1][sub*5+p], sample_im[sub/2][sub%2][4-p][4:0]);
+        e1_rq_low[sub*5+p]  <= low_product(coef_re[3][sub*5+p], sample_im[sub/2][sub%2][4-p][4:0]);
+        e1_qr_low[sub*5+p]  <= low_product(coef_im[3][sub*5+p], sample_re[sub/2][sub%2][4-p][4:0]);
       end
     end
     e1_gains <= centre_gains;
   end
 
-  // PARTIAL SUMS
-  // Four sums of five products per sub-filter, one per product kind.
+  // GROUP SUMS
+  // The five halves of each kind are summed as positions 0 to 2 and 3 to 4.
   logic               e2_valid;
   logic [11:0]        e2_gains;
-  logic signed [20:0] e2_rr [4];
-  logic signed [20:0] e2_qq [4];
-  logic signed [20:0] e2_rq [4];
-  logic signed [20:0] e2_qr [4];
-  logic signed [20:0] sum_rr [4];
-  logic signed [20:0] sum_qq [4];
-  logic signed [20:0] sum_rq [4];
-  logic signed [20:0] sum_qr [4];
+  logic signed [14:0] e2_rr_high [4][2];
+  logic signed [14:0] e2_qq_high [4][2];
+  logic signed [14:0] e2_rq_high [4][2];
+  logic signed [14:0] e2_qr_high [4][2];
+  logic signed [14:0] e2_rr_low [4][2];
+  logic signed [14:0] e2_qq_low [4][2];
+  logic signed [14:0] e2_rq_low [4][2];
+  logic signed [14:0] e2_qr_low [4][2];
 
-  always_comb begin
-    for (int sub = 0; sub < 4; sub++) begin
-      sum_rr[sub] = '0;
-      sum_qq[sub] = '0;
-      sum_rq[sub] = '0;
-      sum_qr[sub] = '0;
-      for (int p = 0; p < 5; p++) begin
-        sum_rr[sub] = sum_rr[sub] + 21'(e1_rr[sub*5+p]);
-        sum_qq[sub] = sum_qq[sub] + 21'(e1_qq[sub*5+p]);
-        sum_rq[sub] = sum_rq[sub] + 21'(e1_rq[sub*5+p]);
-        sum_qr[sub] = sum_qr[sub] + 21'(e1_qr[sub*5+p]);
-      end
-    end
-  end
+  function automatic logic signed [14:0] group_sum(input logic signed [12:0] first, input logic signed [12:0] second,
+                                                   input logic signed [12:0] third);
+    group_sum = 15'(first) + 15'(second) + 15'(third);
+  endfunction
 
   always_ff @(posedge step_clk) begin
     for (int sub = 0; sub < 4; sub++) begin
-      e2_rr[sub] <= sum_rr[sub];
-      e2_qq[sub] <= sum_qq[sub];
-      e2_rq[sub] <= sum_rq[sub];
-      e2_qr[sub] <= sum_qr[sub];
+      e2_rr_high[sub][0] <= group_sum(e1_rr_high[sub*5], e1_rr_high[sub*5+1], e1_rr_high[sub*5+2]);
+      e2_qq_high[sub][0] <= group_sum(e1_qq_high[sub*5], e1_qq_high[sub*5+1], e1_qq_high[sub*5+2]);
+      e2_rq_high[sub][0] <= group_sum(e1_rq_high[sub*5], e1_rq_high[sub*5+1], e1_rq_high[sub*5+2]);
+      e2_qr_high[sub][0] <= group_sum(e1_qr_high[sub*5], e1_qr_high[sub*5+1], e1_qr_high[sub*5+2]);
+      e2_rr_low[sub][0]  <= group_sum(e1_rr_low[sub*5], e1_rr_low[sub*5+1], e1_rr_low[sub*5+2]);
+      e2_qq_low[sub][0]  <= group_sum(e1_qq_low[sub*5], e1_qq_low[sub*5+1], e1_qq_low[sub*5+2]);
+      e2_rq_low[sub][0]  <= group_sum(e1_rq_low[sub*5], e1_rq_low[sub*5+1], e1_rq_low[sub*5+2]);
+      e2_qr_low[sub][0]  <= group_sum(e1_qr_low[sub*5], e1_qr_low[sub*5+1], e1_qr_low[sub*5+2]);
+      e2_rr_high[sub][1] <= group_sum(e1_rr_high[sub*5+3], e1_rr_high[sub*5+4], '0);
+      e2_qq_high[sub][1] <= group_sum(e1_qq_high[sub*5+3], e1_qq_high[sub*5+4], '0);
+      e2_rq_high[sub][1] <= group_sum(e1_rq_high[sub*5+3], e1_rq_high[sub*5+4], '0);
+      e2_qr_high[sub][1] <= group_sum(e1_qr_high[sub*5+3], e1_qr_high[sub*5+4], '0);
+      e2_rr_low[sub][1]  <= group_sum(e1_rr_low[sub*5+3], e1_rr_low[sub*5+4], '0);
+      e2_qq_low[sub][1]  <= group_sum(e1_qq_low[sub*5+3], e1_qq_low[sub*5+4], '0);
+      e2_rq_low[sub][1]  <= group_sum(e1_rq_low[sub*5+3], e1_rq_low[sub*5+4], '0);
+      e2_qr_low[sub][1]  <= group_sum(e1_qr_low[sub*5+3], e1_qr_low[sub*5+4], '0);
     end
     e2_gains <= e1_gains;
   end
 
-  // EQUALIZED SYMBOL
+  // PARTIAL SUMS
+  // One sum per sub-filter and product kind, the upper halves weighted by 32.
   logic               e3_valid;
   logic [11:0]        e3_gains;
-  logic signed [10:0] e3_re [2];
-  logic signed [10:0] e3_im [2];
+  logic signed [20:0] e3_rr [4];
+  logic signed [20:0] e3_qq [4];
+  logic signed [20:0] e3_rq [4];
+  logic signed [20:0] e3_qr [4];
+
+  function automatic logic signed [20:0] partial_sum(input logic signed [14:0] high_first, input logic signed [14:0] high_second,
+                                                     input logic signed [14:0] low_first, input logic signed [14:0] low_second);
+    partial_sum = ((21'(high_first) + 21'(high_second)) <<< 5) + 21'(low_first) + 21'(low_second);
+  endfunction
+
+  always_ff @(posedge step_clk) begin
+    for (int sub = 0; sub < 4; sub++) begin
+      e3_rr[sub] <= partial_sum(e2_rr_high[sub][0], e2_rr_high[sub][1], e2_rr_low[sub][0], e2_rr_low[sub][1]);
+      e3_qq[sub] <= partial_sum(e2_qq_high[sub][0], e2_qq_high[sub][1], e2_qq_low[sub][0], e2_qq_low[sub][1]);
+      e3_rq[sub] <= partial_sum(e2_rq_high[sub][0], e2_rq_high[sub][1], e2_rq_low[sub][0], e2_rq_low[sub][1]);
+      e3_qr[sub] <= partial_sum(e2_qr_high[sub][0], e2_qr_high[sub][1], e2_qr_low[sub][0], e2_qr_low[sub][1]);
+    end
+    e3_gains <= e2_gains;
+  end
+
+  // EQUALIZED SYMBOL
+  logic               e4_valid;
+  logic [11:0]        e4_gains;
+  logic signed [10:0] e4_re [2];
+  logic signed [10:0] e4_im [2];
   logic signed [22:0] output_re [2];
   logic signed [22:0] output_im [2];
 
   always_comb begin
     for (int o = 0; o < 2; o++) begin
-      output_re[o] = (23'(e2_rr[2*o]) - 23'(e2_qq[2*o]) + 23'(e2_rr[2*o+1]) - 23'(e2_qq[2*o+1]) + 23'sd32) >>> 6;
-      output_im[o] = (23'(e2_rq[2*o]) + 23'(e2_qr[2*o]) + 23'(e2_rq[2*o+1]) + 23'(e2_qr[2*o+1]) + 23'sd32) >>> 6;
+      output_re[o] = (23'(e3_rr[2*o]) - 23'(e3_qq[2*o]) + 23'(e3_rr[2*o+1]) - 23'(e3_qq[2*o+1]) + 23'sd32) >>> 6;
+      output_im[o] = (23'(e3_rq[2*o]) + 23'(e3_qr[2*o]) + 23'(e3_rq[2*o+1]) + 23'(e3_qr[2*o+1]) + 23'sd32) >>> 6;
     end
   end
 
   always_ff @(posedge step_clk) begin
     for (int o = 0; o < 2; o++) begin
-      e3_re[o] <= saturate_symbol(16'(output_re[o]));
-      e3_im[o] <= saturate_symbol(16'(output_im[o]));
+      e4_re[o] <= saturate_symbol(16'(output_re[o]));
+      e4_im[o] <= saturate_symbol(16'(output_im[o]));
     end
-    e3_gains <= e2_gains;
+    e4_gains <= e3_gains;
   end
 
   always_ff @(posedge clk) begin
@@ -250,17 +296,19 @@ module lane_equalizer #(
       e1_valid <= 1'b0;
       e2_valid <= 1'b0;
       e3_valid <= 1'b0;
+      e4_valid <= 1'b0;
     end else if (advance) begin
       e1_valid <= form;
       e2_valid <= e1_valid;
       e3_valid <= e2_valid;
+      e4_valid <= e3_valid;
     end
   end
 
   // The bus keeps a slot per symbol of the beat, and only the first carries data.
-  assign eq_data  = (44*W)'({e3_im[1], e3_re[1], e3_im[0], e3_re[0]});
-  assign eq_valid = e3_valid;
-  assign eq_gains = e3_gains;
+  assign eq_data  = (44*W)'({e4_im[1], e4_re[1], e4_im[0], e4_re[0]});
+  assign eq_valid = e4_valid;
+  assign eq_gains = e4_gains;
 
   // LMS SIGN DELAY
   // Signs of the first symbol's five samples, {YQ, YI, XQ, XI} per sample, wait for the error.
@@ -410,20 +458,26 @@ module lane_equalizer #(
   always_ff @(posedge tap_clk) begin
     for (int t = 0; t < TAPS; t++) begin
       if (reset) begin
-        tap_re[t]  <= '0;
-        tap_im[t]  <= '0;
-        coef_re[t] <= '0;
-        coef_im[t] <= '0;
+        tap_re[t] <= '0;
+        tap_im[t] <= '0;
       end else if (dsp_load) begin
-        tap_re[t]  <= {load_taps[28*t +: 14], 8'd0};
-        tap_im[t]  <= {load_taps[28*t+14 +: 14], 8'd0};
-        coef_re[t] <= filter_tap({load_taps[28*t +: 14], 8'd0});
-        coef_im[t] <= filter_tap({load_taps[28*t+14 +: 14], 8'd0});
+        tap_re[t] <= {load_taps[28*t +: 14], 8'd0};
+        tap_im[t] <= {load_taps[28*t+14 +: 14], 8'd0};
       end else begin
-        tap_re[t]  <= next_re[t];
-        tap_im[t]  <= next_im[t];
-        coef_re[t] <= filter_tap(next_re[t]);
-        coef_im[t] <= filter_tap(next_im[t]);
+        tap_re[t] <= next_re[t];
+        tap_im[t] <= next_im[t];
+      end
+      for (int c = 0; c < 4; c++) begin
+        if (reset) begin
+          coef_re[c][t] <= '0;
+          coef_im[c][t] <= '0;
+        end else if (dsp_load) begin
+          coef_re[c][t] <= filter_tap({load_taps[28*t +: 14], 8'd0});
+          coef_im[c][t] <= filter_tap({load_taps[28*t+14 +: 14], 8'd0});
+        end else begin
+          coef_re[c][t] <= filter_tap(next_re[t]);
+          coef_im[c][t] <= filter_tap(next_im[t]);
+        end
       end
     end
   end

@@ -43,7 +43,7 @@ module lane_interpolator #(
   localparam int AGES        = LOOKAHEAD + 2;     // input register, look-ahead, centre, history
   localparam int SAMPLES     = 2 * W;
   localparam int POINTS      = 4 * SAMPLES;       // interpolants per beat, four components each
-  localparam int DRAIN_STEPS = 16;
+  localparam int DRAIN_STEPS = 17;
 
   // PASS CONTROL
   logic       accepting;
