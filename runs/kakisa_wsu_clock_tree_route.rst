@@ -3,9 +3,10 @@ Top, clock tree and global route
 
 The top was taken through its clock tree and global route with ``make
 grt-top``, on the lane views written after the lane's tree
-(:doc:`wsu_lane_route`). The tree came out as planned, but setup misses by
-about 470 ps after it and the global route overflows across most of the die,
-so detailed routing was not started.
+(:doc:`wsu_lane_route`), three times. In the first two runs setup missed by
+about 600 and 470 ps after the tree. On the current netlists and constraints
+every ``clk`` path meets after the tree, but the global route overflows around
+the die centre in every run, so detailed routing was not started.
 
 Scan enable
 -----------
@@ -122,6 +123,65 @@ limited to the cut across the library: it is as heavy on both sides of it,
 where the four lanes' state and configuration pins meet the library, the
 prefetch buffers and the write-back merge around the die centre.
 
+Current netlists and constraints
+--------------------------------
+
+We ran ``make route-lane cts-top grt-top`` again after the constraints bounded
+the scan inputs by the shift clock's share and the lane and library RTL had
+moved on, with the flow as above. The whole run took 15 min 49 s on eight
+pinned cores, with the lane's routing beside the top's steps.
+
+After the tree every ``clk`` path of the top meets. The one endpoint left is
+``u_tap.tdo_data`` (-411.0 ps), a scan input of the falling-edge TAP output
+flop in the ``tck`` domain. The tree step inserted 6,592 hold buffers::
+
+  stage report: slow setup WNS -411.0 ps, hold WNS 21.2 ps
+  stage report: fast setup WNS -271.4 ps, hold WNS 8.7 ps
+  stage report: register clock arrival 591.1 to 638.6 ps (5% 594.7, 95% 624.7), 11431 pins
+  stage report: block clock pin u_lane0/clk at 223.6 ps
+  stage report: block clock pin u_lane3/clk at 226.5 ps
+
+The lane's registers arrive 406.7 to 414.0 ps after its pin (5% to 95%, by the
+lane's own report at the same stage), so they land at about 630 to 641 ps,
+against 594.7 to 624.7 ps for the top's registers. The means lie about 25 ps
+apart, within the 30 ps we aimed for, and the lane's registers are the later.
+
+Global route still overflows, by 703,014 tracks (M2 59.9%, M4 70.3% and M6
+84.2% of their tracks). The router puts 21% of the die above what detailed
+routing can fill, up to 450% near (185.8, 177.8) um, in the spine west of the
+library. Fewer wires now cross the lanes, and the spine carries the load:
+
+.. image:: kakisa_wsu_congestion_current.png
+
+::
+
+  whole die: mean use 0.225, gcells over 90% 40827, over 100% 25398
+  spine: mean use 0.477, peak 6.512, gcells over 90% 36956 of 226023
+  lanes_south: mean use 0.094, peak 3.144, gcells over 90% 2235 of 212205
+  lanes_north: mean use 0.096, peak 6.512, gcells over 90% 2363 of 213192
+
+.. list-table:: Top on the current netlists
+   :header-rows: 1
+
+   * - Figure
+     - Tree
+     - Global route
+   * - setup WNS, SS (ps)
+     - -411.0 (one ``tck`` endpoint)
+     - not read
+   * - TNS (ps)
+     - -411
+     - not read
+   * - hold WNS, worst corner (ps)
+     - +8.7
+     - not read
+   * - overflow (tracks)
+     - not routed
+     - 703,014
+   * - design area (um2)
+     - 151,549
+     - 151,549
+
 Open points
 -----------
 
@@ -129,9 +189,9 @@ Open points
   by 721,515 tracks. The floorplan must give the centre of the spine more
   room (a wider spine or die, or the lanes' pins spread along their inner
   edges) before routing is worth trying.
-* Setup misses by 467 ps after the tree. The ``scan_en`` tree still misses at
-  its far ends, and the hold and setup repairs fight on the scan inputs.
-* The lanes' registers come about 45 ps after the top's, by the lane's own
-  report added to the pin arrivals, not by flat timing.
+* On the current netlists setup still misses at ``u_tap.tdo_data`` (-411 ps,
+  ``tck``), which was not looked into.
+* The lanes' registers were matched to the top's by the lane's own report
+  added to the pin arrivals, not by flat timing.
 * Timing was read with placement parasitics only, and no sign-off check was
   run on this layout.

@@ -229,3 +229,21 @@ after the stage.
      - 0
      - 6
      - 19,377
+   * - :doc:`kakisa_wsu_clock_tree_route` (current, tree)
+     - ``kakisa_wsu``
+     - clock tree
+     - -411.0
+     - -411
+     - +8.7
+     - not routed
+     - not routed
+     - 151,549
+   * - :doc:`kakisa_wsu_clock_tree_route` (current, global route)
+     - ``kakisa_wsu``
+     - global route
+     - not read
+     - not read
+     - not read
+     - 703,014 tracks
+     - not routed
+     - 151,549
