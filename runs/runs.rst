@@ -247,3 +247,12 @@ after the stage.
      - 703,014 tracks
      - not routed
      - 151,549
+   * - :doc:`wsu_lane_route` (state pins on every other track)
+     - ``wsu_lane``
+     - detailed route
+     - +14.5
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 19,392

@@ -178,6 +178,40 @@ Global route left 26 gcell edges over the reduced capacity and none over the
 real track count, with the tightest spot at 105%. The routed wire is
 661,028 um.
 
-The six violations must be cleared before sign-off. We expect that placing
-``restore_state`` and ``wb_state`` on every other M5 track clears them, which
-needs about 60 um more of the south edge and was not tried.
+We then placed ``restore_state`` and ``wb_state`` on every other M5 track,
+which takes 61 um more of the south edge (the pins now reach about 107 um from
+the west corner, and the floorplan check still passes all 17 targets). The
+lane ran again from its floorplan to detailed routing in 4 min 50 s and routed
+with no violations::
+
+  stage report: slow setup WNS 14.5 ps, hold WNS 11.2 ps
+  stage report: fast setup WNS 177.5 ps, hold WNS 6.8 ps
+  stage report: register clock arrival 432.6 to 468.4 ps (5% 454.5, 95% 466.2), 15410 pins
+
+.. list-table:: Lane at detailed route, second netlist
+   :header-rows: 1
+
+   * - Figure
+     - State pins on every track
+     - On every other track
+   * - setup WNS, SS (ps)
+     - +10.1
+     - +14.5
+   * - hold WNS, worst corner (ps)
+     - +7.7
+     - +6.8
+   * - gcell edges over the reduced capacity
+     - 26
+     - 5
+   * - wire (um)
+     - 661,028
+     - 620,040
+   * - design area (um2)
+     - 19,377
+     - 19,392
+   * - router violations
+     - 6
+     - 0
+
+The register clock arrivals moved about 50 ps later with the new placement,
+and the top has not yet been run on views of this lane.

@@ -91,7 +91,7 @@ lane.
      - as listed
    * - ``restore_state``, ``wb_state``
      - south, west of those
-     - M5, every track
+     - M5, 2 tracks
      - bit ``i`` of both side by side
    * - ``cfg_*``, ``stat_*``, ``bist_*``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - south, west of the state

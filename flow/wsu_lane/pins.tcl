@@ -77,7 +77,9 @@ set pairs {}
 foreach r $restore w $writeback {
   lappend pairs $r $w
 }
-set track [place_row $pairs $tracks $track -1 0.0]
+# Every other track, because wires leaving pins on neighbouring M5 tracks
+# broke the end-of-line spacing rule at the edge.
+set track [place_row $pairs $tracks $track -2 0.0]
 
 set track [expr {$track - 8}]
 foreach group {cfg_* stat_* bist_* test_mode scan_en} {
