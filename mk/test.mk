@@ -1,6 +1,6 @@
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, so one landing shows every miss.
-TEST_STEPS ?= model-test function-lane function-top synth-lane place-lane flow-slack-lane early-lane check-floorplan-lane eqcheck-lane synth-top place-top flow-slack-top early-top check-floorplan-top eqcheck-top
+TEST_STEPS ?= model-test function-lane function-top mutants-lane synth-lane place-lane check-floorplan-lane early-lane route-lane flow-slack-lane eqcheck-lane synth-top place-top check-floorplan-top early-top cts-top grt-top flow-slack-top eqcheck-top
 
 .PHONY: test
 

@@ -1,20 +1,21 @@
 #!/usr/bin/env python3
-"""Holds the slack of a level's latest flow stage to the pending list."""
+"""Holds the slack and router violations of a level's latest flow stage to the pending list."""
 import argparse
 import re
 import sys
 from pathlib import Path
 
-STAGES = ["6_report", "5_route", "5_global_route", "4_cts", "3_detailed_place"]
+STAGES = ["route_stage.txt", "5_global_route.rpt", "cts_stage.txt", "3_detailed_place.rpt"]
 FIGURES = {
-    "setup": re.compile(r"^wns max (-?\d+(?:\.\d+)?)\s*$"),
+    "setup": re.compile(r"^worst slack max (-?\d+(?:\.\d+)?)\s*$"),
     "hold": re.compile(r"^worst slack min (-?\d+(?:\.\d+)?)\s*$"),
 }
+CORNERS = re.compile(r"^stage report: (\w+) setup WNS (-?\d+(?:\.\d+)?) ps, hold WNS (-?\d+(?:\.\d+)?) ps")
 
 
 def latest_report(reports):
     for stage in STAGES:
-        path = reports / f"{stage}.rpt"
+        path = reports / stage
         if path.is_file():
             return stage, path
     return None, None
@@ -41,14 +42,22 @@ def main():
         return 1
     keys = pending_keys(args.pending) if args.pending.is_file() else set()
 
+    # The stage reports give both corners; the flow's own reports give the slow one.
     found = {}
+    corners = {}
     for line in report.read_text().splitlines():
+        match = CORNERS.match(line.strip())
+        if match:
+            corners[match.group(1)] = (float(match.group(2)), float(match.group(3)))
+            continue
         for name, pattern in FIGURES.items():
             match = pattern.match(line.strip())
             if match:
                 found[name] = float(match.group(1))
+    if corners:
+        found = {"setup": min(c[0] for c in corners.values()), "hold": min(c[1] for c in corners.values())}
     if "setup" not in found:
-        print(f"FAIL {args.level}: {report} has no 'wns max' line")
+        print(f"FAIL {args.level}: {report} has no worst setup slack")
         return 1
 
     failures = 0
@@ -61,6 +70,22 @@ def main():
             failures += 1
         if value >= 0 and listed:
             print(f"FAIL {key}: listed in signoff/pending, but the slack is met, so the row must go")
+            failures += 1
+    # ROUTER VIOLATIONS
+    drc = args.reports / "5_route_drc.rpt"
+    if stage == "route_stage.txt":
+        if not drc.is_file():
+            print(f"FAIL {args.level}: routed, but {drc} is missing")
+            return 1
+        count = sum(1 for line in drc.read_text().splitlines() if line.startswith("violation type:"))
+        key = f"{args.level}-flow-drc"
+        listed = key in keys
+        print(f"{args.level} router violations {count}, pending row {'present' if listed else 'absent'}")
+        if count and not listed:
+            print(f"FAIL {key}: router violations that signoff/pending does not list")
+            failures += 1
+        if not count and listed:
+            print(f"FAIL {key}: listed in signoff/pending, but the router left no violation, so the row must go")
             failures += 1
     return 1 if failures else 0
 
