@@ -17,8 +17,8 @@ EQ_CELL_LEFS := $(EQ_LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(EQ_
 LANE_EQ_LEFS := $(EQ_CELL_LEFS) $(EQ_LEF_DIR)/fakeram7_128x64.lef
 TOP_EQ_LEFS := $(EQ_CELL_LEFS) $(EQ_LEF_DIR)/fakeram_256x128.lef $(EQ_LEF_DIR)/fakeram7_256x32.lef \
   $(BUILD)/wsu_lane/flow/results/wsu_lane.lef
-LANE_FLOW_DEF = $(firstword $(wildcard $(BUILD)/wsu_lane/flow/final.def $(BUILD)/wsu_lane/flow/placed.def))
-TOP_FLOW_DEF = $(firstword $(wildcard $(BUILD)/kakisa_wsu/flow/final.def $(BUILD)/kakisa_wsu/flow/placed.def))
+LANE_FLOW_DEF = $(firstword $(wildcard $(addprefix $(BUILD)/wsu_lane/flow/,final.def routed.def grt.def cts.def placed.def)))
+TOP_FLOW_DEF = $(firstword $(wildcard $(addprefix $(BUILD)/kakisa_wsu/flow/,final.def routed.def grt.def cts.def placed.def)))
 
 # eq_netlist LEVEL FLOW_DEF LEFS: the netlist to prove, in the checker's input folder
 define eq_netlist
