@@ -1264,6 +1264,21 @@ module wsu_tb;
     ahb_mbist_wait(50000, status, cycles);
     check_mbist_pass(status, "run through a TAP reset");
     tap_first_scan("after the run");
+
+    // Scan test holds the TAP in Test-Logic-Reset, so a walk to Shift-DR
+    // never drives tdo
+    test_mode = 1'b1;
+    tap.idle(2);
+    tap.step(1'b1, 1'b0, sample);
+    tap.step(1'b0, 1'b0, sample);
+    tap.step(1'b0, 1'b0, sample);
+    for (int k = 0; k < 3; k++) begin
+      tap.step(1'b0, 1'b0, sample);
+      check(!tdo_oe, "tdo_oe high in scan test");
+    end
+    test_mode = 1'b0;
+    tap.reset_by_tms();
+    tap_first_scan("after scan test");
     finish();
   endtask
 
@@ -1396,9 +1411,13 @@ module wsu_tb;
       library_write(8'(source), learned_state(7, 1));
     commit_configuration();
 
-    // First slot after reset and enable: the warm state is restored
+    // First slot after reset and enable: the warm state is restored, and
+    // every lane reports busy while its passes run
     slot(8'd0, offsets, no_lanes, 4'hF);
-    core_wait(SLOT_CYCLES);
+    core_wait(400);
+    snapshot();
+    check(lane_status[3:0] == 4'hF, $sformatf("lanes not all busy in their passes: RDATA0 %h", lane_status));
+    core_wait(SLOT_CYCLES - 400);
     for (int lane = 0; lane < LANES; lane++)
       check_refined(8'(10 + lane), offsets[lane], 6 + lane, 0, "first slot after enable");
 
