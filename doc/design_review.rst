@@ -28,7 +28,7 @@ passes at the commit named in the README.
      - Spine of 130 um, write-backs merged per side so one 640-bit bus crosses
        from each side.
      - Top global route and its congestion map in runs/
-     - open
+     - open: the top's global route overflows by 703,014 tracks around the library (``kakisa_wsu_clock_tree_route``)
    * - DR-2
      - Timing the three test clocks together in capture needs about 140 ps of
        hold on each of 640 staging bits at FF, far beyond the 7% buffer budget.
@@ -37,7 +37,7 @@ passes at the commit named in the README.
        every mode. Only scan paths through lockup latches are timed between
        domains. Top SRAM clocks hang early, boundary registers matched.
      - Hold-buffer area script per level, sign-off slack in shift and capture
-     - open
+     - open: hold-buffer share not measured after repair
    * - DR-3
      - With TRST* held low and TCK stopped the TAP stayed random, and the walk
        to Test-Logic-Reset could pass Update-DR and start March C-, wiping the
@@ -47,7 +47,7 @@ passes at the commit named in the README.
        synchronized start event.
      - Top bench run with TCK stopped under ``trst_n``, four-state reset
        simulation
-     - open
+     - passes (top bench ``tap_reset``, four-state reset simulation)
    * - DR-4
      - A reset of one domain alone left the toggle handshake flags unequal, so
        the core ran a phantom command or repeated the last library write.
@@ -56,27 +56,27 @@ passes at the commit named in the README.
        of each handshake clear, the command in flight is dropped, and AHB
        answers with an error while the core is in reset.
      - Top bench reset runs in mid-traffic and in each cycle of a transfer
-     - open
+     - passes (top bench ``core_reset``, ``fabric_reset``, ``all_resets``)
    * - DR-5
      - Lags 0 to 15 from the beat boundary never reach arrival phases 16 to 19.
      - high
      - Superseded by R-1 (two fixed lag windows with a retry).
      - Model tests at every arrival phase, lane bench detection runs
-     - open
+     - passes (model tests, top bench ``windows``)
    * - DR-6
      - Each pass replays 45.7 ns earlier, so a 100 MHz offset left a 206 degree
        step at pass 3.
      - high
      - Loops are rewound after each pass by the symbols processed (see R-4).
      - Model tests at 0, 50, 100 and 300 MHz of both signs
-     - open
+     - passes in the model, with the segment correlator (A-2). No lane bench case has an offset
    * - DR-7
      - A fraction restored at 0.95 with 100 ppm drift wraps inside a pass, a
        half-symbol jump.
      - medium
      - Superseded by R-6 (continuous fraction with a sample step).
      - Model tests at 0.05 and 0.95 with plus and minus 100 ppm
-     - open
+     - passes in the model
    * - DR-8
      - The first slot after a reset, an enable or a reprogramming was not
        prefetched, so three lanes got their state 5 to 7 cycles late.
@@ -84,7 +84,7 @@ passes at the commit named in the README.
      - Prefetch on lane enable and after every schedule, frame-length or
        next-slot commit. A buffer refills only after its lane took the restore.
      - Restore-latency assertion in the first slot after each event
-     - open
+     - passes (top bench ``slots``, no demand fetch)
    * - DR-9
      - An early strobe with the same source restored a stale state, and after
        a dark burst the waiting slot waited forever.
@@ -92,20 +92,20 @@ passes at the commit named in the README.
      - The top resends a waiting slot's restore on every write to its source.
        A waiting slot starts when the previous slot ends by any means.
      - Early-strobe runs, same and other lane, and after a dark burst
-     - open
+     - passes (top bench ``slots``)
    * - DR-10
      - At lag 15 a full-length pass read symbols 640 to 647 of the other half.
      - medium
      - Passes cover the symbols from their start to the end of the window.
        Replay addresses never leave their half.
      - Runs at the largest offset in both halves, replay-address assertion
-     - open
+     - passes (lane bench, replay-address assertion)
    * - DR-11
      - A core reset dropped the soft-bit bus beats in flight.
      - medium
      - The bus stages have no reset. Valid flushes within 3 cycles.
      - Core reset alone while the bus streams, each beat checked 3 cycles later
-     - open
+     - passes (top bench ``core_reset`` with the bus streaming)
    * - DR-12
      - The bus sub-budgets were 30 ps and 90 ps too long once setup and
        clock-to-output were counted, and stage 1 was gated by the raw valid.
@@ -113,14 +113,14 @@ passes at the commit named in the README.
      - About 230 ps in and 240 ps out, stages 1 and 3 within 20 um of their
        pins at the mean clock arrival, stage 1 ungated.
      - Sign-off slack on the ``sbus_*`` ports in ``func`` at SS
-     - open
+     - open: bus spans +24 ps or more at placement (``kakisa_wsu_bus_regions``), no sign-off slack yet
    * - DR-13
      - A lane sized on synthesized area at 58% ends at 66 to 74% once scan,
        repair and the tree are added.
      - medium
      - The lane is sized from the expected routed cell area at 63%.
      - Utilization script at placement and after routing
-     - open
+     - open: the lane routes at 59% of its core, sized at 63% (``wsu_lane_route``)
    * - R-1
      - A search of 16 lags centred on the restored offset cannot reach a burst
        8 or more samples away. A cold source whose bursts arrive at offset 19
@@ -132,7 +132,7 @@ passes at the commit named in the README.
        other one.
      - Lane bench cold-start run with the burst in the other window, model
        test of the retry
-     - open
+     - passes (top bench ``windows``, model tests)
    * - R-2
      - In capture all three clock pins pulse together while crossings carry no
        hold check, so a staging flop on a short ``hclk`` tree can change before
@@ -142,7 +142,7 @@ passes at the commit named in the README.
        and ``tck`` pulses per capture cycle, the others held low. The rule is
        in the test-mode definition and the capture constraints.
      - Capture-mode constraints, test-mode definition file
-     - open
+     - in the capture constraints and the test-mode definition (one clock pulses per capture cycle)
    * - R-3
      - After a TAP-started MBIST run the TAP start level stays high. With TCK
        stopped, a core reset clears the core-side edge detector, and the first
@@ -153,7 +153,7 @@ passes at the commit named in the README.
        loaded into the edge detector's previous value, so only a change after
        reset starts a run.
      - Top bench run: TAP start, TCK stopped, core reset, no MBIST run
-     - open
+     - passes (top bench ``mbist_tap``)
    * - R-4
      - The carrier was rewound at every pass start, including pass 1 in which
        it never advanced, leaving pass 2 about 103 degrees off at 50 MHz, in
@@ -163,7 +163,7 @@ passes at the commit named in the README.
        loops that advanced are rewound, by the symbols processed, also after
        pass 3 before write-back.
      - Model test with 50 MHz offset, lane bench write-back check
-     - open
+     - passes (model rewind tests, lane bench write-backs held to the model bit for bit)
    * - R-5
      - A lane disable takes effect only at a slot start, so MBIST could start
        while a disabled lane still replays and then write corrupt taps marked
@@ -173,7 +173,7 @@ passes at the commit named in the README.
        when every lane is disabled and idle and no write-back or host command
        is pending.
      - Top bench run: MBIST request during a slot is held off
-     - open
+     - passes (top bench ``mbist_ahb``)
    * - R-6
      - No integer offset brings the fraction into 0.25 to 0.75 for half of all
        phases, and a guard bit still lets the phase wrap by two samples in
@@ -183,7 +183,7 @@ passes at the commit named in the README.
        interpolator takes the neighbouring sample and keeps the fraction
        continuous, with one spare sample each side.
      - Model tests at fractions 0.05 and 0.95 with plus and minus 100 ppm
-     - open
+     - passes in the model
    * - A-1
      - Architecture change. At W = 2 the lane synthesized to 161,894 cells,
        over the size limit of 136,050, because the equalizer and carrier
@@ -212,7 +212,7 @@ passes at the commit named in the README.
      - medium
      - ``stat_waiting`` stays high until the slot's state is loaded.
      - Lane bench overlap run, model test
-     - open
+     - fixed (lane bench ``overlap``)
    * - X-2
      - With a slot waiting, the pass-1 repeat reloads from the restore
        register that the waiting slot's restore has replaced, and the running
@@ -221,14 +221,14 @@ passes at the commit named in the README.
      - The slot's own state, tag and flags are copied at its first load, and
        the repeat and the write-back use that copy.
      - Lane bench overlap run with a repeat, model test
-     - open
+     - held by the RTL already, now stated and tested (lane bench ``overlap``)
    * - X-3
      - Limiting the integer offset at 0 after pass 2 moves pass 3 by one T/2
        sample, half a symbol, so the taps train between symbols.
      - medium
      - The offset is limited in whole symbols, keeping its parity.
      - Model test at arrival phase 0
-     - open
+     - fixed (model tests, lane bench case at the low limit)
    * - X-4
      - Rotated 16QAM corners (magnitude 136) clip in the 8-bit capture format
        for 46% of carrier phases, so the stated 30% headroom is negative.
@@ -266,7 +266,7 @@ passes at the commit named in the README.
      - low
      - The lane has 40 chains and the top 28, so the top has 188 scan pins.
      - Floorplan and scan check
-     - open
+     - fixed
    * - X-9
      - The register that the map calls the cold-start carrier phase drives
        the lanes' cold-start timing phase.
