@@ -256,3 +256,21 @@ after the stage.
      - 0
      - 0
      - 19,392
+   * - :doc:`ci_05ab8a5` (lane)
+     - ``wsu_lane``
+     - detailed route
+     - +14.0
+     - 0
+     - +7.8
+     - not read
+     - 0
+     - not read
+   * - :doc:`ci_05ab8a5` (top)
+     - ``kakisa_wsu``
+     - global route
+     - -411.6
+     - not read
+     - +6.5 (after the tree)
+     - 633,939 tracks
+     - not routed
+     - not read
