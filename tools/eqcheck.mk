@@ -44,11 +44,11 @@ endef
 EQ_GOLDEN_X = if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/reference.findings; then \
   sed -i 's/^golden_x: free$$/golden_x: dont_care/' $(EQ_DIR)/job.yaml; fi
 
-.PHONY: eqcheck-lane eqcheck-top
+.PHONY: equiv-lane equiv-top
 
 # The scan outputs carry the chains in the netlist and nothing in the RTL, so both sides lose them and the
 # job holds scan_en and test_mode low.
-eqcheck-lane: $(if $(LANE_FLOW_DEF),,$(BUILD)/wsu_lane/synth/wsu_lane.v)
+equiv-lane: $(if $(LANE_FLOW_DEF),,$(BUILD)/wsu_lane/synth/wsu_lane.v)
 	$(eval EQ_DIR := $(realpath $(BUILD))/wsu_lane/eqcheck)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
@@ -62,7 +62,7 @@ eqcheck-lane: $(if $(LANE_FLOW_DEF),,$(BUILD)/wsu_lane/synth/wsu_lane.v)
 
 # The lanes are hardened blocks, so they stay boxes compared at their pins. With three clocks the checker's
 # pulse rule is off, and the crossings are left to sign-off's crossing check.
-eqcheck-top: $(if $(TOP_FLOW_DEF),,$(BUILD)/kakisa_wsu/synth/kakisa_wsu.v)
+equiv-top: $(if $(TOP_FLOW_DEF),,$(BUILD)/kakisa_wsu/synth/kakisa_wsu.v)
 	$(eval EQ_DIR := $(realpath $(BUILD))/kakisa_wsu/eqcheck)
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
