@@ -42,7 +42,7 @@ and counted 17 steps passed and 2 failed. Both failures are now rows of
    * - ``flow-slack-top``
      - fail
      - the top's negative slack was not yet listed
-   * - ``eqcheck-lane``, ``eqcheck-top``
+   * - ``equiv-lane``, ``equiv-top``
      - pass
      - the routed lane and the global-routed top are equivalent to the RTL
 

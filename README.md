@@ -56,7 +56,7 @@ row names another run. Records of the runs are in `runs/`.
 | MBIST of 46 macros through the TAP | within 50,000 cycles | 6,078 cycles on the RTL (no gate-level run yet) | CI `function-top`, `+test=mbist_tap` |
 | Restore latency on a prefetch hit | 4 cycles | 3 cycles in a unit bench of the library that is not committed; the top bench checks only that no restore needs a demand fetch | CI `function-top`, `+test=slots` |
 | Mutants, lane | 26 of 30, 14 of 20 in control | 25 of 30, control passes | CI `mutants-lane` |
-| Equivalence of the last netlist | proved | lane (routed) and top (global-routed) equivalent | CI `eqcheck-lane`, `eqcheck-top` |
+| Equivalence of the last netlist | proved | lane (routed) and top (global-routed) equivalent | CI `equiv-lane`, `equiv-top` |
 
 ## Building and testing
 
