@@ -66,7 +66,12 @@ abstract-lane: $(LANE_ABSTRACT)
 floorplan-top: $(TOP_OUT)/floorplan.def
 place-top: $(TOP_OUT)/placed.def
 
-$(LANE_OUT)/floorplan.def: $(LANE_NETLIST) $(wildcard $(dir $(LANE_SDC))*.sdc) $(wildcard flow/wsu_lane/*) tools/pnr_repair.tcl
+# Scripts that only the finish and the views read restart from the routed
+# lane, not from its floorplan.
+LANE_LATE_FILES = flow/wsu_lane/views.tcl flow/wsu_lane/final_check.tcl
+LANE_EARLY_FILES = $(filter-out $(LANE_LATE_FILES),$(wildcard flow/wsu_lane/*))
+
+$(LANE_OUT)/floorplan.def: $(LANE_NETLIST) $(wildcard $(dir $(LANE_SDC))*.sdc) $(LANE_EARLY_FILES) tools/pnr_repair.tcl
 	$(call run_flow,wsu_lane,$(LANE_NETLIST),$(LANE_SDC),floorplan,1_synth.* 2_* 3_* wsu_lane*)
 	$(call write_def,wsu_lane,2_floorplan,floorplan)
 
@@ -124,28 +129,57 @@ $(LANE_OUT)/reports/cts_stage.txt: $(LANE_OUT)/cts.def flow/stage_report.tcl
 $(LANE_OUT)/reports/route_stage.txt: $(LANE_OUT)/routed.def flow/stage_report.tcl
 	$(call stage_report,wsu_lane,,,5_route,extract)
 
+# FINISH OF THE LANE
+# The stock finish stage (fill, final report with extraction, GDS merge) runs
+# on the routed database, and the final DEF and GDS are copied to where
+# sign-off reads them.
+.PHONY: final-lane
+final-lane: $(LANE_OUT)/final.def $(LANE_OUT)/final.gds $(LANE_OUT)/reports/final_check.txt \
+  $(LANE_OUT)/reports/final_stage.txt
+
+$(LANE_OUT)/final.def $(LANE_OUT)/final.gds &: $(LANE_OUT)/routed.def
+	$(call run_flow,wsu_lane,$(LANE_NETLIST),$(LANE_SDC),finish,6_*)
+	cp $(LANE_OUT)/results/6_final.gds $(LANE_OUT)/final.gds
+	cp $(LANE_OUT)/results/6_final.def $(LANE_OUT)/final.def
+
+$(LANE_OUT)/reports/final_check.txt: $(LANE_OUT)/final.def flow/wsu_lane/final_check.tcl
+	CHECK_DB=$(LANE_OUT)/results/6_final.odb CHECK_ROUTE_REPORT=$(LANE_OUT)/reports/5_route_drc.rpt \
+	  CHECK_ANTENNA_REPORT=$(LANE_OUT)/reports/final_antennas.rpt \
+	  $(PNR_RUN) $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/final_check.tcl > $@.new 2>&1
+	mv $@.new $@
+	grep '^final check' $@
+
+$(LANE_OUT)/reports/final_stage.txt: $(LANE_OUT)/final.def flow/stage_report.tcl
+	$(call stage_report,wsu_lane,,,6_final,extract)
+
 # LANE VIEWS
 # One corner a session, because with both loaded the fast view takes the
 # slow clock-to-output and hides hold at the top. The views are written from
-# the lane after its tree, where the clock pin carries the root buffer alone
-# and every arc holds the tree's insertion.
+# the final lane with its extracted wires, where the clock pin carries the
+# root buffer alone and every arc holds the routed tree's insertion.
+# The kit also holds a later copy of the fast RVT SIMPLE library. The flow
+# reads the earlier set, so the reports and views leave the copy out.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
-corner_libs = $(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+corner_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
-# lane_view CORNER NAME
+# lane_view CORNER NAME [LEF]
 define lane_view
-VIEW_LIBS="$(call corner_libs,$(1))" VIEW_DB=$(LANE_OUT)/results/4_cts.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
-  VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_PROPAGATED=1 VIEW_NAME=wsu_lane_$(2) VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_$(2).lib \
+VIEW_LIBS="$(call corner_libs,$(1))" VIEW_DB=$(LANE_OUT)/results/6_final.odb VIEW_SDC=$(LANE_OUT)/results/views.sdc \
+  VIEW_SPEF=$(LANE_OUT)/results/6_final.spef VIEW_NAME=wsu_lane_$(2) VIEW_LIBERTY=$(LANE_OUT)/results/wsu_lane_$(2).lib \
   $(if $(3),VIEW_LEF=$(3)) $(PNR_RUN) $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/views.tcl > $(LANE_OUT)/logs/views_$(2).log 2>&1
+grep '^views:' $(LANE_OUT)/logs/views_$(2).log >> $(LANE_OUT)/reports/views.txt.new
 endef
 
-$(LANE_ABSTRACT): $(LANE_OUT)/cts.def flow/wsu_lane/views.tcl
-	grep -v '^set_driving_cell' $(LANE_OUT)/results/4_cts.sdc > $(LANE_OUT)/results/views.sdc
+$(LANE_ABSTRACT): $(LANE_OUT)/final.def flow/wsu_lane/views.tcl
+	grep -v '^set_driving_cell' $(LANE_OUT)/results/6_final.sdc > $(LANE_OUT)/results/views.sdc
+	rm -f $(LANE_OUT)/reports/views.txt.new
 	$(call lane_view,SS,slow,$(LANE_ABSTRACT).new)
 	$(call lane_view,FF,fast)
 	$(call lane_view,TT,typ)
+	mv $(LANE_OUT)/reports/views.txt.new $(LANE_OUT)/reports/views.txt
 	mv $(LANE_ABSTRACT).new $(LANE_ABSTRACT)
+	cat $(LANE_OUT)/reports/views.txt
 
 $(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) $(LANE_ABSTRACT) $(wildcard flow/kakisa_wsu/*) $(wildcard flow/wsu_lane/*)
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),floorplan,1_synth.* 2_* 3_*)
