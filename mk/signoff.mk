@@ -17,8 +17,11 @@ mutants-lane:
 mutants-top:
 	signoff run signoff/kakisa_wsu.toml --only mutants -j $(THREADS) --out $(SIGNOFF_OUT)/kakisa_wsu.mutants
 
-signoff-lane:
-	signoff run signoff/wsu_lane.toml -j $(THREADS)
+# The lane's whole run is pinned to the layout's cores, beside the top's runs on others.
+SIGNOFF_LANE_CORES ?= 0-3
+
+signoff-lane: final-lane
+	taskset -c $(SIGNOFF_LANE_CORES) signoff run signoff/wsu_lane.toml -j $(THREADS)
 
 signoff-top:
 	signoff run signoff/kakisa_wsu.toml -j $(THREADS)

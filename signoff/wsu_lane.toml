@@ -1,5 +1,7 @@
 include = "signoff/wsu_lane.limits.toml"
 design = "designs/wsu_lane.json"
+# Over 100,000 placed instances, so every tool gets twice its usual time.
+patience = 2
 
 [files]
 synth = "build/wsu_lane/synth/wsu_lane.v"
