@@ -125,8 +125,9 @@ module wsu_library
   localparam int WRITE_GROUPS = 10;
   localparam int GROUP_BITS = STATE_BITS / WRITE_GROUPS;
 
-  logic [2*STATE_BITS-1:0]    held_state [2];
+  logic [STATE_BITS-1:0]      side_write [2];
   logic [WRITE_GROUPS-1:0][LANES:0] access_pick;
+  logic [WRITE_GROUPS-1:0]    land_pick;
   logic                       host_library_request;
   logic                       host_library_write;
   logic [7:0]                 host_library_index;
@@ -145,8 +146,8 @@ module wsu_library
   logic                       land_valid;
   logic                       land_host;
   logic [LANES-1:0]           access_read;
-  logic [STATE_BITS-1:0]      write_data;
   logic [STATE_BITS-1:0]      read_data;
+  logic [STATE_BITS-1:0]      library_data;
   logic                       library_write;
 
   // PREFETCH BUFFERS
@@ -173,11 +174,10 @@ module wsu_library
       .read_grant      (read_grant[l]),
       .access_read     (access_read[l]),
       .access_source   (access_source),
-      .land_data       (read_data),
       .write_pick      (access_pick),
       .write_back_source (wb_source),
       .host_source     (host_library_index),
-      .write_data      (write_data),
+      .library_data    (library_data),
       .restore_ack     (restore_ack_q[l]),
       .waiting         (waiting_q[l]),
       .slot_start      (lane_slot_start[l]),
@@ -245,7 +245,9 @@ module wsu_library
   // WRITE-BACK MERGES
   // Side 0 takes lanes 0 and 2, side 1 lanes 1 and 3, so lane bit 0 is the side.
   for (genvar side = 0; side < 2; side++) begin : g_merge
-    wsu_wb_merge u_merge (
+    wsu_wb_merge #(
+      .WRITE_GROUPS (WRITE_GROUPS)
+    ) u_merge (
       .clk            (clk),
       .reset          (reset),
       .lane_wb_valid  ({lane_wb_valid[side+2], lane_wb_valid[side]}),
@@ -258,7 +260,7 @@ module wsu_library
       .source         ({wb_source[8*(side+2) +: 8], wb_source[8*side +: 8]}),
       .grant          ({wb_grant[side+2], wb_grant[side]}),
       .hold           ({restore_pending[side+2], restore_pending[side]}),
-      .held_state     (held_state[side]),
+      .write_bus      (side_write[side]),
       .written        ({wb_written[side+2], wb_written[side]}),
       .status         ({wb_status[8*(side+2) +: 8], wb_status[8*side +: 8]})
     );
@@ -290,18 +292,20 @@ module wsu_library
     .access_pick   (access_pick),
     .access_read   (access_read),
     .land_valid    (land_valid),
-    .land_host     (land_host)
+    .land_host     (land_host),
+    .land_pick     (land_pick)
   );
 
-  // WRITE DATA
-  // Side 0 holds lanes 0 and 2, side 1 lanes 1 and 3. The data is zero in a read cycle, when no write is made.
-  for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_write
-    assign write_data[GROUP_BITS*g +: GROUP_BITS] =
-        ({GROUP_BITS{access_pick[g][0]}} & held_state[0][GROUP_BITS*g +: GROUP_BITS])
-      | ({GROUP_BITS{access_pick[g][1]}} & held_state[1][GROUP_BITS*g +: GROUP_BITS])
-      | ({GROUP_BITS{access_pick[g][2]}} & held_state[0][STATE_BITS + GROUP_BITS*g +: GROUP_BITS])
-      | ({GROUP_BITS{access_pick[g][3]}} & held_state[1][STATE_BITS + GROUP_BITS*g +: GROUP_BITS])
-      | ({GROUP_BITS{access_pick[g][LANES]}} & host_cmd_data[GROUP_BITS*g +: GROUP_BITS]);
+  // LIBRARY DATA
+  // One bus carries the write data in a write's access cycle and the read data in a read's landing
+  // cycle, and is zero otherwise. It feeds the macros, the four buffers and the read-back register. The
+  // side buses are already zero unless one of their lanes writes.
+  for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_data
+    assign library_data[GROUP_BITS*g +: GROUP_BITS] =
+        side_write[0][GROUP_BITS*g +: GROUP_BITS]
+      | side_write[1][GROUP_BITS*g +: GROUP_BITS]
+      | ({GROUP_BITS{access_pick[g][LANES]}} & host_cmd_data[GROUP_BITS*g +: GROUP_BITS])
+      | ({GROUP_BITS{land_pick[g]}} & read_data[GROUP_BITS*g +: GROUP_BITS]);
   end
 
   assign library_write = access_valid && access_write;
@@ -312,7 +316,7 @@ module wsu_library
     .req            (access_valid),
     .write          (access_write),
     .addr           (access_source),
-    .wdata          (write_data),
+    .wdata          (library_data),
     .rdata          (read_data),
     .bist_select    (bist_select),
     .bist_req       (bist_req),
@@ -338,7 +342,7 @@ module wsu_library
     .library_grant    (host_library_grant),
     .library_written  (library_write && access_host),
     .library_landed   (land_valid && land_host),
-    .library_data     (read_data),
+    .library_data     (library_data),
     .schedule_request (host_schedule_request),
     .schedule_write   (host_schedule_write),
     .schedule_grant   (host_schedule_grant),

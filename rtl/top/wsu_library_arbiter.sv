@@ -36,7 +36,8 @@ module wsu_library_arbiter
   // LANDING STAGE
   output logic [LANES-1:0]   access_read,    // buffer read in its access cycle, by lane
   output logic               land_valid,
-  output logic               land_host
+  output logic               land_host,
+  output logic [WRITE_GROUPS-1:0] land_pick  // per data group, read data lands
 );
 
   logic [LANES-1:0] older [LANES];   // older[i][j]: lane i arrived before lane j
@@ -50,6 +51,7 @@ module wsu_library_arbiter
   logic             grant_write;
   logic             grant_host;
   logic [7:0]       grant_source;
+  logic             access_reading;
 
   // WRITE-BACK AGE
   always_comb begin
@@ -80,6 +82,11 @@ module wsu_library_arbiter
   end
 
   // SELECTION
+  // Writes and landing read data share the library data bus, so a write is never granted while a read
+  // is in its access cycle. The cycle is left empty instead of passing to a lower requester, which keeps
+  // the priorities and costs the write one cycle.
+  assign access_reading = access_valid && !access_write;
+
   always_comb begin
     demand_pick = '0;
     prefetch_pick = '0;
@@ -111,13 +118,15 @@ module wsu_library_arbiter
         read_grant = demand_pick;
         grant_valid = 1'b1;
       end else if (any_wb) begin
-        wb_grant = wb_oldest;
-        grant_valid = 1'b1;
-        grant_write = 1'b1;
+        if (!access_reading) begin
+          wb_grant = wb_oldest;
+          grant_valid = 1'b1;
+          grant_write = 1'b1;
+        end
       end else if (any_prefetch) begin
         read_grant = prefetch_pick;
         grant_valid = 1'b1;
-      end else if (host_request) begin
+      end else if (host_request && !(host_write && access_reading)) begin
         host_grant = 1'b1;
         grant_valid = 1'b1;
         grant_write = host_write;
@@ -150,15 +159,20 @@ module wsu_library_arbiter
     end
   end
 
-  // Each group of the write data has its own copy of the one-hot pick, so no select drives all 640 bits.
+  // Each group of the library data has its own copy of the picks, so no select drives all 640 bits.
   always_ff @(posedge clk) begin
     for (int g = 0; g < WRITE_GROUPS; g++) begin
       access_pick[g] <= {grant_host && host_write, wb_grant};
+      land_pick[g] <= access_reading;
     end
   end
 
   always_ff @(posedge clk) begin
     access_source <= grant_source;
   end
+
+  // ASSERTIONS
+  a_no_write_in_landing: assert property (@(posedge clk) disable iff (reset)
+    !(access_valid && access_write && land_valid));
 
 endmodule

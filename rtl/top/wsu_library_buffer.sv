@@ -29,13 +29,14 @@ module wsu_library_buffer
   input  logic                  read_grant,
   input  logic                  access_read,     // this buffer's read in its access cycle
   input  logic [7:0]            access_source,
-  input  logic [STATE_BITS-1:0] land_data,
 
   // WRITE SNOOP
   input  logic [WRITE_GROUPS-1:0][LANES:0] write_pick,   // write in its access cycle: host, lanes 3..0
   input  logic [LANES*8-1:0]    write_back_source,
   input  logic [7:0]            host_source,
-  input  logic [STATE_BITS-1:0] write_data,
+
+  // LIBRARY DATA
+  input  logic [STATE_BITS-1:0] library_data,    // write data in a write's access cycle, read data as it lands
 
   // LANE PORT
   input  logic                  restore_ack,     // registered at the top side
@@ -276,20 +277,17 @@ module wsu_library_buffer
   end
 
   // DATA
-  // A write wins over read data landing in the same cycle. Each group takes the state it needs from its
-  // own registered copy, so that the state decode does not drive all 640 multiplexers.
+  // The arbiter never makes a write in a landing cycle, so a snooped write and this buffer's own read
+  // data never meet on the library data bus. Each group takes the state it needs from its own registered
+  // copy, so that the state decode does not drive all 640 multiplexers.
+  logic [WRITE_GROUPS-1:0] data_load;
+
   for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_data
     localparam int GROUP_BITS = STATE_BITS / WRITE_GROUPS;
 
-    always_comb begin
-      if (write_hit[g] && write_state_q[g]) begin
-        data_next[GROUP_BITS*g +: GROUP_BITS] = write_data[GROUP_BITS*g +: GROUP_BITS];
-      end else if (land_hit_q[g] && land_state_q[g]) begin
-        data_next[GROUP_BITS*g +: GROUP_BITS] = land_data[GROUP_BITS*g +: GROUP_BITS];
-      end else begin
-        data_next[GROUP_BITS*g +: GROUP_BITS] = data[GROUP_BITS*g +: GROUP_BITS];
-      end
-    end
+    assign data_load[g] = (write_hit[g] && write_state_q[g]) || (land_hit_q[g] && land_state_q[g]);
+    assign data_next[GROUP_BITS*g +: GROUP_BITS] = data_load[g] ? library_data[GROUP_BITS*g +: GROUP_BITS]
+                                                                : data[GROUP_BITS*g +: GROUP_BITS];
   end
 
   // REGISTERS

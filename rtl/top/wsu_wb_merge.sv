@@ -1,7 +1,9 @@
 // Write-back merge of the two lanes on one side of the spine.
 module wsu_wb_merge
   import wsu_pkg::*;
-(
+#(
+  parameter int WRITE_GROUPS = 10
+) (
   input  logic                    clk,
   input  logic                    reset,
 
@@ -18,7 +20,7 @@ module wsu_wb_merge
   output logic [15:0]             source,
   input  logic [1:0]              grant,
   input  logic [1:0]              hold,        // restore to that lane outstanding
-  output logic [2*STATE_BITS-1:0] held_state,
+  output logic [STATE_BITS-1:0]   write_bus,   // granted lane's state in its access cycle, else zero
 
   // STATUS
   output logic [1:0]              written,
@@ -103,7 +105,23 @@ module wsu_wb_merge
     assign status[8*l +: 8] = status_q[l];
   end
 
-  // WRITE DATA
-  assign held_state = {state_q[1], state_q[0]};
+  // WRITE BUS
+  // The grant is registered once for each data group here, beside the state registers, so that one
+  // 640-bit bus leaves the side and no pick crosses the spine to reach all 640 bits.
+  localparam int GROUP_BITS = STATE_BITS / WRITE_GROUPS;
+
+  logic [WRITE_GROUPS-1:0][1:0] pick;
+
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < WRITE_GROUPS; g++) begin
+      pick[g] <= grant;
+    end
+  end
+
+  for (genvar g = 0; g < WRITE_GROUPS; g++) begin : g_write
+    assign write_bus[GROUP_BITS*g +: GROUP_BITS] =
+        ({GROUP_BITS{pick[g][0]}} & state_q[0][GROUP_BITS*g +: GROUP_BITS])
+      | ({GROUP_BITS{pick[g][1]}} & state_q[1][GROUP_BITS*g +: GROUP_BITS]);
+  end
 
 endmodule
