@@ -15,7 +15,8 @@ the registers on the top side of every lane port.
    * - Module
      - Contents
    * - ``wsu_library``
-     - slot strobe register, status counters, the instances below
+     - slot strobe register, library data bus, status counters, the
+       instances below
    * - ``wsu_library_array``
      - the five ``sram_256x128`` wrappers
    * - ``wsu_library_arbiter``
@@ -30,8 +31,8 @@ the registers on the top side of every lane port.
    * - ``wsu_schedule``
      - the ``sram_256x32`` wrapper and its own port sequencing
    * - ``wsu_wb_merge``
-     - two lanes' write-back input registers, acknowledges and the side's
-       write bus (lanes 0 and 2, lanes 1 and 3)
+     - two lanes' write-back input registers, acknowledges, grant copies and
+       the side's write bus (lanes 0 and 2, lanes 1 and 3)
 
 Library port
 ------------
@@ -42,6 +43,14 @@ marks itself granted. In the access cycle the port stage drives the macros
 from registers, and a write updates the macros at the end of it. Read data
 lands in the next cycle and is captured by the buffer or the read-back
 register that asked for it.
+
+Write data and read data share one 640-bit bus, ``library_data``. It carries
+the write data in a write's access cycle and the macros' read data in a
+read's landing cycle, and it is zero in every other cycle. It drives the
+macros' data inputs, all four prefetch buffers and the host read-back
+register, so only this bus and the two side write buses cross the spine.
+The MBIST read data (``bist_rdata_library``) is taken from the macros
+directly.
 
 .. list-table::
    :header-rows: 1
@@ -62,28 +71,52 @@ register that asked for it.
      - host library command
      - read or write
 
+Because a write in a landing cycle would meet the read data on the bus, the
+arbiter never grants a write while a read is in its access cycle. If the
+requester that the priorities choose is a write (a write-back or a host
+write) and the access in progress is a read, nothing is granted in that
+cycle. The next cycle has no access in progress, so the write is granted
+then unless a demand read has arrived, which goes first as always. No lower
+requester takes the empty cycle, so the order of grants is the one the
+priorities give, and a write after a read costs one cycle. The assertion
+``a_no_write_in_landing`` in ``wsu_library_arbiter`` checks that no write
+access meets a landing.
+
 No requester starves. A lane has at most one write-back outstanding and
 sends at most one per slot, and a strobe or a commit creates at most four
-reads, so a host command waits for the accesses of one strobe and four
-write-backs (12 grants, plus one read for each resend) at most after its
-request is registered.
+reads. A host command therefore waits for at most the accesses of one strobe
+and four write-backs after its request is registered. That is 12 grants
+(four demand reads, the four prefetch reads that follow the strobe, and
+four writes), plus one read for each resend. An empty cycle comes only
+directly after the grant of a read, so there are at most as many empty
+cycles as reads, eight here. The wait is therefore at most 20 cycles, plus
+two cycles for each resend (its read and the empty cycle after it).
 
 While ``bist_select`` is high the arbiter grants nothing, and requests wait.
 
 Every library write is also presented to all four buffers in its access
 cycle. A buffer whose source tag matches takes the write data at the end of
-that cycle, unless it is ``ISSUED``. A write therefore wins over read data
-that lands in the same cycle, which is the only cycle in which a read can
-miss a later write.
+that cycle, unless it is ``ISSUED``. A read that lands and a later write to
+its source come in different cycles, because of the empty cycle above, so
+the buffer takes the read data first and the write data after it.
 
-The arbiter registers its one-hot write grant (four lanes and the host) once
-for each 64 bits of data, and each group of the write data is picked with
-its own copy. Each buffer compares its source tag with every requester's
-write source in the grant cycle and with its own read's source in the access
-cycle, and registers the results. A write hits a group of the buffer through
-that group's copy of the grant, and each group keeps its own registered
-copy of the state decode. No compare, select or state decode then drives all
-640 load enables or multiplexers.
+The bus is formed in ten groups of 64 bits, and every select is a registered
+copy for its own group, so that no select, compare or state decode drives
+all 640 bits:
+
+* Each write-back merge registers its two lanes' grants once for each group
+  and drives its side's write bus with the granted lane's state. The bus is
+  zero while neither lane of the side writes.
+* The arbiter registers the host write grant and the landing flag once for
+  each group. ``library_data`` is the OR of the two side buses, the host data
+  picked by the host copy and the macros' read data picked by the landing
+  copy.
+* The arbiter also registers its one-hot write grant (four lanes and the
+  host) once for each group for the buffers. Each buffer compares its source
+  tag with every requester's write source in the grant cycle and with its
+  own read's source in the access cycle, and registers the results. A write
+  hits a group of the buffer through that group's copy of the grant, and
+  each group keeps its own registered copy of the state decode.
 
 Prefetch buffers
 ----------------
@@ -117,6 +150,10 @@ loaded).
    * - ``HELD``
      - restore taken by a lane whose slot waits behind a busy slot
      - the lane's waiting flag is seen low, or a write to its source resends
+
+A buffer loads ``library_data`` into a group when that group has a write hit
+while the buffer is ``FILLING``, ``FULL`` or ``HELD``, or when its own read
+lands while it is ``FILLING``. Otherwise the group keeps its data.
 
 Read data lands only in a buffer that is still ``FILLING`` with the same
 source, so a read that was overtaken by a new tag is dropped. With the
@@ -202,8 +239,8 @@ arbiter keeps a 4x4 age matrix. A write-back becomes a request in the cycle
 after its valid is registered, and it is older than every request already
 waiting and than every same-cycle arrival from a higher lane. The arbiter
 grants the request that no waiting request is older than. The side's write
-bus carries the granted lane's state, and the port stage chooses between the
-two sides and the host data.
+bus carries the granted lane's state in the access cycle, and the library
+merges it into ``library_data`` (see Library port).
 
 A write is acknowledged two cycles after its grant at the earliest. After the
 acknowledge, the merge ignores ``wb_valid`` until it has seen it low.
@@ -303,12 +340,14 @@ a rule above or in the interface.
 #. A host write was granted in the cycle a write-back arrived. The two are
    applied in grant order, and the write-back, which has priority, is applied
    after a host write granted before it arrived.
-#. With one design rule switched off in turn, the models found: read data
-   landing beside a write kept the old value; a buffer re-tagged while its old
-   read was in flight kept the other source's state; a write-back acknowledged
-   before its resend let the lane's waiting slot start from the state before
-   its own write-back; a prefetch kept across a commit hit on the old
-   schedule; and a later write-back granted first overwrote the newer state.
+#. With one design rule switched off in turn, the models found: a write
+   granted while a read was in its access cycle met the read data on the
+   shared bus and left a mixed value in the library; a buffer re-tagged while
+   its old read was in flight kept the other source's state; a write-back
+   acknowledged before its resend let the lane's waiting slot start from the
+   state before its own write-back; a prefetch kept across a commit hit on
+   the old schedule; and a later write-back granted first overwrote the newer
+   state.
 
 One limit remains. A write by another lane or by the host that is granted
 shortly before a waiting slot loads its state reaches the library but not
@@ -334,8 +373,10 @@ replay the model counterexamples.
    also when the write lands before the restore is acknowledged.
 #. Early strobe with the same source on another lane: the waiting slot
    receives a resend with the other lane's write-back.
-#. Write in the landing cycle: a write-back to a source is granted in the
-   cycle its prefetch read lands. The buffer holds the written state.
+#. Write after a read: a write-back to a source becomes the arbiter's choice
+   while its prefetch read is in its access cycle. No access is granted in
+   that cycle, the write is granted in the landing cycle, and the buffer holds
+   the written state.
 #. Re-tag with a read in flight: ``cfg_commit`` after a prefetch read grant,
    with the row changed. The restore carries the new source's state.
 #. Two lanes with one source in the same cycle: the higher lane's state stays.
