@@ -482,6 +482,10 @@ The RTL carries three assertions:
 - ``a_error_two_cycles`` (``wsu_ahb``): the first cycle of an ERROR response
   is always followed by the second.
 
+The core-domain assertions are off while ``rst_n`` is low as well as during
+``core_reset``. A simulation that starts from random flop values then never
+checks them before the first reset has cleared the logic.
+
 The top testbench covers these rules:
 
 .. list-table::

@@ -439,8 +439,18 @@ module lane_correlator #(
   );
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) start |-> !armed && !replay_valid);
-  assert property (@(posedge clk) disable iff (reset) start |=> !replay_valid);
+  // The checks wait for the first reset, since a simulation can start from random flop values and
+  // reset arrives a few cycles after the pin. Synthesis drops the flag, which only the checks read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) start |-> !armed && !replay_valid);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) start |=> !replay_valid);
 
   for (genvar u = 0; u < W; u++) begin : g_slot_checks
     logic [PAIRS-1:0] slot_members;
@@ -452,7 +462,7 @@ module lane_correlator #(
       end
     end
 
-    assert property (@(posedge clk) disable iff (reset) $onehot0(add_closing & slot_members));
+    assert property (@(posedge clk) disable iff (reset || !reset_seen) $onehot0(add_closing & slot_members));
   end
 
 endmodule

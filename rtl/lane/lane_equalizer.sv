@@ -483,8 +483,18 @@ module lane_equalizer #(
   end
 
   // CHECKS
+  // The checks wait for the first reset, since a simulation can start from random flop values and
+  // reset arrives a few cycles after the pin. Synthesis drops the flag, which only the checks read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The carrier's error must arrive in the step in which its signs leave the delay line.
-  assert property (@(posedge clk) disable iff (reset) advance |-> error_valid == lms_valid[LMS_DELAY-1]);
-  assert property (@(posedge clk) disable iff (reset) (advance && error_valid) |-> error_mu == error_gain[0]);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) advance |-> error_valid == lms_valid[LMS_DELAY-1]);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (advance && error_valid) |-> error_mu == error_gain[0]);
 
 endmodule

@@ -324,8 +324,18 @@ module lane_interpolator #(
   assign interp_gains = s_gains[5];
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) (replay_valid && accepting) |-> replay_first == expect_first);
-  assert property (@(posedge clk) disable iff (reset) replay_valid |-> accepting);
-  assert property (@(posedge clk) disable iff (reset) (pass_begin || pass_rewind) |-> idle);
+  // The checks wait for the first reset, since a simulation can start from random flop values and
+  // reset arrives a few cycles after the pin. Synthesis drops the flag, which only the checks read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (replay_valid && accepting) |-> replay_first == expect_first);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) replay_valid |-> accepting);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (pass_begin || pass_rewind) |-> idle);
 
 endmodule

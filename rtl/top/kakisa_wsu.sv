@@ -624,11 +624,13 @@ module kakisa_wsu
   );
 
   // ASSERTIONS
+  // Each check is also off while the pin is low, because a simulation that starts from random flop
+  // values reaches core_reset only a few cycles after rst_n falls.
   // MBIST owns the SRAMs only while no lane or host command can reach them.
-  a_mbist_exclusive: assert property (@(posedge clk) disable iff (core_reset)
+  a_mbist_exclusive: assert property (@(posedge clk) disable iff (core_reset || !rst_n)
     bist_select |-> (cfg_lane_enable == '0) && !host_cmd_valid && (lane_wb_valid == '0));
 
-  a_command_outside_mbist: assert property (@(posedge clk) disable iff (core_reset)
+  a_command_outside_mbist: assert property (@(posedge clk) disable iff (core_reset || !rst_n)
     $rose(host_cmd_valid) |-> !mbist_running);
 
   // SCAN
