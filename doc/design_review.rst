@@ -240,10 +240,12 @@ passes at the commit named in the README.
      - An MBIST status read right after a start returns the previous run's
        done and result.
      - low
-     - Clear the result bits later than done, and state a minimum wait before
-       the first status read.
+     - A start clears done alone. The result bits keep the last run's values
+       until the run writes them, at least 20 cycles after done falls, and
+       the register note gives the wait before the first status read.
      - Top bench MBIST through AHB
-     - open
+     - fixed (assertion ``a_results_after_done`` in the top bench ``mbist_tap``
+       and ``mbist_ahb`` runs)
    * - X-6
      - A configuration commit in a running frame prefetches the slot in the
        next-slot register, not the one after the last strobe, so the next

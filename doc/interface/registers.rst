@@ -288,7 +288,23 @@ MBIST status
      - ``core_reset``
      - The core side is in reset.
 
-The fail bits are valid only while ``done`` is set.
+The fail bits, ``pass`` and ``timeout`` are valid only while ``done`` is
+set. A start clears ``done`` and sets ``running``, and the result bits keep
+the last run's values until the new run ends.
+
+The flags cross to ``hclk`` and ``tck`` through synchronizers, so for a short
+time after a start request a status read still returns the flags and
+results of the previous run. The start level is set at the end of the
+``MBIST_CTRL`` write or at Update-DR, and the first status read after that
+must wait:
+
+- through AHB, at least 4 ``hclk`` cycles from the start level being set to
+  the address phase of the ``MBIST_STATUS`` read,
+- through the TAP, at least 4 ``tck`` cycles from the start level being set
+  to the status Capture-DR. After a start through the TAP the instruction
+  scan between them always takes longer.
+
+``rejected`` is valid after the same wait.
 
 Macro numbering
 ~~~~~~~~~~~~~~~

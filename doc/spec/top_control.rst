@@ -159,7 +159,7 @@ Run
    * - State
      - Action
    * - ``IDLE``
-     - Wait for an accepted request. Clear the fail bits and ``done``.
+     - Wait for an accepted request. Clear ``done`` and set ``running``.
    * - ``DRAIN``
      - Wait 8 cycles, so that a write-back acknowledged just before the
        request has reached its SRAM.
@@ -178,6 +178,18 @@ Run
 
 A unit that has not reported done 4,095 cycles after the start pulse has
 all its fail bits set, and ``timeout`` is set. The run then finishes.
+
+The result bits (``pass``, ``timeout`` and the 46 fail bits) are not cleared
+at the start. Every unit's fail bits are written when it reports done or
+times out, ``timeout`` in the cycle before ``FINISH`` and ``pass`` in the
+same cycle as ``done``. The first of these writes comes at least 20 cycles
+after ``done`` falls, later than the ``hclk`` reader sees ``done`` low
+(3 ``hclk`` cycles, 12 core cycles). Readers take the result bits straight
+from these flops, qualified by their synchronized ``done``, so an AHB read
+returns ``done`` and results of the same run. The ``tck`` reader can take
+84 core cycles, so an engine that wrongly reports done at once could change
+a fail bit under a TAP capture that still sees the old ``done``. The wait
+before the first status read in the register note excludes that capture.
 
 Every engine starts in the same cycle, so the run length is the top
 engine's: March C- takes 10N cycles, 2,560 for the 256-word macros, while
@@ -472,13 +484,15 @@ lists them. These points are fixed on our side:
 Verification
 ------------
 
-The RTL carries three assertions:
+The RTL carries four assertions:
 
 - ``a_mbist_exclusive`` (``kakisa_wsu``): while ``bist_select`` is high,
   every lane enable is clear, no host command is valid and no lane holds
   ``wb_valid``.
 - ``a_command_outside_mbist`` (``kakisa_wsu``): ``host_cmd_valid`` never
   rises during an MBIST run.
+- ``a_results_after_done`` (``kakisa_wsu``): the MBIST result bits change
+  only when ``done`` was low in the cycle before and 12 cycles before.
 - ``a_error_two_cycles`` (``wsu_ahb``): the first cycle of an ERROR response
   is always followed by the second.
 

@@ -633,6 +633,10 @@ module kakisa_wsu
   a_command_outside_mbist: assert property (@(posedge clk) disable iff (core_reset || !rst_n)
     $rose(host_cmd_valid) |-> !mbist_running);
 
+  // The results change only once done has been low for longer than the hclk reader's synchronizer.
+  a_results_after_done: assert property (@(posedge clk) disable iff (core_reset || !rst_n)
+    !$stable({mbist_pass, mbist_timeout, mbist_fail}) |-> !$past(mbist_done) && !$past(mbist_done, 12));
+
   // SCAN
   // The top's own chains are stitched after placement.
   assign scan_out[TOP_CHAINS-1:0] = '0;

@@ -162,16 +162,15 @@ module wsu_mbist
       prefetch_invalidate <= 1'b0;
 
       case (state)
+        // A start clears done alone. The results stay until this run writes them, so a reader whose
+        // synchronized done is still high reads them with the done they belong to.
         IDLE: begin
           if (start_request && start_allowed) begin
             state <= DRAIN;
             cycle_count <= '0;
             running <= 1'b1;
             done <= 1'b0;
-            pass <= 1'b0;
             rejected <= 1'b0;
-            timeout <= 1'b0;
-            fail <= '0;
             lane_finished <= '0;
             engine_finished <= 1'b0;
           end else if (start_request) begin
@@ -214,6 +213,7 @@ module wsu_mbist
           end
           if (all_finished) begin
             state <= FINISH;
+            timeout <= 1'b0;
           end else if (limit_reached) begin
             state <= FINISH;
             timeout <= 1'b1;
