@@ -262,7 +262,7 @@ passes at the commit named in the README.
      - The interface note requires the host to rewrite the library and the
        schedule after a reset that interrupts MBIST.
      - Documentation
-     - open
+     - fixed (register note, MBIST status)
    * - X-8
      - The notes gave 32 and 40 lane scan chains, and 152 top scan pins.
      - low

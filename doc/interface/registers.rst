@@ -306,6 +306,14 @@ must wait:
 
 ``rejected`` is valid after the same wait.
 
+A core reset stops a run at once and clears the MBIST status. The library
+and schedule macros then hold test patterns, and library rows can be left
+all ones with the valid bit set, which would restore as learned states.
+After a core reset during a run the host must therefore write every library
+source and schedule row again before it enables a lane. The status no
+longer shows the run, so the host must keep its own record that a run was
+in progress.
+
 Macro numbering
 ~~~~~~~~~~~~~~~
 

@@ -201,7 +201,9 @@ resets. A reset of one domain alone does the following.
        ``STATUS.dropped`` set), MBIST run and status, status counters,
        prefetch buffers
      - Soft-bit bus traffic, SRAM contents, fabric registers, TAP state,
-       MBIST start levels
+       MBIST start levels. A reset during an MBIST run leaves test patterns
+       in the SRAMs, which the host must overwrite (register note, MBIST
+       status).
    * - ``hresetn``
      - Fabric control: command handshake, ``CMD``, ``STATUS``,
        ``IRQ_ENABLE``, ``MBIST_CTRL``. A command in flight is dropped and
