@@ -273,9 +273,10 @@ passes at the commit named in the README.
      - The register that the map calls the cold-start carrier phase drives
        the lanes' cold-start timing phase.
      - low
-     - Rename the field in the register map.
+     - The register is ``CFG_COLD_LOOPS``, and its bits 15:0 are the
+       cold-start timing phase.
      - Documentation
-     - open
+     - fixed (register map and ``wsu_ahb``)
    * - X-10
      - Overruns from strobes in consecutive cycles merge into one count.
      - low

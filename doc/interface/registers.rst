@@ -96,11 +96,12 @@ accepted. Bits not listed read as zero and are ignored on write.
      - Bits 15:0 detection threshold on the lanes' peak segment power ``Q``
        (``spec/lane_control.rst``).
    * - 0x0210
-     - ``CFG_COLD_CARRIER``
+     - ``CFG_COLD_LOOPS``
      - RW
      - none
-     - Bits 15:0 cold-start carrier phase, bits 31:16 cold-start carrier
-       frequency.
+     - Bits 15:0 cold-start timing phase (``cfg_cold_phase`` at the lanes),
+       bits 31:16 cold-start carrier frequency. The cold-start carrier phase
+       is always 0.
    * - 0x0214
      - ``CFG_COLD_TAP``
      - RW

@@ -73,7 +73,7 @@ module wsu_ahb
   localparam logic [13:0] CFG_FRAME_WORD = 14'h0081;
   localparam logic [13:0] CFG_SEQ_WORD   = 14'h0082;
   localparam logic [13:0] CFG_THRESH_WORD = 14'h0083;
-  localparam logic [13:0] CFG_CARRIER_WORD = 14'h0084;
+  localparam logic [13:0] CFG_COLD_LOOPS_WORD = 14'h0084;
   localparam logic [13:0] CFG_TAP_WORD   = 14'h0085;
   localparam logic [13:0] CFG_GAIN_BASE  = 14'h0090;
 
@@ -285,7 +285,7 @@ module wsu_ahb
         CFG_THRESH_WORD: begin
           cfg_threshold <= hwdata[15:0];
         end
-        CFG_CARRIER_WORD: begin
+        CFG_COLD_LOOPS_WORD: begin
           cfg_cold_phase <= hwdata[15:0];
           cfg_cold_freq <= hwdata[31:16];
         end
@@ -419,7 +419,7 @@ module wsu_ahb
         CFG_FRAME_WORD:   read_data = {16'b0, cfg_next_slot, cfg_frame_length};
         CFG_SEQ_WORD:     read_data = {10'b0, cfg_avg_log2, 3'b0, cfg_seq_long, cfg_seq_seed, cfg_seq_taps};
         CFG_THRESH_WORD:  read_data = {16'b0, cfg_threshold};
-        CFG_CARRIER_WORD: read_data = {cfg_cold_freq, cfg_cold_phase};
+        CFG_COLD_LOOPS_WORD: read_data = {cfg_cold_freq, cfg_cold_phase};
         CFG_TAP_WORD:     read_data = {18'b0, cfg_cold_tap};
         default:          read_data = '0;
       endcase
