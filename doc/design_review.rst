@@ -282,7 +282,8 @@ passes at the commit named in the README.
      - low
      - Count cycles in which ``stat_overrun`` is high.
      - Top bench overlap run
-     - open
+     - fixed in ``wsu_host``. The top bench ``slots`` run checks one overrun
+       per lane, and no run yet has strobes in consecutive cycles
 
 Weaker points
 -------------

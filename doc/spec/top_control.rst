@@ -101,15 +101,18 @@ enables in the same cycle as the pulse.
 Lane status counters
 ~~~~~~~~~~~~~~~~~~~~
 
-``wsu_host`` counts rising edges of each lane's ``stat_slot_done`` and
-``stat_overrun``. At a rising edge of ``stat_slot_done`` it also samples
-``stat_detect`` and ``stat_peak_lag``. Counting edges rather than levels
-keeps the counts right whether the lane holds these outputs for one cycle or
-longer. The lane outputs are registered on the top side before use. The
+``wsu_host`` counts rising edges of each lane's ``stat_slot_done``, and at
+each one it also samples ``stat_detect`` and ``stat_peak_lag``. It counts
+every cycle in which ``stat_overrun`` is high, because the lane pulses it for
+one cycle per dropped slot and strobes in consecutive cycles drop a slot in
+each. The lane outputs are registered on the top side before use. The
 library's counters of misses, resends and write-backs are copied as they
-are. Every counter is 16 bits wide and counts its upper byte one cycle after
-the carry, which loses nothing because slot events are more than a cycle
-apart.
+are.
+
+Every counter is 16 bits wide and counts its upper byte one cycle after the
+carry. The low byte wraps once in 256 events, so no count is lost even with
+an event in every cycle. A status snapshot taken in the cycle after the wrap
+reads the count 256 low.
 
 The lane counters take the core reset through a register of their own, so
 they clear one cycle after the reset starts and count again one cycle after

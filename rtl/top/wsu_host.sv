@@ -93,7 +93,6 @@ module wsu_host
   logic [LANES-1:0]      slot_done_previous;
   logic [LANES-1:0]      detect_reg;
   logic [LANES-1:0]      overrun_reg;
-  logic [LANES-1:0]      overrun_previous;
   logic [5*LANES-1:0]    peak_lag_reg;
   logic [LANES-1:0]      last_detect;
   logic [15:0]           slot_count [0:LANES-1];
@@ -259,14 +258,12 @@ module wsu_host
       slot_done_reg <= '0;
       slot_done_previous <= '0;
       overrun_reg <= '0;
-      overrun_previous <= '0;
     end else begin
       busy_reg <= lane_busy;
       waiting_reg <= lane_waiting;
       slot_done_reg <= lane_slot_done;
       slot_done_previous <= slot_done_reg;
       overrun_reg <= lane_overrun;
-      overrun_previous <= overrun_reg;
     end
   end
 
@@ -284,10 +281,8 @@ module wsu_host
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic slot_end;
-    logic overrun_start;
 
     assign slot_end = slot_done_reg[lane] & ~slot_done_previous[lane];
-    assign overrun_start = overrun_reg[lane] & ~overrun_previous[lane];
 
     wsu_host_counter u_slot_counter (
       .clk        (clk),
@@ -303,10 +298,12 @@ module wsu_host
       .count      (detect_count[lane])
     );
 
+    // Overruns are counted by the cycle, because strobes in consecutive cycles hold stat_overrun
+    // high for one cycle per dropped slot.
     wsu_host_counter u_overrun_counter (
       .clk        (clk),
       .clear      (counter_clear),
-      .event_seen (overrun_start),
+      .event_seen (overrun_reg[lane]),
       .count      (overrun_count[lane])
     );
 

@@ -8,7 +8,8 @@ module wsu_host_counter (
 
   logic carry;
 
-  // Events are more than a cycle apart, so the late carry never loses a count.
+  // The low byte passes 0xFF once in 256 events, so the late carry loses no count even when events
+  // come in consecutive cycles. A read in the cycle after the wrap sees the upper byte one behind.
   always_ff @(posedge clk) begin
     if (clear) begin
       count <= '0;
