@@ -6,7 +6,7 @@ const
   HOST_WRITES: 1;
 
   -- Each can be cleared to see the matching property fail.
-  SNOOP_LANDING: true;        -- a write wins over read data landing in the same cycle
+  WRITE_BUBBLE: true;         -- no write is granted while a read is in its access cycle
   CHECK_LANDING_SOURCE: true; -- read data lands only in a buffer still tagged with its source
   OLDEST_FIRST: true;         -- write-backs granted in arrival order
 
@@ -85,6 +85,7 @@ type
 var
   schedule: array [slot_t] of array [lane_t] of source_t;
   library_writer: array [source_t] of writer_t;
+  library_mixed: array [source_t] of boolean;   -- written from a bus that also carried read data
   expected_writer: array [source_t] of writer_t;
   buffer: array [lane_t] of buffer_t;
   access: access_t;
@@ -218,6 +219,7 @@ startstate
   endfor;
   for s: source_t do
     library_writer[s] := LANES + 1;
+    library_mixed[s] := false;
     expected_writer[s] := LANES + 1;
   endfor;
   for l: lane_t do
@@ -291,6 +293,7 @@ var
   lane_wb_source: array [lane_t] of source_t;
   landed: boolean;
   landed_lane: lane_t;
+  bus_reading: boolean;                   -- read data is on the library data bus
   wb_start: array [lane_t] of wb_state_t;
   start_state: array [lane_t] of buffer_state_t;
   start_resend: array [lane_t] of boolean;
@@ -301,6 +304,7 @@ begin
   act[0] := act0;
   act[1] := act1;
   landed := false;
+  bus_reading := landing.valid;
   for l: lane_t do
     wb_start[l] := wb_state[l];
     start_state[l] := buffer[l].state;
@@ -352,9 +356,10 @@ begin
   case A_HOST:
     library_write(access.source, LANES);
   endswitch;
-  -- without the snoop, data landing beside a write keeps the old value
-  if !SNOOP_LANDING & landed & (access.kind = A_WB | access.kind = A_HOST) then
-    if buffer[landed_lane].source = access.source then
+  -- write data and landing read data share one bus, so in one cycle both are lost
+  if bus_reading & (access.kind = A_WB | access.kind = A_HOST) then
+    library_mixed[access.source] := true;
+    if landed then
       buffer[landed_lane].fresh := false;
     endif;
   endif;
@@ -396,15 +401,21 @@ begin
   if grant.kind = A_NONE & host_request then
     grant.kind := A_HOST;
     grant.source := host_source;
-    expected_writer[host_source] := LANES;
-    host_request := false;
-    undefine host_source;
+  endif;
+  -- a write chosen while a read is in its access cycle waits one cycle, and nothing else is granted
+  if WRITE_BUBBLE & access.kind = A_READ & (grant.kind = A_WB | grant.kind = A_HOST) then
+    undefine grant;
+    grant.kind := A_NONE;
   endif;
   switch grant.kind
   case A_READ:
     buffer[grant.lane].state := B_FILLING;
   case A_WB:
     wb_state[grant.lane] := W_GRANTED;
+  case A_HOST:
+    expected_writer[host_source] := LANES;
+    host_request := false;
+    undefine host_source;
   endswitch;
   access := grant;
 
@@ -693,6 +704,11 @@ endruleset;
 invariant "full buffers hold the library value"
   forall l: lane_t do
     (buffer[l].state = B_FULL | buffer[l].state = B_HELD) -> buffer[l].fresh
+  endforall;
+
+invariant "library entries hold the value written"
+  forall s: source_t do
+    !library_mixed[s]
   endforall;
 
 invariant "write-backs to one source land in arrival order"
