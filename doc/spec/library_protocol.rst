@@ -48,9 +48,10 @@ Write data and read data share one 640-bit bus, ``library_data``. It carries
 the write data in a write's access cycle and the macros' read data in a
 read's landing cycle, and it is zero in every other cycle. It drives the
 macros' data inputs, all four prefetch buffers and the host read-back
-register, so only this bus and the two side write buses cross the spine.
-The MBIST read data (``bist_rdata_library``) is taken from the macros
-directly.
+register. A buffer therefore takes one 640-bit bus in place of separate read
+and write data, and the write-backs reach the library as one bus from each
+side of the spine. The MBIST read data (``bist_rdata_library``) is taken from
+the macros directly.
 
 .. list-table::
    :header-rows: 1
