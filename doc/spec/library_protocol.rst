@@ -89,9 +89,11 @@ reads. A host command therefore waits for at most the accesses of one strobe
 and four write-backs after its request is registered. That is 12 grants
 (four demand reads, the four prefetch reads that follow the strobe, and
 four writes), plus one read for each resend. An empty cycle comes only
-directly after the grant of a read, so there are at most as many empty
-cycles as reads, eight here. The wait is therefore at most 20 cycles, plus
-two cycles for each resend (its read and the empty cycle after it).
+directly after the grant of a read, and the first cycle of the wait may
+follow a read granted before it, so there is at most one more empty cycle
+than there are reads in the wait, nine here. The wait is therefore at most
+21 cycles, plus two cycles for each resend (its read and the empty cycle
+after it).
 
 While ``bist_select`` is high the arbiter grants nothing, and requests wait.
 
