@@ -22,8 +22,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # FLOORPLAN
 # Outline from doc/spec/floorplan.rst: 63% of the expected routed cell area
 # plus the ten banks. The core keeps two rows clear of the outline.
-export DIE_AREA = 0 0 275.232 121.500
-export CORE_AREA = 0.540 0.540 274.692 120.960
+export DIE_AREA = 0 0 293.856 113.940
+export CORE_AREA = 0.540 0.540 293.316 113.400
 export FOOTPRINT_TCL = $(LANE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
