@@ -177,3 +177,80 @@ $(LANE_CHECKS)/timing/slew.done: $(LANE_CHECKS)/timing/wsu_lane.def
 
 $(TOP_CHECKS)/timing/slew.done: $(TOP_CHECKS)/timing/kakisa_wsu.def
 	$(call clock_slew,kakisa_wsu,$(TOP_LATEST_DB),$(LANE_VIEW_SLOW),$(LANE_VIEW_FAST))
+
+# GATE-LEVEL VIEWS
+# Each level's netlist and parasitics come from its latest layout database, extracted once it is routed and
+# estimated from the placement before that.
+
+# gate_views LEVEL DB
+define gate_views
+@test -n "$(2)" || { echo "no layout database for $(1)"; exit 1; }
+mkdir -p $(GATE_CHECKS)/$(1)
+TARGETS_LIBS="$(CHECK_SLOW_LIBS) $(CHECK_MACRO_LIBS)" TARGETS_DB=$(2) TARGETS_RC=$(CHECK_RC) \
+  TARGETS_EXTRACTED=$(wildcard $(2:.odb=.spef)) TARGETS_SPEF=$(GATE_CHECKS)/$(1)/$(1).spef \
+  TARGETS_NETLIST=$(GATE_CHECKS)/$(1)/$(1).v.new TARGETS_DEF=$(GATE_CHECKS)/$(1)/$(1).def \
+  $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/check_targets.tcl > $(GATE_CHECKS)/$(1)/views.log 2>&1
+echo "$(2) $(if $(wildcard $(2:.odb=.spef)),extracted,placement-estimate)" > $(GATE_CHECKS)/$(1)/database.txt
+mv $(GATE_CHECKS)/$(1)/$(1).v.new $(GATE_CHECKS)/$(1)/$(1).v
+endef
+
+$(GATE_LANE)/wsu_lane.v: $(LANE_LATEST_DB)
+	$(call gate_views,wsu_lane,$(LANE_LATEST_DB))
+
+$(GATE_TOP)/kakisa_wsu.v: $(TOP_LATEST_DB)
+	$(call gate_views,kakisa_wsu,$(TOP_LATEST_DB))
+
+# GATE-LEVEL MBIST
+# The top's netlist runs with its four lanes as netlists and the macros' models. A level whose layout is older
+# than its synthesis, as while the layout is re-run, runs as its synthesized netlist instead.
+newer_than_synthesis = $(shell [ -n "$(1)" ] && [ "$(1)" -nt "$(2)" ] && echo yes)
+MBIST_LANE_NETLIST = $(if $(call newer_than_synthesis,$(LANE_LATEST_DB),$(LANE_SYNTH)/wsu_lane.v),$(GATE_LANE)/wsu_lane.v,$(LANE_SYNTH)/wsu_lane.v)
+MBIST_TOP_NETLIST = $(if $(call newer_than_synthesis,$(TOP_LATEST_DB),$(TOP_SYNTH)/kakisa_wsu.v),$(GATE_TOP)/kakisa_wsu.v,$(TOP_SYNTH)/kakisa_wsu.v)
+
+GATE_POPPY_FILES = -nospecify -f $(GATE_CELL_MODELS) rtl/common/wsu_pkg.sv $(MBIST_LANE_NETLIST) $(MBIST_TOP_NETLIST) \
+  tb/gate/mbist_tap_gate_tb.sv --top mbist_tap_gate_tb
+
+.PHONY: mbist-sim mbist-sim-fault
+
+mbist-sim: $(GATE_CELL_MODELS) $(MBIST_LANE_NETLIST) $(MBIST_TOP_NETLIST)
+	@echo "lane $(MBIST_LANE_NETLIST), top $(MBIST_TOP_NETLIST)"
+	@$(call run_check,$(GATE_CHECKS)/mbist.log,MBIST GATE PASS,$(CHECK_POPPY) --cache $(GATE_CHECKS)/poppy_mbist \
+	  $(TOP_MACRO_MODELS) $(GATE_POPPY_FILES))
+
+# The same run with one bit of lane 2's bank 3 stuck must fail on that macro alone (fail bit 23).
+mbist-sim-fault: $(GATE_CELL_MODELS) $(MBIST_LANE_NETLIST) $(MBIST_TOP_NETLIST)
+	@echo "lane $(MBIST_LANE_NETLIST), top $(MBIST_TOP_NETLIST)"
+	mkdir -p $(GATE_CHECKS)
+	$(CHECK_POPPY) --cache $(GATE_CHECKS)/poppy_mbist_fault $(GATE_FAULT_MODELS) $(GATE_POPPY_FILES) \
+	  +stuck_lane=2 +stuck_bank=3 +stuck_bit=17 +stuck_value=1 > $(GATE_CHECKS)/mbist_fault.log 2>&1; \
+	  status=$$?; grep -E '^(FAULT|MBIST GATE|FIGURE)' $(GATE_CHECKS)/mbist_fault.log; \
+	  [ $$status -ne 0 ] && ! grep -q '^MBIST GATE PASS' $(GATE_CHECKS)/mbist_fault.log \
+	  && grep -q 'failing macros: 23 (lane 2 bank 3)$$' $(GATE_CHECKS)/mbist_fault.log
+
+# FLAT TIMING
+# Every mode at each corner is its own session. The fast corner reuses the slow corner's parasitics, and the
+# macros have one Liberty corner only.
+.PHONY: flat-timing
+
+flat-timing: $(GATE_LANE)/wsu_lane.v $(GATE_TOP)/kakisa_wsu.v
+	mkdir -p $(GATE_CHECKS)/flat
+	rm -f $(GATE_CHECKS)/flat/*.txt
+	status=0; \
+	for mode in $(CHECK_MODES); do \
+	  for corner in slow fast; do \
+	    if [ $$corner = slow ]; then libs="$(CHECK_SLOW_LIBS) $(CHECK_MACRO_LIBS)"; \
+	    else libs="$(CHECK_FAST_LIBS) $(CHECK_MACRO_LIBS)"; fi; \
+	    FLAT_LIBS="$$libs" FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/kakisa_wsu/$$mode.sdc \
+	      FLAT_LANE_NETLIST=$(GATE_LANE)/wsu_lane.v FLAT_TOP_NETLIST=$(GATE_TOP)/kakisa_wsu.v \
+	      FLAT_LANE_SPEF=$(GATE_LANE)/wsu_lane.spef FLAT_TOP_SPEF=$(GATE_TOP)/kakisa_wsu.spef \
+	      FLAT_LANE_DB="$$(cat $(GATE_LANE)/database.txt)" FLAT_TOP_DB="$$(cat $(GATE_TOP)/database.txt)" \
+	      FLAT_TOP_PARASITICS=$$(cut -d' ' -f2 $(GATE_TOP)/database.txt) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	      FLAT_REPORT=$(GATE_CHECKS)/flat/$${mode}_$$corner.txt \
+	      $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/flat_timing.tcl \
+	      > $(GATE_CHECKS)/flat/$${mode}_$$corner.log 2>&1; \
+	    if [ -s $(GATE_CHECKS)/flat/$${mode}_$$corner.txt ]; then cat $(GATE_CHECKS)/flat/$${mode}_$$corner.txt; \
+	    else echo "FLAT $$mode $$corner: no result, see $(GATE_CHECKS)/flat/$${mode}_$$corner.log"; status=1; fi; \
+	  done; \
+	done; \
+	if grep -q ': MISS$$' $(GATE_CHECKS)/flat/*.txt; then status=1; fi; \
+	exit $$status
