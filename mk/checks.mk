@@ -3,8 +3,8 @@
 # that cannot run fails too.
 CHECKS_PYTHON ?= python3
 FLOW_HOME ?= /opt/orfs/flow
-LANE_CHECKS := $(BUILD)/wsu_lane/checks
-TOP_CHECKS := $(BUILD)/kakisa_wsu/checks
+LANE_CHECKS ?= $(BUILD)/wsu_lane/checks
+TOP_CHECKS ?= $(BUILD)/kakisa_wsu/checks
 
 # CELL MODELS
 # The kit ships behavioural models for RVT only. The LVT and SLVT cells share them under their own names.
@@ -55,5 +55,14 @@ check-targets-case:
 	grep -E '^TARGET .* (slvt-share|hold-buffer-area|scan-wiring):' $(BUILD)/checks/check_targets_case.txt \
 	  | diff tests/cases/check_targets_routed.expected -
 
+# GATE-LEVEL CHECKS OF THE WHOLE UNIT
+# The top and its four lanes run as their latest layout netlists, for MBIST through the TAP and for flat timing.
+GATE_CHECKS ?= $(BUILD)/gate/checks
+GATE_LANE := $(GATE_CHECKS)/wsu_lane
+GATE_TOP := $(GATE_CHECKS)/kakisa_wsu
+GATE_CELL_MODELS := $(GATE_CHECKS)/cells/models.f
+GATE_FAULT_MODELS := tb/gate/fault/fakeram7_128x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+FLAT_SKEW_LIMIT := 120
+
 .PHONY: checks
-checks: reset-sim shift-sim check-targets-case check-targets
+checks: reset-sim shift-sim check-targets-case check-targets mbist-sim mbist-sim-fault flat-timing

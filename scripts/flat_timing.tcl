@@ -1,0 +1,61 @@
+foreach library $::env(FLAT_LIBS) {
+  read_liberty $library
+}
+
+# The lane is read as its own netlist, so every lane register is timed in place and no lane view is used.
+read_verilog $::env(FLAT_LANE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design kakisa_wsu
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+read_spef $::env(FLAT_TOP_SPEF)
+set lanes [get_cells -filter "ref_name == wsu_lane"]
+foreach lane $lanes {
+  read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
+}
+
+set run "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
+set report [open $::env(FLAT_REPORT).new w]
+puts $report "FLAT $run: [llength $lanes] lanes, top parasitics $::env(FLAT_TOP_PARASITICS), top $::env(FLAT_TOP_DB), lane $::env(FLAT_LANE_DB)"
+
+# SETUP AND HOLD
+foreach {check side} {setup max hold min} {
+  set wns [worst_slack -$side]
+  set tns [total_negative_slack -$side]
+  set verdict [expr {$wns >= 0.0 ? "PASS" : "MISS"}]
+  puts $report [format "kakisa_wsu-flat-%s %s: WNS %.1f ps, TNS %.1f ps, limit 0 ps: %s" $check $run $wns $tns $verdict]
+}
+
+# CORE CLOCK SKEW
+# Arrivals are taken at the clock pins of every register of the top and the lanes, without derates. SRAM clock
+# pins are left out, because the top's SRAM clocks are taken early from the tree on purpose.
+unset_timing_derate
+set arrivals {}
+foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
+  set cell [get_property [get_property $pin instance] ref_name]
+  if {[string match "fakeram*" $cell]} {
+    continue
+  }
+  lappend arrivals [list [get_property $pin arrival_max_rise] [get_full_name $pin]]
+}
+
+set count [llength $arrivals]
+if {$count == 0} {
+  puts $report "kakisa_wsu-core-skew $run: no register on clk: MISS"
+} else {
+  set arrivals [lsort -real -index 0 $arrivals]
+  set low [lindex $arrivals [expr {int(0.05 * ($count - 1))}] 0]
+  set high [lindex $arrivals [expr {int(0.95 * ($count - 1))}] 0]
+  set earliest [lindex $arrivals 0]
+  set latest [lindex $arrivals end]
+  set spread [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+  set verdict [expr {$spread <= $::env(FLAT_SKEW_LIMIT) ? "PASS" : "MISS"}]
+  puts $report [format "kakisa_wsu-core-skew %s: %.1f ps from 5%% to 95%%, %.1f ps max over %d registers (%.1f to %.1f ps, %s to %s), limit %s ps: %s" \
+    $run [expr {$high - $low}] $spread $count [lindex $earliest 0] [lindex $latest 0] [lindex $earliest 1] \
+    [lindex $latest 1] $::env(FLAT_SKEW_LIMIT) $verdict]
+}
+
+close $report
+file rename -force $::env(FLAT_REPORT).new $::env(FLAT_REPORT)
