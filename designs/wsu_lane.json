@@ -47,6 +47,8 @@
       "+test=disable +exact",
       "+test=reset +exact",
       "+test=mbist +exact",
+      "+test=fields +exact",
+      "+test=search +exact",
       "+test=workload +exact"
     ]
   },

@@ -19,6 +19,7 @@ module lane_tb;
   localparam int RAILED = 8;          // every restored tap at the end of its range
   localparam int AT_PEAK = 9;         // threshold equal to the window's peak power
   localparam int ABOVE_PEAK = 10;     // threshold one above it
+  localparam int MADE = CASES;        // a window made by the bench
 
   localparam int SLOT_BUDGET = 2100;
   localparam int BIST_CYCLES = 1283;
@@ -28,7 +29,10 @@ module lane_tb;
   localparam int WATCHDOG_CYCLES = 400000;
 
   logic [CAPTURE_BITS-1:0] beat_memory [CASES*BEATS];
+  logic [CAPTURE_BITS-1:0] made_beats [BEATS];
   logic [STATE_BITS-1:0]   case_memory [CASES*CASE_WORDS];
+  logic [STATE_BITS-1:0]   restore_words [CASES];   // restored state of each case, as sent
+  logic [STATE_BITS-1:0]   expected_words [CASES];  // the model's write-back of each case
 
   // CLOCK AND RESET
   real  period_ns = 0.714;
@@ -175,6 +179,10 @@ module lane_tb;
     return word[23:16];
   endfunction
 
+  function automatic logic [CAPTURE_BITS-1:0] beat_of(int index, int beat);
+    return (index == MADE) ? made_beats[beat] : beat_memory[index * BEATS + beat];
+  endfunction
+
   task automatic configure(int index);
     logic [STATE_BITS-1:0] word = case_word(index, 1);
     logic [STATE_BITS-1:0] gains = case_word(index, 2);
@@ -221,7 +229,7 @@ module lane_tb;
   endfunction
 
   function automatic void check_state(int index, logic [STATE_BITS-1:0] got);
-    logic [STATE_BITS-1:0] want = case_word(index, 4);
+    logic [STATE_BITS-1:0] want = expected_words[index];
     logic [STATE_BITS-1:0] band = case_word(index, 5);
     int equal_fields = 0;
     longint phase_difference;
@@ -329,7 +337,7 @@ module lane_tb;
 
   task automatic restore_case(int index, int delay, logic [7:0] source);
     tick(delay);
-    send_restore(source, case_word(index, 0));
+    send_restore(source, restore_words[index]);
   endtask
 
   // Restore whose acknowledge must come with stat_waiting at `waiting_level`
@@ -367,7 +375,7 @@ module lane_tb;
     tick((delay < 2) ? 2 : delay);
     while (taken < limit) begin
       cap_valid = (gap == 0);
-      cap_data = beat_memory[index * BEATS + taken];
+      cap_data = beat_of(index, taken);
       if (cap_valid && cap_ready) begin
         if (taken == 0) first = cycle;
         taken++;
@@ -893,6 +901,25 @@ module lane_tb;
     expect_equal(at - started, BIST_CYCLES, "cycles of the MBIST run after the reset");
     expect_equal(bist_fail, 0, "bist_fail after the reset");
     bist_start = 1'b0;
+    tick(3);
+
+    // bist_select falling stops a run, which does not go on when it rises
+    // again, and bist_done stays low until the next start
+    bist_start = 1'b1;
+    tick(400);
+    bist_select = 1'b0;
+    tick(200);
+    bist_select = 1'b1;
+    tick(BIST_CYCLES);
+    if (bist_done) fail("bist_done rose after bist_select had stopped the run");
+    bist_start = 1'b0;
+    tick(3);
+    bist_start = 1'b1;
+    started = cycle;
+    wait_for(SEL_BIST_DONE, "MBIST run after a stopped one", at);
+    expect_equal(at - started, BIST_CYCLES, "cycles of the MBIST run after a stopped one");
+    expect_equal(bist_fail, 0, "bist_fail after a stopped run");
+    bist_start = 1'b0;
 
     // The lane works from the banks MBIST left behind
     bist_select = 1'b0;
@@ -913,6 +940,211 @@ module lane_tb;
     test_mode = 1'b0;
     tick(2);
     run_slot(WARM, 0, 1, 0, at);
+
+    // A window offered in scan test is never written, so a slot that
+    // captures it and leaves scan test before its passes replays the window
+    // that its half held. Halves alternate between slots on an idle lane.
+    configure(SECOND);
+    run_slot(SECOND, 0, 1, 0, at);
+    configure(WARM);
+    test_mode = 1'b1;
+    fork
+      open_slot();
+      restore_case(WARM, 0, case_source(WARM));
+      stream_case(DARK, 0);
+    join
+    tick(2);
+    test_mode = 1'b0;
+    accept_writeback(WARM, case_source(WARM), 0, at);
+    wait_until_idle();
+  endtask
+
+  // PREAMBLE SEARCH REFERENCE
+  // Q(l) of every lag of both windows, from the correlator's definition, for
+  // the beats of a case under the configuration on the cfg ports
+  int search_power [32];
+
+  function automatic void reference_search(int index);
+    int  stages = cfg_seq_long ? 8 : 7;
+    int  length = cfg_seq_long ? 255 : 127;
+    int  shift = (cfg_avg_log2 == 2'd3) ? 2 : int'(cfg_avg_log2);
+    int  span;
+    bit  chips [255];
+    if (cfg_seq_long && shift > 1) begin
+      shift = 1;
+    end
+    span = length << shift;
+
+    for (int n = 0; n < length; n++) begin
+      chips[n] = (n < stages) ? cfg_seq_seed[n] : 1'b0;
+      for (int i = 0; i < stages && n >= stages; i++) begin
+        chips[n] ^= cfg_seq_taps[i] & chips[n - stages + i];
+      end
+    end
+
+    for (int lag = 0; lag < 32; lag++) begin
+      int energy = 0;
+      for (int part = 0; part < 4; part++) begin
+        int sum = 0;
+        for (int n = 0; n < span; n++) begin
+          int sample = lag + 2 * n;
+          logic [CAPTURE_BITS-1:0] beat = beat_of(index, sample / 20);
+          int  value = int'($signed(beat[32 * (sample % 20) + 8 * part +: 8])) >>> 1;
+          bit  chip = (part < 2) ? chips[n % length] : chips[(n + length / 2) % length];
+          int  magnitude;
+          if (chip) begin
+            value = (value == -64) ? 63 : -value;
+          end
+          sum += value;
+          if (n % 16 == 15 || n == span - 1) begin
+            magnitude = ((sum < 0) ? -sum : sum) >> 4;
+            energy += (magnitude * magnitude) >> 3;
+            sum = 0;
+          end
+        end
+      end
+      search_power[lag] = energy >> shift;
+    end
+  endfunction
+
+  function automatic int window_peak(int window);
+    int best = 16 * window;
+    for (int lag = 16 * window + 1; lag < 16 * window + 16; lag++) begin
+      if (search_power[lag] > search_power[best]) begin
+        best = lag;
+      end
+    end
+    return best;
+  endfunction
+
+  // Write-back of a slot that the model has no result for: tag, status and
+  // handshake only
+  task automatic accept_unmodelled(logic [7:0] source, logic [3:0] status, logic [4:0] lag);
+    int seen;
+    wait_for(SEL_WB_VALID, "write-back of a bench-made window", seen);
+    expect_equal(wb_source, source, "wb_source of a bench-made window");
+    expect_equal(wb_status[3:0], status, "wb_status of a bench-made window");
+    expect_equal(wb_state[ST_FLAGS_LSB +: 4], status, "state flags of a bench-made window");
+    expect_equal(wb_state[ST_VALID_BIT], 1, "valid bit of a bench-made window");
+    wb_ready = 1'b1;
+    tick();
+    wb_ready = 1'b0;
+    tick();
+    if (wb_valid || !stat_slot_done) fail("write-back of a bench-made window not ended by wb_ready");
+    expect_equal(stat_detect, 1, "stat_detect of a bench-made window");
+    expect_equal(stat_peak_lag, lag, "stat_peak_lag of a bench-made window");
+  endtask
+
+  // One slot at a given threshold, with the outcome predicted by the
+  // reference. A case whose outcome is the model's own is checked in full.
+  task automatic search_slot(int index, int restore_index, int threshold);
+    logic [STATE_BITS-1:0] restored = restore_words[restore_index];
+    int    first = (restored[ST_TIMING_LSB + 10 +: 6] >= 16) ? 1 : 0;
+    int    first_peak = window_peak(first);
+    int    second_peak = window_peak(1 - first);
+    int    lag;
+    bit    found;
+    int    at;
+    logic [3:0] status;
+    cfg_threshold = 16'(threshold);
+    found = 1'b1;
+    if (search_power[first_peak] >= threshold) begin
+      lag = first_peak;
+      status = {first[0], 2'b00, 1'b1};
+    end else if (search_power[second_peak] >= threshold) begin
+      lag = second_peak;
+      status = {~first[0], 2'b10, 1'b1};
+    end else begin
+      lag = second_peak;
+      found = 1'b0;
+    end
+    $display("NOTE search of case %0d at threshold %0d: peaks %0d at lag %0d and %0d at lag %0d, expect %s at lag %0d",
+             index, threshold, search_power[first_peak], first_peak, search_power[second_peak], second_peak,
+             found ? "detection" : "none", lag);
+
+    fork
+      open_slot();
+      restore_case(restore_index, 1, case_source(restore_index));
+      stream_case(index, 0);
+    join
+    if (!found) begin
+      wait_for(SEL_SLOT_DONE, "end of a slot with no detection", at);
+      expect_equal(stat_detect, 0, "stat_detect of a slot below its threshold");
+      expect_equal(stat_peak_lag, lag, "stat_peak_lag of a slot below its threshold");
+      tick(4);
+    end else if (index == restore_index && case_detected(index) && lag == case_lag(index)) begin
+      accept_writeback(index, case_source(index), 0, at);
+    end else begin
+      accept_unmodelled(case_source(restore_index), status, 5'(lag));
+    end
+    wait_until_idle();
+  endtask
+
+  // Thresholds at and one above the first window's peak, on model cases and
+  // on bench-made windows of full-scale random samples
+  task automatic test_search();
+    int configs [4] = '{WARM, LONG, WARM, LONG};
+    int windows [4] = '{WARM, LONG, MADE, MADE};
+    enable_lane(AT_PEAK);
+    reference_search(AT_PEAK);
+    expect_equal(window_peak(0), case_lag(AT_PEAK), "reference peak lag of the threshold case");
+    expect_equal(search_power[case_lag(AT_PEAK)], cfg_threshold, "reference peak power against the model");
+
+    foreach (configs[k]) begin
+      int index = windows[k];
+      int first;
+      int peak;
+      configure(configs[k]);
+      if (index == MADE) begin
+        for (int beat = 0; beat < BEATS; beat++) begin
+          for (int part = 0; part < CAPTURE_BITS / 8; part++) begin
+            made_beats[beat][8 * part +: 8] = 8'(next_random(256));
+          end
+        end
+      end
+      reference_search(index);
+      first = (restore_words[configs[k]][ST_TIMING_LSB + 10 +: 6] >= 16) ? 1 : 0;
+      peak = search_power[window_peak(first)];
+      search_slot(index, configs[k], peak);
+      search_slot(index, configs[k], peak + 1);
+    end
+    expect_equal(slot_dones, 8, "slot ends in the search test");
+  endtask
+
+  // Restored fields that the lane limits or ignores
+  task automatic test_fields();
+    int cycles;
+    logic [6:0] counts [2] = '{7'd126, 7'd127};
+    enable_lane(WARM);
+
+    // The refine count is held at 127
+    foreach (counts[k]) begin
+      restore_words[WARM][ST_COUNT_LSB +: 7] = counts[k];
+      expected_words[WARM][ST_COUNT_LSB +: 7] = 7'd127;
+      run_slot(WARM, 0, 1, 0, cycles);
+    end
+    restore_words[WARM] = case_word(WARM, 0);
+    expected_words[WARM] = case_word(WARM, 4);
+
+    // With the valid bit clear every other restored field is replaced by the
+    // cold-start values, whatever it holds
+    for (int k = 0; k < STATE_BITS / 16; k++) begin
+      restore_words[COLD][16 * k +: 16] = 16'(next_random(65536));
+    end
+    restore_words[COLD][ST_VALID_BIT] = 1'b0;
+    configure(COLD);
+    run_slot(COLD, 1, 0, 0, cycles);
+    restore_words[COLD] = case_word(COLD, 0);
+
+    // An averaging setting beyond K x L = 625 counts as the largest allowed
+    configure(WARM);
+    cfg_avg_log2 = 2'd3;
+    run_slot(WARM, 0, 2, 0, cycles);
+    configure(LONG);
+    cfg_avg_log2 = 2'd2;
+    run_slot(LONG, 1, 1, 0, cycles);
+    expect_equal(slot_dones, 5, "slot ends in the fields test");
+    expect_equal(wb_rises, 5, "write-backs in the fields test");
   endtask
 
   task automatic test_workload();
@@ -936,6 +1168,10 @@ module lane_tb;
   initial begin
     $readmemh("tests/cases/lane_beats.hex", beat_memory);
     $readmemh("tests/cases/lane_cases.hex", case_memory);
+    for (int index = 0; index < CASES; index++) begin
+      restore_words[index] = case_word(index, 0);
+      expected_words[index] = case_word(index, 4);
+    end
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     verbose = $test$plusargs("verbose");
@@ -954,6 +1190,8 @@ module lane_tb;
       "disable":  test_disable();
       "reset":    test_reset();
       "mbist":    test_mbist();
+      "fields":   test_fields();
+      "search":   test_search();
       "workload": test_workload();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
