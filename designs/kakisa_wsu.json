@@ -92,7 +92,9 @@
       "+test=mbist_tap",
       "+test=mbist_ahb",
       "+test=slots",
-      "+test=windows"
+      "+test=windows",
+      "+test=model",
+      "+test=strobes"
     ]
   },
   "spec": "doc/specification.rst",

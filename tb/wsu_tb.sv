@@ -807,6 +807,8 @@ module wsu_tb;
     logic [STATE_BITS-1:0] state;
     int offsets [LANES] = '{6, 6, 6, 6};
     longint cycles;
+    longint start;
+    int polls;
     logic error;
 
     power_up();
@@ -869,6 +871,25 @@ module wsu_tb;
       ahb_mbist_wait(50000, status, cycles);
       check_mbist_pass(status, "AHB run raced with a command");
     end
+
+    // Every engine starts at once, so a run lasts as long as the top
+    // engine's March C- (10 x 256 cycles) plus its drain, select and
+    // pipeline cycles. Both ends are seen through the same synchronizer.
+    ahb_mbist_request();
+    polls = 0;
+    do begin
+      ahb.read_ok(REG_MBIST_STATUS, status);
+      polls++;
+    end while (!status[MBIST_RUNNING] && polls < 100);
+    start = core_cycles;
+    while (status[MBIST_RUNNING] && polls < 2000) begin
+      ahb.read_ok(REG_MBIST_STATUS, status);
+      polls++;
+    end
+    cycles = core_cycles - start;
+    $display("FIGURE mbist_run_cycles %0d", cycles);
+    check(cycles >= 2560 && cycles <= 2700, $sformatf("MBIST run lasted %0d core cycles", cycles));
+    check_mbist_pass(status, "timed AHB run");
     finish();
   endtask
 
@@ -1048,6 +1069,20 @@ module wsu_tb;
     endcase
   endtask
 
+  // Writes ones and a random word to a register and reads back only the
+  // bits that it lists
+  task automatic check_register(input logic [15:0] address, input logic [31:0] mask);
+    logic [31:0] value;
+    logic [31:0] word;
+    value = 32'hFFFF_FFFF;
+    repeat (2) begin
+      ahb.write_ok(address, value);
+      ahb.read_ok(address, word);
+      check(word == (value & mask), $sformatf("register %h reads %h after %h was written", address, word, value));
+      value = $urandom;
+    end
+  endtask
+
   // FABRIC RESET ALONE
   // In each hclk cycle from the start of a CMD write until its command has
   // ended, with a transfer in the first cycle after the reset ends.
@@ -1064,6 +1099,9 @@ module wsu_tb;
     int sweep = 16;
     int slots = 0;
     int offsets [LANES] = '{2, 9, 12, 17};
+    logic [15:0] unmapped [8] = '{16'h0050, 16'h007C, 16'h00D0, 16'h010C, 16'h0120, 16'h0218, 16'h0270, 16'hFFFC};
+    logic [31:0] command_word;
+    logic okay;
     void'($value$plusargs("sweep=%d", sweep));
 
     power_up();
@@ -1151,6 +1189,79 @@ module wsu_tb;
     check(pair_error == 2'b00 && pair_data[0] == 32'h0000_5A5A && pair_data[1] == 32'h0000_1234,
           $sformatf("pipelined reads gave %h %h, errors %b", pair_data[0], pair_data[1], pair_error));
 
+    // REGISTER MAP
+    // Each RW register keeps the bits that it lists and reads zero elsewhere
+    check_register(REG_CFG_LANE, 32'h0000_000F);
+    check_register(REG_CFG_FRAME, 32'h0000_FFFF);
+    check_register(REG_CFG_SEQUENCE, 32'h0031_FFFF);
+    check_register(REG_CFG_THRESHOLD, 32'h0000_FFFF);
+    check_register(REG_CFG_COLD_CARRIER, 32'hFFFF_FFFF);
+    check_register(REG_CFG_COLD_TAP, 32'h0000_3FFF);
+    check_register(REG_IRQ_ENABLE, 32'h0000_0003);
+    for (int entry = 0; entry < 12; entry++)
+      check_register(REG_CFG_GAIN + 16'(4 * entry), 32'h000F_FFFF);
+    for (int k = 0; k < 20; k++)
+      ahb.write_ok(REG_STAGE + 16'(4 * k), 32'h5A00_0000 ^ (32'(k) * 32'h0101_0101));
+    for (int k = 0; k < 20; k++) begin
+      ahb.read_ok(REG_STAGE + 16'(4 * k), word);
+      check(word == (32'h5A00_0000 ^ (32'(k) * 32'h0101_0101)), $sformatf("STAGE%0d reads %h", k, word));
+    end
+    ahb.write_ok(REG_IRQ_ENABLE, 32'h3);
+
+    // Other sizes, unaligned and unmapped addresses and unused operations
+    // get an ERROR response and change nothing
+    ahb.write_ok(REG_CFG_THRESHOLD, 32'h0000_1357);
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2)
+        continue;
+      ahb.transfer_size = 3'(size);
+      ahb.write(REG_CFG_THRESHOLD, 32'h0000_2468, error);
+      check(error, $sformatf("write with hsize %0d accepted", size));
+      ahb.read(REG_CFG_THRESHOLD, word, error);
+      check(error, $sformatf("read with hsize %0d accepted", size));
+    end
+    ahb.transfer_size = 3'd2;
+    for (int offset = 1; offset < 4; offset++) begin
+      ahb.write(REG_CFG_THRESHOLD + 16'(offset), 32'h0000_2468, error);
+      check(error, $sformatf("write to byte address %h accepted", REG_CFG_THRESHOLD + 16'(offset)));
+    end
+    foreach (unmapped[n]) begin
+      ahb.write(unmapped[n], 32'hFFFF_FFFF, error);
+      check(error, $sformatf("write to unmapped address %h accepted", unmapped[n]));
+      ahb.read(unmapped[n], word, error);
+      check(error, $sformatf("read of unmapped address %h accepted", unmapped[n]));
+    end
+    ahb.read_ok(REG_CFG_THRESHOLD, word);
+    check(word == 32'h0000_1357, $sformatf("CFG_THRESHOLD %h after refused writes", word));
+
+    ahb.read_ok(REG_CMD, command_word);
+    for (int op = 6; op < 8; op++) begin
+      ahb.write(REG_CMD, {16'h0, 8'd40, 5'h0, 3'(op)}, error);
+      check(error, $sformatf("CMD write with op %0d accepted", op));
+    end
+    ahb.read_ok(REG_CMD, word);
+    check(word == command_word, $sformatf("CMD reads %h after unused operations, was %h", word, command_word));
+    ahb.read_ok(REG_STATUS, status);
+    check(status == 0, $sformatf("STATUS %h after unused operations", status));
+
+    // Read-only registers ignore writes
+    ahb.read_ok(REG_RDATA, word);
+    ahb.write(REG_RDATA, ~word, error);
+    ahb.read_ok(REG_RDATA, status);
+    check(status == word, $sformatf("RDATA0 changed from %h to %h by a write", word, status));
+    ahb.read_ok(REG_MBIST_STATUS, word);
+    ahb.write(REG_MBIST_STATUS, 32'hFFFF_FFFF, error);
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    check(status == word, $sformatf("MBIST_STATUS changed from %h to %h by a write", word, status));
+
+    // IDLE and BUSY transfers get OKAY with no wait state and write nothing
+    ahb.idle_transfer(2'b00, 1'b1, REG_CFG_THRESHOLD, okay);
+    check(okay, "IDLE transfer not answered OKAY at once");
+    ahb.idle_transfer(2'b01, 1'b1, REG_CFG_THRESHOLD, okay);
+    check(okay, "BUSY transfer not answered OKAY at once");
+    ahb.read_ok(REG_CFG_THRESHOLD, word);
+    check(word == 32'h0000_1357, $sformatf("CFG_THRESHOLD %h after IDLE and BUSY transfers", word));
+
     // The interrupt follows done, and done clears by writing one
     ahb.write_ok(REG_CMD, {16'h0, 8'd40, 5'h0, OP_LIBRARY_READ});
     wait_not_busy(3000, status);
@@ -1187,6 +1298,19 @@ module wsu_tb;
     tap.shift_dr(64'h1D, 6, captured);
     check(captured[5:0] == 6'h3A, $sformatf("BYPASS scan gave %b", captured[5:0]));
 
+    // Scans that rest in Pause-IR or Pause-DR keep their data
+    tap.shift_ir(64'(IR_IDCODE), IR_LENGTH, captured);
+    tap.shift_paused(1'b0, '0, 32, 13, captured);
+    check(captured[31:0] == IDCODE, $sformatf("IDCODE scan with a pause read %h", captured[31:0]));
+    tap.shift_paused(1'b1, 64'(IR_BYPASS), IR_LENGTH, 2, captured);
+    check(captured[3:0] == 4'b0001, $sformatf("Capture-IR gave %b in a scan with a pause", captured[3:0]));
+    tap.shift_paused(1'b0, 64'h1D, 6, 6, captured);
+    check(captured[5:0] == 6'h3A, $sformatf("BYPASS scan ended from Exit2-DR gave %b", captured[5:0]));
+    tap.shift_paused(1'b1, 64'(IR_IDCODE), IR_LENGTH, 0, captured);
+    check(captured[3:0] == 4'b0001, $sformatf("Capture-IR gave %b in a scan paused before its first bit", captured[3:0]));
+    tap.shift_dr('0, 32, captured);
+    check(captured[31:0] == IDCODE, $sformatf("IDCODE read %h after an instruction scan with a pause", captured[31:0]));
+
     // Shift-DR of MBIST_CTRL with a one shifted in, then TCK stops
     tap.shift_ir(64'(IR_MBIST_CTRL), IR_LENGTH, captured);
     tap.step(1'b1, 1'b0, sample);
@@ -1222,9 +1346,15 @@ module wsu_tb;
     tap.step(1'b0, 1'b0, sample);
     tap_first_scan("TAP reset in the middle of a scan");
 
-    // A TAP start with every lane idle runs. Test-Logic-Reset then clears
-    // the level, and that fall starts nothing.
-    tap_set_level(1'b1, previous);
+    // An update with no bit shifted keeps the captured level, so no run
+    // starts. A one shifted in and updated from Exit2-DR starts a run with
+    // every lane idle. Test-Logic-Reset then clears the level, and that
+    // fall starts nothing.
+    tap.shift_ir(64'(IR_MBIST_CTRL), IR_LENGTH, captured);
+    tap.shift_paused(1'b0, '0, 0, 0, captured);
+    expect_no_mbist(600, "MBIST_CTRL updated with no bit shifted");
+    tap.shift_paused(1'b0, 64'h1, 1, 1, captured);
+    check(captured[0] == 1'b0, "MBIST_CTRL captured a high level before any start");
     fabric_wait(20);
     ahb_mbist_wait(50000, status, cycles);
     check_mbist_pass(status, "TAP run with every lane disabled");
@@ -1541,6 +1671,206 @@ module wsu_tb;
     finish();
   endtask
 
+  // STROBE BURST
+  // Slot 0 is strobed every 40 cycles with frame length 2, so the predicted
+  // slot is always 1 and every enabled lane misses and restores on demand.
+  // Each strobe drops the lanes' previous slot, which is still capturing,
+  // with one overrun. The counts pass 256, so each counter's upper byte
+  // takes its carry. The last slot runs to its end.
+  task automatic run_strobes();
+    int offsets [LANES] = '{5, 11, 14, 17};
+    int strobes = 260;
+    logic [15:0] expected_misses;
+    void'($value$plusargs("strobes=%d", strobes));
+
+    power_up();
+    default_configuration();
+    frame_length = 8'd2;
+    next_slot = 8'd1;
+    for (int lane = 0; lane < LANES; lane++)
+      library_write(8'(70 + lane), learned_state(offsets[lane], 3));
+    schedule_write(8'd0, 32'h4948_4746);
+    schedule_write(8'd1, 32'h4948_4746);
+    commit_configuration();
+
+    for (int n = 0; n < strobes; n++) begin
+      strobe(8'd0);
+      core_wait(38);
+    end
+    slot(8'd0, offsets, 4'h0, 4'hF);
+    core_wait(SLOT_CYCLES);
+    wait_lanes_idle(20);
+
+    expected_misses = 16'(LANES * (strobes + 1));
+    check(demand_fetches == expected_misses,
+          $sformatf("%0d restores fetched on demand for %0d strobes of an unpredicted slot", demand_fetches, strobes + 1));
+    check(resends == 0, $sformatf("%0d resends with no library write", resends));
+    for (int lane = 0; lane < LANES; lane++) begin
+      check(int'(overruns[lane]) == strobes,
+            $sformatf("lane %0d counts %0d overruns for %0d dropped slots", lane, overruns[lane], strobes));
+      check(slots_finished[lane] == 1 && slots_detected[lane] == 1,
+            $sformatf("lane %0d finished %0d and detected %0d slots after the burst", lane, slots_finished[lane],
+                      slots_detected[lane]));
+      check_refined(8'(70 + lane), offsets[lane], 4, 0, "last slot of a strobe burst");
+    end
+    finish();
+  endtask
+
+  // REFERENCE MODEL CASES
+  // Every lane runs every case, so each lane's write-back is held to the
+  // model bit for bit.
+  localparam int CASE_WARM = 0;
+  localparam int CASE_COLD = 1;
+  localparam int CASE_DARK = 2;
+  localparam int CASE_RETRY = 3;
+  localparam int CASE_LONG = 4;
+  localparam int CASE_SECOND = 5;
+  localparam int CASE_RETRY_LOW = 6;
+  localparam int CASE_EDGE = 7;
+  localparam int CASE_RAILED = 8;
+  localparam int CASE_AT_PEAK = 9;
+  localparam int CASE_ABOVE_PEAK = 10;
+
+  // Bench configuration from a case's configuration and gain words
+  task automatic case_configuration(input int index);
+    logic [STATE_BITS-1:0] word;
+    logic [STATE_BITS-1:0] table_word;
+    word = case_word(index, 1);
+    table_word = case_word(index, 2);
+    lane_enables = 4'hF;
+    preamble.taps = word[7:0];
+    preamble.seed = word[15:8];
+    preamble.long_sequence = word[16];
+    average_log2 = word[25:24];
+    threshold = word[47:32];
+    cold_phase = word[63:48];
+    cold_frequency = word[79:64];
+    cold_tap = word[93:80];
+    for (int entry = 0; entry < 12; entry++)
+      gains[entry] = table_word[20*entry +: 20];
+  endtask
+
+  task automatic offer_case(input int lane, input int delay, input int index);
+    case (lane)
+      0: g_capture[0].source.offer(delay, preamble, 0, 1'b0, index);
+      1: g_capture[1].source.offer(delay, preamble, 0, 1'b0, index);
+      2: g_capture[2].source.offer(delay, preamble, 0, 1'b0, index);
+      default: g_capture[3].source.offer(delay, preamble, 0, 1'b0, index);
+    endcase
+  endtask
+
+  // One slot with case cases[L] on lane L, each lane on its own source. The
+  // sources are loaded with the cases' restored states and the slot is
+  // prefetched by a commit, so every restore comes from a buffer.
+  task automatic case_slot(input logic [7:0] index, input int cases [LANES], input string where);
+    logic [7:0] sources [LANES];
+    logic [31:0] row;
+    logic [STATE_BITS-1:0] state;
+    logic [STATE_BITS-1:0] expected;
+    logic [15:0] write_backs_before;
+    logic [15:0] finished_before [LANES];
+    logic [31:0] word;
+    logic [7:0] outcome_status;
+    int detected;
+    int delay;
+
+    for (int lane = 0; lane < LANES; lane++) begin
+      sources[lane] = 8'(128 + 4 * index + lane);
+      row[8*lane +: 8] = sources[lane];
+      library_write(sources[lane], case_word(cases[lane], 0));
+    end
+    schedule_write(index, row);
+    schedule_read(index, word);
+    check(word == row, $sformatf("%s: schedule row %0d reads %h, written %h", where, index, word, row));
+    next_slot = index;
+    commit_configuration();
+    snapshot();
+    write_backs_before = write_backs;
+    finished_before = slots_finished;
+
+    strobe(index);
+    delay = 10 + $urandom_range(6, 0);
+    fork
+      offer_case(0, delay, cases[0]);
+      offer_case(1, delay, cases[1]);
+      offer_case(2, delay, cases[2]);
+      offer_case(3, delay, cases[3]);
+    join
+    core_wait(SLOT_CYCLES - 200);
+    wait_lanes_idle(20);
+
+    detected = 0;
+    ahb.read_ok(REG_RDATA + 16'd44, word);
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected = case_word(cases[lane], 3);
+      outcome_status = expected[23:16];
+      check(slots_finished[lane] == finished_before[lane] + 16'd1,
+            $sformatf("%s: lane %0d finished %0d slots, not one", where, lane, slots_finished[lane] - finished_before[lane]));
+      check(lane_status[12 + lane] === expected[0],
+            $sformatf("%s: lane %0d detection %b for case %0d", where, lane, lane_status[12 + lane], cases[lane]));
+      check(peak_lag[lane] == expected[12:8],
+            $sformatf("%s: lane %0d peak lag %0d for case %0d, model %0d", where, lane, peak_lag[lane], cases[lane],
+                      expected[12:8]));
+      if (expected[0]) begin
+        detected++;
+        check(word[8*lane +: 8] == outcome_status,
+              $sformatf("%s: lane %0d write-back status %h for case %0d, model %h", where, lane, word[8*lane +: 8],
+                        cases[lane], outcome_status));
+      end
+    end
+    check(write_backs == write_backs_before + 16'(detected),
+          $sformatf("%s: %0d write-backs for %0d detections", where, write_backs - write_backs_before, detected));
+    check(demand_fetches == 0, $sformatf("%s: %0d restores fetched on demand", where, demand_fetches));
+
+    // A detection writes the model's state back. Without one the library
+    // keeps the restored state.
+    for (int lane = 0; lane < LANES; lane++) begin
+      expected = case_word(cases[lane], 3);
+      library_read(sources[lane], state);
+      if (expected[0])
+        expected = case_word(cases[lane], 4);
+      else
+        expected = case_word(cases[lane], 0);
+      if (state != expected) begin
+        bench_error($sformatf("%s: lane %0d case %0d source %0d differs from the model", where, lane, cases[lane],
+                              sources[lane]));
+        for (int k = 0; k < 20; k++)
+          if (state[32*k +: 32] != expected[32*k +: 32])
+            $display("  word %0d: %h, model %h", k, state[32*k +: 32], expected[32*k +: 32]);
+      end
+    end
+  endtask
+
+  // MODEL CASES AT THE TOP
+  // Six slots rotate the base configuration's cases over the lanes, then
+  // one slot for each other configuration runs its case on all four lanes
+  // at once, so their write-backs arrive in the same cycle.
+  task automatic run_model();
+    int rotation [6] = '{CASE_WARM, CASE_RETRY, CASE_SECOND, CASE_RAILED, CASE_RETRY_LOW, CASE_DARK};
+    int alone [5] = '{CASE_LONG, CASE_EDGE, CASE_COLD, CASE_AT_PEAK, CASE_ABOVE_PEAK};
+    int cases [LANES];
+
+    $readmemh("tests/cases/lane_beats.hex", case_beats);
+    $readmemh("tests/cases/lane_cases.hex", case_words);
+    power_up();
+    default_configuration();
+    frame_length = 8'd16;
+    case_configuration(CASE_WARM);
+
+    for (int slot_number = 0; slot_number < 6; slot_number++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        cases[lane] = rotation[(lane + slot_number) % 6];
+      case_slot(8'(slot_number), cases, $sformatf("rotation %0d", slot_number));
+    end
+
+    for (int k = 0; k < 5; k++) begin
+      case_configuration(alone[k]);
+      cases = '{alone[k], alone[k], alone[k], alone[k]};
+      case_slot(8'(6 + k), cases, $sformatf("case %0d on every lane", alone[k]));
+    end
+    finish();
+  endtask
+
   // TESTS
   initial begin
     #1;
@@ -1554,6 +1884,8 @@ module wsu_tb;
       "mbist_ahb": run_mbist_ahb();
       "slots": run_slots();
       "windows": run_windows();
+      "model": run_model();
+      "strobes": run_strobes();
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
         finish();

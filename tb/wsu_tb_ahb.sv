@@ -25,6 +25,7 @@ module wsu_tb_ahb
   int write_wait_misses;   // OKAY writes without exactly one wait state
   int read_wait_misses;    // OKAY reads without exactly one wait state
   int wait_limit = 2000;
+  logic [2:0] transfer_size = 3'd2;   // hsize of the following transfers
 
   // The unit is the only slave, so its own ready closes the loop.
   assign hready = hreadyout;
@@ -67,7 +68,7 @@ module wsu_tb_ahb
     haddr = address;
     htrans = NONSEQ;
     hwrite = write;
-    hsize = 3'd2;
+    hsize = transfer_size;
     waits = 0;
     do begin
       wait_ready(ready_seen);
@@ -148,6 +149,27 @@ module wsu_tb_ahb
         end
       end while (!ready_seen);
     end
+  endtask
+
+  // An IDLE or BUSY transfer to the unit: OKAY with no wait state, so
+  // hreadyout stays high and hresp low in the following cycle
+  task automatic idle_transfer(input logic [1:0] kind, input logic write, input logic [15:0] address,
+                               output logic okay);
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = kind;
+    hwrite = write;
+    hsize = 3'd2;
+    @(posedge hclk);
+    #(DRIVE_DELAY);
+    hsel = 1'b0;
+    htrans = IDLE;
+    hwrite = 1'b0;
+    @(negedge hclk);
+    okay = hreadyout && !hresp;
+    @(posedge hclk);
   endtask
 
   task automatic write(input logic [15:0] address, input logic [31:0] data, output logic error);

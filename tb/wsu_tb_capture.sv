@@ -21,8 +21,10 @@ module wsu_tb_capture
   end
 
   // A window starts delay cycles after the call. The preamble begins offset
-  // T/2 samples after the first sample of the window.
-  task automatic offer(input int delay, input preamble_t preamble, input int offset, input logic dark);
+  // T/2 samples after the first sample of the window. With a case index of
+  // zero or more, the window is that reference model case's beats instead.
+  task automatic offer(input int delay, input preamble_t preamble, input int offset, input logic dark,
+                       input int model_case = -1);
     logic [MAX_SEQUENCE-1:0] chips;
     int length;
     int window_cycles;
@@ -39,7 +41,10 @@ module wsu_tb_capture
     while (window_beats < WINDOW_BEATS && !abort) begin
       #(DRIVE_DELAY);
       cap_valid = 1'b1;
-      cap_data = window_beat(chips, length, preamble, offset, window_beats, dark);
+      if (model_case >= 0)
+        cap_data = case_beats[model_case * WINDOW_BEATS + window_beats];
+      else
+        cap_data = window_beat(chips, length, preamble, offset, window_beats, dark);
       @(negedge clk);
       taken = cap_ready;
       @(posedge clk);

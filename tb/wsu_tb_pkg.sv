@@ -76,6 +76,20 @@ package wsu_tb_pkg;
   // flop of the unit take the new value at that same edge.
   localparam real DRIVE_DELAY = 0.05;
 
+  // REFERENCE MODEL CASES
+  // The lane cases of the reference model, each a window of 64 beats and six
+  // words: restored state, configuration, gain table, expected outcome,
+  // expected write-back and tolerance.
+  localparam int CASES = 11;
+  localparam int CASE_WORDS = 6;
+
+  logic [BEAT_BITS-1:0]  case_beats [CASES*WINDOW_BEATS];
+  logic [STATE_BITS-1:0] case_words [CASES*CASE_WORDS];
+
+  function automatic logic [STATE_BITS-1:0] case_word(input int index, input int word);
+    return case_words[index * CASE_WORDS + word];
+  endfunction
+
   // ERROR COUNT
   int errors = 0;
 

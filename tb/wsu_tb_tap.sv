@@ -80,6 +80,50 @@ module wsu_tb_tap
     step(1'b0, 1'b0, sample);
   endtask
 
+  // A scan that rests in Pause-xR after pause_at bits. With pause_at zero it
+  // leaves Capture-xR straight for Exit1-xR, and with pause_at equal to the
+  // length it ends from Exit2-xR through Update-xR, so no bit is shifted
+  // after the pause. tdo_oe must be low in the pause.
+  task automatic shift_paused(input logic instruction, input logic [63:0] data_in, input int length,
+                              input int pause_at, output logic [63:0] data_out);
+    logic sample;
+
+    data_out = '0;
+    step(1'b1, 1'b0, sample);
+    if (instruction)
+      step(1'b1, 1'b0, sample);
+    step(1'b0, 1'b0, sample);
+    if (pause_at == 0)
+      step(1'b1, 1'b0, sample);
+    else
+      step(1'b0, 1'b0, sample);
+
+    for (int i = 0; i < pause_at; i++) begin
+      step(i == pause_at - 1, data_in[i], sample);
+      data_out[i] = sample;
+    end
+
+    step(1'b0, 1'b0, sample);
+    repeat (3) begin
+      step(1'b0, 1'b0, sample);
+      if (tdo_oe !== 1'b0) begin
+        enable_errors++;
+        bench_error("tdo_oe asserted in a pause state");
+      end
+    end
+    step(1'b1, 1'b0, sample);
+
+    if (pause_at < length) begin
+      step(1'b0, 1'b0, sample);
+      for (int i = pause_at; i < length; i++) begin
+        step(i == length - 1, data_in[i], sample);
+        data_out[i] = sample;
+      end
+    end
+    step(1'b1, 1'b0, sample);
+    step(1'b0, 1'b0, sample);
+  endtask
+
   task automatic shift_ir(input logic [63:0] value, input int length, output logic [63:0] captured);
     shift(1'b1, value, length, captured);
   endtask
