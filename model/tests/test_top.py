@@ -1,3 +1,5 @@
+import random
+
 import pytest
 
 from wsu_model.top import FULL, HELD, ISSUED, LANES, Library, SoftBitBus
@@ -14,6 +16,10 @@ def library_with_schedule(frame_length=8):
 
 def restores_at(library, start):
     return sorted((r.cycle - start, r.lane, r.source, r.data) for r in library.restores if r.cycle >= start)
+
+
+def grant_order(library):
+    return [(cycle, request.kind, request.lane) for cycle, request in library.grants]
 
 
 # RESTORE LATENCY
@@ -96,18 +102,6 @@ def test_host_and_write_back_last_granted_stays():
     assert library.states[42] == 0xF00
 
 
-def test_write_in_the_landing_cycle_wins():
-    library = library_with_schedule()
-    library.commit(1)
-    library.step()
-    granted = [r for c, r in library.grants if r.kind == "read"]
-    assert granted and granted[0].lane == 0
-    library.write_back(2, library.buffers[0].source, 0xBEEF)
-    library.run(8)
-    assert library.buffers[0].state == FULL
-    assert library.buffers[0].data == 0xBEEF
-
-
 def test_read_after_a_write_sees_it():
     library = library_with_schedule()
     library.write_back(1, library.source_of(1, 3), 0xCAFE)
@@ -115,6 +109,120 @@ def test_read_after_a_write_sees_it():
     library.commit(1)
     library.run(10)
     assert library.buffers[3].data == 0xCAFE
+
+
+# WRITE AFTER A READ
+def test_write_back_during_a_read_access_is_written_one_cycle_later():
+    library = library_with_schedule()
+    library.commit(1)
+    library.step()
+    source = library.source_of(1, 0)
+    library.write_back(2, source, 0xBEEF)
+    written_in = None
+    for _ in range(8):
+        cycle = library.cycle
+        library.step()
+        if written_in is None and library.states[source] == 0xBEEF:
+            written_in = cycle
+    assert grant_order(library) == [(0, "read", 0), (2, "write", 2), (3, "read", 1), (4, "read", 2),
+                                    (5, "read", 3)]
+    assert written_in == 3
+    assert library.buffers[0].state == FULL
+    assert library.buffers[0].data == 0xBEEF
+
+
+def test_empty_cycle_goes_to_no_lower_requester():
+    library = library_with_schedule()
+    library.commit(1)
+    library.step()
+    library.host_write(50, 0xF00)
+    library.write_back(3, 60, 0x333)
+    library.run(10)
+    # the host write waits for the prefetch reads and then for an empty cycle of its own
+    assert grant_order(library) == [(0, "read", 0), (2, "write", 3), (3, "read", 1), (4, "read", 2),
+                                    (5, "read", 3), (7, "write", -1)]
+    assert (library.states[50], library.states[60]) == (0xF00, 0x333)
+
+
+def test_demand_reads_go_before_a_waiting_write_back():
+    library = library_with_schedule()
+    start = library.cycle
+    library.strobe(5)
+    library.run(8)
+    library.write_back(1, 70, 0x111)
+    library.run(10)
+    assert grant_order(library) == [(7, "read", 0), (8, "read", 1), (9, "read", 2), (10, "read", 3),
+                                    (12, "write", 1)]
+    assert [r[0] for r in restores_at(library, start)] == [10, 11, 12, 13]
+
+
+def test_demand_read_arriving_in_the_empty_cycle_goes_first():
+    library = library_with_schedule()
+    library.enables = 0b0111
+    library.strobe(5)
+    library.run(5)
+
+    # lane 3 enabled after the strobe
+    library.enables = 0b1111
+    library.commit(1)
+    library.step()
+    library.write_back(0, 80, 0x800)
+    library.run(8)
+    # cycle 6 is empty, the demand read of cycle 7 goes first, and the write waits for another empty cycle
+    assert grant_order(library) == [(5, "read", 3), (7, "read", 0), (8, "read", 1), (9, "read", 2),
+                                    (11, "write", 0)]
+
+
+def test_prefetch_hit_after_a_write_back_between_the_reads():
+    library = library_with_schedule()
+    library.commit(3)
+    library.step()
+    written = library.source_of(3, 2)
+    library.write_back(0, written, 0xABCD)
+    for _ in range(12):
+        if all(buffer.state == FULL for buffer in library.buffers):
+            break
+        library.step()
+    # the empty cycle puts the last prefetch read one cycle later
+    assert library.cycle == 8
+    start = library.cycle
+    library.strobe(3)
+    library.run(5)
+    got = restores_at(library, start)
+    assert [r[0] for r in got] == [3, 3, 3, 3]
+    assert [data for _, _, _, data in got] == [(12 << 8) | 0xA5, (13 << 8) | 0xA5, 0xABCD, (15 << 8) | 0xA5]
+
+
+@pytest.mark.parametrize("seed", range(12))
+def test_random_traffic_keeps_writes_off_the_landing_cycles(seed):
+    rng = random.Random(seed)
+    library = library_with_schedule()
+    sources = sorted({library.source_of(slot, lane) for slot in range(8) for lane in range(LANES)})
+    slot = 0
+    for cycle in range(800):
+        traffic = cycle < 700
+        if traffic and rng.random() < 0.12:
+            library.write_back(rng.randrange(LANES), rng.choice(sources), rng.getrandbits(20))
+        if traffic and rng.random() < 0.04:
+            library.host_write(rng.choice(sources), rng.getrandbits(20))
+        if traffic and rng.random() < 0.03:
+            library.commit(rng.randrange(8))
+        busy = any(buffer.state in (ISSUED, HELD) for buffer in library.buffers)
+        if traffic and not busy and rng.random() < 0.03:
+            library.strobe(slot)
+            slot = library.predicted(slot)
+        for restore in library.restores:
+            if restore.cycle == cycle - 1:
+                library.acknowledge(restore.lane)
+        library.step()
+        for buffer in library.buffers:
+            if buffer.state in (FULL, HELD):
+                assert buffer.data == library.states[buffer.source]
+    reads = {cycle for cycle, request in library.grants if request.kind == "read"}
+    writes = {cycle for cycle, request in library.grants if request.kind == "write"}
+    assert writes and reads
+    assert not {cycle - 1 for cycle in writes} & reads
+    assert library.requests == []
 
 
 # RESENDS TO A WAITING SLOT

@@ -33,7 +33,6 @@ class Buffer:
     data: int = 0
     demand: bool = False
     resend: bool = False
-    snooped: int = -1
 
 
 @dataclass
@@ -56,7 +55,7 @@ class Restore:
 
 
 class Library:
-    """One access a cycle: grant, access, then read data lands."""
+    """One access a cycle: grant, access, then read data lands on the shared library data bus."""
 
     def __init__(self, frame_length=256, enables=0xF):
         self.states = [0] * SOURCES
@@ -160,28 +159,44 @@ class Library:
     # ONE CYCLE
     def step(self):
         access = self.accesses.pop(self.cycle, None)
-        if access is not None and access.kind == "write":
-            self._write(access.source, access.data)
-        elif access is not None:
+        landing = self.landings.pop(self.cycle, None)
+        writing = access is not None and access.kind == "write"
+        reading = access is not None and access.kind == "read"
+
+        # LIBRARY DATA BUS
+        if writing and landing is not None:
+            raise RuntimeError(f"cycle {self.cycle}: write data meets landing read data")
+        if writing:
+            library_data = access.data
+        elif landing is not None:
+            library_data = landing[2]
+        else:
+            library_data = 0
+
+        if writing:
+            self._write(access.source, library_data)
+        elif reading:
             # the macros are read in the access cycle
             self.landings[self.cycle + 1] = (access.lane, access.source, self.states[access.source])
 
-        landing = self.landings.pop(self.cycle, None)
         if landing is not None:
-            lane, source, data = landing
+            lane, source, _ = landing
             buffer = self.buffers[lane]
             if buffer.state == FILLING and buffer.source == source:
-                # a write snooped in this same cycle wins over the read data
-                if buffer.snooped != self.cycle:
-                    buffer.data = data
+                buffer.data = library_data
                 buffer.state = FULL
                 if buffer.demand:
                     self._issue(lane, self.cycle + 1)
 
+        # GRANT
+        # A write chosen while a read is in its access cycle would meet that read's data on the bus in the
+        # next cycle. The cycle stays empty, and no lower requester takes it.
         eligible = [r for r in self.requests if r.eligible <= self.cycle]
-        if eligible:
-            request = min(eligible, key=lambda r: (r.priority, r.eligible,
-                                                  r.lane if r.lane >= 0 else LANES, r.order))
+        request = min(eligible, default=None, key=lambda r: (r.priority, r.eligible,
+                                                            r.lane if r.lane >= 0 else LANES, r.order))
+        if request is not None and request.kind == "write" and reading:
+            request = None
+        if request is not None:
             self.requests.remove(request)
             self.grants.append((self.cycle, request))
             self.accesses[self.cycle + WRITE_ACCESS] = request
@@ -195,7 +210,6 @@ class Library:
             if buffer.source != source or buffer.state not in (FILLING, FULL, ISSUED, HELD):
                 continue
             buffer.data = data
-            buffer.snooped = self.cycle
             if buffer.state == ISSUED:
                 buffer.resend = True
             elif buffer.state == HELD:
