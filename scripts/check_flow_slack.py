@@ -5,7 +5,7 @@ import re
 import sys
 from pathlib import Path
 
-STAGES = ["route_stage.txt", "5_global_route.rpt", "cts_stage.txt", "3_detailed_place.rpt"]
+STAGES = ["final_stage.txt", "route_stage.txt", "5_global_route.rpt", "cts_stage.txt", "3_detailed_place.rpt"]
 FIGURES = {
     "setup": re.compile(r"^worst slack max (-?\d+(?:\.\d+)?)\s*$"),
     "hold": re.compile(r"^worst slack min (-?\d+(?:\.\d+)?)\s*$"),
@@ -73,7 +73,7 @@ def main():
             failures += 1
     # ROUTER VIOLATIONS
     drc = args.reports / "5_route_drc.rpt"
-    if stage == "route_stage.txt":
+    if stage in ("final_stage.txt", "route_stage.txt"):
         if not drc.is_file():
             print(f"FAIL {args.level}: routed, but {drc} is missing")
             return 1
