@@ -236,15 +236,15 @@ flat-timing: $(GATE_LANE)/wsu_lane.v $(GATE_TOP)/kakisa_wsu.v
 	mkdir -p $(GATE_CHECKS)/flat
 	rm -f $(GATE_CHECKS)/flat/*.txt
 	status=0; \
-	for mode in $(CHECK_MODES); do \
-	  for corner in slow fast; do \
+	for mode in $(FLAT_MODES); do \
+	  for corner in $(FLAT_CORNERS); do \
 	    if [ $$corner = slow ]; then libs="$(CHECK_SLOW_LIBS) $(CHECK_MACRO_LIBS)"; \
 	    else libs="$(CHECK_FAST_LIBS) $(CHECK_MACRO_LIBS)"; fi; \
 	    FLAT_LIBS="$$libs" FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=constraints/kakisa_wsu/$$mode.sdc \
 	      FLAT_LANE_NETLIST=$(GATE_LANE)/wsu_lane.v FLAT_TOP_NETLIST=$(GATE_TOP)/kakisa_wsu.v \
 	      FLAT_LANE_SPEF=$(GATE_LANE)/wsu_lane.spef FLAT_TOP_SPEF=$(GATE_TOP)/kakisa_wsu.spef \
 	      FLAT_LANE_DB="$$(cat $(GATE_LANE)/database.txt)" FLAT_TOP_DB="$$(cat $(GATE_TOP)/database.txt)" \
-	      FLAT_TOP_PARASITICS=$$(cut -d' ' -f2 $(GATE_TOP)/database.txt) FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
+	      FLAT_SKEW_LIMIT=$(FLAT_SKEW_LIMIT) \
 	      FLAT_REPORT=$(GATE_CHECKS)/flat/$${mode}_$$corner.txt \
 	      $(LAYPNR_CHECKS) -threads $(THREADS) -exit scripts/flat_timing.tcl \
 	      > $(GATE_CHECKS)/flat/$${mode}_$$corner.log 2>&1; \
@@ -252,5 +252,5 @@ flat-timing: $(GATE_LANE)/wsu_lane.v $(GATE_TOP)/kakisa_wsu.v
 	    else echo "FLAT $$mode $$corner: no result, see $(GATE_CHECKS)/flat/$${mode}_$$corner.log"; status=1; fi; \
 	  done; \
 	done; \
-	if grep -q ': MISS$$' $(GATE_CHECKS)/flat/*.txt; then status=1; fi; \
+	if grep -qs ': MISS$$' $(GATE_CHECKS)/flat/*.txt; then status=1; fi; \
 	exit $$status
