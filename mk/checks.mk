@@ -63,6 +63,8 @@ GATE_TOP := $(GATE_CHECKS)/kakisa_wsu
 GATE_CELL_MODELS := $(GATE_CHECKS)/cells/models.f
 GATE_FAULT_MODELS := tb/gate/fault/fakeram7_128x64.sv tb/models/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
 FLAT_SKEW_LIMIT := 120
+FLAT_MODES ?= func shift capture mbist
+FLAT_CORNERS ?= slow fast
 
 .PHONY: checks
 checks: reset-sim shift-sim check-targets-case check-targets mbist-sim mbist-sim-fault flat-timing

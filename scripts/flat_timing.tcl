@@ -18,7 +18,7 @@ foreach lane $lanes {
 
 set run "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
 set report [open $::env(FLAT_REPORT).new w]
-puts $report "FLAT $run: [llength $lanes] lanes, top parasitics $::env(FLAT_TOP_PARASITICS), top $::env(FLAT_TOP_DB), lane $::env(FLAT_LANE_DB)"
+puts $report "FLAT $run: [llength $lanes] lanes, top from $::env(FLAT_TOP_DB), lane from $::env(FLAT_LANE_DB)"
 
 # SETUP AND HOLD
 foreach {check side} {setup max hold min} {
