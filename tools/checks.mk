@@ -201,25 +201,32 @@ $(GATE_TOP)/kakisa_wsu.v: $(TOP_LATEST_DB)
 	$(call gate_views,kakisa_wsu,$(TOP_LATEST_DB))
 
 # GATE-LEVEL MBIST
-# The top's netlist runs with its four lanes as netlists and the macros' models. A level whose layout is older
-# than its synthesis, as while the layout is re-run, runs as its synthesized netlist instead.
-newer_than_synthesis = $(shell [ -n "$(1)" ] && [ "$(1)" -nt "$(2)" ] && echo yes)
-MBIST_LANE_NETLIST = $(if $(call newer_than_synthesis,$(LANE_LATEST_DB),$(LANE_SYNTH)/wsu_lane.v),$(GATE_LANE)/wsu_lane.v,$(LANE_SYNTH)/wsu_lane.v)
-MBIST_TOP_NETLIST = $(if $(call newer_than_synthesis,$(TOP_LATEST_DB),$(TOP_SYNTH)/kakisa_wsu.v),$(GATE_TOP)/kakisa_wsu.v,$(TOP_SYNTH)/kakisa_wsu.v)
+# The top's netlist runs with its four lanes as netlists and the macros' models. A level whose layout was built
+# from another netlist than its current synthesis, as while the layout is re-run, runs as its synthesized
+# netlist instead. The layout keeps a copy of the netlist that it started from.
+# The synthesized netlists are taken as they stand, and never rebuilt from here.
+layout_current = $(and $(2),$(shell cmp -s $(BUILD)/$(1)/flow/results/1_2_yosys.v $(3) && echo yes))
+LANE_SYNTH_NETLIST := $(BUILD)/wsu_lane/synth/wsu_lane.v
+TOP_SYNTH_NETLIST := $(BUILD)/kakisa_wsu/synth/kakisa_wsu.v
+MBIST_LANE_NETLIST := $(if $(call layout_current,wsu_lane,$(LANE_LATEST_DB),$(LANE_SYNTH_NETLIST)),$(GATE_LANE)/wsu_lane.v,$(LANE_SYNTH_NETLIST))
+MBIST_TOP_NETLIST := $(if $(call layout_current,kakisa_wsu,$(TOP_LATEST_DB),$(TOP_SYNTH_NETLIST)),$(GATE_TOP)/kakisa_wsu.v,$(TOP_SYNTH_NETLIST))
+MBIST_NETLISTS := $(MBIST_LANE_NETLIST) $(MBIST_TOP_NETLIST)
 
 GATE_POPPY_FILES = -nospecify -f $(GATE_CELL_MODELS) rtl/common/wsu_pkg.sv $(MBIST_LANE_NETLIST) $(MBIST_TOP_NETLIST) \
   tb/gate/mbist_tap_gate_tb.sv --top mbist_tap_gate_tb
 
 .PHONY: mbist-sim mbist-sim-fault
 
-mbist-sim: $(GATE_CELL_MODELS) $(MBIST_LANE_NETLIST) $(MBIST_TOP_NETLIST)
+mbist-sim: $(GATE_CELL_MODELS) $(filter $(GATE_CHECKS)/%,$(MBIST_NETLISTS))
 	@echo "lane $(MBIST_LANE_NETLIST), top $(MBIST_TOP_NETLIST)"
+	@test -s $(MBIST_LANE_NETLIST) -a -s $(MBIST_TOP_NETLIST) || { echo "a netlist is missing"; exit 1; }
 	@$(call run_check,$(GATE_CHECKS)/mbist.log,MBIST GATE PASS,$(CHECK_POPPY) --cache $(GATE_CHECKS)/poppy_mbist \
 	  $(TOP_MACRO_MODELS) $(GATE_POPPY_FILES))
 
 # The same run with one bit of lane 2's bank 3 stuck must fail on that macro alone (fail bit 23).
-mbist-sim-fault: $(GATE_CELL_MODELS) $(MBIST_LANE_NETLIST) $(MBIST_TOP_NETLIST)
+mbist-sim-fault: $(GATE_CELL_MODELS) $(filter $(GATE_CHECKS)/%,$(MBIST_NETLISTS))
 	@echo "lane $(MBIST_LANE_NETLIST), top $(MBIST_TOP_NETLIST)"
+	@test -s $(MBIST_LANE_NETLIST) -a -s $(MBIST_TOP_NETLIST) || { echo "a netlist is missing"; exit 1; }
 	mkdir -p $(GATE_CHECKS)
 	$(CHECK_POPPY) --cache $(GATE_CHECKS)/poppy_mbist_fault $(GATE_FAULT_MODELS) $(GATE_POPPY_FILES) \
 	  +stuck_lane=2 +stuck_bank=3 +stuck_bit=17 +stuck_value=1 > $(GATE_CHECKS)/mbist_fault.log 2>&1; \
