@@ -8,13 +8,15 @@ set outside [at_mean_arrival clk]
 # between its pin and its boundary register.
 # The capture ports run straight to top pins that lie over the lane's own, so they take the top's 285 ps
 # plus 15 ps of wire and the 30 ps mismatch.
-# For hold, outputs stay valid 30 ps past the edge for a top register clocked late, and inputs need no
-# margin because the top's clock-to-output covers an early top register.
+# For hold, outputs stay valid 30 ps past the edge for a top register clocked late, and inputs from top
+# registers need no margin because their clock-to-output covers an early top register. Capture inputs come
+# straight from the top's pins with no register between, so they may change 30 ps before the mean edge. The
+# lane takes that hold margin behind its own pins, since the top has no rows between its pins and the lane.
 
 # CAPTURE
 set capture_inputs [get_ports {cap_valid cap_data*}]
 set_input_delay {*}$outside -max 330 $capture_inputs
-set_input_delay {*}$outside -min 0 $capture_inputs
+set_input_delay {*}$outside -min -30 $capture_inputs
 set_output_delay {*}$outside -max 330 [get_ports cap_ready]
 set_output_delay {*}$outside -min -30 [get_ports cap_ready]
 
