@@ -223,6 +223,21 @@ foreach members $chains {
     lappend lines "  lockup $latch_name $previous_domain"
     incr chain_lockups
   }
+
+  # The flow buffers the ports before the chains exist, so each scan output
+  # gets its own buffer beside its pin. It is kept from later buffer removal.
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)] "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block "scan_out_buffer_${chain}_y"]
+  [$buffer findITerm Y] connect $net
+  set pin_box [[$block findBTerm $out_port] getBBox]
+  set core [$block getCoreArea]
+  set margin [expr {2 * $dbu}]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   connect_output_port $block $out_port $net
 
   puts $report "chain $chain scan_in\[$chain\] $out_port [llength $members] $chain_lockups"
