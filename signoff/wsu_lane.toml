@@ -64,14 +64,31 @@ load_ff = 4.0
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
-reason = "asynchronous reset pin, taken through the lane's own synchronizer"
+modes = ["func", "capture", "mbist"]
+reason = "asynchronous reset pin, taken through the lane's own synchronizer, which no test mode bypasses"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch at the end of each scan chain, added by the layout flow's stitching"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_cold_phase[10]", "cfg_cold_phase[11]", "cfg_cold_phase[12]", "cfg_cold_phase[13]",
+  "restore_state[570]", "restore_state[571]", "restore_state[572]", "restore_state[573]"]
+reason = "of the integer offset (timing phase bits 15:10) pass 1 needs only whether it is 16 or more, which picks the search window, and the search finds the offset again"
+
+[[allow]]
+what = "unread_input"
+names = ["restore_state[632]", "restore_state[633]", "restore_state[634]", "restore_state[635]",
+  "restore_state[636]", "restore_state[637]", "restore_state[638]", "restore_state[639]"]
+reason = "the flags byte of a restored state is written back with each slot's new status and never read on restore"
 
 # MACROS
 [[macro]]
