@@ -223,16 +223,24 @@ mbist-sim: $(GATE_CELL_MODELS) $(filter $(GATE_CHECKS)/%,$(MBIST_NETLISTS))
 	@$(call run_check,$(GATE_CHECKS)/mbist.log,MBIST GATE PASS,$(CHECK_POPPY) --cache $(GATE_CHECKS)/poppy_mbist \
 	  $(TOP_MACRO_MODELS) $(GATE_POPPY_FILES))
 
-# The same run with one bit of lane 2's bank 3 stuck must fail on that macro alone (fail bit 23).
+# The same run with one read bit stuck must fail on that macro alone: lane 2's bank 3 is fail bit 23, and
+# library macro 2 is fail bit 42.
+MBIST_FAULTS := lane:+stuck_lane=2+stuck_bank=3+stuck_bit=17+stuck_value=1:23 \
+  library:+stuck_library=2+stuck_bit=100+stuck_value=0:42
+
 mbist-sim-fault: $(GATE_CELL_MODELS) $(filter $(GATE_CHECKS)/%,$(MBIST_NETLISTS))
 	@echo "lane $(MBIST_LANE_NETLIST), top $(MBIST_TOP_NETLIST)"
 	@test -s $(MBIST_LANE_NETLIST) -a -s $(MBIST_TOP_NETLIST) || { echo "a netlist is missing"; exit 1; }
 	mkdir -p $(GATE_CHECKS)
-	$(CHECK_POPPY) --cache $(GATE_CHECKS)/poppy_mbist_fault $(GATE_FAULT_MODELS) $(GATE_POPPY_FILES) \
-	  +stuck_lane=2 +stuck_bank=3 +stuck_bit=17 +stuck_value=1 > $(GATE_CHECKS)/mbist_fault.log 2>&1; \
-	  status=$$?; grep -E '^(FAULT|MBIST GATE|FIGURE)' $(GATE_CHECKS)/mbist_fault.log; \
-	  [ $$status -ne 0 ] && ! grep -q '^MBIST GATE PASS' $(GATE_CHECKS)/mbist_fault.log \
-	  && grep -q 'failing macros: 23 (lane 2 bank 3)$$' $(GATE_CHECKS)/mbist_fault.log
+	for fault in $(MBIST_FAULTS); do \
+	  name=$$(echo $$fault | cut -d: -f1); plusargs=$$(echo $$fault | cut -d: -f2 | sed 's/+/ +/g'); \
+	  macro=$$(echo $$fault | cut -d: -f3); log=$(GATE_CHECKS)/mbist_fault_$$name.log; \
+	  $(CHECK_POPPY) --cache $(GATE_CHECKS)/poppy_mbist_fault $(GATE_FAULT_MODELS) $(GATE_POPPY_FILES) $$plusargs \
+	    > $$log 2>&1; \
+	  status=$$?; grep -E '^(FAULT|MBIST GATE)' $$log; \
+	  [ $$status -ne 0 ] && ! grep -q '^MBIST GATE PASS' $$log \
+	    && grep -q "failing macros: $$macro ([a-z0-9 ]*)\$$" $$log || exit 1; \
+	done
 
 # FLAT TIMING
 # Every mode at each corner is its own session. The fast corner reuses the slow corner's parasitics, and the
