@@ -1,8 +1,8 @@
 Gate-level checks of the first full pass
 ========================================
 
-We ran the project's own gate-level checks on the netlists in ``build/`` at
-commit 074d027. The lane's latest stage was its final database
+We ran the project's own gate-level checks on the netlists in ``build/`` with the
+scripts of commit fb79364. The lane's latest stage was its final database
 (``6_final.odb``, routed, 118,353 cells without fill and taps, extracted
 parasitics). The top's latest stage was its placement (``3_place.odb``,
 67,575 cells, no clock tree), which is older than the top's synthesized
@@ -38,6 +38,10 @@ instruction scan of the start, as the RTL bench does.
      - final
      - fail on macro 23 alone, as expected
      - 6,078
+   * - synthesized, library macro 2 read bit 100 stuck at 0
+     - final
+     - fail on macro 42 alone, as expected
+     - 6,078
 
 The placed top fails because it was built from the RTL that timed the delayed
 acknowledge clear in ``wsu_host`` with a counter (``u_host.reset_age``). That
@@ -52,7 +56,9 @@ synthesized netlist. It prints which it took. For this run that gave the
 lane's final netlist and the top's synthesized netlist. The figure for the placed top will come
 when the top is laid out again from the current synthesis.
 
-The RTL bench gives the same 6,078 cycles. The limit is 50,000.
+The RTL bench gives the same 6,078 cycles, against a limit of 50,000. The
+count moves in steps of one status scan (about 1,900 core cycles). Each run
+simulates about 512,000 cells and took about 25 s on one core.
 
 Reset and scan shift simulations
 --------------------------------
@@ -78,6 +84,10 @@ Reset and scan shift simulations
    * - ``shift-sim-top``
      - top stitched from ``3_place.odb``, lanes from ``6_final.odb``
      - pass, 24 top chains of 487 to 488 flops and 160 lane chains
+
+``make`` synthesized the lane again for its netlist run, because an
+assertion-only change to the lane's RTL was newer than its netlist. The new
+netlist is byte for byte the one that the lane's layout started from.
 
 The top's RTL run fails on an assertion, not on an output. The arbiter's
 assertion is disabled only by ``reset``, which is unknown at the first clock
@@ -170,4 +180,4 @@ Not run
 - Flat timing on a top with a clock tree or routed wires, which the layout
   does not have yet.
 - MBIST on the top's layout netlist built from the current RTL.
-- MBIST from a random start state, or with a stuck bit in a top macro.
+- MBIST from a random start state.
