@@ -6,12 +6,23 @@ FLOW_HOME ?= /opt/orfs/flow
 LANE_CHECKS ?= $(BUILD)/wsu_lane/checks
 TOP_CHECKS ?= $(BUILD)/kakisa_wsu/checks
 
+# GATE-LEVEL CHECKS OF THE WHOLE UNIT
+# The top and its four lanes run as netlists for MBIST through the TAP, and are timed flat from their latest layouts.
+GATE_CHECKS ?= $(BUILD)/gate/checks
+GATE_LANE := $(GATE_CHECKS)/wsu_lane
+GATE_TOP := $(GATE_CHECKS)/kakisa_wsu
+GATE_CELL_MODELS := $(GATE_CHECKS)/cells/models.f
+GATE_FAULT_MODELS := tb/gate/fault/fakeram7_128x64.sv tb/gate/fault/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
+FLAT_SKEW_LIMIT := 120
+FLAT_MODES ?= func shift capture mbist
+FLAT_CORNERS ?= slow fast
+
 # CELL MODELS
 # The kit ships behavioural models for RVT only. The LVT and SLVT cells share them under their own names.
 CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODEL_FILES := $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v) $(CELL_MODEL_DIR)/empty.v
 
-%/checks/cells/models.f: $(CELL_MODEL_FILES)
+$(LANE_CHECKS)/cells/models.f $(TOP_CHECKS)/cells/models.f $(GATE_CELL_MODELS): $(CELL_MODEL_FILES)
 	mkdir -p $(@D)
 	rm -f $(@D)/*.v
 	for file in $(CELL_MODEL_FILES); do \
@@ -54,17 +65,6 @@ check-targets-case:
 	  --constraints constraints/wsu_lane > $(BUILD)/checks/check_targets_case.txt
 	grep -E '^TARGET .* (slvt-share|hold-buffer-area|scan-wiring):' $(BUILD)/checks/check_targets_case.txt \
 	  | diff tests/cases/check_targets_routed.expected -
-
-# GATE-LEVEL CHECKS OF THE WHOLE UNIT
-# The top and its four lanes run as their latest layout netlists, for MBIST through the TAP and for flat timing.
-GATE_CHECKS ?= $(BUILD)/gate/checks
-GATE_LANE := $(GATE_CHECKS)/wsu_lane
-GATE_TOP := $(GATE_CHECKS)/kakisa_wsu
-GATE_CELL_MODELS := $(GATE_CHECKS)/cells/models.f
-GATE_FAULT_MODELS := tb/gate/fault/fakeram7_128x64.sv tb/gate/fault/fakeram_256x128.sv tb/models/fakeram7_256x32.sv
-FLAT_SKEW_LIMIT := 120
-FLAT_MODES ?= func shift capture mbist
-FLAT_CORNERS ?= slow fast
 
 .PHONY: checks
 checks: reset-sim shift-sim check-targets-case check-targets mbist-sim mbist-sim-fault flat-timing
