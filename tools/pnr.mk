@@ -201,9 +201,9 @@ TOP_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fak
 TOP_SLOW_VIEWS = $(TOP_MACRO_LIBS) $(LANE_OUT)/results/wsu_lane_slow.lib
 TOP_FAST_VIEWS = $(TOP_MACRO_LIBS) $(LANE_OUT)/results/wsu_lane_fast.lib
 
-# The spine lies between the lanes' inner edges, 122.46 um and 252.46 um up.
-TOP_WINDOWS = --window spine:0,122.46,562.392,252.46 --window lanes_south:0,0,562.392,122.46 \
-  --window lanes_north:0,252.46,562.392,374.92 --pixel-um 1.14
+# The spine lies between the lanes' inner edges, 114.90 um and 284.90 um up.
+TOP_WINDOWS = --window spine:0,114.9,599.64,284.9 --window lanes_south:0,0,599.64,114.9 \
+  --window lanes_north:0,284.9,599.64,399.8 --pixel-um 1.2
 
 $(TOP_OUT)/cts.def: $(TOP_OUT)/placed.def
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),cts,4_* 5_* 6_*)
@@ -225,6 +225,27 @@ $(TOP_OUT)/reports/congestion_map.png: $(TOP_OUT)/grt.def flow/congestion_map.py
 
 $(TOP_OUT)/reports/route_stage.txt: $(TOP_OUT)/routed.def flow/stage_report.tcl
 	$(call stage_report,kakisa_wsu,$(TOP_SLOW_VIEWS),$(TOP_FAST_VIEWS),5_route,extract)
+
+# FINISH OF THE TOP
+# As for the lane, with the lane's final GDS merged in by the top's settings.
+.PHONY: final-top
+final-top: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds $(TOP_OUT)/reports/final_check.txt \
+  $(TOP_OUT)/reports/final_stage.txt
+
+$(TOP_OUT)/final.def $(TOP_OUT)/final.gds &: $(TOP_OUT)/routed.def $(LANE_OUT)/final.gds
+	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),finish,6_*)
+	cp $(TOP_OUT)/results/6_final.gds $(TOP_OUT)/final.gds
+	cp $(TOP_OUT)/results/6_final.def $(TOP_OUT)/final.def
+
+$(TOP_OUT)/reports/final_check.txt: $(TOP_OUT)/final.def flow/wsu_lane/final_check.tcl
+	CHECK_DB=$(TOP_OUT)/results/6_final.odb CHECK_ROUTE_REPORT=$(TOP_OUT)/reports/5_route_drc.rpt \
+	  CHECK_ANTENNA_REPORT=$(TOP_OUT)/reports/final_antennas.rpt \
+	  $(PNR_RUN) $(LAYPNR) -threads $(PNR_THREADS) -exit flow/wsu_lane/final_check.tcl > $@.new 2>&1
+	mv $@.new $@
+	grep '^final check' $@
+
+$(TOP_OUT)/reports/final_stage.txt: $(TOP_OUT)/final.def flow/stage_report.tcl
+	$(call stage_report,kakisa_wsu,$(TOP_SLOW_VIEWS),$(TOP_FAST_VIEWS),6_final,extract)
 
 # FLOORPLAN AND SCAN CHECK
 # The check reads only the placed DEF, the level's settings and LEF views.
