@@ -22,3 +22,10 @@ source $constraints_dir/resets.sdc
 # inside the unit. The flow times every path at the core clock, so it gets the same bound here and buffers the
 # die-wide scan enable for shift, not for 714 ps.
 set_max_delay 6000 -from [get_ports {scan_in* scan_en test_mode}]
+
+# SCAN BETWEEN THE FABRIC AND TAP CLOCKS
+# No functional path joins hclk and tck. The chains pass between them only through lockup latches, which
+# shift times at 10 ns, while the flow's periods of 2857 ps and 20 ns leave half a picosecond between
+# their nearest edges. Those paths get the scan inputs' bound instead.
+set_max_delay 6000 -from [get_clocks hclk] -to [get_clocks tck]
+set_max_delay 6000 -from [get_clocks tck] -to [get_clocks hclk]

@@ -26,10 +26,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(LANE_VIEWS)/ws
 
 # FLOORPLAN
 # Die from doc/spec/floorplan.rst: two lanes and the 10 um channel across,
-# two lanes and the 130 um spine up, 0.96 um to every edge. The core is
+# two lanes and the 170 um spine up, 0.96 um to every edge. The core is
 # the whole die, so the lanes lie inside it and rows are cut around them.
-export DIE_AREA = 0 0 562.392 374.920
-export CORE_AREA = 0 0 562.392 374.920
+export DIE_AREA = 0 0 599.640 399.800
+export CORE_AREA = 0 0 599.640 399.800
 export FOOTPRINT_TCL = $(TOP_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL = $(LANE_FLOW)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
@@ -37,6 +37,9 @@ export MAX_ROUTING_LAYER = M7
 
 # MACROS AND KEEP-OUTS
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
+# Cells may come up to the rows halo: the placer's default 10 um halo left
+# the bands above and below the library almost empty.
+export MACRO_PLACE_HALO = 2.16 1.08
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 1.08
 
@@ -50,7 +53,9 @@ export PDN_TCL = $(TOP_FLOW)/pdn.tcl
 export DONT_BUFFER_PORTS = 1
 export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/bus_regions.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_pre.tcl
-export PLACE_DENSITY = 0.60
+# The spine has room to spare, and a lower density spreads the cells around
+# the library, where the route is most crowded.
+export PLACE_DENSITY = 0.45
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_repair.tcl
@@ -88,6 +93,10 @@ export HOLD_SLACK_MARGIN = 10
 # on its parasitics is skipped until it fits.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# FINISH
+# The lanes' layout comes from the lane's own final GDS.
+export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
 
 # FINAL REPORT
 # The platform gives M8 and M9 no resistance, which stops the drop analysis.

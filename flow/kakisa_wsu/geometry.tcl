@@ -6,7 +6,7 @@
 
 set ::top_edge_gap 0.96
 set ::top_channel 10.008
-set ::top_spine 130.0
+set ::top_spine 170.0
 
 # Lower-left corner and orientation of u_lane0 to u_lane3.
 proc lane_slots { block } {

@@ -9,11 +9,12 @@ set centre_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
 # LIBRARY AND SCHEDULE
 # The five library macros and the schedule SRAM stand upright in three
 # mirrored pairs across the spine centre line, each pair with its pin edges
-# facing a shared channel. The gap left at the die centre holds the clock
-# root, and the bands above and below the row hold the prefetch buffers and
-# the write-back merge next to the lanes' state pins.
-set pin_channel 8.64
-set root_gap 14.04
+# facing a shared channel. The pairs are spread over the span of the lanes'
+# state pins, so that each pair's pins and bus drivers sit among the prefetch
+# buffers and write-back merges that they serve. The middle pair's channel
+# lies on the die centre and holds the clock root.
+set pin_channel 30.0
+set pair_gap 55.0
 
 set library {}
 set schedule {}
@@ -38,9 +39,9 @@ set height [expr {[[[lindex $order 0] getMaster] getHeight] / double($dbu)}]
 set pair_width [expr {2 * $width + $pin_channel}]
 set bottom [expr {floor(($centre_y - $height / 2.0) / 0.048) * 0.048}]
 
-# Two pairs west of the root gap and one east of it.
-set left [expr {$centre_x - $root_gap / 2.0 - 2 * $pair_width - $pin_channel / 2.0}]
-set pair_lefts [list $left [expr {$left + $pair_width + $pin_channel / 2.0}] [expr {$centre_x + $root_gap / 2.0}]]
+set span [expr {3 * $pair_width + 2 * $pair_gap}]
+set left [expr {$centre_x - $span / 2.0}]
+set pair_lefts [list $left [expr {$left + $pair_width + $pair_gap}] [expr {$left + 2 * ($pair_width + $pair_gap)}]]
 
 set index 0
 foreach pair_left $pair_lefts {
