@@ -1,7 +1,7 @@
 Floorplan
 =========
 
-The unit is a 562.392 x 374.920 um die with the four lane partitions placed
+The unit is a 599.640 x 399.800 um die with the four lane partitions placed
 2x2 around a horizontal spine. The spine runs the full width and holds the
 state library, the schedule, the prefetch buffers, the write-back merge and the
 soft-bit bus. The north lanes touch the north edge and the south lanes the
@@ -36,11 +36,11 @@ cells and 14,835 flops gives these figures:
      - 33,003 um2
 
 The die fixes the lane's shape. With a lane of ``w`` x ``h``, a channel of
-10.008 um, a spine of 130 um and 0.96 um to every die edge, the die is
-``2w + 11.928`` wide and ``2h + 131.92`` tall, and the 1.5:1 outline asks for
-``w = 1.5h + 92.976``. The smallest lane with a core of at least 33,003 um2 on
-the row grid is 275.232 x 121.500 um, with a core 0.54 um inside its outline
-(33,013 um2). The width is a multiple of 0.048 um, the M5 pitch, so the pins of
+10.008 um, a spine of 170 um and 0.96 um to every die edge, the die is
+``2w + 11.928`` wide and ``2h + 171.92`` tall, and the 1.5:1 outline asks for
+``w = 1.5h + 122.976``. The smallest lane with a core of at least 33,003 um2 on
+the row grid is 293.856 x 113.940 um, with a core 0.54 um inside its outline
+(33,043 um2). The width is a multiple of 0.048 um, the M5 pitch, so the pins of
 a mirrored lane stay on the top's tracks.
 
 The first outline, 317.376 x 149.580 um, came from the first lane synthesis
@@ -116,11 +116,11 @@ Top floorplan
    * - ``u_lane0``
      - north-west
      - R0
-     - 0.960, 252.460
+     - 0.960, 284.900
    * - ``u_lane1``
      - north-east
      - MY
-     - 286.200, 252.460
+     - 304.824, 284.900
    * - ``u_lane2``
      - south-west
      - MX
@@ -128,21 +128,31 @@ Top floorplan
    * - ``u_lane3``
      - south-east
      - R180
-     - 286.200, 0.960
+     - 304.824, 0.960
 
 The vertical channel between west and east lanes is 10.008 um, an odd number of
 half M5 pitches, so the mirrored lanes' pins land on the top's M5 tracks. The
-spine is 130 um tall: the library macro is 84 um tall and is not turned, and
-the band left above and below it carries the prefetch buffers, the write-back
-merge and the bus. Across the library only M6 runs east-west, and its 130 um
-cut carries the bus, the library data to the far buffers, one merged
-write-back bus and the west lanes' scan wires.
+spine is 170 um tall. The library macro is 84 um tall and is not turned, so
+across it only M6 runs east-west, and the bands of 43 um above and below it
+carry the prefetch buffers, the write-back merge, the bus and most of the
+east-west wiring. A 130 um spine left bands of 23 um, and its global route
+overflowed by 224,102 tracks around the library even with one library data
+bus and one write bus from each side (``runs/kakisa_wsu_spine.rst``), against
+51,986 tracks at 170 um.
 
 The five library macros and the schedule SRAM stand in three mirrored pairs on
-the spine centre line, each pair with its pin edges facing an 8.64 um channel.
-Two pairs lie west of a 14.04 um gap at the die centre and the third, with the
-schedule SRAM, east of it. The gap holds the clock root. Rows are cut 2.16 um
-beside and 1.08 um above and below every macro and lane.
+the spine centre line, each pair with its pin edges facing a 30 um channel,
+and the pairs 55 um apart. The row spans 300 um about the die centre, about
+the span of the four lanes' state pins, so each pair's 530 data pins and the
+bus drivers beside them sit among the prefetch buffers and merges that they
+serve. The middle pair's channel lies on the die centre and holds the clock
+root. With the pairs packed into 136 um and 8.64 um channels, the channels
+had fewer vertical tracks on M3, M5 and M7 than pins to bring out, and the
+global route overflowed by 70,920 tracks, against 44,710 spread out
+(``runs/kakisa_wsu_spine.rst``). Rows are cut 2.16 um
+beside and 1.08 um above and below every macro and lane, and cells may come
+up to that halo. The placer's default keep-out of 10 um left only 3 um of each
+band free for cells.
 
 The soft-bit bus stages are held by placement regions, each 120 um tall about
 the spine centre line. Stage 1 lies within 20 um of the west pins and stage 3
@@ -201,7 +211,7 @@ Placement
 ---------
 
 Both levels are placed timing-driven at a target density of 0.66 (lane) and
-0.60 (top). After detailed placement, setup is repaired with ideal clocks and
+0.45 (top). After detailed placement, setup is repaired with ideal clocks and
 the cells are legalized again, so the tree starts from a placement that meets
 what it can. The repair runs at the router's high effort and closes every
 endpoint within reach, and ``tools/pnr_repair.tcl`` holds those settings. The top's ports get no buffers: a capture pin lies 1 um from its
@@ -297,7 +307,7 @@ Checks
   east of the first quarter, ``clk`` within 10 um of the corner, and a lockup
   latch at every chain end.
 * Top: lane orientations as in the table above, each lane within 2 um of its
-  edge, channels at most 12 um, a spine of 130 um, five library macros and one
+  edge, channels at most 12 um, a spine of 170 um, five library macros and one
   schedule SRAM in the spine and not turned, bus stages 1 and 3 within 20 um
   of their edges, and every pin on its edge as in the pin table (capture pins
   over their own lane, ``clk`` and ``rst_n`` within 1 um of the spine centre
