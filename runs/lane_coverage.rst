@@ -76,8 +76,8 @@ cases and on two windows of full-scale random samples, which also hold the
 -64 values whose negation is taken as 63. Every outcome is predicted: the
 detection and its window, the repeat, ``stat_peak_lag`` and the status bits.
 The model cases' write-backs are checked bit for bit. For the random windows
-only the tag, status and lag are checked, since the model has no result for
-them. These are the search reference's figures for seed 1:
+only the tag, the status (less the clamp bit), the refine count and the lag
+are checked, since the model has no result for them. These are the search reference's figures for seed 1:
 
 .. list-table::
    :header-rows: 1
@@ -121,6 +121,8 @@ kept outside the repository, with one change each:
      - ``search``, status 9 (window 1) where 5 (repeat) was expected
    * - refine count not held at 127
      - ``fields``, refine count 0 where 127 was expected
+   * - refine count raised by 2
+     - ``search``, refine count 5 where 4 was expected on a random window
    * - ``cfg_avg_log2`` of 3 not limited at L = 127, or of 2 at L = 255
      - ``fields``, no write-back of the case
    * - cold start keeps the restored timing rate

@@ -1017,15 +1017,18 @@ module lane_tb;
     return best;
   endfunction
 
-  // Write-back of a slot that the model has no result for: tag, status and
-  // handshake only
-  task automatic accept_unmodelled(logic [7:0] source, logic [3:0] status, logic [4:0] lag);
+  // Write-back of a slot that the model has no result for: tag, status,
+  // count and handshake only. The clamp bit of the status is not predicted.
+  task automatic accept_unmodelled(logic [7:0] source, logic [3:0] status, logic [4:0] lag,
+                                   logic [6:0] restored_count);
     int seen;
     wait_for(SEL_WB_VALID, "write-back of a bench-made window", seen);
     expect_equal(wb_source, source, "wb_source of a bench-made window");
-    expect_equal(wb_status[3:0], status, "wb_status of a bench-made window");
-    expect_equal(wb_state[ST_FLAGS_LSB +: 4], status, "state flags of a bench-made window");
+    expect_equal({wb_status[7:5], wb_status[3:0]}, {3'd0, status}, "wb_status of a bench-made window");
+    expect_equal(wb_state[ST_FLAGS_LSB +: 8], wb_status, "state flags of a bench-made window");
     expect_equal(wb_state[ST_VALID_BIT], 1, "valid bit of a bench-made window");
+    expect_equal(wb_state[ST_COUNT_LSB +: 7], (restored_count == 7'd127) ? 127 : restored_count + 1,
+                 "refine count of a bench-made window");
     wb_ready = 1'b1;
     tick();
     wb_ready = 1'b0;
@@ -1075,7 +1078,7 @@ module lane_tb;
     end else if (index == restore_index && case_detected(index) && lag == case_lag(index)) begin
       accept_writeback(index, case_source(index), 0, at);
     end else begin
-      accept_unmodelled(case_source(restore_index), status, 5'(lag));
+      accept_unmodelled(case_source(restore_index), status, 5'(lag), restored[ST_COUNT_LSB +: 7]);
     end
     wait_until_idle();
   endtask
