@@ -112,7 +112,7 @@ kept outside the repository, with one change each:
    :header-rows: 1
 
    * - Change in the copy
-     - Run that failed, first error
+     - Run that failed, and the new check's error
    * - bank 1 or bank 2 ignores ``test_mode``
      - ``mbist``, warm case tap 0 differs from the model
    * - input bit 1 of the negation inverted, sample 2 XI
@@ -122,7 +122,8 @@ kept outside the repository, with one change each:
    * - refine count not held at 127
      - ``fields``, refine count 0 where 127 was expected
    * - refine count raised by 2
-     - ``search``, refine count 5 where 4 was expected on a random window
+     - ``search``, refine count 5 where 4 was expected on each random window
+       (and on the model cases before them)
    * - ``cfg_avg_log2`` of 3 not limited at L = 127, or of 2 at L = 255
      - ``fields``, no write-back of the case
    * - cold start keeps the restored timing rate
