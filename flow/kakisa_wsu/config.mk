@@ -66,12 +66,13 @@ export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_repair.tcl
 export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW)/scan_stitch.tcl
 export SCAN_CHAIN_COUNT = 28
 export SCAN_MAX_LENGTH = 600
-export SCAN_BAND_UM = 12.96
+export SCAN_BAND_UM = 2.16
 export SCAN_DOMAINS = clk hclk tck
 export SCAN_END_LOCKUP = 0
 export SCAN_LOCKUP_CELL = DLLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_LOCKUP_CELL_FALLING = DHLx1_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_SYNC_FIRST_STAGE = *stage1*
+export SCAN_PORT_BUFFER = BUFx2_ASAP7_75t_$(PRIMARY_VT_TAG)
 export SCAN_CLOCKS = clk hclk tck
 export SCAN_HOLD_PINS = test_mode=1 rst_n=1 hresetn=1 trst_n=0
 export SCAN_HANDOFF_DIR ?= $(PROJECT)/build/kakisa_wsu/flow
