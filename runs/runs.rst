@@ -274,3 +274,21 @@ after the stage.
      - 633,939 tracks
      - not routed
      - not read
+   * - :doc:`wsu_lane_signoff` (first run)
+     - ``wsu_lane``
+     - GDS
+     - +14.0
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - 20,581
+   * - :doc:`wsu_lane_signoff` (second run, new outline)
+     - ``wsu_lane``
+     - GDS
+     - +8.7
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 20,618

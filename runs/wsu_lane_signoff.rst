@@ -1,0 +1,212 @@
+Lane to GDS and sign-off
+========================
+
+The lane now goes from its routed database to GDS with ``make final-lane``.
+The stock finish stage runs on ``5_route.odb`` (fill, which ASAP7 skips, the
+final report with extraction, and the GDS merge), and the final DEF and GDS
+are copied to ``build/wsu_lane/flow/final.def`` and ``final.gds``, where
+sign-off reads them. The stage restarts from the routed database, because the
+finish and view scripts are no longer inputs of the floorplan. After the
+finish, ``flow/wsu_lane/final_check.tcl`` counts antenna violations on the
+final database and the markers in the detailed router's last report, and
+fails on either.
+
+The views are written by ``make abstract-lane`` from ``6_final.odb`` and its
+extracted SPEF, one corner a session, from the final constraints without
+``set_driving_cell``. The kit has one set of extraction rules, so every
+corner reads the same SPEF.
+
+.. image:: wsu_lane_final.png
+
+First run
+---------
+
+The first run took the lane as routed on the 275.232 x 121.500 um outline
+(setup +14.0 ps at SS, hold +7.8 ps at FF by the stage report) to GDS in
+50 s, and its views in 35 s. The final check passed::
+
+  final check: antenna violations 0 (0 layers with antenna rules)
+  final check: router violations 0
+
+The technology LEF has no antenna rules, so the antenna count cannot fail on
+this kit. The router count was seen to fail on an older report with six
+markers.
+
+A whole sign-off run was started on this layout. It was stopped by the
+machine's out-of-memory killer after 80 minutes, with drc, gatesim,
+mutants, clocks, sdc, constrained and exceptions still open. By then these
+checks had failed::
+
+  FAIL  structure    4 of 6 items passed, 111 s
+          fail latch: 40 latches not listed under [[allow]] what = "latch": scan_lockup_0_0, ...
+          fail unread_input: 16 unread inputs not listed under [[allow]] what = "unread_input": cfg_cold_phase[10], ...
+  FAIL  crossings    5 of 7 items passed, 766 s
+          fail unlisted/capture: 1 crossings with no [[crossing]] entry: rst_n (asynchronous) to u_reset_sync.stage1 (clk).
+  FAIL  electrical   24 of 25 items passed, 4113 s
+          fail port_buffers: 12 ports meet logic with no buffer or pad between: scan_out[0], scan_out[11], ...
+  FAIL  ir           1 of 2 items passed, 4890 s
+          fail drop/VDD: 0.41095 % (at most 0.4), 2.59 mV at u_correlator.beat_minus[1][3][1]$_DFF_P_ (4.968, 92.61)
+
+Slack, routing, LVS, equivalence, the bench and coverage passed. Setup was
++19.2 ps at SS and hold +8.7 ps at FF in ``func``.
+
+Diagnosis and fixes
+-------------------
+
+* The 40 latches are the lockup latches that end the scan chains. They are
+  now listed under ``[[allow]]``.
+* Of the 16 unread inputs, eight are the low four bits of the integer offset
+  (``restore_state[573:570]`` and ``cfg_cold_phase[13:10]``), since pass 1
+  takes from the offset only whether it is 16 or more, and eight are the
+  flags byte of the restored state (``restore_state[639:632]``), which is
+  written back and never read. Both are listed with their reasons.
+* The reset crossing had an entry for ``func`` alone. The lane's reset goes
+  through the same synchronizer in every mode, so the entry now covers
+  ``capture`` and ``mbist`` too.
+* The stock flow buffers the ports before global placement, and the chains
+  are stitched after it, so 12 scan outputs were driven straight by their
+  lockup latch. The stitching now puts a buffer beside each scan output pin
+  and marks it don't-touch, so that later repairs do not remove it.
+* The drop map (worst drop per 25 x 10 um tile) showed the lane at 1.0 to
+  1.4 mV almost everywhere and 2.4 to 2.6 mV in the strip between the west
+  core edge and the first bank's halo. Only rows about 5 um long are left
+  there, and their rails meet the M5 straps on one side alone. Global
+  placement is now kept out of both edge strips by soft blockages (the end
+  caps and taps stand in them), and the rows there hold fill and decap only.
+
+The scan wiring target was measured on the same layout at 12.76% of the
+routed signal wire (82,370 of 645,449 um). Of that, the scan enable tree took
+32,576 um, the scan-only branches of nets that also feed logic 39,791 um and
+scan-only nets 10,003 um. The chains were stitched in serpentines over bands
+of 48 rows (12.96 um), so each step from flop to flop crossed the band
+height. With bands of 8 rows (2.16 um) a trial route on the new outline gave
+10.14%, with 9,972 hold buffers in place of 11,208, so 8 rows is now the
+setting.
+
+Meanwhile the lane's outline changed to 293.856 x 113.940 um for a wider
+spine, and the capture inputs got 30 ps of hold margin, so the lane was run
+again from its floorplan with the fixes above.
+
+Second run
+----------
+
+``make final-lane abstract-lane`` ran the whole lane from the floorplan in
+5 min 36 s. The router ended with no violations after five passes (594, 158,
+59, then 0). Global route used 29.4% of the tracks, with 19 gcell edges over
+the reduced capacity and none over the real track count::
+
+  stage report: slow setup WNS 8.7 ps, hold WNS 6.5 ps
+  stage report: fast setup WNS 179.2 ps, hold WNS 3.4 ps
+  stage report: register clock arrival 388.7 to 420.5 ps (5% 405.4, 95% 417.2), 18003 pins
+
+The project's targets, from ``make check-targets-lane`` on the final
+database and its SPEF::
+
+  TARGET wsu_lane slvt-share: 9.5% of cells at routing (11280 of 118704), limit 28%: PASS
+  TARGET wsu_lane hold-buffer-area: 5.41% of cell area at routing (11274 buffers, 915.04 of 16903.0 um2), limit under 7%: PASS
+  TARGET wsu_lane scan-wiring: 9.95% of routed signal wirelength (62193 of 625280 um; ...), limit under 4%: MISS
+
+The worst clock-network slew over the four modes at both corners was
+55.9 ps (capture, SS). The lane's constraints set no clock-path slew limit,
+so that figure is not judged by the script.
+
+Clock insertion
+---------------
+
+The top balances its tree against the lane's clock pin, so the insertion
+from that pin to the lane's registers is read in each view session, with the
+routed wires and without the port's driving cell (17,973 register pins, late
+arrivals, derates included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 5% (ps)
+     - Mean (ps)
+     - 95% (ps)
+     - Range (ps)
+   * - SS
+     - 371.1
+     - 378.9
+     - 382.9
+     - 367.5 to 391.4
+   * - TT
+     - 271.1
+     - 276.1
+     - 280.3
+     - 268.0 to 285.1
+   * - FF
+     - 212.2
+     - 216.8
+     - 221.5
+     - 207.0 to 224.2
+
+Early arrivals are 54 ps (SS) and 30 ps (FF) shorter. The stage report's
+arrivals are about 30 ps later, because it keeps the port's driving cell.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run
+     - Second run
+   * - outline (um)
+     - 275.232 x 121.500
+     - 293.856 x 113.940
+   * - setup WNS, SS, stage report (ps)
+     - +14.0
+     - +8.7
+   * - hold WNS, worst corner, stage report (ps)
+     - +7.8
+     - +3.4
+   * - hold buffers (share of cell area)
+     - 11,208 (5.38%)
+     - 11,274 (5.41%)
+   * - scan wiring (share of routed signal wire)
+     - 12.76%
+     - 9.95%
+   * - routed signal wire (um)
+     - 645,449
+     - 625,280
+   * - router violations
+     - 0
+     - 0
+
+Sign-off of the second run
+--------------------------
+
+A whole ``make signoff-lane`` ran on the second layout. Every check that has
+reported so far passed, the four that failed on the first layout included::
+
+  PASS  structure    6 of 6 items passed
+  PASS  crossings    7 of 7 items passed
+  PASS  electrical   25 of 25 items passed
+  PASS  slack        72 of 72 items passed
+  PASS  ir           2 of 2 items passed
+
+Setup was +13.0 ps at SS and hold +4.1 ps at FF in ``func`` and ``mbist``.
+The worst static drop on VDD was 1.71 mV (0.27% against the lane's 0.4%),
+at a clock buffer in the datapath, and no 25 x 10 um tile was above 2 mV.
+The rest of the run was still going when this was written.
+
+Open points
+-----------
+
+* Scan wiring misses its target. The scan enable tree alone is 5.2% of the
+  signal wire, so chains of no length would still miss. It stays in
+  ``signoff/pending``.
+* Hold at FF is down to +3.4 ps by the stage report, with the capture
+  inputs' new 30 ps margin. A top that times the lane flat was seen 4 to
+  6 ps worse than the lane alone elsewhere.
+* The views leave out the false setup path to ``scan_out``, which has a
+  ``-to``, so they time scan outputs at the core clock and are too tight
+  there.
+* The synthesized netlist was kept from before the capture hold change
+  (``make -o``). That change only moves a minimum input delay.
+* The first run's hold and setup figures, the drop map and the trial with
+  8-row bands were read on different outlines, so the scan wiring gain is
+  not a like-for-like figure.
