@@ -389,7 +389,7 @@ module wsu_tb;
   preamble_t   preamble;
   logic [1:0]  average_log2;
   logic [15:0] threshold;
-  logic [15:0] cold_phase;
+  logic [15:0] cold_phase;       // cold-start timing phase
   logic [15:0] cold_frequency;
   logic [13:0] cold_tap;
   logic [19:0] gains [12];
@@ -423,7 +423,7 @@ module wsu_tb;
     ahb.write_ok(REG_CFG_SEQUENCE, {10'h0, average_log2, 3'h0, preamble.long_sequence, preamble.seed,
                                     preamble.taps});
     ahb.write_ok(REG_CFG_THRESHOLD, {16'h0, threshold});
-    ahb.write_ok(REG_CFG_COLD_CARRIER, {cold_frequency, cold_phase});
+    ahb.write_ok(REG_CFG_COLD_LOOPS, {cold_frequency, cold_phase});
     ahb.write_ok(REG_CFG_COLD_TAP, {18'h0, cold_tap});
     for (int entry = 0; entry < 12; entry++)
       ahb.write_ok(REG_CFG_GAIN + 16'(4 * entry), {12'h0, gains[entry]});
@@ -872,6 +872,19 @@ module wsu_tb;
       check_mbist_pass(status, "AHB run raced with a command");
     end
 
+    // A core reset in the middle of a run clears the run and its status
+    ahb_mbist_request();
+    fabric_wait(200);
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    check(status[MBIST_RUNNING], $sformatf("MBIST not running before the core reset (status %h)", status));
+    pulse_core_reset(RST_N_CYCLES);
+    do
+      ahb.read_ok(REG_STATUS, command_status);
+    while (command_status[STATUS_CORE_RESET]);
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    check(status[5:0] == 0, $sformatf("MBIST_STATUS %h after a core reset in the middle of a run", status));
+    expect_no_mbist(1000, "core reset in the middle of a run");
+
     // Every engine starts at once, so a run lasts as long as the top
     // engine's March C- (10 x 256 cycles) plus its drain, select and
     // pipeline cycles. Both ends are seen through the same synchronizer.
@@ -1195,7 +1208,7 @@ module wsu_tb;
     check_register(REG_CFG_FRAME, 32'h0000_FFFF);
     check_register(REG_CFG_SEQUENCE, 32'h0031_FFFF);
     check_register(REG_CFG_THRESHOLD, 32'h0000_FFFF);
-    check_register(REG_CFG_COLD_CARRIER, 32'hFFFF_FFFF);
+    check_register(REG_CFG_COLD_LOOPS, 32'hFFFF_FFFF);
     check_register(REG_CFG_COLD_TAP, 32'h0000_3FFF);
     check_register(REG_IRQ_ENABLE, 32'h0000_0003);
     for (int entry = 0; entry < 12; entry++)
@@ -1676,19 +1689,26 @@ module wsu_tb;
   // slot is always 1 and every enabled lane misses and restores on demand.
   // Each strobe drops the lanes' previous slot, which is still capturing,
   // with one overrun. The counts pass 256, so each counter's upper byte
-  // takes its carry. The last slot runs to its end.
+  // takes its carry. Pairs of strobes at growing spacing follow, and the
+  // last slot runs to its end.
+  localparam int STROBE_PAIRS = 25;
+
   task automatic run_strobes();
     int offsets [LANES] = '{5, 11, 14, 17};
     int strobes = 260;
     logic [15:0] expected_misses;
+    logic [15:0] previous_misses;
+    int pair_misses;
+    int last_pair_misses;
     void'($value$plusargs("strobes=%d", strobes));
 
     power_up();
     default_configuration();
     frame_length = 8'd2;
     next_slot = 8'd1;
+    // Lane 0's source has the largest refine count, which is held
     for (int lane = 0; lane < LANES; lane++)
-      library_write(8'(70 + lane), learned_state(offsets[lane], 3));
+      library_write(8'(70 + lane), learned_state(offsets[lane], (lane == 0) ? 127 : 3));
     schedule_write(8'd0, 32'h4948_4746);
     schedule_write(8'd1, 32'h4948_4746);
     commit_configuration();
@@ -1697,21 +1717,51 @@ module wsu_tb;
       strobe(8'd0);
       core_wait(38);
     end
+    core_wait(40);
+    snapshot();
+    expected_misses = 16'(LANES * strobes);
+    check(demand_fetches == expected_misses,
+          $sformatf("%0d restores fetched on demand for %0d strobes of an unpredicted slot", demand_fetches, strobes));
+
+    // STROBE PAIRS
+    // Slot 1 hits, and slot 0, the predicted slot, follows after the given
+    // spacing. Each buffer is then still ISSUED or EMPTY (a miss) or already
+    // tagged for slot 0 (NEED, FILLING or FULL, no miss), so a longer
+    // spacing can never give more misses.
+    previous_misses = demand_fetches;
+    last_pair_misses = LANES;
+    for (int spacing = 2; spacing < 2 + STROBE_PAIRS; spacing++) begin
+      strobe(8'd1);
+      core_wait(spacing - 2);
+      strobe(8'd0);
+      core_wait(80);
+      snapshot();
+      pair_misses = int'(demand_fetches - previous_misses);
+      previous_misses = demand_fetches;
+      check(pair_misses <= last_pair_misses,
+            $sformatf("%0d misses with the predicted slot %0d cycles after a hit, %0d one cycle sooner", pair_misses,
+                      spacing, last_pair_misses));
+      if (pair_misses == 0 && last_pair_misses > 0)
+        $display("first strobe pair without a miss: %0d cycles apart", spacing);
+      last_pair_misses = pair_misses;
+    end
+    check(last_pair_misses == 0,
+          $sformatf("the predicted slot still misses %0d cycles after a hit", STROBE_PAIRS + 1));
+
     slot(8'd0, offsets, 4'h0, 4'hF);
     core_wait(SLOT_CYCLES);
     wait_lanes_idle(20);
 
-    expected_misses = 16'(LANES * (strobes + 1));
-    check(demand_fetches == expected_misses,
-          $sformatf("%0d restores fetched on demand for %0d strobes of an unpredicted slot", demand_fetches, strobes + 1));
+    check(demand_fetches == previous_misses + 16'(LANES),
+          $sformatf("%0d restores fetched on demand for the last slot", demand_fetches - previous_misses));
     check(resends == 0, $sformatf("%0d resends with no library write", resends));
     for (int lane = 0; lane < LANES; lane++) begin
-      check(int'(overruns[lane]) == strobes,
-            $sformatf("lane %0d counts %0d overruns for %0d dropped slots", lane, overruns[lane], strobes));
+      check(int'(overruns[lane]) == strobes + 2 * STROBE_PAIRS,
+            $sformatf("lane %0d counts %0d overruns for %0d dropped slots", lane, overruns[lane], strobes + 2 * STROBE_PAIRS));
       check(slots_finished[lane] == 1 && slots_detected[lane] == 1,
             $sformatf("lane %0d finished %0d and detected %0d slots after the burst", lane, slots_finished[lane],
                       slots_detected[lane]));
-      check_refined(8'(70 + lane), offsets[lane], 4, 0, "last slot of a strobe burst");
+      check_refined(8'(70 + lane), offsets[lane], (lane == 0) ? 127 : 4, 0, "last slot of a strobe burst");
     end
     finish();
   endtask

@@ -22,7 +22,7 @@ package wsu_tb_pkg;
   localparam logic [15:0] REG_CFG_FRAME = 16'h0204;
   localparam logic [15:0] REG_CFG_SEQUENCE = 16'h0208;
   localparam logic [15:0] REG_CFG_THRESHOLD = 16'h020C;
-  localparam logic [15:0] REG_CFG_COLD_CARRIER = 16'h0210;
+  localparam logic [15:0] REG_CFG_COLD_LOOPS = 16'h0210;
   localparam logic [15:0] REG_CFG_COLD_TAP = 16'h0214;
   localparam logic [15:0] REG_CFG_GAIN = 16'h0240;
 
