@@ -174,7 +174,7 @@ Lines and branches that no run reaches:
 
 The nine runs also pass at gate level (``--only gatesim``), on the lane's
 synthesized netlist and on the netlist of its routed layout as they stood in
-the build folder (synthesis at 06:16, layout at 06:37), each from three
-random starts and from all ones. The check took 528 s, most of it in the two
+the build folder after 30e2be1, each from three random starts and from all
+ones. The check took 528 s, most of it in the two
 builds. The saturating integrators and the position limit stay unchecked
 until the model has cases for them.
