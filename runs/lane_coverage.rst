@@ -19,6 +19,8 @@ Results
 
 The "before" coverage is the bench of 471a5c5 run against the RTL of 7cf5829,
 so both columns count the same lines. The "before" mutants are from 471a5c5.
+The "after" figures were measured at 7cf5829 and again at 30e2be1, which adds
+the refine-count check on random windows, with the same results.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +28,7 @@ so both columns count the same lines. The "before" mutants are from 471a5c5.
    * - Figure
      - Bar
      - Before (7 runs)
-     - After, 7cf5829 (9 runs)
+     - After (9 runs)
    * - Lines
      - 90%
      - 98.1% (1,580 of 1,610)
@@ -46,7 +48,7 @@ so both columns count the same lines. The "before" mutants are from 471a5c5.
    * - Run time of all runs together
      - 40 s
      - not read
-     - 1.0 s
+     - 1.0 s, and 0.7 s at 30e2be1
 
 Nothing is excluded from coverage. The "before" mutants ran on a loaded
 machine (load average about 14 on 15 cores), and 14 control mutants ended as
