@@ -52,8 +52,8 @@ the refine-count check on random windows, with the same results.
 
 Nothing is excluded from coverage. The "before" mutants ran on a loaded
 machine (load average about 14 on 15 cores), and 14 control mutants ended as
-hangs, which count as caught. In the "after" run none hung, and two of them (the timing
-loop's enable stuck at 1) were proved equivalent instead.
+hangs, which count as caught. In the "after" run none hung, and two of them
+(the timing loop's enable stuck at 1) were proved equivalent instead.
 
 Survivors and the runs that answer them
 ---------------------------------------
@@ -79,7 +79,8 @@ cases and on two windows of full-scale random samples, which also hold the
 detection and its window, the repeat, ``stat_peak_lag`` and the status bits.
 The model cases' write-backs are checked bit for bit. For the random windows
 only the tag, the status (less the clamp bit), the refine count and the lag
-are checked, since the model has no result for them. These are the search reference's figures for seed 1:
+are checked, since the model has no result for them. These are the search
+reference's figures for seed 1:
 
 .. list-table::
    :header-rows: 1
@@ -177,6 +178,5 @@ Lines and branches that no run reaches:
 The nine runs also pass at gate level (``--only gatesim``), on the lane's
 synthesized netlist and on the netlist of its routed layout as they stood in
 the build folder after 30e2be1, each from three random starts and from all
-ones. The check took 528 s, most of it in the two
-builds. The saturating integrators and the position limit stay unchecked
+ones. The check took 528 s, most of it in the two builds. The saturating integrators and the position limit stay unchecked
 until the model has cases for them.
