@@ -292,9 +292,19 @@ module lane_buffer #(
   assign step_index = mux_step_q;
 
   // CHECKS
+  // The checks wait for the first reset, since a simulation can start from random flop values and
+  // reset arrives a few cycles after the pin. Synthesis drops the flag, which only the checks read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Replay never reads past the window into the other half.
   property replay_stays_in_half;
-    @(posedge clk) disable iff (reset)
+    @(posedge clk) disable iff (reset || !reset_seen)
       replay_issue |-> (replay_pointer + 10'(W) <= 10'd640)
                        && ((replay_bank + 4'(W) <= 4'(BANKS)) || (replay_row <= 6'd62));
   endproperty

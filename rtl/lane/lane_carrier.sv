@@ -407,6 +407,16 @@ module lane_carrier #(
   assign cur_carrier_freq  = frequency_word;
 
   // LOOP DELAY CHECK
+  // The checks wait for the first reset, since a simulation can start from random flop values and
+  // reset arrives a few cycles after the pin. Synthesis drops the flag, which only the checks read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic [2:0] entry_tag;
   logic [2:0] c0_tag;
   logic [2:0] c1_tag;
@@ -433,7 +443,7 @@ module lane_carrier #(
 
   // The correction of the beat in the last stage reaches the phase of the
   // beat after the one entering now, which is 7 beats behind it.
-  assert property (@(posedge clk) disable iff (reset) (beat_enters && c5_valid) |-> entry_tag == c5_tag + 3'd6);
-  assert property (@(posedge clk) disable iff (reset) (dsp_load || pass_begin) |-> !rewind_active);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (beat_enters && c5_valid) |-> entry_tag == c5_tag + 3'd6);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (dsp_load || pass_begin) |-> !rewind_active);
 
 endmodule

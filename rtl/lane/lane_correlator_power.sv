@@ -172,6 +172,16 @@ module lane_correlator_power #(
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) scanning |-> !scan_power[16]);
+  // The checks wait for the first reset, since a simulation can start from random flop values and
+  // reset arrives a few cycles after the pin. Synthesis drops the flag, which only the checks read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) scanning |-> !scan_power[16]);
 
 endmodule

@@ -569,6 +569,16 @@ module lane_sequencer
   assign lane_idle = (state == ST_IDLE) & ~waiting;
 
   // CHECKS
+  // The checks wait for the first reset, since a simulation can start from random flop values and
+  // reset arrives a few cycles after the pin. Synthesis drops the flag, which only the checks read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   logic started_since_reset;
 
   always_ff @(posedge clk) begin
@@ -580,14 +590,14 @@ module lane_sequencer
   end
 
   // A restore is latched only at or after a slot start.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     restore_latch |-> start_accept || started_since_reset);
 
   // One acknowledge per request.
-  assert property (@(posedge clk) disable iff (reset) restore_ack |=> !restore_ack);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) restore_ack |=> !restore_ack);
 
   // The write-back request holds its word until the acknowledge.
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset || !reset_seen)
     wb_valid && !wb_ready_q |=> wb_valid && $stable(wb_state) && $stable(wb_source));
 
 endmodule

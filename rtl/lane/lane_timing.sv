@@ -291,7 +291,17 @@ module lane_timing #(
   assign cur_sample_steps = {{5{position[26]}}, position[26:24]};
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (reset) (dsp_load || pass_begin) |-> !rewind_active);
-  assert property (@(posedge clk) disable iff (reset) phase_take |-> advance);
+  // The checks wait for the first reset, since a simulation can start from random flop values and
+  // reset arrives a few cycles after the pin. Synthesis drops the flag, which only the checks read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) (dsp_load || pass_begin) |-> !rewind_active);
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) phase_take |-> advance);
 
 endmodule

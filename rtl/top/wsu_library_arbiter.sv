@@ -172,7 +172,17 @@ module wsu_library_arbiter
   end
 
   // ASSERTIONS
-  a_no_write_in_landing: assert property (@(posedge clk) disable iff (reset)
+  // The checks wait for the first reset, since a simulation can start from random flop values and
+  // reset arrives a few cycles after the pin. Synthesis drops the flag, which only the checks read.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_write_in_landing: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(access_valid && access_write && land_valid));
 
 endmodule
