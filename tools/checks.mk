@@ -223,6 +223,23 @@ mbist-sim: $(GATE_CELL_MODELS) $(filter $(GATE_CHECKS)/%,$(MBIST_NETLISTS))
 	@$(call run_check,$(GATE_CHECKS)/mbist.log,MBIST GATE PASS,$(CHECK_POPPY) --cache $(GATE_CHECKS)/poppy_mbist \
 	  $(TOP_MACRO_MODELS) $(GATE_POPPY_FILES))
 
+# The same run from random register and memory values, in two states, for each seed.
+MBIST_RANDOM_SEEDS ?= 1 2 3
+
+.PHONY: mbist-sim-random
+
+mbist-sim-random: $(GATE_CELL_MODELS) $(filter $(GATE_CHECKS)/%,$(MBIST_NETLISTS))
+	@echo "lane $(MBIST_LANE_NETLIST), top $(MBIST_TOP_NETLIST)"
+	@test -s $(MBIST_LANE_NETLIST) -a -s $(MBIST_TOP_NETLIST) || { echo "a netlist is missing"; exit 1; }
+	mkdir -p $(GATE_CHECKS)
+	@for seed in $(MBIST_RANDOM_SEEDS); do \
+	  log=$(GATE_CHECKS)/mbist_random_$$seed.log; \
+	  poppy sim --seed $$seed --threads $(THREADS) --build-threads $(THREADS) --cache $(GATE_CHECKS)/poppy_mbist_random \
+	    --two-state=random:$$seed --two-state-module kakisa_wsu $(TOP_MACRO_MODELS) $(GATE_POPPY_FILES) > $$log 2>&1; \
+	  status=$$?; echo "seed $$seed: $$(grep -E '^MBIST GATE (PASS|FAIL)' $$log)"; \
+	  [ $$status -eq 0 ] && grep -q '^MBIST GATE PASS' $$log || exit 1; \
+	done
+
 # The same run with one read bit stuck must fail on that macro alone: lane 2's bank 3 is fail bit 23, and
 # library macro 2 is fail bit 42.
 MBIST_FAULTS := lane:+stuck_lane=2+stuck_bank=3+stuck_bit=17+stuck_value=1:23 \
