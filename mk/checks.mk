@@ -67,4 +67,4 @@ check-targets-case:
 	  | diff tests/cases/check_targets_routed.expected -
 
 .PHONY: checks
-checks: reset-sim shift-sim check-targets-case check-targets mbist-sim mbist-sim-fault flat-timing
+checks: reset-sim shift-sim check-targets-case check-targets mbist-sim mbist-sim-random mbist-sim-fault flat-timing
