@@ -21,11 +21,16 @@ set report [open $::env(FLAT_REPORT).new w]
 puts $report "FLAT $run: [llength $lanes] lanes, top from $::env(FLAT_TOP_DB), lane from $::env(FLAT_LANE_DB)"
 
 # SETUP AND HOLD
+# The worst path between registers is printed beside the overall figure, because port paths are timed
+# against the clock at its pin and carry the whole insertion delay.
+set registers [all_registers]
 foreach {check side} {setup max hold min} {
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
+  set internal [get_property [lindex [find_timing_paths -from $registers -to $registers -path_delay $side -sort_by_slack] 0] slack]
   set verdict [expr {$wns >= 0.0 ? "PASS" : "MISS"}]
-  puts $report [format "kakisa_wsu-flat-%s %s: WNS %.1f ps, TNS %.1f ps, limit 0 ps: %s" $check $run $wns $tns $verdict]
+  puts $report [format "kakisa_wsu-flat-%s %s: WNS %.1f ps, TNS %.1f ps, %.1f ps between registers, limit 0 ps: %s" \
+    $check $run $wns $tns $internal $verdict]
 }
 
 # CORE CLOCK SKEW
