@@ -20,6 +20,10 @@ level's latest database at the time:
      - ``5_route.odb``, 64,848 cells with its clock tree and 28 scan chains,
        parasitics estimated from the placement (no extracted file existed)
      - ``6_final.odb`` written again, 118,704 cells, extracted
+   * - third
+     - ``4_cts.odb`` of the layout started again from the current synthesis,
+       64,802 cells
+     - as in the second set
 
 Every run used one core and two threads, with ``GATE_CHECKS``,
 ``LANE_CHECKS`` and ``TOP_CHECKS`` pointing outside the checkout.
@@ -60,6 +64,11 @@ instruction scan of the start, as the RTL bench does.
      - final (second set)
      - unknown
      - fail on macro 42 alone, as expected
+     - 6,078
+   * - with its tree (third set)
+     - final (third set)
+     - unknown
+     - pass, all 46 macros
      - 6,078
    * - synthesized
      - final (first set)
@@ -114,6 +123,10 @@ Reset and scan shift simulations
    * - ``shift-sim-top``
      - top stitched from ``3_place.odb`` (first set), lanes from ``6_final.odb``
      - pass, 24 top chains of 487 to 488 flops and 160 lane chains
+   * - ``shift-sim-lane``, ``shift-sim-top``
+     - third set, stitched
+     - pass, 40 lane chains of 449 to 450 flops, 28 top chains of 473 to 474
+       flops and the 160 lane chains from the top's pins
 
 The arbiter's assertion was disabled only by ``reset``, which is unknown at
 the first clock edge, so it fired before the reset had acted. It now waits for
@@ -123,7 +136,9 @@ the first reset, as the other checks do.
 assertion-only change to the lane's RTL was newer than its netlist. The new
 netlist is byte for byte the one that the lane's layout started from.
 
-The shift runs were not repeated on the routed top, which has 28 chains.
+A first attempt on the third set used the stitched netlists of the first set
+with the new chain definitions. It failed the structure check on all 68 top
+and lane chains, as it must, and passed once the netlists were written again.
 
 Flat timing
 -----------
@@ -224,6 +239,5 @@ Not run
 
 - Flat timing with the top's extracted parasitics, which no routed top had
   when its views were written.
-- Scan shift through the routed top's 28 chains.
-- The checks on the top's layout that was started again after the second
-  set of views was written.
+- Flat timing of the third set, and any check on the top's layout beyond
+  its tree.
