@@ -137,8 +137,9 @@ assertion-only change to the lane's RTL was newer than its netlist. The new
 netlist is byte for byte the one that the lane's layout started from.
 
 A first attempt on the third set used the stitched netlists of the first set
-with the new chain definitions. It failed the structure check on all 68 top
-and lane chains, as it must, and passed once the netlists were written again.
+with the new chain definitions. It failed the structure check with 69 misses
+over the top's and the lanes' chains, as it must, and passed once the
+netlists were written again.
 
 Flat timing
 -----------
