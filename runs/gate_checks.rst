@@ -225,6 +225,31 @@ from ``clk`` to ``tck``. The SS path (-697.8 ps) was not inspected. Within
 the ``clk`` group alone, func at SS gives +46.1 ps setup and +23.5 ps hold,
 and at FF +203.3 ps and +11.3 ps.
 
+The third set, the top's new layout after its tree, gives the same pattern
+with slightly better figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second set
+     - Third set
+   * - Core skew at SS, 5% to 95% / max
+     - 33.4 / 101.5 ps
+     - 11.2 / 40.5 ps
+   * - Setup WNS, worst mode at SS (shift, ports)
+     - -872.4 ps
+     - -814.3 ps
+   * - Setup between registers, func at SS
+     - -697.8 ps
+     - -605.9 ps
+   * - Hold WNS at SS (ports)
+     - -529.1 ps
+     - -514.1 ps
+   * - Hold between registers, worst (FF)
+     - +7.5 ps
+     - +7.5 ps
+
 With the first set, whose top had no clock tree, every figure missed by tens
 of nanoseconds (skew 40,453.3 ps max), because ``clk`` was one unbuffered net
 to about 8,670 pins. A run with the lane's parasitic file cut short stopped at
@@ -240,5 +265,5 @@ Not run
 
 - Flat timing with the top's extracted parasitics, which no routed top had
   when its views were written.
-- Flat timing of the third set, and any check on the top's layout beyond
-  its tree.
+- Any check on the top's layout beyond its tree, and the worst path between
+  registers at SS, which was not inspected in either set.
