@@ -191,11 +191,31 @@ reported so far passed, the four that failed on the first layout included::
 Setup was +13.0 ps at SS and hold +4.1 ps at FF in ``func`` and ``mbist``.
 The worst static drop on VDD was 1.71 mV (0.27% against the lane's 0.4%),
 at a clock buffer in the datapath, and no 25 x 10 um tile was above 2 mV.
-The rest of the run was still going when this was written.
+The whole run was then stopped by the out-of-memory killer after 70 minutes,
+as on the first layout, while other jobs on the machine held about 20 GB.
+The checks that had not reported were run again by group with ``--only``,
+each into a folder of its own (``build/signoff/wsu_lane.rest``,
+``.gatesim`` and ``.mutants``)::
+
+  PASS  gatesim      18 of 18 items passed, 770 s
+
+  PASS  mutants      2 of 2 items passed, 1228 s
+  PASS  drc          3 of 3 items passed, 2159 s
+
+The drc check ran the flow's deck on 72 of the die's 360 windows and left
+31,874 markers in ten rules that stock blocks break too. The clocks, sdc,
+constrained, exceptions, goals, levels and record checks were still running
+in ``build/signoff/wsu_lane.rest`` after an hour, in the timing audit, and
+had not reported when this was written, so this layout has no whole sign-off
+verdict yet.
 
 Open points
 -----------
 
+* No whole sign-off run has reached its verdict. Both were stopped by the
+  out-of-memory killer, and the clocks, sdc, constrained, exceptions, goals,
+  levels and record checks are unchecked on this layout. There is no
+  ``runs/signoff.csv`` yet for the record check.
 * Scan wiring misses its target. The scan enable tree alone is 5.2% of the
   signal wire, so chains of no length would still miss. It stays in
   ``signoff/pending``.
