@@ -17,14 +17,23 @@ set_propagated_clock [all_clocks]
 # A routed stage is extracted and the file is read for each corner, since one
 # read leaves the fast corner with the slow corner's values.
 source $::env(REPORT_RC)
+# Extraction refuses a layout with shorts. The report then falls back to
+# placement estimates and says so, so that the slack of a route that did not
+# close can still be read.
+set extracted 0
 if {[info exists ::env(REPORT_RCX_RULES)]} {
   define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(REPORT_RCX_RULES)
-  write_spef $::env(REPORT_SPEF)
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(REPORT_SPEF)
+  if {[catch {extract_parasitics -ext_model_file $::env(REPORT_RCX_RULES)} message]} {
+    puts "stage report: parasitics estimated from placement, extraction refused: $message"
+  } else {
+    write_spef $::env(REPORT_SPEF)
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(REPORT_SPEF)
+    }
+    set extracted 1
   }
-} else {
+}
+if {!$extracted} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 }

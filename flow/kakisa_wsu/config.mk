@@ -95,6 +95,9 @@ export HOLD_SLACK_MARGIN = 10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR = 1
 
+# DETAILED ROUTE
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW)/route_post.tcl
+
 # FINISH
 # The lanes' layout comes from the lane's own final GDS.
 export ADDITIONAL_GDS = $(LANE_VIEWS)/6_final.gds
