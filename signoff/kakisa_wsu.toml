@@ -56,6 +56,7 @@ reason = "scan flops, chains and lockup latches are added by the layout flow aft
 [[macro]]
 name = "wsu_lane"
 lef = "$lane_views/wsu_lane.lef"
+gds = "build/wsu_lane/flow/final.gds"
 lib = { slow = "$lane_views/wsu_lane_slow.lib", typical = "$lane_views/wsu_lane_typ.lib", fast = "$lane_views/wsu_lane_fast.lib" }
 
 [[macro]]
