@@ -28,7 +28,7 @@ passes at the commit named in the README.
      - Spine of 130 um, write-backs merged per side so one 640-bit bus crosses
        from each side.
      - Top global route and its congestion map in runs/
-     - open: the top's global route overflows by 703,014 tracks around the library (``kakisa_wsu_clock_tree_route``)
+     - open: with a 170 um spine, one library data bus and spread macro pairs the global route overflows by 33,553 tracks and the detailed route ends with 3 shorts at the middle pair (``kakisa_wsu_spine``)
    * - DR-2
      - Timing the three test clocks together in capture needs about 140 ps of
        hold on each of 640 staging bits at FF, far beyond the 7% buffer budget.

@@ -132,11 +132,73 @@ The lanes' state pins of the "one data bus" runs were packed on every M5
 track (61 um), those of the reshaped lanes on every other track (123 um), so
 the two rows differ in more than the die.
 
+Layout on the routed lane's views
+---------------------------------
+
+This run was made locally and again by CI on a clean clone of 253f74e, with
+the same figures.
+
+With the lane's final views (setup +8.7 ps, its clock insertion 379 ps on
+average at SS) and the pairs spread as above, the top went through
+placement, tree, global and detailed route on four pinned threads. The tree
+step added 6,832 hold buffers, against 12,800 to 14,700 on the stale views::
+
+  stage report: slow setup WNS -2.8 ps, hold WNS 22.9 ps
+  stage report: fast setup WNS 145.4 ps, hold WNS 3.1 ps
+  stage report: register clock arrival 640.8 to 710.1 ps (5% 654.4, 95% 707.5), 11489 pins
+  stage report: block clock pin u_lane0/clk at 253.4 ps
+
+The lanes' registers land about 379 ps after their pins, at about 625 to
+635 ps, against 654 to 708 ps for the top's. The global route overflowed by
+33,553 tracks, with no warning that it would not close. The detailed route
+came down from 16,184 violations to 86, where the router stopped because the
+count no longer fell. Further calls from the wires it left gave 37, then 9,
+and ended with three shorts on M6 at the east (pin) edge of the
+middle pair's west macro::
+
+  route: further call 1 with 86 violations left
+  route: further call 2 with 37 violations left
+  route: further call 3 with 9 violations left
+  route: 3 violations after 3 further calls
+
+Extraction refuses a layout with shorts, so the route's stage report reads
+placement estimates, and the finish stage, GDS and sign-off of the top were
+not run.
+
+Tried and dropped, each on the same netlist and lane views:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Global route overflow
+     - Router violations after the first call
+   * - as kept (M6 straps over the macros, pairs centred)
+     - 33,553
+     - 86
+   * - M6 straps taken off the library macros
+     - 25,278
+     - about 270, not falling
+   * - pairs 80 um apart
+     - 38,098
+     - about 400, not falling
+   * - half of M6 held back over the macros in the global route
+     - 49,243
+     - 123, then 1,211 after taking up the violating nets' wires
+   * - no macros at the die centre (two pairs west, one east)
+     - 72,853
+     - 758, then 1,646
+
+Taking up the wires of the nets in violations before each further call made
+the count grow in every trial, so the further calls start from the wires as
+they are.
+
 Open points
 -----------
 
-* The overflow is not zero. It sits in the bands south of the middle pair and
-  along the lanes' state pins.
-* The hold buffers of the tree step in these runs came from stale lane views
-  and added to the crowding. The run on the routed lane's views follows in
-  the record of the top's layout.
+* The global route still overflows by 33,553 tracks, in the bands south of
+  the middle pair and along the lanes' state pins.
+* Three shorts remain at the middle pair's pin edge. The crowding there is
+  the two side write buses, the library data drivers and the soft-bit bus,
+  which all cross over the middle pair on M6.
+* The timing of the routed top was read on placement estimates only.

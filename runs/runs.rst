@@ -292,3 +292,30 @@ after the stage.
      - 0
      - 0
      - 20,618
+   * - :doc:`kakisa_wsu_spine` (tree)
+     - ``kakisa_wsu``
+     - clock tree
+     - -2.8
+     - -24
+     - +3.1
+     - not routed
+     - not routed
+     - not read
+   * - :doc:`kakisa_wsu_spine` (global route)
+     - ``kakisa_wsu``
+     - global route
+     - not read
+     - not read
+     - not read
+     - 33,553 tracks
+     - not routed
+     - not read
+   * - :doc:`kakisa_wsu_spine` (detailed route)
+     - ``kakisa_wsu``
+     - detailed route
+     - -2.8 (placement estimates)
+     - not read
+     - +3.1 (placement estimates)
+     - 33,553 tracks
+     - 3
+     - 151,139

@@ -255,7 +255,7 @@ have no scan twin and stay off the chains. These are the TAP flops on
 
 The chains are stitched after global placement. Flops are grouped by clock
 domain and edge, falling-edge flops first within a domain. Each group is walked
-in a serpentine over horizontal bands 12.96 um tall, and the walk is cut into
+in a serpentine over horizontal bands 2.16 um (eight rows) tall, and the walk is cut into
 chains whose lengths differ by one flop at most.
 
 .. list-table::
@@ -330,8 +330,9 @@ same hold margin of 10 ps as after the tree. Detailed routing starts only from
 a global route with no gcell edge over its real track count. Both levels keep
 M1 for cell pins, and clock nets route from M4 up.
 
-The lane's timing views are written after its tree, one corner a session, from
-the constraints without ``set_driving_cell``. Their clock pin carries the
+The lane's timing views are written from its final database with its
+extracted wires, one corner a session, from the constraints without
+``set_driving_cell``. Their clock pin carries the
 lane's root buffer alone, and every arc holds the lane's own insertion, so
 the top's tree can balance the lanes against its own registers.
 
@@ -353,7 +354,7 @@ and a DEF beside it, and restarts from the stage that changed.
    * - ``cts-lane``, ``cts-top``
      - ``cts.def`` and ``reports/cts_stage.txt``
    * - ``abstract-lane``
-     - the lane's LEF abstract and slow, typical and fast views, after its tree
+     - the lane's LEF abstract and slow, typical and fast views, from its final database
    * - ``grt-lane``, ``grt-top``
      - ``grt.def`` and ``reports/congestion_map.png``
    * - ``route-lane``, ``route-top``
