@@ -33,7 +33,7 @@ RTL change needs a reason from a report, a review finding or a failing test.
 
 ## Targets and measured results
 
-Flow figures come from a clean CI run of `make test` on commit 253f74e (25
+Flow figures come from a clean CI run of `make test` on commit 253f74e (23
 steps passed, 0 failed, in 54 minutes), which a local build with the same
 four pinned layout threads gave identically. Lane sign-off, gate-level and
 coverage figures come from the runs and records named in each row. Records
