@@ -181,7 +181,11 @@ $(LANE_ABSTRACT): $(LANE_OUT)/final.def flow/wsu_lane/views.tcl
 	mv $(LANE_ABSTRACT).new $(LANE_ABSTRACT)
 	cat $(LANE_OUT)/reports/views.txt
 
-$(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) $(LANE_ABSTRACT) $(wildcard flow/kakisa_wsu/*) $(wildcard flow/wsu_lane/*)
+# The route repair is run again on its own from the routed database.
+TOP_LATE_FILES = flow/kakisa_wsu/route_eco.tcl
+TOP_EARLY_FILES = $(filter-out $(TOP_LATE_FILES),$(wildcard flow/kakisa_wsu/*))
+
+$(TOP_OUT)/floorplan.def: $(TOP_NETLIST) $(wildcard $(dir $(TOP_SDC))*.sdc) $(LANE_ABSTRACT) $(TOP_EARLY_FILES) $(wildcard flow/wsu_lane/*)
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),floorplan,1_synth.* 2_* 3_*)
 	$(call write_def,kakisa_wsu,2_floorplan,floorplan)
 
@@ -213,8 +217,19 @@ $(TOP_OUT)/grt.def: $(TOP_OUT)/cts.def
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),grt,5_* 6_*)
 	$(call write_def,kakisa_wsu,5_1_grt,grt)
 
-$(TOP_OUT)/routed.def: $(TOP_OUT)/grt.def
+# The route stage's last database is kept as 5_3_fillcell.odb and its report
+# as 5_2_route_drc.rpt, so the repair below can be run again on its own.
+$(TOP_OUT)/results/5_3_fillcell.odb: $(TOP_OUT)/grt.def
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),route,5_2_* 5_3_* 5_route* 6_*)
+	mv $(TOP_OUT)/reports/5_route_drc.rpt $(TOP_OUT)/reports/5_2_route_drc.rpt
+
+$(TOP_OUT)/routed.def: $(TOP_OUT)/results/5_3_fillcell.odb flow/kakisa_wsu/route_eco.tcl
+	rm -f $(TOP_OUT)/reports/5_route_drc.rpt
+	ECO_INPUT=$(TOP_OUT)/results/5_3_fillcell.odb ECO_OUTPUT=$(TOP_OUT)/results/5_route.odb \
+	  ECO_ROUTE_REPORT=$(TOP_OUT)/reports/5_2_route_drc.rpt ECO_REPORT=$(TOP_OUT)/reports/5_route_drc.rpt \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
+	  $(PNR_RUN) $(LAYPNR) -threads $(PNR_THREADS) -exit flow/kakisa_wsu/route_eco.tcl > $(TOP_OUT)/logs/5_4_route_eco.log 2>&1
+	grep '^route repair' $(TOP_OUT)/logs/5_4_route_eco.log
 	$(call write_def,kakisa_wsu,5_route,routed)
 
 $(TOP_OUT)/reports/cts_stage.txt: $(TOP_OUT)/cts.def flow/stage_report.tcl
