@@ -9,6 +9,7 @@ const
   SNOOP_READS: true;
   DEFER_WB_ACK: true;
   DROP_ON_COMMIT: true;
+  ACK_EVERY_RESTORE: true;
 
 type
   lane_t: 0..LANES-1;
@@ -25,7 +26,6 @@ type
     fresh: boolean;           -- equals the library entry of source
     demand: boolean;          -- its slot has been strobed, restore on fill
     resend: boolean;          -- written after the restore was loaded
-    own: boolean;             -- that write was the lane's own write-back
   end;
 
   -- READ IN FLIGHT
@@ -42,7 +42,6 @@ type
     valid: boolean;
     source: source_t;
     fresh: boolean;
-    own: boolean;
   end;
 
   ack_msg_t: record
@@ -119,7 +118,7 @@ begin
   buffer[l].state := B_EMPTY;
   buffer[l].demand := false;
   buffer[l].resend := false;
-  buffer[l].own := false;
+  waiting_view[l] := false;
 end;
 
 procedure send_restore(l: lane_t);
@@ -128,11 +127,10 @@ begin
   restore_msg[l].valid := true;
   restore_msg[l].source := buffer[l].source;
   restore_msg[l].fresh := buffer[l].fresh;
-  restore_msg[l].own := buffer[l].own;
   buffer[l].state := B_ISSUED;
   buffer[l].demand := false;
   buffer[l].resend := false;
-  buffer[l].own := false;
+  waiting_view[l] := false;
 end;
 
 -- One granted library write, from lane writer or from the host when writer is undefined.
@@ -156,14 +154,12 @@ begin
       case B_ISSUED:
         buffer[l].fresh := true;
         buffer[l].resend := true;
-        buffer[l].own := from_lane & writer = l;
-        if !buffer[l].own then
+        if lane[l].next & !(from_lane & writer = l) then
           lane[l].excused := true;
         endif;
       case B_HELD:
         buffer[l].fresh := true;
-        buffer[l].own := from_lane & writer = l;
-        if !buffer[l].own then
+        if lane[l].next & !(from_lane & writer = l) then
           lane[l].excused := true;
         endif;
         send_restore(l);
@@ -293,7 +289,7 @@ endruleset;
 
 ruleset l: lane_t do
   rule "lane takes restore"
-    restore_msg[l].valid & !ack_msg[l].valid
+    restore_msg[l].valid & !ack_msg[l].valid & (ACK_EVERY_RESTORE | lane[l].next)
   ==>
   begin
     if lane[l].next then
@@ -368,11 +364,11 @@ ruleset l: lane_t do
     if buffer[l].state != B_ISSUED then
       error "restore acknowledge that the top does not expect";
     endif;
-    waiting_view[l] := ack_msg[l].waiting;
     if buffer[l].resend then
       send_restore(l);
     elsif ack_msg[l].waiting then
       buffer[l].state := B_HELD;
+      waiting_view[l] := true;
     else
       clear_buffer(l);
     endif;
@@ -381,8 +377,9 @@ ruleset l: lane_t do
   endrule;
 
   -- The flag and the acknowledge are registered alike, so the flag never overtakes an acknowledge.
+  -- The top reads the flag only while it holds a taken restore, and the view is kept low otherwise.
   rule "waiting flag reaches the top"
-    !ack_msg[l].valid & waiting_view[l] != (lane[l].next & lane[l].running)
+    buffer[l].state = B_HELD & !ack_msg[l].valid & waiting_view[l] != (lane[l].next & lane[l].running)
   ==>
   begin
     waiting_view[l] := lane[l].next & lane[l].running;

@@ -9,12 +9,16 @@ const
   WRITE_BUBBLE: true;         -- no write is granted while a read is in its access cycle
   CHECK_LANDING_SOURCE: true; -- read data lands only in a buffer still tagged with its source
   OLDEST_FIRST: true;         -- write-backs granted in arrival order
+  ACK_EVERY_RESTORE: true;    -- a lane acknowledges a restore that has no waiting slot
+  SNOOP_WRITES: true;         -- a full or held buffer takes every write to its source
+  DEFER_WB_ACK: true;         -- no write-back acknowledge while the lane's restore or resend is open
+  DROP_ON_COMMIT: true;       -- a commit drops the buffers whose slot has not been strobed
 
 type
   lane_t: 0..LANES-1;
   source_t: 0..SOURCES-1;
   slot_t: 0..SLOTS-1;
-  writer_t: 0..LANES+1;       -- lane that wrote a value, LANES for the host, LANES+1 for the start value
+  writer_t: 0..LANES+1;       -- lane that wrote a value, LANES for the host, LANES+1 for none since the last check
 
   buffer_state_t: enum { B_EMPTY, B_NEED, B_FILLING, B_FULL, B_ISSUED, B_HELD };
 
@@ -169,6 +173,22 @@ begin
   return true;
 end;
 
+-- A choice that the lane ignores in this cycle is left out, since it only repeats choice 0.
+function lane_can_act(l: lane_t; choice: 0..2): boolean;
+begin
+  if choice = 0 then
+    return true;
+  endif;
+  if lane[l].in_wb_ready then
+    return false;
+  endif;
+  if lane[l].running & !lane[l].wb_pending then
+    return true;
+  endif;
+  return choice = 1 & !lane[l].running & lane[l].next & !lane[l].in_slot_start
+         & (lane[l].has_restore | (lane[l].in_restore.valid & !lane[l].ack_guard));
+end;
+
 -- Granted write of writer w to source s: the library entry and every copy that snoops.
 procedure library_write(s: source_t; w: writer_t);
 begin
@@ -185,17 +205,30 @@ begin
         lane[l].reg_fresh := false;
       endif;
       buffer[l].resend := true;
-      if w = l then
+      if w = l & lane[l].next then
         lane[l].own_stale := true;
       endif;
     endif;
-    -- an issued buffer drives the lane port and keeps its data
+    -- an issued buffer drives the lane port and keeps its data, and a filling one takes its landing
     if buffer[l].state = B_ISSUED & buffer[l].source = s then
       buffer[l].fresh := false;
-    elsif buffer[l].state != B_EMPTY & buffer[l].state != B_NEED & buffer[l].source = s then
-      buffer[l].fresh := true;
+    elsif (buffer[l].state = B_FULL | buffer[l].state = B_HELD) & buffer[l].source = s then
+      buffer[l].fresh := SNOOP_WRITES;
     endif;
   endfor;
+end;
+
+function writes_pending(s: source_t): boolean;
+begin
+  if (access.kind = A_WB | access.kind = A_HOST) & access.source = s then
+    return true;
+  endif;
+  for l: lane_t do
+    if (wb_state[l] = W_REQUEST | wb_state[l] = W_GRANTED) & wb_source[l] = s then
+      return true;
+    endif;
+  endfor;
+  return false;
 end;
 
 procedure load_restore(l: lane_t);
@@ -204,6 +237,7 @@ begin
   out_restore[l].source := buffer[l].source;
   out_restore[l].fresh := buffer[l].fresh;
   buffer[l].state := B_ISSUED;
+  undefine buffer[l].slot;
   buffer[l].demand := false;
   buffer[l].resend := false;
   buffer[l].resending := false;
@@ -274,8 +308,8 @@ ruleset strobe: 0..SLOTS; act0: 0..2; act1: 0..2; host: 0..SOURCES do
 rule "clock"
   (strobe = SLOTS | (strobes_left > 0 & restores_quiet()))
   & (host = SOURCES | (host_left > 0 & !host_request))
-  & (act0 = 0 | lane[0].running | lane[0].next)
-  & (act1 = 0 | lane[1].running | lane[1].next)
+  & lane_can_act(0, act0)
+  & lane_can_act(1, act1)
 ==>
 var
   act: array [lane_t] of 0..2;
@@ -353,6 +387,7 @@ begin
   case A_WB:
     library_write(access.source, access.lane);
     wb_state[access.lane] := W_WRITTEN;
+    undefine wb_source[access.lane];
   case A_HOST:
     library_write(access.source, LANES);
   endswitch;
@@ -412,6 +447,10 @@ begin
     buffer[grant.lane].state := B_FILLING;
   case A_WB:
     wb_state[grant.lane] := W_GRANTED;
+    for k: lane_t do
+      older[grant.lane][k] := false;
+      older[k][grant.lane] := false;
+    endfor;
   case A_HOST:
     expected_writer[host_source] := LANES;
     host_request := false;
@@ -430,7 +469,8 @@ begin
         arrived[l] := true;
       endif;
     case W_WRITTEN:
-      if wb_start[l] = W_WRITTEN & start_state[l] != B_ISSUED & !start_resend[l] & !start_resending[l] then
+      if wb_start[l] = W_WRITTEN
+         & (!DEFER_WB_ACK | (start_state[l] != B_ISSUED & !start_resend[l] & !start_resending[l])) then
         out_wb_ready[l] := true;
         wb_state[l] := W_ACKED;
       endif;
@@ -604,7 +644,7 @@ begin
       lane[l].own_stale := false;
       undefine lane[l].reg_fresh;
     endif;
-    if lane[l].in_restore.valid & !lane[l].ack_guard then
+    if lane[l].in_restore.valid & !lane[l].ack_guard & (ACK_EVERY_RESTORE | lane[l].next) then
       if lane[l].next then
         assert lane[l].in_restore.source = lane[l].next_source "restore of another source";
         lane[l].has_restore := true;
@@ -671,6 +711,17 @@ begin
     endif;
     lane[l].in_wb_ready := port_wb_ready[l];
   endfor;
+
+  -- WRITE ORDER
+  -- Once no write to a source is pending, its last writer is checked and then forgotten, because
+  -- it tells apart states that behave alike.
+  for s: source_t do
+    if !writes_pending(s) then
+      assert library_writer[s] = expected_writer[s] "write-backs to one source land in arrival order";
+      library_writer[s] := LANES + 1;
+      expected_writer[s] := LANES + 1;
+    endif;
+  endfor;
 endrule;
 endruleset;
 
@@ -686,7 +737,8 @@ ruleset t: slot_t; l: lane_t; s: source_t do
     host_left := host_left - 1;
     schedule[t][l] := s;
     for k: lane_t do
-      if !buffer[k].demand & (buffer[k].state = B_NEED | buffer[k].state = B_FILLING | buffer[k].state = B_FULL) then
+      if DROP_ON_COMMIT & !buffer[k].demand
+         & (buffer[k].state = B_NEED | buffer[k].state = B_FILLING | buffer[k].state = B_FULL) then
         clear_buffer(k);
       endif;
     endfor;
@@ -709,15 +761,6 @@ invariant "full buffers hold the library value"
 invariant "library entries hold the value written"
   forall s: source_t do
     !library_mixed[s]
-  endforall;
-
-invariant "write-backs to one source land in arrival order"
-  forall s: source_t do
-    (forall l: lane_t do !(wb_state[l] = W_REQUEST & wb_source[l] = s)
-                         & !(wb_state[l] = W_GRANTED & wb_source[l] = s)
-                         & !(access.kind = A_WB & access.source = s) endforall
-     & !(access.kind = A_HOST & access.source = s))
-    -> library_writer[s] = expected_writer[s] | expected_writer[s] = LANES + 1
   endforall;
 
 invariant "one request per requester"
