@@ -43,14 +43,52 @@ output_pct = [0.0, 40.0]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn", "trst_n"]
-modes = ["func"]
-reason = "asynchronous reset pins, each taken through its own reset synchronizer"
+modes = ["func", "capture", "mbist"]
+reason = "asynchronous reset pins, each taken through its own reset synchronizer in every domain that it reaches, which no test mode bypasses"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a top scan chain passes from one clock domain to the next, added by the layout flow's stitching"
+
+# POWER
+# Each rail is fed from bumps at a 50 um pitch along its M9 straps, which stand 50 um apart (VSS from x = 12.5 um,
+# VDD from x = 37.5 um). Each bump is one feed point at the strap centre, which leaves out the width of its pad.
+[power]
+sources.VDD = [
+  ["M9", 37.5, 25.0], ["M9", 37.5, 75.0], ["M9", 37.5, 125.0], ["M9", 37.5, 175.0], ["M9", 37.5, 225.0], ["M9", 37.5, 275.0], ["M9", 37.5, 325.0], ["M9", 37.5, 375.0],
+  ["M9", 87.5, 25.0], ["M9", 87.5, 75.0], ["M9", 87.5, 125.0], ["M9", 87.5, 175.0], ["M9", 87.5, 225.0], ["M9", 87.5, 275.0], ["M9", 87.5, 325.0], ["M9", 87.5, 375.0],
+  ["M9", 137.5, 25.0], ["M9", 137.5, 75.0], ["M9", 137.5, 125.0], ["M9", 137.5, 175.0], ["M9", 137.5, 225.0], ["M9", 137.5, 275.0], ["M9", 137.5, 325.0], ["M9", 137.5, 375.0],
+  ["M9", 187.5, 25.0], ["M9", 187.5, 75.0], ["M9", 187.5, 125.0], ["M9", 187.5, 175.0], ["M9", 187.5, 225.0], ["M9", 187.5, 275.0], ["M9", 187.5, 325.0], ["M9", 187.5, 375.0],
+  ["M9", 237.5, 25.0], ["M9", 237.5, 75.0], ["M9", 237.5, 125.0], ["M9", 237.5, 175.0], ["M9", 237.5, 225.0], ["M9", 237.5, 275.0], ["M9", 237.5, 325.0], ["M9", 237.5, 375.0],
+  ["M9", 287.5, 25.0], ["M9", 287.5, 75.0], ["M9", 287.5, 125.0], ["M9", 287.5, 175.0], ["M9", 287.5, 225.0], ["M9", 287.5, 275.0], ["M9", 287.5, 325.0], ["M9", 287.5, 375.0],
+  ["M9", 337.5, 25.0], ["M9", 337.5, 75.0], ["M9", 337.5, 125.0], ["M9", 337.5, 175.0], ["M9", 337.5, 225.0], ["M9", 337.5, 275.0], ["M9", 337.5, 325.0], ["M9", 337.5, 375.0],
+  ["M9", 387.5, 25.0], ["M9", 387.5, 75.0], ["M9", 387.5, 125.0], ["M9", 387.5, 175.0], ["M9", 387.5, 225.0], ["M9", 387.5, 275.0], ["M9", 387.5, 325.0], ["M9", 387.5, 375.0],
+  ["M9", 437.5, 25.0], ["M9", 437.5, 75.0], ["M9", 437.5, 125.0], ["M9", 437.5, 175.0], ["M9", 437.5, 225.0], ["M9", 437.5, 275.0], ["M9", 437.5, 325.0], ["M9", 437.5, 375.0],
+  ["M9", 487.5, 25.0], ["M9", 487.5, 75.0], ["M9", 487.5, 125.0], ["M9", 487.5, 175.0], ["M9", 487.5, 225.0], ["M9", 487.5, 275.0], ["M9", 487.5, 325.0], ["M9", 487.5, 375.0],
+  ["M9", 537.5, 25.0], ["M9", 537.5, 75.0], ["M9", 537.5, 125.0], ["M9", 537.5, 175.0], ["M9", 537.5, 225.0], ["M9", 537.5, 275.0], ["M9", 537.5, 325.0], ["M9", 537.5, 375.0],
+  ["M9", 587.5, 25.0], ["M9", 587.5, 75.0], ["M9", 587.5, 125.0], ["M9", 587.5, 175.0], ["M9", 587.5, 225.0], ["M9", 587.5, 275.0], ["M9", 587.5, 325.0], ["M9", 587.5, 375.0],
+]
+sources.VSS = [
+  ["M9", 12.5, 25.0], ["M9", 12.5, 75.0], ["M9", 12.5, 125.0], ["M9", 12.5, 175.0], ["M9", 12.5, 225.0], ["M9", 12.5, 275.0], ["M9", 12.5, 325.0], ["M9", 12.5, 375.0],
+  ["M9", 62.5, 25.0], ["M9", 62.5, 75.0], ["M9", 62.5, 125.0], ["M9", 62.5, 175.0], ["M9", 62.5, 225.0], ["M9", 62.5, 275.0], ["M9", 62.5, 325.0], ["M9", 62.5, 375.0],
+  ["M9", 112.5, 25.0], ["M9", 112.5, 75.0], ["M9", 112.5, 125.0], ["M9", 112.5, 175.0], ["M9", 112.5, 225.0], ["M9", 112.5, 275.0], ["M9", 112.5, 325.0], ["M9", 112.5, 375.0],
+  ["M9", 162.5, 25.0], ["M9", 162.5, 75.0], ["M9", 162.5, 125.0], ["M9", 162.5, 175.0], ["M9", 162.5, 225.0], ["M9", 162.5, 275.0], ["M9", 162.5, 325.0], ["M9", 162.5, 375.0],
+  ["M9", 212.5, 25.0], ["M9", 212.5, 75.0], ["M9", 212.5, 125.0], ["M9", 212.5, 175.0], ["M9", 212.5, 225.0], ["M9", 212.5, 275.0], ["M9", 212.5, 325.0], ["M9", 212.5, 375.0],
+  ["M9", 262.5, 25.0], ["M9", 262.5, 75.0], ["M9", 262.5, 125.0], ["M9", 262.5, 175.0], ["M9", 262.5, 225.0], ["M9", 262.5, 275.0], ["M9", 262.5, 325.0], ["M9", 262.5, 375.0],
+  ["M9", 312.5, 25.0], ["M9", 312.5, 75.0], ["M9", 312.5, 125.0], ["M9", 312.5, 175.0], ["M9", 312.5, 225.0], ["M9", 312.5, 275.0], ["M9", 312.5, 325.0], ["M9", 312.5, 375.0],
+  ["M9", 362.5, 25.0], ["M9", 362.5, 75.0], ["M9", 362.5, 125.0], ["M9", 362.5, 175.0], ["M9", 362.5, 225.0], ["M9", 362.5, 275.0], ["M9", 362.5, 325.0], ["M9", 362.5, 375.0],
+  ["M9", 412.5, 25.0], ["M9", 412.5, 75.0], ["M9", 412.5, 125.0], ["M9", 412.5, 175.0], ["M9", 412.5, 225.0], ["M9", 412.5, 275.0], ["M9", 412.5, 325.0], ["M9", 412.5, 375.0],
+  ["M9", 462.5, 25.0], ["M9", 462.5, 75.0], ["M9", 462.5, 125.0], ["M9", 462.5, 175.0], ["M9", 462.5, 225.0], ["M9", 462.5, 275.0], ["M9", 462.5, 325.0], ["M9", 462.5, 375.0],
+  ["M9", 512.5, 25.0], ["M9", 512.5, 75.0], ["M9", 512.5, 125.0], ["M9", 512.5, 175.0], ["M9", 512.5, 225.0], ["M9", 512.5, 275.0], ["M9", 512.5, 325.0], ["M9", 512.5, 375.0],
+  ["M9", 562.5, 25.0], ["M9", 562.5, 75.0], ["M9", 562.5, 125.0], ["M9", 562.5, 175.0], ["M9", 562.5, 225.0], ["M9", 562.5, 275.0], ["M9", 562.5, 325.0], ["M9", 562.5, 375.0],
+]
 
 # MACROS
 [[macro]]
