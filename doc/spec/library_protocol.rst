@@ -360,6 +360,36 @@ the acknowledge and the source is read again. Only two lanes scheduled with
 one source in overlapping slots, or a host write to an active source, can
 meet it, and that slot's own write-back then follows in grant order.
 
+The models run two lanes, two sources, one host and two slots. The messages
+model runs three strobes and two host commands, the pipeline model two strobes
+and one host command. They leave out lane enable, ``prefetch_invalidate``,
+core reset and MBIST, host reads of the library and the schedule, and any
+strobe that comes before every restore of the previous strobe has been
+acknowledged. The pipeline model also leaves out a schedule write to the slot
+whose strobe is being served, reads a schedule row in 2 cycles where the RTL
+takes longer, and has each lane acknowledge a restore in the cycle after it
+sees it. The messages model rewrites only lane 0's schedule entries, which is
+enough to put both lanes on one source. Neither model has lanes 2 and 3, so
+the restore latency of later lanes is left to the testbench. Deadlock is checked by the liveness property that every state can
+drain, since the checker's own deadlock detection reports the quiet state at
+the end of every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model (8914a64)
+     - States
+     - 1 thread
+     - 2 threads
+   * - messages
+     - 1,603,905
+     - 56 s
+     - 38 s
+   * - pipeline
+     - 492,821
+     - 83 s
+     - 67 s
+
 Tests
 -----
 
