@@ -6,8 +6,6 @@ foreach library $::env(FLAT_LIBS) {
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
 link_design kakisa_wsu
-read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
 
 # PARASITICS
 read_spef $::env(FLAT_TOP_SPEF)
@@ -16,21 +14,52 @@ foreach lane $lanes {
   read_spef -path [get_full_name $lane] $::env(FLAT_LANE_SPEF)
 }
 
+# CONSTRAINTS
+# The constraints are read after the parasitics and with the tree marked as built, as sign-off reads them.
+# The port budgets then count from the register nearest the mean clock arrival rather than from the clock
+# pin, and the port loads are timed with the wires in place.
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
 set run "$::env(FLAT_MODE) $::env(FLAT_CORNER)"
 set report [open $::env(FLAT_REPORT).new w]
 puts $report "FLAT $run: [llength $lanes] lanes, top from $::env(FLAT_TOP_DB), lane from $::env(FLAT_LANE_DB)"
 
 # SETUP AND HOLD
-# The worst path between registers is printed beside the overall figure, because port paths are timed
-# against the clock at its pin and carry the whole insertion delay.
+# Beside the overall figure stand the worst path between registers and the worst one across the lane boundary,
+# which neither level's own timing sees whole. The worst paths go to the log.
 set registers [all_registers]
+set lane_registers {}
+set top_registers {}
+foreach register $registers {
+  if {[string match "u_lane*/*" [get_full_name $register]]} {
+    lappend lane_registers $register
+  } else {
+    lappend top_registers $register
+  }
+}
+
 foreach {check side} {setup max hold min} {
   set wns [worst_slack -$side]
   set tns [total_negative_slack -$side]
+  set worst [lindex [find_timing_paths -path_delay $side -sort_by_slack] 0]
   set internal [get_property [lindex [find_timing_paths -from $registers -to $registers -path_delay $side -sort_by_slack] 0] slack]
   set verdict [expr {$wns >= 0.0 ? "PASS" : "MISS"}]
-  puts $report [format "kakisa_wsu-flat-%s %s: WNS %.1f ps, TNS %.1f ps, %.1f ps between registers, limit 0 ps: %s" \
-    $check $run $wns $tns $internal $verdict]
+
+  if {[llength $lane_registers] && [llength $top_registers]} {
+    set outward [lindex [find_timing_paths -from $lane_registers -to $top_registers -path_delay $side -sort_by_slack] 0]
+    set inward [lindex [find_timing_paths -from $top_registers -to $lane_registers -path_delay $side -sort_by_slack] 0]
+    set across [format "%.1f ps" [expr {min([get_property $outward slack], [get_property $inward slack])}]]
+  } else {
+    set across "no registers"
+    set verdict MISS
+  }
+
+  puts $report [format "kakisa_wsu-flat-%s %s: WNS %.1f ps (%s to %s), TNS %.1f ps, %.1f ps between registers, %s across the lane boundary, limit 0 ps: %s" \
+    $check $run $wns [get_full_name [get_property $worst startpoint]] [get_full_name [get_property $worst endpoint]] \
+    $tns $internal $across $verdict]
+  report_checks -path_delay $side -format full_clock_expanded -digits 1
 }
 
 # CORE CLOCK SKEW
