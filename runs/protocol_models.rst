@@ -11,7 +11,7 @@ machine with nothing else on them:
 
    taskset -c 13,14 make model THREADS=1 MODEL_DIR=/var/cache/kakisa/model3/final_t1
    taskset -c 13,14 make model THREADS=2 MODEL_DIR=/var/cache/kakisa/model3/final_t2
-   taskset -c 13,14 make -j2 model-mutants THREADS=1 MODEL_DIR=/var/cache/kakisa/model3/new_t1
+   taskset -c 13,14 make -j2 model-mutants THREADS=1 MODEL_DIR=/var/cache/kakisa/model3/mutants_final
 
 The "before" runs are of 59efca2 with ``MODEL_SECONDS=1500``, so that the
 pipeline model could finish. The one-thread "before" run had both models
@@ -97,8 +97,8 @@ Mutants
 -------
 
 ``make model-mutants`` clears one switch at a time and requires the run to
-stop on the matching property. All eleven stopped as they must, in 2 min 41 s
-with two at a time. The target itself fails when a mutant stops on another
+stop on the matching property. At 8914a64 all eleven stopped as they must, in
+2 min 34 s with two at a time. The target itself fails when a mutant stops on another
 property or when a switch is missing, which we saw once each with
 ``OLDEST_FIRST`` given the wrong property and with a switch name that does not
 exist.
