@@ -148,7 +148,69 @@ Flat timing
 times, reads the top's parasitics and the lane's extracted file for each copy,
 and times each mode at each corner in its own session. The fast corner reuses
 the slow corner's parasitics, and the macros have one Liberty corner only.
-With the second set:
+Each result line names the worst path and gives, beside the overall figure,
+the worst slack between registers and the worst across the lane boundary. The
+worst path of each path group goes to the session's log.
+
+Port budgets and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Up to c7c4cb9 the script read the mode constraints before the parasitics and
+never marked the clock tree as built. The constraints' helper then placed
+every port budget against the clock at its pin, while the registers behind
+the ports see about 600 ps of insertion at SS, so every port path missed by
+about that much. Sign-off reads the constraints after the parasitics with the
+tree marked as built, and the helper then refers each budget to the register
+nearest the mean clock arrival. Since 0a3ef79 the script reads them in the
+same order (link, parasitics, tree built, constraints, propagated clocks),
+which also times the port loads with their wires in place.
+
+On the top's final layout, with the same views and constraints, the order
+alone changes the figures as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Constraints before parasitics
+     - Constraints after parasitics, tree built
+   * - Setup TNS, func at SS
+     - -633,081.9 ps
+     - -180,194.4 ps
+   * - Setup WNS, shift at SS / FF
+     - -1,015.2 / -181.4 ps
+     - -451.8 / +153.0 ps
+   * - Hold WNS at SS, func, capture and mbist
+     - -503.4 ps (ports)
+     - +11.7 ps
+   * - Hold WNS at SS, shift
+     - -503.4 ps (ports)
+     - -111.5 ps (``scan_out[27]``)
+   * - Hold WNS at FF, every mode
+     - -319.8 ps (ports)
+     - -8.3 ps (inside the top)
+   * - Hold TNS, func at SS
+     - -1,663,016.1 ps
+     - 0 ps
+
+The setup WNS of func and mbist (-819.9 ps at SS, -479.7 ps at FF) is set by
+a path between registers and does not move.
+
+To see that the check catches a budget placed against the wrong clock
+reference, we ran func at SS with a copy of the constraints in which the
+soft-bit bus inputs use ``-clock clk`` without the reference pin, as before
+the tree. Hold then failed at -499.5 ps on ``sbus_in_data[305]`` into
+``u_sbus.stage1_data[305]``, where the committed constraints give +11.7 ps.
+A copy with the tester input delays doubled to 8 ns still passed setup in
+shift at FF (+153.0 ps), because those scan paths take well under 2 ns at FF.
+
+Results on the final layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run used the top's ``6_final.odb`` with its extracted parasitics and the
+lane's ``6_final.odb`` with its own, the scripts of 0a3ef79 and the
+constraints as last changed in 253f74e. The eight sessions took 5.8 minutes
+on two cores with two threads, with ``GATE_CHECKS`` outside the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -156,114 +218,183 @@ With the second set:
    * - Mode
      - Corner
      - Setup WNS (ps)
-     - Setup between registers (ps)
+     - Setup between registers / across lanes (ps)
      - Hold WNS (ps)
-     - Hold between registers (ps)
+     - Hold between registers / across lanes (ps)
      - Skew 5% to 95% / max (ps)
    * - func, mbist
      - SS
-     - -697.8
-     - -697.8
-     - -529.1
-     - +13.7
-     - 33.4 / 101.5
+     - -819.9
+     - -819.9 / -202.0
+     - +11.7
+     - +11.7 / +34.5
+     - 33.3 / 98.5
    * - func, mbist
      - FF
-     - -421.3
-     - -421.3
-     - -335.4
-     - +7.5
-     - 21.3 / 51.3
+     - -479.7
+     - -479.7 / +128.8
+     - -8.3
+     - -8.3 / +15.4
+     - 20.7 / 50.7
    * - shift
      - SS
-     - -872.4
-     - +297.0
-     - -529.1
-     - +13.7
-     - 33.4 / 101.5
+     - -451.8
+     - +40.8 / +9,084.0
+     - -111.5
+     - +11.7 / +34.5
+     - 33.3 / 98.5
    * - shift
      - FF
-     - -26.7
-     - +523.4
-     - -335.4
-     - +7.5
-     - 21.3 / 51.3
+     - +153.0
+     - +352.1 / +9,414.8
+     - -94.3
+     - -8.3 / +15.4
+     - 20.7 / 50.7
    * - capture
      - SS
-     - -3,816.1
-     - +297.0
-     - -529.1
-     - +13.7
-     - 33.4 / 101.5
+     - -4,416.8
+     - +40.8 / +9,084.0
+     - +11.7
+     - +11.7 / +34.5
+     - 33.3 / 98.5
    * - capture
      - FF
-     - -3,585.1
-     - +491.8
-     - -335.4
-     - +7.5
-     - 21.3 / 51.3
+     - -3,922.0
+     - +352.1 / +9,414.8
+     - -8.3
+     - -8.3 / +15.4
+     - 20.7 / 50.7
 
-The core skew through the hierarchy meets the 120 ps target: 101.5 ps over
-83,501 registers at SS, from a lane 3 lockup latch at 574.7 ps to a
-write-back merge register at 676.2 ps.
+The func and mbist lines agree except in TNS. The core skew through the
+hierarchy meets the 120 ps target in every run: 98.5 ps over 83,501
+registers at SS, from the lane 3 lockup latch ``scan_lockup_36_0`` at
+568.9 ps to ``u_library.strobe_slot_q[7]`` at 667.3 ps.
 
-Every setup and hold figure misses. The worst hold paths run from the ports
-into the first register, for example ``sbus_in_data`` into
-``u_sbus.stage1_data`` (-491 ps at SS) and the AHB inputs into ``u_ahb``, and
-many setup misses in func run from the last register to ``sbus_out_data``
-(to -542 ps at SS). The mode constraints place the port delays against the
-clock at its pin, while the registers see the whole insertion delay of about
-600 ps at SS. These port figures are set by how the budgets are referred to
-the clock, and the constraints must state that reference before they can be
-judged flat.
+::
 
-Between registers, hold is met in every run. In func and mbist the worst
-setup path between registers sets the WNS. At FF it is a scan path from a
-``clk`` lockup latch into the TAP (``scan_lockup_27_0`` to the scan input of
-``u_tap.tdo_data``, -389.7 ps), which the functional constraints leave timed
-from ``clk`` to ``tck``. The SS path (-697.8 ps) was not inspected. Within
-the ``clk`` group alone, func at SS gives +46.1 ps setup and +23.5 ps hold,
-and at FF +203.3 ps and +11.3 ps.
+  kakisa_wsu-flat-setup func slow: WNS -819.9 ps (scan_lockup_27_0/Q to u_tap.tdo_data$_DFF_N_/SI), TNS -180194.4 ps,
+    -819.9 ps between registers, -202.0 ps across the lane boundary, limit 0 ps: MISS
+  kakisa_wsu-flat-hold func fast: WNS -8.3 ps (u_ahb.readback_copy[422]$_DFFE_PP_/QN to u_ahb.readback_copy[482]$_DFFE_PP_/SI),
+    TNS -9.8 ps, -8.3 ps between registers, 15.4 ps across the lane boundary, limit 0 ps: MISS
 
-The third set, the top's new layout after its tree, gives the same pattern
-with slightly better figures:
+What still misses
+~~~~~~~~~~~~~~~~~
+
+We sorted every failing endpoint by start, end and clocks. Three groups come
+from the constraints, and the rest are timing of the layout.
+
+- **An hclk lockup latch into the TAP (func and mbist).** Top chain 27 passes
+  from ``hclk`` to ``tck`` through ``scan_lockup_27_0``, a ``DLLx1`` on
+  ``hclk``, into the scan input of ``u_tap.tdo_data``. The earlier record
+  called it a ``clk`` latch, which it is not. Func and mbist time this scan
+  path from the ``hclk`` falling edge at 9,999.5 ns to the ``tck`` falling
+  edge at 10,000 ns, 0.5 ps apart, and it misses by 819.9 ps at SS and
+  479.7 ps at FF. It is the only failing path between ``hclk`` and ``tck``.
+  ``crossings.sdc`` bounds the pairs ``clk``/``hclk`` and ``clk``/``tck`` but
+  not ``hclk``/``tck``, whereas the specification gives every crossing among
+  the three clocks one core period without clock latency and no hold check.
+  The change needed is to add ``hclk tck tck hclk`` to the pairs of the loop
+  in ``crossings.sdc``. Shift still times the scan path at 10 ns, because
+  ``crossing_ends`` leaves the scan inputs out there. With that change the
+  path has +74.7 ps against the 714 ps bound at SS.
+- **Scan inputs in func and mbist.** ``scan_in`` reaches only the scan inputs
+  of each chain's first flop, which ``scan_en`` = 0 deselects, but the timer
+  still checks their setup arcs. With the 50 ps outside share that the locked
+  limits give these ports, 99 endpoints miss at SS, worst -702.4 ps
+  (``scan_in[142]`` into ``u_lane2/u_equalizer.e1_qr_low[4][1]``), and 44 at
+  FF, worst -167.7 ps. The layout bounds these inputs by 6 ns only, so it
+  never buffered them for 714 ps, and the limits' longest maximum delay of
+  714 ps rules out that bound in a sign-off mode. The change needed is
+  ``set_false_path -setup -from [get_ports scan_in*]`` in ``interfaces.sdc``
+  with its reason, as ``scan_out`` already has, which keeps the hold check.
+- **Scan ports of the fabric and TAP chains (shift and capture).**
+  ``tester_ports.sdc`` times every scan port against ``clk``, but top chains
+  25 and 26 are all ``hclk``, chain 24 ends and chain 27 starts in ``hclk``,
+  and chain 27 ends in ``tck``. In shift ``scan_out[27]`` misses hold by
+  111.5 ps at SS, because its last flop ``u_tap.u_status_sync.q[0]`` sees the
+  short ``tck`` tree (221 ps) while the port is referred to the ``clk`` mean
+  (630 ps at its reference register). In capture the crossing bound from
+  ``clk`` to ``hclk`` then applies to the port paths, which gives
+  -4,416.8 ps on ``scan_in[25]`` into ``u_ahb.readback_copy[558]`` and
+  -3,854.5 ps on ``scan_out[24]``. The change needed is to time the scan
+  ports of chains that start or end in ``hclk`` or ``tck`` against that
+  clock, found from each port's first or last register rather than by index,
+  since the chains are stitched by placement.
+
+With the three changes in a copy of the constraints (not committed), the
+misses that remain are these, and they need layout work:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Second set
-     - Third set
-   * - Core skew at SS, 5% to 95% / max
-     - 33.4 / 101.5 ps
-     - 11.2 / 40.5 ps
-   * - Setup WNS, worst mode at SS (shift, ports)
-     - -872.4 ps
-     - -814.3 ps
-   * - Setup between registers, func at SS
-     - -697.8 ps
-     - -605.9 ps
-   * - Hold WNS at SS (ports)
-     - -529.1 ps
-     - -514.1 ps
-   * - Hold between registers, worst (FF)
-     - +7.5 ps
-     - +7.5 ps
+   * - Mode
+     - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+   * - func
+     - SS / FF
+     - -348.1 / -36.0
+     - +11.7 / -8.3
+   * - mbist
+     - SS / FF
+     - -299.5 / +59.2
+     - +11.7 / -8.3
+   * - shift
+     - SS / FF
+     - -451.8 / +153.0
+     - +11.7 / -8.3
+   * - capture
+     - SS / FF
+     - -452.1 / +153.0
+     - +11.7 / -8.3
 
-With the first set, whose top had no clock tree, every figure missed by tens
-of nanoseconds (skew 40,453.3 ps max), because ``clk`` was one unbuffered net
-to about 8,670 pins. A run with the lane's parasitic file cut short stopped at
-the file's syntax error, left no report and failed the target, as a run that
-cannot be read must.
+- **The top's own setup at SS.** 2,649 endpoints inside the top miss, worst
+  -348.1 ps from ``u_host.host_cmd_data[360]`` to ``wd_in[104]`` of library
+  macro 2, and -299.5 ps into ``u_library.g_buffer[3]``. The top's finish report
+  gives the same figure (``wns max -348.15``) from its own constraints, so it
+  is not an effect of the flat view. At FF the read data of library macro 0
+  reaches its own write data through two ``AO21`` cells and misses by 36.0 ps
+  in func.
+- **Soft-bit bus outputs in func at SS.** Eight paths from the third stage
+  miss by up to 19.9 ps (``u_sbus.g_slice[1].stage3_data[90]`` to
+  ``sbus_out_data[210]``). That is about the 20 ps by which the flat
+  reference is earlier than the top's own (see below), so the top's
+  sign-off may judge them at about zero.
+- **Across the lane boundary at SS.** 155 endpoints miss, on the
+  configuration, restore, write-back and BIST status ports. The worst is
+  ``u_host.cfg_threshold[2]`` into ``u_lane2/u_sequencer.threshold[2]``,
+  -202.0 ps, with about 520 ps of wire and buffers in the top between the
+  flop and the south-west lane's pin, and the write-back
+  ``u_lane0/u_sequencer.wb_state[595]`` into ``u_library.g_merge[0]`` misses
+  by 79.8 ps. The top timed alone with the lane's timing views gives -200.6
+  and -81.8 ps on the same paths, and at FF the boundary hold paths agree
+  within 1.3 ps, so the lane's views hold and the fix is in the top's
+  layout.
+- **Lane scan outputs in shift and capture at SS.** 66 endpoints miss, worst
+  -451.8 ps from ``u_lane2/scan_lockup_33_0`` to ``scan_out[141]``, all from
+  the west lanes. A lane chain ends in a lockup latch that opens on the
+  falling edge, which leaves about 0.9 ns from the latch's clock edge to the
+  40% output budget. This path takes 1.35 ns, of which 0.93 ns are the top's
+  buffers from the south-west lane to the east pins. The
+  top's layout drops setup on ``scan_out`` with the functional constraints,
+  so it never repaired these paths. FF passes.
+- **Hold at FF inside the top.** Three scan paths miss, -8.3 ps in
+  ``u_ahb.readback_copy`` on ``hclk``, and -1.2 and -0.4 ps in
+  ``u_library`` and into ``u_mbist``. Between lane registers the flat run
+  gives +7.5 ps at FF (``u_lane0/u_buffer.bank_addr_q[3][6]`` into
+  ``bank_wdata_q[246]``), above the +3.4 ps of the lane timed alone, so no
+  lane path is worse flat.
 
-Each result line starts with its key (``kakisa_wsu-flat-setup``,
-``kakisa_wsu-flat-hold``, ``kakisa_wsu-core-skew``), which stands in
-``signoff/pending`` while it misses.
+The mean clock arrival at SS is 597.9 ps over the lanes' 71,852 registers and
+621.5 ps over the top's 11,488. The flat run refers the port budgets to the
+mean of all registers (601.2 ps), while the top's sign-off sees the lanes as
+macros and uses the top's registers alone. Its port figures will therefore
+differ from these by about 20 ps, inputs better here for setup and outputs
+for hold.
 
 Not run
 -------
 
-- Flat timing with the top's extracted parasitics, which no routed top had
-  when its views were written.
-- Any check on the top's layout beyond its tree, and the worst path between
-  registers at SS, which was not inspected in either set.
+- Any check on the top's layout beyond its tree other than flat timing.
+- Flat timing with the three constraint changes above in the committed
+  constraints, and flat timing at FF with parasitics of its own corner.
