@@ -41,16 +41,58 @@ output_pct = [0.0, 40.0]
 
 # CROSSINGS AND SCAN
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*.rst_n"]
+modes = ["func", "capture", "mbist"]
+reason = "each lane takes rst_n straight from the pin into its own reset synchronizer, which the lane's sign-off checks as a reset crossing"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "hresetn", "trst_n"]
 modes = ["func", "capture", "mbist"]
 reason = "asynchronous reset pins, each taken through its own reset synchronizer in every domain that it reaches, which no test mode bypasses"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb.request_flag", "u_host.command_acknowledge", "u_ahb.start_level", "u_tap.start_level",
+  "u_mbist.done", "u_mbist.rejected", "u_mbist.running", "core_reset"]
+reason = "the host command toggles, the MBIST start levels and the MBIST and core reset status flags, each a register of its own domain into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.command_op", "u_ahb.command_index", "u_ahb.stage", "u_ahb.gain", "u_ahb.cfg_*"]
+to = ["u_host.*"]
+reason = "AHB command word, staging data and configuration, held from the request toggle to its acknowledge; the core loads its copies only while the synchronized request is open"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_host.readback_data"]
+to = ["u_ahb.readback_copy"]
+reason = "the core's read-back register is held while a command is open, and the fabric copies it only when the synchronized acknowledge and busy flags show none open"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail", "u_mbist.pass", "u_mbist.timeout"]
+to = ["u_ahb.hrdata", "u_tap.dr_shift"]
+reason = "MBIST result bits are stable while the core reports done, and the AHB and TAP sides read them only through an AND with their synchronized done flag"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ahb.readback_copy", "u_tap.u_status_sync.q"]
+to = ["scan_out*"]
+reason = "the last flop of a chain in the hclk or tck domain drives its scan_out pin, which carries data only while shifting at the tester clock and is not read in the other modes"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave has no burst handling, so htrans[1] alone tells a transfer (NONSEQ, SEQ) from none (IDLE, BUSY)"
 
 [[allow]]
 what = "latch"
