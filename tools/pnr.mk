@@ -223,13 +223,25 @@ $(TOP_OUT)/results/5_3_fillcell.odb: $(TOP_OUT)/grt.def
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),route,5_2_* 5_3_* 5_route* 6_*)
 	mv $(TOP_OUT)/reports/5_route_drc.rpt $(TOP_OUT)/reports/5_2_route_drc.rpt
 
-$(TOP_OUT)/routed.def: $(TOP_OUT)/results/5_3_fillcell.odb flow/kakisa_wsu/route_eco.tcl
-	rm -f $(TOP_OUT)/reports/5_route_drc.rpt
-	ECO_INPUT=$(TOP_OUT)/results/5_3_fillcell.odb ECO_OUTPUT=$(TOP_OUT)/results/5_route.odb \
-	  ECO_ROUTE_REPORT=$(TOP_OUT)/reports/5_2_route_drc.rpt ECO_REPORT=$(TOP_OUT)/reports/5_route_drc.rpt \
+# The timing repair on the routed database takes the platform's dont-use list
+# and fill cells, as the flow does.
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+TOP_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILLER_ASAP7_75t_ \
+  DECAPx1_ASAP7_75t_ DECAPx2_ASAP7_75t_ DECAPx4_ASAP7_75t_ DECAPx6_ASAP7_75t_ DECAPx10_ASAP7_75t_))
+
+$(TOP_OUT)/routed.def: $(TOP_OUT)/results/5_3_fillcell.odb flow/kakisa_wsu/route_eco.tcl tools/pnr_timing_eco.tcl
+	rm -f $(TOP_OUT)/reports/5_4_route_eco_drc.rpt $(TOP_OUT)/reports/5_route_drc.rpt
+	ECO_INPUT=$(TOP_OUT)/results/5_3_fillcell.odb ECO_OUTPUT=$(TOP_OUT)/results/5_4_route_eco.odb \
+	  ECO_ROUTE_REPORT=$(TOP_OUT)/reports/5_2_route_drc.rpt ECO_REPORT=$(TOP_OUT)/reports/5_4_route_eco_drc.rpt \
 	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 \
 	  $(PNR_RUN) $(LAYPNR) -threads $(PNR_THREADS) -exit flow/kakisa_wsu/route_eco.tcl > $(TOP_OUT)/logs/5_4_route_eco.log 2>&1
 	grep '^route repair' $(TOP_OUT)/logs/5_4_route_eco.log
+	ECO_SLOW_LIBS="$(call corner_libs,SS) $(TOP_SLOW_VIEWS)" ECO_FAST_LIBS="$(call corner_libs,FF) $(TOP_FAST_VIEWS)" \
+	  ECO_INPUT=$(TOP_OUT)/results/5_4_route_eco.odb ECO_OUTPUT=$(TOP_OUT)/results/5_route.odb \
+	  ECO_SDC=$(TOP_OUT)/results/5_route.sdc ECO_RC=$(PLATFORM_DIR)/setRC.tcl ECO_RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	  ECO_DONT_USE="$(TOP_DONT_USE)" ECO_FILL_CELLS="$(TOP_FILL_CELLS)" ECO_REPORT=$(TOP_OUT)/reports/5_route_drc.rpt \
+	  $(PNR_RUN) $(LAYPNR) -threads $(PNR_THREADS) -exit tools/pnr_timing_eco.tcl > $(TOP_OUT)/logs/5_5_timing_eco.log 2>&1
+	grep '^timing repair' $(TOP_OUT)/logs/5_5_timing_eco.log
 	$(call write_def,kakisa_wsu,5_route,routed)
 
 $(TOP_OUT)/reports/cts_stage.txt: $(TOP_OUT)/cts.def flow/stage_report.tcl
