@@ -3,7 +3,7 @@
 # earlier one failed, so one landing shows every miss.
 TEST_FUNCTION_STEPS ?= model-test function-lane function-top coverage-lane coverage-top mutants-lane mutants-top
 TEST_LAYOUT_STEPS ?= synth-lane place-lane check-floorplan-lane early-lane final-lane flow-slack-lane equiv-lane \
-  synth-top place-top check-floorplan-top early-top cts-top grt-top route-top flow-slack-top equiv-top
+  synth-top place-top check-floorplan-top early-top cts-top grt-top route-top final-top flow-slack-top equiv-top
 
 .PHONY: test
 
