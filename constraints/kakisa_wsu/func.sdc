@@ -14,3 +14,16 @@ source $constraints_dir/interfaces.sdc
 set time_scan_crossings 0
 source $constraints_dir/crossings.sdc
 source $constraints_dir/resets.sdc
+
+# SCAN INPUTS
+# Scan data is only taken while shifting at the 10 ns tester clock, and scan_en is held low here. The lanes'
+# views still check their scan inputs against clk, and some top chains start in the hclk domain, so these
+# inputs get the shift constraints' 60% of the scan period in place of one core cycle. Hold stays checked.
+set_max_delay 6000 -from [get_ports scan_in*]
+
+# SCAN BETWEEN THE FABRIC AND TAP CLOCKS
+# No functional path joins hclk and tck. Chains pass between them only through lockup latches, which shift
+# times at 10 ns, while the periods here leave half a picosecond between their nearest edges. Those paths get
+# the scan inputs' bound instead.
+set_max_delay 6000 -from [get_clocks hclk] -to [get_clocks tck]
+set_max_delay 6000 -from [get_clocks tck] -to [get_clocks hclk]
