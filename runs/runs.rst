@@ -319,3 +319,30 @@ after the stage.
      - 33,553 tracks
      - 3
      - 151,139
+   * - :doc:`kakisa_wsu_route_repair` (route repair)
+     - ``kakisa_wsu``
+     - detailed route, router seed 2
+     - -348.1 (extracted)
+     - -151,801
+     - -8.3 (FF)
+     - 33,553 tracks
+     - 0
+     - not read
+   * - :doc:`kakisa_wsu_route_repair` (global-route repair, dropped)
+     - ``kakisa_wsu``
+     - detailed route, stopped
+     - -77.9 (global-route parasitics)
+     - -113,758
+     - not read
+     - 41,011 tracks
+     - 112 to 688, not converging
+     - not read
+   * - :doc:`kakisa_wsu_route_repair` (timing repair, final)
+     - ``kakisa_wsu``
+     - GDS
+     - -334.4 (extracted)
+     - -145,755
+     - +5.4 (FF)
+     - 33,553 tracks
+     - 0
+     - 151,174
