@@ -165,8 +165,9 @@ nearest the mean clock arrival. Since 0a3ef79 the script reads them in the
 same order (link, parasitics, tree built, constraints, propagated clocks),
 which also times the port loads with their wires in place.
 
-On the top's final layout, with the same views and constraints, the order
-alone changes the figures as follows:
+On the top's first final layout, before its timing repair, with the same
+views and the constraints of 253f74e, the order alone changes the figures as
+follows:
 
 .. list-table::
    :header-rows: 1
@@ -207,10 +208,11 @@ shift at FF (+153.0 ps), because those scan paths take well under 2 ns at FF.
 Results on the final layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run used the top's ``6_final.odb`` with its extracted parasitics and the
-lane's ``6_final.odb`` with its own, the scripts of 0a3ef79 and the
-constraints as last changed in 253f74e. The eight sessions took 5.8 minutes
-on two cores with two threads, with ``GATE_CHECKS`` outside the checkout.
+The record run used the top's ``6_final.odb`` after its timing repair
+(6a74101) with its extracted parasitics, the lane's ``6_final.odb`` with its
+own, the scripts of 0a3ef79 and the constraints of 3b0fd78. The eight
+sessions took 5.9 minutes on two cores with two threads, with
+``GATE_CHECKS`` outside the checkout.
 
 .. list-table::
    :header-rows: 1
@@ -221,180 +223,170 @@ on two cores with two threads, with ``GATE_CHECKS`` outside the checkout.
      - Setup between registers / across lanes (ps)
      - Hold WNS (ps)
      - Hold between registers / across lanes (ps)
-     - Skew 5% to 95% / max (ps)
-   * - func, mbist
+   * - func
      - SS
-     - -819.9
-     - -819.9 / -202.0
+     - -334.4
+     - -334.4 / -227.8
      - +11.7
-     - +11.7 / +34.5
-     - 33.3 / 98.5
-   * - func, mbist
+     - +11.7 / +34.4
+   * - func
      - FF
-     - -479.7
-     - -479.7 / +128.8
-     - -8.3
-     - -8.3 / +15.4
-     - 20.7 / 50.7
+     - -36.1
+     - -36.1 / +154.0
+     - +1.7
+     - +5.4 / +15.4
+   * - mbist
+     - SS
+     - -279.1
+     - -279.1 / -227.8
+     - +11.7
+     - +11.7 / +34.4
+   * - mbist
+     - FF
+     - +59.7
+     - +59.7 / +154.0
+     - +1.7
+     - +5.4 / +15.4
    * - shift
      - SS
-     - -451.8
-     - +40.8 / +9,084.0
-     - -111.5
-     - +11.7 / +34.5
-     - 33.3 / 98.5
+     - -427.1
+     - +128.2 / +9,058.2
+     - +11.7
+     - +11.7 / +34.4
    * - shift
      - FF
-     - +153.0
-     - +352.1 / +9,414.8
-     - -94.3
-     - -8.3 / +15.4
-     - 20.7 / 50.7
+     - +152.0
+     - +428.0 / +9,440.0
+     - +1.7
+     - +5.4 / +15.4
    * - capture
      - SS
-     - -4,416.8
-     - +40.8 / +9,084.0
+     - -4,419.0
+     - +128.2 / +9,058.2
      - +11.7
-     - +11.7 / +34.5
-     - 33.3 / 98.5
+     - +11.7 / +34.4
    * - capture
      - FF
-     - -3,922.0
-     - +352.1 / +9,414.8
-     - -8.3
-     - -8.3 / +15.4
-     - 20.7 / 50.7
+     - -3,921.2
+     - +428.0 / +9,440.0
+     - +1.7
+     - +5.4 / +15.4
 
-The func and mbist lines agree except in TNS. The core skew through the
-hierarchy meets the 120 ps target in every run: 98.5 ps over 83,501
-registers at SS, from the lane 3 lockup latch ``scan_lockup_36_0`` at
-568.9 ps to ``u_library.strobe_slot_q[7]`` at 667.3 ps.
+Hold is met in every mode at both corners, and the worst hold path at FF is
+the port path ``sbus_in_data[392]`` into ``u_sbus.stage1_data[392]``
+(+1.7 ps). The core skew through the hierarchy meets the 120 ps target in
+every run: 98.5 ps over 83,501 registers at SS, from the lane 3 lockup latch
+``scan_lockup_36_0`` at 568.8 ps to ``u_library.strobe_slot_q[7]`` at
+667.3 ps, and 50.7 ps at FF.
 
 ::
 
-  kakisa_wsu-flat-setup func slow: WNS -819.9 ps (scan_lockup_27_0/Q to u_tap.tdo_data$_DFF_N_/SI), TNS -180194.4 ps,
-    -819.9 ps between registers, -202.0 ps across the lane boundary, limit 0 ps: MISS
-  kakisa_wsu-flat-hold func fast: WNS -8.3 ps (u_ahb.readback_copy[422]$_DFFE_PP_/QN to u_ahb.readback_copy[482]$_DFFE_PP_/SI),
-    TNS -9.8 ps, -8.3 ps between registers, 15.4 ps across the lane boundary, limit 0 ps: MISS
+  kakisa_wsu-flat-setup func slow: WNS -334.4 ps (u_library.g_merge[0].u_merge.state_q[1][287]$_DFF_P_/QN to
+    u_library.u_array.g_macro[2].u_macro.u_macro/wd_in[31]), TNS -134919.5 ps, -334.4 ps between registers,
+    -227.8 ps across the lane boundary, limit 0 ps: MISS
+  kakisa_wsu-flat-hold func fast: WNS 1.7 ps (sbus_in_data[392] to u_sbus.stage1_data[392]$_DFF_P_/D), TNS 0.0 ps,
+    5.4 ps between registers, 15.4 ps across the lane boundary, limit 0 ps: PASS
 
-What still misses
-~~~~~~~~~~~~~~~~~
+Misses from the constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We sorted every failing endpoint by start, end and clocks. Three groups come
-from the constraints, and the rest are timing of the layout.
+We sorted every failing endpoint of the first final layout by start, end and
+clocks, with the constraints of 253f74e. Three groups came from the
+constraints:
 
 - **An hclk lockup latch into the TAP (func and mbist).** Top chain 27 passes
   from ``hclk`` to ``tck`` through ``scan_lockup_27_0``, a ``DLLx1`` on
   ``hclk``, into the scan input of ``u_tap.tdo_data``. The earlier record
-  called it a ``clk`` latch, which it is not. Func and mbist time this scan
+  called it a ``clk`` latch, which it is not. Func and mbist timed this scan
   path from the ``hclk`` falling edge at 9,999.5 ns to the ``tck`` falling
-  edge at 10,000 ns, 0.5 ps apart, and it misses by 819.9 ps at SS and
-  479.7 ps at FF. It is the only failing path between ``hclk`` and ``tck``.
-  ``crossings.sdc`` bounds the pairs ``clk``/``hclk`` and ``clk``/``tck`` but
-  not ``hclk``/``tck``, whereas the specification gives every crossing among
-  the three clocks one core period without clock latency and no hold check.
-  The change needed is to add ``hclk tck tck hclk`` to the pairs of the loop
-  in ``crossings.sdc``. Shift still times the scan path at 10 ns, because
-  ``crossing_ends`` leaves the scan inputs out there. With that change the
-  path has +74.7 ps against the 714 ps bound at SS.
+  edge at 10,000 ns, 0.5 ps apart, and it missed by 819.9 ps at SS and
+  479.7 ps at FF. It was the only failing path between ``hclk`` and ``tck``,
+  which ``crossings.sdc`` did not bound.
 - **Scan inputs in func and mbist.** ``scan_in`` reaches only the scan inputs
   of each chain's first flop, which ``scan_en`` = 0 deselects, but the timer
   still checks their setup arcs. With the 50 ps outside share that the locked
-  limits give these ports, 99 endpoints miss at SS, worst -702.4 ps
+  limits give these ports, 99 endpoints missed at SS, worst -702.4 ps
   (``scan_in[142]`` into ``u_lane2/u_equalizer.e1_qr_low[4][1]``), and 44 at
-  FF, worst -167.7 ps. The layout bounds these inputs by 6 ns only, so it
-  never buffered them for 714 ps, and the limits' longest maximum delay of
-  714 ps rules out that bound in a sign-off mode. The change needed is
-  ``set_false_path -setup -from [get_ports scan_in*]`` in ``interfaces.sdc``
-  with its reason, as ``scan_out`` already has, which keeps the hold check.
+  FF. The layout bounds these inputs by 6 ns only, so it never buffered them
+  for 714 ps.
 - **Scan ports of the fabric and TAP chains (shift and capture).**
   ``tester_ports.sdc`` times every scan port against ``clk``, but top chains
   25 and 26 are all ``hclk``, chain 24 ends and chain 27 starts in ``hclk``,
-  and chain 27 ends in ``tck``. In shift ``scan_out[27]`` misses hold by
+  and chain 27 ends in ``tck``. In shift ``scan_out[27]`` missed hold by
   111.5 ps at SS, because its last flop ``u_tap.u_status_sync.q[0]`` sees the
-  short ``tck`` tree (221 ps) while the port is referred to the ``clk`` mean
-  (630 ps at its reference register). In capture the crossing bound from
-  ``clk`` to ``hclk`` then applies to the port paths, which gives
-  -4,416.8 ps on ``scan_in[25]`` into ``u_ahb.readback_copy[558]`` and
-  -3,854.5 ps on ``scan_out[24]``. The change needed is to time the scan
-  ports of chains that start or end in ``hclk`` or ``tck`` against that
-  clock, found from each port's first or last register rather than by index,
-  since the chains are stitched by placement.
+  short ``tck`` tree (221 ps) while the port is referred to the ``clk`` mean.
+  In capture the crossing bound from ``clk`` to ``hclk`` then applies to the
+  port paths.
 
-With the three changes in a copy of the constraints (not committed), the
-misses that remain are these, and they need layout work:
+The constraints of 3b0fd78 bound ``scan_in`` and the paths between ``hclk``
+and ``tck`` by 6 ns in func and mbist, and strobe the scan outputs of the
+``hclk`` and ``tck`` chains against their own clock in shift. All three
+groups are gone from func, mbist and shift. Two points remain open:
 
-.. list-table::
-   :header-rows: 1
+- Capture still times ``scan_in[25]`` into ``u_ahb.readback_copy[558]``
+  (-4,419.0 ps at SS) and the scan outputs of chains 24 to 27 (to
+  -3,854.4 ps) against ``clk`` under the 714 ps crossing bound. The scan
+  ports of those chains need their own clock in capture as in shift, and
+  ``scan_in[25]`` to ``[27]`` need ``hclk`` in both modes.
+- The locked limits allow no maximum delay longer than 714 ps, which the
+  6 ns bounds exceed. Within that limit the same paths can be taken by
+  adding ``hclk tck tck hclk`` to the pairs of the loop in
+  ``crossings.sdc``, as the specification gives every crossing among the
+  three clocks (the lockup path then has +74.7 ps at SS against 714 ps), and
+  by ``set_false_path -setup -from [get_ports scan_in*]`` in the functional
+  modes, which keeps the hold check as ``scan_out`` does. We checked both on
+  a copy of the constraints on the first final layout.
 
-   * - Mode
-     - Corner
-     - Setup WNS (ps)
-     - Hold WNS (ps)
-   * - func
-     - SS / FF
-     - -348.1 / -36.0
-     - +11.7 / -8.3
-   * - mbist
-     - SS / FF
-     - -299.5 / +59.2
-     - +11.7 / -8.3
-   * - shift
-     - SS / FF
-     - -451.8 / +153.0
-     - +11.7 / -8.3
-   * - capture
-     - SS / FF
-     - -452.1 / +153.0
-     - +11.7 / -8.3
+Misses from the layout
+~~~~~~~~~~~~~~~~~~~~~~
 
-- **The top's own setup at SS.** 2,649 endpoints inside the top miss, worst
-  -348.1 ps from ``u_host.host_cmd_data[360]`` to ``wd_in[104]`` of library
-  macro 2, and -299.5 ps into ``u_library.g_buffer[3]``. The top's finish report
-  gives the same figure (``wns max -348.15``) from its own constraints, so it
-  is not an effect of the flat view. At FF the read data of library macro 0
-  reaches its own write data through two ``AO21`` cells and misses by 36.0 ps
-  in func.
-- **Soft-bit bus outputs in func at SS.** Eight paths from the third stage
-  miss by up to 19.9 ps (``u_sbus.g_slice[1].stage3_data[90]`` to
+- **The top's own setup at SS.** 2,650 endpoints inside the top miss in
+  func, worst -334.4 ps from ``u_library.g_merge[0]`` into ``wd_in[31]`` of
+  library macro 2, and -279.1 ps into the prefetch buffers
+  (``u_library.g_buffer``), which also sets mbist. The top's own figure after
+  its repair is -334.3 ps, so this is not an effect of the flat view. At FF
+  the read data of library macro 0 reaches its own write data through two
+  ``AO21`` cells and misses by 36.1 ps in func.
+- **Across the lane boundary at SS.** 148 endpoints miss, on the
+  configuration, write-back and BIST status ports. The worst is
+  ``u_host.cfg_threshold[2]`` into ``u_lane2/u_sequencer.threshold[2]``,
+  -227.8 ps, and the write-back ``u_lane0/u_sequencer.wb_state[544]`` into
+  ``u_library.g_merge[0]`` misses by 87.4 ps. On the first final layout the
+  threshold path had about 520 ps of wire and buffers in the top between the
+  flop and the south-west lane's pin. There the top timed alone with the
+  lane's timing views gave -200.6 and -81.8 ps on the paths that flat timing
+  put at -202.0 and -79.8 ps, and at FF the boundary hold paths agreed
+  within 1.3 ps, so the lane's views hold and the fix is in the top's layout.
+- **Soft-bit bus outputs in func at SS.** Ten paths from the third stage miss
+  by up to 22.1 ps (``u_sbus.g_slice[1].stage3_data[90]`` to
   ``sbus_out_data[210]``). That is about the 20 ps by which the flat
   reference is earlier than the top's own (see below), so the top's
   sign-off may judge them at about zero.
-- **Across the lane boundary at SS.** 155 endpoints miss, on the
-  configuration, restore, write-back and BIST status ports. The worst is
-  ``u_host.cfg_threshold[2]`` into ``u_lane2/u_sequencer.threshold[2]``,
-  -202.0 ps, with about 520 ps of wire and buffers in the top between the
-  flop and the south-west lane's pin, and the write-back
-  ``u_lane0/u_sequencer.wb_state[595]`` into ``u_library.g_merge[0]`` misses
-  by 79.8 ps. The top timed alone with the lane's timing views gives -200.6
-  and -81.8 ps on the same paths, and at FF the boundary hold paths agree
-  within 1.3 ps, so the lane's views hold and the fix is in the top's
-  layout.
-- **Lane scan outputs in shift and capture at SS.** 66 endpoints miss, worst
-  -451.8 ps from ``u_lane2/scan_lockup_33_0`` to ``scan_out[141]``, all from
-  the west lanes. A lane chain ends in a lockup latch that opens on the
+- **Lane scan outputs in shift and capture at SS.** The west lanes' scan
+  outputs miss, worst -427.1 ps from ``u_lane2/scan_lockup_33_0`` to
+  ``scan_out[141]``. A lane chain ends in a lockup latch that opens on the
   falling edge, which leaves about 0.9 ns from the latch's clock edge to the
-  40% output budget. This path takes 1.35 ns, of which 0.93 ns are the top's
-  buffers from the south-west lane to the east pins. The
-  top's layout drops setup on ``scan_out`` with the functional constraints,
-  so it never repaired these paths. FF passes.
-- **Hold at FF inside the top.** Three scan paths miss, -8.3 ps in
-  ``u_ahb.readback_copy`` on ``hclk``, and -1.2 and -0.4 ps in
-  ``u_library`` and into ``u_mbist``. Between lane registers the flat run
-  gives +7.5 ps at FF (``u_lane0/u_buffer.bank_addr_q[3][6]`` into
-  ``bank_wdata_q[246]``), above the +3.4 ps of the lane timed alone, so no
-  lane path is worse flat.
+  40% output budget. On the first final layout this path took 1.35 ns, of
+  which 0.93 ns were the top's buffers from the south-west lane to the east
+  pins. The top's layout drops setup on ``scan_out`` with the functional
+  constraints, so it never repaired these paths. FF passes.
+
+Between lane registers the record run gives +7.5 ps of hold at FF (``u_lane0/u_buffer.bank_addr_q[3][6]`` into
+``bank_wdata_q[246]``), above the +3.4 ps of the lane timed alone, so no lane
+path is worse flat.
 
 The mean clock arrival at SS is 597.9 ps over the lanes' 71,852 registers and
-621.5 ps over the top's 11,488. The flat run refers the port budgets to the
-mean of all registers (601.2 ps), while the top's sign-off sees the lanes as
-macros and uses the top's registers alone. Its port figures will therefore
-differ from these by about 20 ps, inputs better here for setup and outputs
-for hold.
+621.5 ps over the top's 11,488 (first final layout, without derates). The
+flat run refers the port budgets to the mean of all registers (601.2 ps),
+while the top's sign-off sees the lanes as macros and uses the top's
+registers alone. Its port figures will therefore differ from these by about
+20 ps, inputs better here for setup and worse for hold, outputs the other
+way.
 
 Not run
 -------
 
 - Any check on the top's layout beyond its tree other than flat timing.
-- Flat timing with the three constraint changes above in the committed
-  constraints, and flat timing at FF with parasitics of its own corner.
+- Flat timing with capture's scan ports on their own clocks, and flat timing
+  at FF with parasitics of its own corner.
+- The top timed alone with the lane's views on the repaired layout.
