@@ -16,14 +16,13 @@ source $constraints_dir/crossings.sdc
 source $constraints_dir/resets.sdc
 
 # SCAN INPUTS
-# Scan data is only taken while shifting at the 10 ns tester clock, and scan_en is held low here. The lanes'
-# views still check their scan inputs against clk, and some top chains start in the hclk domain, so these
-# inputs get the shift constraints' 60% of the scan period in place of one core cycle. Hold stays checked.
-set_max_delay 6000 -from [get_ports scan_in*]
+# With scan_en low no flop takes its scan input, so scan_in carries no data in this mode. The case analysis
+# removes the paths that the lanes' views and the top's scan flops would still time from it at this period.
+set_case_analysis 0 [get_ports scan_in*]
 
-# SCAN BETWEEN THE FABRIC AND TAP CLOCKS
-# No functional path joins hclk and tck. Chains pass between them only through lockup latches, which shift
-# times at 10 ns, while the periods here leave half a picosecond between their nearest edges. Those paths get
-# the scan inputs' bound instead.
-set_max_delay 6000 -from [get_clocks hclk] -to [get_clocks tck]
-set_max_delay 6000 -from [get_clocks tck] -to [get_clocks hclk]
+# SCAN FROM THE FABRIC TO THE TAP CLOCK
+# No functional path joins hclk and tck. A chain passes from one to the other only through a lockup latch,
+# which shift times at 10 ns, while the periods here leave half a picosecond between the nearest edges. That
+# path gets the crossings' bound of one core period without clock latency, and no hold check.
+set_max_delay 714 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks tck]
