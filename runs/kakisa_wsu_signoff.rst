@@ -1,0 +1,282 @@
+Top sign-off by group
+=====================
+
+We ran the top's sign-off checks by group on two final layouts. The first
+is the ``final.def`` and ``final.gds`` that the finish stage wrote at 16:58
+UTC on 2026-12-24 after the route repair of commits 3d26216 and 59efca2.
+The second was written at 18:42 after a timing repair on the routed
+database (bdc06a8), and replaced the first while we worked. Every run used
+``-j 2`` on three cores, each into a folder of its own. DRC and LVS were not
+run.
+
+Configuration added
+-------------------
+
+The configuration had been written before any layout. We added:
+
+* feed points for the drop analysis, one for each bump on the M9 straps,
+  50 um apart along each strap, with VSS straps from x = 12.5 um and VDD
+  straps from x = 37.5 um, 96 points a rail;
+* the two lockup latches of the top's chains (``scan_lockup_24_0`` from clk
+  to hclk, ``scan_lockup_27_0`` from hclk to tck) under ``[[allow]]``;
+* ``htrans[0]`` as an unread input, since the slave handles no bursts;
+* the crossings that the first crossing check drafted, with their schemes:
+  the handshake, MBIST and reset status synchronizers, the AHB data and
+  configuration qualified by the request handshake, the read-back and MBIST
+  results qualified by synchronized flags, ``rst_n`` straight into each
+  lane's own synchronizer, and the chain ends in hclk and tck that drive
+  ``scan_out``;
+* the reset crossing in capture and mbist as well as func.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Layout
+     - Checks
+     - Result
+   * - early
+     - ``placed.def``
+     - lock, placement, sdc, constrained, exceptions
+     - SIGNOFF PARTIAL, all five passed (constraints of 46a44ab)
+   * - run 1
+     - 16:58 ``final.def``
+     - structure, crossings, size, placement, macros, grid, routing, antenna
+     - structure and crossings stopped with an error, the rest passed
+   * - run 2
+     - 16:58 ``final.def`` with four nets renamed
+     - structure, crossings and the timing group
+     - structure, crossings, electrical and slack failed; stopped during
+       the constraint audits
+   * - early
+     - ``placed.def``
+     - lock, placement, sdc, constrained, exceptions
+     - SIGNOFF PARTIAL, all five passed (constraints of ff6d4aa, 21
+       exceptions)
+   * - run 3
+     - 18:42 ``final.def`` with four nets renamed
+     - structure, crossings, power, ir
+     - structure and power passed, crossings failed on one crossing
+
+Run 1 passed size (37,657 synthesized cells), placement, grid (7 of 7),
+macros (15 of 15) and routing (6 of 6, 1,478 s, 2,465,000 um of signal
+wire). The routing check found markers in two of its tiles on the first
+pass and cleared them all when it checked those tiles again in strips.
+Antenna is not applicable on ASAP7.
+
+The netlist name clash
+----------------------
+
+Every check that reads the final netlist stops on both layouts::
+
+  ERROR structure    0 of 1 items passed, 28 s
+        error run: yosys exited with 1: .../layout/final.v:159358: ERROR: Cannot
+        add cell `\clock_trunk_1' because a signal with the same name was already
+        created at .../layout/final.v:39962.7-39962.20!
+
+The clock trunk that ``flow/kakisa_wsu/cts_pre.tcl`` builds names each
+buffer and the net that it drives alike (``clock_trunk_1`` to ``_4``). DEF
+keeps instances and nets apart, but a Verilog module does not, so the
+netlist that sign-off writes from the DEF cannot be read. This stops
+structure, crossings, equivalence, the RTL comparison, gate-level
+simulation and power, and the drop check after it. The trunk nets need
+names of their own in the flow.
+
+To go on, we copied each ``final.def`` to a scratch folder with the four
+trunk nets renamed (``clock_trunk_net_1`` to ``_4``, four lines of the NETS
+section and nothing else) and ran the netlist checks and timing on that copy.
+Timing reads the DEF, whose wires and cells are unchanged, so its figures
+stand for the real layout.
+
+Structure and crossings
+-----------------------
+
+On the copy, structure failed only on ``htrans[0]``, which is now listed.
+Crossings found 1,745 unlisted crossings in func, capture and mbist::
+
+  fail unlisted/func: 1745 crossings with no [[crossing]] entry: core_reset (clk)
+       to u_tap.u_status_sync.stage1[3] (tck), u_ahb.cfg_avg_log2[1] (hclk) to
+       u_host.cfg_avg_log2[1] (clk), ...
+  fail reset/rst_n: rst_n reaches u_lane0.rst_n, which is no flip-flop, ...
+
+All but one group are the handshakes that the specification describes, and
+are now listed. The exception is the busy flag into the AHB side:
+``u_host.taken`` and ``u_host.library_busy`` reach
+``u_ahb.u_core_busy_sync.stage1`` through an OR gate (``command_busy`` in
+``wsu_host``), so the synchronizer does not start from one register. When
+``taken`` falls in the cycle that ``library_busy`` rises, the OR can
+glitch low. We found no case in which that changes a result, because a
+glitch can only open ``readback_load`` while the core's read-back register
+is not being written, but the structure is not a synchronizer's. The RTL is
+frozen, so it stays as a miss.
+
+On the second layout (run 3), structure passed 7 of 7, and crossings
+passed 10 of 13 with only that crossing left::
+
+  fail unlisted/func: 2 crossings with no [[crossing]] entry: u_host.library_busy (clk)
+       to u_ahb.u_core_busy_sync.stage1 (hclk), u_host.taken (clk) to
+       u_ahb.u_core_busy_sync.stage1 (hclk).
+
+Timing
+------
+
+The timing group ran every mode at SS, TT and FF with extracted parasitics.
+The first verdict lines were::
+
+  FAIL  slack        77 of 96 items passed, 5274 s
+    fail setup/func/SS: -0.78663 ns (at least 0), scan_lockup_27_0/Q to
+         u_tap.tdo_data$_DFF_N_/SI; 2552 of 33852 endpoints miss, by 130.9 ns in all
+    fail hold/func/FF: -0.008809 ns (at least 0), u_ahb.readback_copy[422]$_DFFE_PP_/QN
+         to u_ahb.readback_copy[482]$_DFFE_PP_/SI; 2 of 33829 endpoints miss
+    fail output_setup/shift/SS: -0.32615 ns (at least 0), u_lane2/scan_out[33] to
+         scan_out[141]; 36 of 1190 endpoints miss, by 3.014 ns in all
+    fail output_hold/shift/SS: -0.047284 ns (at least 0),
+         u_tap.u_status_sync.q[0]$_DFF_P_/QN to scan_out[27]
+    fail setup/capture/SS: -4.4101 ns (at least 0), scan_in[25] to
+         u_ahb.readback_copy[558]$_DFFE_PP_/SI
+    fail output_setup/capture/SS: -3.8251 ns (at least 0),
+         u_ahb.readback_copy[394]$_DFFE_PP_/QN to scan_out[24]
+  PASS  corners      17 of 17 items passed
+  PASS  parasitics   3 of 3 items passed
+
+Four of these came from the mode constraints, which we changed:
+
+* In func, mbist and capture, ``scan_en`` is held low, so no flop takes its
+  scan input, but ``scan_in`` was still timed into the lanes' views and into
+  top chains that start in hclk, against one core period or the crossing
+  bound (-658.5 ps into ``u_lane2`` in func, -4,410 ps in capture). These
+  modes now hold ``scan_in`` at 0 by case analysis.
+* In func and mbist, the only path from hclk to tck is chain 27 through
+  ``scan_lockup_27_0``, and the two periods leave half a picosecond between
+  their nearest edges (-786.6 ps). It now gets the crossings' bound of one
+  core period without clock latency and no hold check, as the other clock
+  pairs do.
+* In shift and capture, every ``scan_out`` was strobed against clk, but
+  chains 24 to 26 end in hclk and chain 27 in tck, whose trees are far
+  shorter. Those four outputs are now found by their last flop's clock and
+  timed against it.
+
+We timed func at SS again with the changed constraints, in an OpenROAD
+session of our own on sign-off's database and SPEF. The tck path then has
++107.2 ps, and the worst setup is in the library:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, func at SS
+     - Before
+     - After
+   * - setup WNS
+     - -786.6 ps (scan path into the TAP)
+     - -315.3 ps (library write data)
+   * - setup TNS
+     - -130.9 ns (sign-off)
+     - -94.0 ns (own session)
+   * - worst path into the lanes from ``scan_in``
+     - -658.5 ps
+     - not timed
+   * - tck group
+     - -786.6 ps
+     - +1,749.3 ps
+   * - hold WNS
+     - +15.1 ps
+     - +15.1 ps
+
+In shift at SS, our own session with the new output constraints gave
++293.0 ps of hold at ``scan_out[27]`` (-47.3 ps before).
+
+The same session on the second layout, with the constraints of ff6d4aa,
+gave -316.3 ps of setup in func at SS (TNS -89.9 ns), on the same library
+write data, and +14.4 ps of hold at SS.
+
+Power and drop
+--------------
+
+Run 3 passed power and ir on the second layout, with the bumps as the only
+feed points::
+
+  PASS  power        5 of 5 items passed, 682 s
+        note: the power of wsu_lane, fakeram_256x128, fakeram7_256x32 is only what
+        Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+  PASS  ir           2 of 2 items passed, 1312 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 630 mV
+     - Limit
+   * - VDD
+     - 8.66 mV
+     - 1.37%
+     - 2.0%
+   * - VSS
+     - 6.70 mV
+     - 1.06%
+     - 2.0%
+
+The power was 51.5 mW, and these figures are estimates. The lanes count
+only with what their Liberty views state, because the lane has no finished
+whole sign-off run whose power the top could take. The lane's own run in
+progress gave 51.9 mW for one lane, so the four lanes' current is mostly
+missing from this drop.
+
+Misses in the layout
+--------------------
+
+These remain after the constraint changes and are listed in
+``signoff/pending``. The setup figures in func at SS were read on both
+layouts, the others on the first:
+
+* Setup in func and mbist at SS, on the library's write data and read data,
+  which cross the spine to the middle library pair (first layout)::
+
+    u_library.u_array.g_macro[2].u_macro.u_macro/wd_in[31] (fakeram_256x128)
+        1186.84 1502.18 -315.34 (VIOLATED)
+    u_library.u_host.read_data[360]$_DFFE_PP_/D  1266.47 1529.97 -263.50 (VIOLATED)
+
+  The second layout gave -316.3 ps on the same pin. The flow's own final
+  reports gave -348.1 ps and -334.4 ps.
+* Setup from the lanes' chain ends to ``scan_out`` in shift and capture at
+  SS, -326.2 ps on 36 outputs. A lane chain ends in a lockup latch that
+  opens on the falling edge, so its scan output has half the 10 ns period
+  less the tester's 40%, and the lane's insertion and about 250 um of wire
+  to the east pins do not fit in it. TT and FF pass.
+* Hold at FF on two scan paths in the hclk domain,
+  ``u_ahb.readback_copy[422]`` to ``[482]`` (-8.8 ps) and ``[535]`` to
+  ``[154]`` (-0.7 ps), in every mode. The second layout's own report gives
+  +5.4 ps at FF, which sign-off has not confirmed.
+* Slew and capacitance, at every corner and mode::
+
+    fail slew/func/SS: 914 pins over; worst load_slew35787/A 0.8223 ns (at most 0.32)
+    fail capacitance/func/SS: 5 pins over; worst rebuffer16561/Y 35.98 fF (at most 23.04)
+
+* The name clash of the clock trunk, and the busy flag crossing, both
+  described above.
+
+Not run or not read
+-------------------
+
+* DRC and LVS were not run.
+* The clocks, sdc, constrained and exceptions checks of the timing group did
+  not report: we stopped run 2 during its constraint audits, which were
+  taking about 8 minutes a session. The early run checks the same
+  constraints, but not clock skew, clock slew or port skew.
+* The electrical check printed 12 of its 25 items. The other 13, which
+  include the port buffers, were not read, because the stopped run wrote no
+  report.
+* Equivalence, the RTL comparison, gate-level simulation, levels, goals,
+  rebuilt, faults and record were not run. Levels needs a whole lane run
+  that passed on this GDS, and record needs the top's rows in
+  ``runs/signoff.csv``, which do not exist. Equivalence, the RTL comparison
+  and gate-level simulation read the final netlist, so on the real
+  ``final.def`` they would stop on the name clash as structure did.
+* Power and ir ran only on the renamed copy.
+* Slack was not timed again by sign-off after the constraint changes or on
+  the second layout. The figures after the change come from our own
+  sessions at SS in func and shift, and the other modes and corners are
+  unchecked.
