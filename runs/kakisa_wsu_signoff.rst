@@ -245,7 +245,9 @@ layouts, the others on the first:
   SS, -326.2 ps on 36 outputs. A lane chain ends in a lockup latch that
   opens on the falling edge, so its scan output has half the 10 ns period
   less the tester's 40%, and the lane's insertion and about 250 um of wire
-  to the east pins do not fit in it. TT and FF pass.
+  to the east pins do not fit in it. TT and FF pass. On the second layout
+  our own session gave -303.5 ps in shift (TNS -2.57 ns), with hold met in
+  shift at SS (+14.4 ps).
 * Hold at FF on two scan paths in the hclk domain,
   ``u_ahb.readback_copy[422]`` to ``[482]`` (-8.8 ps) and ``[535]`` to
   ``[154]`` (-0.7 ps), in every mode. The second layout's own report gives
