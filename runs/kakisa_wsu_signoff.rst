@@ -225,6 +225,22 @@ whole sign-off run whose power the top could take. The lane's own run in
 progress gave 51.9 mW for one lane, so the four lanes' current is mostly
 missing from this drop.
 
+To see how much, we ran power and ir once more on the same copy with
+``macro_mw.wsu_lane = 51.9`` in a scratch configuration (not committed,
+since the lane's own run will give that figure once it passes)::
+
+  FAIL  ir           0 of 2 items passed, 1159 s
+        fail drop/VDD: 6.3033 % (at most 2), 39.7 mV at u_lane2 (147.867, 58.896)
+        fail drop/VSS: 5.1716 % (at most 2), 32.6 mV at u_lane2 (147.867, 59.28)
+  figures: power_mw=259.13
+
+The worst point is the centre of ``u_lane2``, so the lane's current seems to
+be drawn there rather than spread over its M6 supply pins, which would make
+the figure pessimistic. We did not find out how the check places a hardened
+block's current. Until that is known, the top's 2.0% share of the drop is
+not shown to be met, and the whole run will judge it with the lane's power
+as soon as the lane's run has passed.
+
 Misses in the layout
 --------------------
 
@@ -277,7 +293,8 @@ Not run or not read
   ``runs/signoff.csv``, which do not exist. Equivalence, the RTL comparison
   and gate-level simulation read the final netlist, so on the real
   ``final.def`` they would stop on the name clash as structure did.
-* Power and ir ran only on the renamed copy.
+* Power and ir ran only on the renamed copy, and with the lanes' power only
+  in the scratch run above.
 * Slack was not timed again by sign-off after the constraint changes or on
   the second layout. The figures after the change come from our own
   sessions at SS in func and shift, and the other modes and corners are
