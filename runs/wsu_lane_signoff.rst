@@ -230,3 +230,29 @@ Open points
 * The first run's hold and setup figures, the drop map and the trial with
   8-row bands were read on different outlines, so the scan wiring gain is
   not a like-for-like figure.
+
+Whole run on the final lane
+---------------------------
+
+A whole run (``signoff run signoff/wsu_lane.toml -j 2 --record``) was
+started at 16:53 UTC on the final lane of 253f74e, on four pinned cores and
+with nothing else of size beside it, so that memory sufficed this time.
+Within 1 hour 55 minutes 23 checks had passed::
+
+  PASS  lvs          7 of 7 items passed, 304 s
+  PASS  ir           2 of 2 items passed, 2715 s
+  PASS  electrical   25 of 25 items passed, 3892 s
+  PASS  slack        72 of 72 items passed, 3900 s
+  PASS  gatesim      18 of 18 items passed, 5044 s
+  PASS  drc          3 of 3 items passed, 6122 s
+  PASS  mutants      2 of 2 items passed, 6870 s
+
+The others that passed are lock, design, size, structure, placement,
+crossings, equiv, grid, power, macros, coverage, rtl, routing, bench,
+parasitics and corners; frozen, rebuilt and antenna have nothing to judge.
+The run then audits the constraints of each mode on one thread: func took
+about 80 minutes, and shift and capture followed. It had not ended when this
+record was written, so clocks, sdc, constrained, exceptions, levels, goals,
+faults and record have not reported, and no ``runs/signoff.csv`` was
+written. The DRC deck ran on 72 of the die's 360 windows, as the command
+draws them.

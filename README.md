@@ -16,28 +16,33 @@ Nothing is signed off. The RTL is frozen at commit 98168b2: from there on an
 RTL change needs a reason from a report, a review finding or a failing test.
 
 - Closed: the RTL of both levels at full size, the specification, the
-  reference model and the protocol models, and both testbenches, which pass
-  on the RTL and reach the coverage and mutant bars at both levels. The lane
-  goes to GDS with no router or antenna violation and meets setup and hold at
-  both corners; its sign-off checks that reported on the final layout pass.
-  MBIST of all 46 macros through the TAP passes on the layout netlists.
-- Open: the top's detailed route ends with router violations over the middle
-  library pair (finding DR-1: three shorts are left, where 634,000 tracks of
-  global-route overflow stood before), so the top has no GDS, no extraction and no
-  sign-off run. The lane's whole sign-off runs were stopped by the machine's
-  memory limit, and seven of its checks have not reported on the final
-  layout. Flat timing across the hierarchy misses on port paths, the scan
-  wiring share misses at both levels, and review faults X-4 and X-6 are open.
-  Every miss is listed in `signoff/pending`, and the review findings and
-  their status are in `doc/design_review.rst`.
+  reference model and the protocol models (each within five minutes on one
+  thread), and both testbenches, which pass on the RTL and reach the
+  coverage and mutant bars at both levels. Both levels go to GDS with no
+  router or antenna violation: the top's last three shorts are cleared by a
+  scripted route repair on the routed database. The lane meets setup and
+  hold at both corners, and its sign-off checks that reported on the final
+  layout pass. MBIST of all 46 macros through the TAP passes on the layout
+  netlists, and flat timing across the hierarchy meets hold in every mode
+  and corner.
+- Open: the top misses setup by 334 ps at SS on the library data bus after
+  routing (finding DR-1: the bus's long wires around the library), and the
+  routed top has pins over slew and load limits. Its sign-off has run by
+  groups on the final layout, and its whole run (with DRC) has not. The
+  lane's whole sign-off run had not ended when these figures were taken.
+  Flat setup misses inside the top, across the lane boundary and on the
+  lane scan outputs, the scan wiring share misses at both levels, and review
+  faults X-4 and X-6 are open. Every miss is listed in `signoff/pending`,
+  and the review findings and their status are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
-Flow figures come from a clean CI run of `make test` on commit 253f74e (23
-steps passed, 0 failed, in 54 minutes), which a local build with the same
-four pinned layout threads gave identically. Lane sign-off, gate-level and
-coverage figures come from the runs and records named in each row. Records
-of the runs are in `runs/`.
+Lane flow figures come from a clean CI run of `make test` on commit 253f74e
+(the lane's inputs have not changed since). Top flow figures come from a
+local build of commit 6a74101 on the same four pinned layout threads, which
+a rebuild from the floorplan on commit 3b0fd78 gave identically, and the
+later clean CI runs are recorded in `runs/`. Sign-off, gate-level and
+coverage figures come from the runs and records named in each row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -46,19 +51,22 @@ of the runs are in `runs/`.
 | Router and antenna violations, lane | 0 | 0 and 0 | `final-lane` final check |
 | Lane sign-off timing, `func` | 0 ps | setup +13.0 ps (SS), hold +4.1 ps (FF) | lane sign-off by group, `runs/wsu_lane_signoff.rst` |
 | Static IR drop, lane | 0.4% | 0.27% (1.71 mV) | lane sign-off `ir` |
-| Core clock, top, setup after the tree | 714 ps | -2.8 ps on 27 endpoints (SS), +145.4 ps (FF) | `cts-top` stage report |
-| Hold, top, after the tree | 0 ps | +22.9 ps (SS), +3.1 ps (FF) | `cts-top` stage report |
+| Lane whole sign-off run | SIGNOFF PASS | 23 checks passed on the final lane (timing, electrical, DRC, LVS, gate-level simulation, mutants and the rest); the constraint audits of clocks, sdc, constrained and exceptions had not ended at landing | whole run from 16:53 UTC on 253f74e's lane, `runs/wsu_lane_signoff.rst` |
+| Top sign-off by groups, final layout | SIGNOFF PASS | size, placement, grid, macros, routing, corners and parasitics pass; structure, crossings, equivalence and power stop on a clock-trunk net that shares its buffer's name; setup -316.3 ps at SS, 914 pins over the slew limit (before the timing repair); DRC and LVS not run | `runs/kakisa_wsu_signoff.rst` |
+| Static IR drop, top | 2.0% | 1.37% VDD, 1.06% VSS with the top's own power; 6.30% with each lane counted at 51.9 mW (not committed configuration) | top sign-off `ir`, `runs/kakisa_wsu_signoff.rst` |
+| Core clock, top, setup after routing | 714 ps | -334.4 ps (SS), -36.1 ps (FF) | `final-top` stage report, `runs/kakisa_wsu_route_repair.rst` |
+| Hold, top, after routing | 0 ps | +11.7 ps (SS), +5.4 ps (FF) | `final-top` stage report |
 | Top global route overflow | 0 | 33,553 tracks | `grt-top`, `runs/kakisa_wsu_spine.rst` |
-| Router violations, top | 0 | 3 shorts on M6 at the middle library pair's pin edge (86 after the first routing call) | `route-top`, `runs/kakisa_wsu_spine.rst` |
+| Router and antenna violations, top | 0 | 0 and 0 (3 shorts before the route repair) | `final-top` final check, `runs/kakisa_wsu_route_repair.rst` |
 | Port budgets in the constraints | limits file | early sign-off passes, lane and top | CI `early-lane`, `early-top` |
 | Partition utilization | 63% | lane 62.4% of its core after routing (20,618 of 33,043 um2) | `final-lane` stage report |
 | Top channels | at most 12 um | 10.008 um | CI `check-floorplan-top` |
 | Scan chains per level | at most 600 flops, within 2% | lane 40 of 449 to 450, top 28 of 473 to 474 | `shift-sim`, `runs/gate_checks.rst` |
-| Core skew through the hierarchy | 120 ps | 40.5 ps max, 11.2 ps from 5% to 95% | `flat-timing` after the top's tree, `runs/gate_checks.rst` |
-| Flat timing across the hierarchy | 0 ps | setup -605.9 ps between registers, port paths to -814.3 ps | `flat-timing`, `runs/gate_checks.rst` |
-| SLVT share | at most 28% of cells | lane 9.5% after routing, top 0.1% at synthesis | `check-targets-lane`, `synth-top` |
-| Hold buffers | under 7% of cell area | lane 5.41%; top not measured | `check-targets-lane` |
-| Scan wiring | under 4% of signal wirelength | lane 9.95% (scan enable tree alone 5.2%); top not measured | `check-targets-lane` |
+| Core skew through the hierarchy | 120 ps | 120.4 ps by the target check, 98.5 ps (SS) and 50.7 ps (FF) by flat timing | `check-targets-top`, `flat-timing` on the final top, `runs/gate_checks.rst` |
+| Flat timing across the hierarchy | 0 ps | hold +1.7 ps (FF), every mode; setup -334.4 ps in func at SS (-227.8 ps across the lane boundary), -427.1 ps on lane scan outputs in shift, -4,419.0 ps on capture's scan ports (constraints) | `flat-timing` on the final top, `runs/gate_checks.rst` |
+| SLVT share | at most 28% of cells | lane 9.5%, top 13.7%, after routing | `check-targets-lane`, `check-targets-top` |
+| Hold buffers | under 7% of cell area | lane 5.41%, top 5.68% | `check-targets-lane`, `check-targets-top` |
+| Scan wiring | under 4% of signal wirelength | lane 9.95% (scan enable tree alone 5.2%), top 9.78% | `check-targets-lane`, `check-targets-top` |
 | Lane cells | plan 68,000, limit 136,050 | 100,499 synthesized | `synth-lane` |
 | Top cells | plan 30,000, limit 60,000 | 37,667 synthesized | `synth-top` |
 | Slot, start to last write-back | at most 2,100 cycles | 1,509 | `function-lane`, `+test=worst` |
@@ -67,18 +75,20 @@ of the runs are in `runs/`.
 | MBIST of 46 macros through the TAP | within 50,000 cycles | 6,078 cycles on the RTL and on the layout netlists | `function-top`, `mbist-sim`, `runs/gate_checks.rst` |
 | Coverage, lines and branches | 90% | lane 98.4% and 97.9%, top 97.9% and 97.0% | `coverage-lane`, `coverage-top`, `runs/lane_coverage.rst`, `runs/top_coverage.rst` |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20, top 28 and 15 | `mutants-lane`, `mutants-top` |
-| Equivalence of the last netlist | proved | lane (final) and top (routed) | CI `equiv-lane`, `equiv-top` |
+| Equivalence of the last netlist | proved | lane and top, final netlists | CI `equiv-lane`, `equiv-top` |
 
 ## Building and testing
 
 The test command is `make test`. It runs the model's tests, the sign-off
 command's function, coverage and mutant checks of both levels, and beside
-them synthesis and the layout flow at full size (the lane to GDS, the top
-through detailed routing), the early constraint checks, the floorplan and scan checks, the
+them synthesis and the layout flow at full size (both levels to GDS, with the
+top's route repair and timing repair on its routed database), the early
+constraint checks, the floorplan and scan checks, the
 check of each level's last slack and router violations against
 `signoff/pending`, and equivalence of each level's last netlist with the RTL.
 It prints one line per step and a closing count. `make model` runs the
-library's protocol models, `make checks` the four-state reset and scan
+library's protocol models and `make model-mutants` checks that each model
+fails with each of its rules switched off, `make checks` the four-state reset and scan
 shift simulations and the target checks, and `make mbist-sim` and
 `make flat-timing` the gate-level MBIST run and flat timing, outside CI.
 `make signoff` runs the sign-off command on each level.
