@@ -235,9 +235,10 @@ Whole run on the final lane
 ---------------------------
 
 A whole run (``signoff run signoff/wsu_lane.toml -j 2 --record``) was
-started at 16:53 UTC on the final lane of 253f74e, on four pinned cores and
-with nothing else of size beside it, so that memory sufficed this time.
-Within 1 hour 55 minutes 23 checks had passed::
+started at 16:53 UTC on the final lane of 253f74e, on four pinned cores
+with two checks at a time, which kept it within the machine's memory beside
+the top's layout runs.
+It ended after 5 hours 18 minutes with the verdict::
 
   PASS  lvs          7 of 7 items passed, 304 s
   PASS  ir           2 of 2 items passed, 2715 s
@@ -246,13 +247,18 @@ Within 1 hour 55 minutes 23 checks had passed::
   PASS  gatesim      18 of 18 items passed, 5044 s
   PASS  drc          3 of 3 items passed, 6122 s
   PASS  mutants      2 of 2 items passed, 6870 s
+  PASS  exceptions   3 of 3 items passed, 19053 s
+  PASS  constrained  33 of 33 items passed, 19055 s
+  PASS  clocks       20 of 20 items passed, 19055 s
+  PASS  sdc          42 of 42 items passed, 19058 s
+  SIGNOFF PASS wsu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The others that passed are lock, design, size, structure, placement,
 crossings, equiv, grid, power, macros, coverage, rtl, routing, bench,
-parasitics and corners; frozen, rebuilt and antenna have nothing to judge.
-The run then audits the constraints of each mode on one thread: func took
-about 80 minutes, and shift and capture followed. It had not ended when this
-record was written, so clocks, sdc, constrained, exceptions, levels, goals,
-faults and record have not reported, and no ``runs/signoff.csv`` was
-written. The DRC deck ran on 72 of the die's 360 windows, as the command
-draws them.
+parasitics, corners and goals. The constraint audits of the four modes took
+most of the time, on one thread each. The run wrote its 14 figures to
+``runs/signoff.csv``, which the record check of later runs compares
+against. The DRC deck ran on 72 of the die's 360 windows, as the command
+draws them, and the timing views of the lane's fakeram7_128x64 macros are
+typical only, so paths through them are estimates. The lane's scan wiring
+share, measured by the project's own script, still misses (9.95%).

@@ -12,7 +12,9 @@ and a shared top (`kakisa_wsu`), with 46 SRAMs.
 
 ## Status
 
-Nothing is signed off. The RTL is frozen at commit 98168b2: from there on an
+Nothing is signed off. The lane's whole sign-off run on its final layout
+gave SIGNOFF PASS, but its scan wiring share, which the project's own script
+measures, still misses. The RTL is frozen at commit 98168b2: from there on an
 RTL change needs a reason from a report, a review finding or a failing test.
 
 - Closed: the RTL of both levels at full size, the specification, the
@@ -21,15 +23,13 @@ RTL change needs a reason from a report, a review finding or a failing test.
   coverage and mutant bars at both levels. Both levels go to GDS with no
   router or antenna violation: the top's last three shorts are cleared by a
   scripted route repair on the routed database. The lane meets setup and
-  hold at both corners, and its sign-off checks that reported on the final
-  layout pass. MBIST of all 46 macros through the TAP passes on the layout
-  netlists, and flat timing across the hierarchy meets hold in every mode
-  and corner.
+  hold at both corners, and its whole sign-off run passes. MBIST of all 46
+  macros through the TAP passes on the layout netlists, and flat timing
+  across the hierarchy meets hold in every mode and corner.
 - Open: the top misses setup by 334 ps at SS on the library data bus after
   routing (finding DR-1: the bus's long wires around the library), and the
   routed top has pins over slew and load limits. Its sign-off has run by
-  groups on the final layout, and its whole run (with DRC) has not. The
-  lane's whole sign-off run had not ended when these figures were taken.
+  groups on the final layout, and its whole run (with DRC) has not.
   Flat setup misses inside the top, across the lane boundary and on the
   lane scan outputs, the scan wiring share misses at both levels, and review
   faults X-4 and X-6 are open. Every miss is listed in `signoff/pending`,
@@ -51,7 +51,7 @@ coverage figures come from the runs and records named in each row.
 | Router and antenna violations, lane | 0 | 0 and 0 | `final-lane` final check |
 | Lane sign-off timing, `func` | 0 ps | setup +13.0 ps (SS), hold +4.1 ps (FF) | lane sign-off by group, `runs/wsu_lane_signoff.rst` |
 | Static IR drop, lane | 0.4% | 0.27% (1.71 mV) | lane sign-off `ir` |
-| Lane whole sign-off run | SIGNOFF PASS | 23 checks passed on the final lane (timing, electrical, DRC, LVS, gate-level simulation, mutants and the rest); the constraint audits of clocks, sdc, constrained and exceptions had not ended at landing | whole run from 16:53 UTC on 253f74e's lane, `runs/wsu_lane_signoff.rst` |
+| Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, levels, faults and record not applicable, in 5 h 18 min | whole run from 16:53 UTC on the final lane of 253f74e, `runs/wsu_lane_signoff.rst`, `runs/signoff.csv` |
 | Top sign-off by groups, final layout | SIGNOFF PASS | size, placement, grid, macros, routing, corners and parasitics pass; structure, crossings, equivalence and power stop on a clock-trunk net that shares its buffer's name; setup -316.3 ps at SS, 914 pins over the slew limit (before the timing repair); DRC and LVS not run | `runs/kakisa_wsu_signoff.rst` |
 | Static IR drop, top | 2.0% | 1.37% VDD, 1.06% VSS with the top's own power; 6.30% with each lane counted at 51.9 mW (not committed configuration) | top sign-off `ir`, `runs/kakisa_wsu_signoff.rst` |
 | Core clock, top, setup after routing | 714 ps | -334.4 ps (SS), -36.1 ps (FF) | `final-top` stage report, `runs/kakisa_wsu_route_repair.rst` |
