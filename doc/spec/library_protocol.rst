@@ -81,7 +81,10 @@ then unless a demand read has arrived, which goes first as always. No lower
 requester takes the empty cycle, so the order of grants is the one the
 priorities give, and a write after a read costs one cycle. The assertion
 ``a_no_write_in_landing`` in ``wsu_library_arbiter`` checks that no write
-access meets a landing.
+access meets a landing, and ``a_no_read_data_in_write`` that the landing
+picks of the data bus are clear in every write access. A macro's read data
+therefore never reaches its own data input in a cycle that writes it, and
+the functional constraints drop that timing path.
 
 No requester starves. A lane has at most one write-back outstanding and
 sends at most one per slot, and a strobe or a commit creates at most four

@@ -185,4 +185,9 @@ module wsu_library_arbiter
   a_no_write_in_landing: assert property (@(posedge clk) disable iff (reset || !reset_seen)
     !(access_valid && access_write && land_valid));
 
+  // The library data bus carries read data only in a landing cycle, so no macro takes its own read data
+  // as write data. The constraints drop the path from the macros' read data to their write data on this.
+  a_no_read_data_in_write: assert property (@(posedge clk) disable iff (reset || !reset_seen)
+    !(access_valid && access_write && |land_pick));
+
 endmodule
