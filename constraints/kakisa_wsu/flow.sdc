@@ -16,6 +16,7 @@ source $constraints_dir/interfaces.sdc
 set time_scan_crossings 0
 source $constraints_dir/crossings.sdc
 source $constraints_dir/resets.sdc
+source $constraints_dir/library.sdc
 
 # SCAN OUTPUTS IN THE FLOW
 # The top's own chains end in flops, which shift gives 60% of its period to reach the pin, so their setup check

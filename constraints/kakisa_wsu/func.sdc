@@ -21,6 +21,7 @@ set_false_path -setup -to [get_ports scan_out*]
 set time_scan_crossings 0
 source $constraints_dir/crossings.sdc
 source $constraints_dir/resets.sdc
+source $constraints_dir/library.sdc
 
 # SCAN INPUTS
 # With scan_en low no flop takes its scan input, so scan_in carries no data in this mode. The case analysis
