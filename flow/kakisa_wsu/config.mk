@@ -60,6 +60,15 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW)/place_repair.tcl
 
+# REPAIR MARGINS
+# On placement estimates the top met setup after its tree (-0.2 ps) and
+# missed by 338.6 ps once routed: the spine's long wires run round the
+# library and are repeated by small buffers whose slews reach the library's
+# limit. The repairs before routing keep a margin for that, and the slew
+# repair works to 60% of the limit, so long wires get more repeaters.
+export SETUP_SLACK_MARGIN ?= 120
+export SLEW_MARGIN ?= 40
+
 # SCAN
 # Top chains 0 to 23 are stitched here. The lane chains reach their own top
 # pins through the RTL.
