@@ -66,5 +66,19 @@ check-targets-case:
 	grep -E '^TARGET .* (slvt-share|hold-buffer-area|scan-wiring):' $(BUILD)/checks/check_targets_case.txt \
 	  | diff tests/cases/check_targets_routed.expected -
 
+# LANE PORT BUFFERS
+# Sign-off reads each lane as a block, so it counts a top port that meets only lane pins as unbuffered. Such a
+# port passes here when the lane's final netlist takes or drives that pin through a buffer. The synthesized lane,
+# which has no port buffers yet, must fail.
+.PHONY: check-port-buffers-top check-port-buffers-case
+
+check-port-buffers-top: $(BUILD)/kakisa_wsu/flow/final.def $(BUILD)/wsu_lane/flow/final.def
+	$(CHECKS_PYTHON) scripts/check_port_buffers.py --top-def $(BUILD)/kakisa_wsu/flow/final.def \
+	  --block-netlist $(BUILD)/wsu_lane/flow/results/6_final.v
+
+check-port-buffers-case: $(BUILD)/kakisa_wsu/flow/final.def $(BUILD)/wsu_lane/synth/wsu_lane.v
+	! $(CHECKS_PYTHON) scripts/check_port_buffers.py --top-def $(BUILD)/kakisa_wsu/flow/final.def \
+	  --block-netlist $(BUILD)/wsu_lane/synth/wsu_lane.v
+
 .PHONY: checks
-checks: reset-sim shift-sim check-targets-case check-targets mbist-sim mbist-sim-random mbist-sim-fault flat-timing
+checks: reset-sim shift-sim check-targets-case check-targets check-port-buffers-case check-port-buffers-top mbist-sim mbist-sim-random mbist-sim-fault flat-timing

@@ -3,7 +3,8 @@
 # earlier one failed, so one landing shows every miss.
 TEST_FUNCTION_STEPS ?= model-test function-lane function-top coverage-lane coverage-top mutants-lane mutants-top
 TEST_LAYOUT_STEPS ?= synth-lane place-lane check-floorplan-lane early-lane final-lane flow-slack-lane equiv-lane \
-  synth-top place-top check-floorplan-top early-top cts-top grt-top route-top final-top flow-slack-top equiv-top
+  synth-top place-top check-floorplan-top early-top cts-top grt-top route-top final-top flow-slack-top equiv-top \
+  check-port-buffers-case check-port-buffers-top
 
 .PHONY: test
 
