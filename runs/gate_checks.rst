@@ -448,6 +448,54 @@ registers alone. Its port figures will therefore differ from these by about
 20 ps, inputs better here for setup and worse for hold, outputs the other
 way.
 
+Flat timing on the later tops
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran ``make flat-timing`` again on the top of 45487e9 (the layout of the
+sign-off groups in ``kakisa_wsu_signoff``) and on the top laid out with the
+read-data exception and the repair margins of
+``kakisa_wsu_repair_margins``, each with the final lane of 253f74e. Writing
+the two netlists took about two minutes and the eight sessions three and a
+half, on four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Session
+     - 45487e9
+     - With exception and margins
+   * - func, SS, setup
+     - -338.6 ps (macro 0 read data into its own write data), -131.8 ps across lanes
+     - -144.8 ps (``u_host.cfg_gains[126]`` into lane 0), the same across lanes
+   * - func, FF, setup
+     - -206.0 ps
+     - +92.6 ps
+   * - mbist, SS / FF, setup
+     - -256.1 / -60.1 ps (macro 0 read data into buffer 3)
+     - -144.8 / +92.6 ps
+   * - shift and capture, SS, setup
+     - -21.3 / -21.6 ps (lane 2 scan output)
+     - +10.4 / +10.1 ps
+   * - hold, worst of all sessions
+     - +3.5 ps (shift, FF)
+     - +3.0 ps (FF)
+   * - core skew, SS / FF
+     - 65.9 / 46.0 ps
+     - 45.1 / 29.3 ps
+
+Hold passes in every session of both layouts, and shift and capture now pass
+setup as well. Func and mbist miss at SS on the configuration registers into
+the west lanes, as the top's own timing does.
+
+::
+
+  kakisa_wsu-flat-setup func slow: WNS -144.8 ps (u_host.cfg_gains[126]$_DFFE_PP_/QN to
+    u_lane0/u_sequencer.gains_table[126]$_DFFE_PP_/D), TNS -8430.1 ps, -144.8 ps between registers,
+    -144.8 ps across the lane boundary, limit 0 ps: MISS
+  kakisa_wsu-flat-hold func fast: WNS 3.0 ps (u_host.cfg_gains[88]$_DFFE_PP_/QN to
+    u_host.cfg_gains[71]$_DFFE_PP_/SI), TNS 0.0 ps, 3.0 ps between registers, 40.3 ps across the lane
+    boundary, limit 0 ps: PASS
+
 Not run
 -------
 

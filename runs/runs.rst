@@ -373,3 +373,66 @@ after the stage.
      - 20,712 tracks
      - 0
      - 150,993
+   * - :doc:`kakisa_wsu_repair_margins` (read-data exception, slew margin 40 only, dropped)
+     - ``kakisa_wsu``
+     - detailed route, stopped
+     - not reached
+     - not read
+     - not read
+     - 20,005 tracks
+     - 140, unrouted nets
+     - not read
+   * - :doc:`kakisa_wsu_repair_margins` (read-data exception, margins 120 and 40, final)
+     - ``kakisa_wsu``
+     - GDS
+     - -143.1 (extracted)
+     - -7,765
+     - +3.0 (FF)
+     - 25,511 tracks
+     - 0
+     - not read
+   * - :doc:`kakisa_wsu_repair_margins` (setup margin 200, dropped)
+     - ``kakisa_wsu``
+     - GDS
+     - -217.2 (extracted)
+     - not read
+     - +5.1 (FF)
+     - 20,477 tracks
+     - 0
+     - not read
+   * - :doc:`kakisa_wsu_repair_margins` (bus stage 2 at the die centre, dropped)
+     - ``kakisa_wsu``
+     - timing repair, final report stopped
+     - -86.1 (extracted)
+     - -2,533
+     - -4.4 (FF)
+     - 17,403 tracks
+     - 41 to 58
+     - not read
+   * - :doc:`kakisa_wsu_repair_margins` (bus stage 2 45 um east, dropped)
+     - ``kakisa_wsu``
+     - GDS
+     - -133.6 (extracted)
+     - -23,625
+     - -17.7 (FF)
+     - 17,991 tracks
+     - 0
+     - not read
+   * - :doc:`kakisa_wsu_repair_margins` (bus stage 2 45 um east, setup margin 80, dropped)
+     - ``kakisa_wsu``
+     - detailed route, stopped
+     - not reached
+     - not read
+     - not read
+     - 13,001 tracks
+     - 175
+     - not read
+   * - :doc:`kakisa_wsu_repair_margins` (fabric and TAP port buffers, dropped)
+     - ``kakisa_wsu``
+     - GDS
+     - -253.9 (extracted)
+     - not read
+     - +3.6 (FF)
+     - 25,103 tracks
+     - 0
+     - not read
