@@ -94,7 +94,8 @@
       "+test=slots",
       "+test=windows",
       "+test=model",
-      "+test=strobes"
+      "+test=strobes",
+      "+test=collide"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1921,6 +1921,160 @@ module wsu_tb;
     finish();
   endtask
 
+  // WRITES MEETING READS
+  // A write that the arbiter picks while a read is in its access cycle must
+  // wait one cycle, or it would meet the read data on the library bus. The
+  // run makes host writes and write-backs arrive while prefetch and demand
+  // reads of their own sources are in flight, and checks that the library
+  // and the next restore of each source carry the written state.
+  localparam int COLLIDE_WINDOW_DELAY = 12;
+
+  // With these offsets and window delay the write-backs reach the library
+  // 1,145 to 1,157 cycles after the strobe, so a second strobe from 1,134
+  // cycles on puts its demand reads among them
+  localparam int COLLIDE_FIRST_SPACING = 1134;
+
+  // Set by tb/wsu_tb_library_probe.sv when it is compiled in. The sign-off
+  // build leaves it out, since it reaches into the design.
+  logic library_probe = 1'b0;
+  int write_back_meetings = 0;
+  int host_write_meetings = 0;
+
+  task automatic collide_slot(input logic [7:0] index, input int offsets [LANES]);
+    strobe(index);
+    fork g_capture[0].source.offer(COLLIDE_WINDOW_DELAY, preamble, offsets[0], 1'b0); join_none
+    fork g_capture[1].source.offer(COLLIDE_WINDOW_DELAY, preamble, offsets[1], 1'b0); join_none
+    fork g_capture[2].source.offer(COLLIDE_WINDOW_DELAY, preamble, offsets[2], 1'b0); join_none
+    fork g_capture[3].source.offer(COLLIDE_WINDOW_DELAY, preamble, offsets[3], 1'b0); join_none
+  endtask
+
+  task automatic run_collide();
+    int offsets [LANES] = '{3, 11, 17, 19};
+    int counts [2*LANES];          // refine count each source must hold
+    int steps = 16;
+    int pairs = 9;
+    int slots_run;
+    int host_meetings;
+    int spacing;
+    int target_lane;
+    int previous_lane;
+    logic [7:0] target;
+    logic [7:0] previous_target;
+    logic [7:0] index;
+    logic [STATE_BITS-1:0] written;
+    logic [STATE_BITS-1:0] state;
+    logic [31:0] status;
+    logic error;
+    longint start;
+    void'($value$plusargs("steps=%d", steps));
+    void'($value$plusargs("pairs=%d", pairs));
+
+    power_up();
+    default_configuration();
+    for (int source = 0; source < 2 * LANES; source++) begin
+      counts[source] = 10 + source;
+      library_write(8'(source), learned_state(offsets[source % LANES], counts[source]));
+    end
+    schedule_write(8'd0, 32'h0302_0100);
+    schedule_write(8'd1, 32'h0706_0504);
+    commit_configuration();
+
+    // HOST WRITES AROUND PREFETCH READS
+    // Slots 0 and 1 alternate, so every strobe hits and prefetches the other
+    // slot. The host writes one source of that slot, and the strobe moves one
+    // core cycle further from the CMD write at each step, so the write comes
+    // after, during and before the prefetch reads. The last strobe writes
+    // nothing and restores the last host write.
+    for (int step = 0; step <= steps; step++) begin
+      index = 8'(step % 2);
+      target_lane = (step / 2) % LANES;
+      target = 8'(LANES * ((step + 1) % 2) + target_lane);
+      if (step < steps) begin
+        written = learned_state(offsets[target_lane], 40 + step);
+        stage_state(written);
+        @(posedge hclk);
+        fork
+          begin
+            core_wait(step);
+            collide_slot(index, offsets);
+          end
+          ahb.write(REG_CMD, {16'h0, target, 5'h0, OP_LIBRARY_WRITE}, error);
+        join
+        check(!error, $sformatf("step %0d: library write of source %0d refused", step, target));
+        wait_not_busy(3000, status);
+        check(status[STATUS_DONE], $sformatf("step %0d: library write ended with STATUS %h", step, status));
+        ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
+        counts[target] = 40 + step;
+
+        library_read(target, state);
+        if (state != written) begin
+          bench_error($sformatf("step %0d: source %0d differs from the host's write", step, target));
+          for (int k = 0; k < 20; k++)
+            if (state[32*k +: 32] != written[32*k +: 32])
+              $display("  word %0d: %h, written %h", k, state[32*k +: 32], written[32*k +: 32]);
+        end
+      end else begin
+        collide_slot(index, offsets);
+      end
+
+      // Every slot ends before the next strobe, so none waits
+      core_wait(600);
+      wait_lanes_idle(20);
+      for (int lane = 0; lane < LANES; lane++)
+        counts[LANES * index + lane]++;
+      if (step > 0)
+        check_refined(previous_target, offsets[previous_lane], counts[previous_target], 0,
+                      $sformatf("step %0d, restore after a host write", step));
+      previous_target = target;
+      previous_lane = target_lane;
+    end
+    host_meetings = host_write_meetings;
+
+    // WRITE-BACKS AROUND DEMAND READS
+    // Each slot is strobed a second time while its write-backs arrive, two
+    // cycles later at every pair. The second strobe misses, because the other
+    // slot is predicted, and its demand reads fetch the sources being
+    // written back. Each waiting slot must start from its own lane's
+    // write-back, so every source is refined twice.
+    for (int pair = 0; pair < pairs; pair++) begin
+      index = 8'((steps + 1 + pair) % 2);
+      spacing = COLLIDE_FIRST_SPACING + 2 * pair;
+      start = core_cycles;
+      collide_slot(index, offsets);
+      while (core_cycles - start < spacing)
+        @(posedge clk);
+      collide_slot(index, offsets);
+
+      core_wait(600);
+      wait_lanes_idle(20);
+      for (int lane = 0; lane < LANES; lane++) begin
+        counts[LANES * index + lane] += 2;
+        check_refined(8'(LANES * index + lane), offsets[lane], counts[LANES * index + lane], 0,
+                      $sformatf("second strobe %0d cycles after the first", spacing));
+      end
+    end
+
+    // TOTALS
+    snapshot();
+    slots_run = steps + 1 + 2 * pairs;
+    check(int'(demand_fetches) == LANES * pairs,
+          $sformatf("%0d restores fetched on demand for %0d second strobes", demand_fetches, pairs));
+    for (int lane = 0; lane < LANES; lane++)
+      check(int'(slots_detected[lane]) == slots_run && overruns[lane] == 0,
+            $sformatf("lane %0d detected %0d of %0d slots with %0d overruns", lane, slots_detected[lane], slots_run,
+                      overruns[lane]));
+
+    if (library_probe) begin
+      $display("FIGURE host_write_meetings %0d", host_meetings);
+      $display("FIGURE write_back_meetings %0d", write_back_meetings);
+      check(host_meetings > 0, "no host write met a read in its access cycle");
+      check(write_back_meetings > 0, "no write-back met a read in its access cycle");
+    end else begin
+      $display("collide: meetings not counted, no library probe compiled in");
+    end
+    finish();
+  endtask
+
   // TESTS
   initial begin
     #1;
@@ -1936,6 +2090,7 @@ module wsu_tb;
       "windows": run_windows();
       "model": run_model();
       "strobes": run_strobes();
+      "collide": run_collide();
       default: begin
         bench_error($sformatf("unknown test %s", test_name));
         finish();
