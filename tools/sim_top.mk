@@ -8,7 +8,7 @@
 # any reset; the other runs check them.
 SIM_TOP_DIR ?= $(BUILD)/sim_top
 SIM_TOP_FILES := -f tb/wsu.f tb/wsu_tb_icg_model.sv
-SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots windows
+SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots windows collide
 SIM_TOP_SEED ?= 1
 SIM_TOP_PERIOD_NS ?= 0.714
 
