@@ -58,8 +58,10 @@ Results
 
 The figures below are from seed 1 on the RTL with both assertions in the
 arbiter. Run times are wall-clock times of the run alone, with the build
-already made. All twelve runs together took 7.6 s in Verilator, of which this
-run is the longest at about 79,400 core cycles (the model run takes 78,663).
+already made. All twelve runs together took 7.6 s in Verilator and 8.4 s in
+sign-off's bench check, which passed all 17 of its items. This run is the
+longest, at about 79,400 core cycles (the model run takes 78,663). Sign-off's
+design check also passed with the twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -79,10 +81,15 @@ run is the longest at about 79,400 core cycles (the model run takes 78,663).
      - 10
      - 1.7 s
      - BENCH PASS
-   * - Verilator, as sign-off builds the bench
+   * - Verilator, as the make target builds the bench
      - not counted
      - not counted
      - 1.4 s
+     - BENCH PASS
+   * - Sign-off's bench check
+     - not counted
+     - not counted
+     - 1.6 s
      - BENCH PASS
    * - Verilator, with the probe
      - 5
