@@ -8,6 +8,9 @@
 # any reset; the other runs check them.
 SIM_TOP_DIR ?= $(BUILD)/sim_top
 SIM_TOP_FILES := -f tb/wsu.f tb/wsu_tb_icg_model.sv
+# The library probe counts the writes held back behind reads, which the collide run needs above zero. Sign-off
+# builds the bench without it.
+SIM_TOP_PROBE := tb/wsu_tb_library_probe.sv
 SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots windows collide
 SIM_TOP_SEED ?= 1
 SIM_TOP_PERIOD_NS ?= 0.714
@@ -19,7 +22,7 @@ sim-top:
 	@status=0; \
 	for test in $(SIM_TOP_TESTS); do \
 	  extra=""; [ $$test = all_resets ] && extra="--two-state=random:$(SIM_TOP_SEED) --two-state-module kakisa_wsu --two-state-no-assert"; \
-	  poppy sim $(SIM_TOP_FILES) --top wsu_tb --seed $(SIM_TOP_SEED) $$extra --threads $(THREADS) \
+	  poppy sim $(SIM_TOP_FILES) $(SIM_TOP_PROBE) --top wsu_tb --seed $(SIM_TOP_SEED) $$extra --threads $(THREADS) \
 	    --build-threads $(THREADS) --cache $(SIM_TOP_DIR)/poppy \
 	    +test=$$test +seed=$(SIM_TOP_SEED) +period_ns=$(SIM_TOP_PERIOD_NS) \
 	    > $(SIM_TOP_DIR)/poppy_$$test.log 2>&1; \
