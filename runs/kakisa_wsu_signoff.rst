@@ -380,3 +380,45 @@ exceptions had not reported when this was written, and bench, coverage and
 mutants of this group set were not run (CI runs the bench, coverage and
 mutants through sign-off's function checks). No whole run has been made on
 the top.
+
+Whole run on the layout of 45487e9
+----------------------------------
+
+We ran the top's whole sign-off once, beside layout trials on other cores,
+on the build of 45487e9 (the configuration of
+e2a118f), with eight cores and ``--record``. It started at 06:26 UTC on
+2026-12-25 and ended after 2 hours 44 minutes, most of it in the four
+constraint audits (2 hours 33 minutes, one mode each) and DRC (1 hour
+31 minutes over 480 windows of 10 um, a fifth of the die)::
+
+  PASS  size         2 of 2 items passed, 36 s
+  PASS  structure    7 of 7 items passed, 41 s
+  PASS  crossings    13 of 13 items passed, 171 s
+  PASS  equiv        6 of 6 items passed, 204 s
+  PASS  bench        16 of 16 items passed, 651 s
+  PASS  lvs          7 of 7 items passed, 1464 s
+  PASS  gatesim      22 of 22 items passed, 1515 s
+  OPEN  ir           0 of 2 items passed, 2506 s
+  OPEN  electrical   12 of 25 items passed, 2954 s
+  OPEN  slack        90 of 96 items passed, 2956 s
+  PASS  mutants      2 of 2 items passed, 4521 s
+  PASS  drc          3 of 3 items passed, 5451 s
+  PASS  exceptions   3 of 3 items passed, 9168 s
+  PASS  sdc          44 of 44 items passed, 9176 s
+  SIGNOFF OPEN kakisa_wsu (not signed off): 26 passed; open: ir, slack, electrical; not applicable: frozen,
+    antenna, rebuilt, faults, record
+
+Every check ran, and all that failed stands in ``signoff/pending``: setup in
+func and mbist (-321.6 ps at SS), 12 slew pins and the unbuffered ports, and
+the drop of 2.87% (a ``tool:`` row, seen again with signoff 1.6d). The top's
+DRC and LVS ran here for the first time and pass. The mutants check caught
+28 of 30 (93.3%, bar 85%) and 15 of 20 in control (75%, bar 70%), and
+coverage reached 97.9% of lines and 97.0% of branches. The figures went to
+``runs/signoff.csv``.
+
+The machine's disk filled for a few minutes at about 08:50, from layout
+trials, while the mbist audit was still writing its table. The audit read
+the table and passed; we did not check it for lost lines.
+
+The layout that now stands (19c6dd7, ``kakisa_wsu_repair_margins``) has had
+slack and electrical only. Its drop, DRC, LVS and audits have not been run.

@@ -436,3 +436,12 @@ after the stage.
      - 25,103 tracks
      - 0
      - not read
+   * - :doc:`kakisa_wsu_signoff` (whole run on 45487e9)
+     - ``kakisa_wsu``
+     - sign-off, SIGNOFF OPEN
+     - -321.6 (func, SS)
+     - -25,790
+     - +4.8
+     - 20,712 tracks
+     - 0 (DRC and LVS pass)
+     - 239,736 (die)

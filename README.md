@@ -16,6 +16,10 @@ Nothing is signed off. The lane's whole sign-off run on its final layout
 gave SIGNOFF PASS, but its scan wiring share, which the project's own script
 measures, still misses. The RTL is frozen at commit 98168b2: from there on an
 RTL change needs a reason from a report, a review finding or a failing test.
+Since the freeze the RTL has changed twice: c124851 feeds the fabric's busy
+synchronizer from one register (the crossings check), and de5f73a adds an
+assertion only, on which the read-data timing exception rests (the top's
+setup report).
 
 - Closed: the RTL of both levels at full size, the specification, the
   reference model and the protocol models (each within five minutes on one
@@ -25,26 +29,31 @@ RTL change needs a reason from a report, a review finding or a failing test.
   corners, and its whole sign-off run passes. The top meets hold at both
   corners and its skew target, and its netlist checks (structure,
   crossings, equivalence, RTL comparison, gate-level bench) pass on the
-  final layout. MBIST of all 46
+  layout of 45487e9. The top's whole sign-off run passes DRC, LVS and every other
+  check but the pending ones. MBIST of all 46
   macros through the TAP passes on the layout netlists.
-- Open: the top misses setup by 338.6 ps at SS and 206.0 ps at FF on the
-  library data bus after routing (finding DR-1: the bus's long wires around
-  the library, now worst on the westmost macro's read data). Its sign-off
-  has run by groups on the final layout, and its whole run has not. The
-  top's static drop reads 2.87% against 2.0%, where the check places each
-  lane's current at the lane's centre (a `tool:` row). Flat timing has not
-  been run again on the final layout. The scan wiring share misses at both
-  levels, and review faults X-4 and X-6 are open. Every miss is listed in `signoff/pending`,
+- Open: the top misses setup at SS by 143.1 ps in the flow and 135.7 ps
+  in sign-off after routing, on the configuration wires to the west lanes
+  and the soft-bit bus's first span (finding DR-1: long wires round the
+  library). It meets setup at TT and FF and hold everywhere. Its whole
+  sign-off run, on the layout of 45487e9, is recorded in
+  `runs/kakisa_wsu_signoff.rst`. The top's static drop reads 2.87% against
+  2.0%, where the check places each lane's current at the lane's centre (a
+  `tool:` row). Sign-off counts 2,585 ports as unbuffered: 2,568 meet only
+  lane pins, which the lanes buffer (the project's `check-port-buffers-top`
+  stands in), and 17 fabric and TAP ports are open. The scan wiring share
+  misses at both levels, and review faults X-4 and X-6 are open. Every miss is listed in `signoff/pending`,
   and the review findings and their status are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
 Lane flow figures come from a clean CI run of `make test` on commit 253f74e
 (the lane's inputs have not changed since). Top flow figures come from a
-local build of commit 45487e9 from its synthesis on four pinned layout
-threads, the build that the top's sign-off groups read
-(`runs/kakisa_wsu_signoff.rst`). Sign-off, gate-level and
-coverage figures come from the runs and records named in each row.
+local build of commit 19c6dd7 from its synthesis on four pinned layout
+threads (`runs/kakisa_wsu_repair_margins.rst`), which a clean CI run
+reproduced. The top's whole sign-off run read the earlier layout of 45487e9
+(`runs/kakisa_wsu_signoff.rst`). Sign-off, gate-level and coverage figures
+come from the runs and records named in each row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -54,21 +63,23 @@ coverage figures come from the runs and records named in each row.
 | Lane sign-off timing, `func` | 0 ps | setup +13.0 ps (SS), hold +4.1 ps (FF) | lane sign-off by group, `runs/wsu_lane_signoff.rst` |
 | Static IR drop, lane | 0.4% | 0.27% (1.71 mV) | lane sign-off `ir` |
 | Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS: 28 checks passed, levels, faults and record not applicable, in 5 h 18 min | whole run from 16:53 UTC on the final lane of 253f74e, `runs/wsu_lane_signoff.rst`, `runs/signoff.csv` |
-| Top sign-off by groups, final layout | SIGNOFF PASS | size, placement, grid, structure, crossings, equivalence, RTL comparison, power, gate-level bench, design and levels pass; setup -321.6 ps in func at SS, hold met in every mode and corner; 12 pins over the slew limit and 2,584 ports without buffers; drop 2.87%; macros, routing, DRC, LVS and the constraint audits had not reported at landing; no whole run | groups on 45487e9, `runs/kakisa_wsu_signoff.rst` |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, DRC, LVS and the constraint audits among them; open only on pending rows (ir, slack, electrical); 2 h 44 min | whole run from 06:26 UTC on the layout of 45487e9, `runs/kakisa_wsu_signoff.rst`, `runs/signoff.csv` |
+| Top sign-off timing, final layout | 0 ps | setup -135.7 ps in func and mbist at SS (195 endpoints), met at TT and FF; hold +2.4 ps (FF), met everywhere; 11 pins over the slew limit at SS | `--only slack,electrical` on 19c6dd7, `runs/kakisa_wsu_repair_margins.rst` |
 | Static IR drop, top | 2.0% | 2.87% VDD, 2.72% VSS with each lane at its own run's 51.9 mW, which the check feeds in at the lane's centre; no project check stands in (a scratch solution with the lane's current spread along its straps gave 0.72%) | top sign-off `ir` on 45487e9, `runs/kakisa_wsu_ir.rst` |
-| Core clock, top, setup after routing | 714 ps | -338.6 ps (SS), -206.0 ps (FF) | `final-top` stage report, `runs/kakisa_wsu_library_gaps.rst` |
-| Hold, top, after routing | 0 ps | +12.0 ps (SS), +4.2 ps (FF) | `final-top` stage report |
-| Top global route overflow | 0 | 20,712 tracks | `grt-top`, `runs/kakisa_wsu_library_gaps.rst` |
+| Core clock, top, setup after routing | 714 ps | -143.1 ps (SS), +92.6 ps (FF) | `final-top` stage report, `runs/kakisa_wsu_repair_margins.rst` |
+| Hold, top, after routing | 0 ps | +12.5 ps (SS), +3.0 ps (FF) | `final-top` stage report |
+| Top global route overflow | 0 | 25,511 tracks | `grt-top`, `runs/kakisa_wsu_repair_margins.rst` |
 | Router and antenna violations, top | 0 | 0 and 0 | `final-top` final check |
 | Port budgets in the constraints | limits file | early sign-off passes, lane and top | CI `early-lane`, `early-top` |
 | Partition utilization | 63% | lane 62.4% of its core after routing (20,618 of 33,043 um2) | `final-lane` stage report |
 | Top channels | at most 12 um | 10.008 um | CI `check-floorplan-top` |
 | Scan chains per level | at most 600 flops, within 2% | lane 40 of 449 to 450, top 28 of 473 to 474 | `shift-sim`, `runs/gate_checks.rst` |
-| Core skew through the hierarchy | 120 ps | 87.5 ps by the target check (146.7 ps with derates) | `check-targets-top` on 45487e9 |
-| Flat timing across the hierarchy | 0 ps | not run on the final top of 45487e9; on the top of a79f058: hold +1.7 ps (FF), every mode; setup -334.4 ps in func at SS (-227.8 ps across the lane boundary), -427.4 ps on lane scan outputs in shift and capture | `flat-timing`, `runs/gate_checks.rst` |
-| SLVT share | at most 28% of cells | lane 9.5%, top 16.4%, after routing | `check-targets-lane`, `check-targets-top` on 45487e9 |
-| Hold buffers | under 7% of cell area | lane 5.41%, top 5.95% | `check-targets-lane`, `check-targets-top` on 45487e9 |
-| Scan wiring | under 4% of signal wirelength | lane 9.95% (scan enable tree alone 5.2%), top 9.78% | `check-targets-lane`, `check-targets-top` on 45487e9 |
+| Core skew through the hierarchy | 120 ps | 65.9 ps by the target check (126.2 ps with derates), 45.1 ps flat at SS | `check-targets-top` and `flat-timing` on 19c6dd7 |
+| Flat timing across the hierarchy | 0 ps | setup -144.8 ps in func and mbist at SS (`u_host.cfg_gains` into lane 0), met at FF and in shift and capture; hold +3.0 ps (FF), every mode | `flat-timing` on 19c6dd7, `runs/gate_checks.rst` |
+| SLVT share | at most 28% of cells | lane 9.5%, top 25.4%, after routing | `check-targets-lane`, `check-targets-top` on 19c6dd7 |
+| Hold buffers | under 7% of cell area | lane 5.41%, top 4.73% | `check-targets-lane`, `check-targets-top` on 19c6dd7 |
+| Scan wiring | under 4% of signal wirelength | lane 9.95% (scan enable tree alone 5.2%), top 9.64% | `check-targets-lane`, `check-targets-top` on 19c6dd7 |
+| Lane-only top ports buffered inside the lane | all | 2,568 of 2,568 | CI `check-port-buffers-top` |
 | Lane cells | plan 68,000, limit 136,050 | 100,499 synthesized | `synth-lane` |
 | Top cells | plan 30,000, limit 60,000 | 37,651 synthesized | `synth-top`, sign-off `size` |
 | Slot, start to last write-back | at most 2,100 cycles | 1,509 | `function-lane`, `+test=worst` |
