@@ -28,7 +28,7 @@ passes at the commit named in the README.
      - Spine of 130 um, write-backs merged per side so one 640-bit bus crosses
        from each side.
      - Top global route and its congestion map in runs/
-     - open: with a 170 um spine, one library data bus and spread macro pairs the global route overflows by 33,553 tracks; a route repair on the routed database clears the last 3 shorts, but the bus's long wires around the library miss setup by 334 ps at SS after routing, and a repair on global-route parasitics that reached -78 ps did not route (``kakisa_wsu_spine``, ``kakisa_wsu_route_repair``)
+     - open: with a 170 um spine, one library data bus, spread macro pairs and closed gaps between them the global route overflows by 25,511 tracks and the route is clean; with the read-data exception and a 120 ps repair margin before routing the long wires round the library miss setup by 143.1 ps at SS (the configuration wires to the west lanes and the bus's first span), against 338.6 ps before (``kakisa_wsu_spine``, ``kakisa_wsu_library_gaps``, ``kakisa_wsu_repair_margins``)
    * - DR-2
      - Timing the three test clocks together in capture needs about 140 ps of
        hold on each of 640 staging bits at FF, far beyond the 7% buffer budget.
