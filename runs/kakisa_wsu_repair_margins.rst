@@ -126,7 +126,11 @@ report's, after the timing repair on the routed database.
      - -253.9 / +125.8
      - +15.2 / +3.6
      - dropped; clean route, 110 ps worse at SS, on a change of 53 cells in the east corner
-
+   * - margins 120 and 40, bus stage 2 fenced into the back-to-back gap east of macro 3 (rows kept there), configuration registers held above the library at the centre
+     - 37,817 (432 edges short of tracks)
+     - not reached
+     - not reached
+     - stopped in detailed route, still 680 violations after seven iterations
 The margin of 120 ps took the routed top from -338.6 to -143.1 ps at SS and
 from -206.0 to +92.6 ps at FF, and the total negative slack at SS from
 -60.1 to -7.8 ns. A margin of 200 ps was worse, which we read as the spread
@@ -207,8 +211,9 @@ Not tried or not checked
 
 - A register stage on the configuration paths to the lanes, or copies of the
   configuration registers by lane, which would change the RTL.
-- The bus's second stage in the back-to-back gap east of macro 3, with rows
-  given back there.
+- The bus's second stage in the back-to-back gap east of macro 3 and the
+  configuration registers at the centre, each alone. Together they did not
+  route (last row of the trials).
 - Sign-off's own timing on the dropped trials.
 - DRC, LVS and the sign-off groups other than slack and electrical on the
   kept layout; they ran on the layout of 45487e9 (``kakisa_wsu_signoff``).

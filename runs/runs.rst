@@ -436,6 +436,15 @@ after the stage.
      - 25,103 tracks
      - 0
      - not read
+   * - :doc:`kakisa_wsu_repair_margins` (bus stage 2 in the east gap, configuration at the centre, stopped)
+     - ``kakisa_wsu``
+     - detailed route, stopped
+     - not reached
+     - not read
+     - not read
+     - 37,817 tracks
+     - 680 after seven iterations, not converging
+     - not read
    * - :doc:`kakisa_wsu_signoff` (whole run on 45487e9)
      - ``kakisa_wsu``
      - sign-off, SIGNOFF OPEN
