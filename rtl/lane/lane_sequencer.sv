@@ -258,11 +258,13 @@ module lane_sequencer
       state_next = ST_PREPARE;
     end
 
-    // A strobe replaces a slot that has not started pass 1, or queues
-    // behind one that has.
+    // A strobe replaces a slot that has not loaded its state, or queues
+    // behind one that has. The PREPARE cycle that decides the load counts as
+    // not loaded, since the strobe's restore is written into the one restore
+    // register on the edge that the load reads it.
     if (start_accept) begin
-      if (state_next == ST_IDLE || state_next == ST_PREPARE) begin
-        drop = (state_next == ST_PREPARE);
+      if (state_next == ST_IDLE || state_next == ST_PREPARE || state == ST_PREPARE) begin
+        drop = (state_next == ST_PREPARE) || (state == ST_PREPARE);
         active_opens = 1'b1;
         state_next = ST_PREPARE;
       end else begin

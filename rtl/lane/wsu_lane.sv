@@ -77,6 +77,7 @@ module wsu_lane
   end
 
   // INPUT REGISTERS
+  // wb_ready counts only in a cycle in which wb_valid is high at the port.
   logic slot_start_q;
   logic restore_valid_q;
   logic wb_ready_q;
@@ -94,7 +95,7 @@ module wsu_lane
     end else begin
       slot_start_q <= slot_start;
       restore_valid_q <= restore_valid;
-      wb_ready_q <= wb_ready;
+      wb_ready_q <= wb_ready & wb_valid;
       enable_q <= cfg_enable;
       bist_select_q <= bist_select;
     end
