@@ -102,6 +102,8 @@ module wsu_ahb
   logic        handshake_clear;
   logic        status_done;
   logic        done_event;
+  logic        acknowledge_event;
+  logic        command_ending;     // acknowledged, waiting for the core's busy level to clear
   logic        status_dropped;
   logic [1:0]  irq_enable;
   logic        start_level;
@@ -180,8 +182,12 @@ module wsu_ahb
 
   // An acknowledge that arrives in the same cycle as the core reset still
   // counts as done, so every command ends as exactly one of done or dropped.
-  // Done also shows in the same read as busy falling.
-  assign done_event = pending_previous & ~pending & ~fabric_reset;
+  // Done is set only once both terms of busy are clear: a commit keeps the
+  // core's level high after its acknowledge, and for the other ops the two
+  // flags cross through separate synchronizers. Done shows in the same read
+  // as busy falling, and never in a read that shows busy.
+  assign acknowledge_event = pending_previous & ~pending & ~fabric_reset;
+  assign done_event = (acknowledge_event | command_ending) & ~core_busy_delayed & ~fabric_reset;
 
   // ADDRESS PHASE
   always_ff @(posedge hclk) begin
@@ -330,12 +336,14 @@ module wsu_ahb
       command_op <= '0;
       command_index <= '0;
       pending_previous <= 1'b0;
+      command_ending <= 1'b0;
       status_done <= 1'b0;
       status_dropped <= 1'b0;
       irq_enable <= '0;
       start_level <= 1'b0;
     end else begin
       pending_previous <= pending & ~handshake_clear;
+      command_ending <= (acknowledge_event | command_ending) & core_busy_delayed;
 
       if (core_reset_seen) begin
         request_flag <= 1'b0;
@@ -345,9 +353,10 @@ module wsu_ahb
         command_index <= hwdata[15:8];
       end
 
+      // A new command clears done, since it sets busy.
       if (done_event) begin
         status_done <= 1'b1;
-      end else if (write_phase && is_status && hwdata[2]) begin
+      end else if (command_write || (write_phase && is_status && hwdata[2])) begin
         status_done <= 1'b0;
       end
 

@@ -191,13 +191,26 @@ module wsu_library
   end
 
   // JOBS AND SCHEDULE
+  // A host schedule write drops the unstrobed buffers and restarts the
+  // prefetch job as a commit does, in the cycle after the row is written, so
+  // no buffer keeps a source from the row before the write.
+  logic schedule_changed;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      schedule_changed <= 1'b0;
+    end else begin
+      schedule_changed <= host_schedule_written;
+    end
+  end
+
   wsu_prefetch u_prefetch (
     .clk           (clk),
     .reset         (reset),
     .strobe        (strobe_q),
     .strobe_slot   (strobe_slot_q),
     .miss          (miss),
-    .commit        (cfg_commit),
+    .commit        (cfg_commit | schedule_changed),
     .invalidate    (prefetch_invalidate),
     .lane_enable   (cfg_lane_enable),
     .frame_length  (cfg_frame_length),

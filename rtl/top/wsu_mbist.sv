@@ -241,6 +241,11 @@ module wsu_mbist
           state <= IDLE;
         end
       endcase
+
+      // A request while a run is active is refused too.
+      if (start_request && state != IDLE) begin
+        rejected <= 1'b1;
+      end
     end
   end
 
