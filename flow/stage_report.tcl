@@ -44,6 +44,21 @@ foreach corner {slow fast} {
   set hold [worst_slack -corner $corner -min]
   puts [format "stage report: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
 }
+
+# Every endpoint that misses, by corner and check, so that a listed miss can be
+# held to its own endpoints.
+foreach corner {slow fast} {
+  foreach {check delay} {setup max hold min} {
+    foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 200 \
+                        -endpoint_path_count 1 -slack_max 0] {
+      set slack [get_property $path_end slack]
+      if {$slack < 0} {
+        puts [format "stage report: %s %s miss %.1f ps at %s" $corner $check \
+          $slack [get_full_name [get_property $path_end endpoint]]]
+      }
+    }
+  }
+}
 report_tns
 report_worst_slack -max
 report_worst_slack -min
