@@ -1,9 +1,9 @@
 #!/usr/bin/env bash
-# Runs make targets, logs each under build/ci/, and prints a count.
+# Runs make targets, logs each under build/ci/ (or STEP_LOG_DIR), and prints a count.
 # Steps after a "--" start a new lane of steps, which runs beside the others;
 # within a lane the steps run in order, and each runs even when an earlier one failed.
 set -u
-log_dir=build/ci
+log_dir=${STEP_LOG_DIR:-build/ci}
 mkdir -p "$log_dir"
 
 run_lane() {
