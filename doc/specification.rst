@@ -157,47 +157,11 @@ Slot budget
 ~~~~~~~~~~~
 
 The budget counts from ``slot_strobe`` to the last write-back accepted, and
-must stay within 2,100 cycles. A pass is ceil(640/W) cycles, and each pass is
-followed by a drain of the loop pipelines (about 30 cycles, given in
-``spec/lane_control.rst``).
-
-.. list-table::
-   :header-rows: 1
-
-   * - Step (cycles)
-     - W = 1
-     - W = 2
-     - W = 3
-   * - strobe to preamble start
-     - 16
-     - 16
-     - 16
-   * - capture
-     - 64
-     - 64
-     - 64
-   * - pass 1 and drain
-     - 670
-     - 350
-     - 244
-   * - pass 1 again on the other window
-     - 670
-     - 350
-     - 244
-   * - passes 2 and 3 with drains
-     - 1,340
-     - 700
-     - 488
-   * - write-back
-     - 10
-     - 10
-     - 10
-   * - total, worst case
-     - 2,770
-     - 1,490
-     - 1,066
-
-W = 1 cannot meet the bound once the window retry is counted, so W is 2 or 3.
+must stay within 2,100 cycles. A pass takes about 640/W cycles, and each is
+followed by the drain of the loop pipelines and a rewind. The slot budget in
+``spec/lane_control.rst`` derives the worst case step by step, with the last
+write-back accepted at cycle 2,785 at W = 1, 1,509 at W = 2 and 1,082 at
+W = 3, so W is 2 or 3.
 W is set at trial synthesis to come nearest the planned lane size.
 
 Soft-bit bus

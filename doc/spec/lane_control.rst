@@ -456,7 +456,7 @@ The slot must finish (last write-back accepted) within 2,100 cycles of
 ``slot_start`` in the worst case, window repeat included. The worst case has
 the preamble's first beat 16 cycles after the strobe, a miss on the first
 window, the integer offset at 0 for passes 2 and 3, and the top taking 8
-cycles to acknowledge the write-back. The datapath's drain (21 cycles from
+cycles to acknowledge the write-back. The datapath's drain (20 cycles from
 the last beat to ``dsp_idle``) and rewind (12 cycles) are those of
 ``spec/lane_datapath.rst``. The sequencer's own steps are:
 
@@ -484,32 +484,32 @@ the last beat to ``dsp_idle``) and rewind (12 cycles) are those of
      - 89, 408
      - 89, 301
    * - repeated pass 1, last beat (window 1)
-     - 1,386
-     - 750
-     - 537
+     - 1,385
+     - 749
+     - 536
    * - pass 2, first beat
-     - 1,426
-     - 790
-     - 577
+     - 1,424
+     - 788
+     - 575
    * - pass 3, last beat
-     - 2,744
-     - 1,468
-     - 1,041
+     - 2,741
+     - 1,465
+     - 1,038
    * - ``wb_valid`` raised
-     - 2,781
-     - 1,505
-     - 1,078
+     - 2,777
+     - 1,501
+     - 1,074
    * - write-back accepted
-     - 2,789
-     - 1,513
-     - 1,086
+     - 2,785
+     - 1,509
+     - 1,082
    * - same, without the window repeat
-     - 2,131
-     - 1,171
-     - 850
+     - 2,128
+     - 1,168
+     - 847
 
-W = 1 misses the bound, by 31 cycles even without the repeat, so W is 2 or
-3. At W = 2 the margin is 587 cycles. A slot that waits behind another is not
+W = 1 misses the bound, by 28 cycles even without the repeat, so W is 2 or
+3. At W = 2 the margin is 591 cycles. A slot that waits behind another is not
 held to this bound, and the 64 capture writes of a waiting slot hold the
 replaying slot back by up to 64 cycles.
 
