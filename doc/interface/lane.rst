@@ -167,7 +167,7 @@ Ports
      - scan shift, and the test enable of the bank clock gates
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 32, 32
+     - 40, 40
      - scan chains. ``scan_out`` is tied low in the RTL, and the chains are
        stitched in the layout flow
 
@@ -214,19 +214,33 @@ Outcomes where requests meet
        each capture write, so it finishes up to 64 cycles later. Its pass 1
        repeat and its write-back keep its own restored state, tag and count,
        whatever the second slot's restore carries.
-   * - ``slot_start`` while a slot is still preparing (capturing, or without
-       its restore)
+   * - ``slot_start`` as a slot ends
+     - A ``slot_start`` two cycles before ``stat_slot_done`` or later (for a
+       write-back, in the cycle of ``wb_ready`` or later) finds the slot
+       ended. It opens a slot of its own, and a slot that waited behind the
+       ended one is dropped with one ``stat_overrun`` pulse.
+   * - ``slot_start`` while a slot has not loaded its state (capturing,
+       without its restore, or preparing after a wait)
      - That slot is dropped with one ``stat_overrun`` pulse, and the new slot
        takes its place in the other half. Beats already taken for the dropped
-       slot are discarded.
-   * - ``slot_start`` while a slot waits (a third strobe)
+       slot are discarded. With its restore in, a slot that did not wait is
+       dropped by a ``slot_start`` up to 3 cycles after its 64th beat is
+       taken, and a slot that waited up to 33 cycles after the
+       ``stat_slot_done`` of the slot ahead (65 at L = 255). A later
+       ``slot_start`` finds the slot in its passes.
+   * - ``slot_start`` while a slot waits behind a busy one (a third strobe)
      - The waiting slot is dropped with one ``stat_overrun`` pulse, and the
        new slot captures into the same half and waits in its place.
    * - ``restore_valid`` again while a slot waits
-     - Acknowledged. A restore whose ``restore_ack`` comes in a cycle with
-       ``stat_waiting`` high replaces the waiting slot's restore register,
-       also after the slot ahead has ended, and the last one is used. A
-       restore acknowledged after ``stat_waiting`` has fallen is discarded.
+     - Acknowledged. A restore that first rises in or after the cycle of the
+       waiting slot's ``slot_start`` and whose ``restore_ack`` comes in a
+       cycle with ``stat_waiting`` high replaces that slot's restore
+       register, also after the slot ahead has ended, and the last one is
+       used. A restore acknowledged after ``stat_waiting`` has fallen is
+       discarded.
+   * - ``restore_valid`` first high before a ``slot_start``
+     - The restore belongs to the slot open before the strobe, and is lost if
+       the strobe drops that slot. The new slot never uses it.
    * - ``restore_valid`` while no slot is open (before any ``slot_start``,
        after pass 1 has started, or after a reset)
      - Acknowledged and discarded. The top must not send a slot's restore

@@ -432,9 +432,14 @@ A ``slot_start`` that comes while a slot is busy opens a second slot, which
 captures into the other half. What happens to the slots already there:
 
 * A slot in its passes or write-back carries on. The new slot waits.
-* A slot that has not started pass 1 (a waiting slot, or an active slot still
-  preparing) is dropped and ``stat_overrun`` pulses once. So a third strobe
-  drops the waiting slot.
+* A slot that has not loaded its state (a waiting slot, or an active slot
+  still preparing) is dropped and ``stat_overrun`` pulses once. So a third
+  strobe drops the waiting slot. The preparing cycle that decides the load
+  still counts, because the new slot's restore would be written on the edge
+  that the load reads. At the port, with the restore in, this is a
+  ``slot_start`` up to 3 cycles after the slot's 64th beat is taken, or for
+  a slot that waited up to 33 cycles after the ``stat_slot_done`` of the
+  slot ahead (65 at L = 255).
 
 While a slot waits it is the open slot, so every restore resend replaces its
 restore register. When the slot ahead ends (write-back accepted or no
@@ -444,10 +449,10 @@ without status.
 
 A slot that waited keeps ``stat_waiting`` high after it becomes active, until
 its state is loaded at the start of pass 1. Its restore register stays open
-for that time, which includes the Y start state (about 34 cycles at L = 127
-and 66 at L = 255). The top resends a write to the slot's source only while it
-sees the flag, so a flag that fell when the slot ahead ended would let the
-slot load an older state and later write it back over the newer one.
+for that time, which includes the Y start state. The top resends a write to
+the slot's source only while it sees the flag, so a flag that fell when the
+slot ahead ended would let the slot load an older state and later write it
+back over the newer one.
 
 Slot budget
 ~~~~~~~~~~~
