@@ -117,8 +117,10 @@ accepted. Bits not listed read as zero and are ignored on write.
 Registers marked "none" are not reset. They must be written before the
 first command that uses them after power-up.
 
-Any other address, any ``hsize`` other than 2, and a ``CMD`` write with an
-unused operation get an ERROR response and change nothing.
+Any other address, a write to a read-only register (``RDATA*``,
+``MBIST_STATUS``, ``MBIST_FAIL0``, ``MBIST_FAIL1``), any ``hsize`` other than
+2, and a ``CMD`` write with an unused operation get an ERROR response and
+change nothing.
 
 Commands
 ~~~~~~~~
@@ -202,7 +204,9 @@ Command status
    * - 2
      - ``done``
      - W1C
-     - Set when a command completes.
+     - Set when a command completes, in the same cycle as ``busy`` falls, so
+       it never reads set together with ``busy``. Cleared by writing 1 and by
+       the next accepted ``CMD`` write.
    * - 3
      - ``dropped``
      - W1C
@@ -210,7 +214,9 @@ Command status
        never reported.
 
 ``irq`` is high while ``(done and IRQ_ENABLE[0]) or (dropped and
-IRQ_ENABLE[1])``.
+IRQ_ENABLE[1])``. It is driven from a register. It rises within two ``hclk``
+cycles of the bit first reading as set in ``STATUS``, and falls at the edge
+that completes the write that clears the bit or its enable.
 
 Status snapshot layout
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +289,8 @@ MBIST status
    * - 3
      - ``rejected``
      - The last start request was refused, because a lane was enabled or
-       busy, or a write-back, host command or library access was pending.
+       busy, or a run was in progress, or a write-back, host command or
+       library access was pending.
    * - 4
      - ``timeout``
      - An engine did not finish within 4,095 core cycles. Its fail bits are

@@ -77,8 +77,11 @@ A command is one toggle handshake from ``hclk`` to ``clk`` and back.
    the core takes it, on one edge for the host's shadows and all four lane
    copies, and pulses ``cfg_commit`` in the cycle after that edge. A status
    snapshot copies the counters into the read-back register in one cycle.
-#. The core inverts its acknowledge flag. The fabric synchronizes it, clears
-   ``STATUS.busy`` and sets ``STATUS.done``.
+#. The core inverts its acknowledge flag, and the fabric synchronizes it.
+   ``STATUS.busy`` falls and ``STATUS.done`` is set in the same ``hclk``
+   cycle, once both the synchronized acknowledge and the core's synchronized
+   busy level (below) are clear. A commit keeps that level high after its
+   acknowledge until the shadows load.
 
 The fabric keeps its own 640-bit copy of the core's read-back register and
 serves ``RDATA*`` from it. The copy is loaded in every ``hclk`` cycle in
