@@ -57,8 +57,7 @@ Ports
    * - ``cfg_commit``
      - in
      - 1
-     - one-cycle pulse after a schedule, frame length, next slot or lane
-       enable commit
+     - one-cycle pulse after every configuration commit
    * - ``host_cmd_valid``, ``host_cmd_op``, ``host_cmd_index``, ``host_cmd_data``
      - in
      - 1, 2, 8, 640
@@ -157,9 +156,9 @@ Where requests meet
    * - Schedule write to a slot while that slot's demand fetch reads its row
      - Order free. The slot uses the row that the read returns, and its
        restore source says which.
-   * - ``cfg_commit`` while prefetch reads are in flight
+   * - ``cfg_commit`` or a schedule write while prefetch reads are in flight
      - Buffers not yet strobed are dropped and refetched for the slot that
-       the commit predicts. Read data for a dropped tag is discarded.
+       a commit predicts. Read data for a dropped tag is discarded.
    * - ``reset`` (core alone)
      - Restores, write-backs and host commands in flight are dropped. The
        library and schedule keep their contents, and every buffer is empty.

@@ -159,7 +159,9 @@ A write to ``CMD`` starts one command.
      - Row ``index`` of the schedule is copied to ``RDATA0`` (byte L is the
        source of lane L). ``RDATA1`` .. ``RDATA19`` read as zero.
    * - Schedule write
-     - ``STAGE0`` is written to schedule row ``index``.
+     - ``STAGE0`` is written to schedule row ``index``. Every prefetch buffer
+       whose slot has not been strobed is dropped and fetched again from the
+       new row, so no commit is needed.
    * - Configuration commit
      - Every ``CFG_*`` register is copied into the core-domain shadow
        registers that drive the lanes and the library, all on one core edge

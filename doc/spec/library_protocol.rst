@@ -167,7 +167,8 @@ present job latencies a new tag cannot be granted its read before the old
 read lands, so this check is a guard that no test can reach. A buffer is
 refilled only once it is ``EMPTY``, which is after its lane has taken the
 restore. A buffer in ``FULL``, ``NEED`` or ``FILLING`` whose slot has not been
-strobed is dropped by ``cfg_commit`` and by ``prefetch_invalidate``.
+strobed is dropped by ``cfg_commit``, by a host schedule write and by
+``prefetch_invalidate``.
 
 Slot strobe and restore
 -----------------------
@@ -204,8 +205,8 @@ first at the port. The first missing lane's restore reaches its port 10
 cycles after the pin strobe and each further lane one cycle later.
 
 After every strobe the prefetch job for the predicted slot
-(``slot_index + 1``, and 0 after ``cfg_frame_length - 1``) reads that row and
-tags every enabled lane's buffer as soon as it is ``EMPTY``. A
+(``slot_index + 1``, or 0 when that is not below ``cfg_frame_length``) reads
+that row and tags every enabled lane's buffer as soon as it is ``EMPTY``. A
 ``cfg_commit`` drops the unstrobed buffers and starts a prefetch job for
 the slot that ``spec/top_control.rst`` gives for a commit. The demand job runs before a pending prefetch job.
 
@@ -279,8 +280,9 @@ schedule port, where the prefetch row reads have priority.
      - 2 cycles after the grant
 
 ``host_read_data`` is valid from the done pulse until the next command's done
-pulse. A schedule write does not start a prefetch by itself. The top pulses
-``cfg_commit`` after it, and that drops and refetches the prediction.
+pulse. In the cycle after a schedule write's row is written, the library
+drops the unstrobed buffers and restarts the prefetch job as ``cfg_commit``
+does, so no buffer keeps a source from the old row.
 
 Reset and MBIST
 ---------------
@@ -351,9 +353,9 @@ a rule above or in the interface.
    shared bus and left a mixed value in the library; a buffer re-tagged while
    its old read was in flight kept the other source's state; a write-back
    acknowledged before its resend let the lane's waiting slot start from the
-   state before its own write-back; a prefetch kept across a commit hit on
-   the old schedule; and a later write-back granted first overwrote the newer
-   state.
+   state before its own write-back; a prefetch kept across a schedule write
+   hit on the old row; and a later write-back granted first overwrote the
+   newer state.
 
 One limit remains. A write by another lane or by the host that is granted
 shortly before a waiting slot loads its state reaches the library but not

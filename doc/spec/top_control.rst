@@ -146,7 +146,7 @@ first strobe that meets an enabled lane until a core reset or a commit that
 clears every lane enable. While no frame runs, the commit prefetches the slot
 in the next-slot register (``CFG_FRAME[15:8]``). In a running frame it
 prefetches the slot after the last strobed index, or slot 0 when the
-committed frame length has no slot after it, so a schedule or gain change in
+committed frame length has no slot after it, so a configuration change in
 mid-frame keeps the next strobe a prefetch hit on every lane. The host
 restarts the frame at another slot by committing with every lane disabled
 and then committing the enables with the new next slot.
