@@ -333,8 +333,8 @@ Test and scan access
 
 The unit has full scan with 188 chains, each from ``scan_in[i]`` to
 ``scan_out[i]`` on the east edge, as the hand-off's chain files and pin order
-give them. Chains 0 to 27 are the top's, of 473 to
-474 flops, and the top's ``scan_chains.txt`` lists them. The other 160 pins
+give them. Chains 0 to 27 are the top's, of 556 to 557 flops, and the
+top's ``scan_chains.txt`` lists them. The other 160 pins
 reach the 40 chains of each lane, of 449 to 450 flops, which the lane's
 ``scan_chains.txt`` lists. Each lane chain ends in a lockup latch.
 

@@ -163,12 +163,9 @@ the TAP's, with over 3 ns to spare.
 Scan chains
 -----------
 
-The figures below were read from the chain files of the final layouts of
-the lane of commit 253f74e and the top of commit 19c6dd7. On the lane of
-2588a0a and the top of 5078511 and of df0e777 the lane has 40 chains of 449 to 450 flops
-and the top 28 of 556 to 557, and ``shift-sim`` shifts all 40 lane chains
-and all 188 of the top's (the lanes' through the top's pins) on their final
-netlists.
+The figures below are those of the final layouts' chain files.
+``shift-sim`` shifts all 40 lane chains and all 188 of the top's (the lanes'
+through the top's pins) on the final netlists.
 
 .. list-table::
    :header-rows: 1
@@ -187,12 +184,11 @@ netlists.
      - ``clk`` rising
    * - ``kakisa_wsu``, own chains
      - 28
-     - 13,262
-     - 474 (18 chains), 473 (10)
-     - 2: ``scan_lockup_24_0`` (``clk`` to ``hclk``) and ``scan_lockup_27_0``
-       (``hclk`` to ``tck``)
-     - chains 0 to 23 ``clk`` rising, chain 24 ``clk`` then ``hclk``,
-       chains 25 and 26 ``hclk``, chain 27 ``hclk``, then ``tck`` falling
+     - about 15,580
+     - 556 to 557
+     - 2, where a chain passes from ``clk`` to ``hclk`` and from ``hclk`` to
+       ``tck``
+     - from chain 0: ``clk`` rising, ``hclk`` rising, ``tck`` falling
        (2 flops) and ``tck`` rising (64 flops)
    * - ``kakisa_wsu``, lane chains
      - 160
@@ -202,8 +198,8 @@ netlists.
      - ``clk`` rising
 
 Every flop passes its inverted output to the next scan input, so a chain of
-N flops inverts when N is odd. 37 of the 40 lane chains invert, and 158 of
-the top's 188 scan pin pairs.
+N flops inverts when N is odd. 37 of the 40 lane chains invert, and so do
+the top's own chains of 557 flops.
 
 Scan access of the assembled unit
 ---------------------------------
