@@ -440,7 +440,7 @@ begin
   undefine host_source;
 endrule;
 
--- A schedule write is followed by its commit pulse, which prefetches the predicted slot again.
+-- A schedule write drops the unstrobed buffers and prefetches the predicted slot again, as a commit does.
 -- Rewriting lane 0's entries is enough to put both lanes on one source.
 ruleset t: slot_t; s: source_t do
   rule "host schedule write and commit"

@@ -725,7 +725,9 @@ begin
 endrule;
 endruleset;
 
--- HOST SCHEDULE WRITE WITH ITS COMMIT
+-- HOST SCHEDULE WRITE
+-- The write drops the unstrobed buffers and restarts the prefetch job, as a commit does. The RTL does
+-- this in the cycle after the row is written, which the model takes as one step.
 -- A row rewritten while its own slot's demand fetch reads it may go either way, so that case is left out.
 
 ruleset t: slot_t; l: lane_t; s: source_t do
