@@ -39,10 +39,15 @@ def plain(name):
     return name.replace("\\", "").rstrip(",;.)")
 
 
+def endpoint_pattern(name):
+    """An endpoint as the row names it, where '*' stands for any run of characters."""
+    return re.compile(".*".join(re.escape(part) for part in name.split("*")) + "$")
+
+
 def check_row(key, text, value, endpoints):
     """A listed miss stands only for the figure and endpoints that its row names."""
     worst = ROW_WORST.search(text)
-    named = {plain(match.group(1)) for match in ROW_ENDPOINT.finditer(text)}
+    named = [endpoint_pattern(plain(match.group(1))) for match in ROW_ENDPOINT.finditer(text)]
     if worst is None or not named:
         print(f"FAIL {key}: the row names no 'worst N ps' figure or no 'endpoint NAME'")
         return 1
@@ -54,7 +59,7 @@ def check_row(key, text, value, endpoints):
         print(f"FAIL {key}: the report lists no missing endpoint, so the row cannot be matched")
         failures += 1
     for endpoint, slack in sorted(endpoints.items()):
-        if endpoint not in named:
+        if not any(pattern.match(endpoint) for pattern in named):
             print(f"FAIL {key}: {endpoint} misses by {slack:.1f} ps and the row does not name it")
             failures += 1
     return failures
