@@ -19,16 +19,16 @@ kakisa_wsu,synth_cells,37641
 kakisa_wsu,timed_endpoints,139165
 kakisa_wsu,wire_length_um,2.36945e+06
 wsu_lane,bench_slot_cycles,1509
-wsu_lane,cell_area_um2,16783.1
+wsu_lane,cell_area_um2,17469.2
 wsu_lane,core_area_um2,33038
 wsu_lane,die_area_um2,33482
 wsu_lane,excepted_endpoints,88
 wsu_lane,exceptions,12
-wsu_lane,hold_slack_ns,0.008487
+wsu_lane,hold_slack_ns,0.008782
 wsu_lane,max_delays_ns,0.714
 wsu_lane,period_ns,0.714
-wsu_lane,power_mw,52.677
-wsu_lane,setup_slack_ns,0.008402
-wsu_lane,synth_cells,100010
+wsu_lane,power_mw,52.7935
+wsu_lane,setup_slack_ns,0.003558
+wsu_lane,synth_cells,100978
 wsu_lane,timed_endpoints,149634
-wsu_lane,wire_length_um,630422
+wsu_lane,wire_length_um,620493

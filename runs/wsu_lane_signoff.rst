@@ -312,3 +312,57 @@ The run wrote its 14 figures to ``runs/signoff.csv`` in place of those of the
 lane of 253f74e: setup +8.4 ps and hold +8.5 ps, 52.677 mW, 16,783 um2 of
 cells and 630,422 um of wire. The lane's timing views of fakeram7_128x64 are
 typical only, so paths through those macros are estimates, as before.
+
+Whole run on the repaired lane
+------------------------------
+
+The lane of the repaired RTL (lane commit 6f646ce), laid out on cb26aa2 with
+setup +7.2 ps at SS and hold +8.5 ps at FF by the stage report, went
+through a whole run with ``--record`` (12:50 to 15:48, beside the top's
+layout trials and the project's gate-level checks)::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 60 s
+    PASS  design       14 of 14 items passed, 64 s
+    PASS  size         2 of 2 items passed, 66 s
+    PASS  structure    7 of 7 items passed, 90 s
+    PASS  grid         7 of 7 items passed, 94 s
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  lvs          7 of 7 items passed, 352 s
+    PASS  crossings    7 of 7 items passed, 843 s
+    PASS  coverage     3 of 3 items passed, 1371 s
+    PASS  electrical   25 of 25 items passed, 2055 s
+    PASS  parasitics   3 of 3 items passed, 2058 s
+    PASS  slack        72 of 72 items passed, 2071 s
+    PASS  corners      17 of 17 items passed, 2076 s
+    PASS  power        3 of 3 items passed, 2124 s
+    PASS  macros       7 of 7 items passed, 2124 s
+    PASS  routing      6 of 6 items passed, 2536 s
+    PASS  ir           2 of 2 items passed, 2679 s
+    PASS  bench        12 of 12 items passed, 2742 s
+    PASS  rtl          7 of 7 items passed, 2842 s
+    PASS  gatesim      18 of 18 items passed, 3063 s
+    PASS  drc          3 of 3 items passed, 3595 s
+    PASS  mutants      2 of 2 items passed, 4139 s
+    PASS  exceptions   3 of 3 items passed, 10730 s
+    PASS  clocks       20 of 20 items passed, 10732 s
+    PASS  constrained  33 of 33 items passed, 10732 s
+    PASS  sdc          42 of 42 items passed, 10736 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_slot_cycles=1509 synth_cells=1.0098e+05 die_area_um2=33482 core_area_um2=33038 cell_area_um2=17469 wire_length_um=6.2049e+05 power_mw=52.794 period_ns=0.714 setup_slack_ns=0.003558 hold_slack_ns=0.008782 timed_endpoints=1.4963e+05 exceptions=12 excepted_endpoints=88 max_delays_ns=0.714
+    SIGNOFF PASS wsu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run wrote its 14 figures to ``runs/signoff.csv`` in place of those of
+2588a0a: setup +3.6 ps and hold +8.8 ps, 52.794 mW, 17,469 um2 of cells and
+620,493 um of wire. Two mutants survive as before (a BIST fail bit and a
+pass-number compare). A third, in the control draw, turns ``state ==
+ST_WRITE`` into a constant in the slot-end condition. Since ``wb_ready`` now
+counts only while ``wb_valid`` is high, and ``wb_valid`` is high exactly
+while the sequencer is in ``ST_WRITE``, that mutant changes no behaviour at
+the ports, so no test can kill it.
