@@ -49,7 +49,8 @@
       "+test=mbist +exact",
       "+test=fields +exact",
       "+test=search +exact",
-      "+test=workload +exact"
+      "+test=workload +exact",
+      "+test=load_edge +exact"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1167,6 +1167,169 @@ module lane_tb;
     $display("NOTE workload worst slot %0d cycles", worst);
   endtask
 
+  // STROBES AT THE LOAD AND AT THE END OF A SLOT
+  localparam int LOAD_EDGE = 3;               // last strobe after the 64th beat that drops the slot
+  localparam int TAKEOVER_EDGE_SHORT = 33;    // last strobe after the end ahead that drops the slot, L = 127
+  localparam int TAKEOVER_EDGE_LONG = 65;     // same at L = 255
+  localparam logic [7:0] OLD_SOURCE = 8'h10;
+  localparam logic [7:0] NEW_SOURCE = 8'h90;
+  localparam logic [6:0] OLD_COUNT = 7'd20;
+  localparam logic [6:0] NEW_COUNT = 7'd40;
+
+  // Strobe with its restore in the same cycle and its beats from cycle 2,
+  // under a tag and count of its own. stat_waiting is sampled in cycles 2 and 4.
+  task automatic strobe_counted(int index, logic [7:0] source, logic [6:0] count,
+                                output logic waiting_early, output logic waiting_late);
+    logic was_ready = cap_ready;
+    int   taken = 0;
+    int   step = 2;
+    slot_start = 1'b1;
+    restore_valid = 1'b1;
+    restore_source = source;
+    restore_state = restore_words[index];
+    restore_state[ST_COUNT_LSB +: 7] = count;
+    tick();
+    slot_start = 1'b0;
+    if (restore_ack) fail("restore_ack in cycle 1 of the request");
+    if (!was_ready && cap_ready) fail("cap_ready high in cycle 1 after slot_start");
+    tick();
+    if (!restore_ack) fail("no restore_ack in cycle 2 of the request");
+    if (!cap_ready) fail("cap_ready low in cycle 2 after slot_start");
+    waiting_early = stat_waiting;
+
+    while (taken < BEATS) begin
+      if (step == 3) restore_valid = 1'b0;
+      if (step == 4) waiting_late = stat_waiting;
+      cap_valid = 1'b1;
+      cap_data = beat_of(index, taken);
+      if (cap_ready) taken++;
+      step++;
+      tick();
+    end
+    cap_valid = 1'b0;
+    if (cap_ready) fail("cap_ready still high in the cycle after the 64th beat");
+    expect_equal(step, BEATS + 2, "cycle after the 64th beat offered from cycle 2");
+  endtask
+
+  task automatic accept_counted(int index, logic [7:0] source, logic [6:0] count);
+    int accepted;
+    expected_words[index][ST_COUNT_LSB +: 7] = (count == 7'd127) ? 7'd127 : count + 7'd1;
+    accept_writeback(index, source, 0, accepted);
+    expected_words[index] = case_word(index, 4);
+  endtask
+
+  // Loading slot dropped, or kept with its own restore ahead of the new slot
+  task automatic judge_meeting(int old_index, int new_index, int overruns_before, int rises_before,
+                               logic new_waiting, output bit dropped);
+    dropped = (overruns != overruns_before);
+    if (overruns - overruns_before > 1) fail("more than one stat_overrun for one strobe");
+    if (dropped) begin
+      if (new_waiting !== 1'b0) fail("new slot waits although the loading slot was dropped");
+      accept_counted(new_index, NEW_SOURCE, NEW_COUNT);
+    end else begin
+      if (new_waiting !== 1'b1) fail("new slot not waiting behind the loading slot");
+      accept_counted(old_index, OLD_SOURCE, OLD_COUNT);
+      accept_counted(new_index, NEW_SOURCE, NEW_COUNT);
+    end
+    wait_until_idle();
+    expect_equal(overruns - overruns_before, dropped ? 1 : 0, "overruns after the meeting");
+    expect_equal(wb_rises - rises_before, dropped ? 1 : 2, "write-backs after the meeting");
+  endtask
+
+  // Strobe `offset` cycles after the 64th beat of a slot that did not wait
+  task automatic meet_load(int old_index, int new_index, int offset, output bit dropped);
+    logic waiting_early;
+    logic waiting_late;
+    int   overruns_before;
+    int   rises_before;
+    strobe_counted(old_index, OLD_SOURCE, OLD_COUNT, waiting_early, waiting_late);
+    tick(offset - 1);
+    overruns_before = overruns;
+    rises_before = wb_rises;
+    strobe_counted(new_index, NEW_SOURCE, NEW_COUNT, waiting_early, waiting_late);
+    judge_meeting(old_index, new_index, overruns_before, rises_before, waiting_early, dropped);
+  endtask
+
+  // Strobe `offset` cycles after stat_slot_done of the slot ahead, while the
+  // slot that waited behind it prepares
+  task automatic meet_takeover(int ahead_index, int old_index, int new_index, int offset,
+                               output bit dropped);
+    logic waiting_early;
+    logic waiting_late;
+    int   overruns_before;
+    int   rises_before;
+    int   accepted;
+    strobe_counted(ahead_index, case_source(ahead_index), restore_words[ahead_index][ST_COUNT_LSB +: 7],
+                   waiting_early, waiting_late);
+    tick(150);
+    strobe_counted(old_index, OLD_SOURCE, OLD_COUNT, waiting_early, waiting_late);
+    if (!waiting_early || !stat_waiting) fail("slot not waiting behind the busy one");
+    accept_writeback(ahead_index, case_source(ahead_index), 0, accepted);
+    tick(offset);
+    overruns_before = overruns;
+    rises_before = wb_rises;
+    strobe_counted(new_index, NEW_SOURCE, NEW_COUNT, waiting_early, waiting_late);
+    judge_meeting(old_index, new_index, overruns_before, rises_before, waiting_early, dropped);
+  endtask
+
+  // First strobe past the edge, where every later strobe must be past it too
+  function automatic int first_past(bit past [], int first, string what, string before_text, string after_text);
+    int boundary = first + past.size();
+    foreach (past[k]) begin
+      $display("NOTE %s, strobe at %0d: %s", what, first + k, past[k] ? after_text : before_text);
+      if (!past[k] && boundary < first + k) begin
+        fail($sformatf("%s: strobe at %0d %s after one at %0d %s", what, first + k, before_text, boundary, after_text));
+      end
+      if (past[k] && boundary > first + k) boundary = first + k;
+    end
+    return boundary;
+  endfunction
+
+  task automatic test_load_edge();
+    int    lengths [2] = '{WARM, LONG};
+    int    ahead_index;
+    int    old_index;
+    int    new_index;
+    int    boundary;
+    string length;
+    bit    dropped;
+    bit    kept [];
+    enable_lane(WARM);
+    foreach (lengths[k]) begin
+      configure(lengths[k]);
+      if (lengths[k] == LONG) begin
+        ahead_index = LONG;
+        old_index = LONG;
+        new_index = LONG;
+        boundary = TAKEOVER_EDGE_LONG;
+        length = "L = 255";
+      end else begin
+        ahead_index = COLD;
+        old_index = WARM;
+        new_index = SECOND;
+        boundary = TAKEOVER_EDGE_SHORT;
+        length = "L = 127";
+      end
+
+      kept = new[6];
+      foreach (kept[offset]) begin
+        meet_load(old_index, new_index, offset + 1, dropped);
+        kept[offset] = !dropped;
+      end
+      expect_equal(first_past(kept, 1, {"after the 64th beat, ", length}, "slot dropped", "slot kept") - 1,
+                   LOAD_EDGE, {"last strobe after the 64th beat that drops the slot, ", length});
+
+      kept = new[7];
+      foreach (kept[offset]) begin
+        meet_takeover(ahead_index, old_index, new_index, boundary - 3 + offset, dropped);
+        kept[offset] = !dropped;
+      end
+      expect_equal(first_past(kept, boundary - 3, {"after the end of the slot ahead, ", length},
+                              "slot dropped", "slot kept") - 1,
+                   boundary, {"last strobe after the end of the slot ahead that drops the slot, ", length});
+    end
+  endtask
+
   // RUN
   initial begin
     $readmemh("tests/cases/lane_beats.hex", beat_memory);
@@ -1187,16 +1350,17 @@ module lane_tb;
     armed = 1'b1;
 
     case (test_name)
-      "basic":    test_basic();
-      "worst":    test_worst_slot();
-      "overlap":  test_overlap();
-      "disable":  test_disable();
-      "reset":    test_reset();
-      "mbist":    test_mbist();
-      "fields":   test_fields();
-      "search":   test_search();
-      "workload": test_workload();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "basic":       test_basic();
+      "worst":       test_worst_slot();
+      "overlap":     test_overlap();
+      "disable":     test_disable();
+      "reset":       test_reset();
+      "mbist":       test_mbist();
+      "fields":      test_fields();
+      "search":      test_search();
+      "workload":    test_workload();
+      "load_edge":   test_load_edge();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
     tick(10);
