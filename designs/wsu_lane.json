@@ -50,7 +50,8 @@
       "+test=fields +exact",
       "+test=search +exact",
       "+test=workload +exact",
-      "+test=load_edge +exact"
+      "+test=load_edge +exact",
+      "+test=early_ready +exact"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1171,6 +1171,7 @@ module lane_tb;
   localparam int LOAD_EDGE = 3;               // last strobe after the 64th beat that drops the slot
   localparam int TAKEOVER_EDGE_SHORT = 33;    // last strobe after the end ahead that drops the slot, L = 127
   localparam int TAKEOVER_EDGE_LONG = 65;     // same at L = 255
+  localparam int EARLY_HOLD = 5;              // cycles that wb_valid is held before the real wb_ready
   localparam logic [7:0] OLD_SOURCE = 8'h10;
   localparam logic [7:0] NEW_SOURCE = 8'h90;
   localparam logic [6:0] OLD_COUNT = 7'd20;
@@ -1330,6 +1331,54 @@ module lane_tb;
     end
   endtask
 
+  // The cycle in which wb_valid rises comes from a first slot with no early
+  // wb_ready, so the same inputs must give the same cycle afterwards.
+  task automatic test_early_ready();
+    int strobe;
+    int rise;
+    int reference;
+    int accepted;
+    logic [6:0] count = restore_words[WARM][ST_COUNT_LSB +: 7];
+    logic waiting_early;
+    logic waiting_late;
+    enable_lane(WARM);
+    strobe = cycle;
+    strobe_counted(WARM, case_source(WARM), count, waiting_early, waiting_late);
+    wait_for(SEL_WB_VALID, "write-back of the reference slot", rise);
+    reference = rise - strobe;
+    accept_writeback(WARM, case_source(WARM), 0, accepted);
+    wait_until_idle();
+
+    for (int lead = 1; lead <= 6; lead++) begin
+      bit held = 1'b1;
+      strobe = cycle;
+      fork
+        strobe_counted(WARM, case_source(WARM), count, waiting_early, waiting_late);
+        begin
+          tick(reference - lead);
+          if (wb_valid) fail($sformatf("wb_valid already high %0d cycles before its rise", lead));
+          wb_ready = 1'b1;
+          tick();
+          wb_ready = 1'b0;
+        end
+      join
+      wait_for(SEL_WB_VALID, "write-back after an early wb_ready", rise);
+      expect_equal(rise - strobe, reference, "cycles from slot_start to wb_valid");
+      for (int k = 0; k < EARLY_HOLD && held; k++) begin
+        if (!wb_valid || stat_slot_done) begin
+          fail($sformatf("write-back ended %0d cycles after its rise by a wb_ready %0d cycles before it",
+                         cycle - rise, lead));
+          held = 1'b0;
+        end
+        tick();
+      end
+      if (held) accept_writeback(WARM, case_source(WARM), 0, accepted);
+      wait_until_idle();
+    end
+    expect_equal(wb_rises, 7, "write-backs in the early wb_ready test");
+    expect_equal(slot_dones, 7, "slot ends in the early wb_ready test");
+  endtask
+
   // RUN
   initial begin
     $readmemh("tests/cases/lane_beats.hex", beat_memory);
@@ -1360,6 +1409,7 @@ module lane_tb;
       "search":      test_search();
       "workload":    test_workload();
       "load_edge":   test_load_edge();
+      "early_ready": test_early_ready();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
