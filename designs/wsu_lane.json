@@ -51,7 +51,8 @@
       "+test=search +exact",
       "+test=workload +exact",
       "+test=load_edge +exact",
-      "+test=early_ready +exact"
+      "+test=early_ready +exact",
+      "+test=end_edge +exact"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1171,6 +1171,8 @@ module lane_tb;
   localparam int LOAD_EDGE = 3;               // last strobe after the 64th beat that drops the slot
   localparam int TAKEOVER_EDGE_SHORT = 33;    // last strobe after the end ahead that drops the slot, L = 127
   localparam int TAKEOVER_EDGE_LONG = 65;     // same at L = 255
+  localparam int END_EDGE_READY = 0;          // first strobe after wb_ready that finds the slot ended
+  localparam int END_EDGE_DARK = -2;          // same against stat_slot_done of a dark slot
   localparam int EARLY_HOLD = 5;              // cycles that wb_valid is held before the real wb_ready
   localparam logic [7:0] OLD_SOURCE = 8'h10;
   localparam logic [7:0] NEW_SOURCE = 8'h90;
@@ -1379,6 +1381,105 @@ module lane_tb;
     expect_equal(slot_dones, 7, "slot ends in the early wb_ready test");
   endtask
 
+  // The waiting slot is dropped either way. Before the edge the new slot waits
+  // in its place, and from the edge on it opens a slot of its own.
+  task automatic judge_end(int overruns_before, int rises_before, int write_backs, logic waiting_late,
+                           output bit ended);
+    ended = !waiting_late;
+    expect_equal(overruns - overruns_before, 1, "overruns for the slot waiting behind the ended one");
+    accept_counted(WARM, NEW_SOURCE, NEW_COUNT);
+    wait_until_idle();
+    expect_equal(wb_rises - rises_before, write_backs, "write-backs at the end of a slot");
+  endtask
+
+  // Slot ahead with a second one waiting behind it
+  task automatic queue_behind(int ahead_index);
+    logic waiting_early;
+    logic waiting_late;
+    strobe_counted(ahead_index, case_source(ahead_index), restore_words[ahead_index][ST_COUNT_LSB +: 7],
+                   waiting_early, waiting_late);
+    tick(100);
+    strobe_counted(SECOND, OLD_SOURCE, OLD_COUNT, waiting_early, waiting_late);
+    if (!waiting_early) fail("slot not waiting behind the busy one");
+  endtask
+
+  // Strobe `offset` cycles after the wb_ready that ends the slot ahead
+  task automatic meet_end_writeback(int offset, output bit ended);
+    int   overruns_before = overruns;
+    int   rises_before = wb_rises;
+    int   rise;
+    int   accepted;
+    int   strobe;
+    logic waiting_early;
+    logic waiting_late;
+    queue_behind(COLD);
+    wait_for(SEL_WB_VALID, "write-back of the slot ahead", rise);
+    tick(3);
+    fork
+      accept_writeback(COLD, case_source(COLD), 3, accepted);
+      begin
+        tick(3 + offset);
+        strobe = cycle;
+        strobe_counted(WARM, NEW_SOURCE, NEW_COUNT, waiting_early, waiting_late);
+      end
+    join
+    expect_equal(strobe - accepted, offset, "strobe against wb_ready");
+    judge_end(overruns_before, rises_before, 2, waiting_late, ended);
+  endtask
+
+  // Strobe `offset` cycles after stat_slot_done of a dark slot ahead. That
+  // cycle comes from an earlier slot with the same inputs.
+  task automatic meet_end_dark(int offset, int done_cycles, output bit ended);
+    int   overruns_before = overruns;
+    int   rises_before = wb_rises;
+    int   start = cycle;
+    int   done_at;
+    logic waiting_early;
+    logic waiting_late;
+    fork
+      begin
+        queue_behind(DARK);
+        if (cycle - start > done_cycles + offset) fail("dark slot ends before the waiting slot is captured");
+        while (cycle - start < done_cycles + offset) tick();
+        strobe_counted(WARM, NEW_SOURCE, NEW_COUNT, waiting_early, waiting_late);
+      end
+      begin
+        wait_for(SEL_SLOT_DONE, "end of the dark slot", done_at);
+        expect_equal(stat_detect, 0, "stat_detect of the dark slot");
+      end
+    join
+    expect_equal(done_at - start, done_cycles, "cycles from slot_start to the end of the dark slot");
+    judge_end(overruns_before, rises_before, 1, waiting_late, ended);
+  endtask
+
+  task automatic test_end_edge();
+    int start;
+    int done_at;
+    int done_cycles;
+    bit ended [];
+    enable_lane(WARM);
+
+    ended = new[6];
+    foreach (ended[k]) begin
+      meet_end_writeback(k - 3, ended[k]);
+    end
+    expect_equal(first_past(ended, -3, "after wb_ready", "new slot waits", "new slot opens"),
+                 END_EDGE_READY, "first strobe after wb_ready that finds the slot ended");
+
+    start = cycle;
+    queue_behind(DARK);
+    wait_for(SEL_SLOT_DONE, "end of the dark slot", done_at);
+    done_cycles = done_at - start;
+    accept_counted(SECOND, OLD_SOURCE, OLD_COUNT);
+    wait_until_idle();
+    ended = new[6];
+    foreach (ended[k]) begin
+      meet_end_dark(k - 5, done_cycles, ended[k]);
+    end
+    expect_equal(first_past(ended, -5, "after a dark end", "new slot waits", "new slot opens"),
+                 END_EDGE_DARK, "first strobe against stat_slot_done that finds a dark slot ended");
+  endtask
+
   // RUN
   initial begin
     $readmemh("tests/cases/lane_beats.hex", beat_memory);
@@ -1410,6 +1511,7 @@ module lane_tb;
       "workload":    test_workload();
       "load_edge":   test_load_edge();
       "early_ready": test_early_ready();
+      "end_edge":    test_end_edge();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
