@@ -5,7 +5,7 @@
 # bench's own verdict, no failed assertion and a clean exit.
 SIM_LANE_DIR ?= $(BUILD)/sim_lane
 SIM_LANE_FILES := -f tb/lane.f tb/wsu_tb_icg_model.sv
-SIM_LANE_TESTS ?= basic worst overlap disable reset mbist workload
+SIM_LANE_TESTS ?= basic worst overlap disable reset mbist fields search workload load_edge early_ready end_edge
 SIM_LANE_SEED ?= 1
 SIM_LANE_PERIOD_NS ?= 0.714
 
