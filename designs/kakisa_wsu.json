@@ -87,7 +87,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=fabric_reset",
+      "+test=fabric_reset,status_poll",
       "+test=tap_reset",
       "+test=all_resets",
       "+test=mbist_tap",

@@ -238,16 +238,19 @@ module wsu_tb;
       bench_error(text);
   endtask
 
-  // Every OKAY transfer takes exactly one wait state, counted over the run
+  // Every OKAY transfer takes exactly one wait state, counted over the run.
+  // The STATUS monitor must have seen reads, or its check proved nothing.
   task automatic finish();
     int total;
     if (ahb.write_wait_misses > 0)
       bench_error($sformatf("%0d AHB writes did not take exactly one wait state", ahb.write_wait_misses));
     if (ahb.read_wait_misses > 0)
       bench_error($sformatf("%0d AHB reads did not take exactly one wait state", ahb.read_wait_misses));
+    if (ahb.status_reads == 0)
+      bench_error("no STATUS read was checked for done with busy");
     total = errors + ahb.protocol_errors + tap.enable_errors + sbus.mismatches;
-    $display("run %s: %0d core cycles, %0d bus beats checked, %0d errors", test_name, core_cycles,
-             sbus.beats_checked, total);
+    $display("run %s: %0d core cycles, %0d bus beats checked, %0d STATUS reads checked, %0d errors", test_name,
+             core_cycles, sbus.beats_checked, ahb.status_reads, total);
     if (total == 0)
       $display("BENCH PASS");
     else
@@ -616,7 +619,6 @@ module wsu_tb;
     // so only a preamble in window 1 needed the repeat then.
     for (int source = 0; source < 8; source++)
       check_refined(8'(source), offsets[source % 4], slots / 2, 0, "workload");
-    finish();
   endtask
 
   function automatic real g_capture_rate(input int lane);
@@ -795,7 +797,6 @@ module wsu_tb;
       tap_mbist_status(status);
     while (!status[MBIST_DONE] && core_cycles - start < 50000);
     check(status[MBIST_DONE] && status[MBIST_PASS], $sformatf("second TAP MBIST status %h", status));
-    finish();
   endtask
 
   // MBIST THROUGH AHB
@@ -903,7 +904,6 @@ module wsu_tb;
     $display("FIGURE mbist_run_cycles %0d", cycles);
     check(cycles >= 2560 && cycles <= 2700, $sformatf("MBIST run lasted %0d core cycles", cycles));
     check_mbist_pass(status, "timed AHB run");
-    finish();
   endtask
 
   // CORE RESET ALONE
@@ -1061,7 +1061,6 @@ module wsu_tb;
     sbus.load_percent = 0;
     core_wait(10);
     check(sbus.beats_checked > 10000, $sformatf("only %0d bus beats checked", sbus.beats_checked));
-    finish();
   endtask
 
   function automatic int g_capture_beats(input int lane);
@@ -1283,7 +1282,6 @@ module wsu_tb;
     ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
     fabric_wait(2);
     check(irq === 1'b0, "irq high after STATUS.done was cleared");
-    finish();
   endtask
 
   // TAP RESET
@@ -1422,7 +1420,6 @@ module wsu_tb;
     test_mode = 1'b0;
     tap.reset_by_tms();
     tap_first_scan("after scan test");
-    finish();
   endtask
 
   // EVERY RESET
@@ -1523,7 +1520,6 @@ module wsu_tb;
       check_refined(8'(lane), offsets[lane], 2, 0, "slot after every reset");
     sbus.load_percent = 0;
     core_wait(10);
-    finish();
   endtask
 
   // SLOTS
@@ -1701,7 +1697,6 @@ module wsu_tb;
       check_refined(8'(44 + lane), offsets[lane], 31 + lane, 0, "slot 2 after a commit in mid-frame");
       check_refined(8'(48 + lane), offsets[lane], 41 + lane, 0, "slot 0 after a commit that shortened the frame");
     end
-    finish();
   endtask
 
   // SEARCH WINDOWS
@@ -1741,7 +1736,6 @@ module wsu_tb;
     end
     snapshot();
     check(demand_fetches == 0, $sformatf("%0d restores fetched on demand", demand_fetches));
-    finish();
   endtask
 
   // STROBE BURST
@@ -1823,7 +1817,6 @@ module wsu_tb;
                       slots_detected[lane]));
       check_refined(8'(70 + lane), offsets[lane], (lane == 0) ? 127 : 4, 0, "last slot of a strobe burst");
     end
-    finish();
   endtask
 
   // REFERENCE MODEL CASES
@@ -1978,7 +1971,6 @@ module wsu_tb;
       cases = '{alone[k], alone[k], alone[k], alone[k]};
       case_slot(8'(6 + k), cases, $sformatf("case %0d on every lane", alone[k]));
     end
-    finish();
   endtask
 
   // WRITES MEETING READS
@@ -2132,13 +2124,132 @@ module wsu_tb;
     end else begin
       $display("collide: meetings not counted, no library probe compiled in");
     end
-    finish();
+  endtask
+
+  // STATUS POLLED BACK TO BACK
+  // Every op is polled from the transfer after its CMD write until done
+  // shows, at four phases of hclk. Busy reads set until then and clear in
+  // the read that first shows done, so a host that waits for done alone can
+  // write a CFG register and read RDATA at once. The same op written again
+  // with done still set must read busy alone until it ends. Commits cut by
+  // a core or a fabric reset follow.
+  task automatic poll_command(input logic [2:0] op, input logic [7:0] index, input string where,
+                              output logic [31:0] status);
+    string reads;
+    logic error;
+    int polls;
+
+    ahb.write(REG_CMD, {16'h0, index, 5'h0, op}, error);
+    check(!error, $sformatf("%s: CMD write refused", where));
+    polls = 0;
+    reads = "";
+    do begin
+      ahb.read_ok(REG_STATUS, status);
+      polls++;
+      reads = {reads, $sformatf(" %h", status[3:0])};
+      if (!status[STATUS_DONE])
+        check(status[STATUS_BUSY], $sformatf("%s: STATUS %h, busy clear before done", where, status));
+    end while (!status[STATUS_DONE] && polls < 3000);
+    $display("%s: STATUS reads%s", where, reads);
+    check(status[3:0] == 4'h4,
+          $sformatf("%s: STATUS %h in the read that first shows done, after %0d reads", where, status, polls));
+  endtask
+
+  // Polls STATUS back to back until the reset and the command are over
+  task automatic poll_after_reset(output logic [31:0] status);
+    int polls;
+    polls = 0;
+    do begin
+      ahb.read_ok(REG_STATUS, status);
+      polls++;
+    end while ((status[STATUS_CORE_RESET] || status[STATUS_BUSY]) && polls < 3000);
+  endtask
+
+  task automatic run_status_poll();
+    logic [STATE_BITS-1:0] pattern;
+    logic [31:0] row = 32'h2120_1F1E;
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [7:0] index;
+    logic error;
+    string where;
+
+    power_up();
+    default_configuration();
+    lane_enables = 4'h0;
+    write_configuration();
+    pattern = random_state();
+    library_write(8'd33, pattern);
+    schedule_write(8'd12, row);
+
+    for (int op = 0; op < 6; op++) begin
+      index = (op < 2) ? 8'd33 : (op < 4) ? 8'd12 : 8'd9;
+      for (int phase = 0; phase < 4; phase++) begin
+        where = $sformatf("op %0d at phase %0d", op, phase);
+        if (3'(op) == OP_LIBRARY_WRITE)
+          stage_state(pattern);
+        else if (3'(op) == OP_SCHEDULE_WRITE)
+          ahb.write_ok(REG_STAGE, row);
+        fabric_wait(phase);
+        poll_command(3'(op), index, where, status);
+
+        // Both are refused while busy
+        ahb.write(REG_CFG_THRESHOLD, {16'h0, threshold}, error);
+        check(!error, $sformatf("%s: CFG write right after done got ERROR", where));
+        ahb.read(REG_RDATA, word, error);
+        check(!error, $sformatf("%s: RDATA0 read right after done got ERROR", where));
+        if (3'(op) == OP_LIBRARY_READ)
+          check(word == pattern[31:0], $sformatf("%s: RDATA0 %h right after done, source holds %h", where, word,
+                                                 pattern[31:0]));
+        else if (3'(op) == OP_SCHEDULE_READ)
+          check(word == row, $sformatf("%s: RDATA0 %h right after done, row holds %h", where, word, row));
+
+        poll_command(3'(op), index, {where, ", done left set"}, status);
+        ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
+      end
+    end
+
+    // A commit cut by a reset ends as done or dropped after a core reset,
+    // and as neither after a fabric reset
+    for (int k = 0; k < 6; k++) begin
+      fork
+        begin
+          ahb.write(REG_CMD, {16'h0, 8'd9, 5'h0, OP_COMMIT}, error);
+          poll_after_reset(status);
+        end
+        begin
+          core_wait(2 + 3 * k);
+          pulse_core_reset(RST_N_CYCLES);
+        end
+      join
+      poll_after_reset(status);
+      if (error)
+        check(status[3:0] == 4'h0,
+              $sformatf("core reset %0d cycles into a refused commit: STATUS %h", 2 + 3 * k, status));
+      else
+        check(status[3:0] == 4'h4 || status[3:0] == 4'h8,
+              $sformatf("core reset %0d cycles into a commit: STATUS %h", 2 + 3 * k, status));
+      ahb.write_ok(REG_STATUS, 32'hC);
+
+      fork
+        ahb.write(REG_CMD, {16'h0, 8'd9, 5'h0, OP_COMMIT}, error);
+        begin
+          fabric_wait(k);
+          pulse_fabric_reset(HRESETN_CYCLES);
+        end
+      join
+      fabric_wait(4);
+      poll_after_reset(status);
+      check(status[3:0] == 4'h0, $sformatf("fabric reset %0d hclk cycles into a commit: STATUS %h", k, status));
+    end
   endtask
 
   // TESTS
-  initial begin
-    #1;
-    case (test_name)
+  // +test takes one name or several joined by commas. Each test starts from
+  // its own power-up, and the verdict covers them all.
+  task automatic run_test(input string name);
+    $display("test %s at %0d core cycles", name, core_cycles);
+    case (name)
       "workload": run_workload();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();
@@ -2151,11 +2262,22 @@ module wsu_tb;
       "model": run_model();
       "strobes": run_strobes();
       "collide": run_collide();
-      default: begin
-        bench_error($sformatf("unknown test %s", test_name));
-        finish();
-      end
+      "status_poll": run_status_poll();
+      default: bench_error($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int first;
+    #1;
+    first = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        run_test(test_name.substr(first, position - 1));
+        first = position + 1;
+      end
+    end
+    finish();
   end
 
 endmodule

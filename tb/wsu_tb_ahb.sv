@@ -233,4 +233,23 @@ module wsu_tb_ahb
     end
   end
 
+  // STATUS MONITOR
+  // Every STATUS read answered OKAY, by any task of any run, must never
+  // show done together with busy.
+  int status_reads = 0;
+  logic status_phase = 1'b0;      // the data phase in progress reads STATUS
+
+  always @(negedge hclk) begin
+    if (!hresetn) begin
+      status_phase <= 1'b0;
+    end else if (hreadyout) begin
+      if (status_phase && !hresp) begin
+        status_reads++;
+        if (hrdata[STATUS_BUSY] && hrdata[STATUS_DONE])
+          bench_error($sformatf("STATUS read %h shows done while busy", hrdata));
+      end
+      status_phase <= hsel && htrans[1] && !hwrite && haddr == REG_STATUS;
+    end
+  end
+
 endmodule

@@ -570,6 +570,9 @@ The top testbench covers these rules:
        write-back, library access or host command pending
      - Start request during a slot and during a command is refused and sets
        ``rejected``
+   * - ``STATUS.done`` never reads set while ``STATUS.busy`` does
+     - Every STATUS read of every run, and each op polled back to back
+       with a CFG write and an RDATA read right after done
    * - A reset of either side drops the command in flight, no command runs
        twice, and each command ends as exactly one of done or dropped
      - Each reset alone in every cycle of a command
