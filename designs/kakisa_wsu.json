@@ -91,7 +91,7 @@
       "+test=tap_reset",
       "+test=all_resets",
       "+test=mbist_tap",
-      "+test=mbist_ahb",
+      "+test=mbist_ahb,mbist_refusal",
       "+test=slots",
       "+test=windows",
       "+test=model",

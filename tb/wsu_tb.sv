@@ -2126,6 +2126,89 @@ module wsu_tb;
     end
   endtask
 
+  // MBIST START REFUSED DURING A RUN
+  // A request from either interface while a run is active is refused and
+  // sets rejected. The run goes on to its end, and no second run follows.
+  // The next accepted start clears rejected.
+
+  // Reads MBIST_STATUS every 20 hclk cycles until the run ends. The first
+  // read must find the run going.
+  task automatic check_mbist_run(input logic [5:0] during, input logic [5:0] after, input string where);
+    logic [31:0] status;
+    longint start;
+    int mismatches;
+    int runs;
+
+    start = core_cycles;
+    mismatches = 0;
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    check(status[MBIST_RUNNING], $sformatf("%s: no run in progress (MBIST_STATUS %h)", where, status[5:0]));
+    while (status[MBIST_RUNNING] && core_cycles - start < 50000) begin
+      if (status[5:0] != during) begin
+        if (mismatches == 0)
+          bench_error($sformatf("%s: MBIST_STATUS %h during the run, expected %h", where, status[5:0], during));
+        mismatches++;
+      end
+      fabric_wait(20);
+      ahb.read_ok(REG_MBIST_STATUS, status);
+    end
+    if (mismatches > 1)
+      $display("%s: %0d reads during the run differed", where, mismatches);
+    check(status[5:0] == after,
+          $sformatf("%s: MBIST_STATUS %h at the end of the run, expected %h", where, status[5:0], after));
+    count_mbist_runs(4000, runs, status);
+    check(runs == 0 && status[5:0] == after,
+          $sformatf("%s: %0d runs followed, MBIST_STATUS %h", where, runs, status[5:0]));
+  endtask
+
+  // Flags alone, from a six-bit scan of the status register
+  task automatic tap_mbist_flags(output logic [5:0] flags);
+    logic [63:0] captured;
+    tap.shift_ir(64'(IR_MBIST_STATUS), IR_LENGTH, captured);
+    tap.shift_dr('0, 6, captured);
+    flags = captured[5:0];
+  endtask
+
+  task automatic run_mbist_refusal();
+    logic [31:0] status;
+    logic [5:0] flags;
+    logic previous;
+
+    power_up();
+    tap.reset_by_tms();
+    wait_lanes_idle(1);
+    check(lane_status[11:0] == 0, $sformatf("lanes not disabled and idle before MBIST: RDATA0 %h", lane_status));
+
+    // AHB run, request through the TAP
+    ahb_mbist_request();
+    fabric_wait(4);
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    check(status[5:0] == 6'h04, $sformatf("AHB start: MBIST_STATUS %h, expected 04", status[5:0]));
+    tap_set_level(1'b1, previous);
+    check(!previous, "TAP start level high before its first start");
+    fabric_wait(4);
+    check_mbist_run(6'h0C, 6'h0B, "TAP request during an AHB run");
+    tap_mbist_flags(flags);
+    check(flags == 6'h0B, $sformatf("TAP request during an AHB run: TAP status flags %h, expected 0B", flags));
+
+    // TAP run, which clears rejected, and a request over AHB
+    tap_set_level(1'b0, previous);
+    tap_set_level(1'b1, previous);
+    fabric_wait(4);
+    ahb.read_ok(REG_MBIST_STATUS, status);
+    check(status[5:0] == 6'h04, $sformatf("TAP start after a refusal: MBIST_STATUS %h, expected 04", status[5:0]));
+    ahb_mbist_request();
+    fabric_wait(4);
+    tap_mbist_flags(flags);
+    check(flags == 6'h0C, $sformatf("AHB request during a TAP run: TAP status flags %h, expected 0C", flags));
+    check_mbist_run(6'h0C, 6'h0B, "AHB request during a TAP run");
+
+    // The next accepted start clears rejected
+    ahb_mbist_request();
+    fabric_wait(4);
+    check_mbist_run(6'h04, 6'h03, "AHB start after a refusal");
+  endtask
+
   // STATUS POLLED BACK TO BACK
   // Every op is polled from the transfer after its CMD write until done
   // shows, at four phases of hclk. Busy reads set until then and clear in
@@ -2262,6 +2345,7 @@ module wsu_tb;
       "model": run_model();
       "strobes": run_strobes();
       "collide": run_collide();
+      "mbist_refusal": run_mbist_refusal();
       "status_poll": run_status_poll();
       default: bench_error($sformatf("unknown test %s", name));
     endcase

@@ -570,6 +570,10 @@ The top testbench covers these rules:
        write-back, library access or host command pending
      - Start request during a slot and during a command is refused and sets
        ``rejected``
+   * - A start request during a run is refused and sets ``rejected``, and
+       the next accepted start clears it
+     - TAP request during an AHB run and AHB request during a TAP run, each
+       read through the run, then an accepted start
    * - ``STATUS.done`` never reads set while ``STATUS.busy`` does
      - Every STATUS read of every run, and each op polled back to back
        with a CFG write and an RDATA read right after done
