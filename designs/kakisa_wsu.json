@@ -92,7 +92,7 @@
       "+test=all_resets",
       "+test=mbist_tap",
       "+test=mbist_ahb,mbist_refusal",
-      "+test=slots",
+      "+test=slots,reschedule",
       "+test=windows",
       "+test=model",
       "+test=strobes",

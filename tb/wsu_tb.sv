@@ -2126,6 +2126,75 @@ module wsu_tb;
     end
   endtask
 
+  // SCHEDULE WRITE IN A RUNNING FRAME
+  // Lane 0 runs alone in a frame of 256 slots. Each round strobes a slot,
+  // which leaves the next slot prefetched with its old source, then points
+  // the next slot at a new source with a schedule write and no commit. The
+  // next strobe must restore the new source from a refetched buffer and
+  // write it back, and the old source must keep its state. The last round
+  // wraps from slot 255 to 0.
+  task automatic run_reschedule();
+    int offsets [LANES] = '{9, 9, 9, 9};
+    logic [7:0] first_slots [3] = '{8'd3, 8'd131, 8'd255};
+    logic [7:0] index;
+    logic [7:0] rescheduled;
+    logic [7:0] first_source;
+    logic [7:0] old_source;
+    logic [7:0] new_source;
+    logic [STATE_BITS-1:0] state;
+    logic [31:0] row;
+    logic [15:0] misses_before;
+    string where;
+
+    power_up();
+    default_configuration();
+    frame_length = 8'd0;
+
+    foreach (first_slots[round]) begin
+      index = first_slots[round];
+      rescheduled = index + 8'd1;
+      first_source = 8'(90 + 3 * round);
+      old_source = first_source + 8'd1;
+      new_source = first_source + 8'd2;
+      where = $sformatf("slot %0d after its schedule write", rescheduled);
+      library_write(first_source, learned_state(offsets[0], 10 + round));
+      library_write(old_source, learned_state(offsets[0], 20 + round));
+      library_write(new_source, learned_state(offsets[0], 30 + round));
+      schedule_write(index, {24'h0, first_source});
+      schedule_write(rescheduled, {24'h0, old_source});
+
+      // Frame restarted at the round's first slot, lane 0 alone
+      lane_enables = 4'h0;
+      commit_configuration();
+      lane_enables = 4'b0001;
+      next_slot = index;
+      commit_configuration();
+
+      slot(index, offsets, 4'h0, 4'b0001);
+      core_wait(SLOT_CYCLES);
+      wait_lanes_idle(20);
+      check_refined(first_source, offsets[0], 11 + round, 0, $sformatf("slot %0d before the schedule write", index));
+      misses_before = demand_fetches;
+
+      schedule_write(rescheduled, {24'h0, new_source});
+      schedule_read(rescheduled, row);
+      check(row == {24'h0, new_source}, $sformatf("%s: row reads %h", where, row));
+
+      slot(rescheduled, offsets, 4'h0, 4'b0001);
+      core_wait(SLOT_CYCLES);
+      wait_lanes_idle(20);
+      check(slots_finished[0] == 16'(2 * (round + 1)),
+            $sformatf("%s: lane 0 finished %0d slots", where, slots_finished[0]));
+      check(demand_fetches == misses_before,
+            $sformatf("%s: %0d restores fetched on demand", where, demand_fetches - misses_before));
+      check_refined(new_source, offsets[0], 31 + round, 0, where);
+      library_read(old_source, state);
+      check(state == learned_state(offsets[0], 20 + round),
+            $sformatf("%s: source %0d of the old row changed, refine count %0d", where, old_source,
+                      state[COUNT_LSB +: 7]));
+    end
+  endtask
+
   // MBIST START REFUSED DURING A RUN
   // A request from either interface while a run is active is refused and
   // sets rejected. The run goes on to its end, and no second run follows.
@@ -2345,6 +2414,7 @@ module wsu_tb;
       "model": run_model();
       "strobes": run_strobes();
       "collide": run_collide();
+      "reschedule": run_reschedule();
       "mbist_refusal": run_mbist_refusal();
       "status_poll": run_status_poll();
       default: bench_error($sformatf("unknown test %s", name));

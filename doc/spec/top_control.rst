@@ -577,6 +577,9 @@ The top testbench covers these rules:
    * - ``STATUS.done`` never reads set while ``STATUS.busy`` does
      - Every STATUS read of every run, and each op polled back to back
        with a CFG write and an RDATA read right after done
+   * - A schedule write needs no commit before the next strobe uses the row
+     - Schedule write to a prefetched slot in a running frame, both sources
+       read back after the slot
    * - A reset of either side drops the command in flight, no command runs
        twice, and each command ends as exactly one of done or dropped
      - Each reset alone in every cycle of a command
