@@ -139,6 +139,46 @@ def test_commit_with_every_lane_disabled_restarts_the_frame():
     assert library.miss_count == 0
 
 
+# SCHEDULE WRITES
+# Lane 0 alone, frame length 256. The buffer holds the old row's source when the row is written.
+@pytest.mark.parametrize("slot", [3, 131, 255])
+def test_schedule_write_in_a_running_frame_refetches_the_next_slot(slot):
+    library = Library(frame_length=0, enables=0b0001)
+    first, old, new = 90, 91, 92
+    for source in (first, old, new):
+        library.states[source] = (source << 8) | 0xA5
+    following = library.predicted(slot)
+    library.schedule[slot] = first
+    library.schedule[following] = old
+    library.commit(slot)
+    library.run(12)
+    library.strobe(slot)
+    library.run(4)
+    library.acknowledge(0)
+    library.run(12)
+    assert (library.buffers[0].state, library.buffers[0].source) == (FULL, old)
+    library.schedule_write(following, new)
+    library.run(12)
+    start = library.cycle
+    library.strobe(following)
+    library.run(5)
+    assert restores_at(library, start) == [(3, 0, new, (new << 8) | 0xA5)]
+    assert library.miss_count == 0
+
+
+def test_schedule_write_before_the_frame_refetches_the_next_slot_register():
+    library = library_with_schedule()
+    library.commit(5)
+    library.run(12)
+    library.schedule_write(5, 0x64636261)
+    library.run(12)
+    start = library.cycle
+    library.strobe(5)
+    library.run(5)
+    assert [(r[0], r[2]) for r in restores_at(library, start)] == [(3, 0x61), (3, 0x62), (3, 0x63), (3, 0x64)]
+    assert library.miss_count == 0
+
+
 # WRITE ORDER
 def test_same_cycle_write_backs_keep_the_higher_lane():
     library = library_with_schedule()

@@ -71,6 +71,7 @@ class Library:
         self.cycle = 0
         self.order = 0
         self.pending_prefetch = None
+        self.next_slot = 0         # committed next-slot register
         self.last_strobe = None    # slot of the last strobe that met an enabled lane, None before the frame runs
         self.miss_count = 0
         self.resend_count = 0
@@ -109,9 +110,20 @@ class Library:
         In a running frame the prefetch is the slot after the last strobe, and next_slot only aims the first
         slot after reset or after a commit that disables every lane.
         """
+        self.next_slot = next_slot
+        self._restart_prefetch()
+
+    def schedule_write(self, slot, row):
+        """Host schedule write. The row changes, and the unstrobed buffers are dropped and fetched again as at
+        a commit, since a buffer filled from the old row would restore the old source at the next strobe.
+        """
+        self.schedule[slot] = row
+        self._restart_prefetch()
+
+    def _restart_prefetch(self):
         if not self.enables:
             self.last_strobe = None
-        slot = next_slot if self.last_strobe is None else self.predicted(self.last_strobe)
+        slot = self.next_slot if self.last_strobe is None else self.predicted(self.last_strobe)
         for lane, buffer in enumerate(self.buffers):
             if buffer.state in (NEED, FILLING, FULL) and not buffer.demand:
                 buffer.state = EMPTY
