@@ -12,7 +12,8 @@ SIM_TOP_FILES := -f tb/wsu.f tb/wsu_tb_icg_model.sv
 # configuration probe holds each lane's configuration pins to the CFG words of the last commit. Sign-off builds
 # the bench without them.
 SIM_TOP_PROBE := tb/wsu_tb_library_probe.sv tb/wsu_tb_config_probe.sv
-SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots windows collide model strobes
+SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots windows collide model strobes \
+  reschedule mbist_refusal status_poll
 SIM_TOP_SEED ?= 1
 SIM_TOP_PERIOD_NS ?= 0.714
 
