@@ -184,8 +184,8 @@ through the top's pins) on the final netlists.
      - ``clk`` rising
    * - ``kakisa_wsu``, own chains
      - 28
-     - about 15,580
-     - 556 to 557
+     - 15,577
+     - 556 (19 chains), 557 (9)
      - 2, where a chain passes from ``clk`` to ``hclk`` and from ``hclk`` to
        ``tck``
      - from chain 0: ``clk`` rising, ``hclk`` rising, ``tck`` falling
@@ -199,7 +199,7 @@ through the top's pins) on the final netlists.
 
 Every flop passes its inverted output to the next scan input, so a chain of
 N flops inverts when N is odd. 37 of the 40 lane chains invert, and so do
-the top's own chains of 557 flops.
+the top's nine own chains of 557 flops.
 
 Scan access of the assembled unit
 ---------------------------------
