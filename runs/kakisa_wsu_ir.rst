@@ -416,3 +416,25 @@ timing ECO stage) and the lane of 2588a0a::
   CHECK top and lane VSS: PASS, 0.789% (at most 2.4%), 4.97 mV at the pins of u_lane3 (598.0940, 48.4800) and 1.03 mV in the lane
 
 and its fault run fails again at 5.572% (VDD) and 7.621% (VSS).
+
+Top of cb26aa2
+--------------
+
+On the top laid out from the repaired RTL, with the repaired lane's power
+from its whole sign-off run (52.79 mW), ``make ir-top`` passed and its fault
+run failed as it must::
+
+  CHECK top VDD: PASS, 1.743% of 0.63 V (at most 2.0%), 10.98 mV at PHY_EDGE_ROW_718_east_west_2_Right_4728 (332.5860, 194.1300)
+  CHECK top and lane VDD: PASS, 0.811% (at most 2.4%), 5.11 mV at the pins of u_lane0 (2.8320, 351.7040) and 1.29 mV in the lane
+  CHECK top VSS: PASS, 1.790% of 0.63 V (at most 2.0%), 11.27 mV at PHY_EDGE_ROW_717_east_west_2_Right_4727 (332.5860, 193.8600)
+  CHECK top and lane VSS: PASS, 0.822% (at most 2.4%), 5.18 mV at the pins of u_lane3 (598.0940, 48.4800) and 1.23 mV in the lane
+  IR top: PASS
+  CHECK top VDD: FAIL, 5.588% of 0.63 V (at most 2.0%), 35.21 mV at ir_load_VDD_u_lane3_25 (590.3520, 9.2160)
+  CHECK top and lane VDD: FAIL, 5.792% (at most 2.4%), 36.49 mV at the pins of u_lane3 (590.3520, 9.2160) and 1.29 mV in the lane
+  CHECK top VSS: FAIL, 7.644% of 0.63 V (at most 2.0%), 48.16 mV at ir_load_VSS_u_lane1_1 (598.0940, 394.5200)
+  CHECK top and lane VSS: FAIL, 7.839% (at most 2.4%), 49.39 mV at the pins of u_lane1 (598.0940, 394.5200) and 1.23 mV in the lane
+  IR top: FAIL
+
+In the run of ``make signoff``'s project steps on the same databases it had
+failed first, because the lane's sign-off report that it reads was still
+being written; it was run again once that run had ended.

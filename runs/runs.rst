@@ -526,3 +526,21 @@ after the stage.
      - 12,380 tracks (the global route of 2588a0a, which the ECO leaves)
      - 0
      - 152,371
+   * - :doc:`wsu_lane_signoff` (repaired RTL, cb26aa2)
+     - ``wsu_lane``
+     - GDS, SIGNOFF PASS
+     - +7.2
+     - 0
+     - +8.5
+     - not read
+     - 0
+     - 21,184
+   * - :doc:`kakisa_wsu_repair_layout` (repaired RTL, kept, cb26aa2)
+     - ``kakisa_wsu``
+     - GDS
+     - -208.0
+     - -2,483
+     - -0.6
+     - 16,630 tracks
+     - 0
+     - 152,352
