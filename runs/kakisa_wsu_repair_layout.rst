@@ -99,11 +99,39 @@ too much across its centre for the placement's estimates to hold once the
 router detours round the crowded mouths of the library channels. The kept
 settings stay as committed, since neither changed setting closed the top.
 
+Sign-off's slack and electrical checks
+--------------------------------------
+
+Sign-off's slack and electrical checks ran on this layout (15:49 to 17:40,
+beside the lane's whole run, its own folder), against the pending list of
+the time, whose one slack row covered every hold item::
+
+  FAIL  electrical   12 of 25 items passed, 6594 s
+        fail slew/func/SS: 27 pins over; worst _052112_/A2 0.6517 ns (at most 0.32), ...
+        fail slew/func/TT: 15 pins over; ...
+        fail slew/func/FF: 12 pins over; ...
+  FAIL  slack        90 of 96 items passed, 6597 s
+        fail setup/func/SS: -0.16414 ns (at least 0), u_library.g_merge[0].u_merge.state_q[0][3]$_DFF_P_/QN
+             to u_library.u_array.g_macro[0].u_macro.u_macro/wd_in[3]; 61 of 38296 endpoints miss, by 1.232 ns in all
+        fail setup/mbist/SS: -0.052632 ns (at least 0), u_library.u_arbiter.access_pick[39]$_DFF_P_/QN
+             to u_library.u_host.read_data[488]$_DFFE_PP_/D; 59 of 38183 endpoints miss, by 1.03 ns in all
+        fail hold/func/FF: -0.007733 ns (at least 0), sbus_in_data[287] to u_sbus.stage1_data[287]$_DFF_P_/D;
+             187 of 38275 endpoints miss, by 0.2297 ns in all
+
+The slew items fail the same way in every mode, and the hold item at FF in
+every mode. Setup passes in shift and capture, where flat timing had read
+-47.1 ps on ``rst_n`` into a lane's reset synchronizer. The port-buffer item
+counts the 2,568 lane-only ports as before (a ``tool:`` row). The pending
+list now keys each of these items by mode and corner with its figure.
+
 Not done
 --------
 
 - The top was not closed on the repaired RTL, and its whole sign-off run was
   not made on this layout.
+- The last ECO stage's fallback, which routes every signal net again when
+  its edits leave violations, cost 102 ps of setup here. Routing only the
+  nets round the violations was not tried again.
 - An ECO of the repairs on the routed top of df0e777, which the rebuild
   above reproduces, was not tried. It needs the two new flops in scan
   chains, or a form of the repairs without them, and a lane ECO or the

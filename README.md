@@ -41,8 +41,9 @@ has a test in the testbenches that fails on the RTL before the repair.
   of df0e777, which met setup by +4.9 ps, reproduces only from its own
   inputs: every other input tried, the repaired top or lane alone included,
   routed 60 to 75 ps worse (`runs/kakisa_wsu_repair_layout.rst`). The top
-  has had no whole sign-off run on this layout; its slack and electrical
-  checks are in the table. Scan wiring misses at the top (7.54%, of which
+  has had no whole sign-off run on this layout; sign-off's slack and
+  electrical checks on it fail on those paths and on 27 pins over the slew
+  limit at SS, as the table gives. Scan wiring misses at the top (7.54%, of which
   the lane chains' wires from the east pins are most), and the top's global
   route ends with overflow (16,630 tracks). Sign-off's `ir` check feeds each
   lane's current into one node at its centre (a `tool:` row), and its
@@ -68,7 +69,9 @@ CI run named in each row.
 | Hold, lane, after routing | 0 ps | +8.5 ps (FF), +16.9 ps (SS) | `final-lane` stage report on cb26aa2 |
 | Router and antenna violations, lane | 0 | 0 and 0 | `final-lane` final check on cb26aa2 |
 | Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +3.6 ps, hold +8.8 ps, 52.8 mW; its bench ran the nine lane runs listed before the three new ones | whole run on the final lane of cb26aa2, `runs/wsu_lane_signoff.rst`, `runs/signoff.csv` |
-| Top whole sign-off run | SIGNOFF PASS | not run on the top of cb26aa2, which misses setup; sign-off's slack and electrical checks were started on it and had not reported when this README was written | `runs/kakisa_wsu_repair_layout.rst` |
+| Top whole sign-off run | SIGNOFF PASS | not run on the top of cb26aa2, which misses setup | `runs/kakisa_wsu_repair_layout.rst` |
+| Top sign-off timing | 0 ps | setup -164.1 ps in func (61 endpoints) and -52.6 ps in mbist (59) at SS, on the library data paths; hold -7.7 ps at FF in every mode (187 endpoints, worst `sbus_in_data[287]` into bus stage 1) | sign-off's slack check on cb26aa2 (slack and electrical run) |
+| Top electrical | pass | 12 of 25 items: 27 pins over the slew limit at SS, 15 at TT and 12 at FF in every mode (worst 651.7 ps on a library write-data gate), and the port count's lane-only ports (`tool:` row) | sign-off's electrical check on cb26aa2 |
 | Core clock, top, setup after routing | 714 ps | -208.0 ps (SS, 141 endpoints on the library data paths, TNS -2,483 ps), +89.9 ps (FF); -107.2 ps as routed, before its repairs | `final-top` stage report on cb26aa2, `runs/kakisa_wsu_repair_layout.rst` |
 | Hold, top, after routing | 0 ps | +11.9 ps (SS), -0.6 ps (FF, `sbus_in_data[287]` into bus stage 1) | `final-top` stage report on cb26aa2 |
 | Router and antenna violations, top | 0 | 0 and 0 | `final-top` final check on cb26aa2 |
