@@ -91,7 +91,14 @@ export SCAN_HANDOFF_DIR ?= $(PROJECT)/build/kakisa_wsu/flow
 
 # CLOCK TREE
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_pre.tcl
-export POST_CTS_TCL = $(LANE_FLOW)/cts_post.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/cts_post.tcl
+# Useful skew: registers fed from across the library are clocked later, by
+# steps of one buffer, as far as their outputs allow.
+export USEFUL_SKEW_REGISTERS = u_library.g_buffer*.data* u_library.u_host.read_data*
+export USEFUL_SKEW_BUFFER = BUFx2_ASAP7_75t_R
+export USEFUL_SKEW_STEP = 30
+export USEFUL_SKEW_MAX = 120
+export USEFUL_SKEW_OUT_MARGIN = 100
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_TRUNK_STAGES = 4
 export SKIP_CTS_REPAIR_TIMING = 1
