@@ -194,14 +194,14 @@ is:
      - 355.0 (315.7 to 375.1)
      - hand-off views, ``logs/kakisa_wsu/views_*.log``
 
-The skew of ``clk`` through the hierarchy is 65.9 ps at SS over 83,502
+The skew of ``clk`` through the hierarchy is 191.3 ps at SS over 84,490
 registers, against the specification's 120 ps, by ``check-targets-top`` on the
-final top of 19c6dd7 (``checks/clock_timing.txt``). That check times the
-lanes flat and reads the arrivals without derates (570.0 to 635.9 ps), and
-gives 126.2 ps of spread with them. The flat timing record in
-``runs/gate_checks.rst``, on the earlier top of 6a74101, gave 98.5 ps at SS
-and 50.7 ps at FF. The top's SRAM clocks hang early on the
-register tree on purpose, down to 505.5 ps at SS, and are left out of these
+final top of f3c2fe1 (``checks/clock_timing.txt``), which times the lanes flat
+and reads the arrivals without derates (580.0 to 771.3 ps). The prefetch
+buffers' data registers and the host read registers are clocked up to about
+150 ps late on purpose, so that their setup paths across the library close.
+Without that useful skew, the top of cb26aa2 read 65.2 ps. The top's SRAM
+clocks hang early on the register tree on purpose and are left out of these
 figures.
 
 ``hclk`` and ``tck`` have small trees at the east end. With derates, the

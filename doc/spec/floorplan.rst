@@ -626,6 +626,18 @@ After the tree the constraints are read again with the tree marked as built,
 because the port budgets count from the built tree, and setup and hold are
 repaired before a final legalization.
 
+At the top, the prefetch buffers' data registers and the host read registers
+take their data from across the library, and those paths route about 160 ps
+worse than their placement estimate, while the registers' own outputs to the
+lanes and the host keep over 200 ps. After the first repair these registers
+are clocked later on purpose (``flow/kakisa_wsu/cts_post.tcl``). A register
+whose outputs have more than 100 ps of setup slack gets a chain of one to
+four ``BUFx2`` buffers before its clock pin, one buffer for each 30 ps of that
+slack over 100 ps, and registers of one leaf net and one chain length share a
+chain. Setup and hold are then repaired again. This useful skew is why the
+skew through the hierarchy is over the specification's 120 ps (see the
+pending list).
+
 Scan
 ----
 

@@ -1,0 +1,135 @@
+Top closure by useful skew
+==========================
+
+The top of cb26aa2 (the repaired RTL) missed setup at SS by 208.0 ps in the
+flow. With the last ECO stage's slew repeaters left out, the same routed
+database ends at -90.4 ps. We read the 123 failing paths of that database
+(extracted wires, SS) and every register of the library's data paths:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+     - Input slack at the tree, worst / 10% (ps)
+     - Input slack routed, worst / 10% (ps)
+     - Output slack routed, worst / 10% / median (ps)
+   * - ``u_library.g_buffer[*].u_buffer.data``
+     - 2,560
+     - +69.3 / +101.9
+     - -90.4 / +19.3
+     - +26.7 / +220.6 / +253.4
+   * - ``u_library.u_host.read_data``
+     - 640
+     - +80.5 / +127.2
+     - -81.4 / +60.5
+     - +266.1 / +387.0 / +443.8
+   * - ``u_library.g_merge[*].u_merge.state_q``
+     - 2,560
+     - +92.7 / +168.7
+     - -89.8 / +136.7
+     - -90.4 / +21.2 / +70.2
+
+A prefetch buffer's data register stands beside the lane that it feeds, at
+(216, 280) um for lane 0, while its data come from the write-back merges,
+the arbiter's select registers and the macros up to 180 um east and 130 um
+south of it. Those paths lose about 160 ps between the placement estimate
+and the routed wires, while the registers' own paths to the lanes keep over
+200 ps. The clock is not the cause: at the tree the library's registers are
+clocked between 662 and 679 ps.
+
+Fix
+---
+
+``flow/kakisa_wsu/cts_post.tcl`` (038a441) clocks the prefetch buffers' data
+registers and the host read registers later after the first repair of the
+tree. Each register whose outputs have more than 100 ps of setup slack at the
+placement estimate gets one ``BUFx2`` for each 30 ps of that slack over
+100 ps, at most four, in a chain before its clock pin, shared by the
+registers of one leaf net and one chain length. Setup and hold are then
+repaired again. On the top of 038a441::
+
+  useful skew: 3194 registers in 278 groups clocked later through 959 buffers, by 24.1 to 151.1 ps (median 142.2)
+  [INFO RSZ-0032] Inserted 4777 hold buffers.
+
+The last ECO stage no longer inserts slew repeaters (f3c2fe1). Placed halfway
+along a wire, a repeater mostly lands over a macro, and on both tops below
+the route after them left nets in violation and the stage's full route of
+every signal net followed.
+
+Trials
+------
+
+Each trial started from the database of the trial it names, on four pinned
+threads, with the inputs of cb26aa2 unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Setup SS, routed repair / final (ps)
+     - Hold FF, final (ps)
+     - Slew pins over 320 ps at SS, final
+     - Kept
+   * - cb26aa2 as committed (slew repeaters)
+     - -106.3 / -208.0
+     - -0.6
+     - 40
+     - before
+   * - repeater strips: 6.48 um of rows down the middle of each back-to-back
+       macro gap, blocked during placement, from the floorplan
+     - not reached: global route overflow 30,468 tracks against 16,630, and
+       20 router violations left after the route repair
+     -
+     -
+     - no
+   * - cb26aa2 without slew repeaters, from the route
+     - -106.3 / -90.4
+     - +4.5
+     - 125
+     - no
+   * - useful skew, with slew repeaters, from the placement
+     - +1.5 / -174.0 (351 nets in violation, then the full route)
+     - +3.3
+     - 66
+     - no
+   * - useful skew, without slew repeaters, from the route of the trial above
+     - +1.5 / +6.3
+     - +4.8
+     - 2
+     - yes (f3c2fe1)
+
+The kept top is the database of the last trial, built in a tree whose
+floorplan and placement came from the build of cb26aa2, whose inputs to
+those stages are the same as f3c2fe1's.
+
+Result
+------
+
+The flow's final report of the top of f3c2fe1::
+
+  stage report: slow setup WNS 6.3 ps, hold WNS 10.8 ps
+  stage report: fast setup WNS 77.6 ps, hold WNS 4.8 ps
+  final check: router violations 0
+  Overflow: 17253 tracks on 14794 gcell edges
+  Design area 152830 um^2 64% utilization.
+
+The project's own checks on it (``make`` steps of ``make signoff``):
+
+* ``check-targets-top``: skew through the hierarchy 191.3 ps (580.0 ps at
+  ``scan_lockup_22_0`` to 771.3 ps at a prefetch buffer register) against
+  120 ps, a miss that the useful skew makes; hold buffers 6.80% of cell area
+  (limit under 7%), SLVT 19.1%, scan wiring 7.71% (a miss, as before).
+* ``flat-timing``: every register path meets setup and hold in every mode
+  (func at SS: 6.4 ps between registers, 6.5 ps across the lane boundary).
+  The asynchronous ``rst_n`` misses its 714 ps bound into
+  ``u_lane1/u_reset_sync.stage1`` by 120.3 ps at SS in every mode: its seven
+  buffers at the top (``BUFx2`` and ``BUFx3``, 90 to 150 ps each) take
+  756 ps to the lane pin, which the top's flow reads against the lane view
+  with the view's clock insertion, as +237.3 ps.
+* ``ir-top``: the top's own drop is 1.83% on VDD and 2.10% on VSS against
+  2.0%, at the row ends beside the first macro gap (245.9, 242.5 um), where
+  cb26aa2 read 1.74% and 1.79%; with the lanes 0.81% and 0.82% against
+  2.4%. The fault run fails as it must.
+* ``check-port-buffers-top``: 2,568 of 2,568 lane-only ports buffered in the
+  lane.
