@@ -31,7 +31,7 @@ passes at the commit named in the README.
      - Spine of 130 um, write-backs merged per side so one 640-bit bus crosses
        from each side.
      - Top global route and its congestion map in runs/
-     - open: see C-1. On 5078511 (the layout of 2588a0a with the timing ECO on its routed database) the global route ends with 12,380 tracks of overflow, and the routed top meets setup at SS (+5.1 ps) and misses hold at FF by 1.5 ps on one bus input, against 25,511 tracks and -143.1 ps of setup on 19c6dd7 (``kakisa_wsu_spine_count``, ``kakisa_wsu_spine_closure``, ``kakisa_wsu_timing_eco``)
+     - open: see C-1. On f3c2fe1 the global route ends with 17,253 tracks of overflow, and the routed top meets setup at SS (+6.3 ps) and hold at FF (+4.8 ps) by the flow once the prefetch buffers' data registers and the host read registers are clocked later on purpose (``kakisa_wsu_spine_count``, ``kakisa_wsu_spine_closure``, ``kakisa_wsu_useful_skew``)
    * - DR-2
      - Timing the three test clocks together in capture needs about 140 ps of
        hold on each of 640 staging bits at FF, far beyond the 7% buffer budget.
@@ -393,12 +393,12 @@ passes at the commit named in the README.
        scan chains walked by nearest neighbour, and ports buffered.
      - Spine count, global route, routed timing
        (``kakisa_wsu_spine_count``, ``kakisa_wsu_spine_closure``)
-     - open: on 2588a0a the global route ends with 12,380 tracks of
-       overflow, the library's second cut needs 83.9% and the middle
-       channel 87.3%; on df0e777, its routed database with the timing
-       ECO, setup at SS is met (+4.9 ps in the flow, +8.2 ps by sign-off)
-       and hold at FF misses on one bus input (1.5 ps in the flow, 5.0 ps
-       by sign-off)
+     - open: on f3c2fe1 the global route ends with 17,253 tracks of
+       overflow. The routed top meets setup at SS (+6.3 ps) and hold at FF
+       (+4.8 ps) by the flow with the prefetch buffers' data registers and
+       the host read registers clocked up to about 150 ps later, which puts
+       the skew through the hierarchy at 191.3 ps against 120 ps
+       (``kakisa_wsu_useful_skew``)
    * - C-2
      - Scan wiring missed at both levels, and the measure counted the
        scan-enable tree.
@@ -450,13 +450,14 @@ passes at the commit named in the README.
      - The configuration wires are now short (A-3). Hold is kept positive at
        both corners in every mode within the 7% hold-buffer budget.
      - Sign-off ``electrical`` and ``slack``
-     - slew: the routed repair left pins over the limit on long spine
-       wires (two at sign-off on 5078511); the last ECO stage buffers them
-       halfway, and the flow reads none over the limit on df0e777. Hold
-       open on one bus input, ``sbus_in_data[233]``, at FF (1.5 ps in the
-       flow, 0.4 ps flat on df0e777); the shift miss on ``scan_in[27]`` is
-       mended by timing the hclk and tck chains' scan ports against their
-       clocks in the routed repair
+     - slew: open. The routed repair leaves pins over the limit on long
+       spine wires. The last ECO stage no longer buffers them, because its
+       repeaters broke the route (``kakisa_wsu_useful_skew``), and on
+       f3c2fe1 sign-off's timing sessions read two pins at SS (508.3 and
+       331.1 ps) and one at TT and FF. Hold is met in every mode on
+       f3c2fe1 (+2.0 ps at worst in those sessions, +2.1 ps flat at FF).
+       The shift miss on ``scan_in[27]`` is mended by timing the hclk and
+       tck chains' scan ports against their clocks in the routed repair
    * - A-4
      - Architecture change, proposed for finding C-2 and reviewed before
        any RTL. The top's scan wiring misses at 7.71%, of which 6.14% are

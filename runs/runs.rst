@@ -544,3 +544,21 @@ after the stage.
      - 16,630 tracks
      - 0
      - 152,352
+   * - :doc:`kakisa_wsu_useful_skew` (repeater strips, dropped)
+     - ``kakisa_wsu``
+     - routed, 20 router violations
+     - not read
+     - not read
+     - not read
+     - 30,468 tracks
+     - 20
+     - not read
+   * - :doc:`kakisa_wsu_useful_skew` (useful skew, kept, f3c2fe1)
+     - ``kakisa_wsu``
+     - GDS
+     - +6.3
+     - 0
+     - +4.8
+     - 17,253 tracks
+     - 0
+     - 152,830

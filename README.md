@@ -8,7 +8,7 @@ passes, and write them back to a 256-source state library. It is built in
 ASAP7 for a 1.4 GHz core clock as four identical lane partitions (`wsu_lane`)
 and a shared top (`kakisa_wsu`), with 46 SRAMs.
 
-![The routed unit of cb26aa2, the repaired RTL: the four lanes at the corners and the spine between them, 599.640 x 399.800 um](runs/kakisa_wsu_final.png)
+![The routed unit of f3c2fe1: the four lanes at the corners and the spine between them, 599.640 x 399.800 um](runs/kakisa_wsu_final.png)
 
 ## Status
 
@@ -28,40 +28,47 @@ has a test in the testbenches that fails on the RTL before the repair.
   violation, meets setup (+7.2 ps) and hold (+8.5 ps) by the flow, and its
   whole sign-off run gives SIGNOFF PASS with 28 checks (setup +3.6 ps, hold
   +8.8 ps); its SLVT share, hold buffers and scan wiring (3.84%) meet their
-  targets. The top of the repaired RTL goes to GDS with no router or
-  antenna violation, its drop by the project's own check is 1.74% against
-  2.0%, every port that meets top logic has a buffer, skew through the
-  hierarchy is 65.2 ps, and gate-level MBIST through the TAP and AHB and the
-  scan shift and four-state reset simulations pass on the final netlists of
-  both levels. `make signoff` runs the sign-off command on both levels and
-  every project check of the sign-off, and fails when one fails.
-- Open: the top of the repaired RTL misses setup at SS by 208.0 ps in the
-  flow (141 endpoints on the library data paths across the spine, TNS
-  -2,483 ps) and hold at FF by 0.6 ps on `sbus_in_data[287]`. The layout
-  of df0e777, which met setup by +4.9 ps, reproduces only from its own
-  inputs: every other input tried, the repaired top or lane alone included,
-  routed 60 to 75 ps worse (`runs/kakisa_wsu_repair_layout.rst`). The top
-  has had no whole sign-off run on this layout; sign-off's slack and
-  electrical checks on it fail on those paths and on 27 pins over the slew
-  limit at SS, as the table gives. Scan wiring misses at the top (7.54%, of which
-  the lane chains' wires from the east pins are most), and the top's global
-  route ends with overflow (16,630 tracks). Sign-off's `ir` check feeds each
-  lane's current into one node at its centre (a `tool:` row), and its
-  `port_buffers` item counts the lane-only ports (a `tool:` row); the
-  project's stand-ins pass. Every miss is listed in `signoff/pending`, and
-  the review findings and their status are in `doc/design_review.rst`.
+  targets. The top of the repaired RTL (f3c2fe1) goes to GDS with no router
+  or antenna violation and meets setup (+6.3 ps at SS) and hold (+4.8 ps at
+  FF) by the flow. It closes because the prefetch buffers' data registers and
+  the host read registers are clocked later on purpose, by up to about
+  150 ps, so that their paths across the library meet setup
+  (`runs/kakisa_wsu_useful_skew.rst`). Flat timing across the hierarchy
+  meets setup and hold on every register path, every port that meets top
+  logic has a buffer, and the final netlists of both levels are proved
+  equivalent to the RTL. `make signoff` runs the sign-off command on both
+  levels and every project check of the sign-off, and fails when one fails.
+- Open: The top has no finished whole sign-off run on this layout. A whole
+  run was started on it; by the time this was written it had passed lock,
+  size, structure, design, placement, crossings, equivalence, RTL and grid,
+  and its timing sessions read setup at SS -25.0 ps in func on 498 soft-bit
+  bus inputs into stage 1, whose input budget counts from a prefetch buffer
+  register that the useful skew clocks late, 2 pins over the slew limit at
+  SS (1 at TT and FF), and hold met in every mode (+2.0 ps at worst). The
+  useful skew puts the skew through the hierarchy at 191.3 ps against 120
+  ps. The asynchronous `rst_n` misses its 714 ps bound into a lane's reset
+  synchronizer by 120.3 ps in flat timing, which the top's flow, timing the
+  lane by its view, does not see. The top's own drop by the project's check
+  is 2.10% on VSS against 2.0%. Scan wiring misses at the top (7.71%, of
+  which the lane chains' wires from the east pins are most), and the top's
+  global route ends with overflow (17,253 tracks). Every miss is listed in
+  `signoff/pending`, and the review findings and their status are in
+  `doc/design_review.rst`.
 
 ## Targets and measured results
 
-Both levels' flow figures come from their local builds of cb26aa2, the
-repaired RTL (from synthesis, four pinned layout threads each), and the
-lane's sign-off figures from its whole run on that layout
-(`runs/wsu_lane_signoff.rst`). The top of cb26aa2 misses setup and has had
-no whole sign-off run; the rows for it name the runs that were made
-(`runs/kakisa_wsu_repair_layout.rst`). Gate-level, drop, flat timing and
-target figures come from `make signoff`'s project steps, run one by one on
-the same databases. Coverage, mutant and equivalence figures come from the
-CI run named in each row.
+The lane's flow figures come from its local build of cb26aa2 (from
+synthesis, four pinned layout threads), and its sign-off figures from its
+whole run on that layout (`runs/wsu_lane_signoff.rst`); the lane's inputs
+are unchanged since. The top's flow figures come from its local build of
+f3c2fe1 (`runs/kakisa_wsu_useful_skew.rst`), which CI's layout steps
+reproduced on bd70cea (a run stopped before its function steps ended) and on
+9dd5de2 (28 of 28 steps), and its sign-off figures from the timing sessions
+of the whole run under way on it, read before it ended
+(`runs/kakisa_wsu_useful_skew.rst`). Gate-level, drop, flat timing and
+target figures of the top come from `make signoff`'s project steps, run one
+by one on the same databases. Coverage, mutant and equivalence figures come
+from the CI run named in each row.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -69,36 +76,36 @@ CI run named in each row.
 | Hold, lane, after routing | 0 ps | +8.5 ps (FF), +16.9 ps (SS) | `final-lane` stage report on cb26aa2 |
 | Router and antenna violations, lane | 0 | 0 and 0 | `final-lane` final check on cb26aa2 |
 | Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +3.6 ps, hold +8.8 ps, 52.8 mW; its bench ran the nine lane runs listed before the three new ones | whole run on the final lane of cb26aa2, `runs/wsu_lane_signoff.rst`, `runs/signoff.csv` |
-| Top whole sign-off run | SIGNOFF PASS | not run on the top of cb26aa2, which misses setup | `runs/kakisa_wsu_repair_layout.rst` |
-| Top sign-off timing | 0 ps | setup -164.1 ps in func (61 endpoints) and -52.6 ps in mbist (59) at SS, on the library data paths; hold -7.7 ps at FF in every mode (187 endpoints, worst `sbus_in_data[287]` into bus stage 1) | sign-off's slack check on cb26aa2 (slack and electrical run) |
-| Top electrical | pass | 12 of 25 items: 27 pins over the slew limit at SS, 15 at TT and 12 at FF in every mode (worst 651.7 ps on a library write-data gate), and the port count's lane-only ports (`tool:` row) | sign-off's electrical check on cb26aa2 |
-| Core clock, top, setup after routing | 714 ps | -208.0 ps (SS, 141 endpoints on the library data paths, TNS -2,483 ps), +89.9 ps (FF); -107.2 ps as routed, before its repairs | `final-top` stage report on cb26aa2, `runs/kakisa_wsu_repair_layout.rst` |
-| Hold, top, after routing | 0 ps | +11.9 ps (SS), -0.6 ps (FF, `sbus_in_data[287]` into bus stage 1) | `final-top` stage report on cb26aa2 |
-| Router and antenna violations, top | 0 | 0 and 0 | `final-top` final check on cb26aa2 |
-| Top global route overflow | 0 | 16,630 tracks | `final-top` global route on cb26aa2 |
-| Static IR drop, top | 2.0% | by the project's `ir-top`: 1.74% VDD, 1.79% VSS, 0.81% and 0.82% with the lane's own drop (limit 2.4%), and its fault run fails; sign-off's `ir` not run on cb26aa2 (`tool:` row) | `ir-top`, `ir-top-fault` on cb26aa2, `runs/kakisa_wsu_ir.rst` |
+| Top whole sign-off run | SIGNOFF PASS | not finished; the run started at 00:51 UTC on 2026-12-27 had passed lock, size, structure, design, placement, crossings, equiv, rtl and grid when it was read | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
+| Top sign-off timing | 0 ps | setup -25.0 ps at SS in func (498 endpoints, `sbus_in_data` into bus stage 1, 4,587 ps in all), +82.2 ps at TT and +101.1 ps at FF; shift and capture +227.7 ps at SS; hold met in every mode and corner, +2.0 ps at worst (shift, FF); mbist at SS had not reported | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
+| Top electrical | pass | slew: 2 pins over the 320 ps limit at SS (`_073672_/A` 508.3 ps, `_073685_/A` 331.1 ps) and 1 at TT and FF, in every mode that reported; the check's other items had not reported | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
+| Core clock, top, setup after routing | 714 ps | +6.3 ps (SS), +77.6 ps (FF); +1.5 ps after the routed repair, before the last ECO stage | `final-top` stage report on f3c2fe1 |
+| Hold, top, after routing | 0 ps | +4.8 ps (FF), +10.8 ps (SS) | `final-top` stage report on f3c2fe1 |
+| Router and antenna violations, top | 0 | 0 and 0 | `final-top` final check on f3c2fe1 |
+| Top global route overflow | 0 | 17,253 tracks | `final-top` global route on f3c2fe1 |
+| Static IR drop, top | 2.0% | by the project's `ir-top`: 1.83% VDD, 2.10% VSS (a miss, at the row ends beside the first macro gap), 0.81% and 0.82% with the lane's own drop (limit 2.4%), and its fault run fails; sign-off's `ir` had not reported on f3c2fe1 (`tool:` row) | `ir-top`, `ir-top-fault` on f3c2fe1 |
 | Port budgets in the constraints | limits file | early sign-off passes, lane and top | CI `early-lane`, `early-top` |
 | Partition utilization | 63% | lane 64% of its core after routing (21,184 um2) | `final-lane` stage report on cb26aa2 |
 | Top channels | at most 12 um | 10.008 um | CI `check-floorplan-top` |
-| Scan chains per level | at most 600 flops, within 2% | lane 40 of 449 to 450, top 28 of 556 to 557 | `scan_chains.txt` of cb26aa2 |
-| Core skew through the hierarchy | 120 ps | 65.2 ps by the target check (129.7 ps with derates), 44.2 ps flat | `check-targets-top`, `flat-timing` on cb26aa2 |
-| Flat timing across the hierarchy | 0 ps | setup at SS -208.0 ps in func and -77.7 ps in mbist (library data paths), -47.1 ps in shift and capture (`rst_n` into a lane's reset synchronizer); hold -4.0 ps at FF in every mode on `sbus_in_data[287]` | `flat-timing` on cb26aa2 |
-| SLVT share | at most 28% of cells | lane 7.4%, top 21.7%, after routing | `check-targets` on cb26aa2 |
-| Hold buffers | under 7% of cell area | lane 6.26%, top 3.23% | `check-targets` on cb26aa2 |
-| Scan wiring | under 4% of signal wirelength | lane 3.84% (scan-enable tree beside it 5.43%), top 7.54% (0.91%), a miss | `check-targets` on cb26aa2 |
-| Ports that meet top logic buffered | all | all; 2,568 lane-only ports of 2,568 buffered inside the lane | `check-port-buffers-top` on cb26aa2 |
+| Scan chains per level | at most 600 flops, within 2% | lane 40 of 449 to 450, top 28 of 556 to 557 | `scan_chains.txt` of cb26aa2 and f3c2fe1 |
+| Core skew through the hierarchy | 120 ps | 191.3 ps by the target check (258.9 ps with derates), a miss made by the useful skew; 171.8 ps at SS and 107.9 ps at FF flat | `check-targets-top`, `flat-timing` on f3c2fe1 |
+| Flat timing across the hierarchy | 0 ps | every register path meets setup and hold in every mode (func at SS: +6.4 ps between registers, +6.5 ps across the lane boundary; hold +2.1 ps at FF); `rst_n` into `u_lane1`'s reset synchronizer misses its 714 ps bound by 120.3 ps at SS in every mode | `flat-timing` on f3c2fe1 |
+| SLVT share | at most 28% of cells | lane 7.4%, top 19.1%, after routing | `check-targets` on cb26aa2 (lane) and f3c2fe1 (top) |
+| Hold buffers | under 7% of cell area | lane 6.26%, top 6.80% | `check-targets` on cb26aa2 and f3c2fe1 |
+| Scan wiring | under 4% of signal wirelength | lane 3.84% (scan-enable tree beside it 5.43%), top 7.71% (0.92%), a miss | `check-targets` on cb26aa2 and f3c2fe1 |
+| Ports that meet top logic buffered | all | all; 2,568 lane-only ports of 2,568 buffered inside the lane | `check-port-buffers-top` on f3c2fe1 |
 | Lane cells | plan 68,000, limit 136,050 | 100,978 synthesized | `synth-lane`, sign-off `size` |
 | Top cells | plan 30,000, limit 60,000 | 44,769 synthesized | `synth-top` |
 | Slot, start to last write-back | at most 2,100 cycles | 1,509 | `function-lane`, `+test=worst` |
 | Capture samples per cycle, worst lane | at least 20 | 20 | `function-top`, `+test=workload` |
 | Overrun slots at the 2 us slot | 0 | 0 | `function-top`, `+test=workload` |
-| MBIST of 46 macros through the TAP | within 50,000 cycles | 6,078 cycles on the RTL and on the final netlists of cb26aa2, from reset and from three random register and memory states; planted faults name macros 23 and 42 | `function-top`, `mbist-sim`, `mbist-sim-random`, `mbist-sim-fault` |
+| MBIST of 46 macros through the TAP | within 50,000 cycles | 6,078 cycles on the RTL and on the final netlists of f3c2fe1, from reset and from three random register and memory states; planted faults name macros 23 and 42 | `function-top`, `mbist-sim`, `mbist-sim-random`, `mbist-sim-fault` |
 | MBIST of 46 macros through AHB | within 50,000 cycles | 2,642 cycles on the same netlists; planted faults name macros 23 and 42 | `mbist-sim-ahb`, `mbist-sim-ahb-fault` |
 | Scan shift through every chain | all chains | 40 lane chains and 188 top chains (the lanes' through the top's pins) | `shift-sim` on the same netlists |
-| Four-state reset | no control output unknown | passes on the RTL and the final netlists of both levels | `reset-sim` on cb26aa2 |
-| Coverage, lines and branches | 90% | lane 98.65% and 98.23%, top 98.09% and 97.24% | lane whole run on cb26aa2, `coverage-top` on the bench of effdc8a |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 19 of 20 (the control survivor is equivalent, `runs/wsu_lane_signoff.rst`); the top's figure was not read for this README, and CI's `mutants-top` judges it on every landing | lane whole run on cb26aa2, CI `mutants-top` |
-| Equivalence of the last netlist | proved | lane and top, final netlists | `equiv-lane`, `equiv-top` on cb26aa2 |
+| Four-state reset | no control output unknown | passes on the RTL and the final netlists of both levels | `reset-sim` on f3c2fe1 |
+| Coverage, lines and branches | 90% | lane 98.65% and 98.23%, top 98.09% and 97.24% | lane whole run on cb26aa2, CI `coverage-top` on 9dd5de2 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 19 of 20 (the control survivor is equivalent, `runs/wsu_lane_signoff.rst`); top 28 of 30 and 15 of 20 | lane whole run on cb26aa2, CI `mutants-top` on 9dd5de2 |
+| Equivalence of the last netlist | proved | lane and top, final netlists | `equiv-lane` on cb26aa2, `equiv-top` on f3c2fe1 (CI on bd70cea) |
 
 ## Building and testing
 
