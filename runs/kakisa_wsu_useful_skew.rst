@@ -171,8 +171,8 @@ These checks had reported::
   PASS  rtl          6 of 6 items passed, 1070 s
   PASS  grid         7 of 7 items passed, 3194 s
 
-Its timing sessions had written their tables for eleven of the twelve modes
-and corners (mbist at SS had not). We read the worst slacks and the slew
+Its timing sessions had written their tables for all twelve modes and
+corners. We read the worst slacks and the slew
 violators from them (``timing/MODE/CORNER/sta.tsv`` and ``max_slew.rpt``):
 
 .. list-table::
@@ -187,9 +187,9 @@ violators from them (``timing/MODE/CORNER/sta.tsv`` and ``max_slew.rpt``):
      - +5.7 / +12.4 / +4.6
      - 2 / 1 / 1
    * - mbist
-     - not written / +82.2 / +101.1
-     - not written / +12.4 / +4.6
-     - not written / 1 / 1
+     - -25.0 / +82.2 / +101.1
+     - +5.7 / +12.4 / +4.6
+     - 2 / 1 / 1
    * - shift
      - +227.7 / +402.5 / +501.9
      - +5.7 / +10.5 / +2.0
@@ -199,7 +199,7 @@ violators from them (``timing/MODE/CORNER/sta.tsv`` and ``max_slew.rpt``):
      - +5.7 / +12.4 / +4.6
      - 2 / 1 / 1
 
-The setup miss in func covers 498 endpoints (4,587 ps in all): 497 soft-bit
+The setup miss in func and in mbist covers 498 endpoints (4,587 ps in all): 497 soft-bit
 bus inputs into stage 1 and one stage-2 register behind them. The bus
 inputs' budget of 390 ps counts from the clock pin of
 ``u_library.g_buffer[2].u_buffer.data[498]``, one of the registers that the
