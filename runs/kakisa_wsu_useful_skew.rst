@@ -50,7 +50,8 @@ registers of one leaf net and one chain length. Setup and hold are then
 repaired again. On the top of 038a441::
 
   useful skew: 3194 registers in 278 groups clocked later through 959 buffers, by 24.1 to 151.1 ps (median 142.2)
-  [INFO RSZ-0032] Inserted 4777 hold buffers.
+
+The repair that follows inserted 4,777 hold buffers (``tools/pnr_runs.rst``).
 
 The last ECO stage no longer inserts slew repeaters (f3c2fe1). Placed halfway
 along a wire, a repeater mostly lands over a macro, and on both tops below
@@ -111,8 +112,10 @@ The flow's final report of the top of f3c2fe1::
   stage report: slow setup WNS 6.3 ps, hold WNS 10.8 ps
   stage report: fast setup WNS 77.6 ps, hold WNS 4.8 ps
   final check: router violations 0
-  Overflow: 17253 tracks on 14794 gcell edges
-  Design area 152830 um^2 64% utilization.
+
+The global route ends with 17,253 tracks of overflow, and the design area is
+152,830 um2 (64% utilization), as the layout tool's logs give
+(``tools/pnr_runs.rst``).
 
 The project's own checks on it (``make`` steps of ``make signoff``):
 
