@@ -173,6 +173,7 @@ These checks had reported::
   PASS  equiv        6 of 6 items passed, 496 s
   PASS  rtl          6 of 6 items passed, 1070 s
   PASS  grid         7 of 7 items passed, 3194 s
+  PASS  coverage     3 of 3 items passed, 7242 s
 
 Its timing sessions had written their tables for all twelve modes and
 corners. We read the worst slacks and the slew

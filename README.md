@@ -40,20 +40,20 @@ has a test in the testbenches that fails on the RTL before the repair.
   levels and every project check of the sign-off, and fails when one fails.
 - Open: The top has no finished whole sign-off run on this layout. A whole
   run was started on it; by the time this was written it had passed lock,
-  size, structure, design, placement, crossings, equivalence, RTL and grid,
-  and its timing sessions read setup at SS -25.0 ps in func and mbist on 498
-  soft-bit bus inputs into stage 1, whose input budget counts from a
-  prefetch buffer register that the useful skew clocks late, 2 pins over the
-  slew limit at SS (1 at TT and FF), and hold met in every mode (+2.0 ps at
-  worst). The useful skew puts the skew through the hierarchy at 191.3 ps
-  against 120 ps. The asynchronous `rst_n` misses its 714 ps bound into a
-  lane's reset synchronizer by 120.3 ps in flat timing, which the top's
-  flow, timing the lane by its view, does not see. The top's own drop by the
-  project's check is 2.10% on VSS against 2.0%. Scan wiring misses at the
-  top (7.71%, of which the lane chains' wires from the east pins are most),
-  and the top's global route ends with overflow (17,253 tracks). Every miss
-  is listed in `signoff/pending`, and the review findings and their status
-  are in `doc/design_review.rst`.
+  size, structure, design, placement, crossings, equivalence, RTL, grid and
+  coverage, and its timing sessions read setup at SS -25.0 ps in func and
+  mbist on 498 soft-bit bus inputs into stage 1, whose input budget counts
+  from a prefetch buffer register that the useful skew clocks late, 2 pins
+  over the slew limit at SS (1 at TT and FF), and hold met in every mode
+  (+2.0 ps at worst). The useful skew puts the skew through the hierarchy at
+  191.3 ps against 120 ps. The asynchronous `rst_n` misses its 714 ps bound
+  into a lane's reset synchronizer by 120.3 ps in flat timing, which the
+  top's flow, timing the lane by its view, does not see. The top's own drop
+  by the project's check is 2.10% on VSS against 2.0%. Scan wiring misses at
+  the top (7.71%, of which the lane chains' wires from the east pins are
+  most), and the top's global route ends with overflow (17,253 tracks).
+  Every miss is listed in `signoff/pending`, and the review findings and
+  their status are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
@@ -76,7 +76,7 @@ from the CI run named in each row.
 | Hold, lane, after routing | 0 ps | +8.5 ps (FF), +16.9 ps (SS) | `final-lane` stage report on cb26aa2 |
 | Router and antenna violations, lane | 0 | 0 and 0 | `final-lane` final check on cb26aa2 |
 | Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +3.6 ps, hold +8.8 ps, 52.8 mW; its bench ran the nine lane runs listed before the three new ones | whole run on the final lane of cb26aa2, `runs/wsu_lane_signoff.rst`, `runs/signoff.csv` |
-| Top whole sign-off run | SIGNOFF PASS | not finished; the run started at 00:51 UTC on 2026-12-27 had passed lock, size, structure, design, placement, crossings, equiv, rtl and grid when it was read | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
+| Top whole sign-off run | SIGNOFF PASS | not finished; the run started at 00:51 UTC on 2026-12-27 had passed lock, size, structure, design, placement, crossings, equiv, rtl, grid and coverage when it was read | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
 | Top sign-off timing | 0 ps | setup -25.0 ps at SS in func and mbist (498 endpoints each, `sbus_in_data` into bus stage 1, 4,587 ps in all), +82.2 ps at TT and +101.1 ps at FF; shift and capture +227.7 ps at SS; hold met in every mode and corner, +2.0 ps at worst (shift, FF) | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
 | Top electrical | pass | slew: 2 pins over the 320 ps limit at SS (`_073672_/A` 508.3 ps, `_073685_/A` 331.1 ps) and 1 at TT and FF, in every mode; the check's other items had not reported | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
 | Core clock, top, setup after routing | 714 ps | +6.3 ps (SS), +77.6 ps (FF); +1.5 ps after the routed repair, before the last ECO stage | `final-top` stage report on f3c2fe1 |
