@@ -218,7 +218,8 @@ Outcomes where requests meet
      - A ``slot_start`` two cycles before ``stat_slot_done`` or later (for a
        write-back, in the cycle of ``wb_ready`` or later) finds the slot
        ended. It opens a slot of its own, and a slot that waited behind the
-       ended one is dropped with one ``stat_overrun`` pulse.
+       ended one is dropped with one ``stat_overrun`` pulse, in whose cycle
+       ``stat_waiting`` is still high.
    * - ``slot_start`` while a slot has not loaded its state (capturing,
        without its restore, or preparing after a wait)
      - That slot is dropped with one ``stat_overrun`` pulse, and the new slot
