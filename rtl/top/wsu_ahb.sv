@@ -353,10 +353,13 @@ module wsu_ahb
         command_index <= hwdata[15:8];
       end
 
-      // A new command clears done, since it sets busy.
-      if (done_event) begin
+      // A command write taken in the cycle that ends the command before it
+      // clears done, since it sets busy again.
+      if (command_write) begin
+        status_done <= 1'b0;
+      end else if (done_event) begin
         status_done <= 1'b1;
-      end else if (command_write || (write_phase && is_status && hwdata[2])) begin
+      end else if (write_phase && is_status && hwdata[2]) begin
         status_done <= 1'b0;
       end
 
