@@ -62,3 +62,13 @@ set_max_delay 6000 -from [get_ports {scan_in* scan_en test_mode}]
 # nearest edges. That path gets the functional modes' bound of one core period without clock latency, so the
 # layout keeps what func and mbist check. Its hold check stays, as it is timed in shift.
 set_max_delay 714 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks tck]
+
+# CORE RESET TO THE LANES IN THE FLOW
+# The lane's timing view folds the lane's clock insertion into the setup arc of its rst_n pin (about -290 ps at
+# SS), which the reset's bound without clock latency does not allow for when the top is timed flat. The arc is
+# disabled here and the lane pin gets the bound less the lane's own path to its first synchronizer stage
+# (about 80 ps at SS, with uncertainty and setup) and a margin of 36 ps, so that the flow sizes the reset's
+# repeaters for the flat path.
+set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+set_disable_timing -from clk -to rst_n $lanes
+set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins -of_objects $lanes -filter "name == rst_n"]
