@@ -69,6 +69,13 @@ set delays [lsort -real $delays]
 puts [format "useful skew: %d registers in %d groups clocked later through %d buffers, by %.1f to %.1f ps (median %.1f)" \
   $registers [dict size $groups] $index [lindex $delays 0] [lindex $delays end] [lindex $delays [expr {[llength $delays] / 2}]]]
 
+# The port budgets count from the registers' mean clock arrival, which the chains move later, so the
+# constraints are read again before the repair. Left at the earlier mean, the soft-bit bus inputs read
+# 25 ps worse at sign-off than in the flow.
+read_sdc $::env(FLOW_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose
