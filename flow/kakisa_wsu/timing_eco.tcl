@@ -337,10 +337,50 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   }
   # SLEW
   # A pin whose transition at the slow corner is over ECO_SLEW_FRACTION of the library's limit gets a
-  # buffer from ECO_SLEW_BUFFER in front of it, placed halfway between the net's driver and the pin; the
-  # net's other loads keep the old driver. The routed repair leaves such pins on long wires that its
-  # largest driver cannot bring under the limit (rebuffer288/A: a BUFx24 driving 214 um of wire for a
-  # 76 um span, 366 ps at SS).
+  # buffer from ECO_SLEW_BUFFER in front of it, placed on the line from the net's driver to the pin as near
+  # halfway as a row allows; the net's other loads keep the old driver. The routed repair leaves such pins
+  # on long wires that its largest driver cannot bring under the limit (rebuffer288/A: a BUFx24 driving
+  # 214 um of wire for a 76 um span, 366 ps at SS). Across the library's macro row halfway lies over a
+  # macro or in a gap without rows, where legalizing took the buffer far off the wire.
+  set rows {}
+  foreach row [$block getRows] {
+    lappend rows [$row getBBox]
+  }
+  set macros {}
+  set halo [expr {round(5 * [$block getDbUnitsPerMicron])}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    }
+  }
+  proc repeater_site {x0 y0 x1 y1} {
+    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
+      set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
+      set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
+      set on_row 0
+      foreach box $::rows {
+        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+          set on_row 1
+          break
+        }
+      }
+      if {!$on_row} continue
+      set clear 1
+      foreach box $::macros {
+        lassign $box xmin ymin xmax ymax
+        if {$x >= $xmin && $x < $xmax && $y >= $ymin && $y < $ymax} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return [list $x $y]
+      }
+    }
+    error "timing eco: no row clear of the macros between ($x0, $y0) and ($x1, $y1)"
+  }
   set repeaters 0
   if {[llength $::env(ECO_SLEW_BUFFER)]} {
     foreach {name slew limit} [slew_pins slow [expr {$::env(ECO_SLEW_FRACTION) * $::env(ECO_SLEW_LIMIT)}]] {
@@ -376,7 +416,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       if {$buffer eq "NULL" || ![string match ${buffer_name}* [$buffer getName]]} {
         error "timing eco: no buffer $buffer_name before $name"
       }
-      $buffer setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+      $buffer setLocation {*}[repeater_site $x0 $y0 $x1 $y1]
       $buffer setPlacementStatus PLACED
       lappend edited_insts [$buffer getName]
       lappend edited_nets [$old_net getName]
