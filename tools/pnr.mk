@@ -240,16 +240,17 @@ TOP_FILL_CELLS = $(foreach vt,L R SL,$(addsuffix $(vt),FILLERxp5_ASAP7_75t_ FILL
 # trial that inserted them left pins open beside the die's edges, or moved the slack by up to 30 ps
 # once all signal nets were routed again; placed 5 or 10 um inward of the register, 3 to 6 of them still
 # left 1,056 to 1,634 nets in violation, and the full route again setup -35 ps and 31 slew pins.
-# Repeaters stay out too. The step can put a buffer halfway along each wire whose load pin reads over
-# TOP_ECO_SLEW_FRACTION of the 320 ps limit, but halfway mostly lies over a macro, and on the tops of
-# cb26aa2 and 038a441 the 301 and 174 buffers left 92 and 351 nets in violation. The full route that
-# followed took setup from -106.2 to -208.0 ps and from +1.5 to -174.0 ps, with 40 and 66 pins still over
-# the limit. Without them the top of 038a441 ends with 2 pins over it at SS.
+# Repeaters go in only before pins over the 320 ps limit itself. At 90% of it, halfway mostly lay over a
+# macro, and on the tops of cb26aa2 and 038a441 the 301 and 174 buffers left 92 and 351 nets in violation;
+# the full route that followed took setup from -106.2 to -208.0 ps and from +1.5 to -174.0 ps. Without
+# repeaters the top of f3c2fe1 ended with 2 pins over the limit at SS (190 over 288 ps, 62 over 304 ps),
+# each on a wire of about 300 um that crosses the library's macro row. A repeater now stands on a row
+# clear of the macros, on the line from driver to pin.
 TOP_ECO_HOLD_MARGIN ?= 2.5
 TOP_ECO_SETUP_MARGIN ?= 6
 TOP_ECO_DELAY_CELLS ?=
-TOP_ECO_SLEW_BUFFER ?=
-TOP_ECO_SLEW_FRACTION ?= 0.9
+TOP_ECO_SLEW_BUFFER ?= BUFx6f_ASAP7_75t_SL
+TOP_ECO_SLEW_FRACTION ?= 1.0
 
 $(TOP_OUT)/routed.def: $(TOP_OUT)/results/5_3_fillcell.odb flow/kakisa_wsu/route_eco.tcl tools/pnr_timing_eco.tcl \
   flow/kakisa_wsu/timing_eco.tcl flow/kakisa_wsu/port_buffers.tcl flow/kakisa_wsu/scan_domains.sdc \
