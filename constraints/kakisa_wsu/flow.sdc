@@ -69,6 +69,9 @@ set_max_delay 714 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks 
 # disabled here and the lane pin gets the bound less the lane's own path to its first synchronizer stage
 # (about 80 ps at SS, with uncertainty and setup) and a margin of 36 ps, so that the flow sizes the reset's
 # repeaters for the flat path.
+# A session that reads the lanes' netlists has no such arc and times the path flat, so it is left alone.
 set lanes [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
-set_disable_timing -from clk -to rst_n $lanes
-set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins -of_objects $lanes -filter "name == rst_n"]
+if {![get_property [lindex $lanes 0] is_hierarchical]} {
+  set_disable_timing -from clk -to rst_n $lanes
+  set_max_delay 600 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins -of_objects $lanes -filter "name == rst_n"]
+}
