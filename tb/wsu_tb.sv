@@ -2396,6 +2396,211 @@ module wsu_tb;
     end
   endtask
 
+  // CMD WRITES RETRIED ACROSS THE END OF A COMMAND
+  // Each op is started with IRQ_ENABLE[0] set, and the next op of the table
+  // is written to CMD with a STATUS read behind each write, back to back,
+  // until a write is taken. The first of these writes follows the first
+  // command after 0 to 4 idle cycles, and in rounds 5 to 9 a write right
+  // behind the first command is refused before them. The taken write thus
+  // lands at each spacing from the cycle in which busy falls. The read behind
+  // it must show busy alone, irq must stay low until the new command ends,
+  // and done must then set as busy falls.
+
+  // Sampled at the falling edge of hclk while irq_watch is set. With done
+  // cleared before the first command, irq rises two cycles after that
+  // command's done event and stays high until the cycle after the taken write
+  // clears done. Its run at the end of the taken write therefore counts the
+  // cycles by which the write trailed the end of the command, and a run of 0
+  // means that the write was taken in the cycle in which busy fell.
+  logic irq_watch = 1'b0;
+  logic command_phase = 1'b0;      // the data phase in progress writes CMD
+  int irq_run = 0;                 // falling edges with irq high, up to the last one
+  int taken_lag = -1;              // irq_run at the end of the last CMD write answered OKAY
+  int taken_cycles = 0;            // falling edges since that write ended
+  int taken_irq_rise = -1;         // first of them with irq high
+  logic taken_irq_fell = 1'b0;     // irq low again after that
+
+  always @(negedge hclk) begin
+    if (irq_watch) begin
+      if (irq !== 1'b0 && taken_irq_rise < 0)
+        taken_irq_rise = taken_cycles;
+      else if (irq === 1'b0 && taken_irq_rise >= 0)
+        taken_irq_fell = 1'b1;
+      taken_cycles++;
+      irq_run = (irq === 1'b0) ? 0 : irq_run + 1;
+      if (hreadyout) begin
+        if (command_phase && !hresp) begin
+          taken_lag = irq_run;
+          taken_cycles = 0;
+          taken_irq_rise = -1;
+          taken_irq_fell = 1'b0;
+        end
+        command_phase = hsel && htrans[1] && hwrite && haddr == REG_CMD;
+      end
+    end
+  end
+
+  task automatic run_cmd_retry();
+    logic [STATE_BITS-1:0] pattern;
+    logic [STATE_BITS-1:0] staged;
+    logic [STATE_BITS-1:0] state;
+    logic [31:0] row = 32'h2120_1F1E;
+    logic [31:0] staged_row;
+    logic [31:0] status;
+    logic [31:0] word;
+    logic [31:0] first_word;
+    logic [31:0] retried_word;
+    logic [2:0] first;
+    logic [2:0] retried;
+    logic [2:0] result_op;
+    logic error;
+    logic read_error;
+    logic idle_seen;
+    logic behind;
+    int gap;
+    int tries;
+    int polls;
+    int quiet;
+    int landed;
+    string lags;
+    string where;
+
+    power_up();
+    default_configuration();
+    lane_enables = 4'h0;
+    write_configuration();
+    pattern = random_state();
+    library_write(8'd33, pattern);
+    schedule_write(8'd12, row);
+    ahb.write_ok(REG_IRQ_ENABLE, 32'h1);
+    irq_watch = 1'b1;
+
+    for (int op = 0; op < 6; op++) begin
+      first = 3'(op);
+      retried = 3'((op + 1) % 6);
+      first_word = {16'h0, ((first < 2) ? 8'd33 : (first < 4) ? 8'd12 : 8'd9), 5'h0, first};
+      retried_word = {16'h0, ((retried < 2) ? 8'd33 : (retried < 4) ? 8'd12 : 8'd9), 5'h0, retried};
+      landed = 0;
+      lags = "";
+
+      for (int round = 0; round < 10; round++) begin
+        behind = round >= 5;
+        gap = round % 5;
+        where = $sformatf("op %0d after op %0d, gap %0d%s", retried, first, gap, behind ? " behind a refused write" : "");
+
+        // Fresh data for the write of the two
+        if (first == OP_LIBRARY_WRITE || retried == OP_LIBRARY_WRITE) begin
+          staged = random_state();
+          stage_state(staged);
+        end else if (first == OP_SCHEDULE_WRITE || retried == OP_SCHEDULE_WRITE) begin
+          staged_row = $urandom;
+          ahb.write_ok(REG_STAGE, staged_row);
+        end
+
+        ahb.write_ok(REG_STATUS, 32'h1 << STATUS_DONE);
+
+        // First command, in the second round with the next right behind it
+        ahb.pipeline_step(1'b1, 1'b1, REG_CMD, '0, word, error);
+        ahb.pipeline_step(behind || gap == 0, 1'b1, REG_CMD, first_word, word, error);
+        check(!error, $sformatf("%s: first CMD write refused", where));
+        taken_lag = -1;
+        if (behind) begin
+          ahb.pipeline_step(gap == 0, 1'b1, REG_CMD, retried_word, word, error);
+          check(error, $sformatf("%s: CMD write right behind the first was taken", where));
+        end
+        if (gap > 0) begin
+          repeat (gap - 1)
+            ahb.pipeline_step(1'b0, 1'b0, REG_CMD, '0, word, error);
+          ahb.pipeline_step(1'b1, 1'b1, REG_CMD, '0, word, error);
+        end
+
+        // CMD write and STATUS read back to back until a write is taken. A
+        // refused write's read shows busy alone or done alone, and after a
+        // read without busy the next write must be taken.
+        tries = 0;
+        idle_seen = 1'b0;
+        do begin
+          ahb.pipeline_step(1'b1, 1'b0, REG_STATUS, retried_word, word, error);
+          tries++;
+          ahb.pipeline_step(error && tries < 100, 1'b1, REG_CMD, '0, status, read_error);
+          check(!read_error, $sformatf("%s: STATUS read behind a CMD write got ERROR", where));
+          if (error) begin
+            check(!idle_seen, $sformatf("%s: CMD write refused after STATUS read busy clear", where));
+            check(status[3:0] == 4'h1 || status[3:0] == 4'h4,
+                  $sformatf("%s: STATUS %h behind a refused CMD write", where, status));
+            idle_seen = !status[STATUS_BUSY];
+          end
+        end while (error && tries < 100);
+        check(!error, $sformatf("%s: no CMD write taken in %0d tries", where, tries));
+        check(taken_lag >= 0, $sformatf("%s: the taken CMD write was not seen on the bus", where));
+        check(status[3:0] == 4'h1, $sformatf("%s: STATUS %h in the read behind the taken CMD write", where, status));
+        if (taken_lag == 0)
+          landed++;
+        if (round == 5)
+          lags = {lags, ", and behind a refused write"};
+        lags = {lags, $sformatf(" %0d", taken_lag)};
+
+        // Busy alone until the retried command ends, then done alone
+        quiet = taken_cycles;
+        polls = 0;
+        do begin
+          ahb.read_ok(REG_STATUS, status);
+          polls++;
+          if (status[STATUS_BUSY]) begin
+            check(status[3:0] == 4'h1, $sformatf("%s: STATUS %h while the retried command runs", where, status));
+            quiet = taken_cycles;
+          end
+        end while (status[STATUS_BUSY] && polls < 3000);
+        check(status[3:0] == 4'h4, $sformatf("%s: STATUS %h after %0d reads", where, status, polls));
+
+        // irq low from the end of the taken write through the cycle after
+        // the last read that showed busy, and high by the cycle after the
+        // read that showed done
+        @(negedge hclk);
+        #(DRIVE_DELAY);
+        if (taken_irq_rise < 0)
+          bench_error($sformatf("%s: irq still low after done set", where));
+        else if (taken_irq_rise <= quiet)
+          bench_error($sformatf("%s: irq high in cycle %0d after the taken CMD write, before the command ended", where,
+                                taken_irq_rise + 1));
+        check(!taken_irq_fell, $sformatf("%s: irq fell again while done was set", where));
+
+        // Results against the bench's copies of source 33 and row 12
+        result_op = (retried == OP_LIBRARY_WRITE || retried == OP_SCHEDULE_WRITE || retried == OP_COMMIT) ?
+                    first : retried;
+        case (result_op)
+          OP_LIBRARY_READ: begin
+            read_back(state);
+            check(state == pattern, $sformatf("%s: read-back differs from source 33", where));
+          end
+          OP_SCHEDULE_READ: begin
+            ahb.read_ok(REG_RDATA, word);
+            check(word == row, $sformatf("%s: RDATA0 %h, row 12 holds %h", where, word, row));
+          end
+          OP_SNAPSHOT: begin
+            ahb.read_ok(REG_RDATA, word);
+            check(word[11:0] == 12'h0, $sformatf("%s: lanes not disabled and idle (RDATA0 %h)", where, word));
+          end
+          default: begin
+          end
+        endcase
+        if (first == OP_LIBRARY_WRITE || retried == OP_LIBRARY_WRITE)
+          pattern = staged;
+        else if (first == OP_SCHEDULE_WRITE || retried == OP_SCHEDULE_WRITE)
+          row = staged_row;
+      end
+
+      $display("op %0d after op %0d: taken%s cycles after busy fell", retried, first, lags);
+      check(landed > 0, $sformatf("op %0d after op %0d: no write taken in the cycle in which busy fell", retried, first));
+    end
+    irq_watch = 1'b0;
+
+    library_read(8'd33, state);
+    check(state == pattern, "source 33 differs from the last library write");
+    schedule_read(8'd12, word);
+    check(word == row, $sformatf("row 12 reads %h, last written %h", word, row));
+  endtask
+
   // TESTS
   // +test takes one name or several joined by commas. Each test starts from
   // its own power-up, and the verdict covers them all.
@@ -2417,6 +2622,7 @@ module wsu_tb;
       "reschedule": run_reschedule();
       "mbist_refusal": run_mbist_refusal();
       "status_poll": run_status_poll();
+      "cmd_retry": run_cmd_retry();
       default: bench_error($sformatf("unknown test %s", name));
     endcase
   endtask

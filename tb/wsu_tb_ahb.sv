@@ -151,6 +151,37 @@ module wsu_tb_ahb
     end
   endtask
 
+  // One cycle or more of a pipelined master: the next address phase, or IDLE
+  // when next is clear, is driven beside the write data of the transfer in
+  // its data phase, and that transfer's response is returned once hreadyout
+  // is high. The caller starts at an edge and keeps track of the phases.
+  task automatic pipeline_step(input logic next, input logic next_write, input logic [15:0] next_address,
+                               input logic [31:0] write_data, output logic [31:0] read_data, output logic error);
+    logic ready_seen;
+    int waits;
+
+    #(DRIVE_DELAY);
+    hsel = next;
+    haddr = next_address;
+    htrans = next ? NONSEQ : IDLE;
+    hwrite = next && next_write;
+    hsize = 3'd2;
+    hwdata = write_data;
+    waits = 0;
+    do begin
+      @(negedge hclk);
+      ready_seen = hreadyout;
+      read_data = hrdata;
+      error = hresp;
+      @(posedge hclk);
+      waits++;
+      if (waits > wait_limit) begin
+        bench_error("AHB pipelined step stalled");
+        break;
+      end
+    end while (!ready_seen);
+  endtask
+
   // An IDLE or BUSY transfer to the unit: OKAY with no wait state, so
   // hreadyout stays high and hresp low in the following cycle
   task automatic idle_transfer(input logic [1:0] kind, input logic write, input logic [15:0] address,
