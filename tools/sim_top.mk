@@ -13,7 +13,7 @@ SIM_TOP_FILES := -f tb/wsu.f tb/wsu_tb_icg_model.sv
 # the bench without them.
 SIM_TOP_PROBE := tb/wsu_tb_library_probe.sv tb/wsu_tb_config_probe.sv
 SIM_TOP_TESTS ?= workload core_reset fabric_reset tap_reset all_resets mbist_tap mbist_ahb slots windows collide model strobes \
-  reschedule mbist_refusal status_poll
+  reschedule mbist_refusal status_poll cmd_retry
 SIM_TOP_SEED ?= 1
 SIM_TOP_PERIOD_NS ?= 0.714
 
