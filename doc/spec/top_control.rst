@@ -577,6 +577,11 @@ The top testbench covers these rules:
    * - ``STATUS.done`` never reads set while ``STATUS.busy`` does
      - Every STATUS read of every run, and each op polled back to back
        with a CFG write and an RDATA read right after done
+   * - A ``CMD`` write accepted in the cycle in which the command before it
+       ends clears ``STATUS.done``, and ``irq`` falls at the edge that
+       completes the write
+     - CMD writes with a STATUS read behind each, back to back across the
+       end of each op, the taken write 0 to 4 cycles after busy falls
    * - A schedule write needs no commit before the next strobe uses the row
      - Schedule write to a prefetched slot in a running frame, both sources
        read back after the slot
