@@ -99,6 +99,10 @@ export USEFUL_SKEW_BUFFER = BUFx2_ASAP7_75t_R
 export USEFUL_SKEW_STEP = 30
 export USEFUL_SKEW_MAX = 120
 export USEFUL_SKEW_OUT_MARGIN = 100
+# Registers on the core clock's port paths follow the registers' mean by one step.
+export USEFUL_SKEW_PORT_INPUTS = sbus_in_* lane*_cap_valid lane*_cap_data* slot_strobe slot_index*
+export USEFUL_SKEW_PORT_OUTPUTS = sbus_out_* lane*_cap_ready
+export USEFUL_SKEW_PORT_FANOUT = 8
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_$(PRIMARY_VT_TAG)
 export CLOCK_TRUNK_STAGES = 4
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -23,6 +23,48 @@ foreach pattern $::env(USEFUL_SKEW_REGISTERS) {
   }
 }
 
+# PORT REGISTERS
+# The chains move the registers' mean clock arrival later by about one step (23.5 ps on a top with 3,191
+# chained registers), and the port budgets count from that mean. Every register on a core-clock port path
+# is clocked one step later as well, so that it keeps its place against the budgets. Left at the tree's
+# target with the budgets read from the new mean, the soft-bit bus outputs missed hold at 855 endpoints
+# after the tree.
+set chained [dict create]
+foreach key [dict keys $groups] {
+  foreach pin [dict get $groups $key] {
+    dict set chained [file dirname $pin] 1
+  }
+}
+set port_registers 0
+set ports [dict create]
+set inputs [get_ports $::env(USEFUL_SKEW_PORT_INPUTS)]
+set outputs [get_ports $::env(USEFUL_SKEW_PORT_OUTPUTS)]
+set cells [concat [get_fanout -from $inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to $outputs -startpoints_only -only_cells -flat]]
+foreach cell $cells {
+  set name [get_full_name $cell]
+  if {[dict exists $chained $name]} continue
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || ![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  dict set chained $name 1
+  dict lappend ports [[$clock_pin getNet] getName] [list [lindex [$inst getLocation] 0] $name/CLK]
+  incr port_registers
+}
+
+# A leaf net drives up to about 35 registers, and one BUFx2 before all of them took 77 ps and a slew of
+# 120 ps, so the port registers of a leaf net are taken in runs of USEFUL_SKEW_PORT_FANOUT, from west
+# to east, each behind a buffer of its own.
+set chunk $::env(USEFUL_SKEW_PORT_FANOUT)
+foreach net_name [dict keys $ports] {
+  set pins [lmap entry [lsort -integer -index 0 [dict get $ports $net_name]] {lindex $entry 1}]
+  for {set first 0} {$first < [llength $pins]} {incr first $chunk} {
+    dict set groups [list $net_name 1 $first] [lrange $pins $first [expr {$first + $chunk - 1}]]
+  }
+}
+puts "useful skew: $port_registers port registers follow the mean by one step"
+
 set buffer_master $::env(USEFUL_SKEW_BUFFER)
 set index 0
 set registers 0
