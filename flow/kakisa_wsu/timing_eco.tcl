@@ -347,7 +347,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     lappend rows [$row getBBox]
   }
   set macros {}
-  set halo [expr {round(5 * [$block getDbUnitsPerMicron])}]
+  set halo [expr {round(2 * [$block getDbUnitsPerMicron])}]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
@@ -355,31 +355,52 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
     }
   }
-  proc repeater_site {x0 y0 x1 y1} {
-    foreach fraction {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75 0.2 0.8} {
-      set x [expr {round($x0 + $fraction * ($x1 - $x0))}]
-      set y [expr {round($y0 + $fraction * ($y1 - $y0))}]
-      set on_row 0
-      foreach box $::rows {
-        if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-          set on_row 1
-          break
-        }
-      }
-      if {!$on_row} continue
-      set clear 1
-      foreach box $::macros {
-        lassign $box xmin ymin xmax ymax
-        if {$x >= $xmin && $x < $xmax && $y >= $ymin && $y < $ymax} {
-          set clear 0
-          break
-        }
-      }
-      if {$clear} {
-        return [list $x $y]
+  proc on_free_row {x y} {
+    set on_row 0
+    foreach box $::rows {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        set on_row 1
+        break
       }
     }
-    error "timing eco: no row clear of the macros between ($x0, $y0) and ($x1, $y1)"
+    if {!$on_row} {
+      return 0
+    }
+    foreach box $::macros {
+      lassign $box xmin ymin xmax ymax
+      if {$x >= $xmin && $x < $xmax && $y >= $ymin && $y < $ymax} {
+        return 0
+      }
+    }
+    return 1
+  }
+  # Points on the line come first, nearest halfway first; then the same points moved off the line, across
+  # it, by up to 60 um, where the line runs along a macro row. An empty answer leaves the pin as it is.
+  proc repeater_site {x0 y0 x1 y1} {
+    set fractions {}
+    for {set step 0} {$step <= 9} {incr step} {
+      lappend fractions [expr {0.5 - 0.05 * $step}]
+      if {$step > 0} {
+        lappend fractions [expr {0.5 + 0.05 * $step}]
+      }
+    }
+    set units [$::block getDbUnitsPerMicron]
+    set length [expr {hypot($x1 - $x0, $y1 - $y0)}]
+    if {$length == 0} {
+      return {}
+    }
+    set normal_x [expr {-($y1 - $y0) / $length}]
+    set normal_y [expr {($x1 - $x0) / $length}]
+    foreach offset {0 5 -5 10 -10 15 -15 20 -20 25 -25 30 -30 35 -35 40 -40 45 -45 50 -50 55 -55 60 -60} {
+      foreach fraction $fractions {
+        set x [expr {round($x0 + $fraction * ($x1 - $x0) + $offset * $units * $normal_x)}]
+        set y [expr {round($y0 + $fraction * ($y1 - $y0) + $offset * $units * $normal_y)}]
+        if {[on_free_row $x $y]} {
+          return [list $x $y]
+        }
+      }
+    }
+    return {}
   }
   set repeaters 0
   if {[llength $::env(ECO_SLEW_BUFFER)]} {
@@ -403,6 +424,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       }
       lassign [$driver getLocation] x0 y0
       lassign [[$load getInst] getLocation] x1 y1
+      set site [repeater_site $x0 $y0 $x1 $y1]
+      if {![llength $site]} {
+        puts [format "timing eco: %s at %.1f ps, no free row within 60 um of the line from %s, left as it is" \
+          $name $slew [$driver getName]]
+        continue
+      }
       set buffer_name eco_slew_$index
       incr index
       insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -load_pins [list $pin] \
@@ -416,7 +443,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
       if {$buffer eq "NULL" || ![string match ${buffer_name}* [$buffer getName]]} {
         error "timing eco: no buffer $buffer_name before $name"
       }
-      $buffer setLocation {*}[repeater_site $x0 $y0 $x1 $y1]
+      $buffer setLocation {*}$site
       $buffer setPlacementStatus PLACED
       lappend edited_insts [$buffer getName]
       lappend edited_nets [$old_net getName]
