@@ -634,7 +634,15 @@ are clocked later on purpose (``flow/kakisa_wsu/cts_post.tcl``). A register
 whose outputs have more than 100 ps of setup slack gets a chain of one to
 four ``BUFx2`` buffers before its clock pin, one buffer for each 30 ps of that
 slack over 100 ps, and registers of one leaf net and one chain length share a
-chain. Setup and hold are then repaired again. This useful skew is why the
+chain.
+
+The chains move the registers' mean clock arrival about one step later, and
+the port budgets count from that mean. Every register on a port path of the
+core clock (the bus, capture and slot inputs, ``sbus_out_*`` and
+``lane*_cap_ready``) therefore gets one ``BUFx2``, in runs of at most eight
+registers of one leaf net, so that it keeps its place against the budgets.
+The constraints are then read once more, so that the budgets count from the
+new mean, and setup and hold are repaired again. This useful skew is why the
 skew through the hierarchy is over the specification's 120 ps (see the
 pending list).
 
