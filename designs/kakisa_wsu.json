@@ -96,7 +96,8 @@
       "+test=windows",
       "+test=model",
       "+test=strobes",
-      "+test=collide"
+      "+test=collide",
+      "+test=cmd_retry"
     ]
   },
   "spec": "doc/specification.rst",
