@@ -24,11 +24,10 @@ foreach pattern $::env(USEFUL_SKEW_REGISTERS) {
 }
 
 # PORT REGISTERS
-# The chains move the registers' mean clock arrival later by about one step (23.5 ps on a top with 3,191
-# chained registers), and the port budgets count from that mean. Every register on a core-clock port path
-# is clocked one step later as well, so that it keeps its place against the budgets. Left at the tree's
-# target with the budgets read from the new mean, the soft-bit bus outputs missed hold at 855 endpoints
-# after the tree.
+# The chains move the registers' mean clock arrival later by about one step, and the port budgets count
+# from that mean. Every register on a core-clock port path is clocked one step later as well, so that it
+# keeps its place against the budgets. Left at the tree's target with the budgets read from the new mean,
+# 855 endpoints missed hold after the tree, and the repair could not mend them without breaking setup.
 set chained [dict create]
 foreach key [dict keys $groups] {
   foreach pin [dict get $groups $key] {
