@@ -87,7 +87,7 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=fabric_reset,status_poll",
+      "+test=fabric_reset,status_poll,cmd_retry",
       "+test=tap_reset",
       "+test=all_resets",
       "+test=mbist_tap",
@@ -96,8 +96,7 @@
       "+test=windows",
       "+test=model",
       "+test=strobes",
-      "+test=collide",
-      "+test=cmd_retry"
+      "+test=collide"
     ]
   },
   "spec": "doc/specification.rst",
