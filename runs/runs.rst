@@ -562,3 +562,39 @@ after the stage.
      - 17,253 tracks
      - 0
      - 152,830
+   * - :doc:`kakisa_wsu_port_skew` (port registers at the tree's target, stopped)
+     - ``kakisa_wsu``
+     - tree
+     - not read
+     - not read
+     - 855 endpoints left under hold
+     - not read
+     - not routed
+     - not read
+   * - :doc:`kakisa_wsu_port_skew` (one buffer a leaf net, stopped)
+     - ``kakisa_wsu``
+     - global route
+     - -278.2
+     - -256,763
+     - not read
+     - 28,953 tracks
+     - not routed
+     - not read
+   * - :doc:`kakisa_wsu_port_skew` (output registers alone, stopped)
+     - ``kakisa_wsu``
+     - routed repair, stopped on a placement check
+     - -96.5
+     - not read
+     - -22.6
+     - 29,257 tracks
+     - 0 before the repair
+     - not read
+   * - :doc:`kakisa_wsu_port_skew` (input and output registers, kept, 546bfa0)
+     - ``kakisa_wsu``
+     - GDS
+     - -33.3
+     - -10,868
+     - -8.5
+     - 29,033 tracks
+     - 0
+     - 152,978
