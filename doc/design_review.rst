@@ -31,7 +31,7 @@ passes at the commit named in the README.
      - Spine of 130 um, write-backs merged per side so one 640-bit bus crosses
        from each side.
      - Top global route and its congestion map in runs/
-     - open: see C-1. On f3c2fe1 the global route ends with 17,253 tracks of overflow, and the routed top meets setup at SS (+6.3 ps) and hold at FF (+4.8 ps) by the flow once the prefetch buffers' data registers and the host read registers are clocked later on purpose (``kakisa_wsu_spine_count``, ``kakisa_wsu_spine_closure``, ``kakisa_wsu_useful_skew``)
+     - open: see C-1. On 546bfa0 the global route ends with 29,033 tracks of overflow, and the routed top misses setup at SS (-33.3 ps) and hold at FF (-8.5 ps) by the flow, on the soft-bit bus inputs, once the port budgets count from the registers' mean after the useful skew (``kakisa_wsu_spine_count``, ``kakisa_wsu_spine_closure``, ``kakisa_wsu_useful_skew``, ``kakisa_wsu_port_skew``)
    * - DR-2
      - Timing the three test clocks together in capture needs about 140 ps of
        hold on each of 640 staging bits at FF, far beyond the 7% buffer budget.
@@ -393,12 +393,13 @@ passes at the commit named in the README.
        scan chains walked by nearest neighbour, and ports buffered.
      - Spine count, global route, routed timing
        (``kakisa_wsu_spine_count``, ``kakisa_wsu_spine_closure``)
-     - open: on f3c2fe1 the global route ends with 17,253 tracks of
-       overflow. The routed top meets setup at SS (+6.3 ps) and hold at FF
-       (+4.8 ps) by the flow with the prefetch buffers' data registers and
-       the host read registers clocked up to about 150 ps later, which puts
-       the skew through the hierarchy at 191.3 ps against 120 ps
-       (``kakisa_wsu_useful_skew``)
+     - open: on 546bfa0 the global route ends with 29,033 tracks of
+       overflow. With the prefetch buffers' data registers and the host read
+       registers clocked up to about 140 ps later and the port budgets
+       counted from the registers' new mean, the routed top misses setup at
+       SS (-33.3 ps) and hold at FF (-8.5 ps) by the flow on the bus inputs,
+       and the skew through the hierarchy is 211.0 ps against 120 ps
+       (``kakisa_wsu_useful_skew``, ``kakisa_wsu_port_skew``)
    * - C-2
      - Scan wiring missed at both levels, and the measure counted the
        scan-enable tree.
@@ -450,12 +451,12 @@ passes at the commit named in the README.
      - The configuration wires are now short (A-3). Hold is kept positive at
        both corners in every mode within the 7% hold-buffer budget.
      - Sign-off ``electrical`` and ``slack``
-     - slew: open. The routed repair leaves pins over the limit on long
-       spine wires. The last ECO stage no longer buffers them, because its
-       repeaters broke the route (``kakisa_wsu_useful_skew``), and on
-       f3c2fe1 sign-off's timing sessions read two pins at SS (508.3 and
-       331.1 ps) and one at TT and FF. Hold is met in every mode on
-       f3c2fe1 (+2.0 ps at worst in those sessions, +2.1 ps flat at FF).
+     - slew: fixed. The last ECO stage puts a repeater before each pin over
+       the limit on a row clear of the macros, and on 546bfa0 sign-off's
+       timing sessions read no pin over it (``kakisa_wsu_port_skew``).
+       Hold: open. On 546bfa0 452 soft-bit bus inputs miss hold at FF by up
+       to 8.3 ps in every mode, where the bus inputs' window between setup
+       at SS and hold at FF holds no room for both.
        The shift miss on ``scan_in[27]`` is mended by timing the hclk and
        tck chains' scan ports against their clocks in the routed repair
    * - A-4

@@ -178,35 +178,35 @@ is:
      - FF (ps)
      - Report
    * - lane clock pins ``u_lane0/clk`` to ``u_lane3/clk``
-     - 262.8 to 263.6
-     - 194.6 to 196.0
-     - 156.3 to 157.5
-     - hand-off constraint session, ``logs/kakisa_wsu/sdc_func.log`` (the
-       top's final stage report gives the same at SS)
+     - 245.8 to 251.2
+     - 186.6 to 193.6
+     - 152.9 to 160.3
+     - hand-off constraint session, ``logs/kakisa_wsu/sdc_func.log``
    * - lane registers from the lane's own pin, mean (range)
      - 378.9 (367.5 to 391.4)
      - 276.1 (268.0 to 285.1)
      - 216.8 (207.0 to 224.2)
      - lane views (``reports/views.txt``)
    * - top registers, mean (range)
-     - 614.0 (545.9 to 632.7)
-     - 449.6 (403.5 to 470.2)
-     - 355.0 (315.7 to 375.1)
+     - 672.4 (553.3 to 794.3)
+     - 498.4 (413.1 to 582.5)
+     - 396.9 (328.1 to 463.0)
      - hand-off views, ``logs/kakisa_wsu/views_*.log``
 
-The skew of ``clk`` through the hierarchy is 191.3 ps at SS over 84,490
+The skew of ``clk`` through the hierarchy is 211.0 ps at SS over 84,490
 registers, against the specification's 120 ps, by ``check-targets-top`` on the
-final top of f3c2fe1 (``checks/clock_timing.txt``), which times the lanes flat
-and reads the arrivals without derates (580.0 to 771.3 ps). The prefetch
+final top of 546bfa0 (``checks/clock_timing.txt``), which times the lanes flat
+and reads the arrivals without derates (574.2 to 785.3 ps). The prefetch
 buffers' data registers and the host read registers are clocked up to about
-150 ps late on purpose, so that their setup paths across the library close.
-Without that useful skew, the top of cb26aa2 read 65.2 ps. The top's SRAM
-clocks hang early on the register tree on purpose and are left out of these
-figures.
+140 ps late on purpose, so that their setup paths across the library close,
+and the registers on the core clock's port paths one buffer late, so that
+they follow the registers' mean, from which the port budgets count. Without
+that useful skew, the top of cb26aa2 read 65.2 ps. The top's SRAM clocks hang
+early on the register tree on purpose and are left out of these figures.
 
 ``hclk`` and ``tck`` have small trees at the east end. With derates, the
-hand-off constraint session gives ``hclk`` 344.1 to 421.8 ps and ``tck``
-205.0 to 264.1 ps at SS (``logs/kakisa_wsu/sdc_func.log``).
+hand-off constraint session gives ``hclk`` 413.4 to 518.0 ps and ``tck``
+232.4 to 291.3 ps at SS (``logs/kakisa_wsu/sdc_func.log``).
 
 Resets
 ------

@@ -8,19 +8,21 @@ passes, and write them back to a 256-source state library. It is built in
 ASAP7 for a 1.4 GHz core clock as four identical lane partitions (`wsu_lane`)
 and a shared top (`kakisa_wsu`), with 46 SRAMs.
 
-![The routed unit of f3c2fe1: the four lanes at the corners and the spine between them, 599.640 x 399.800 um](runs/kakisa_wsu_final.png)
+![The routed unit of 546bfa0: the four lanes at the corners and the spine between them, 599.640 x 399.800 um](runs/kakisa_wsu_final.png)
 
 ## Status
 
 The lane is signed off on the repaired RTL; the top is not. The RTL is
 frozen at commit 98168b2, and since then each change has come from a report,
 a review finding or a failing test, as its commit message says. The last
-changes, 6f646ce (lane) and 57b49de (top), repair five faults at the ports:
-a schedule write now refetches the unstrobed prefetch buffers, a
-`slot_start` in the cycle in which a slot decides its load drops that slot,
-an MBIST start during a run sets `rejected`, `STATUS.done` never reads set
-with `busy`, and the lane ignores a `wb_ready` while `wb_valid` is low. Each
-has a test in the testbenches that fails on the RTL before the repair.
+changes repair faults at the ports: 6f646ce (lane) and 57b49de (top) make a
+schedule write refetch the unstrobed prefetch buffers, a `slot_start` in the
+cycle in which a slot decides its load drop that slot, an MBIST start during
+a run set `rejected`, `STATUS.done` never read set with `busy`, and the lane
+ignore a `wb_ready` while `wb_valid` is low; f4cdabb (top) makes a `CMD`
+write taken in the cycle in which the command before it completes clear
+`done`. Each has a test in the testbenches that fails on the RTL before the
+repair.
 
 - Closed: the RTL of both levels at full size, the specification, the
   reference model and the protocol models, and both testbenches, which pass
@@ -28,32 +30,26 @@ has a test in the testbenches that fails on the RTL before the repair.
   violation, meets setup (+7.2 ps) and hold (+8.5 ps) by the flow, and its
   whole sign-off run gives SIGNOFF PASS with 28 checks (setup +3.6 ps, hold
   +8.8 ps); its SLVT share, hold buffers and scan wiring (3.84%) meet their
-  targets. The top of the repaired RTL (f3c2fe1) goes to GDS with no router
-  or antenna violation and meets setup (+6.3 ps at SS) and hold (+4.8 ps at
-  FF) by the flow. It closes because the prefetch buffers' data registers and
-  the host read registers are clocked later on purpose, by up to about
-  150 ps, so that their paths across the library meet setup
-  (`runs/kakisa_wsu_useful_skew.rst`). Flat timing across the hierarchy
-  meets setup and hold on every register path, every port that meets top
-  logic has a buffer, and the final netlists of both levels are proved
-  equivalent to the RTL. `make signoff` runs the sign-off command on both
-  levels and every project check of the sign-off, and fails when one fails.
-- Open: The top has no finished whole sign-off run on this layout. A whole
-  run was started on it; by the time this was written it had passed lock,
-  size, structure, design, placement, crossings, equivalence, RTL, grid and
-  coverage, and its timing sessions read setup at SS -25.0 ps in func and
-  mbist on 498 soft-bit bus inputs into stage 1, whose input budget counts
-  from a prefetch buffer register that the useful skew clocks late, 2 pins
-  over the slew limit at SS (1 at TT and FF), and hold met in every mode
-  (+2.0 ps at worst). The useful skew puts the skew through the hierarchy at
-  191.3 ps against 120 ps. The asynchronous `rst_n` misses its 714 ps bound
-  into a lane's reset synchronizer by 120.3 ps in flat timing, which the
-  top's flow, timing the lane by its view, does not see. The top's own drop
-  by the project's check is 2.10% on VSS against 2.0%. Scan wiring misses at
-  the top (7.71%, of which the lane chains' wires from the east pins are
-  most), and the top's global route ends with overflow (17,253 tracks).
-  Every miss is listed in `signoff/pending`, and the review findings and
-  their status are in `doc/design_review.rst`.
+  targets. The top of f4cdabb's RTL (layout of 546bfa0) goes to GDS with no
+  router or antenna violation and no pin over the slew limit; its final
+  netlist is proved equivalent to the RTL, every port that meets top logic
+  has a buffer, `rst_n` reaches every lane in time, and the top's drop by
+  the project's check is 1.825% (limit 2.0%). `make signoff` runs the
+  sign-off command on both levels and every project check of the sign-off,
+  and fails when one fails.
+- Open: the top misses timing. The port budgets now count, in the flow as
+  at sign-off, from the registers' mean clock arrival after the useful skew
+  (`runs/kakisa_wsu_port_skew.rst`). The soft-bit bus inputs then have no
+  room between setup at SS and hold at FF: the flow ends at -33.3 ps setup
+  (SS) and -8.5 ps hold (FF), and sign-off's timing sessions read setup
+  -39.7 ps at SS in func and mbist (1,305 bus and capture inputs) and hold
+  -8.3 ps at FF in every mode (452 bus inputs). Flat timing reads -50.6 ps
+  and -22.9 ps. The useful skew puts the skew through the hierarchy at
+  211.0 ps against 120 ps, hold buffers are 7.15% of cell area against 7%,
+  and scan wiring misses at the top (7.60%). The whole sign-off run on this
+  layout had not finished at landing. Every miss is listed in
+  `signoff/pending`, and the review findings and their status are in
+  `doc/design_review.rst`.
 
 ## Targets and measured results
 
@@ -61,14 +57,13 @@ The lane's flow figures come from its local build of cb26aa2 (from
 synthesis, four pinned layout threads), and its sign-off figures from its
 whole run on that layout (`runs/wsu_lane_signoff.rst`); the lane's inputs
 are unchanged since. The top's flow figures come from its local build of
-f3c2fe1 (`runs/kakisa_wsu_useful_skew.rst`), which CI's layout steps
-reproduced on bd70cea (a run stopped before its function steps ended) and on
-9dd5de2 (28 of 28 steps), and its sign-off figures from the timing sessions
-of the whole run under way on it, read before it ended
-(`runs/kakisa_wsu_useful_skew.rst`). Gate-level, drop, flat timing and
-target figures of the top come from `make signoff`'s project steps, run one
-by one on the same databases. Coverage, mutant and equivalence figures come
-from the CI run named in each row.
+546bfa0 (from synthesis of f4cdabb's RTL, the tree step and later stages run
+again for each trial, four pinned layout threads), and its sign-off figures
+from the timing sessions of a slack and electrical run on that layout
+(`runs/kakisa_wsu_port_skew.rst`). Gate-level, drop, flat timing and target
+figures of the top come from `make signoff`'s project steps, run together
+on the same databases. Coverage and mutant figures come from the CI run
+named in each row, on an earlier top bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -76,24 +71,24 @@ from the CI run named in each row.
 | Hold, lane, after routing | 0 ps | +8.5 ps (FF), +16.9 ps (SS) | `final-lane` stage report on cb26aa2 |
 | Router and antenna violations, lane | 0 | 0 and 0 | `final-lane` final check on cb26aa2 |
 | Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +3.6 ps, hold +8.8 ps, 52.8 mW; its bench ran the nine lane runs listed before the three new ones | whole run on the final lane of cb26aa2, `runs/wsu_lane_signoff.rst`, `runs/signoff.csv` |
-| Top whole sign-off run | SIGNOFF PASS | not finished; the run started at 00:51 UTC on 2026-12-27 had passed lock, size, structure, design, placement, crossings, equiv, rtl, grid and coverage when it was read | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
-| Top sign-off timing | 0 ps | setup -25.0 ps at SS in func and mbist (498 endpoints each, `sbus_in_data` into bus stage 1, 4,587 ps in all), +82.2 ps at TT and +101.1 ps at FF; shift and capture +227.7 ps at SS; hold met in every mode and corner, +2.0 ps at worst (shift, FF) | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
-| Top electrical | pass | slew: 2 pins over the 320 ps limit at SS (`_073672_/A` 508.3 ps, `_073685_/A` 331.1 ps) and 1 at TT and FF, in every mode; the check's other items had not reported | whole run on the top of f3c2fe1, read before it ended, `runs/kakisa_wsu_useful_skew.rst` |
-| Core clock, top, setup after routing | 714 ps | +6.3 ps (SS), +77.6 ps (FF); +1.5 ps after the routed repair, before the last ECO stage | `final-top` stage report on f3c2fe1 |
-| Hold, top, after routing | 0 ps | +4.8 ps (FF), +10.8 ps (SS) | `final-top` stage report on f3c2fe1 |
-| Router and antenna violations, top | 0 | 0 and 0 | `final-top` final check on f3c2fe1 |
-| Top global route overflow | 0 | 17,253 tracks | `final-top` global route on f3c2fe1 |
-| Static IR drop, top | 2.0% | by the project's `ir-top`: 1.83% VDD, 2.10% VSS (a miss, at the row ends beside the first macro gap), 0.81% and 0.82% with the lane's own drop (limit 2.4%), and its fault run fails; sign-off's `ir` had not reported on f3c2fe1 (`tool:` row) | `ir-top`, `ir-top-fault` on f3c2fe1 |
+| Top whole sign-off run | SIGNOFF PASS | not finished at landing; see the status above | whole run on the top of 546bfa0, started at 09:03 UTC on 2026-12-27, `runs/kakisa_wsu_port_skew.rst` |
+| Top sign-off timing | 0 ps | setup -39.7 ps at SS in func (1,305 endpoints: 498 bus inputs, 797 capture inputs at the lanes' pins and 10 others, 12,139 ps in all) and mbist (1,303), +84.1 ps at TT and +115.8 ps at FF; shift and capture +335.1 ps at SS; hold -8.3 ps at FF in every mode (452 bus inputs, 1,395 ps in all), +14.7 ps at SS and +9.2 ps at TT | the slack and electrical run's timing sessions on the top of 546bfa0, `runs/kakisa_wsu_port_skew.rst` |
+| Top electrical | pass | no pin over a slew, capacitance or fanout limit in any mode or corner; the port-buffer item is a `tool:` row (its stand-in below) | the slack and electrical run's timing sessions on the top of 546bfa0, `runs/kakisa_wsu_port_skew.rst` |
+| Core clock, top, setup after routing | 714 ps | -33.3 ps (SS), +107.2 ps (FF); -51.4 ps after the routed repair, before the last ECO stage | `final-top` stage report on 546bfa0 |
+| Hold, top, after routing | 0 ps | -8.5 ps (FF, 400 bus inputs under the ECO's 2.5 ps margin), +14.9 ps (SS) | `final-top` stage report on 546bfa0 |
+| Router and antenna violations, top | 0 | 0 and 0 | `final-top` final check on 546bfa0 |
+| Top global route overflow | 0 | 29,033 tracks | `final-top` global route on 546bfa0 |
+| Static IR drop, top | 2.0% | by the project's `ir-top`: 1.825% VDD, 1.769% VSS, and 0.811% and 0.822% with the lane's own drop (limit 2.4%); its fault run fails; sign-off's `ir` is a `tool:` row | `ir-top`, `ir-top-fault` on 546bfa0 |
 | Port budgets in the constraints | limits file | early sign-off passes, lane and top | CI `early-lane`, `early-top` |
 | Partition utilization | 63% | lane 64% of its core after routing (21,184 um2) | `final-lane` stage report on cb26aa2 |
 | Top channels | at most 12 um | 10.008 um | CI `check-floorplan-top` |
-| Scan chains per level | at most 600 flops, within 2% | lane 40 of 449 to 450, top 28 of 556 to 557 | `scan_chains.txt` of cb26aa2 and f3c2fe1 |
-| Core skew through the hierarchy | 120 ps | 191.3 ps by the target check (258.9 ps with derates), a miss made by the useful skew; 171.8 ps at SS and 107.9 ps at FF flat | `check-targets-top`, `flat-timing` on f3c2fe1 |
-| Flat timing across the hierarchy | 0 ps | every register path meets setup and hold in every mode (func at SS: +6.4 ps between registers, +6.5 ps across the lane boundary; hold +2.1 ps at FF); `rst_n` into `u_lane1`'s reset synchronizer misses its 714 ps bound by 120.3 ps at SS in every mode | `flat-timing` on f3c2fe1 |
-| SLVT share | at most 28% of cells | lane 7.4%, top 19.1%, after routing | `check-targets` on cb26aa2 (lane) and f3c2fe1 (top) |
-| Hold buffers | under 7% of cell area | lane 6.26%, top 6.80% | `check-targets` on cb26aa2 and f3c2fe1 |
-| Scan wiring | under 4% of signal wirelength | lane 3.84% (scan-enable tree beside it 5.43%), top 7.71% (0.92%), a miss | `check-targets` on cb26aa2 and f3c2fe1 |
-| Ports that meet top logic buffered | all | all; 2,568 lane-only ports of 2,568 buffered inside the lane | `check-port-buffers-top` on f3c2fe1 |
+| Scan chains per level | at most 600 flops, within 2% | lane 40 of 449 to 450, top 28 of 556 to 557 | `scan_chains.txt` of cb26aa2 and 546bfa0 |
+| Core skew through the hierarchy | 120 ps | 211.0 ps by the target check (279.0 ps with derates), a miss made by the useful skew; 174.5 ps at SS and 98.7 ps at FF flat | `check-targets-top`, `flat-timing` on 546bfa0 |
+| Flat timing across the hierarchy | 0 ps | setup -50.6 ps at SS in func and mbist (bus stage 3 to `sbus_out_data`, -28.2 ps between registers, -12.1 ps across the lane boundary); hold -22.9 ps at FF in every mode (`sbus_in_data` into bus stage 1); shift and capture meet setup; `rst_n` reaches every lane in time | `flat-timing` on 546bfa0 |
+| SLVT share | at most 28% of cells | lane 7.4%, top 21.0%, after routing | `check-targets` on cb26aa2 (lane) and 546bfa0 (top) |
+| Hold buffers | under 7% of cell area | lane 6.26%, top 7.15%, a miss | `check-targets` on cb26aa2 and 546bfa0 |
+| Scan wiring | under 4% of signal wirelength | lane 3.84% (scan-enable tree beside it 5.43%), top 7.60% (0.85%), a miss | `check-targets` on cb26aa2 and 546bfa0 |
+| Ports that meet top logic buffered | all | all; 2,568 lane-only ports of 2,568 buffered inside the lane | `check-port-buffers-top` on 546bfa0 |
 | Lane cells | plan 68,000, limit 136,050 | 100,978 synthesized | `synth-lane`, sign-off `size` |
 | Top cells | plan 30,000, limit 60,000 | 44,769 synthesized | `synth-top` |
 | Slot, start to last write-back | at most 2,100 cycles | 1,509 | `function-lane`, `+test=worst` |
@@ -101,11 +96,11 @@ from the CI run named in each row.
 | Overrun slots at the 2 us slot | 0 | 0 | `function-top`, `+test=workload` |
 | MBIST of 46 macros through the TAP | within 50,000 cycles | 6,078 cycles on the RTL and on the final netlists of f3c2fe1, from reset and from three random register and memory states; planted faults name macros 23 and 42 | `function-top`, `mbist-sim`, `mbist-sim-random`, `mbist-sim-fault` |
 | MBIST of 46 macros through AHB | within 50,000 cycles | 2,642 cycles on the same netlists; planted faults name macros 23 and 42 | `mbist-sim-ahb`, `mbist-sim-ahb-fault` |
-| Scan shift through every chain | all chains | 40 lane chains and 188 top chains (the lanes' through the top's pins) | `shift-sim` on the same netlists |
-| Four-state reset | no control output unknown | passes on the RTL and the final netlists of both levels | `reset-sim` on f3c2fe1 |
+| Scan shift through every chain | all chains | 40 lane chains and 188 top chains (the lanes' through the top's pins) | `shift-sim` on the final netlists of 546bfa0 |
+| Four-state reset | no control output unknown | passes on the RTL and the final netlists of both levels | `reset-sim` on 546bfa0 |
 | Coverage, lines and branches | 90% | lane 98.65% and 98.23%, top 98.09% and 97.24% | lane whole run on cb26aa2, CI `coverage-top` on 9dd5de2 |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 19 of 20 (the control survivor is equivalent, `runs/wsu_lane_signoff.rst`); top 28 of 30 and 15 of 20 | lane whole run on cb26aa2, CI `mutants-top` on 9dd5de2 |
-| Equivalence of the last netlist | proved | lane and top, final netlists | `equiv-lane` on cb26aa2, `equiv-top` on f3c2fe1 (CI on bd70cea) |
+| Equivalence of the last netlist | proved | lane and top, final netlists | `equiv-lane` on cb26aa2, `equiv-top` on 546bfa0 |
 
 ## Building and testing
 
