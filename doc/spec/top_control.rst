@@ -581,7 +581,10 @@ The top testbench covers these rules:
        ends clears ``STATUS.done``, and ``irq`` falls at the edge that
        completes the write
      - CMD writes with a STATUS read behind each, back to back across the
-       end of each op, the taken write 0 to 4 cycles after busy falls
+       end of each op, the taken write 0 to 4 cycles after busy falls. Each
+       op is followed by the next op of the table, and a snapshot, which
+       ends four cycles after its write, is met in the cycle busy falls only
+       by a write that was not refused before
    * - A schedule write needs no commit before the next strobe uses the row
      - Schedule write to a prefetched slot in a running frame, both sources
        read back after the slot
