@@ -94,7 +94,7 @@ named in each row, on an earlier top bench.
 | Slot, start to last write-back | at most 2,100 cycles | 1,509 | `function-lane`, `+test=worst` |
 | Capture samples per cycle, worst lane | at least 20 | 20 | `function-top`, `+test=workload` |
 | Overrun slots at the 2 us slot | 0 | 0 | `function-top`, `+test=workload` |
-| MBIST of 46 macros through the TAP | within 50,000 cycles | 6,078 cycles on the RTL and on the final netlists of f3c2fe1, from reset and from three random register and memory states; planted faults name macros 23 and 42 | `function-top`, `mbist-sim`, `mbist-sim-random`, `mbist-sim-fault` |
+| MBIST of 46 macros through the TAP | within 50,000 cycles | 6,078 cycles on the RTL and on the final netlists of 546bfa0, from reset and from three random register and memory states; planted faults name macros 23 and 42 | `function-top`, `mbist-sim`, `mbist-sim-random`, `mbist-sim-fault` |
 | MBIST of 46 macros through AHB | within 50,000 cycles | 2,642 cycles on the same netlists; planted faults name macros 23 and 42 | `mbist-sim-ahb`, `mbist-sim-ahb-fault` |
 | Scan shift through every chain | all chains | 40 lane chains and 188 top chains (the lanes' through the top's pins) | `shift-sim` on the final netlists of 546bfa0 |
 | Four-state reset | no control output unknown | passes on the RTL and the final netlists of both levels | `reset-sim` on 546bfa0 |
