@@ -47,7 +47,13 @@ repair.
   and -22.9 ps. The useful skew puts the skew through the hierarchy at
   211.0 ps against 120 ps, hold buffers are 7.15% of cell area against 7%,
   and scan wiring misses at the top (7.60%). The whole sign-off run on this
-  layout had not finished at landing. Every miss is listed in
+  layout had not finished at landing: it had passed lock, size, structure,
+  design, placement, crossings, RTL, grid and equivalence, and slack,
+  electrical, drop, DRC, LVS, clocks, the constraint audits, the bench and
+  the mutants had not reported. The project's target check reads a clock-pin
+  slew of 131.1 ps at SS at a useful-skew register, over the 60 ps at TT that
+  sign-off's clock check allows, so that check is expected to fail there.
+  CI on f5ed839 reproduced the top's flow figures exactly. Every miss is listed in
   `signoff/pending`, and the review findings and their status are in
   `doc/design_review.rst`.
 
@@ -71,7 +77,7 @@ named in each row, on an earlier top bench.
 | Hold, lane, after routing | 0 ps | +8.5 ps (FF), +16.9 ps (SS) | `final-lane` stage report on cb26aa2 |
 | Router and antenna violations, lane | 0 | 0 and 0 | `final-lane` final check on cb26aa2 |
 | Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +3.6 ps, hold +8.8 ps, 52.8 mW; its bench ran the nine lane runs listed before the three new ones | whole run on the final lane of cb26aa2, `runs/wsu_lane_signoff.rst`, `runs/signoff.csv` |
-| Top whole sign-off run | SIGNOFF PASS | not finished at landing; see the status above | whole run on the top of 546bfa0, started at 09:03 UTC on 2026-12-27, `runs/kakisa_wsu_port_skew.rst` |
+| Top whole sign-off run | SIGNOFF PASS | not finished at landing; by 10:50 UTC it had passed lock, size, structure, design, placement, crossings, rtl, grid and equiv, and the other checks had not reported | whole run on the top of 546bfa0, started at 09:03 UTC on 2026-12-27, `runs/kakisa_wsu_port_skew.rst` |
 | Top sign-off timing | 0 ps | setup -39.7 ps at SS in func (1,305 endpoints: 498 bus inputs, 797 capture inputs at the lanes' pins and 10 others, 12,139 ps in all) and mbist (1,303), +84.1 ps at TT and +115.8 ps at FF; shift and capture +335.1 ps at SS; hold -8.3 ps at FF in every mode (452 bus inputs, 1,395 ps in all), +14.7 ps at SS and +9.2 ps at TT | the slack and electrical run's timing sessions on the top of 546bfa0, `runs/kakisa_wsu_port_skew.rst` |
 | Top electrical | pass | no pin over a slew, capacitance or fanout limit in any mode or corner; the port-buffer item is a `tool:` row (its stand-in below) | the slack and electrical run's timing sessions on the top of 546bfa0, `runs/kakisa_wsu_port_skew.rst` |
 | Core clock, top, setup after routing | 714 ps | -33.3 ps (SS), +107.2 ps (FF); -51.4 ps after the routed repair, before the last ECO stage | `final-top` stage report on 546bfa0 |
@@ -98,7 +104,7 @@ named in each row, on an earlier top bench.
 | MBIST of 46 macros through AHB | within 50,000 cycles | 2,642 cycles on the same netlists; planted faults name macros 23 and 42 | `mbist-sim-ahb`, `mbist-sim-ahb-fault` |
 | Scan shift through every chain | all chains | 40 lane chains and 188 top chains (the lanes' through the top's pins) | `shift-sim` on the final netlists of 546bfa0 |
 | Four-state reset | no control output unknown | passes on the RTL and the final netlists of both levels | `reset-sim` on 546bfa0 |
-| Coverage, lines and branches | 90% | lane 98.65% and 98.23%, top 98.09% and 97.24% | lane whole run on cb26aa2, CI `coverage-top` on 9dd5de2 |
+| Coverage, lines and branches | 90% | lane 98.65% and 98.23%, top 98.09% and 97.24% | lane whole run on cb26aa2, CI `coverage-top` on 9dd5de2 and again on f5ed839 with the retried CMD write test in the bench |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 19 of 20 (the control survivor is equivalent, `runs/wsu_lane_signoff.rst`); top 28 of 30 and 15 of 20 | lane whole run on cb26aa2, CI `mutants-top` on 9dd5de2 |
 | Equivalence of the last netlist | proved | lane and top, final netlists | `equiv-lane` on cb26aa2, `equiv-top` on 546bfa0 |
 
