@@ -153,8 +153,15 @@ No pin is over a slew, capacitance or fanout limit at any corner. The pending
 list gives these rows.
 
 A whole run (``signoff run signoff/kakisa_wsu.toml -j 8 --record``) started
-at 09:00 UTC on 2026-12-27, after the pending list of e449d5d; what it had
-reported when this record was written is in the README.
+at 09:00 UTC on 2026-12-27 failed the design check at once, on 13 bench runs
+against at most 12, and was stopped. With the new bench test joined to a
+group (f5ed839) a second whole run started at 09:03. By 10:50 it had passed
+lock, size, structure, design, placement, crossings, rtl, grid and equiv; the
+other checks had not reported when this record was written.
+
+CI on f5ed839 (clean clone, empty home) built the same top: the same useful
+skew line, 29,033 tracks of overflow and the same final figures (-33.3 and
++107.2 ps setup, +14.9 and -8.5 ps hold).
 
 Project checks
 --------------

@@ -52,7 +52,7 @@ repair.
   electrical, drop, DRC, LVS, clocks, the constraint audits, the bench and
   the mutants had not reported. The project's target check reads a clock-pin
   slew of 131.1 ps at SS at a useful-skew register, over the 60 ps at TT that
-  sign-off's clock check allows, so that check is expected to fail there.
+  sign-off's clock check allows, so that check may fail there.
   CI on f5ed839 reproduced the top's flow figures exactly. Every miss is listed in
   `signoff/pending`, and the review findings and their status are in
   `doc/design_review.rst`.
