@@ -155,10 +155,10 @@ list gives these rows.
 A whole run (``signoff run signoff/kakisa_wsu.toml -j 8 --record``) started
 at 09:00 UTC on 2026-12-27 failed the design check at once, on 13 bench runs
 against at most 12, and was stopped. With the new bench test joined to a
-group (f5ed839) a second whole run started at 09:03. By 11:19 it had passed
-lock, size, structure, design, placement, crossings, rtl, grid, equiv and
-bench (17 of 17); the other checks had not reported when this record was
-written.
+group (f5ed839) a second whole run started at 09:03. By 11:26 it had passed
+lock, size, structure, design, placement, crossings, rtl, grid, equiv, bench
+(17 of 17), coverage and power; the other checks had not reported when this
+record was written.
 
 CI on f5ed839 (clean clone, empty home) built the same top: the same useful
 skew line, 29,033 tracks of overflow and the same final figures (-33.3 and

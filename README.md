@@ -48,9 +48,9 @@ repair.
   211.0 ps against 120 ps, hold buffers are 7.15% of cell area against 7%,
   and scan wiring misses at the top (7.60%). The whole sign-off run on this
   layout had not finished at landing: it had passed lock, size, structure,
-  design, placement, crossings, RTL, grid, equivalence and the bench, and
-  slack, electrical, drop, DRC, LVS, clocks, the constraint audits and the
-  mutants had not reported. The project's target check reads a clock-pin
+  design, placement, crossings, RTL, grid, equivalence, the bench, coverage
+  and power, and slack, electrical, drop, DRC, LVS, clocks, the constraint
+  audits and the mutants had not reported. The project's target check reads a clock-pin
   slew of 131.1 ps at SS at a useful-skew register, over the 60 ps at TT that
   sign-off's clock check allows, so that check may fail there.
   CI on f5ed839 reproduced the top's flow figures exactly. Every miss is listed in
@@ -77,7 +77,7 @@ named in each row, on an earlier top bench.
 | Hold, lane, after routing | 0 ps | +8.5 ps (FF), +16.9 ps (SS) | `final-lane` stage report on cb26aa2 |
 | Router and antenna violations, lane | 0 | 0 and 0 | `final-lane` final check on cb26aa2 |
 | Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +3.6 ps, hold +8.8 ps, 52.8 mW; its bench ran the nine lane runs listed before the three new ones | whole run on the final lane of cb26aa2, `runs/wsu_lane_signoff.rst`, `runs/signoff.csv` |
-| Top whole sign-off run | SIGNOFF PASS | not finished at landing; by 11:19 UTC it had passed lock, size, structure, design, placement, crossings, rtl, grid, equiv and bench (17 of 17, the retried CMD write test among them), and the other checks had not reported | whole run on the top of 546bfa0, started at 09:03 UTC on 2026-12-27, `runs/kakisa_wsu_port_skew.rst` |
+| Top whole sign-off run | SIGNOFF PASS | not finished at landing; by 11:26 UTC it had passed lock, size, structure, design, placement, crossings, rtl, grid, equiv, bench (17 of 17, the retried CMD write test among them), coverage and power, and the other checks had not reported | whole run on the top of 546bfa0, started at 09:03 UTC on 2026-12-27, `runs/kakisa_wsu_port_skew.rst` |
 | Top sign-off timing | 0 ps | setup -39.7 ps at SS in func (1,305 endpoints: 498 bus inputs, 797 capture inputs at the lanes' pins and 10 others, 12,139 ps in all) and mbist (1,303), +84.1 ps at TT and +115.8 ps at FF; shift and capture +335.1 ps at SS; hold -8.3 ps at FF in every mode (452 bus inputs, 1,395 ps in all), +14.7 ps at SS and +9.2 ps at TT | the slack and electrical run's timing sessions on the top of 546bfa0, `runs/kakisa_wsu_port_skew.rst` |
 | Top electrical | pass | no pin over a slew, capacitance or fanout limit in any mode or corner; the port-buffer item is a `tool:` row (its stand-in below) | the slack and electrical run's timing sessions on the top of 546bfa0, `runs/kakisa_wsu_port_skew.rst` |
 | Core clock, top, setup after routing | 714 ps | -33.3 ps (SS), +107.2 ps (FF); -51.4 ps after the routed repair, before the last ECO stage | `final-top` stage report on 546bfa0 |
