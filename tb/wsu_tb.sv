@@ -2397,14 +2397,16 @@ module wsu_tb;
   endtask
 
   // CMD WRITES RETRIED ACROSS THE END OF A COMMAND
-  // Each op is started with IRQ_ENABLE[0] set, and the next op of the table
-  // is written to CMD with a STATUS read behind each write, back to back,
-  // until a write is taken. The first of these writes follows the first
-  // command after 0 to 4 idle cycles, and in rounds 5 to 9 a write right
-  // behind the first command is refused before them. The taken write thus
-  // lands at each spacing from the cycle in which busy falls. The read behind
-  // it must show busy alone, irq must stay low until the new command ends,
-  // and done must then set as busy falls.
+  // Every pair of ops below starts its first op with IRQ_ENABLE[0] set and
+  // writes its retried op to CMD with a STATUS read behind each write, back
+  // to back, until a write is taken. The pairs are each op followed by the
+  // next of the table, and a status snapshot followed by a schedule read of
+  // row 9. The first of these writes follows the first command after 0 to 4
+  // idle cycles, and in rounds 5 to 9 a write right behind the first command
+  // is refused before them. The taken write thus lands at each spacing from
+  // the cycle in which busy falls. The read behind it must show busy alone,
+  // irq must stay low until the new command ends, and done must then set as
+  // busy falls.
 
   // Sampled at the falling edge of hclk while irq_watch is set. With done
   // cleared before the first command, irq rises two cycles after that
@@ -2444,8 +2446,14 @@ module wsu_tb;
     logic [STATE_BITS-1:0] pattern;
     logic [STATE_BITS-1:0] staged;
     logic [STATE_BITS-1:0] state;
-    logic [31:0] row = 32'h2120_1F1E;
+    logic [2:0] first_ops [7] = '{OP_LIBRARY_READ, OP_LIBRARY_WRITE, OP_SCHEDULE_READ, OP_SCHEDULE_WRITE, OP_COMMIT,
+                                  OP_SNAPSHOT, OP_SNAPSHOT};
+    logic [2:0] retried_ops [7] = '{OP_LIBRARY_WRITE, OP_SCHEDULE_READ, OP_SCHEDULE_WRITE, OP_COMMIT, OP_SNAPSHOT,
+                                    OP_LIBRARY_READ, OP_SCHEDULE_READ};
+    logic [7:0] pair_rows [7] = '{8'd12, 8'd12, 8'd12, 8'd12, 8'd12, 8'd12, 8'd9};  // schedule row of ops 2 and 3
+    logic [31:0] rows [256];                                                        // bench copy of the schedule
     logic [31:0] staged_row;
+    logic [7:0] slot;
     logic [31:0] status;
     logic [31:0] word;
     logic [31:0] first_word;
@@ -2471,15 +2479,19 @@ module wsu_tb;
     write_configuration();
     pattern = random_state();
     library_write(8'd33, pattern);
-    schedule_write(8'd12, row);
+    rows[12] = 32'h2120_1F1E;
+    rows[9] = 32'h1B1A_1918;
+    schedule_write(8'd12, rows[12]);
+    schedule_write(8'd9, rows[9]);
     ahb.write_ok(REG_IRQ_ENABLE, 32'h1);
     irq_watch = 1'b1;
 
-    for (int op = 0; op < 6; op++) begin
-      first = 3'(op);
-      retried = 3'((op + 1) % 6);
-      first_word = {16'h0, ((first < 2) ? 8'd33 : (first < 4) ? 8'd12 : 8'd9), 5'h0, first};
-      retried_word = {16'h0, ((retried < 2) ? 8'd33 : (retried < 4) ? 8'd12 : 8'd9), 5'h0, retried};
+    for (int pair = 0; pair < 7; pair++) begin
+      first = first_ops[pair];
+      retried = retried_ops[pair];
+      slot = pair_rows[pair];
+      first_word = {16'h0, ((first < 2) ? 8'd33 : (first < 4) ? slot : 8'd9), 5'h0, first};
+      retried_word = {16'h0, ((retried < 2) ? 8'd33 : (retried < 4) ? slot : 8'd9), 5'h0, retried};
       landed = 0;
       lags = "";
 
@@ -2565,7 +2577,7 @@ module wsu_tb;
                                 taken_irq_rise + 1));
         check(!taken_irq_fell, $sformatf("%s: irq fell again while done was set", where));
 
-        // Results against the bench's copies of source 33 and row 12
+        // Results against the bench's copies of source 33 and the pair's row
         result_op = (retried == OP_LIBRARY_WRITE || retried == OP_SCHEDULE_WRITE || retried == OP_COMMIT) ?
                     first : retried;
         case (result_op)
@@ -2575,7 +2587,7 @@ module wsu_tb;
           end
           OP_SCHEDULE_READ: begin
             ahb.read_ok(REG_RDATA, word);
-            check(word == row, $sformatf("%s: RDATA0 %h, row 12 holds %h", where, word, row));
+            check(word == rows[slot], $sformatf("%s: RDATA0 %h, row %0d holds %h", where, word, slot, rows[slot]));
           end
           OP_SNAPSHOT: begin
             ahb.read_ok(REG_RDATA, word);
@@ -2587,7 +2599,7 @@ module wsu_tb;
         if (first == OP_LIBRARY_WRITE || retried == OP_LIBRARY_WRITE)
           pattern = staged;
         else if (first == OP_SCHEDULE_WRITE || retried == OP_SCHEDULE_WRITE)
-          row = staged_row;
+          rows[slot] = staged_row;
       end
 
       $display("op %0d after op %0d: taken%s cycles after busy fell", retried, first, lags);
@@ -2598,7 +2610,9 @@ module wsu_tb;
     library_read(8'd33, state);
     check(state == pattern, "source 33 differs from the last library write");
     schedule_read(8'd12, word);
-    check(word == row, $sformatf("row 12 reads %h, last written %h", word, row));
+    check(word == rows[12], $sformatf("row 12 reads %h, last written %h", word, rows[12]));
+    schedule_read(8'd9, word);
+    check(word == rows[9], $sformatf("row 9 reads %h, last written %h", word, rows[9]));
   endtask
 
   // TESTS
