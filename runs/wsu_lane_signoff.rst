@@ -366,3 +366,35 @@ ST_WRITE`` into a constant in the slot-end condition. Since ``wb_ready`` now
 counts only while ``wb_valid`` is high, and ``wb_valid`` is high exactly
 while the sequencer is in ``ST_WRITE``, that mutant changes no behaviour at
 the ports, so no test can kill it.
+
+Whole run on the rebuilt lane
+-----------------------------
+
+The lane was rebuilt from a clean build folder on b5f47e0 (its inputs are
+those of cb26aa2) and reproduced the stage report exactly: setup +7.2 ps at
+SS and +182.6 ps at FF, hold +16.9 and +8.5 ps, no router violation. A whole
+run (``signoff run signoff/wsu_lane.toml -j 6 --record``, on seven pinned
+cores beside a top layout trial and a partial run of the top) started at
+14:10 UTC on 2026-12-27 and ended after 2 hours 24 minutes::
+
+    PASS  bench        15 of 15 items passed, 1458 s
+    PASS  mutants      2 of 2 items passed, 2565 s
+    PASS  exceptions   3 of 3 items passed, 8633 s
+    PASS  clocks       20 of 20 items passed, 8634 s
+    PASS  sdc          42 of 42 items passed, 8636 s
+    figures: bench_slot_cycles=1509 synth_cells=1.0098e+05 die_area_um2=33482 core_area_um2=33038 cell_area_um2=17469 wire_length_um=6.2049e+05 power_mw=52.794 period_ns=0.714 setup_slack_ns=0.003558 hold_slack_ns=0.008782 timed_endpoints=1.4963e+05 exceptions=12 excepted_endpoints=88 max_delays_ns=0.714
+    SIGNOFF PASS wsu_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its bench now ran all twelve lane runs, the three tests of the repaired port
+rules among them. The figures equal those of the run before, so
+``runs/signoff.csv`` is unchanged. The same mutants survive.
+
+The run's ``report.json`` is kept as ``runs/wsu_lane_signoff.json``, a copy of
+the file that the command wrote, and the top's configuration names it as the
+lane macro's report. The top's ``levels`` check and its power and drop then
+read this run, whose input hashes name the lane's final DEF and GDS, its
+netlist, constraints, RTL and bench, rather than whatever lies in
+``build/signoff/wsu_lane``. A partial run of the top with only ``levels``
+passed with it (16 s), and failed with a copy whose GDS hash was altered
+("no run of its own has judged this GDS"). A lane whose inputs change needs a
+new whole run and a new copy.

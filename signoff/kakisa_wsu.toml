@@ -146,6 +146,8 @@ name = "wsu_lane"
 lef = "$lane_views/wsu_lane.lef"
 gds = "build/wsu_lane/flow/final.gds"
 lib = { slow = "$lane_views/wsu_lane_slow.lib", typical = "$lane_views/wsu_lane_typ.lib", fast = "$lane_views/wsu_lane_fast.lib" }
+# The lane's whole run, kept with the repository (its inputs' hashes name the GDS and RTL that it passed)
+report = "runs/wsu_lane_signoff.json"
 
 [[macro]]
 name = "fakeram_256x128"
