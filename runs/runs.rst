@@ -598,3 +598,30 @@ after the stage.
      - 29,033 tracks
      - 0
      - 152,978
+   * - :doc:`kakisa_wsu_west_branch` (34 stages, not kept)
+     - ``kakisa_wsu``
+     - GDS
+     - -73.1
+     - -940
+     - -2.4
+     - not read
+     - 0
+     - 153,231
+   * - :doc:`kakisa_wsu_west_branch` (31 stages, stopped)
+     - ``kakisa_wsu``
+     - routed repair, last ECO stopped on shorts
+     - -78.0
+     - not read
+     - -20.7
+     - 29,835 tracks
+     - 60 shorts in the last ECO
+     - not read
+   * - :doc:`kakisa_wsu_west_branch` (32 stages, valid register on the tree, stopped)
+     - ``kakisa_wsu``
+     - routed repair
+     - -161.3
+     - not read
+     - -18.6
+     - 28,366 tracks
+     - 0 before the repair
+     - not read
