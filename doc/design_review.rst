@@ -436,8 +436,11 @@ passes at the commit named in the README.
      - passes on the layout of 5078511: 1.64% VDD, 1.53% VSS, 0.79% with
        the lane; the fault run fails at 5.57% and 7.62%. Sign-off's ``ir``
        tried again on 2588a0a reads 2.92% and 2.76% at the centre of
-       ``u_lane2`` (``tool:`` row); run while the lane's sign-off report was
-       being rewritten, it gave each lane 0 W and passed at 0.78%
+       ``u_lane2`` (``tool:`` row), and on the rebuilt top of 546bfa0 2.93%
+       and 2.77%, with each lane's power now read from the lane's whole run
+       kept in ``runs/``; run while the lane's sign-off report was being
+       rewritten, it gave each lane 0 W and passed at 0.78% (0.80% on the
+       rebuilt top)
    * - C-5
      - Review faults X-4 and X-6 were open.
      - medium
