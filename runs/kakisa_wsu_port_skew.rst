@@ -184,6 +184,36 @@ On the same final databases (``build/signoff/steps11``):
 - ports buffered 2,568 of 2,568, scan shift, four-state reset and the TAP
   MBIST run pass.
 
+Rebuild and partial runs
+------------------------
+
+A clean build folder on b5f47e0 rebuilt both levels and reproduced the flow's
+figures of this layout exactly (-33.3 and +107.2 ps setup, +14.9 and -8.5 ps
+hold), as CI on cb718d7 did again. On the rebuilt top, a partial run of
+slack, electrical, clocks and drop (own output folder, 14:45 UTC) gave::
+
+    PASS  ir           2 of 2 items passed, 4149 s
+    OPEN  electrical   24 of 25 items passed, 6695 s
+            fail port_buffers: 2568 ports meet logic with no buffer or pad between: ...
+    OPEN  slack        90 of 96 items passed, 6697 s
+            fail setup/func/SS: -0.039706 ns (at least 0), u_sbus.stage1_valid$_DFF_P_/QN to u_sbus.g_slice[7].u_stage2_gate.u_icg/ENA; 1305 of 38296 endpoints miss, by 12.14 ns in all
+            fail hold/func/FF: -0.008314 ns (at least 0), sbus_in_data[697] to u_sbus.stage1_data[697]$_DFF_P_/D; 452 of 38275 endpoints miss, by 1.395 ns in all
+
+Slack and electrical equal the earlier timing sessions to the picosecond.
+The drop passed at 0.80% and 0.82% only because the lane's own whole run was
+rewriting its report at the time, so each lane counted 0 W (its power table
+lists 0.0 for every ``u_lane*``). With the lane's report kept in ``runs/`` and
+named in the top's configuration, a partial run of the drop alone gave each
+lane 52.8 mW and read 2.93% on VDD and 2.77% on VSS at the centre of
+``u_lane2``, as before, so the ``tool:`` row stands. The clock check waits on the four
+constraint audits at SS, which were still running at 19:22 UTC (about 80
+minutes each), and had not reported at landing.
+
+A partial run of DRC, LVS and routing on the same top was started at 17:50
+beside CI's mutant run and the constraint audits, and was killed by the
+kernel for want of memory about fifteen minutes later, before any of its
+checks reported. It was not run again.
+
 What failed or went unchecked
 -----------------------------
 
@@ -195,4 +225,6 @@ What failed or went unchecked
   constraint audits and mutants had not reported.
 - The clock-pin slew of the useful-skew chains (131.1 ps at SS by the target
   check) is over the 60 ps that sign-off's clocks check allows at TT, if it
-  reads as high there; that check had not reported.
+  reads as high there, and the bus inputs' first registers lie up to
+  39.4 ps before the mean at SS, where that check bounds registers on port
+  paths; the check had not reported in either run.
