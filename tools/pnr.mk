@@ -132,7 +132,9 @@ $(LANE_OUT)/reports/route_stage.txt: $(LANE_OUT)/routed.def flow/stage_report.tc
 # FINISH OF THE LANE
 # The stock finish stage (fill, final report with extraction, GDS merge) runs
 # on the routed database, and the final DEF and GDS are copied to where
-# sign-off reads them.
+# sign-off reads them. The merge writes the time of the run into the GDS, so
+# its time fields are set to zero: a rebuild then gives the same bytes, and
+# the lane's whole run kept in runs/ names the GDS that a rebuild makes.
 .PHONY: final-lane
 final-lane: $(LANE_OUT)/final.def $(LANE_OUT)/final.gds $(LANE_OUT)/reports/final_check.txt \
   $(LANE_OUT)/reports/final_stage.txt
@@ -140,6 +142,7 @@ final-lane: $(LANE_OUT)/final.def $(LANE_OUT)/final.gds $(LANE_OUT)/reports/fina
 $(LANE_OUT)/final.def $(LANE_OUT)/final.gds &: $(LANE_OUT)/routed.def
 	$(call run_flow,wsu_lane,$(LANE_NETLIST),$(LANE_SDC),finish,6_*)
 	cp $(LANE_OUT)/results/6_final.gds $(LANE_OUT)/final.gds
+	python3 scripts/gds_fixed_time.py $(LANE_OUT)/final.gds
 	cp $(LANE_OUT)/results/6_final.def $(LANE_OUT)/final.def
 
 $(LANE_OUT)/reports/final_check.txt: $(LANE_OUT)/final.def flow/wsu_lane/final_check.tcl
@@ -300,6 +303,7 @@ final-top: $(TOP_OUT)/final.def $(TOP_OUT)/final.gds $(TOP_OUT)/reports/final_ch
 $(TOP_OUT)/final.def $(TOP_OUT)/final.gds &: $(TOP_OUT)/routed.def $(LANE_OUT)/final.gds
 	$(call run_flow,kakisa_wsu,$(TOP_NETLIST),$(TOP_SDC),finish,6_*)
 	cp $(TOP_OUT)/results/6_final.gds $(TOP_OUT)/final.gds
+	python3 scripts/gds_fixed_time.py $(TOP_OUT)/final.gds
 	cp $(TOP_OUT)/results/6_final.def $(TOP_OUT)/final.def
 
 $(TOP_OUT)/reports/final_check.txt: $(TOP_OUT)/final.def flow/wsu_lane/final_check.tcl
