@@ -398,3 +398,35 @@ netlist, constraints, RTL and bench, rather than whatever lies in
 passed with it (16 s), and failed with a copy whose GDS hash was altered
 ("no run of its own has judged this GDS"). A lane whose inputs change needs a
 new whole run and a new copy.
+
+Whole run on the lane with zeroed GDS times
+-------------------------------------------
+
+The lane of a second clean rebuild (1433a33, same inputs) had the same DEF
+and netlist as the kept run names, but another GDS hash: the GDS merge writes
+the time of the run into the library and structure headers. The top's
+whole run on that rebuild therefore found no lane run for the lane's GDS, and
+its power gave each lane 0 W (``runs/kakisa_wsu_signoff.rst``). Since
+33769ac the finish sets those time fields to zero
+(``scripts/gds_fixed_time.py``); two merges of the lane's final database,
+3.5 hours apart, then gave the same bytes (sha256 ``bba3ea90...``). The
+rebuilt lane's GDS was set so by hand with the same script, and a whole run
+(``signoff run signoff/wsu_lane.toml -j 6``, on six pinned cores beside the
+top's whole run) started at 01:46 UTC on 2026-12-28 and ended at 04:07::
+
+    PASS  lvs          7 of 7 items passed, 521 s
+    PASS  bench        15 of 15 items passed, 1030 s
+    PASS  drc          3 of 3 items passed, 2371 s
+    PASS  mutants      2 of 2 items passed, 2694 s
+    PASS  exceptions   3 of 3 items passed, 8441 s
+    PASS  clocks       20 of 20 items passed, 8442 s
+    PASS  constrained  33 of 33 items passed, 8443 s
+    PASS  sdc          42 of 42 items passed, 8460 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_slot_cycles=1509 synth_cells=1.0098e+05 die_area_um2=33482 core_area_um2=33038 cell_area_um2=17469 wire_length_um=6.2049e+05 power_mw=52.794 period_ns=0.714 setup_slack_ns=0.003558 hold_slack_ns=0.008782 timed_endpoints=1.4963e+05 exceptions=12 excepted_endpoints=88 max_delays_ns=0.714
+    SIGNOFF PASS wsu_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals the run before; ``record`` compared them with
+``runs/signoff.csv`` and passed (it wrote nothing). The same three mutants
+survive. Its report replaces ``runs/wsu_lane_signoff.json`` (29be871), and a
+partial run of the top with only ``levels`` passed with it (15 s).
