@@ -562,3 +562,110 @@ What failed, and why:
 DRC, the constraint audits, gatesim and mutants ran on the final top for
 the first time since 45487e9 and pass. After the pending row's removal the
 electrical check was not run again.
+
+Whole run on the rebuilt top of 546bfa0
+---------------------------------------
+
+A clean build folder on 1433a33 rebuilt both levels (``make final-top`` on
+eight pinned cores, 48 minutes) and reproduced the flow's figures exactly:
+top -33.3 and +107.2 ps setup, +14.9 and -8.5 ps hold, no router or antenna
+violation. Before the run, a probe session on the final database with the
+flow's extracted parasitics (not committed; figures only) read the worst
+clock pin, ``u_library.g_buffer[3].u_buffer.data[166]$_DFFE_PP_/CLK``, at
+131.1 ps at SS, 85.0 ps at TT and 61.5 ps at FF. The pins over 60 ps lie
+behind 64 ``BUFx2`` cells at the ends of the useful-skew chains, each
+driving 14 to 24 register clock pins. The same probe counted 17 port
+registers of ``clk`` more than 35.7 ps from the mean at SS, so six rows for
+the clock check were listed before the run (48e204c).
+
+``signoff run signoff/kakisa_wsu.toml -j 8 --record`` ran from 23:14 UTC on
+2026-12-27 to 05:07 UTC on 2026-12-28 (5 h 53 min; the four constraint
+audits at SS took about 80 minutes each, three at a time). Beside it ran the
+project steps of ``make signoff`` and, from 01:46, the lane's whole run. The
+verdict lines::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  size         2 of 2 items passed, 36 s
+  PASS  structure    7 of 7 items passed, 47 s
+  PASS  placement    4 of 4 items passed, 51 s
+  PASS  design       14 of 14 items passed, 74 s
+  PASS  crossings    14 of 14 items passed, 168 s
+  PASS  equiv        6 of 6 items passed, 216 s
+  PASS  rtl          6 of 6 items passed, 2161 s
+  PASS  grid         7 of 7 items passed, 2310 s
+  PASS  bench        17 of 17 items passed, 6571 s
+  PASS  power        5 of 5 items passed, 7070 s
+  PASS  gatesim      24 of 24 items passed, 7198 s
+  PASS  coverage     3 of 3 items passed, 7298 s
+  PASS  lvs          7 of 7 items passed, 7425 s
+  PASS  macros       15 of 15 items passed, 7483 s
+  PASS  ir           2 of 2 items passed, 7706 s
+        note: nothing fails under the pending row kakisa_wsu:ir:drop/* in signoff 1.6d: remove the row if its fault is mended
+  PASS  routing      6 of 6 items passed, 8602 s
+  PASS  mutants      2 of 2 items passed, 9819 s
+  PASS  drc          3 of 3 items passed, 10654 s
+        note: the deck ran on 480 of the die's 2400 windows; --seed draws others
+  PASS  parasitics   3 of 3 items passed, 11633 s
+  OPEN  electrical   24 of 25 items passed, 11634 s
+        fail port_buffers: 2568 ports meet logic with no buffer or pad between: ... [open: tool: ...]
+  PASS  corners      17 of 17 items passed, 11638 s
+  OPEN  slack        90 of 96 items passed, 11640 s
+        fail setup/func/SS: -0.039706 ns (at least 0), u_sbus.stage1_valid$_DFF_P_/QN to u_sbus.g_slice[7].u_stage2_gate.u_icg/ENA; 1305 of 38296 endpoints miss, by 12.14 ns in all [open: ...]
+        fail hold/func/FF: -0.008314 ns (at least 0), sbus_in_data[697] to u_sbus.stage1_data[697]$_DFF_P_/D; 452 of 38275 endpoints miss, by 1.395 ns in all [open: ...]
+        (the same hold path in shift, capture and mbist, and setup/mbist/SS with 1303 endpoints)
+  PASS  exceptions   3 of 3 items passed, 21118 s
+  FAIL  clocks       40 of 46 items passed, 21119 s
+        fail pending/port_skew/func/SS/clk: nothing fails under the pending row kakisa_wsu:clocks:port_skew/func/SS/clk: remove the row
+        fail pending/port_skew/mbist/SS/clk: nothing fails under the pending row kakisa_wsu:clocks:port_skew/mbist/SS/clk: remove the row
+        fail slew/func/TT: 79.369 ps (at most 60), u_library.g_buffer[3].u_buffer.data[166]$_DFFE_PP_/CLK; 1328 of 15590 pins over [open: ...]
+        (the same in shift, capture and mbist)
+  PASS  constrained  33 of 33 items passed, 21120 s
+  PASS  sdc          44 of 44 items passed, 21130 s
+  FAIL  levels       0 of 1 items passed, 0 s
+        fail wsu_lane: no run of its own has judged this GDS; see 'signoff help levels'
+  PASS  goals        3 of 3 items passed, 0 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL kakisa_wsu (not signed off): 25 passed; failed: clocks, levels; open: slack, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+Figures from its report: setup -39.7 ps at SS, hold -8.3 ps at FF, clock
+skew 160.2 ps, port skew 36.0 ps (in shift and capture, limit 500 ps; 34.5 ps in
+func and mbist, limit 35.7 ps), clock slew 79.4 ps at TT, 11,346 um2 of
+cells, 2,468,800 um of wire, 44,759 synthesized cells, lines 98.09% and
+branches 97.24% covered, mutants 28 of 30 and 15 of 20 in control.
+
+What failed, and why:
+
+* Clocks, port registers: the check counts 1,931 port registers of ``clk``
+  and puts the farthest at 34.5 ps from the mean at SS
+  (``u_sbus.stage1_data[620]``, limit 35.7 ps), 27.2 ps at TT and 24.6 ps at
+  FF, so nothing failed under the two port-register rows. The probe's 17
+  registers beyond the limit came from counting the reset synchronizers'
+  first stages and from its own mean. The rows are removed. ``hclk`` port
+  registers lie within 15.9 ps and ``tck``'s within 14.4 ps.
+* Clocks, clock-pin slew: 79.4 ps at TT against 60 ps, 1,328 of 15,590
+  pins, on the pending rows. The useful-skew chains' last cells are
+  ``BUFx2`` driving 14 to 24 register clock pins each.
+* Levels: the lane's kept run (``runs/wsu_lane_signoff.json`` before
+  29be871) named the GDS of an earlier merge, and the rebuild's lane GDS
+  differed from it only by the time fields the merge writes. With those
+  fields zeroed (33769ac) and a new lane run kept (29be871), a partial run
+  of ``levels`` alone passes (15 s).
+* Power and drop: with no lane run for its GDS, the run gave each lane
+  0 W, so its power (59.5 mW) and its drop (0.80%) leave the lanes out, and
+  ``record`` wrote that power to ``runs/signoff.csv``. A partial run of
+  power and drop with the new lane run gave each lane 52.79 mW (270.7 mW in
+  all) and read 2.93% on VDD and 2.77% on VSS at the centre of ``u_lane2``,
+  so the drop's ``tool:`` row stands; the next whole run must record again.
+* Slack and electrical: on their pending rows, as in the runs before.
+
+The project steps of ``make signoff`` ran on the same databases
+(``build/signoff/steps13``, all but the two sign-off runs): hand-off views,
+gate-level MBIST through the TAP (6,078 cycles, and from three random
+states) and AHB (2,642 cycles) with both fault runs, scan shift (188
+chains), four-state reset, the case checks and the flow's slack against the
+pending list pass; ``ir-top`` passes (1.825% VDD, 1.769% VSS) and its fault
+run fails as it must; ``check-port-buffers-top`` passes (2,568 of 2,568);
+``flat-timing`` and ``check-targets`` fail on their listed misses with the
+figures of the runs before (-50.6 ps and -22.9 ps flat, skew 211.0 ps, hold
+buffers 7.15%, scan wiring 7.60%). ``ir-top`` read the lane's power from the
+kept lane run (``IR_LANE_POWER``), since the lane's own run had not ended.

@@ -1,23 +1,23 @@
 name,figure,value
 kakisa_wsu,bench_capture_samples_per_cycle,20
-kakisa_wsu,bench_cycles,21567
+kakisa_wsu,bench_cycles,21583
 kakisa_wsu,bench_mbist_ahb_cycles,2402
 kakisa_wsu,bench_mbist_run_cycles,2577
 kakisa_wsu,bench_mbist_tap_cycles,6078
 kakisa_wsu,bench_overrun_slots,0
-kakisa_wsu,cell_area_um2,9366.1
+kakisa_wsu,cell_area_um2,11346.3
 kakisa_wsu,core_area_um2,239607
 kakisa_wsu,die_area_um2,239736
-kakisa_wsu,excepted_endpoints,14278
-kakisa_wsu,exceptions,22
-kakisa_wsu,hold_slack_ns,0.004772
+kakisa_wsu,excepted_endpoints,22662
+kakisa_wsu,exceptions,23
+kakisa_wsu,hold_slack_ns,-0.008314
 kakisa_wsu,max_delays_ns,0.714
 kakisa_wsu,period_ns,0.714
-kakisa_wsu,power_mw,258.411
-kakisa_wsu,setup_slack_ns,-0.321607
-kakisa_wsu,synth_cells,37641
-kakisa_wsu,timed_endpoints,139165
-kakisa_wsu,wire_length_um,2.36945e+06
+kakisa_wsu,power_mw,59.507
+kakisa_wsu,setup_slack_ns,-0.039706
+kakisa_wsu,synth_cells,44759
+kakisa_wsu,timed_endpoints,157685
+kakisa_wsu,wire_length_um,2.46883e+06
 wsu_lane,bench_slot_cycles,1509
 wsu_lane,cell_area_um2,17469.2
 wsu_lane,core_area_um2,33038
