@@ -363,8 +363,10 @@ passes at the commit named in the README.
      - medium
      - The tree is built with the same skew bound as ``clk``.
      - Sign-off clocks, slack and hold at FF on the trial
-     - open: skew through the hierarchy is 71.9 ps and sign-off's setup
-       passes on 2588a0a; its clocks check has not run on it
+     - passes for hclk: in the whole run on the rebuilt top of 546bfa0,
+       hclk's port registers lie within 15.9 ps of their mean (limit
+       142.9 ps) at every corner, and the bus's hold at FF misses only on
+       clk's soft-bit inputs (C-6)
    * - X-15
      - Sign-off's crossing list named the old configuration crossing only.
      - medium

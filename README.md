@@ -28,76 +28,80 @@ repair.
   reference model and the protocol models, and both testbenches, which pass
   on the RTL. The lane of the repaired RTL goes to GDS with no router
   violation, meets setup (+7.2 ps) and hold (+8.5 ps) by the flow, and its
-  whole sign-off run gives SIGNOFF PASS with 28 checks (setup +3.6 ps, hold
-  +8.8 ps), again on a rebuild from a clean build folder; that run is kept
-  in `runs/`, and the top's `levels` check and the top's power read it. Its
-  SLVT share, hold buffers and scan wiring (3.84%) meet their targets. The top of f4cdabb's RTL (layout of 546bfa0) goes to GDS with no
-  router or antenna violation and no pin over the slew limit; its final
-  netlist is proved equivalent to the RTL, every port that meets top logic
-  has a buffer, `rst_n` reaches every lane in time, and the top's drop by
-  the project's check is 1.825% (limit 2.0%). `make signoff` runs the
-  sign-off command on both levels and every project check of the sign-off,
-  and fails when one fails.
-- Open: the top misses timing. The port budgets count, in the flow as at
-  sign-off, from the registers' mean clock arrival after the useful skew
-  (`runs/kakisa_wsu_port_skew.rst`). The soft-bit bus inputs' first
-  registers then come 21 ps before the mean at SS and at the mean at FF, so
-  their data paths have no room between setup at SS and hold at FF: the flow
-  ends at -33.3 ps setup (SS) and -8.5 ps hold (FF), and sign-off's timing
-  sessions read setup -39.7 ps at SS in func and mbist (1,305 bus and
-  capture inputs) and hold -8.3 ps at FF in every mode (452 bus inputs).
-  Flat timing reads -50.6 ps and -22.9 ps. The first of three trials that
-  clock these registers from a chain of their own closed the bus and capture
-  inputs in the flow but lost 73 ps on the spans behind them, the other two
-  left worse misses after the routed repair, and none was kept
-  (`runs/kakisa_wsu_west_branch.rst`). The useful skew puts the skew
-  through the hierarchy at 211.0 ps against 120 ps, hold buffers are 7.15%
-  of cell area against 7%, and scan wiring misses at the top (7.60%). The
-  top has had no whole sign-off run to its end on this layout: the run of
-  09:03 UTC on 2026-12-27 had passed lock, size, structure, design,
-  placement, crossings, RTL, grid, equivalence, the bench, coverage and
-  power by 11:26 UTC and was stopped at landing, and a later partial run of slack,
-  electrical, drop and clocks gave slack and electrical open only on their
-  pending rows and drop on its `tool:` row. Its clock check had not reported
-  at landing, so the clock-pin slew of the useful-skew chains (131.1 ps at SS
-  by the target check, against 60 ps at TT in sign-off) and the port
-  registers' distance from the mean (up to 39.4 ps early at SS on the bus
-  inputs) are still unjudged there and have no pending row. CI on cb718d7
-  passed and reproduced the flow figures of both levels exactly. Every
-  miss measured so far is listed in `signoff/pending`, and the review findings and their
-  status are in `doc/design_review.rst`.
+  whole sign-off run gives SIGNOFF PASS with 29 checks (setup +3.6 ps, hold
+  +8.8 ps), on a rebuild from a clean build folder whose GDS has its time
+  fields at zero, so that a rebuild gives the same GDS; that run is kept in
+  `runs/`, and the top's `levels` check passes from it. Its SLVT share, hold
+  buffers and scan wiring (3.84%) meet their targets. The top of f4cdabb's
+  RTL (layout of 546bfa0) goes to GDS with no router or antenna violation;
+  in its whole sign-off run, lock, size, structure, placement, design,
+  crossings, equivalence, RTL, grid, the bench (17 of 17), power, gate-level
+  simulation, coverage, LVS, macros, routing, mutants, DRC, parasitics and
+  corners pass, and so do exceptions, constrained, sdc and goals, and the clocks' tree
+  and port-register items. Every port that meets top logic has a buffer, `rst_n`
+  reaches every lane in time, and the top's drop by the project's check is
+  1.825% (limit 2.0%). `make signoff` runs the sign-off command on both
+  levels and every project check of the sign-off, and fails when one fails.
+- Open: the top is not signed off. Its whole run, with the pending list of
+  48e204c, from 23:14 UTC on 2026-12-27 to 05:07 UTC, ended
+  SIGNOFF FAIL on clocks and levels, with slack and electrical open on their
+  pending rows (`runs/kakisa_wsu_signoff.rst`). Timing: the port budgets count, in the
+  flow as at sign-off, from the registers' mean clock arrival after the
+  useful skew (`runs/kakisa_wsu_port_skew.rst`). The soft-bit bus inputs'
+  first registers then come 21 ps before the mean at SS and at the mean at
+  FF, so their data paths have no room between setup at SS and hold at FF:
+  the flow ends at -33.3 ps setup (SS) and -8.5 ps hold (FF), and sign-off
+  reads setup -39.7 ps at SS in func and mbist (1,305 bus and capture
+  inputs) and hold -8.3 ps at FF in every mode (452 bus inputs). Flat timing
+  reads -50.6 ps and -22.9 ps. Clocks: the useful-skew chains end in `BUFx2` cells that drive 14 to 24
+  register clock pins each, and the clock-pin slew reads 79.4 ps at TT
+  against 60 ps (1,328 pins); the two rows for port registers that the run
+  found within their limit (34.5 ps against 35.7 ps) are removed, so that
+  run failed clocks on them. Three trials that clock
+  the west port registers from a chain of their own were not kept
+  (`runs/kakisa_wsu_west_branch.rst`). The useful skew puts the skew through
+  the hierarchy at 211.0 ps against 120 ps, hold buffers are 7.15% of cell
+  area against 7%, and scan wiring misses at the top (7.60%). `levels` failed because the lane's kept run
+  named a GDS with other time fields; since the GDS's time fields are zeroed
+  and a new lane run is kept, a partial run of `levels` passes, but no whole
+  top run has yet been made with it, and the run's power (59.5 mW) left the
+  lanes out. The
+  port-buffer and drop items of sign-off stay on `tool:` rows with the
+  project's checks standing in. Every miss is listed in `signoff/pending`,
+  and the review findings and their status are in `doc/design_review.rst`.
 
 ## Targets and measured results
 
 The lane's flow figures come from its local build of cb26aa2 (from
-synthesis, four pinned layout threads), which a build from a clean folder on
-b5f47e0 reproduced exactly, and its sign-off figures from the whole run on
-that rebuilt lane (`runs/wsu_lane_signoff.rst`). The top's flow figures come
-from its local build of 546bfa0 (from synthesis of f4cdabb's RTL, four pinned
-layout threads), which the same clean build reproduced exactly, and its
-sign-off figures from the timing sessions of a slack and electrical run on
-546bfa0 (`runs/kakisa_wsu_port_skew.rst`), whose slack and electrical
-figures a partial run on the rebuilt top repeated to the picosecond.
-Gate-level, drop, flat timing and target figures of the top come from `make
-signoff`'s project steps, run together on the databases of 546bfa0. Coverage
-and mutant figures come from the CI run named in each row. Every figure
-here is of the layouts of cb26aa2 (lane) and 546bfa0 (top), which the flow
-of the last commit still builds.
+synthesis, four pinned layout threads), which builds from a clean folder on
+b5f47e0 and on 1433a33 reproduced exactly, and its sign-off figures from the
+whole run on the lane rebuilt at 1433a33 (`runs/wsu_lane_signoff.rst`). The
+top's flow figures come from its local build of 546bfa0 (from synthesis of
+f4cdabb's RTL, four pinned layout threads), which the same clean builds
+reproduced exactly, and its sign-off figures from the whole run on the top
+rebuilt at 1433a33 (`runs/kakisa_wsu_signoff.rst`). Gate-level, drop, flat
+timing and target figures of the top come from `make signoff`'s project
+steps, run together on the same rebuilt databases, where they repeated the
+figures of 546bfa0's own build. Coverage and mutant figures come from the
+run named in each row. Every figure here is of the layouts of cb26aa2
+(lane) and 546bfa0 (top); the flow of the last commit builds the same
+layouts, with the GDS's time fields at zero.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, lane, setup after routing | 714 ps | +7.2 ps (SS), +182.6 ps (FF) | `final-lane` stage report on cb26aa2 |
 | Hold, lane, after routing | 0 ps | +8.5 ps (FF), +16.9 ps (SS) | `final-lane` stage report on cb26aa2 |
 | Router and antenna violations, lane | 0 | 0 and 0 | `final-lane` final check on cb26aa2 |
-| Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 28 checks, setup +3.6 ps, hold +8.8 ps, 52.8 mW, bench 15 of 15 with all twelve lane runs | whole run on the lane rebuilt at b5f47e0 (the inputs of cb26aa2), 2026-12-27 14:10 UTC, `runs/wsu_lane_signoff.rst`, kept as `runs/wsu_lane_signoff.json` for the top's `levels` check |
-| Top whole sign-off run | SIGNOFF PASS | not run to its end; the run started at 09:03 UTC on 2026-12-27 had passed lock, size, structure, design, placement, crossings, rtl, grid, equiv, bench (17 of 17), coverage and power by 11:26 UTC and was stopped at landing; a later partial run gave slack and electrical open on their pending rows, drop open on its `tool:` row, and clocks not reported at landing | whole run on the top of 546bfa0, `runs/kakisa_wsu_port_skew.rst`; partial run of slack, electrical, drop and clocks on the top rebuilt at b5f47e0, 2026-12-27 14:45 UTC |
-| Top sign-off timing | 0 ps | setup -39.7 ps at SS in func (1,305 endpoints: 498 bus inputs, 797 capture inputs at the lanes' pins and 10 others, 12,139 ps in all) and mbist (1,303), +84.1 ps at TT and +115.8 ps at FF; shift and capture +335.1 ps at SS; hold -8.3 ps at FF in every mode (452 bus inputs, 1,395 ps in all), +14.7 ps at SS and +9.2 ps at TT | the slack and electrical run's timing sessions on the top of 546bfa0, `runs/kakisa_wsu_port_skew.rst`; the same figures in the partial run on the top rebuilt at b5f47e0 |
-| Top electrical | pass | no pin over a slew, capacitance or fanout limit in any mode or corner; the port-buffer item is a `tool:` row (its stand-in below) | the slack and electrical run's timing sessions on the top of 546bfa0, `runs/kakisa_wsu_port_skew.rst`; the same figures in the partial run on the top rebuilt at b5f47e0 |
+| Lane whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 29 checks, setup +3.6 ps, hold +8.8 ps, 52.8 mW, bench 15 of 15 with all twelve lane runs | whole run on the lane rebuilt at 1433a33 (the inputs of cb26aa2) with the GDS's time fields zeroed, 2026-12-28 01:46 UTC, `runs/wsu_lane_signoff.rst`, kept as `runs/wsu_lane_signoff.json` for the top's `levels` check |
+| Top whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass; clocks fails on two port-register rows that matched nothing (removed) besides its listed clock-pin slew, and levels on the lane GDS's time fields (a partial `levels` run passes with the new lane run); slack and electrical open on their rows | whole run on the top of 546bfa0 rebuilt at 1433a33, 2026-12-27 23:14 to 2026-12-28 05:07 UTC, pending list of 48e204c, `runs/kakisa_wsu_signoff.rst` |
+| Top sign-off timing | 0 ps | setup -39.7 ps at SS in func (1,305 endpoints: 498 bus inputs, 797 capture inputs at the lanes' pins and 10 others, 12,139 ps in all) and mbist (1,303), +84.1 ps at TT and +115.8 ps at FF; shift and capture +335.1 ps at SS; hold -8.3 ps at FF in every mode (452 bus inputs, 1,395 ps in all), +14.7 ps at SS and +9.2 ps at TT | the whole run on the top rebuilt at 1433a33, `runs/kakisa_wsu_signoff.rst`; the same figures in the slack and electrical run on 546bfa0 and the partial run on the rebuild at b5f47e0 |
+| Top electrical | pass | no pin over a slew, capacitance or fanout limit in any mode or corner; the port-buffer item is a `tool:` row (its stand-in below) | the whole run on the rebuilt top, `runs/kakisa_wsu_signoff.rst` |
+| Top clocks | clock-pin slew 60 ps at TT; port registers within 35.7 ps of the mean | slew 79.4 ps at TT (1,328 of 15,590 pins, behind the useful-skew chains' `BUFx2` ends), a miss; port registers of `clk` within 34.5 ps at SS, 27.2 ps at TT, 24.6 ps at FF; `hclk` within 15.9 ps | the whole run on the rebuilt top, `runs/kakisa_wsu_signoff.rst` |
 | Core clock, top, setup after routing | 714 ps | -33.3 ps (SS), +107.2 ps (FF); -51.4 ps after the routed repair, before the last ECO stage | `final-top` stage report on 546bfa0 |
 | Hold, top, after routing | 0 ps | -8.5 ps (FF, 400 bus inputs under the ECO's 2.5 ps margin), +14.9 ps (SS) | `final-top` stage report on 546bfa0 |
 | Router and antenna violations, top | 0 | 0 and 0 | `final-top` final check on 546bfa0 |
 | Top global route overflow | 0 | 29,033 tracks | `final-top` global route on 546bfa0 |
-| Static IR drop, top | 2.0% | by the project's `ir-top`: 1.825% VDD, 1.769% VSS, and 0.811% and 0.822% with the lane's own drop (limit 2.4%); its fault run fails; sign-off's `ir` reads 2.93% VDD and 2.77% VSS at the centre of `u_lane2`, where it feeds each lane's current into one node, and stays a `tool:` row | `ir-top`, `ir-top-fault` on 546bfa0; sign-off `ir` in a partial run on the top rebuilt at b5f47e0, with the lanes' power from their whole run |
+| Static IR drop, top | 2.0% | by the project's `ir-top`: 1.825% VDD, 1.769% VSS, and 0.811% and 0.822% with the lane's own drop (limit 2.4%); its fault run fails; sign-off's `ir`, with each lane at its run's 52.79 mW, reads 2.93% VDD and 2.77% VSS at the centre of `u_lane2`, where it feeds each lane's current into one node, and stays a `tool:` row | `ir-top`, `ir-top-fault` on the rebuilt top; sign-off `ir` in a partial run of power and drop on the top rebuilt at 1433a33 with the new lane run |
 | Port budgets in the constraints | limits file | early sign-off passes, lane and top | CI `early-lane`, `early-top` |
 | Partition utilization | 63% | lane 64% of its core after routing (21,184 um2) | `final-lane` stage report on cb26aa2 |
 | Top channels | at most 12 um | 10.008 um | CI `check-floorplan-top` |
@@ -117,8 +121,8 @@ of the last commit still builds.
 | MBIST of 46 macros through AHB | within 50,000 cycles | 2,642 cycles on the same netlists; planted faults name macros 23 and 42 | `mbist-sim-ahb`, `mbist-sim-ahb-fault` |
 | Scan shift through every chain | all chains | 40 lane chains and 188 top chains (the lanes' through the top's pins) | `shift-sim` on the final netlists of 546bfa0 |
 | Four-state reset | no control output unknown | passes on the RTL and the final netlists of both levels | `reset-sim` on 546bfa0 |
-| Coverage, lines and branches | 90% | lane 98.65% and 98.23%, top 98.09% and 97.24% | lane whole run on the rebuilt lane (inputs of cb26aa2), CI `coverage-top` on cb718d7 with the bench of 003b230 |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 19 of 20 (the control survivor is equivalent, `runs/wsu_lane_signoff.rst`); top 28 of 30 and 15 of 20 | lane whole run on the rebuilt lane (inputs of cb26aa2), CI `mutants-top` on cb718d7 |
+| Coverage, lines and branches | 90% | lane 98.65% and 98.23%, top 98.09% and 97.24% | lane and top whole runs on the rebuilds at 1433a33 |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 of 30 and 19 of 20 (the control survivor is equivalent, `runs/wsu_lane_signoff.rst`); top 28 of 30 and 15 of 20 | lane and top whole runs on the rebuilds at 1433a33 (the same survivors as CI on cb718d7) |
 | Equivalence of the last netlist | proved | lane and top, final netlists | `equiv-lane` on cb26aa2, `equiv-top` on 546bfa0 |
 
 ## Building and testing
